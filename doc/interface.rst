@@ -34,12 +34,17 @@ Clocks and resets
    * - ``lite_rst_n``
      - Reset of the ``s_axil_`` interface, active low.
    * - ``bridge_rst_n``
-     - Reset of the bridge pass-through, active low.
+     - Reset of the bridge pass-through, active low, synchronous to ``core_clk``.
 
-Each reset asserts asynchronously and is released through a two-stage
-synchronizer in its own domain (``bridge_rst_n`` on ``core_clk``). A reset
-must be held for at least four cycles of its clock. Logic behind a reset is
-out of reset three cycles of its clock after the reset input rises.
+``core_rst_n``, ``link_rst_n`` and ``lite_rst_n`` assert asynchronously and
+are released through a two-stage synchronizer in their own domain. Each must
+be held for at least four cycles of its clock, and logic behind it is out of
+reset three cycles of its clock after the input rises.
+
+``bridge_rst_n`` comes from the bridge's own reset register on ``core_clk``
+and is timed as an input with the pass-through's budget. It is used without a
+synchronizer, so the pass-through leaves reset at the same edge as the
+bridge: a beat presented in the first cycle after release is taken.
 
 Ports
 -----
@@ -118,6 +123,11 @@ packet. An OUT data packet carries data for an OUT endpoint. An IN request
 ``length`` bytes from that IN endpoint. The link answers requests of one port
 in the order in which they were sent, with one packet each on ``usbN_in_``.
 
+On ``usbN_out_``, once ``valid`` is high it stays high with the same beat
+until ``ready`` takes it, and only ``link_rst_n`` withdraws it. A packet that
+has started on ``usbN_out_`` is always finished, up to its last beat, unless
+``link_rst_n`` is asserted.
+
 On ``usbN_in_`` the engine samples ``desc`` on the last beat only. The link
 may hold ``valid`` low between beats. The engine never holds ``ready`` low
 for longer than it takes to drain its buffer, so a link that answers only
@@ -125,8 +135,8 @@ requests never deadlocks.
 
 An answer shorter than its request is a short packet. An answer longer than
 its request has its extra bytes dropped and counts as the requested length.
-A packet for an endpoint that no walker holds, or that has no request
-outstanding, is dropped.
+A packet for an endpoint that no walker holds and that is not parked (see
+Operation), or that has no request outstanding, is dropped.
 
 AXI4 manager
 ------------
@@ -135,8 +145,12 @@ Every burst is INCR with ``size`` 4 (16 bytes a beat) and lies within one
 aligned 64-byte line, so ``len`` is 0 to 3. Write bursts use ``strb`` for
 partial lines. The engine issues a write burst only when all its beats are
 staged, and sends W beats in the order of the AW handshakes, without gaps.
-Read data of different IDs may interleave; the engine accepts R beats in
-every cycle. ``bready`` is always high.
+Read data of different IDs may interleave. ``bready`` is always high.
+``rready`` is low in a cycle only when a data read's staging has no room for
+the next beat, so a TRB fetch or segment table beat may wait behind a data
+beat for a few cycles. Once raised, ``awvalid``, ``wvalid`` and ``arvalid``
+stay high with their payload until the handshake, whatever the link and
+AXI4-Lite resets do.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +170,14 @@ A response other than OKAY on a data read or write ends the transfer with a
 transaction error. On a TRB fetch it is a TRB error. On the event ring it
 sets the interrupter's error bit and the event is lost.
 
-The fabric's read latency for which the engine is sized is 16 ``core_clk``
-cycles from the AR handshake to the first R beat, then one beat a cycle. The
-testbench memory answers at that latency, and writes with a B response 8
-cycles after the last W beat.
+Host memory is reached through the PCIe upstream, where a read takes 0.5 to
+1 us. The engine is sized for a fabric read latency of 1 us, 120 ``core_clk``
+cycles from the AR handshake to the first R beat, then one beat a cycle while
+``rready`` is high. A data read is issued only when the port's OUT buffer has
+room for all its words, counting the room that reads already in flight have
+reserved, so the data in flight for a port is bounded by the 2 KB buffer and
+not by the staging. The testbench memory answers reads at 120 cycles, and
+writes with a B response 8 cycles after the last W beat.
 
 Registers
 ---------
@@ -167,7 +185,8 @@ Registers
 The AXI4-Lite port decodes a 16-bit byte address. Accesses are 32 bits; a
 write with ``strb`` other than 4'hF is ignored and answered OKAY. An access
 to an address not listed reads 0 and writes are ignored, answered OKAY. Every
-response is OKAY.
+response is OKAY, apart from an access that a core reset cuts (see Resets),
+which is answered SLVERR with read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +261,11 @@ reached only through the context window):
    * - 1
      - [1:0] state (0 disabled, 1 running, 2 halted, 3 error), [2] direction
        (1 IN, 0 OUT), [3] port, [5:4] interrupter
-   * - 2, 3
-     - Free for software; the engine never writes them
+   * - 2
+     - Free for software; the engine never writes it
+   * - 3
+     - The engine's progress in the current TRB, written only when it parks
+       the endpoint (see Operation) and read back only while it is parked
 
 TRB (16 bytes): bits 63:0 are the data buffer pointer (a link TRB's
 next-segment pointer, 16-byte aligned), bits 80:64 the transfer length in
@@ -314,18 +336,34 @@ data has returned. Events of one endpoint appear in TRB order.
 A walker writes context word 0 (and word 1 on a halt or error) back when it
 releases its endpoint. Before it releases at the end of a TD, the walker
 follows a handed-over link TRB that comes next, so the dequeue pointer
-written back rests on a link TRB only when that link was not yet handed over. It releases at an empty ring, after a halt or error,
-and at the end of a TD when some endpoint is pending and no walker is free;
-in the last case the endpoint is marked pending again. RUN cleared stops
-assignment; walkers finish their current TD and release with the endpoint
-marked pending again, so its ring resumes when RUN is set.
+written back rests on a link TRB only when that link was not yet handed
+over. It releases at an empty ring, after a halt or error, and at the end
+of a TD when some endpoint is pending and no walker is free. In the last
+case the endpoint is marked pending again. RUN cleared stops assignment, and
+walkers finish their current TD and release with the endpoint marked pending
+again, so its ring resumes when RUN is set.
+
+An IN TRB waits on the device, which may hold its data back until another
+endpoint has moved (a command on an OUT ring, for example). So a walker that
+holds an IN endpoint with requests outstanding, and has taken no answer for
+512 ``core_clk`` cycles while another endpoint is pending and no walker is
+free, parks its endpoint. It sends no further requests, writes context word 0
+(still on the current TRB) and its progress in that TRB to word 3, and
+releases the endpoint, which is then parked. The answers to its outstanding
+requests still come, in request order. When one reaches the head of its
+port's IN buffer, the endpoint is marked pending and the answer waits there
+until a walker takes the endpoint. That walker resumes the TRB from word 3
+and takes the answer as if the endpoint had never been released. Word 3 is
+trusted only for a parked endpoint, because context memory keeps its
+contents over a core reset. While RUN is 0 such an answer waits at the head,
+and the port's other IN answers wait behind it.
 
 Software hands over a TD whole: every TRB of a TD is written before the
 doorbell that follows it. Software hands a link TRB over again, for the next
 lap of its ring, only once the TRB after it has been consumed (its event has
 been seen, or context word 0 has moved past it); otherwise a walker's
-written-back dequeue pointer can rest on its stale copy of the link. A walker that meets an empty ring while it skips
-the rest of a TD after a short packet releases the endpoint and does not
+written-back dequeue pointer can rest on its stale copy of the link. A
+walker that meets an empty ring while it skips the rest of a TD after a short packet releases the endpoint and does not
 finish the skip later.
 
 Event rings and interrupters
@@ -399,24 +437,36 @@ Resets
      - Effect
    * - ``core_rst_n``
      - Every core register, the walkers, the mover and the event rings restart;
-       RUN is 0. The AXI4 interface is reset with it, so the fabric drops its
-       transactions too. The packet buffers are cleared, and the link streams
-       hold ``ready`` and ``valid`` low until the core is out of reset. Context
-       memory keeps its contents. The AXI4-Lite port holds its ready signals low
-       and answers nothing while the core is in reset. The pass-through goes on
+       RUN is 0 and no endpoint is parked. The AXI4 interface is reset with it,
+       so the fabric drops its transactions too. Context memory keeps its
+       contents. The packet buffers are cleared. ``usbN_in_ready`` is low until
+       the core is out of reset, and the rest of a packet that the reset cut is
+       then taken and dropped up to its last beat. A packet already started on
+       ``usbN_out_`` is finished with its own data, and no new one starts until
+       the core is out of reset. The AXI4-Lite port takes no new access; an
+       access that it had taken and that the core did not complete is answered
+       SLVERR, and a response already raised stays until its handshake. The
+       pass-through goes on
    * - ``link_rst_n``
      - All four packet buffers are cleared and packets in them are lost. Every
-       TRB in progress ends with a transaction error, and its endpoint is halted.
-       Core registers keep their values. The link streams hold ``ready`` and
-       ``valid`` low until both domains are out of reset
+       TRB in progress, held or parked, ends with a transaction error, and its
+       endpoint is halted. Bursts already issued on ``m_axi_`` complete: the W
+       beats of a write are sent, and the R beats of a read are taken and
+       dropped. Core registers keep their values. The link streams hold
+       ``ready`` and ``valid`` low until both domains are out of reset
    * - ``lite_rst_n``
      - The AXI4-Lite front end drops the access in progress without a
        response; register contents are kept
    * - ``bridge_rst_n``
-     - The pass-through clears its valid and credit bits; data bits keep their values
+     - At each ``core_clk`` edge with ``bridge_rst_n`` low the pass-through
+       clears its valid and credit bits. Data bits keep their values
 
-No port completes a handshake while logic behind it is in reset, including
-the synchronizer's three cycles after release.
+No port accepts a transfer while logic behind it is in reset, including the
+synchronizer's three cycles after release. A port still finishes what it had
+started: a response on ``s_axil_``, a burst on ``m_axi_`` during a link reset
+and a packet on ``usbN_out_`` during a core reset. Only a port's own reset
+withdraws its valid signals, which is ``core_rst_n`` for ``m_axi_``,
+``lite_rst_n`` for ``s_axil_`` and ``link_rst_n`` for the link streams.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed: logic enters
 and leaves reset with its reset input, without the synchronizer's cycles, so
@@ -429,7 +479,9 @@ Bridge pass-through
 Every ``bridge_w_`` input appears on the ``bridge_e_`` output of the same name
 exactly two ``core_clk`` cycles later. Each ``bridge_e_*_credit`` input
 appears on ``bridge_w_*_credit`` two cycles later. After ``bridge_rst_n`` the
-valid and credit outputs are 0 until new values pass.
+valid and credit outputs are 0 until new values pass. A beat or credit
+presented in the first cycle after ``bridge_rst_n`` rises passes like any
+other, two cycles later.
 
 Rates and latency
 -----------------
@@ -437,7 +489,8 @@ Rates and latency
 A packet buffer passes one word a cycle on each side, and the mover one
 128-bit beat a cycle in each direction, so both ports can carry bulk IN and
 OUT at 400 MB/s each at once. The rate is claimed for bulk rings of 64 KB
-TRBs, with the link answering each IN request at once and never stalling.
+TRBs, at the fabric read latency of 1 us, with the link answering each IN
+request at once and never stalling.
 Every IN TRB ends with a gap of about one request round trip, because its
 last answer and write responses must return before the next TRB starts, so
 rings of small TRBs move less. A TRB read reaches its walker at most five
