@@ -16,10 +16,14 @@ the dual-port PHY's shared PIPE clock and may have any phase.
 
 ``core_rst_n`` is also the ARESETn of the ``m_axi_`` interface. The fabric's
 port must be reset whenever the engine's core is, or bursts in flight are
-torn. ``lite_rst_n`` is the ARESETn of ``s_axil_``. ``bridge_rst_n`` belongs
-to the PCIe bridge and must come from the bridge's own reset, never from the
-engine's. All four may assert at any time, without a clock, and must be held
-for four cycles of their clock.
+torn. ``lite_rst_n`` is the ARESETn of ``s_axil_``. These three may assert at
+any time, without a clock, and must be held for four cycles of their clock.
+
+``bridge_rst_n`` belongs to the PCIe bridge. It must come from the bridge's
+own reset register on ``core_clk``, never from the engine's resets, because
+the pass-through uses it as a synchronous reset without a synchronizer. Its
+timing is that of the other pass-through inputs (4.2 ns), so the stages
+inside the block leave reset at the same edge as the bridge's own.
 
 AXI4 attributes
 ---------------
@@ -28,9 +32,11 @@ The block drives no ``cache``, ``prot``, ``lock``, ``qos`` or ``region``
 signals. Tie them at the fabric: normal, non-secure, data access, and
 non-modifiable or bufferable as the system's coherence needs. The block uses
 IDs 0 to 5 (interface specification, AXI4 manager) and needs no ordering
-between IDs. The engine was sized for a read latency of 16 ``core_clk``
-cycles to the first beat; at a longer latency the sustained rate of each
-OUT stream falls roughly as 2 bursts per (latency + 20) cycles.
+between IDs. The engine is sized for a read latency of 1 us to the first
+beat, the longest that host memory behind the PCIe upstream is expected to
+take. It may hold ``rready`` low for a few cycles while a data read's
+staging is full, so the fabric must not assume that R beats are always
+taken.
 
 Port timing
 -----------
@@ -50,7 +56,7 @@ Port timing
    * - ``usb0_*``, ``usb1_*``
      - ``link_clk``
      - 4.0 ns
-   * - ``bridge_w_*``, ``bridge_e_*``
+   * - ``bridge_w_*``, ``bridge_e_*``, ``bridge_rst_n``
      - ``core_clk``
      - 4.2 ns
 

@@ -42,6 +42,7 @@ if {$timing_driven_placement} {
 
 # scan chains
 source flow/scan_stitch.tcl
+source flow/scan_enable_tree.tcl
 
 # A buffer at every port. Inputs that the constraints hold constant get
 # theirs from repair_design below.

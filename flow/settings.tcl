@@ -171,6 +171,13 @@ set scan_enable_pin SCE
 set scan_data_pin SCD
 set scan_twin {{^sg13g2_(df)} {sg13g2_s\1}}
 set sync_stage1_pattern {\.stage1(\[\d+\])?(_reg)?(\$\S*)?$}
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_buffer_input A
+set scan_enable_buffer_output X
+set scan_enable_buffer_pattern {^sg13g2_buf_\d+$}
+set scan_enable_inverter_pattern {^sg13g2_inv_\d+$}
 
 # placement
 set place_density 0.62
