@@ -1,12 +1,14 @@
 Protocol models
 ===============
 
-Two Murphi models check how the walkers work with the doorbell arbiter, the
-context store, the TRB cache and the event ring writer. The ring protocol
-model follows the messages from software's TRB write to its reading of the
-event. The walker pipeline model follows the TRB cache's reads and fills
-cycle by cycle. Both live in ``model/`` and run with ``make model``, outside
-CI.
+Three Murphi models check how the walkers work with the doorbell arbiter,
+the context store, the TRB cache, the event ring writer and the IN buffers.
+The ring protocol model follows the messages from software's TRB write to
+its reading of the event. The walker pipeline model follows the TRB cache's
+reads and fills cycle by cycle. The endpoint parking model follows IN
+requests and their answers while walkers park and resume endpoints that wait
+on the device. All three live in ``model/`` and run with ``make model``,
+outside CI.
 
 Running the models
 ------------------
@@ -51,6 +53,12 @@ endpoint is waiting.
      - 1,904,522
      - 242
      - 123 s
+   * - ``endpoint_parking``
+     - 2
+     - 3
+     - 1,045
+     - 89
+     - under 1 s
 
 The times were taken with four threads and include rumur's liveness pass.
 The whole of ``make model`` took four and a half minutes with the
@@ -238,6 +246,34 @@ The pipeline model leaves out the following:
   again without reading it. The RTL walker does this, and the wait then
   rests on the gaps that the fabric's read latency leaves between fills.
 
+Endpoint parking
+----------------
+
+A device may hold back the data of an IN endpoint until another endpoint
+has moved, for example until it has received a command on an OUT ring. The
+parking model has two walkers, two IN endpoints on one port and an OUT
+endpoint whose one packet is that command. Software rings the IN endpoints
+first and the OUT endpoint last. Each IN TD asks for two packets with at
+most two requests outstanding. The link keeps up to four requests and the
+device answers the oldest only after the command, into an IN buffer of two
+packets. A walker may park at any moment at which it has a request
+outstanding, another endpoint is pending and no walker is free, so the
+512-cycle wait of the RTL is left free. The head answer goes to the walker
+that holds its endpoint. For a parked endpoint it sets the pending bit and
+waits at the head, and an answer for an endpoint that is neither held nor
+parked stops the run with an error, since every answer here belongs to a
+request.
+
+The checks are ownership (an endpoint is held by at most one walker and a
+parked endpoint by none), answers taken in request order and only against
+an outstanding request, and, as a liveness property, that every TD
+finishes. The run explores 1,045 states in well under a second.
+
+Without the parking rule the run stops in a deadlock with both walkers on
+IN endpoints and the command pending (P7). With the parking rule but with a
+parked endpoint's head answer dropped instead of held, the run stops at the
+dropped answer (P8).
+
 Counterexamples and their tests
 -------------------------------
 
@@ -357,6 +393,17 @@ line's entries and a new value on every fill.
        at the end of cycle 7, and its beats come in cycles 9 to 12. Walker
        0's read must be granted in cycle 13 and its TRB reach the walker's
        input register in cycle 17
+   * - P7
+     - No parking. Both walkers held IN endpoints waiting on the device, and
+       the OUT endpoint with the command was never assigned
+     - Bench run ``test=parking``: IN TDs on four endpoints of one port, then
+       an OUT TD on a fifth. The link answers no IN request before it has
+       seen the OUT packet. Every TD must complete with its data and events
+   * - P8
+     - A parked endpoint's head answer was dropped like one for an endpoint
+       nobody holds
+     - The same run, which checks every IN byte written to memory against
+       the link's answers
 
 Decisions the models forced
 ---------------------------
@@ -410,3 +457,7 @@ tests in brackets are those whose counterexamples forced a rule.
    never earlier (P3).
 10. Without contention a TRB reaches the walker's input register four
     cycles after the request cycle, one cycle inside the limit of five.
+11. A walker parks an IN endpoint that waits on the device while another
+    endpoint waits for a walker, and answers to a parked endpoint's
+    requests wait at the head of their IN buffer until a walker takes the
+    endpoint again (P7, P8).

@@ -1,4 +1,4 @@
-# Murphi models of the ring protocol and the TRB cache pipeline (make model)
+# Murphi models of the ring protocol, the TRB cache pipeline and endpoint parking (make model)
 
 MODEL_BUILD ?= $(if $(BUILD),$(BUILD),build)/model
 RUMUR ?= rumur
@@ -7,7 +7,7 @@ MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 
-MODEL_RUNS := ring_protocol ring_protocol_one_walker walker_pipeline
+MODEL_RUNS := ring_protocol ring_protocol_one_walker walker_pipeline endpoint_parking
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
