@@ -42,18 +42,27 @@ Clocks and resets
 them, so the register file passes values between them through ordinary
 registers. Only ``link_clk`` is asynchronous. Its crossings are the packet
 buffers' Gray-coded pointers and descriptor FIFO pointers (two-stage
-synchronizers), the reset synchronizers, and the link reset status bit. Data
+synchronizers), the OUT buffers' cleared flag, the reset synchronizers, and
+the link reset status bit. Data
 words cross inside the two-port SRAMs, and descriptors cross in flop FIFOs
 whose read is qualified by a synchronized pointer. Each crossing is bounded
 by ``set_max_delay`` of one link period (8.0 ns) without clock latency.
 
-Every reset asserts asynchronously and releases through a two-stage
-``reset_sync`` in its own domain. The packet buffers take the AND of
-``core_rst_n`` and ``link_rst_n`` through one synchronizer in each domain, so
-either reset clears both pointers and neither side leaves reset before both
-have. ``bridge_rst_n`` is synchronized on ``core_clk`` and reaches only the
-pass-through's valid and credit bits. In test mode every synchronizer is
-bypassed so that scan controls the resets.
+``core_rst_n``, ``link_rst_n`` and ``lite_rst_n`` assert asynchronously and
+release through a two-stage ``reset_sync`` in their own domain. The packet
+buffers take the AND of ``core_rst_n`` and ``link_rst_n`` through one
+synchronizer in each domain, so either reset clears both pointers and
+neither side leaves reset before both have. Two parts of the link domain
+follow ``link_rst_n`` alone, through a synchronizer of their own, because a
+core reset must not cut a link packet in the middle. The OUT buffers' link
+side finishes the packet it is sending before it clears, and the OUT
+buffer's core side leaves reset only once a synchronized flag shows the link
+side cleared. The link port remembers an IN packet that the reset cut and
+drops its remaining beats. ``bridge_rst_n`` comes from the bridge's own
+register on ``core_clk`` and is a synchronous reset of the pass-through's
+valid and credit bits, with no synchronizer, so the stages leave reset with
+the bridge. In test mode every synchronizer is bypassed so that scan
+controls the resets.
 
 Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stand in front of each walker, each interrupter's moderation
@@ -147,15 +156,30 @@ cache's centre (edge 3) and the walker's input register (edge 4). A fill
 writes one TRB a cycle into one bank and has priority there, while a read of
 the other bank goes ahead.
 
-Burst staging. With a fabric read latency of 16 cycles to the first beat, a
-four-beat read returns 20 cycles after its AR handshake. A 64-byte burst
-drains into its buffer in 16 cycles, one 32-bit word a cycle. For an OUT
-buffer never to run dry, the staging must hold what drains while one burst
-is in flight, 20 cycles or about 1.25 bursts, plus the burst being drained,
-so two bursts (eight beats) are the least that keeps up. An IN buffer needs
-one burst being packed from its words while the previous, fully staged, is
-written out, so two bursts as well. Four buffers of eight 128-bit beats are
-4,096 staging bits.
+Reads in flight. Host memory sits behind the PCIe upstream, where a read
+takes 0.5 to 1 us, so the engine is sized for 1 us, 120 cycles from the AR
+handshake to the first beat. Room freed by the link side reaches the OUT
+engine's count about 4 cycles after the buffer's read pointer crosses, a new
+request reaches its AR handshake 2 cycles later, and its first word is
+written 4 cycles after the first beat, so room comes back to use after about
+130 cycles. At one word a cycle a stream must therefore keep about 130 words
+(520 bytes) reserved. A data read is issued against room in the port's OUT
+buffer, counting what reads in flight have reserved, and not against its
+staging. Of the buffer's 512 words the 1024-byte packet being written and
+the rest of the one being sent hold about 256, which leaves twice the room
+needed. Flop staging for the same 1 us would need over 8,000 flops for the
+two OUT streams.
+
+Burst staging. An OUT staging now only converts the 128-bit beats into
+words, and ``rready`` paces the R channel to it. The two ports' requests
+alternate only while both have one, so a port's line can wait on R behind
+two lines of the other port: the first passes in 4 cycles, the second only
+as fast as its staging empties, 16 cycles. With 3 more cycles from the port
+to the first word, an OUT staging holds 23 cycles of words, which is 6
+beats. The bench's workload gives 461 MB/s with 6 beats and about 350 MB/s
+with 5, so the depth has no margin to give. An IN buffer needs one burst
+being packed from its words while the previous, fully staged, is written
+out, and has 5 beats. The four stagings hold 22 beats, 2,816 bits.
 
 Rates. A packet buffer passes one 32-bit word a cycle on each side, 480 MB/s
 on the core side and 500 MB/s on the link side. All four streams at 400 MB/s
