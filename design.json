@@ -67,7 +67,7 @@
     {
       "port": "bridge_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -91,8 +91,13 @@ module bridge_pipeline (
     stage2_rd_error <= stage1_rd_error;
   end
 
+  // bridge_rst_n comes from the bridge already synchronous to core_clk and is
+  // timed as an input, so it clears the valid and credit bits at a clock edge.
+  // A synchronizer here would hold them clear for two more cycles and lose the
+  // beats and credits that the bridge sends right after its reset ends.
+
   // stage 1, west edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_wr_valid <= 1'b0;
       stage1_rd_valid <= 1'b0;
@@ -107,7 +112,7 @@ module bridge_pipeline (
   end
 
   // stage 2, east edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_wr_valid <= 1'b0;
       stage2_rd_valid <= 1'b0;

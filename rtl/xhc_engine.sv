@@ -119,7 +119,6 @@ module xhc_engine
   // resets
   logic core_reset_n;
   logic lite_reset_n;
-  logic bridge_reset_n;
   logic buffer_core_reset_n;
   logic buffer_link_reset_n;
   logic link_seen_reset_n;
@@ -139,13 +138,6 @@ module xhc_engine
     .rst_in_n   (lite_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (lite_reset_n)
-  );
-
-  reset_sync u_bridge_reset (
-    .clk        (core_clk),
-    .rst_in_n   (bridge_rst_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (bridge_reset_n)
   );
 
   // Either domain's reset clears every packet buffer from both sides, so the
@@ -741,10 +733,10 @@ module xhc_engine
     );
   end
 
-  // bridge pass-through
+  // bridge pass-through, reset synchronously by the bridge
   bridge_pipeline u_bridge_pipeline (
     .clk               (core_clk),
-    .rst_n             (bridge_reset_n),
+    .rst_n             (bridge_rst_n),
     .west_wr_data      (bridge_w_wr_data),
     .west_wr_strb      (bridge_w_wr_strb),
     .west_wr_tag       (bridge_w_wr_tag),

@@ -88,12 +88,6 @@ from = ["lite_rst_n"]
 to = ["u_lite_reset.stage1", "u_lite_reset.stage2"]
 reason = "AXI4-Lite reset, released through its synchronizer on lite_clk"
 
-[[crossing]]
-scheme = "reset"
-from = ["bridge_rst_n"]
-to = ["u_bridge_reset.stage1", "u_bridge_reset.stage2"]
-reason = "the bridge's own reset, released through its synchronizer on core_clk"
-
 # Fixed fields of the interfaces
 [[allow]]
 what = "constant_output"

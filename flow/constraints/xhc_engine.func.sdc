@@ -24,7 +24,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] xhc_engine.common.sdc]
 
 # resets
-set core_resets [get_ports {core_rst_n bridge_rst_n}]
+set core_resets [get_ports core_rst_n]
 set link_resets [get_ports link_rst_n]
 set lite_resets [get_ports lite_rst_n]
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 $core_resets
@@ -51,8 +51,9 @@ set_input_delay {*}$core -min 0.0 $axi_in
 set_output_delay {*}$core -max 3.3 $axi_out
 set_output_delay {*}$core -min 0.0 $axi_out
 
-# bridge pass-through, core_clk
-set bridge_in [concat [interface_ports bridge_w_* input] [interface_ports bridge_e_* input]]
+# bridge pass-through, core_clk. The bridge's reset is asserted and released on core_clk edges and
+# clears the stages' valid and credit bits at a clock edge, so it is timed like the buses.
+set bridge_in [concat [interface_ports bridge_w_* input] [interface_ports bridge_e_* input] [get_ports bridge_rst_n]]
 set bridge_out [concat [interface_ports bridge_w_* output] [interface_ports bridge_e_* output]]
 set_input_delay {*}$core -max 4.2 $bridge_in
 set_input_delay {*}$core -min 0.0 $bridge_in
