@@ -4,7 +4,8 @@
 // holds for two core cycles: the core performs the write and copies the toggle
 // at the next core edge, which is never a lite edge, and the front end answers
 // when it sees the copy one core cycle later. A read captures the core's read
-// multiplexer, built from level registers only, at a lite edge.
+// multiplexer, built from level registers only, at a lite edge. An access that
+// a core reset cuts off is answered with SLVERR.
 module reg_file
   import xhc_pkg::*;
 #(
@@ -70,12 +71,29 @@ module reg_file
   localparam logic [2:0] OFFSET_ERDP_LO = 3'd6;
   localparam logic [2:0] OFFSET_ERDP_HI = 3'd7;
 
-  // Either reset clears the front end, so its ready signals drop at once. The
-  // write toggle and its copy are cleared by the core reset alone, because a
-  // lite reset that cleared them at slightly different times could fake a write.
-  logic front_rst_n;
+  // AXI responses
+  localparam logic [1:0] AXI_OKAY = 2'b00;
+  localparam logic [1:0] AXI_SLVERR = 2'b10;
 
-  assign front_rst_n = lite_rst_n & core_rst_n;
+  // The front end belongs to the AXI4-Lite reset, so a response once raised
+  // stays until its handshake whatever the core does. Only the ready signals
+  // also drop at once with the core reset. The write toggle and its copy are
+  // cleared together by the core reset alone: a lite reset never touches them,
+  // so it cannot make them differ and fake a write, and a core reset clears
+  // both at the same time. The front end instead learns of the core reset from
+  // core_down, and answers the access that it cut off with SLVERR.
+  logic accept_rst_n;
+  logic core_down;
+
+  assign accept_rst_n = lite_rst_n & core_rst_n;
+
+  always_ff @(posedge lite_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_down <= 1'b1;
+    end else begin
+      core_down <= 1'b0;
+    end
+  end
 
   // front end, lite_clk
   logic        write_accept;
@@ -97,22 +115,31 @@ module reg_file
   assign start_write = front_idle && s_axil_awvalid && s_axil_wvalid && !(s_axil_arvalid && prefer_read);
   assign start_read = front_idle && s_axil_arvalid && !start_write;
   assign full_strobe = s_axil_wstrb == 4'hF;
-  assign write_acked = write_waiting && (request_seen == request_toggle);
+  assign write_acked = write_waiting && (core_down || request_seen == request_toggle);
 
   // Ready is raised for one cycle only after valid is seen, so the handshake
   // always completes on the next lite_clk edge.
-  always_ff @(posedge lite_clk or negedge front_rst_n) begin
-    if (!front_rst_n) begin
+  always_ff @(posedge lite_clk or negedge accept_rst_n) begin
+    if (!accept_rst_n) begin
       write_accept <= 1'b0;
       s_axil_arready <= 1'b0;
+    end else begin
+      write_accept <= start_write;
+      s_axil_arready <= start_read;
+    end
+  end
+
+  // responses
+  always_ff @(posedge lite_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
       read_pending <= 1'b0;
       write_waiting <= 1'b0;
       prefer_read <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
+      s_axil_bresp <= AXI_OKAY;
+      s_axil_rresp <= AXI_OKAY;
     end else begin
-      write_accept <= start_write;
-      s_axil_arready <= start_read;
       read_pending <= s_axil_arready;
 
       if (write_accept) begin
@@ -127,14 +154,21 @@ module reg_file
         write_waiting <= 1'b0;
       end
 
-      if ((write_accept && !full_strobe) || write_acked) begin
+      // A write is done when the core has copied its toggle. A core reset in
+      // the meantime clears toggle and copy, so it is caught by core_down.
+      if (write_accept && !full_strobe) begin
         s_axil_bvalid <= 1'b1;
+        s_axil_bresp <= AXI_OKAY;
+      end else if (write_acked) begin
+        s_axil_bvalid <= 1'b1;
+        s_axil_bresp <= core_down ? AXI_SLVERR : AXI_OKAY;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
 
       if (read_pending) begin
         s_axil_rvalid <= 1'b1;
+        s_axil_rresp <= core_down ? AXI_SLVERR : AXI_OKAY;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
@@ -158,14 +192,12 @@ module reg_file
     end
 
     if (read_pending) begin
-      s_axil_rdata <= read_data;
+      s_axil_rdata <= core_down ? 32'd0 : read_data;
     end
   end
 
   assign s_axil_awready = write_accept;
   assign s_axil_wready = write_accept;
-  assign s_axil_bresp = 2'b00;
-  assign s_axil_rresp = 2'b00;
 
   // write toggle, core_clk
   logic write_request;
