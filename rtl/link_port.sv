@@ -1,7 +1,11 @@
-// Register slices for both link streams of one USB port, on the link clock
+// Register slices for both link streams of one USB port, on the link clock.
+// The slices follow the packet buffers' reset. A buffer reset that did not come
+// from the link cuts the IN packet that the link is sending, so after it the
+// port takes the rest of that packet, up to its last beat, and drops it.
 module link_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
   input  logic        usb_in_valid,
   output logic        usb_in_ready,
   input  logic [31:0] usb_in_data,
@@ -29,6 +33,33 @@ module link_port (
 
   logic [PAYLOAD_BITS-1:0] in_payload;
   logic [PAYLOAD_BITS-1:0] out_payload;
+  logic in_take;
+  logic in_open;
+  logic in_forward;
+  logic in_discard;
+
+  // IN packet state. in_open follows the link's packets and only the link's
+  // own reset clears it; in_forward says that the open packet goes to the
+  // buffer, and the buffer reset clears it. Open but not forwarded is the rest
+  // of a packet that a buffer reset cut.
+  assign in_take = usb_in_valid & usb_in_ready;
+  assign in_discard = in_open & ~in_forward;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      in_open <= 1'b0;
+    end else if (in_take) begin
+      in_open <= ~usb_in_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_forward <= 1'b0;
+    end else if (in_take) begin
+      in_forward <= ~usb_in_last & ~in_discard;
+    end
+  end
 
   // USB IN: link to buffer
   skid_buffer #(
@@ -37,7 +68,7 @@ module link_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (1'b0),
-    .in_valid   (usb_in_valid),
+    .in_valid   (usb_in_valid & ~in_discard),
     .in_ready   (usb_in_ready),
     .in_data    ({usb_in_desc[17:0], usb_in_last, usb_in_data}),
     .out_valid  (in_wr_valid),

@@ -119,6 +119,7 @@ module xhc_engine
   // resets
   logic core_reset_n;
   logic lite_reset_n;
+  logic link_reset_n;
   logic buffer_core_reset_n;
   logic buffer_link_reset_n;
   logic link_seen_reset_n;
@@ -138,6 +139,14 @@ module xhc_engine
     .rst_in_n   (lite_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (lite_reset_n)
+  );
+
+  // The link's own reset keeps the link ports' packet state across a core reset.
+  reset_sync u_link_reset (
+    .clk        (link_clk),
+    .rst_in_n   (link_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (link_reset_n)
   );
 
   // Either domain's reset clears every packet buffer from both sides, so the
@@ -710,6 +719,7 @@ module xhc_engine
     link_port u_link_port (
       .clk            (link_clk),
       .rst_n          (buffer_link_reset_n),
+      .link_rst_n     (link_reset_n),
       .usb_in_valid   (usb_in_valid[p]),
       .usb_in_ready   (usb_in_ready[p]),
       .usb_in_data    (usb_in_data[p]),

@@ -79,8 +79,8 @@ reason = "core reset, released through its own synchronizer and, joined with the
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n"]
-to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_link_status_reset.stage1", "u_link_status_reset.stage2"]
-reason = "link reset, released through the buffers' synchronizers in both domains and the status bit's synchronizer on core_clk"
+to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_link_status_reset.stage1", "u_link_status_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
+reason = "link reset, released through the buffers' synchronizers in both domains, the status bit's synchronizer on core_clk and the link domain's own synchronizer"
 
 [[crossing]]
 scheme = "reset"
