@@ -1,7 +1,9 @@
 // Register slices for both link streams of one USB port, on the link clock.
 // The slices follow the packet buffers' reset. A buffer reset that did not come
 // from the link cuts the IN packet that the link is sending, so after it the
-// port takes the rest of that packet, up to its last beat, and drops it.
+// port takes the rest of that packet, up to its last beat, and drops it. The
+// OUT slice runs on the link's own reset, so an OUT packet once started on the
+// port is never withdrawn but by a link reset.
 module link_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +23,7 @@ module link_port (
   input  logic [31:0] out_rd_data,
   input  logic        out_rd_last,
   input  logic [31:0] out_rd_desc,
+  input  logic        out_rd_first,
   output logic        usb_out_valid,
   input  logic        usb_out_ready,
   output logic [31:0] usb_out_data,
@@ -80,15 +83,24 @@ module link_port (
   assign in_wr_last = in_payload[32];
   assign in_wr_desc = {14'd0, in_payload[50:33]};
 
+  // A packet's first beat enters only an empty slice, so that it shows on the
+  // port at once. A packet that has started leaving the buffer has therefore
+  // started on the port, and the buffer's stop request can tell the two apart.
+  logic out_enter;
+  logic out_slice_ready;
+
+  assign out_enter = ~out_rd_first | ~usb_out_valid;
+  assign out_rd_ready = out_slice_ready & out_enter;
+
   // USB OUT: buffer to link
   skid_buffer #(
     .WIDTH  (PAYLOAD_BITS)
   ) u_out_slice (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (link_rst_n),
     .flush      (1'b0),
-    .in_valid   (out_rd_valid),
-    .in_ready   (out_rd_ready),
+    .in_valid   (out_rd_valid & out_enter),
+    .in_ready   (out_slice_ready),
     .in_data    ({out_rd_desc[17:0], out_rd_last, out_rd_data}),
     .out_valid  (usb_out_valid),
     .out_ready  (usb_out_ready),

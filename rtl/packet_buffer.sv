@@ -3,6 +3,9 @@
 // FIFO whose Gray pointer crosses after the last word is written; the data read
 // pointer crosses back for the full check. The core side runs on its own gated
 // clock, enabled while it has a word to take, a write to finish or a packet to read.
+// Either domain's reset clears both sides. In an OUT buffer the link side runs on
+// the link's own reset, and a core reset only asks it to stop: the packet it is
+// sending finishes, then it clears, and the core side leaves reset only after that.
 module packet_buffer #(
   parameter int CORE_WRITES = 1
 ) (
@@ -10,6 +13,8 @@ module packet_buffer #(
   input  logic        link_clk,
   input  logic        core_rst_n,
   input  logic        link_rst_n,
+  input  logic        link_own_rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        wr_valid,
   output logic        wr_ready,
@@ -20,7 +25,8 @@ module packet_buffer #(
   input  logic        rd_ready,
   output logic [31:0] rd_data,
   output logic        rd_last,
-  output logic [31:0] rd_desc
+  output logic [31:0] rd_desc,
+  output logic        rd_first
 );
 
   logic core_gated_clk;
@@ -45,6 +51,8 @@ module packet_buffer #(
   logic [17:0] read_desc;
   logic [31:0] port_a_rdata;
   logic [31:0] port_b_rdata;
+  logic stop_request;
+  logic read_cleared;
 
   // core clock gate
   clock_gate u_core_gate (
@@ -57,17 +65,56 @@ module packet_buffer #(
   // The pointer synchronizers run on the ungated clocks, so a pointer that
   // moves on the far side can wake the core side.
   if (CORE_WRITES != 0) begin : g_core_writes
+    logic buffer_reset_seen_n;
+    logic link_cleared;
+    logic link_cleared_seen;
+
     assign write_clk = core_gated_clk;
-    assign write_rst_n = core_rst_n;
     assign read_clk = link_clk;
-    assign read_rst_n = link_rst_n;
+    assign read_rst_n = link_own_rst_n;
     assign core_enable = wr_valid | write_enable;
+
+    // The buffer reset reaches the link side as a request, synchronized again
+    // because its reset synchronizer asserts without the clock.
+    sync_bits #(
+      .WIDTH  (1)
+    ) u_stop_sync (
+      .clk       (link_clk),
+      .rst_n     (link_own_rst_n),
+      .async_in  (link_rst_n),
+      .sync_out  (buffer_reset_seen_n)
+    );
+
+    assign stop_request = ~buffer_reset_seen_n;
+
+    // The link side has cleared since the buffer reset began. The flag drops
+    // with the reset at once, so the core side cannot run ahead of the link
+    // side, and it rises at the link side's first clear after the reset ends.
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        link_cleared <= 1'b0;
+      end else if (read_cleared) begin
+        link_cleared <= 1'b1;
+      end
+    end
+
+    sync_bits #(
+      .WIDTH  (1)
+    ) u_cleared_sync (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .async_in  (link_cleared),
+      .sync_out  (link_cleared_seen)
+    );
+
+    // Test mode takes the flag out, so that scan controls the reset from its port.
+    assign write_rst_n = core_rst_n & (link_cleared_seen | test_mode);
 
     sync_bits #(
       .WIDTH  (3)
     ) u_desc_sync (
       .clk       (link_clk),
-      .rst_n     (link_rst_n),
+      .rst_n     (link_own_rst_n),
       .async_in  (desc_write_gray),
       .sync_out  (desc_write_seen)
     );
@@ -76,7 +123,7 @@ module packet_buffer #(
       .WIDTH  (13)
     ) u_read_sync (
       .clk       (core_clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (write_rst_n),
       .async_in  ({desc_read_gray, data_read_gray}),
       .sync_out  (read_pointers_seen)
     );
@@ -103,6 +150,7 @@ module packet_buffer #(
     assign read_clk = core_gated_clk;
     assign read_rst_n = core_rst_n;
     assign core_enable = reader_busy;
+    assign stop_request = 1'b0;
 
     sync_bits #(
       .WIDTH  (3)
@@ -162,11 +210,14 @@ module packet_buffer #(
   packet_reader u_reader (
     .clk              (read_clk),
     .rst_n            (read_rst_n),
+    .stop_request     (stop_request),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_data          (rd_data),
     .rd_last          (rd_last),
     .rd_desc          (read_desc),
+    .rd_first         (rd_first),
+    .cleared          (read_cleared),
     .sram_enable      (read_enable),
     .sram_addr        (read_addr),
     .sram_data        (read_data),

@@ -2,15 +2,20 @@
 // has crossed over; SRAM reads run ahead into a four-entry prefetch FIFO so
 // that one word leaves per cycle across the SRAM and DOUT register latency.
 // The descriptor stays in place until the packet's last word has left, and is
-// shown with every word.
+// shown with every word. On a stop request the reader starts no new packet: it
+// lets the packet that has begun to leave finish, then clears itself and stays
+// clear while the request lasts.
 module packet_reader (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             stop_request,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [31:0]      rd_data,
   output logic             rd_last,
   output logic [17:0]      rd_desc,
+  output logic             rd_first,
+  output logic             cleared,
   output logic             sram_enable,
   output logic [8:0]       sram_addr,
   input  logic [31:0]      sram_data,
@@ -48,6 +53,14 @@ module packet_reader (
   logic [9:0] freed_next;
   logic [2:0] output_desc_next;
   logic packet_left;
+  logic output_valid;
+  logic leave;
+  logic open;
+  logic open_next;
+  logic draining;
+  logic stop;
+  logic flush;
+  logic stop_issue;
 
   function automatic logic [2:0] gray_to_binary_3(logic [2:0] gray);
     logic [2:0] binary;
@@ -57,16 +70,48 @@ module packet_reader (
     return binary;
   endfunction
 
+  // Stop. A packet is open once its first word has left. While stopped, the
+  // writer's descriptor pointer may be passing through its reset, so only the
+  // rest of the open packet is issued, and the reader clears in the cycle that
+  // its last word leaves, or at once when none is open.
+  assign leave = rd_valid & rd_ready;
+  assign open_next = leave ? ~rd_last : open;
+  assign stop = stop_request | draining;
+  assign flush = stop & ~open_next;
+  assign stop_issue = open & (issue_desc == output_desc);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      draining <= 1'b0;
+    end else begin
+      open <= open_next;
+      draining <= stop & open_next;
+    end
+  end
+
+  assign rd_first = ~open;
+  assign cleared = flush;
+
   // issue
   assign desc_write = gray_to_binary_3(desc_write_gray);
   assign packet_visible = (issue_desc != desc_write);
   assign packet_end = desc_entries[issue_desc[1:0]][27:18];
-  assign occupancy = 3'(sram_enable) + 3'(sram_valid) + 3'(dout_valid) + prefetch_count + 3'(rd_valid);
-  assign issue = packet_visible & (occupancy < 3'(PREFETCH_DEPTH + 1));
+  assign occupancy = 3'(sram_enable) + 3'(sram_valid) + 3'(dout_valid) + prefetch_count + 3'(output_valid);
+  assign issue = (stop ? stop_issue : packet_visible) & (occupancy < 3'(PREFETCH_DEPTH + 1));
   assign issue_last = (issue_pointer + 10'd1 == packet_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_pointer <= '0;
+      issue_desc <= '0;
+      sram_enable <= 1'b0;
+      read_last <= 1'b0;
+      sram_valid <= 1'b0;
+      sram_last <= 1'b0;
+      dout_valid <= 1'b0;
+      dout_last <= 1'b0;
+    end else if (flush) begin
       issue_pointer <= '0;
       issue_desc <= '0;
       sram_enable <= 1'b0;
@@ -103,7 +148,7 @@ module packet_reader (
   end
 
   // prefetch FIFO and output register
-  assign output_take = ~rd_valid | rd_ready;
+  assign output_take = ~output_valid | leave;
   assign prefetch_pop = output_take & prefetch_not_empty;
   assign prefetch_push = dout_valid & (prefetch_not_empty | ~output_take);
 
@@ -113,7 +158,7 @@ module packet_reader (
   ) u_prefetch (
     .clk        (clk),
     .rst_n      (rst_n),
-    .flush      (1'b0),
+    .flush      (flush),
     .push       (prefetch_push),
     .push_data  ({dout_last, dout}),
     .pop        (prefetch_pop),
@@ -124,15 +169,21 @@ module packet_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
+      output_valid <= 1'b0;
+      rd_last <= 1'b0;
+    end else if (flush) begin
+      output_valid <= 1'b0;
       rd_last <= 1'b0;
     end else begin
       if (output_take) begin
-        rd_valid <= prefetch_not_empty | dout_valid;
+        output_valid <= prefetch_not_empty | dout_valid;
         rd_last <= prefetch_not_empty ? prefetch_head[32] : dout_last;
       end
     end
   end
+
+  // no new packet leaves while stopped
+  assign rd_valid = output_valid & (open | ~stop);
 
   always_ff @(posedge clk) begin
     if (output_take) begin
@@ -144,11 +195,16 @@ module packet_reader (
 
   // pointers published to the writer
   assign freed_next = freed_pointer + 10'(sram_enable);
-  assign packet_left = rd_valid & rd_ready & rd_last;
+  assign packet_left = leave & rd_last;
   assign output_desc_next = output_desc + 3'(packet_left);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      freed_pointer <= '0;
+      output_desc <= '0;
+      data_read_gray <= '0;
+      desc_read_gray <= '0;
+    end else if (flush) begin
       freed_pointer <= '0;
       output_desc <= '0;
       data_read_gray <= '0;
@@ -161,6 +217,6 @@ module packet_reader (
     end
   end
 
-  assign busy = packet_visible | sram_enable | sram_valid | dout_valid | prefetch_not_empty | rd_valid;
+  assign busy = packet_visible | sram_enable | sram_valid | dout_valid | prefetch_not_empty | output_valid;
 
 endmodule

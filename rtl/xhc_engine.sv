@@ -643,6 +643,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] link_out_data;
   logic [NUM_PORTS-1:0] link_out_last;
   logic [NUM_PORTS-1:0][31:0] link_out_desc;
+  logic [NUM_PORTS-1:0] link_out_first;
   logic [NUM_PORTS-1:0] usb_in_valid;
   logic [NUM_PORTS-1:0] usb_in_ready;
   logic [NUM_PORTS-1:0][31:0] usb_in_data;
@@ -683,6 +684,8 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (out_wr_valid[p]),
       .wr_ready     (out_wr_ready[p]),
@@ -693,7 +696,8 @@ module xhc_engine
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
       .rd_last      (link_out_last[p]),
-      .rd_desc      (link_out_desc[p])
+      .rd_desc      (link_out_desc[p]),
+      .rd_first     (link_out_first[p])
     );
 
     packet_buffer #(
@@ -703,6 +707,8 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (link_in_valid[p]),
       .wr_ready     (link_in_ready[p]),
@@ -713,7 +719,8 @@ module xhc_engine
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
       .rd_last      (in_rd_last[p]),
-      .rd_desc      (in_rd_desc[p])
+      .rd_desc      (in_rd_desc[p]),
+      .rd_first     ()
     );
 
     link_port u_link_port (
@@ -735,6 +742,7 @@ module xhc_engine
       .out_rd_data    (link_out_data[p]),
       .out_rd_last    (link_out_last[p]),
       .out_rd_desc    (link_out_desc[p]),
+      .out_rd_first   (link_out_first[p]),
       .usb_out_valid  (usb_out_valid[p]),
       .usb_out_ready  (usb_out_ready[p]),
       .usb_out_data   (usb_out_data[p]),

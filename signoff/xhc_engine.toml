@@ -66,6 +66,11 @@ from = ["g_port[*].u_in_buffer.u_reader.data_read_gray", "g_port[*].u_in_buffer.
 reason = "Gray-coded pointers of the packet buffers' data and descriptor FIFOs, through two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_out_buffer.g_core_writes.link_cleared"]
+reason = "level from an OUT buffer's link side that it has cleared after a reset, through a two-stage synchronizer into the core side's reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_port[*].u_out_buffer.u_writer.desc_entries", "g_port[*].u_in_buffer.u_writer.desc_entries"]
 reason = "descriptor FIFO words, read only once the synchronized write pointer shows them written"
