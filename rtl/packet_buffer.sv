@@ -207,7 +207,9 @@ module packet_buffer #(
   );
 
   // read side
-  packet_reader u_reader (
+  packet_reader #(
+    .STOPS  (CORE_WRITES)
+  ) u_reader (
     .clk              (read_clk),
     .rst_n            (read_rst_n),
     .stop_request     (stop_request),

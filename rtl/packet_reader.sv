@@ -4,8 +4,10 @@
 // The descriptor stays in place until the packet's last word has left, and is
 // shown with every word. On a stop request the reader starts no new packet: it
 // lets the packet that has begun to leave finish, then clears itself and stays
-// clear while the request lasts.
-module packet_reader (
+// clear while the request lasts. Only a reader built with STOPS has this.
+module packet_reader #(
+  parameter int STOPS = 0
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             stop_request,
@@ -80,14 +82,19 @@ module packet_reader (
   assign flush = stop & ~open_next;
   assign stop_issue = open & (issue_desc == output_desc);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open <= 1'b0;
-      draining <= 1'b0;
-    end else begin
-      open <= open_next;
-      draining <= stop & open_next;
+  if (STOPS != 0) begin : g_stops
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open <= 1'b0;
+        draining <= 1'b0;
+      end else begin
+        open <= open_next;
+        draining <= stop & open_next;
+      end
     end
+  end else begin : g_runs
+    assign open = 1'b0;
+    assign draining = 1'b0;
   end
 
   assign rd_first = ~open;
