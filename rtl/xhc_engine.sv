@@ -119,7 +119,7 @@ module xhc_engine
   // resets
   logic core_reset_n;
   logic lite_reset_n;
-  logic bridge_reset_n;
+  logic link_reset_n;
   logic buffer_core_reset_n;
   logic buffer_link_reset_n;
   logic link_seen_reset_n;
@@ -141,11 +141,12 @@ module xhc_engine
     .rst_out_n  (lite_reset_n)
   );
 
-  reset_sync u_bridge_reset (
-    .clk        (core_clk),
-    .rst_in_n   (bridge_rst_n),
+  // The link's own reset keeps the link ports' packet state across a core reset.
+  reset_sync u_link_reset (
+    .clk        (link_clk),
+    .rst_in_n   (link_rst_n),
     .test_mode  (test_mode),
-    .rst_out_n  (bridge_reset_n)
+    .rst_out_n  (link_reset_n)
   );
 
   // Either domain's reset clears every packet buffer from both sides, so the
@@ -642,6 +643,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] link_out_data;
   logic [NUM_PORTS-1:0] link_out_last;
   logic [NUM_PORTS-1:0][31:0] link_out_desc;
+  logic [NUM_PORTS-1:0] link_out_first;
   logic [NUM_PORTS-1:0] usb_in_valid;
   logic [NUM_PORTS-1:0] usb_in_ready;
   logic [NUM_PORTS-1:0][31:0] usb_in_data;
@@ -682,6 +684,8 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (out_wr_valid[p]),
       .wr_ready     (out_wr_ready[p]),
@@ -692,7 +696,8 @@ module xhc_engine
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
       .rd_last      (link_out_last[p]),
-      .rd_desc      (link_out_desc[p])
+      .rd_desc      (link_out_desc[p]),
+      .rd_first     (link_out_first[p])
     );
 
     packet_buffer #(
@@ -702,6 +707,8 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (link_in_valid[p]),
       .wr_ready     (link_in_ready[p]),
@@ -712,12 +719,14 @@ module xhc_engine
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
       .rd_last      (in_rd_last[p]),
-      .rd_desc      (in_rd_desc[p])
+      .rd_desc      (in_rd_desc[p]),
+      .rd_first     ()
     );
 
     link_port u_link_port (
       .clk            (link_clk),
       .rst_n          (buffer_link_reset_n),
+      .link_rst_n     (link_reset_n),
       .usb_in_valid   (usb_in_valid[p]),
       .usb_in_ready   (usb_in_ready[p]),
       .usb_in_data    (usb_in_data[p]),
@@ -733,6 +742,7 @@ module xhc_engine
       .out_rd_data    (link_out_data[p]),
       .out_rd_last    (link_out_last[p]),
       .out_rd_desc    (link_out_desc[p]),
+      .out_rd_first   (link_out_first[p]),
       .usb_out_valid  (usb_out_valid[p]),
       .usb_out_ready  (usb_out_ready[p]),
       .usb_out_data   (usb_out_data[p]),
@@ -741,10 +751,10 @@ module xhc_engine
     );
   end
 
-  // bridge pass-through
+  // bridge pass-through, reset synchronously by the bridge
   bridge_pipeline u_bridge_pipeline (
     .clk               (core_clk),
-    .rst_n             (bridge_reset_n),
+    .rst_n             (bridge_rst_n),
     .west_wr_data      (bridge_w_wr_data),
     .west_wr_strb      (bridge_w_wr_strb),
     .west_wr_tag       (bridge_w_wr_tag),

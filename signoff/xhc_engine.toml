@@ -66,6 +66,11 @@ from = ["g_port[*].u_in_buffer.u_reader.data_read_gray", "g_port[*].u_in_buffer.
 reason = "Gray-coded pointers of the packet buffers' data and descriptor FIFOs, through two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_out_buffer.g_core_writes.link_cleared"]
+reason = "level from an OUT buffer's link side that it has cleared after a reset, through a two-stage synchronizer into the core side's reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_port[*].u_out_buffer.u_writer.desc_entries", "g_port[*].u_in_buffer.u_writer.desc_entries"]
 reason = "descriptor FIFO words, read only once the synchronized write pointer shows them written"
@@ -79,8 +84,8 @@ reason = "core reset, released through its own synchronizer and, joined with the
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n"]
-to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_link_status_reset.stage1", "u_link_status_reset.stage2"]
-reason = "link reset, released through the buffers' synchronizers in both domains and the status bit's synchronizer on core_clk"
+to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_link_status_reset.stage1", "u_link_status_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
+reason = "link reset, released through the buffers' synchronizers in both domains, the status bit's synchronizer on core_clk and the link domain's own synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -88,17 +93,11 @@ from = ["lite_rst_n"]
 to = ["u_lite_reset.stage1", "u_lite_reset.stage2"]
 reason = "AXI4-Lite reset, released through its synchronizer on lite_clk"
 
-[[crossing]]
-scheme = "reset"
-from = ["bridge_rst_n"]
-to = ["u_bridge_reset.stage1", "u_bridge_reset.stage2"]
-reason = "the bridge's own reset, released through its synchronizer on core_clk"
-
 # Fixed fields of the interfaces
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp", "usb*_out_desc[18]", "usb*_out_desc[19]", "usb*_out_desc[20]", "usb*_out_desc[21]", "usb*_out_desc[22]", "usb*_out_desc[23]", "usb*_out_desc[24]", "usb*_out_desc[25]", "usb*_out_desc[26]", "usb*_out_desc[27]", "usb*_out_desc[28]", "usb*_out_desc[29]", "usb*_out_desc[30]", "usb*_out_desc[31]"]
-reason = "every AXI4-Lite response is OKAY, and descriptor bits 31:18 are zero by the interface specification"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "usb*_out_desc[18]", "usb*_out_desc[19]", "usb*_out_desc[20]", "usb*_out_desc[21]", "usb*_out_desc[22]", "usb*_out_desc[23]", "usb*_out_desc[24]", "usb*_out_desc[25]", "usb*_out_desc[26]", "usb*_out_desc[27]", "usb*_out_desc[28]", "usb*_out_desc[29]", "usb*_out_desc[30]", "usb*_out_desc[31]"]
+reason = "an AXI4-Lite response is OKAY or SLVERR, never EXOKAY or DECERR, and descriptor bits 31:18 are zero by the interface specification"
 
 [[allow]]
 what = "unread_input"
