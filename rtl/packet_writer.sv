@@ -10,6 +10,7 @@ module packet_writer (
   input  logic [31:0]         wr_data,
   input  logic                wr_last,
   input  logic [17:0]         wr_desc,
+  output logic [9:0]          free_words,
   output logic                sram_enable,
   output logic [8:0]          sram_addr,
   output logic [31:0]         sram_data,
@@ -52,6 +53,10 @@ module packet_writer (
   assign desc_read = gray_to_binary_3(desc_read_gray);
   assign words_used = write_next - data_read;
   assign descs_used = desc_next - desc_read;
+
+  // Free words for the OUT engine's reservation. The count comes from registers
+  // only, because it is sampled on the ungated clock while this side may sleep.
+  assign free_words = (data_read - write_pointer) ^ 10'h200;
 
   // pointers and ready
   always_ff @(posedge clk or negedge rst_n) begin

@@ -573,6 +573,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
+  logic [NUM_PORTS-1:0][9:0] out_free;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -688,6 +689,7 @@ module xhc_engine
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
       .wr_desc      (out_wr_desc[p]),
+      .wr_free      (out_free[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
@@ -708,6 +710,7 @@ module xhc_engine
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
       .wr_desc      (link_in_desc[p]),
+      .wr_free      (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
