@@ -71,6 +71,8 @@ module axi_manager
   output logic [127:0]             dr_rdata,
   output logic [1:0]               dr_rresp,
   output logic                     dr_rlast,
+  input  logic [NUM_PORTS-1:0]     dr_rroom_one,
+  input  logic [NUM_PORTS-1:0]     dr_rroom_two,
   input  logic                     dw_awvalid,
   output logic                     dw_awready,
   input  logic [3:0]               dw_awid,
@@ -113,6 +115,10 @@ module axi_manager
   logic [$clog2(FETCH_DEPTH+1)-1:0] fetch_count;
 
   // read data
+  logic r_held;
+  logic [NUM_PORTS-1:0] r_port_beat;
+  logic [NUM_PORTS-1:0] r_blocked;
+  logic r_room;
   logic r_valid;
   logic [3:0] r_id;
   logic [127:0] r_data;
@@ -219,7 +225,22 @@ module axi_manager
     .count      (fetch_count)
   );
 
-  // R input register, ready from reset release on
+  // RREADY pacing. RREADY is a register, so it is decided for the beat shown
+  // in the next cycle, and the mover's beats taken this cycle and in the R
+  // register still have to land. A beat held at the port keeps its ID, so only
+  // its own staging is asked; after a beat is taken the next one may be for
+  // either port, so both are. TRB fills and segment table reads need no room,
+  // but wait behind a held beat.
+  assign r_held = m_axi_rvalid & ~m_axi_rready;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pace
+    assign r_port_beat[p] = m_axi_rvalid & (m_axi_rid == (p[0] ? AXI_ID_READ_PORT1 : AXI_ID_READ_PORT0));
+    assign r_blocked[p] = r_held ? (r_port_beat[p] & ~dr_rroom_one[p]) : (r_port_beat[p] ? ~dr_rroom_two[p] : ~dr_rroom_one[p]);
+  end
+
+  assign r_room = ~|r_blocked;
+
+  // R input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_rready <= 1'b0;
@@ -228,7 +249,7 @@ module axi_manager
       r_resp <= '0;
       r_last <= 1'b0;
     end else begin
-      m_axi_rready <= 1'b1;
+      m_axi_rready <= r_room;
       r_valid <= m_axi_rvalid & m_axi_rready;
       r_id <= m_axi_rid;
       r_resp <= m_axi_rresp;

@@ -34,6 +34,8 @@ module data_mover
   input  logic [127:0]               dr_rdata,
   input  logic [1:0]                 dr_rresp,
   input  logic                       dr_rlast,
+  output logic [NUM_PORTS-1:0]       dr_rroom_one,
+  output logic [NUM_PORTS-1:0]       dr_rroom_two,
   output logic                       dw_awvalid,
   input  logic                       dw_awready,
   output logic [3:0]                 dw_awid,
@@ -52,6 +54,7 @@ module data_mover
   output logic [NUM_PORTS-1:0][31:0] out_wr_data,
   output logic [NUM_PORTS-1:0]       out_wr_last,
   output logic [NUM_PORTS-1:0][31:0] out_wr_desc,
+  input  logic [NUM_PORTS-1:0][9:0]  out_free,
   input  logic [NUM_PORTS-1:0]       in_rd_valid,
   output logic [NUM_PORTS-1:0]       in_rd_ready,
   input  logic [NUM_PORTS-1:0][31:0] in_rd_data,
@@ -225,6 +228,9 @@ module data_mover
       .packet_sent_length  (packet_sent_length[p]),
       .packet_error        (packet_error[p]),
       .request_issued      (request_issued[p]),
+      .buffer_free         (out_free[p]),
+      .r_room_one          (dr_rroom_one[p]),
+      .r_room_two          (dr_rroom_two[p]),
       .ar_valid            (ar_valid[p]),
       .ar_ready            (ar_ready[p]),
       .ar_addr             (ar_addr[p]),
@@ -291,7 +297,7 @@ module data_mover
     end
   end
 
-  // R beats by ID, taken in every cycle
+  // R beats by ID, paced by the AXI manager to the stagings' room
   assign r_valid[0] = dr_rvalid & (dr_rid == AXI_ID_READ_PORT0);
   assign r_valid[1] = dr_rvalid & (dr_rid == AXI_ID_READ_PORT1);
 

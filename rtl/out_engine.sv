@@ -3,6 +3,8 @@
 // line into the read staging, then unpacks the staged beats into 32-bit words,
 // shifts them to the packet's byte alignment and writes them to the port's OUT
 // buffer with the descriptor. IN requests enter the same buffer between packets.
+// A burst is issued only against room reserved in the OUT buffer, so the reads
+// in flight are bounded by the buffer and the staging only converts widths.
 module out_engine
   import xhc_pkg::*;
 #(
@@ -21,6 +23,9 @@ module out_engine
   output logic [10:0]              packet_sent_length,
   output logic [WALKERS-1:0]       packet_error,
   output logic [WALKERS-1:0]       request_issued,
+  input  logic [9:0]               buffer_free,
+  output logic                     r_room_one,
+  output logic                     r_room_two,
   output logic                     ar_valid,
   input  logic                     ar_ready,
   output logic [63:4]              ar_addr,
@@ -38,14 +43,23 @@ module out_engine
   localparam int CHANNEL_BITS = $clog2(WALKERS);
   localparam int QUEUE_DEPTH = 2;
 
-  // Staging depth. A line request waits for 4 free slots. From the cycle a slot
-  // frees, the request reaches m_axi_ar through the manager's register, its AR
-  // handshake follows a cycle later, the first beat 16 cycles after that, and
-  // the manager's R register and the staging write add 2: 19 cycles. A staged
-  // beat lasts 4 cycles at one word a cycle, so (DEPTH - 4) x 4 must cover the
-  // 19 cycles and the other port's line ahead of ours on R (4 cycles), which
-  // gives DEPTH = 10 with a cycle to spare.
-  localparam int STAGING_DEPTH = 10;
+  // Reads in flight. The fabric's first beat comes 120 cycles after the AR
+  // handshake. A word's room is back in room_words 2 cycles after the word is
+  // written, a request can reach the AR handshake 2 cycles later, and the first
+  // word of its answer is written 4 cycles after the fabric's first beat, so
+  // room is reused after about 128 cycles. At one word a cycle a stream must
+  // keep about 128 words (512 bytes) reserved. Of the buffer's 512 words, the
+  // 1024-byte packet being written and the rest of the one being sent hold
+  // about 256, which leaves twice the room needed.
+  //
+  // Staging depth. The two ports' requests alternate only while both have one,
+  // so a port's line can wait on R behind two lines of the other port. The
+  // first passes in 4 cycles, the second only as fast as its staging empties,
+  // 16 cycles. With 3 more cycles from the port through the R register to the
+  // first word, a staging must hold 23 cycles of words, which is 6 beats at 4
+  // cycles each. RREADY is decided a cycle ahead, so a staging also counts the
+  // beat in the R register and the one being taken, and still fills to all 6.
+  localparam int STAGING_DEPTH = 6;
 
   typedef struct packed {
     logic [CHANNEL_BITS-1:0] channel;
@@ -72,6 +86,8 @@ module out_engine
   logic [10:0] gen_left;
   logic [6:0] burst_take;
   logic [1:0] burst_len;
+  logic [4:0] burst_words;
+  logic [1:0] gen_phase;
   logic [WALKERS-1:0] packet_grant;
   logic [CHANNEL_BITS-1:0] packet_index;
   logic [5:0] packet_endpoint;
@@ -82,9 +98,19 @@ module out_engine
   logic ends_in_line;
   logic [6:0] take;
   logic [1:0] last_beat;
-  logic [4:0] free_beats;
+  logic [4:0] line_words;
+  logic [4:0] left_words;
   logic burst_issue;
   logic [2:0] burst_beats;
+
+  // OUT buffer reservation
+  logic [9:0] free_seen;
+  logic [9:0] reserved;
+  logic [9:0] reserved_kept;
+  logic [9:0] reserved_added;
+  logic [10:0] room_words;
+  logic word_written;
+  logic word_released;
 
   // packet queue
   packet_t new_packet;
@@ -185,9 +211,16 @@ module out_engine
   assign last_beat = ends_in_line ? 2'((gen_addr[5:0] + gen_left[5:0] - 6'd1) >> 4) : 2'd3;
   assign burst_beats = 3'(burst_len) + 3'd1;
 
-  // The request is shown straight from the generator once the staging has room
-  // for it; room only grows while it waits, so it stays up until taken.
-  assign ar_valid = (gen_state == GEN_ISSUE) & (free_beats >= 5'(burst_beats));
+  // Words a burst reserves: those of the packet's output words whose first byte
+  // it reads. The first burst starts at the packet's first byte, so its phase is
+  // 0, and every later one starts on a line, phase bytes ahead of the next word.
+  // The sum over a packet is its output word count.
+  assign line_words = 5'((8'd67 - 8'(gen_addr[5:0]) - 8'(gen_phase)) >> 2);
+  assign left_words = 5'((8'(gen_left[6:0]) + 8'd3 - 8'(gen_phase)) >> 2);
+
+  // The request is shown straight from the generator once the OUT buffer has
+  // room for its words.
+  assign ar_valid = (gen_state == GEN_ISSUE) & ~room_words[10] & (room_words[9:0] >= 10'(burst_words));
   assign ar_addr = gen_addr[63:4];
   assign ar_len = burst_len;
   assign burst_issue = ar_valid & ar_ready;
@@ -201,6 +234,8 @@ module out_engine
       gen_left <= '0;
       burst_take <= '0;
       burst_len <= '0;
+      burst_words <= '0;
+      gen_phase <= '0;
     end else begin
       if (abort && !ar_valid) begin
         gen_state <= GEN_IDLE;
@@ -212,6 +247,7 @@ module out_engine
               gen_endpoint <= packet_endpoint;
               gen_addr <= packet_addr;
               gen_left <= packet_bytes;
+              gen_phase <= '0;
               gen_state <= GEN_PUSH;
             end
           end
@@ -221,12 +257,15 @@ module out_engine
           GEN_CALC: begin
             burst_take <= take;
             burst_len <= last_beat - gen_addr[5:4];
+            burst_words <= ends_in_line ? left_words : line_words;
             gen_state <= GEN_ISSUE;
           end
           default: begin
             if (burst_issue) begin
               gen_addr <= {gen_addr[63:6] + 58'd1, 6'd0};
               gen_left <= gen_left - 11'(burst_take);
+              // the packet's shift once its first burst is out
+              gen_phase <= gen_phase | gen_addr[1:0];
               gen_state <= (gen_left == 11'(burst_take) || abort) ? GEN_IDLE : GEN_CALC;
             end
           end
@@ -262,6 +301,34 @@ module out_engine
     .count      (queue_count)
   );
 
+  // Reservation. A word written to the buffer lowers the free count a cycle
+  // after its handshake, as seen here through free_seen, so its reservation is
+  // released a cycle late as well and the room never counts a word twice.
+  // Words of IN requests and empty packets are not reserved, so the room can
+  // go negative for a while.
+  assign word_written = out_wr_valid & out_wr_ready & ~out_request & (out_wr_desc[10:0] != '0);
+  assign reserved_kept = reserved - 10'(word_released);
+  assign reserved_added = reserved_kept + 10'(burst_words);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_seen <= '0;
+      reserved <= '0;
+      word_released <= 1'b0;
+      room_words <= '0;
+    end else begin
+      free_seen <= buffer_free;
+      room_words <= {1'b0, free_seen} - {1'b0, reserved};
+      if (abort) begin
+        reserved <= '0;
+        word_released <= 1'b0;
+      end else begin
+        reserved <= burst_issue ? reserved_added : reserved_kept;
+        word_released <= word_written;
+      end
+    end
+  end
+
   // staging
   read_staging #(
     .DEPTH  (STAGING_DEPTH)
@@ -269,9 +336,10 @@ module out_engine
     .clk            (clk),
     .rst_n          (rst_n),
     .abort          (abort),
-    .reserve        (burst_issue),
-    .reserve_beats  (burst_beats),
-    .free_beats     (free_beats),
+    .request        (burst_issue),
+    .request_beats  (burst_beats),
+    .room_one       (r_room_one),
+    .room_two       (r_room_two),
     .beat_valid     (r_valid),
     .beat_data      (r_data),
     .beat_error     (r_error),

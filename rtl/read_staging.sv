@@ -1,16 +1,18 @@
 // Read staging of one OUT stream: R beats in, 32-bit words out of the head beat.
-// Room is reserved when a burst is requested, so a burst never finds the staging
-// full. After a link reset the stored beats are discarded and the beats still in
-// flight are dropped as they arrive.
+// The staging only bridges the 128-bit beats to the word stream, so it holds a
+// few beats and tells the AXI manager whether one or two more beats fit. After
+// a link reset the stored beats are discarded and the beats still due for
+// earlier requests are dropped as they arrive.
 module read_staging #(
-  parameter int DEPTH = 10
+  parameter int DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         abort,
-  input  logic         reserve,
-  input  logic [2:0]   reserve_beats,
-  output logic [4:0]   free_beats,
+  input  logic         request,
+  input  logic [2:0]   request_beats,
+  output logic         room_one,
+  output logic         room_two,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic         beat_error,
@@ -21,42 +23,61 @@ module read_staging #(
   output logic         head_error
 );
 
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
   logic [127:0] beats [DEPTH];
   logic [DEPTH-1:0] errors;
   logic [DEPTH-1:0] read_select;
   logic [DEPTH-1:0] write_select;
-  logic [4:0] stored;
-  logic [4:0] dropping;
+  logic [COUNT_BITS-1:0] stored;
+  logic [7:0] outstanding;
+  logic [7:0] outstanding_kept;
+  logic [7:0] outstanding_added;
+  logic [7:0] outstanding_next;
+  logic [7:0] dropping;
   logic dropping_any;
   logic drop;
   logic write;
-  logic [4:0] in_flight;
-  logic [4:0] dropping_next;
+  logic [COUNT_BITS:0] level;
   logic [127:0] head_beat;
 
   assign drop = beat_valid & (abort | dropping_any);
   assign write = beat_valid & ~drop;
 
-  // A request taken during a link reset still has its beats due.
-  assign in_flight = 5'(DEPTH) - free_beats + (reserve ? 5'(reserve_beats) : 5'd0) - stored - 5'(beat_valid);
-  assign dropping_next = abort ? in_flight : dropping - 5'(drop);
+  // Beats requested and not yet arrived. A request taken during a link reset
+  // still has its beats due, so the count at the end of the reset is dropped.
+  // The OUT buffer's 512 words bound it to 128 beats of whole lines plus the
+  // partial lines at the ends of the few packets queued, well inside 8 bits.
+  assign outstanding_kept = outstanding - 8'(beat_valid);
+  assign outstanding_added = outstanding_kept + 8'(request_beats);
+  assign outstanding_next = request ? outstanding_added : outstanding_kept;
+
+  // room beyond the stored beats and the one arriving
+  assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid);
+  assign room_one = (level <= (COUNT_BITS + 1)'(DEPTH - 1));
+  assign room_two = (level <= (COUNT_BITS + 1)'(DEPTH - 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= DEPTH'(1);
       write_select <= DEPTH'(1);
       stored <= '0;
-      free_beats <= 5'(DEPTH);
+      outstanding <= '0;
       dropping <= '0;
       dropping_any <= 1'b0;
     end else begin
-      dropping <= dropping_next;
-      dropping_any <= (dropping_next != '0);
+      outstanding <= outstanding_next;
+      if (abort) begin
+        dropping <= outstanding_next;
+        dropping_any <= (outstanding_next != '0);
+      end else begin
+        dropping <= dropping - 8'(drop);
+        dropping_any <= (dropping != 8'(drop));
+      end
       if (abort) begin
         read_select <= DEPTH'(1);
         write_select <= DEPTH'(1);
         stored <= '0;
-        free_beats <= 5'(DEPTH) - in_flight;
       end else begin
         if (write) begin
           write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -64,8 +85,7 @@ module read_staging #(
         if (pop) begin
           read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         end
-        stored <= stored + 5'(write) - 5'(pop);
-        free_beats <= free_beats - (reserve ? 5'(reserve_beats) : 5'd0) + 5'(pop) + 5'(drop);
+        stored <= stored + COUNT_BITS'(write) - COUNT_BITS'(pop);
       end
     end
   end

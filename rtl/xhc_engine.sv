@@ -472,6 +472,8 @@ module xhc_engine
   logic [127:0] dr_rdata;
   logic [1:0] dr_rresp;
   logic dr_rlast;
+  logic [NUM_PORTS-1:0] dr_rroom_one;
+  logic [NUM_PORTS-1:0] dr_rroom_two;
   logic dw_awvalid;
   logic dw_awready;
   logic [3:0] dw_awid;
@@ -552,6 +554,8 @@ module xhc_engine
     .dr_rdata        (dr_rdata),
     .dr_rresp        (dr_rresp),
     .dr_rlast        (dr_rlast),
+    .dr_rroom_one    (dr_rroom_one),
+    .dr_rroom_two    (dr_rroom_two),
     .dw_awvalid      (dw_awvalid),
     .dw_awready      (dw_awready),
     .dw_awid         (dw_awid),
@@ -607,6 +611,8 @@ module xhc_engine
     .dr_rdata          (dr_rdata),
     .dr_rresp          (dr_rresp),
     .dr_rlast          (dr_rlast),
+    .dr_rroom_one      (dr_rroom_one),
+    .dr_rroom_two      (dr_rroom_two),
     .dw_awvalid        (dw_awvalid),
     .dw_awready        (dw_awready),
     .dw_awid           (dw_awid),
@@ -625,6 +631,7 @@ module xhc_engine
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
     .out_wr_desc       (out_wr_desc),
+    .out_free          (out_free),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
