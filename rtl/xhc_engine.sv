@@ -473,6 +473,8 @@ module xhc_engine
   logic [127:0] dr_rdata;
   logic [1:0] dr_rresp;
   logic dr_rlast;
+  logic [NUM_PORTS-1:0] dr_rroom_one;
+  logic [NUM_PORTS-1:0] dr_rroom_two;
   logic dw_awvalid;
   logic dw_awready;
   logic [3:0] dw_awid;
@@ -553,6 +555,8 @@ module xhc_engine
     .dr_rdata        (dr_rdata),
     .dr_rresp        (dr_rresp),
     .dr_rlast        (dr_rlast),
+    .dr_rroom_one    (dr_rroom_one),
+    .dr_rroom_two    (dr_rroom_two),
     .dw_awvalid      (dw_awvalid),
     .dw_awready      (dw_awready),
     .dw_awid         (dw_awid),
@@ -574,6 +578,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
+  logic [NUM_PORTS-1:0][9:0] out_free;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -607,6 +612,8 @@ module xhc_engine
     .dr_rdata          (dr_rdata),
     .dr_rresp          (dr_rresp),
     .dr_rlast          (dr_rlast),
+    .dr_rroom_one      (dr_rroom_one),
+    .dr_rroom_two      (dr_rroom_two),
     .dw_awvalid        (dw_awvalid),
     .dw_awready        (dw_awready),
     .dw_awid           (dw_awid),
@@ -625,6 +632,7 @@ module xhc_engine
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
     .out_wr_desc       (out_wr_desc),
+    .out_free          (out_free),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
@@ -692,6 +700,7 @@ module xhc_engine
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
       .wr_desc      (out_wr_desc[p]),
+      .wr_free      (out_free[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
@@ -715,6 +724,7 @@ module xhc_engine
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
       .wr_desc      (link_in_desc[p]),
+      .wr_free      (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
