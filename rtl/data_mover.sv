@@ -20,10 +20,22 @@ module data_mover
   input  logic [WALKERS-1:0][5:0]    move_endpoint,
   input  logic [WALKERS-1:0][63:0]   move_addr,
   input  logic [WALKERS-1:0][16:0]   move_length,
+  input  logic [WALKERS-1:0]         move_resume,
+  input  move_progress_t [WALKERS-1:0] move_progress,
+  input  logic [WALKERS-1:0]         move_lost,
+  input  logic [WALKERS-1:0]         move_park,
+  input  logic [WALKERS-1:0]         move_hold,
+  output logic [WALKERS-1:0]         move_stalled,
   output logic [WALKERS-1:0]         move_done,
   output logic [WALKERS-1:0][16:0]   move_done_length,
   output logic [WALKERS-1:0]         move_done_short,
   output logic [WALKERS-1:0]         move_done_error,
+  output logic [WALKERS-1:0]         move_done_parked,
+  output move_progress_t [WALKERS-1:0] move_done_progress,
+  input  logic [NUM_ENDPOINTS-1:0]   parked,
+  output logic                       link_down,
+  output logic [NUM_PORTS-1:0]       wake_valid,
+  output logic [NUM_PORTS-1:0][5:0]  wake_endpoint,
   output logic                       dr_arvalid,
   input  logic                       dr_arready,
   output logic [3:0]                 dr_arid,
@@ -76,6 +88,7 @@ module data_mover
   logic [WALKERS-1:0] answer_open;
   logic [WALKERS-1:0][10:0] answer_length;
   logic [WALKERS-1:0] answer_ignored;
+  logic [NUM_PORTS-1:0][WALKERS-1:0] answer_queued;
 
   // events from the port engines
   logic [NUM_PORTS-1:0][WALKERS-1:0] packet_issued;
@@ -139,6 +152,7 @@ module data_mover
   );
 
   assign abort = ~link_seen;
+  assign link_down = abort;
 
   // channels
   // A channel is served by its own port's engines only, so the events of the
@@ -175,10 +189,17 @@ module data_mover
       .move_endpoint           (move_endpoint[c]),
       .move_addr               (move_addr[c]),
       .move_length             (move_length[c]),
+      .move_resume             (move_resume[c]),
+      .move_progress           (move_progress[c]),
+      .move_lost               (move_lost[c]),
+      .move_park               (move_park[c]),
+      .move_stalled            (move_stalled[c]),
       .move_done               (move_done[c]),
       .move_done_length        (move_done_length[c]),
       .move_done_short         (move_done_short[c]),
       .move_done_error         (move_done_error[c]),
+      .move_done_parked        (move_done_parked[c]),
+      .progress                (move_done_progress[c]),
       .port                    (channel_port[c]),
       .endpoint                (channel_endpoint[c]),
       .next_addr               (channel_addr[c]),
@@ -192,6 +213,7 @@ module data_mover
       .packet_sent             (packet_sent[0][c] | packet_sent[1][c]),
       .packet_error            (packet_error[0][c] | packet_error[1][c]),
       .request_issued          (request_issued[0][c] | request_issued[1][c]),
+      .answer_queued           (answer_queued[0][c] | answer_queued[1][c]),
       .answer_matched          (answer_matched[0][c] | answer_matched[1][c]),
       .answer_short            ((answer_matched[0][c] & answer_short[0]) | (answer_matched[1][c] & answer_short[1])),
       .matched_length          (matched_length),
@@ -251,6 +273,12 @@ module data_mover
       .in_rd_last              (in_rd_last[p]),
       .in_rd_length            (in_rd_desc[p][DESC_LENGTH_LSB +: DESC_LENGTH_BITS]),
       .in_rd_endpoint          (in_rd_desc[p][DESC_ENDPOINT_LSB +: 6]),
+      .parked                  (parked),
+      .hold                    (move_hold),
+      .hold_endpoint           (move_endpoint),
+      .wake_valid              (wake_valid[p]),
+      .wake_endpoint           (wake_endpoint[p]),
+      .answer_queued           (answer_queued[p]),
       .answer_open             (answer_open & on_port),
       .endpoint                (channel_endpoint),
       .next_addr               (channel_addr),

@@ -2,6 +2,9 @@
 // The search for the next endpoint is registered, and the cycle after an
 // assignment discards its result, so no endpoint is ever handed out twice.
 // The walker drops walker_free by the time the next search result is used.
+// A parked endpoint is not held; it becomes pending again when an answer for
+// it reaches the head of its IN buffer, or when the link resets, which loses
+// its answers.
 module doorbell_arbiter
   import xhc_pkg::*;
 #(
@@ -15,9 +18,17 @@ module doorbell_arbiter
   input  logic [WALKERS-1:0]       walker_free,
   output logic [WALKERS-1:0]       assign_valid,
   output logic [5:0]               assign_endpoint,
+  output logic                     assign_parked,
+  output logic                     assign_lost,
   input  logic [WALKERS-1:0]       release_valid,
   input  logic [WALKERS-1:0][5:0]  release_endpoint,
   input  logic [WALKERS-1:0]       release_again,
+  input  logic [WALKERS-1:0]       release_park,
+  input  logic [WALKERS-1:0]       release_lost,
+  input  logic                     link_down,
+  input  logic [NUM_PORTS-1:0]     wake_valid,
+  input  logic [NUM_PORTS-1:0][5:0] wake_endpoint,
+  output logic [NUM_ENDPOINTS-1:0] parked,
   output logic                     others_waiting,
   output logic                     walkers_busy
 );
@@ -39,6 +50,8 @@ module doorbell_arbiter
 
   logic [NUM_ENDPOINTS-1:0] pending_q;
   logic [NUM_ENDPOINTS-1:0] held_q;
+  logic [NUM_ENDPOINTS-1:0] parked_q;
+  logic [NUM_ENDPOINTS-1:0] lost_q;
   logic [5:0]               last_q;
   logic                     choice_valid_q;
   logic [5:0]               choice_q;
@@ -74,6 +87,10 @@ module doorbell_arbiter
   logic [NUM_ENDPOINTS-1:0] rung;
   logic [NUM_ENDPOINTS-1:0] released;
   logic [NUM_ENDPOINTS-1:0] rung_again;
+  logic [NUM_ENDPOINTS-1:0] parking;
+  logic [NUM_ENDPOINTS-1:0] parked_lost;
+  logic [NUM_ENDPOINTS-1:0] woken;
+  logic [NUM_ENDPOINTS-1:0] still_parked;
 
   always_comb begin
     for (int e = 0; e < NUM_ENDPOINTS; e++) begin
@@ -81,24 +98,40 @@ module doorbell_arbiter
       rung[e] = doorbell_valid & (doorbell_endpoint == 6'(e));
       released[e] = 1'b0;
       rung_again[e] = 1'b0;
+      parking[e] = 1'b0;
+      parked_lost[e] = 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         released[e] = released[e] | (release_valid[w] & (release_endpoint[w] == 6'(e)));
         rung_again[e] = rung_again[e] | (release_valid[w] & release_again[w] & (release_endpoint[w] == 6'(e)));
+        parking[e] = parking[e] | (release_valid[w] & release_park[w] & (release_endpoint[w] == 6'(e)));
+        parked_lost[e] = parked_lost[e] | (release_valid[w] & release_park[w] & release_lost[w] &
+                                           (release_endpoint[w] == 6'(e)));
+      end
+      woken[e] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        woken[e] = woken[e] | (wake_valid[p] & (wake_endpoint[p] == 6'(e)));
       end
     end
   end
+
+  // parked endpoints not taken in this cycle
+  assign still_parked = parked_q & ~assigned;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= '0;
       held_q <= '0;
+      parked_q <= '0;
+      lost_q <= '0;
       last_q <= '1;
       choice_valid_q <= 1'b0;
       others_waiting_q <= 1'b0;
       walkers_busy_q <= 1'b0;
     end else begin
-      pending_q <= (pending_q & ~assigned) | rung | rung_again;
+      pending_q <= (pending_q & ~assigned) | rung | rung_again | (still_parked & (woken | {NUM_ENDPOINTS{link_down}}));
       held_q <= (held_q & ~released) | assigned;
+      parked_q <= still_parked | parking;
+      lost_q <= ((lost_q | {NUM_ENDPOINTS{link_down}}) & still_parked) | parked_lost;
       if (assign_now) begin
         last_q <= choice_q;
       end
@@ -114,6 +147,9 @@ module doorbell_arbiter
 
   assign assign_valid = assign_now ? target : '0;
   assign assign_endpoint = choice_q;
+  assign assign_parked = parked_q[choice_q];
+  assign assign_lost = lost_q[choice_q];
+  assign parked = parked_q;
   assign others_waiting = others_waiting_q;
   assign walkers_busy = walkers_busy_q;
 

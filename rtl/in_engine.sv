@@ -3,6 +3,8 @@
 // Its accepted bytes are shifted to the memory alignment, packed into beats with
 // strobes and staged; a write burst closes at the end of each line and at the end
 // of the packet, and is offered for AW only then. Unmatched packets are dropped.
+// A packet for a parked endpoint, or for one whose walker is parking or resuming
+// it, waits at the head of the buffer instead.
 module in_engine
   import xhc_pkg::*;
 #(
@@ -17,6 +19,12 @@ module in_engine
   input  logic                      in_rd_last,
   input  logic [10:0]               in_rd_length,
   input  logic [5:0]                in_rd_endpoint,
+  input  logic [NUM_ENDPOINTS-1:0]  parked,
+  input  logic [WALKERS-1:0]        hold,
+  input  logic [WALKERS-1:0][5:0]   hold_endpoint,
+  output logic                      wake_valid,
+  output logic [5:0]                wake_endpoint,
+  output logic [WALKERS-1:0]        answer_queued,
   input  logic [WALKERS-1:0]        answer_open,
   input  logic [WALKERS-1:0][5:0]   endpoint,
   input  logic [WALKERS-1:0][63:0]  next_addr,
@@ -52,6 +60,18 @@ module in_engine
     logic [1:0]              len;
     logic [CHANNEL_BITS-1:0] channel;
   } burst_t;
+
+  // head gate
+  logic head_first;
+  logic head_seen;
+  logic head_parked;
+  logic head_held;
+  logic [5:0] head_endpoint;
+  logic [WALKERS-1:0] hold_equal;
+  logic gate_open;
+  logic skid_in_ready;
+  logic taken;
+  logic [WALKERS-1:0][1:0] queued;
 
   // input slice
   logic skid_valid;
@@ -136,12 +156,66 @@ module in_engine
   logic [1:0] burst_queue_count;
 
   // Input slice. Each beat's endpoint is compared with the channels' on the
-  // way in. A channel takes no new command while an answer to it is due, so
-  // the result still holds when the beat is matched.
+  // way in. A channel takes no new command while an answer to it is due in the
+  // slice, so the result still holds when the beat is matched.
+  //
+  // Head gate. The first beat of a packet is looked up for a cycle before it
+  // may enter: it waits while its endpoint is parked or held by a walker that
+  // parks or resumes it. The lookup is registered to keep the 64-entry
+  // selection off the buffer's ready, which costs one cycle a packet.
   always_comb begin
     for (int c = 0; c < WALKERS; c++) begin
       endpoint_equal[c] = (endpoint[c] == in_rd_endpoint);
+      hold_equal[c] = hold[c] & (hold_endpoint[c] == in_rd_endpoint);
     end
+  end
+
+  assign gate_open = ~head_first | (head_seen & ~head_parked & ~head_held);
+  assign in_rd_ready = skid_in_ready & gate_open;
+  assign taken = in_rd_valid & in_rd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_first <= 1'b1;
+      head_seen <= 1'b0;
+      head_parked <= 1'b0;
+      head_held <= 1'b0;
+      head_endpoint <= '0;
+    end else if (abort) begin
+      head_first <= 1'b1;
+      head_seen <= 1'b0;
+    end else begin
+      if (taken) begin
+        head_first <= in_rd_last;
+      end
+      head_seen <= in_rd_valid & head_first & ~taken;
+      head_parked <= parked[in_rd_endpoint];
+      head_held <= |hold_equal;
+      head_endpoint <= in_rd_endpoint;
+    end
+  end
+
+  // An answer waiting for its parked endpoint makes the endpoint pending
+  assign wake_valid = head_seen & head_parked;
+  assign wake_endpoint = head_endpoint;
+
+  // First beats in the input slice for each channel's endpoint. Their
+  // endpoints were compared on the way in, and the result must still hold when
+  // they are matched, so a parking channel waits until none is left.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else if (abort) begin
+      queued <= '0;
+    end else begin
+      for (int c = 0; c < WALKERS; c++) begin
+        queued[c] <= queued[c] + {1'b0, taken & head_first & endpoint_equal[c]} - {1'b0, match & skid_equal[c]};
+      end
+    end
+  end
+
+  for (genvar c = 0; c < WALKERS; c++) begin : g_queued
+    assign answer_queued[c] = queued[c] != 2'd0;
   end
 
   skid_buffer #(
@@ -150,8 +224,8 @@ module in_engine
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (abort),
-    .in_valid   (in_rd_valid),
-    .in_ready   (in_rd_ready),
+    .in_valid   (in_rd_valid & gate_open),
+    .in_ready   (skid_in_ready),
     .in_data    ({endpoint_equal, in_rd_length, in_rd_last, in_rd_data}),
     .out_valid  (skid_valid),
     .out_ready  (skid_ready),

@@ -2,6 +2,9 @@
 // answer goes, and the counts of packets, requests, answers and write bursts
 // still open. The command is done when all of them are closed. Events from the
 // port engines arrive registered, one cycle after the engine acted.
+// An IN command can also be parked: it stops requesting, lets every answer
+// already on its way finish, and ends with its progress so that a later
+// command can resume it with the answers still due.
 module mover_channel
   import xhc_pkg::*;
 (
@@ -15,10 +18,17 @@ module mover_channel
   input  logic [5:0]  move_endpoint,
   input  logic [63:0] move_addr,
   input  logic [16:0] move_length,
+  input  logic        move_resume,
+  input  move_progress_t move_progress,
+  input  logic        move_lost,
+  input  logic        move_park,
+  output logic        move_stalled,
   output logic        move_done,
   output logic [16:0] move_done_length,
   output logic        move_done_short,
   output logic        move_done_error,
+  output logic        move_done_parked,
+  output move_progress_t progress,
   output logic        port,
   output logic [5:0]  endpoint,
   output logic [63:0] next_addr,
@@ -32,6 +42,7 @@ module mover_channel
   input  logic        packet_sent,
   input  logic        packet_error,
   input  logic        request_issued,
+  input  logic        answer_queued,
   input  logic        answer_matched,
   input  logic        answer_short,
   input  logic [10:0] matched_length,
@@ -62,6 +73,14 @@ module mover_channel
   logic in_done;
   logic done_now;
   logic [16:0] issue_left;
+  logic [16:0] start_left;
+  logic        start_lost;
+  logic [8:0]  quiet_cycles;
+  logic        waiting_answer;
+  logic        park_seen;
+  logic        park_settled;
+  logic        park_now;
+  logic        parked;
   logic [10:0] moved_step;
   logic [10:0] addr_step;
   logic [11:0] addr_low_sum;
@@ -81,7 +100,7 @@ module mover_channel
   // only when it is the last request and the only one open.
   assign answer_length = (issued_all && (requests == 3'd1)) ? last_request : 11'(MAX_PACKET_BYTES);
   assign packet_wanted = busy & ~is_in & ~abort & ~ended & (~issued_all | zero_pending);
-  assign request_wanted = busy & is_in & ~abort & ~ended & ~issued_all & (requests != 3'd4);
+  assign request_wanted = busy & is_in & ~abort & ~ended & ~issued_all & (requests != 3'd4) & ~move_park;
   assign answer_open = busy & is_in & (requests != '0);
   assign answer_ignored = ended;
 
@@ -89,8 +108,19 @@ module mover_channel
   assign accept = move_valid & ~busy;
   assign out_done = ~is_in & (packets == '0) & (ended | (issued_all & ~zero_pending));
   assign in_done = is_in & (requests == '0) & (answers == '0) & (bursts == '0) & (ended | issued_all);
-  assign done_now = busy & (out_done | in_done) & (moved_step == '0);
+  assign done_now = busy & (out_done | in_done | park_now) & (moved_step == '0);
   assign issue_left = to_issue - 17'(packet_length);
+
+  // Parking. The request is taken two cycles late, so the last request and
+  // the last answer let through the port engine's gate have been counted by
+  // then. It completes once every matched answer is written and answered.
+  assign park_now = park_settled & is_in & (answers == '0) & (bursts == '0) &
+                    ~answer_matched & ~answer_queued & ~abort & ~aborted;
+
+  // A resumed command starts from the saved progress. A link reset since the
+  // park lost the answers still due, so the command ends at once with an error.
+  assign start_left = move_resume ? move_progress.left : move_length;
+  assign start_lost = abort | (move_resume & move_lost);
 
   // Address step. A step is at most 1024 bytes, so only the low 11 bits are
   // added; the upper bits take their increment, made ahead, on a carry.
@@ -125,16 +155,17 @@ module mover_channel
       port <= move_port;
       endpoint <= move_endpoint;
       next_addr <= move_addr;
-      to_issue <= move_length;
-      issued_all <= (move_length == '0);
-      packet_length <= packet_size(move_length);
+      to_issue <= start_left;
+      issued_all <= (start_left == '0);
+      packet_length <= packet_size(start_left);
       last_request <= (move_length[9:0] == '0) ? 11'(MAX_PACKET_BYTES) : {1'b0, move_length[9:0]};
-      moved <= '0;
+      moved <= move_resume ? move_progress.moved : 17'd0;
       moved_step <= '0;
       zero_pending <= ~move_in & (move_length == '0);
-      short_seen <= 1'b0;
-      error_seen <= 1'b0;
-      aborted <= abort;
+      requests <= (move_resume & ~start_lost) ? move_progress.requests : 3'd0;
+      short_seen <= move_resume & move_progress.short_seen;
+      error_seen <= move_resume & move_progress.error_seen;
+      aborted <= start_lost;
     end else if (done_now) begin
       busy <= 1'b0;
     end else begin
@@ -176,18 +207,53 @@ module mover_channel
     end
   end
 
+  // Quiet time: cycles with a request open and no answer taken. It saturates
+  // at 511, which the walker sees a cycle later, after 512 quiet cycles.
+  assign waiting_answer = busy & is_in & (requests != '0) & ~answer_matched;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_cycles <= '0;
+      move_stalled <= 1'b0;
+      park_seen <= 1'b0;
+      park_settled <= 1'b0;
+    end else begin
+      if (!waiting_answer) begin
+        quiet_cycles <= '0;
+      end else if (quiet_cycles != '1) begin
+        quiet_cycles <= quiet_cycles + 9'd1;
+      end
+      move_stalled <= waiting_answer & (quiet_cycles == '1);
+      park_seen <= busy & ~done_now & move_park;
+      park_settled <= busy & ~done_now & park_seen;
+    end
+  end
+
   // Done pulse. The outcome is read from the counts, which hold until the
   // next command is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move_done <= 1'b0;
+      parked <= 1'b0;
     end else begin
       move_done <= done_now;
+      if (accept) begin
+        parked <= 1'b0;
+      end else if (done_now) begin
+        parked <= ~(out_done | in_done);
+      end
     end
   end
 
   assign move_done_length = moved;
   assign move_done_short = short_seen & ~error_seen & ~aborted;
   assign move_done_error = error_seen | aborted;
+  assign move_done_parked = parked;
+
+  assign progress.left = to_issue;
+  assign progress.moved = moved;
+  assign progress.requests = requests;
+  assign progress.short_seen = short_seen;
+  assign progress.error_seen = error_seen;
 
 endmodule

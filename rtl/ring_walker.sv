@@ -3,6 +3,9 @@
 // of four of our own cache lines, at most two fetches in flight, and decode
 // one TRB at a time from the dequeue pointer. Normal TRBs go to our mover
 // channel, and the next TRB is read while the current one moves.
+// An IN TRB whose answers stop coming while other endpoints wait is parked: the
+// channel's progress goes to context word 3 and the endpoint is released. The
+// walker that takes the endpoint again resumes the TRB from that progress.
 module ring_walker
   import xhc_pkg::*;
 #(
@@ -19,9 +22,14 @@ module ring_walker
   output logic        walker_free,
   input  logic        assign_valid,
   input  logic [5:0]  assign_endpoint,
+  input  logic        assign_parked,
+  input  logic        assign_lost,
+  input  logic        link_down,
   output logic        release_valid,
   output logic [5:0]  release_endpoint,
   output logic        release_again,
+  output logic        release_park,
+  output logic        release_lost,
   output logic        ctx_req_valid,
   input  logic        ctx_req_ready,
   output logic        ctx_req_write,
@@ -47,10 +55,18 @@ module ring_walker
   output logic [5:0]  move_endpoint,
   output logic [63:0] move_addr,
   output logic [16:0] move_length,
+  output logic        move_resume,
+  output move_progress_t move_progress,
+  output logic        move_lost,
+  output logic        move_park,
+  output logic        move_hold,
+  input  logic        move_stalled,
   input  logic        move_done,
   input  logic [16:0] move_done_length,
   input  logic        move_done_short,
   input  logic        move_done_error,
+  input  logic        move_done_parked,
+  input  move_progress_t move_done_progress,
   output logic        event_valid,
   input  logic        event_ready,
   output logic [63:0] event_pointer,
@@ -73,6 +89,7 @@ module ring_walker
     POST,
     ADVANCE,
     WRITE_STATE,
+    SAVE_PROGRESS,
     WRITE_DEQUEUE,
     RELEASE
   } state_t;
@@ -95,8 +112,20 @@ module ring_walker
   logic        cycle_state_q;
   logic [63:0] context1_q;
   logic [1:0]  context_sent_q;
-  logic        context_word1_q;
+  logic [1:0]  context_seen_q;
   logic        again_q;
+
+  // parking and resuming
+  logic           resume_q;
+  logic           parking_q;
+  logic           hold_q;
+  logic           lost_q;
+  move_progress_t progress_q;
+  logic           park_start;
+  logic           context_last;
+  logic           context_progress;
+  logic [1:0]     context_word;
+  logic [63:0]    progress_word;
 
   // current TRB
   logic [127:0] trb_q;
@@ -160,7 +189,7 @@ module ring_walker
   // A restart discards the window. Fetches still in flight become stale and
   // their completions are dropped.
   assign restart = ((state_q == DECODE) & trb_cycle_match & trb_is_link) |
-                   ((state_q == CONTEXT) & ctx_rsp_valid & ~context_word1_q);
+                   ((state_q == CONTEXT) & ctx_rsp_valid & (context_seen_q == 2'd0));
   assign restart_line = (state_q == DECODE) ? trb_q[63:6] : ctx_rsp_data[63:6];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -278,6 +307,8 @@ module ring_walker
     end
   end
 
+  // A resumed TRB continues at its buffer pointer plus the bytes already
+  // answered.
   always_ff @(posedge gated_clk) begin
     if (issue_read) begin
       read_index_q <= {LINE_BASE + 7'(read_slot), read_entry};
@@ -285,6 +316,8 @@ module ring_walker
 
     if (trb_rsp_valid) begin
       trb_q <= trb_rsp_data;
+    end else if ((state_q == DECODE) & resume_q) begin
+      trb_q[63:0] <= trb_q[63:0] + 64'(progress_q.moved);
     end
   end
 
@@ -297,25 +330,39 @@ module ring_walker
 
   assign drained = ~fetch_valid_q & (in_flight == 3'd0) & ~read_valid_q & ~read_wait_q;
 
+  // Context reads. A parked endpoint's words are read in the order 0, 3, 1,
+  // so that word 1, which decides whether to go on, always comes last.
+  assign context_last = context_seen_q == {resume_q, ~resume_q};
+  assign context_progress = resume_q & (context_seen_q == 2'd1);
+  assign context_word = (context_sent_q == 2'd0) ? 2'd0 : {resume_q & (context_sent_q == 2'd1), 1'b1};
+
+  // Park when the channel has waited 512 cycles for an answer and another
+  // endpoint waits for a walker.
+  assign park_start = (state_q == MOVING) & ~move_done & ~parking_q & move_stalled & others_waiting;
+
   // walk
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       context_sent_q <= '0;
-      context_word1_q <= 1'b0;
+      context_seen_q <= '0;
       again_q <= 1'b0;
       skip_q <= 1'b0;
       td_end_q <= 1'b0;
       halt_q <= 1'b0;
+      resume_q <= 1'b0;
+      parking_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
           if (assign_valid) begin
             context_sent_q <= '0;
-            context_word1_q <= 1'b0;
+            context_seen_q <= '0;
             again_q <= 1'b0;
             skip_q <= 1'b0;
             halt_q <= 1'b0;
+            resume_q <= assign_parked;
+            parking_q <= 1'b0;
             state_q <= CONTEXT;
           end
         end
@@ -325,10 +372,10 @@ module ring_walker
             context_sent_q <= context_sent_q + 2'd1;
           end
           if (ctx_rsp_valid) begin
-            context_word1_q <= 1'b1;
-            if (context_word1_q & (ctx_rsp_data[1:0] == EP_RUNNING)) begin
+            context_seen_q <= context_seen_q + 2'd1;
+            if (context_last & (ctx_rsp_data[1:0] == EP_RUNNING)) begin
               state_q <= FETCH_TRB;
-            end else if (context_word1_q) begin
+            end else if (context_last) begin
               state_q <= RELEASE;
             end
           end
@@ -362,16 +409,27 @@ module ring_walker
             halt_q <= 1'b1;
             state_q <= POST;
           end
+          // only the TRB under the saved dequeue pointer is resumed
+          if (!(trb_cycle_match & trb_is_normal & ~again_q & ~skip_q)) begin
+            resume_q <= 1'b0;
+          end
         end
 
         MOVE: begin
           if (move_ready) begin
+            resume_q <= 1'b0;
             state_q <= MOVING;
           end
         end
 
         MOVING: begin
-          if (move_done) begin
+          if (park_start) begin
+            parking_q <= 1'b1;
+          end
+          if (move_done & move_done_parked) begin
+            state_q <= SAVE_PROGRESS;
+          end else if (move_done) begin
+            parking_q <= 1'b0;
             td_end_q <= ~chain_q;
             if (move_done_error) begin
               halt_q <= 1'b1;
@@ -414,6 +472,12 @@ module ring_walker
           end
         end
 
+        SAVE_PROGRESS: begin
+          if (ctx_req_ready) begin
+            state_q <= WRITE_DEQUEUE;
+          end
+        end
+
         WRITE_DEQUEUE: begin
           if (ctx_req_ready) begin
             state_q <= RELEASE;
@@ -433,6 +497,33 @@ module ring_walker
     end
   end
 
+  // While a walker parks or resumes its endpoint, answers for the endpoint wait
+  // at the head of the IN buffer. A link reset in that time loses the answers
+  // still due; before the park is complete the channel sees it itself.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+      lost_q <= 1'b0;
+    end else begin
+      if ((state_q == IDLE) & assign_valid) begin
+        hold_q <= assign_parked;
+      end else if (release_valid | ((state_q == MOVE) & move_ready) |
+                   ((state_q == MOVING) & move_done & ~move_done_parked)) begin
+        hold_q <= 1'b0;
+      end else if (park_start) begin
+        hold_q <= 1'b1;
+      end
+
+      if ((state_q == IDLE) & assign_valid) begin
+        lost_q <= assign_lost | link_down;
+      end else if (((state_q == MOVE) & move_ready) | park_start) begin
+        lost_q <= 1'b0;
+      end else if (hold_q & link_down) begin
+        lost_q <= 1'b1;
+      end
+    end
+  end
+
   // endpoint and TRB data
   always_ff @(posedge gated_clk) begin
     if ((state_q == IDLE) & assign_valid) begin
@@ -440,12 +531,22 @@ module ring_walker
     end
 
     if ((state_q == CONTEXT) & ctx_rsp_valid) begin
-      if (context_word1_q) begin
+      if (context_last) begin
         context1_q <= ctx_rsp_data;
+      end else if (context_progress) begin
+        progress_q.requests <= ctx_rsp_data[3:1];
+        progress_q.short_seen <= ctx_rsp_data[4];
+        progress_q.error_seen <= ctx_rsp_data[5];
+        progress_q.moved <= ctx_rsp_data[24:8];
+        progress_q.left <= ctx_rsp_data[48:32];
       end else begin
         dequeue_q <= ctx_rsp_data[63:4];
         cycle_state_q <= ctx_rsp_data[0];
       end
+    end
+
+    if ((state_q == MOVING) & move_done & move_done_parked) begin
+      progress_q <= move_done_progress;
     end
 
     if ((state_q == DECODE) & trb_cycle_match & trb_is_link) begin
@@ -470,7 +571,7 @@ module ring_walker
       context1_q[1:0] <= EP_ERROR;
     end
 
-    if ((state_q == MOVING) & move_done) begin
+    if ((state_q == MOVING) & move_done & ~move_done_parked) begin
       residual_q <= length_q - move_done_length;
       if (move_done_error) begin
         code_q <= CC_TRANSACTION_ERROR;
@@ -489,12 +590,37 @@ module ring_walker
   assign release_valid = (state_q == RELEASE) & drained;
   assign release_endpoint = endpoint_q;
   assign release_again = again_q;
+  assign release_park = parking_q;
+  assign release_lost = lost_q;
 
-  assign ctx_req_valid = ((state_q == CONTEXT) & (context_sent_q != 2'd2)) |
-                         (state_q == WRITE_STATE) | (state_q == WRITE_DEQUEUE);
+  // context word 3 of a parked endpoint
+  assign progress_word = {15'd0, progress_q.left, 7'd0, progress_q.moved, 2'd0,
+                          progress_q.error_seen, progress_q.short_seen, progress_q.requests, 1'b1};
+
+  always_comb begin
+    case (state_q)
+      CONTEXT: begin
+        ctx_req_index = {endpoint_q, context_word};
+        ctx_req_wdata = progress_word;
+      end
+      WRITE_STATE: begin
+        ctx_req_index = {endpoint_q, 2'd1};
+        ctx_req_wdata = context1_q;
+      end
+      SAVE_PROGRESS: begin
+        ctx_req_index = {endpoint_q, 2'd3};
+        ctx_req_wdata = progress_word;
+      end
+      default: begin
+        ctx_req_index = {endpoint_q, 2'd0};
+        ctx_req_wdata = {dequeue_q, 3'b000, cycle_state_q};
+      end
+    endcase
+  end
+
+  assign ctx_req_valid = ((state_q == CONTEXT) & (context_sent_q != {1'b1, resume_q})) |
+                         (state_q == WRITE_STATE) | (state_q == SAVE_PROGRESS) | (state_q == WRITE_DEQUEUE);
   assign ctx_req_write = state_q != CONTEXT;
-  assign ctx_req_index = {endpoint_q, 1'b0, (state_q == CONTEXT) ? context_sent_q[0] : (state_q == WRITE_STATE)};
-  assign ctx_req_wdata = (state_q == WRITE_STATE) ? context1_q : {dequeue_q, 3'b000, cycle_state_q};
 
   assign move_valid = state_q == MOVE;
   assign move_in = context1_q[2];
@@ -502,6 +628,11 @@ module ring_walker
   assign move_endpoint = endpoint_q;
   assign move_addr = trb_q[63:0];
   assign move_length = trb_q[80:64];
+  assign move_resume = resume_q;
+  assign move_progress = progress_q;
+  assign move_lost = lost_q;
+  assign move_park = parking_q;
+  assign move_hold = hold_q;
 
   assign event_valid = state_q == POST;
   assign event_pointer = {dequeue_q, 4'b0000};

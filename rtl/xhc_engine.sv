@@ -250,6 +250,14 @@ module xhc_engine
   logic [WALKERS-1:0][5:0] release_endpoint;
   logic [WALKERS-1:0] release_again;
   logic others_waiting;
+  logic assign_parked;
+  logic assign_lost;
+  logic [WALKERS-1:0] release_park;
+  logic [WALKERS-1:0] release_lost;
+  logic [NUM_ENDPOINTS-1:0] parked;
+  logic link_down;
+  logic [NUM_PORTS-1:0] wake_valid;
+  logic [NUM_PORTS-1:0][5:0] wake_endpoint;
 
   doorbell_arbiter #(
     .WALKERS (WALKERS)
@@ -262,9 +270,17 @@ module xhc_engine
     .walker_free        (walker_free),
     .assign_valid       (assign_valid),
     .assign_endpoint    (assign_endpoint),
+    .assign_parked      (assign_parked),
+    .assign_lost        (assign_lost),
     .release_valid      (release_valid),
     .release_endpoint   (release_endpoint),
     .release_again      (release_again),
+    .release_park       (release_park),
+    .release_lost       (release_lost),
+    .link_down          (link_down),
+    .wake_valid         (wake_valid),
+    .wake_endpoint      (wake_endpoint),
+    .parked             (parked),
     .others_waiting     (others_waiting),
     .walkers_busy       (walkers_busy)
   );
@@ -295,10 +311,18 @@ module xhc_engine
   logic [WALKERS-1:0][5:0] move_endpoint;
   logic [WALKERS-1:0][63:0] move_addr;
   logic [WALKERS-1:0][16:0] move_length;
+  logic [WALKERS-1:0] move_resume;
+  move_progress_t [WALKERS-1:0] move_progress;
+  logic [WALKERS-1:0] move_lost;
+  logic [WALKERS-1:0] move_park;
+  logic [WALKERS-1:0] move_hold;
+  logic [WALKERS-1:0] move_stalled;
   logic [WALKERS-1:0] move_done;
   logic [WALKERS-1:0][16:0] move_done_length;
   logic [WALKERS-1:0] move_done_short;
   logic [WALKERS-1:0] move_done_error;
+  logic [WALKERS-1:0] move_done_parked;
+  move_progress_t [WALKERS-1:0] move_done_progress;
   logic [WALKERS-1:0] event_valid;
   logic [WALKERS-1:0] event_ready;
   logic [WALKERS-1:0][63:0] event_pointer;
@@ -320,9 +344,14 @@ module xhc_engine
       .walker_free        (walker_free[w]),
       .assign_valid       (assign_valid[w]),
       .assign_endpoint    (assign_endpoint),
+      .assign_parked      (assign_parked),
+      .assign_lost        (assign_lost),
+      .link_down          (link_down),
       .release_valid      (release_valid[w]),
       .release_endpoint   (release_endpoint[w]),
       .release_again      (release_again[w]),
+      .release_park       (release_park[w]),
+      .release_lost       (release_lost[w]),
       .ctx_req_valid      (ctx_req_valid[w]),
       .ctx_req_ready      (ctx_req_ready[w]),
       .ctx_req_write      (ctx_req_write[w]),
@@ -348,10 +377,18 @@ module xhc_engine
       .move_endpoint      (move_endpoint[w]),
       .move_addr          (move_addr[w]),
       .move_length        (move_length[w]),
+      .move_resume        (move_resume[w]),
+      .move_progress      (move_progress[w]),
+      .move_lost          (move_lost[w]),
+      .move_park          (move_park[w]),
+      .move_hold          (move_hold[w]),
+      .move_stalled       (move_stalled[w]),
       .move_done          (move_done[w]),
       .move_done_length   (move_done_length[w]),
       .move_done_short    (move_done_short[w]),
       .move_done_error    (move_done_error[w]),
+      .move_done_parked   (move_done_parked[w]),
+      .move_done_progress (move_done_progress[w]),
       .event_valid        (event_valid[w]),
       .event_ready        (event_ready[w]),
       .event_pointer      (event_pointer[w]),
@@ -592,10 +629,22 @@ module xhc_engine
     .move_endpoint     (move_endpoint),
     .move_addr         (move_addr),
     .move_length       (move_length),
+    .move_resume       (move_resume),
+    .move_progress     (move_progress),
+    .move_lost         (move_lost),
+    .move_park         (move_park),
+    .move_hold         (move_hold),
+    .move_stalled      (move_stalled),
     .move_done         (move_done),
     .move_done_length  (move_done_length),
     .move_done_short   (move_done_short),
     .move_done_error   (move_done_error),
+    .move_done_parked  (move_done_parked),
+    .move_done_progress (move_done_progress),
+    .parked            (parked),
+    .link_down         (link_down),
+    .wake_valid        (wake_valid),
+    .wake_endpoint     (wake_endpoint),
     .dr_arvalid        (dr_arvalid),
     .dr_arready        (dr_arready),
     .dr_arid           (dr_arid),

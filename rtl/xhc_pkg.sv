@@ -48,4 +48,14 @@ package xhc_pkg;
   localparam logic [3:0] AXI_ID_WRITE_PORT0 = 4'd4;
   localparam logic [3:0] AXI_ID_WRITE_PORT1 = 4'd5;
 
+  // Progress of an IN TRB inside the engine, saved in context word 3 when its
+  // walker parks the endpoint
+  typedef struct packed {
+    logic [16:0] left;
+    logic [16:0] moved;
+    logic [2:0]  requests;
+    logic        short_seen;
+    logic        error_seen;
+  } move_progress_t;
+
 endpackage
