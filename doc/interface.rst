@@ -242,8 +242,15 @@ reached only through the context window):
    * - 1
      - [1:0] state (0 disabled, 1 running, 2 halted, 3 error), [2] direction
        (1 IN, 0 OUT), [3] port, [5:4] interrupter
-   * - 2, 3
-     - Free for software; the engine never writes them
+   * - 2
+     - Free for software; the engine never writes it
+   * - 3
+     - Progress inside the current IN TRB, written by the engine only when it
+       parks the endpoint: [0] valid (written as 1), [3:1] requests
+       outstanding (0 to 4), [4] a short answer was taken, [5] a write
+       response was not OKAY, [24:8] bytes answered and written so far,
+       [48:32] bytes not yet requested. Other bits are written 0. The engine
+       reads it only for an endpoint that was parked when a walker took it
 
 TRB (16 bytes): bits 63:0 are the data buffer pointer (a link TRB's
 next-segment pointer, 16-byte aligned), bits 80:64 the transfer length in
