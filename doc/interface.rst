@@ -264,8 +264,12 @@ reached only through the context window):
    * - 2
      - Free for software; the engine never writes it
    * - 3
-     - The engine's progress in the current TRB, written only when it parks
-       the endpoint (see Operation) and read back only while it is parked
+     - Progress inside the current IN TRB, written by the engine only when it
+       parks the endpoint: [0] valid (written as 1), [3:1] requests
+       outstanding (0 to 4), [4] a short answer was taken, [5] a write
+       response was not OKAY, [24:8] bytes answered and written so far,
+       [48:32] bytes not yet requested. Other bits are written 0. The engine
+       reads it only for an endpoint that was parked when a walker took it
 
 TRB (16 bytes): bits 63:0 are the data buffer pointer (a link TRB's
 next-segment pointer, 16-byte aligned), bits 80:64 the transfer length in
