@@ -1,4 +1,4 @@
-// Host memory behind the AXI4 manager port, at the fabric latency the engine is sized for
+// Host memory behind the AXI4 manager port, at the fabric read latency the engine is sized for
 module xhc_axi_memory
   import xhc_model_pkg::*;
 (
@@ -36,8 +36,10 @@ module xhc_axi_memory
   input  logic         rready
 );
 
-  localparam int READ_LATENCY = 16;
+  parameter int READ_LATENCY = 120;
   localparam int WRITE_RESPONSE_DELAY = 8;
+
+  int read_latency = READ_LATENCY;
 
   class write_burst;
     int id;
@@ -55,6 +57,8 @@ module xhc_axi_memory
     longint unsigned beat;
     bit last;
     bit error;
+    bit loaded;
+    logic [127:0] data;
   endclass
 
   write_burst aw_queue[$];
@@ -65,6 +69,7 @@ module xhc_axi_memory
   logic early_last[$];
   longint early_cycle[$];
   read_beat read_slots[longint];
+  read_beat r_queue[$];
   longint last_slot[16];
   bit w_open = 0;
   longint last_b_due = 0;
@@ -74,6 +79,19 @@ module xhc_axi_memory
   logic [81:0] aw_held = '0;
   logic ar_waiting = 0;
   logic [81:0] ar_held = '0;
+  logic w_waiting = 0;
+  logic [144:0] w_held = '0;
+
+  // A test may hold WREADY low once a write burst is open, and keep it low until it clears both bits
+  bit w_hold_request = 0;
+  bit w_hold = 0;
+  longint w_hold_cycle = 0;
+
+  // data reads accepted and not yet finished, and the last R beat taken
+  int data_reads_open = 0;
+  longint r_taken = 0;
+  int r_taken_id = 0;
+  longint unsigned r_taken_addr = 0;
 
   xhc_random rng = null;
 
@@ -83,6 +101,7 @@ module xhc_axi_memory
   longint writes = 0;
 
   initial begin
+    void'($value$plusargs("read_latency=%d", read_latency));
     foreach (last_slot[k]) last_slot[k] = 0;
     awready = 1'b1;
     wready = 1'b1;
@@ -109,7 +128,7 @@ module xhc_axi_memory
     model.check_read(int'(arid), araddr, int'(arlen), now);
 
     // beats of one ID stay in order; other IDs may interleave with them
-    slot = now + READ_LATENCY;
+    slot = now + read_latency;
     if (slot <= last_slot[arid]) slot = last_slot[arid] + 1;
     if (cfg_axi_gap > 0 && rng.chance(cfg_axi_gap)) slot += rng.range(1, 6);
     for (int k = 0; k <= int'(arlen); k++) begin
@@ -126,6 +145,7 @@ module xhc_axi_memory
     end
     reads++;
     outstanding++;
+    if (arid == 4'd2 || arid == 4'd3) data_reads_open++;
   endtask
 
   task automatic accept_write_address(longint now);
@@ -162,6 +182,7 @@ module xhc_axi_memory
         fail($sformatf("write strobes %h below the start address %h", strobe, burst.addr));
       if (burst.id == 1 && strobe != 16'hFFFF) fail($sformatf("event write with strobes %h", strobe));
       first = (burst.first_cycle < burst.aw_cycle) ? burst.first_cycle : burst.aw_cycle;
+      model.write_done_cycle = (when > burst.aw_cycle) ? when : burst.aw_cycle;
       model.write_data(burst.id, beat, strobe, data, first);
       if (model.is_error(beat << 4)) burst.error = 1;
       else model.write_beat_raw(beat, strobe, data);
@@ -194,12 +215,16 @@ module xhc_axi_memory
       early_last.delete();
       early_cycle.delete();
       read_slots.delete();
+      r_queue.delete();
+      data_reads_open = 0;
       foreach (last_slot[k]) last_slot[k] = 0;
       w_open = 1'b0;
       last_b_due = 0;
       outstanding = 0;
       aw_waiting = 1'b0;
       ar_waiting = 1'b0;
+      w_waiting = 1'b0;
+      w_hold = 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
@@ -211,13 +236,18 @@ module xhc_axi_memory
       now = cycle;
       next = cycle + 1;
 
-      // payload stability while waiting for ready
-      if (aw_waiting && (!awvalid || {awid, awaddr, awlen, awsize, awburst} != aw_held))
-        fail("AW changed or dropped before its handshake");
-      if (ar_waiting && (!arvalid || {arid, araddr, arlen, arsize, arburst} != ar_held))
-        fail("AR changed or dropped before its handshake");
+      // Valid and payload stay until the handshake. Only the interface's own reset (core_rst_n) may
+      // withdraw them, and it clears these flags through the asynchronous branch above.
+      if (aw_waiting && !awvalid) fail("AWVALID dropped before its handshake");
+      if (aw_waiting && {awid, awaddr, awlen, awsize, awburst} != aw_held) fail("AW payload changed before its handshake");
+      if (w_waiting && !wvalid) fail("WVALID dropped before its handshake");
+      if (w_waiting && {wdata, wstrb, wlast} != w_held) fail("W payload changed before its handshake");
+      if (ar_waiting && !arvalid) fail("ARVALID dropped before its handshake");
+      if (ar_waiting && {arid, araddr, arlen, arsize, arburst} != ar_held) fail("AR payload changed before its handshake");
       aw_waiting = awvalid && !awready;
       aw_held = {awid, awaddr, awlen, awsize, awburst};
+      w_waiting = wvalid && !wready;
+      w_held = {wdata, wstrb, wlast};
       ar_waiting = arvalid && !arready;
       ar_held = {arid, araddr, arlen, arsize, arburst};
 
@@ -230,7 +260,11 @@ module xhc_axi_memory
         early_last.push_back(wlast);
         early_cycle.push_back(now);
         w_open = !wlast;
-      end else if (w_open) begin
+        if (w_hold_request && !w_hold && !wlast) begin
+          w_hold = 1'b1;
+          w_hold_cycle = now;
+        end
+      end else if (w_open && !wvalid) begin
         fail("gap between the W beats of one burst");
       end
       if (bvalid && !bready) fail("BREADY low with a response waiting");
@@ -240,10 +274,13 @@ module xhc_axi_memory
         foreach (done_burst.beat_list[k]) model.write_response(done_burst.beat_list[k], now);
         outstanding--;
       end
-      if (rvalid && !rready) fail("RREADY low with read data waiting");
       if (rvalid && rready) begin
-        if (read_slots[now].last) outstanding--;
-        read_slots.delete(now);
+        out_beat = r_queue.pop_front();
+        if (out_beat.last) outstanding--;
+        if (out_beat.last && (out_beat.id == 2 || out_beat.id == 3)) data_reads_open--;
+        r_taken++;
+        r_taken_id = out_beat.id;
+        r_taken_addr = out_beat.beat << 4;
       end
       pair_writes(now);
 
@@ -255,11 +292,20 @@ module xhc_axi_memory
       end else begin
         bvalid <= 1'b0;
       end
+      // beats due by the next edge queue up in order; RREADY low holds the head
       if (read_slots.exists(next)) begin
-        out_beat = read_slots[next];
+        r_queue.push_back(read_slots[next]);
+        read_slots.delete(next);
+      end
+      if (r_queue.size() > 0) begin
+        out_beat = r_queue[0];
+        if (!out_beat.loaded) begin
+          out_beat.data = model.get_beat(out_beat.beat);
+          out_beat.loaded = 1;
+        end
         rvalid <= 1'b1;
         rid <= 4'(out_beat.id);
-        rdata <= model.get_beat(out_beat.beat);
+        rdata <= out_beat.data;
         rresp <= out_beat.error ? 2'b10 : 2'b00;
         rlast <= out_beat.last;
       end else begin
@@ -269,11 +315,13 @@ module xhc_axi_memory
       end
       awready <= (cfg_axi_stall == 0) || !rng.chance(cfg_axi_stall);
       arready <= (cfg_axi_stall == 0) || !rng.chance(cfg_axi_stall);
+      wready <= !w_hold && ((cfg_axi_stall == 0) || !rng.chance(cfg_axi_stall));
     end
   end
 
   function automatic bit idle();
-    return aw_queue.size() == 0 && early_data.size() == 0 && b_queue.size() == 0 && read_slots.size() == 0;
+    return aw_queue.size() == 0 && early_data.size() == 0 && b_queue.size() == 0 && read_slots.size() == 0 &&
+           r_queue.size() == 0;
   endfunction
 
 endmodule
