@@ -94,7 +94,7 @@
       "+test=event_ring",
       "+test=random +seed=1",
       "+test=random +seed=18",
-      "+test=random +seed=50"
+      "+test=parking"
     ],
     "timescale": "1ns/1ps"
   },

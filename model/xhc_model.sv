@@ -108,6 +108,7 @@ package xhc_model_pkg;
     int interrupter;
     logic [63:0] word2;
     logic [63:0] word3;
+    bit word3_free;
 
     // producer side of the ring
     longint unsigned seg_base[$];
@@ -230,6 +231,11 @@ package xhc_model_pkg;
     int events_total;
     bit verbose;
 
+    // A write beat is checked against its first handshake (AW or W), so that an event is seen to be
+    // issued after its data's responses. Interrupt timing counts from the later one, as the beat is
+    // only then complete.
+    longint write_done_cycle;
+
     function new(longint unsigned seed);
       rng = new(seed);
       foreach (eps[k]) begin
@@ -318,6 +324,7 @@ package xhc_model_pkg;
       e.interrupter = interrupter;
       e.word2 = {rng.next64()};
       e.word3 = {rng.next64()};
+      e.word3_free = 0;
       e.seg_base = bases;
       e.seg_slots = slots;
       e.prod_seg = 0;
@@ -651,7 +658,7 @@ package xhc_model_pkg;
       it.enq_ptr = next_ptr;
       it.enq_ccs = next_ccs;
       it.written++;
-      it.last_write_cycle = cycle;
+      it.last_write_cycle = write_done_cycle;
       events_total++;
       e.events_seen++;
       if (e.first_event_cycle < 0) e.first_event_cycle = cycle;
@@ -790,6 +797,34 @@ package xhc_model_pkg;
         fail($sformatf("port %0d endpoint %0d: OUT byte %0d is %h, expected %h (TRB %h packet %0d)", port, ep, bad_byte,
                        data[bad_byte], read_byte(r.buffer + 1024 * e.packet_num + bad_byte), r.addr, e.packet_num));
       end
+    endfunction
+
+    // byte offset inside its packet of an OUT data read beat, or -1
+    function int out_packet_offset(longint unsigned addr);
+      trb_record r;
+      if (!line_owner.exists(addr >> 6)) return -1;
+      r = records[line_owner[addr >> 6]];
+      if (r.in_dir || addr < r.buffer) return -1;
+      return int'((addr - r.buffer) % 1024);
+    endfunction
+
+    // the next OUT data packet of an endpoint, without taking it
+    function xhc_packet expect_out_packet(int port, int ep);
+      endpoint_state e = eps[ep];
+      int rec = e.packet_rec;
+      trb_record r;
+      xhc_packet p;
+      if (!e.used || e.in_dir || e.port != port) return null;
+      while (rec < e.recs.size() && (e.recs[rec].bad_type || e.recs[rec].skipped)) rec++;
+      if (rec >= e.recs.size()) return null;
+      r = e.recs[rec];
+      p = new;
+      p.endpoint = ep;
+      p.length = r.length - 1024 * ((rec == e.packet_rec) ? e.packet_num : 0);
+      if (p.length > 1024) p.length = 1024;
+      for (int k = 0; k < p.length; k++)
+        p.data.push_back(read_byte(r.buffer + 1024 * ((rec == e.packet_rec) ? e.packet_num : 0) + k));
+      return p;
     endfunction
 
     function int next_request_length(endpoint_state e);
@@ -967,6 +1002,7 @@ package xhc_model_pkg;
     logic [31:0] data;
     logic [3:0] strobe;
     bit may_drop;
+    logic [1:0] resp;
     int clears_ip = -1;
     int sets_ie = -1;
     bit done;
@@ -988,5 +1024,6 @@ package xhc_model_pkg;
   int cfg_link_stall = 0;
   int cfg_link_gap = 0;
   int cfg_link_turnaround = 3;
+  int cfg_lite_stall = 0;
 
 endpackage

@@ -4,7 +4,6 @@ module xhc_bridge_check
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   output logic [63:0] w_wr_data,
   output logic [7:0]  w_wr_strb,
   output logic [7:0]  w_wr_tag,
@@ -41,11 +40,14 @@ module xhc_bridge_check
   logic [PAYLOAD-1:0] payload_history[2];
   logic [1:0] valid_history[2];
   logic [1:0] credit_history[2];
+  logic reset_history[3];
   xhc_random rng = null;
   int history = 0;
-  int since_release = 0;
   longint checked = 0;
   longint beats = 0;
+  longint first_after_release = 0;
+  bit offer_on_release = 0;
+  int quiet = 0;
 
   initial begin
     {w_wr_data, w_wr_strb, w_wr_tag, w_wr_valid, w_wr_last, w_wr_error} = '0;
@@ -58,19 +60,19 @@ module xhc_bridge_check
     valid_history[1] = '0;
     credit_history[0] = '0;
     credit_history[1] = '0;
+    foreach (reset_history[k]) reset_history[k] = 1'b0;
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) since_release <= 0;
-    else if (since_release < 1000) since_release <= since_release + 1;
-  end
-
+  // bridge_rst_n is a synchronous input: what was sampled two edges ago with it high at that edge and
+  // the next passes, anything else has been cleared
   always @(posedge clk) begin
     logic [PAYLOAD-1:0] payload_in;
     logic [PAYLOAD-1:0] payload_out;
     logic [1:0] valid_out;
     logic [1:0] credit_out;
-    int settle;
+    logic [1:0] valid_expect;
+    logic [1:0] credit_expect;
+    bit pass;
     if (model != null) begin
       if (rng == null) rng = new(base_seed * 16 + 4);
       payload_in = {w_wr_data, w_wr_strb, w_wr_tag, w_wr_last, w_wr_error,
@@ -79,24 +81,25 @@ module xhc_bridge_check
                      e_rd_data, e_rd_strb, e_rd_tag, e_rd_last, e_rd_error};
       valid_out = {e_wr_valid, e_rd_valid};
       credit_out = {w_wr_credit, w_rd_credit};
-      // test mode bypasses the reset synchronizer, so the pass-through runs three cycles earlier
-      settle = test_mode ? 1 : 4;
+      pass = reset_history[1] && reset_history[0];
+      valid_expect = pass ? valid_history[1] : 2'b00;
+      credit_expect = pass ? credit_history[1] : 2'b00;
       if (history >= 2) begin
-        if (!rst_n || since_release < settle) begin
-          if (valid_out != 0 || credit_out != 0)
-            fail($sformatf("bridge valid %b or credit %b set during its reset", valid_out, credit_out));
-        end else if (since_release == settle) begin
-          if ((valid_out & ~valid_history[1]) != 0 || (credit_out & ~credit_history[1]) != 0)
-            fail("bridge valid or credit set after its reset that was not sent");
-        end else begin
-          if (valid_out != valid_history[1] || credit_out != credit_history[1])
-            fail($sformatf("bridge valid %b credit %b, sent two cycles earlier valid %b credit %b",
-                           valid_out, credit_out, valid_history[1], credit_history[1]));
+        // with the reset low at this edge the outputs may already be cleared
+        if (!rst_n && (valid_out != 0 || credit_out != 0) &&
+            (valid_out != valid_expect || credit_out != credit_expect))
+          fail($sformatf("bridge valid %b credit %b while its reset is low, expected %b %b or cleared",
+                         valid_out, credit_out, valid_expect, credit_expect));
+        if (rst_n && (valid_out != valid_expect || credit_out != credit_expect))
+          fail($sformatf("bridge valid %b credit %b, expected %b %b from two cycles earlier%s", valid_out, credit_out,
+                         valid_expect, credit_expect, reset_history[2] ? "" : ", the first cycle after its reset"));
+        if (rst_n && pass) begin
           if (payload_out !== payload_history[1])
             fail($sformatf("bridge payload differs from what was sent two cycles earlier: %h against %h",
                            payload_out, payload_history[1]));
           checked++;
           if (valid_out != 0) beats++;
+          if (!reset_history[2] && valid_expect == 2'b11 && credit_expect == 2'b11) first_after_release++;
         end
       end
       payload_history[1] = payload_history[0];
@@ -105,6 +108,9 @@ module xhc_bridge_check
       payload_history[0] = payload_in;
       valid_history[0] = {w_wr_valid, w_rd_valid};
       credit_history[0] = {e_wr_credit, e_rd_credit};
+      reset_history[2] = reset_history[1];
+      reset_history[1] = reset_history[0];
+      reset_history[0] = rst_n;
       if (history < 2) history++;
 
       // new random traffic
@@ -122,6 +128,22 @@ module xhc_bridge_check
       w_rd_error <= rng.chance(5);
       e_wr_credit <= rng.chance(40);
       e_rd_credit <= rng.chance(40);
+
+      // A test of the pass-through's reset offers beats and credits on every bus while the reset is low,
+      // so that the first cycle after it has them too. Other tests keep the buses quiet for a few cycles.
+      if (!rst_n) quiet = offer_on_release ? 0 : 4;
+      if (!rst_n && offer_on_release) begin
+        w_wr_valid <= 1'b1;
+        w_rd_valid <= 1'b1;
+        e_wr_credit <= 1'b1;
+        e_rd_credit <= 1'b1;
+      end else if (quiet > 0) begin
+        quiet--;
+        w_wr_valid <= 1'b0;
+        w_rd_valid <= 1'b0;
+        e_wr_credit <= 1'b0;
+        e_rd_credit <= 1'b0;
+      end
     end
   end
 

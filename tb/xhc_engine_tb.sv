@@ -137,6 +137,10 @@ module xhc_engine_tb;
   logic bridge_e_wr_credit;
   logic bridge_e_rd_credit;
 
+  wire core_window = !core_rst_n || (!test_mode && core_since < 3);
+  wire lite_window = !lite_rst_n || (!test_mode && lite_since < 3);
+  wire link_window = !link_rst_n || (!test_mode && link_since < 3);
+
   xhc_engine dut (
     .core_clk(core_clk),
     .link_clk(link_clk),
@@ -285,6 +289,7 @@ module xhc_engine_tb;
     .clk(link_clk),
     .link_rst_n(link_rst_n),
     .core_rst_n(core_rst_n),
+    .core_window(core_window),
     .out_valid(usb0_out_valid),
     .out_ready(usb0_out_ready),
     .out_data(usb0_out_data),
@@ -301,6 +306,7 @@ module xhc_engine_tb;
     .clk(link_clk),
     .link_rst_n(link_rst_n),
     .core_rst_n(core_rst_n),
+    .core_window(core_window),
     .out_valid(usb1_out_valid),
     .out_ready(usb1_out_ready),
     .out_data(usb1_out_data),
@@ -316,7 +322,6 @@ module xhc_engine_tb;
   xhc_bridge_check u_bridge (
     .clk(core_clk),
     .rst_n(bridge_rst_n),
-    .test_mode(test_mode),
     .w_wr_data(bridge_w_wr_data),
     .w_wr_strb(bridge_w_wr_strb),
     .w_wr_tag(bridge_w_wr_tag),
@@ -365,17 +370,22 @@ module xhc_engine_tb;
     else if (link_since < 1000) link_since <= link_since + 1;
   end
 
-  wire core_window = !core_rst_n || (!test_mode && core_since < 3);
-  wire lite_window = !lite_rst_n || (!test_mode && lite_since < 3);
-  wire link_window = !link_rst_n || (!test_mode && link_since < 3);
 
-  // the engine takes B and R in every cycle; a few cycles after the window are left for its output registers
+  // The engine takes B in every cycle, and holds R back only for a data read's staging. A few cycles
+  // after the window are left for its output registers, and two after the last data beat for RREADY.
+  longint data_read_cycle = 0;
+
   always @(posedge core_clk) begin
-    if (model != null && core_since > 8 && !(m_axi_bready && m_axi_rready))
-      fail("BREADY or RREADY low outside reset");
+    if (u_memory.data_reads_open > 0) data_read_cycle <= core_cycle;
+    if (model != null && core_since > 8) begin
+      if (!m_axi_bready) fail("BREADY low outside reset");
+      if (!m_axi_rready && core_cycle > data_read_cycle + 2) fail("RREADY low with no data read open");
+    end
   end
 
-  // no handshake while the logic behind a port is in reset
+  // No port accepts a transfer while the logic behind it is in reset. Responses on s_axil_ that were
+  // raised may complete during a core reset, and a packet begun on usbN_out_ is finished across it
+  // (checked by the link models); only a port's own reset withdraws its valid signals.
   always @(posedge core_clk) begin
     if (model != null && core_window) begin
       if (m_axi_awvalid && m_axi_awready) fail("AW handshake while the core is in reset");
@@ -389,17 +399,21 @@ module xhc_engine_tb;
       if (s_axil_awvalid && s_axil_awready) fail("AXI4-Lite AW handshake while its logic is in reset");
       if (s_axil_wvalid && s_axil_wready) fail("AXI4-Lite W handshake while its logic is in reset");
       if (s_axil_arvalid && s_axil_arready) fail("AXI4-Lite AR handshake while its logic is in reset");
-      if (s_axil_bvalid && s_axil_bready) fail("AXI4-Lite B handshake while its logic is in reset");
-      if (s_axil_rvalid && s_axil_rready) fail("AXI4-Lite R handshake while its logic is in reset");
+    end
+    if (model != null && lite_window) begin
+      if (s_axil_bvalid && s_axil_bready) fail("AXI4-Lite B handshake while the AXI4-Lite side is in reset");
+      if (s_axil_rvalid && s_axil_rready) fail("AXI4-Lite R handshake while the AXI4-Lite side is in reset");
     end
   end
 
   always @(posedge link_clk) begin
     if (model != null && (link_window || core_window)) begin
       if (usb0_in_valid && usb0_in_ready) fail("usb0_in handshake while its logic is in reset");
-      if (usb0_out_valid && usb0_out_ready) fail("usb0_out handshake while its logic is in reset");
       if (usb1_in_valid && usb1_in_ready) fail("usb1_in handshake while its logic is in reset");
-      if (usb1_out_valid && usb1_out_ready) fail("usb1_out handshake while its logic is in reset");
+    end
+    if (model != null && link_window) begin
+      if (usb0_out_valid && usb0_out_ready) fail("usb0_out handshake while the link is in reset");
+      if (usb1_out_valid && usb1_out_ready) fail("usb1_out handshake while the link is in reset");
     end
   end
 
@@ -417,9 +431,63 @@ module xhc_engine_tb;
   bit service_hold[4] = '{0, 0, 0, 0};
   bit recovery_on = 0;
 
-  // AXI4-Lite responses only for an access in progress, always OKAY
+  // AXI4-Lite responses only for an access in progress. Each is OKAY, or SLVERR with read data 0 for
+  // an access that had been taken when a core reset cut it.
   bit lite_wait_b = 0;
   bit lite_wait_r = 0;
+  bit lite_taken_w = 0;
+  bit lite_taken_r = 0;
+  bit lite_cut_w = 0;
+  bit lite_cut_r = 0;
+  longint lite_b_count = 0;
+  longint lite_r_count = 0;
+  logic [1:0] lite_last_bresp = '0;
+  logic [1:0] lite_last_rresp = '0;
+  logic [31:0] lite_last_rdata = '0;
+
+  always @(negedge core_rst_n) begin
+    if (lite_wait_b && lite_taken_w) lite_cut_w = 1;
+    if (lite_wait_r && lite_taken_r) lite_cut_r = 1;
+  end
+
+  // responses stay with their content until taken; only the AXI4-Lite reset withdraws them
+  logic lite_b_waiting = 1'b0;
+  logic [1:0] lite_b_held = '0;
+  logic lite_r_waiting = 1'b0;
+  logic [33:0] lite_r_held = '0;
+
+  always @(posedge lite_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
+      lite_b_waiting <= 1'b0;
+      lite_r_waiting <= 1'b0;
+    end else if (model != null) begin
+      if (lite_b_waiting && !s_axil_bvalid) fail("AXI4-Lite BVALID dropped before its handshake");
+      if (lite_b_waiting && s_axil_bresp != lite_b_held)
+        fail($sformatf("AXI4-Lite BRESP changed from %0d to %0d before its handshake", lite_b_held, s_axil_bresp));
+      if (lite_r_waiting && !s_axil_rvalid) fail("AXI4-Lite RVALID dropped before its handshake");
+      if (lite_r_waiting && {s_axil_rresp, s_axil_rdata} != lite_r_held)
+        fail($sformatf("AXI4-Lite R response changed from %h to %h before its handshake", lite_r_held,
+                       {s_axil_rresp, s_axil_rdata}));
+      lite_b_waiting <= s_axil_bvalid && !s_axil_bready;
+      lite_b_held <= s_axil_bresp;
+      lite_r_waiting <= s_axil_rvalid && !s_axil_rready;
+      lite_r_held <= {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // BREADY and RREADY: held low by a test, or low at random under cfg_lite_stall
+  bit lite_ready_hold = 0;
+  xhc_random lite_rng = null;
+
+  initial begin : lite_ready_driver
+    forever begin
+      @(posedge lite_clk);
+      #(DRIVER_STEP - 0.2);
+      if (lite_rng == null) lite_rng = new(base_seed * 16 + 5);
+      s_axil_bready = !lite_ready_hold && !(cfg_lite_stall > 0 && lite_rng.chance(cfg_lite_stall));
+      s_axil_rready = !lite_ready_hold && !(cfg_lite_stall > 0 && lite_rng.chance(cfg_lite_stall));
+    end
+  end
 
   always @(posedge lite_clk) begin
     if (model != null && model.verbose && (s_axil_awvalid || s_axil_arvalid || s_axil_bvalid || s_axil_rvalid))
@@ -427,15 +495,32 @@ module xhc_engine_tb;
                s_axil_wready, s_axil_bvalid, s_axil_arvalid, s_axil_arready, s_axil_rvalid,
                s_axil_awvalid ? s_axil_awaddr : s_axil_araddr);
     if (model != null) begin
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)) lite_taken_w = 1;
+      if (s_axil_arvalid && s_axil_arready) lite_taken_r = 1;
       if (s_axil_bvalid && s_axil_bready) begin
         if (!lite_wait_b) fail("AXI4-Lite B response without a write in progress");
-        if (s_axil_bresp != 2'b00) fail($sformatf("AXI4-Lite B response %0d", s_axil_bresp));
+        if (s_axil_bresp != 2'b00 && !(s_axil_bresp == 2'b10 && lite_cut_w))
+          fail($sformatf("AXI4-Lite B response %0d to a write %s", s_axil_bresp,
+                         lite_cut_w ? "cut by a core reset, OKAY or SLVERR expected" : "that no reset cut"));
+        lite_last_bresp = s_axil_bresp;
+        lite_b_count++;
         lite_wait_b = 0;
+        lite_taken_w = 0;
+        lite_cut_w = 0;
       end
       if (s_axil_rvalid && s_axil_rready) begin
         if (!lite_wait_r) fail("AXI4-Lite R response without a read in progress");
-        if (s_axil_rresp != 2'b00) fail($sformatf("AXI4-Lite R response %0d", s_axil_rresp));
+        if (s_axil_rresp != 2'b00 && !(s_axil_rresp == 2'b10 && lite_cut_r))
+          fail($sformatf("AXI4-Lite R response %0d to a read %s", s_axil_rresp,
+                         lite_cut_r ? "cut by a core reset, OKAY or SLVERR expected" : "that no reset cut"));
+        if (s_axil_rresp == 2'b10 && s_axil_rdata != 32'd0)
+          fail($sformatf("AXI4-Lite SLVERR read response with data %h, 0 expected", s_axil_rdata));
+        lite_last_rresp = s_axil_rresp;
+        lite_last_rdata = s_axil_rdata;
+        lite_r_count++;
         lite_wait_r = 0;
+        lite_taken_r = 0;
+        lite_cut_r = 0;
       end
     end
   end
@@ -446,13 +531,17 @@ module xhc_engine_tb;
     s_axil_arvalid = 1'b0;
     lite_wait_b = 0;
     lite_wait_r = 0;
+    lite_taken_w = 0;
+    lite_taken_r = 0;
+    lite_cut_w = 0;
+    lite_cut_r = 0;
   endtask
 
   // One write. Inputs change a little after the clock edge, never on it, because Verilator lets a
   // process resumed by an edge update a signal before the flops of that edge have sampled it.
   // done stays 0 when a reset of the AXI4-Lite side dropped the access.
   task automatic lite_write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
-                                output bit done);
+                                output bit done, output logic [1:0] resp);
     bit aw_done = 0;
     bit w_done = 0;
     bit aw_taken;
@@ -492,15 +581,17 @@ module xhc_engine_tb;
         lite_drop();
         return;
       end
-      if (s_axil_bvalid) break;
+      if (s_axil_bvalid && s_axil_bready) break;
     end
+    resp = s_axil_bresp;
     done = 1;
   endtask
 
   // one read; the event tells a test when the address was taken
   event lite_ar_taken;
 
-  task automatic lite_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit done);
+  task automatic lite_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit done,
+                               output logic [1:0] resp);
     bit taken;
     done = 0;
     data = '0;
@@ -531,9 +622,10 @@ module xhc_engine_tb;
         lite_drop();
         return;
       end
-      if (s_axil_rvalid) break;
+      if (s_axil_rvalid && s_axil_rready) break;
     end
     data = s_axil_rdata;
+    resp = s_axil_rresp;
     done = 1;
   endtask
 
@@ -555,8 +647,8 @@ module xhc_engine_tb;
       if (lite_queue.size() > 0) begin
         lite_idle = 0;
         request = lite_queue.pop_front();
-        if (request.write) lite_write_raw(request.addr, request.data, request.strobe, request.ok);
-        else lite_read_raw(request.addr, request.data, request.ok);
+        if (request.write) lite_write_raw(request.addr, request.data, request.strobe, request.ok, request.resp);
+        else lite_read_raw(request.addr, request.data, request.ok, request.resp);
         if (!request.ok && !request.may_drop)
           fail($sformatf("AXI4-Lite %s of %h dropped", request.write ? "write" : "read", request.addr));
         if (request.ok && request.clears_ip >= 0) model.intr[request.clears_ip].ip_clear_cycle = core_cycle;
@@ -675,6 +767,16 @@ module xhc_engine_tb;
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
     #(SOFTWARE_STEP);
+  endtask
+
+  // bridge_rst_n comes from a register on core_clk, so it changes just after an edge
+  task automatic bridge_reset(int cycles);
+    @(posedge core_clk);
+    #(SOFTWARE_STEP);
+    bridge_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(SOFTWARE_STEP);
+    bridge_rst_n = 1'b1;
   endtask
 
   // interrupter and event ring set-up
@@ -907,7 +1009,11 @@ module xhc_engine_tb;
     end
   endtask
 
+  // a test that forces parking asks for at least this many endpoints with word 3 written by the engine
+  int word3_written_needed = 0;
+
   task automatic check_contexts();
+    int word3_written = 0;
     foreach (model.eps[ep]) begin
       endpoint_state e = model.eps[ep];
       if (e.used) begin
@@ -923,9 +1029,12 @@ module xhc_engine_tb;
         context_read(ep, 2, word);
         if (word != e.word2) fail($sformatf("endpoint %0d: context word 2 is %h, expected %h", ep, word, e.word2));
         context_read(ep, 3, word);
-        if (word != e.word3) fail($sformatf("endpoint %0d: context word 3 is %h, expected %h", ep, word, e.word3));
+        if (e.word3_free && word != e.word3) word3_written++;
+        else if (word != e.word3) fail($sformatf("endpoint %0d: context word 3 is %h, expected %h", ep, word, e.word3));
       end
     end
+    if (word3_written < word3_written_needed)
+      fail($sformatf("context word 3 written for %0d endpoints, so no IN endpoint was parked", word3_written));
   endtask
 
   // Interrupter status. After a reset nothing is pending, full or failed. At the end no ring access has
@@ -1046,11 +1155,76 @@ module xhc_engine_tb;
     finish_run();
   endtask
 
+  // One AXI4-Lite access driven straight onto the port with its response held back (BREADY or RREADY
+  // low), returning once the port has taken it.
+  task automatic lite_held_access(bit write, logic [15:0] addr, logic [31:0] data);
+    lite_ready_hold = 1;
+    lite_step(DRIVER_STEP);
+    lite_step(DRIVER_STEP);
+    if (write) begin
+      s_axil_awaddr = addr;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      lite_wait_b = 1;
+    end else begin
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1'b1;
+      lite_wait_r = 1;
+    end
+    for (int k = 0; k <= 40 && (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid); k++) begin
+      bit aw_taken;
+      bit w_taken;
+      bit ar_taken;
+      if (k == 40) fail($sformatf("AXI4-Lite %s of %h not taken", write ? "write" : "read", addr));
+      @(posedge lite_clk);
+      aw_taken = s_axil_awvalid && s_axil_awready;
+      w_taken = s_axil_wvalid && s_axil_wready;
+      ar_taken = s_axil_arvalid && s_axil_arready;
+      #(DRIVER_STEP);
+      if (aw_taken) s_axil_awvalid = 1'b0;
+      if (w_taken) s_axil_wvalid = 1'b0;
+      if (ar_taken) s_axil_arvalid = 1'b0;
+    end
+  endtask
+
+  // the response of a held access, after its ready is raised
+  task automatic lite_held_response(bit write, longint count_before, int limit, string what);
+    lite_ready_hold = 0;
+    for (int k = 0; k < limit; k++) begin
+      if ((write ? lite_b_count : lite_r_count) != count_before) return;
+      wait_core(1);
+    end
+    fail($sformatf("AXI4-Lite %s got no response", what));
+  endtask
+
+  // an OUT data packet half sent on port 0 and an IN answer half taken on port 1
+  function automatic bit packets_in_flight();
+    return u_link0.words.size() >= 2 && u_link0.words.size() + 4 < ((int'(u_link0.first_desc[10:0]) + 3) / 4) &&
+           u_link1.current != null && u_link1.word >= 2 && u_link1.word + 4 < (u_link1.current.length + 3) / 4;
+  endfunction
+
+  task automatic drain_links(string when);
+    for (int k = 0; k < 200 && !(u_link0.idle() && (u_link1.idle() || u_link1.answer_paused)); k++) wait_core(64);
+    if (!(u_link0.idle() && (u_link1.idle() || u_link1.answer_paused)))
+      fail($sformatf("link packets not finished or answers not taken %s", when));
+  endtask
+
+  // Two core resets in mid-traffic. The first cuts a register write held with BREADY low, an OUT
+  // packet on port 0 and an IN answer on port 1, whose rest the link offers only once new requests of
+  // the same endpoint are out. The second cuts a register read held with RREADY low.
   task automatic test_reset_core();
     logic [31:0] status;
     logic [63:0] saved[4][4];
     longint unsigned allowed[4][$];
     lite_request request;
+    longint count_before;
+    longint requests;
+    longint start;
+    bit placed = 0;
+    bit status_posted = 0;
+    cfg_link_stall = 10;
     streams_start(10, 4096, 2);
     for (int s = 0; s < 4; s++) begin
       endpoint_state e = model.eps[stream_ep[s]];
@@ -1060,25 +1234,56 @@ module xhc_engine_tb;
       allowed[s].push_back({e.seg_base[0][63:4], 4'b0001});
     end
     wait_stream_bytes(6000, 100000);
-
-    // reset in mid-traffic, with an AXI4-Lite read waiting across it
     quiet_software();
     lite_sync();
-    wait_core(1);
-    #(1.37);
-    for (int s = 0; s < 4; s++) begin
-      endpoint_state e = model.eps[stream_ep[s]];
-      foreach (e.recs[j]) allowed[s].push_back({e.recs[j].addr[63:4], 3'b000, e.recs[j].dcs});
-      allowed[s].push_back({e.walk_ptr[63:4], 3'b000, e.walk_dcs});
+    u_link1.pause_cut_answer = 1;
+
+    // write taken, then the reset one core cycle later while both packets are in flight
+    for (int attempt = 0; attempt < 20 && !placed; attempt++) begin
+      start = core_cycle;
+      while (!packets_in_flight()) begin
+        @(posedge link_clk);
+        if (core_cycle - start > 20000) fail("no moment with an OUT and an IN packet in flight for the core reset");
+      end
+      count_before = lite_b_count;
+      lite_held_access(1, intr_reg(REG_IMOD, 3), 32'd2);
+      wait_core(1);
+      #(0.37);
+      if (packets_in_flight()) begin
+        // context word 0 may rest on any TRB boundary reached so far
+        for (int s = 0; s < 4; s++) begin
+          endpoint_state e = model.eps[stream_ep[s]];
+          foreach (e.recs[j]) allowed[s].push_back({e.recs[j].addr[63:4], 3'b000, e.recs[j].dcs});
+          allowed[s].push_back({e.walk_ptr[63:4], 3'b000, e.walk_dcs});
+        end
+        model.core_reset();
+        u_link0.stray_endpoint = stream_ep[1];
+        u_link0.stray_after_core_reset = 1;
+        core_rst_n = 1'b0;
+        placed = 1;
+      end else begin
+        lite_held_response(1, count_before, 200, "write held with BREADY low");
+      end
     end
-    model.core_reset();
-    u_link0.stray_endpoint = stream_ep[1];
-    u_link0.stray_after_core_reset = 1;
-    core_rst_n = 1'b0;
-    request = lite_post(0, REG_STATUS, '0);
-    wait_core(14);
-    #(2.11);
+    if (!placed) fail("core reset not placed inside an OUT and an IN packet in 20 attempts");
+    $display("[%0t] core reset with OUT packet at beat %0d on port 0, IN answer at beat %0d on port 1", $time,
+             u_link0.words.size(), u_link1.word);
+
+    // the held response is taken during the reset; the next access waits across its end
+    wait_core(6);
+    lite_ready_hold = 0;
+    for (int k = 0; k < 8; k++) begin
+      wait_core(1);
+      if (!status_posted && lite_b_count != count_before) begin
+        request = lite_post(0, REG_STATUS, '0);
+        status_posted = 1;
+      end
+    end
+    #(1.11);
     core_rst_n = 1'b1;
+    lite_held_response(1, count_before, 400, "write taken before the core reset");
+    $display("[%0t] write cut by the core reset answered %s", $time, (lite_last_bresp == 2'b10) ? "SLVERR" : "OKAY");
+    if (!status_posted) request = lite_post(0, REG_STATUS, '0);
     lite_wait(request);
     status = request.data;
     if (status[0] != 1'b1) fail($sformatf("STATUS %h after the core reset, HALTED expected", status));
@@ -1103,23 +1308,86 @@ module xhc_engine_tb;
       end
     end
 
-    // stale answers of the old requests drain and are dropped
-    for (int k = 0; k < 200 && !(u_link0.idle() && u_link1.idle()); k++) wait_core(64);
-    if (!(u_link0.idle() && u_link1.idle())) fail("link answers not taken after the core reset");
+    // the OUT packet was finished; stale answers of old requests drain and are dropped
+    drain_links("after the core reset");
+    if (u_link0.cut_packets_finished != 1)
+      fail($sformatf("%0d OUT packets of port 0 finished across the core reset, expected 1", u_link0.cut_packets_finished));
+    if (!u_link1.answer_paused) fail("IN answer of port 1 not held after the core reset");
+
+    // new requests of the cut answer's endpoint go out, then the link offers the rest of the cut answer
     service_on = 1;
     $display("[%0t] core reset checked, restarting", $time);
+    requests = u_link1.in_requests;
     streams_start(4, 4096, 2);
+    start = core_cycle;
+    while (u_link1.in_requests == requests) begin
+      wait_core(8);
+      if (core_cycle - start > 20000) fail("no IN request on port 1 after the core reset");
+    end
+    u_link1.release_cut_answer = 1;
+    start = core_cycle;
+    while (u_link1.cut_answers_finished == 0) begin
+      wait_core(8);
+      if (core_cycle - start > 20000) fail("rest of the cut IN answer on port 1 not taken after the core reset");
+    end
+    u_link1.pause_cut_answer = 0;
+    wait_stream_bytes(5000, 100000);
+
+    // second reset: a read held with RREADY low
+    quiet_software();
+    lite_sync();
+    count_before = lite_r_count;
+    lite_held_access(0, intr_reg(REG_IMOD, 1), '0);
+    wait_core(1);
+    #(0.37);
+    model.core_reset();
+    core_rst_n = 1'b0;
+    wait_core(6);
+    lite_ready_hold = 0;
+    wait_core(8);
+    #(1.11);
+    core_rst_n = 1'b1;
+    lite_held_response(0, count_before, 400, "read taken before the core reset");
+    $display("[%0t] read cut by the core reset answered %s data %h", $time,
+             (lite_last_rresp == 2'b10) ? "SLVERR" : "OKAY", lite_last_rdata);
+    if (lite_last_rresp == 2'b00 && lite_last_rdata[15:0] != 16'd2)
+      fail($sformatf("read of IMOD 1 completed before the core reset with data %h, 2 expected", lite_last_rdata));
+    reg_read(REG_STATUS, status);
+    if (status[0] != 1'b1) fail($sformatf("STATUS %h after the second core reset, HALTED expected", status));
+    drain_links("after the second core reset");
+    service_on = 1;
+    streams_start(3, 4096, 2);
     finish_run();
   endtask
 
+  // The link reset comes while the mover is part way through an OUT packet of port 0 and an IN write
+  // burst is held open with WREADY low, so a withdrawn W burst would be seen.
   task automatic test_reset_link();
     logic [31:0] value;
     bit busy[4];
+    longint start;
+    longint taken = 0;
+    int offset = -1;
     streams_start(12, 4096, 2);
     wait_stream_bytes(8192, 100000);
+    start = core_cycle;
+    while (!(offset >= 384 && offset < 400)) begin
+      wait_core(1);
+      if (u_memory.r_taken != taken && u_memory.r_taken_id == 2) offset = model.out_packet_offset(u_memory.r_taken_addr);
+      taken = u_memory.r_taken;
+      if (core_cycle - start > 20000) fail("no data read of port 0 reached the middle of a packet");
+    end
+    u_memory.w_hold_request = 1;
+    start = core_cycle;
+    while (!u_memory.w_hold) begin
+      wait_core(1);
+      if (core_cycle - start > 2000) fail("no IN write burst opened to hold across the link reset");
+    end
+    if (u_memory.r_taken_id == 2) offset = model.out_packet_offset(u_memory.r_taken_addr);
     for (int s = 0; s < 4; s++) busy[s] = !model.endpoint_done(stream_ep[s]);
-    wait_core(3);
     #(0.77);
+    $display("[%0t] link reset with %0d bytes of an OUT packet of port 0 read and a W burst held since cycle %0d",
+             $time, offset + 16, u_memory.w_hold_cycle);
     model.link_reset();
     u_link0.stray_endpoint = stream_ep[1];
     u_link0.stray_after_link_reset = 1;
@@ -1133,7 +1401,10 @@ module xhc_engine_tb;
     repeat (24) @(posedge link_clk);
     #(3.3);
     link_rst_n = 1'b1;
-    wait_core(120);
+    wait_core(40);
+    u_memory.w_hold_request = 0;
+    u_memory.w_hold = 0;
+    wait_core(80);
     reg_read(REG_STATUS, value);
     if (value[1] != 1'b0) fail($sformatf("STATUS %h after the link reset", value));
     wait_done(90000, "recovery after the link reset");
@@ -1223,12 +1494,7 @@ module xhc_engine_tb;
     if (request.data[15:0] != 16'd1) fail($sformatf("IMOD 0 reads %h after the AXI4-Lite reset in test mode", request.data));
 
     // pass-through reset, checked by its own monitor
-    wait_core(3);
-    #(2.2);
-    bridge_rst_n = 1'b0;
-    wait_core(5);
-    #(1.9);
-    bridge_rst_n = 1'b1;
+    bridge_reset(5);
     wait_core(20);
     for (int k = 0; k < 200 && !u_link0.idle(); k++) wait_core(16);
     if (!u_link0.idle()) fail("stray packet not taken after the link reset in test mode");
@@ -1258,22 +1524,21 @@ module xhc_engine_tb;
     $display("[%0t] test mode checked, full reset into functional mode", $time);
   endtask
 
+  // Every release offers a beat and a credit on each bus in its first cycle; the monitor counts those
+  // that came out two cycles later.
   task automatic test_reset_bridge();
+    longint first_seen;
     if (test_mode) test_mode_phase();
+    first_seen = u_bridge.first_after_release;
     streams_start(6, 4096, 2);
     wait_stream_bytes(6000, 100000);
-    wait_core(2);
-    #(3.7);
-    bridge_rst_n = 1'b0;
-    wait_core(7);
-    #(1.3);
-    bridge_rst_n = 1'b1;
+    bridge_reset(7);
     wait_core(40);
-    wait_core(1);
-    #(5.1);
-    bridge_rst_n = 1'b0;
-    #(40.0);
-    bridge_rst_n = 1'b1;
+    bridge_reset(1);
+    wait_core(10);
+    if (u_bridge.first_after_release != first_seen + 2)
+      fail($sformatf("%0d of 2 pass-through releases passed the beats and credits of their first cycle",
+                     u_bridge.first_after_release - first_seen));
     finish_run();
   endtask
 
@@ -1501,7 +1766,7 @@ module xhc_engine_tb;
     reg_write(intr_reg(REG_ERSTBA_LO, index), table_base[31:0]);
     reg_write(intr_reg(REG_ERSTBA_HI, index), table_base[63:32]);
     lite_sync();
-    wait_core(100);
+    wait_core(400);
     reg_read(intr_reg(REG_IMAN, index), value);
     if (value[2] != 1'b1) fail($sformatf("IMAN %0d reads %h after its segment table read failed", index, value));
     reg_read(REG_STATUS, value);
@@ -1569,6 +1834,50 @@ module xhc_engine_tb;
     finish_run();
   endtask
 
+  // Every walker holds an IN endpoint of port 0 whose answers the link withholds until it has seen an
+  // OUT packet of another endpoint, rung afterwards. Only parking an IN endpoint frees a walker for it.
+  task automatic test_parking();
+    int in_eps[$];
+    int out_ep = 50;
+    longint start;
+    longint requests;
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    for (int k = 0; k < walkers; k++) in_eps.push_back(20 + 3 * k);
+    u_link0.answers_allowed = 0;
+    u_link0.release_on_out_endpoint = out_ep;
+    foreach (in_eps[k]) begin
+      endpoint_start(in_eps[k], 1, 0, k % 4, '{8}, '{k % 4});
+      model.eps[in_eps[k]].word3_free = 1;
+      add_trb(in_eps[k], 6144, 1, 0, 1, 4 * k);
+      add_trb(in_eps[k], 1500 + 100 * k, 1, 0, 0, 7);
+    end
+    endpoint_start(out_ep, 0, 0, 1, '{8}, '{2});
+    word3_written_needed = 1;
+    set_run(1);
+    foreach (in_eps[k]) begin
+      requests = u_link0.in_requests;
+      doorbell(in_eps[k]);
+      start = core_cycle;
+      while (u_link0.in_requests == requests) begin
+        wait_core(8);
+        if (core_cycle - start > 4000) fail($sformatf("parking: no IN request for endpoint %0d", in_eps[k]));
+      end
+    end
+    add_trb(out_ep, 2000, 1, 0, 0, 5);
+    doorbell(out_ep);
+    lite_sync();
+    start = core_cycle;
+    while (u_link0.release_on_out_endpoint >= 0) begin
+      wait_core(16);
+      if (core_cycle - start > 8000)
+        fail($sformatf("parking: OUT endpoint %0d not served %0d cycles after its doorbell while every walker waits on withheld IN answers, so no IN endpoint was parked:%s",
+                       out_ep, core_cycle - start, model.progress()));
+    end
+    $display("[%0t] parking: OUT endpoint %0d served %0d cycles after its doorbell", $time, out_ep, core_cycle - start);
+    wait_done(60000, "parking");
+    finish_run();
+  endtask
+
   // random mix of everything above
   task automatic test_random();
     int count;
@@ -1582,6 +1891,7 @@ module xhc_engine_tb;
     cfg_link_stall = model.rng.range(0, 30);
     cfg_link_gap = model.rng.range(0, 30);
     cfg_link_turnaround = model.rng.range(3, 20);
+    cfg_lite_stall = 30;
     foreach (tds_left[k]) tds_left[k] = 0;
     $display("random seed %0d: AXI stall %0d gap %0d, link stall %0d gap %0d turnaround %0d", seed, cfg_axi_stall,
              cfg_axi_gap, cfg_link_stall, cfg_link_gap, cfg_link_turnaround);
@@ -1764,7 +2074,10 @@ module xhc_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
-    if (test_name == "reset_bridge") test_mode = 1'b1;
+    if (test_name == "reset_bridge") begin
+      test_mode = 1'b1;
+      u_bridge.offer_on_release = 1;
+    end
     base_seed = longint'(seed) * 1000 + longint'(test_name.len());
     model = new(base_seed);
     model.verbose = $test$plusargs("verbose");
@@ -1796,6 +2109,7 @@ module xhc_engine_tb;
       "ring_wrap": test_ring_wrap();
       "short_packet": test_short_packet();
       "many_endpoints": test_many_endpoints();
+      "parking": test_parking();
       "event_ring": begin
         check_register_corners();
         test_event_ring();

@@ -7,6 +7,7 @@ module xhc_link_model
   input  logic        clk,
   input  logic        link_rst_n,
   input  logic        core_rst_n,
+  input  logic        core_window,
   input  logic        out_valid,
   output logic        out_ready,
   input  logic [31:0] out_data,
@@ -26,9 +27,27 @@ module xhc_link_model
   int word = 0;
   longint link_cycle = 0;
 
-  // OUT packet being collected
+  // OUT packet being collected; the expected packet is noted when its first beat shows, so that a
+  // packet that a core reset overtakes can still be checked against the model's view before the reset
   logic [31:0] words[$];
   logic [31:0] first_desc = '0;
+  xhc_packet out_expect = null;
+  bit out_noted = 0;
+  bit out_cut = 0;
+  logic out_waiting = 0;
+  logic [64:0] out_held = '0;
+  longint cut_packets_finished = 0;
+  longint cut_requests_finished = 0;
+
+  // IN packet cut by a core reset: the rest is held back until the test releases it
+  bit pause_cut_answer = 0;
+  bit answer_paused = 0;
+  bit release_cut_answer = 0;
+  bit answer_cut = 0;
+  longint cut_answers_finished = 0;
+
+  // answers held until an OUT data packet of this endpoint has been seen
+  int release_on_out_endpoint = -1;
 
   // test controls
   bit stray_after_link_reset = 0;
@@ -71,20 +90,50 @@ module xhc_link_model
       xhc_packet answer;
       if (words.size() != 1) fail($sformatf("port %0d: IN request of %0d beats", PORT, words.size()));
       if (length == 0) fail($sformatf("port %0d: IN request of zero bytes for endpoint %0d", PORT, ep));
-      answer = model.in_request(PORT, ep, length);
-      answers.push_back(answer);
-      answer_at.push_back(link_cycle + cfg_link_turnaround +
-                          ((cfg_link_gap > 0) ? rng.range(0, 24) : 0));
+      if (out_cut) begin
+        // a request raised before a core reset belongs to no walker now; a stray answer tests the drop
+        cut_requests_finished++;
+        if (!pause_cut_answer) begin
+          answers.push_back(model.stray_packet(ep, length));
+          answer_at.push_back(link_cycle + cfg_link_turnaround);
+        end
+      end else begin
+        answer = model.in_request(PORT, ep, length);
+        answers.push_back(answer);
+        answer_at.push_back(link_cycle + cfg_link_turnaround +
+                            ((cfg_link_gap > 0) ? rng.range(0, 24) : 0));
+      end
       in_requests++;
     end else begin
       byte unsigned data[$];
       if (words.size() != beats_of(length))
         fail($sformatf("port %0d endpoint %0d: OUT packet of %0d bytes in %0d beats", PORT, ep, length, words.size()));
       for (int k = 0; k < length; k++) data.push_back(byte'(words[k / 4] >> (8 * (k % 4))));
-      model.out_packet(PORT, ep, length, data);
+      if (out_cut) begin
+        if (out_expect == null || out_expect.endpoint != ep)
+          fail($sformatf("port %0d endpoint %0d: OUT packet finished across the core reset was not expected", PORT, ep));
+        if (out_expect.length != length)
+          fail($sformatf("port %0d endpoint %0d: OUT packet finished across the core reset has %0d bytes, expected %0d",
+                         PORT, ep, length, out_expect.length));
+        for (int k = 0; k < length; k++) begin
+          if (data[k] != out_expect.data[k])
+            fail($sformatf("port %0d endpoint %0d: OUT byte %0d finished across the core reset is %h, expected %h",
+                           PORT, ep, k, data[k], out_expect.data[k]));
+        end
+        cut_packets_finished++;
+      end else begin
+        model.out_packet(PORT, ep, length, data);
+      end
+      if (ep == release_on_out_endpoint) begin
+        answers_allowed = -1;
+        release_on_out_endpoint = -1;
+      end
       out_packets++;
     end
     words.delete();
+    out_expect = null;
+    out_noted = 0;
+    out_cut = 0;
   endtask
 
   logic [31:0] value = '0;
@@ -98,6 +147,12 @@ module xhc_link_model
       current = null;
       word = 0;
       words.delete();
+      out_expect = null;
+      out_noted = 0;
+      out_cut = 0;
+      out_waiting = 0;
+      answer_paused = 0;
+      answer_cut = 0;
       in_valid <= 1'b0;
       in_last <= 1'b0;
       out_ready <= 1'b1;
@@ -116,23 +171,50 @@ module xhc_link_model
         end
       end
 
-      // OUT stream; a core reset clears the packet the engine was sending
-      if (!core_rst_n) words.delete();
+      // OUT beats stay offered until taken; only the link reset withdraws them
+      if (out_waiting && !out_valid) fail($sformatf("port %0d: OUT valid dropped before ready took the beat", PORT));
+      if (out_waiting && {out_data, out_last, out_desc} != out_held)
+        fail($sformatf("port %0d: OUT beat changed from %h before ready took it", PORT, out_held));
+      out_waiting = out_valid && !out_ready;
+      out_held = {out_data, out_last, out_desc};
+
+      // A packet started before a core reset is finished with its own data. It is checked against the
+      // packet that the model expected when its first beat showed.
+      if (out_valid && words.size() == 0 && !out_noted) begin
+        out_noted = 1;
+        if (!out_desc[11] && core_rst_n) out_expect = model.expect_out_packet(PORT, int'(out_desc[17:12]));
+      end
+      if (!core_rst_n && (out_valid || words.size() > 0)) out_cut = 1;
       if (out_valid && out_ready) begin
+        if (words.size() == 0 && core_window)
+          fail($sformatf("port %0d: OUT packet started while the core is in reset", PORT));
         if (words.size() == 0) first_desc = out_desc;
         else if (out_desc != first_desc)
           fail($sformatf("port %0d: OUT descriptor changed from %h to %h inside a packet", PORT, first_desc, out_desc));
         words.push_back(out_data);
+        if (!out_last && words.size() >= (out_desc[11] ? 1 : beats_of(int'(out_desc[10:0]))))
+          fail($sformatf("port %0d endpoint %0d: OUT packet of %0d bytes without last on beat %0d", PORT,
+                         int'(out_desc[17:12]), int'(out_desc[10:0]), words.size()));
         remaining = int'(out_desc[10:0]) - 4 * (words.size() - 1);
         if (!out_desc[11]) count_bytes(int'(out_desc[17:12]), (remaining > 4) ? 4 : remaining);
         if (out_last) take_out_packet();
       end
       out_ready <= (cfg_link_stall == 0) || !rng.chance(cfg_link_stall);
 
-      // a packet that nobody asked for, offered as the core leaves reset
+      // An IN packet that a core reset cuts stays on offer. In pause mode the link abandons the answers
+      // it had not begun, and holds the rest of the cut packet back once the core is out of reset.
+      if (!core_rst_n && !core_was_low) begin
+        if (current != null && word > 0) answer_cut = 1;
+        if (pause_cut_answer) begin
+          answers.delete();
+          answer_at.delete();
+          if (current != null && word == 0 && !in_valid) current = null;
+        end
+      end
       if (!core_rst_n) core_was_low = 1;
       else if (core_was_low) begin
         core_was_low = 0;
+        if (answer_cut && pause_cut_answer) answer_paused = 1;
         if (stray_after_core_reset) begin
           answers.push_front(model.stray_packet(stray_endpoint, 200));
           answer_at.push_front(0);
@@ -148,7 +230,13 @@ module xhc_link_model
         if (word == beats_of(current.length)) begin
           current = null;
           in_packets++;
+          if (answer_cut) cut_answers_finished++;
+          answer_cut = 0;
         end
+      end
+      if (answer_paused && release_cut_answer) begin
+        answer_paused = 0;
+        release_cut_answer = 0;
       end
       // a beat waits until it is taken
       if (!in_valid || in_ready) begin
@@ -159,7 +247,7 @@ module xhc_link_model
           word = 0;
           if (answers_allowed > 0) answers_allowed--;
         end
-        if (current != null && !(cfg_link_gap > 0 && rng.chance(cfg_link_gap))) begin
+        if (current != null && !answer_paused && !(cfg_link_gap > 0 && rng.chance(cfg_link_gap))) begin
           value = 32'(rng.next64() >> 32);
           for (int k = 0; k < 4; k++) begin
             if (4 * word + k < current.length) value[8 * k +: 8] = current.data[4 * word + k];
@@ -180,7 +268,7 @@ module xhc_link_model
   end
 
   function automatic bit idle();
-    return answers.size() == 0 && current == null;
+    return answers.size() == 0 && current == null && words.size() == 0;
   endfunction
 
 endmodule
