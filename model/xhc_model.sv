@@ -7,6 +7,12 @@ package xhc_model_pkg;
     $fatal(1, "%s", reason);
   endfunction
 
+  // one of two texts; a conditional on two literals would pad the shorter one
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
   // xorshift generator, so both simulators see the same stimulus
   class xhc_random;
     longint unsigned state;

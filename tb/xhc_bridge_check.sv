@@ -92,7 +92,7 @@ module xhc_bridge_check
                          valid_out, credit_out, valid_expect, credit_expect));
         if (rst_n && (valid_out != valid_expect || credit_out != credit_expect))
           fail($sformatf("bridge valid %b credit %b, expected %b %b from two cycles earlier%s", valid_out, credit_out,
-                         valid_expect, credit_expect, reset_history[2] ? "" : ", the first cycle after its reset"));
+                         valid_expect, credit_expect, choose(reset_history[2], "", ", the first cycle after its reset")));
         if (rst_n && pass) begin
           if (payload_out !== payload_history[1])
             fail($sformatf("bridge payload differs from what was sent two cycles earlier: %h against %h",

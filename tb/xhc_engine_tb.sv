@@ -501,7 +501,7 @@ module xhc_engine_tb;
         if (!lite_wait_b) fail("AXI4-Lite B response without a write in progress");
         if (s_axil_bresp != 2'b00 && !(s_axil_bresp == 2'b10 && lite_cut_w))
           fail($sformatf("AXI4-Lite B response %0d to a write %s", s_axil_bresp,
-                         lite_cut_w ? "cut by a core reset, OKAY or SLVERR expected" : "that no reset cut"));
+                         choose(lite_cut_w, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
         lite_last_bresp = s_axil_bresp;
         lite_b_count++;
         lite_wait_b = 0;
@@ -512,7 +512,7 @@ module xhc_engine_tb;
         if (!lite_wait_r) fail("AXI4-Lite R response without a read in progress");
         if (s_axil_rresp != 2'b00 && !(s_axil_rresp == 2'b10 && lite_cut_r))
           fail($sformatf("AXI4-Lite R response %0d to a read %s", s_axil_rresp,
-                         lite_cut_r ? "cut by a core reset, OKAY or SLVERR expected" : "that no reset cut"));
+                         choose(lite_cut_r, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
         if (s_axil_rresp == 2'b10 && s_axil_rdata != 32'd0)
           fail($sformatf("AXI4-Lite SLVERR read response with data %h, 0 expected", s_axil_rdata));
         lite_last_rresp = s_axil_rresp;
@@ -1207,8 +1207,11 @@ module xhc_engine_tb;
 
   task automatic drain_links(string when);
     for (int k = 0; k < 200 && !(u_link0.idle() && (u_link1.idle() || u_link1.answer_paused)); k++) wait_core(64);
+    if (u_link0.words.size() > 0 || u_link1.words.size() > 0)
+      fail($sformatf("OUT packet begun before the core reset not finished %s: port 0 at beat %0d, port 1 at beat %0d",
+                     when, u_link0.words.size(), u_link1.words.size()));
     if (!(u_link0.idle() && (u_link1.idle() || u_link1.answer_paused)))
-      fail($sformatf("link packets not finished or answers not taken %s", when));
+      fail($sformatf("IN answers not taken %s", when));
   endtask
 
   // Two core resets in mid-traffic. The first cuts a register write held with BREADY low, an OUT
@@ -1282,7 +1285,7 @@ module xhc_engine_tb;
     #(1.11);
     core_rst_n = 1'b1;
     lite_held_response(1, count_before, 400, "write taken before the core reset");
-    $display("[%0t] write cut by the core reset answered %s", $time, (lite_last_bresp == 2'b10) ? "SLVERR" : "OKAY");
+    $display("[%0t] write cut by the core reset answered %s", $time, choose(lite_last_bresp == 2'b10, "SLVERR", "OKAY"));
     if (!status_posted) request = lite_post(0, REG_STATUS, '0);
     lite_wait(request);
     status = request.data;
@@ -1349,7 +1352,7 @@ module xhc_engine_tb;
     core_rst_n = 1'b1;
     lite_held_response(0, count_before, 400, "read taken before the core reset");
     $display("[%0t] read cut by the core reset answered %s data %h", $time,
-             (lite_last_rresp == 2'b10) ? "SLVERR" : "OKAY", lite_last_rdata);
+             choose(lite_last_rresp == 2'b10, "SLVERR", "OKAY"), lite_last_rdata);
     if (lite_last_rresp == 2'b00 && lite_last_rdata[15:0] != 16'd2)
       fail($sformatf("read of IMOD 1 completed before the core reset with data %h, 2 expected", lite_last_rdata));
     reg_read(REG_STATUS, status);
@@ -1371,7 +1374,7 @@ module xhc_engine_tb;
     streams_start(12, 4096, 2);
     wait_stream_bytes(8192, 100000);
     start = core_cycle;
-    while (!(offset >= 384 && offset < 400)) begin
+    while (!(offset >= 528 && offset < 544)) begin
       wait_core(1);
       if (u_memory.r_taken != taken && u_memory.r_taken_id == 2) offset = model.out_packet_offset(u_memory.r_taken_addr);
       taken = u_memory.r_taken;
@@ -1605,6 +1608,7 @@ module xhc_engine_tb;
     int queued[3] = '{44, 39, 41};
     int order[3] = '{41, 44, 39};
     longint start;
+    longint first_request = 0;
     for (int k = 0; k < walkers - 1; k++) busy.push_back(45 + k);
     busy.push_back(40);
     u_link0.answers_allowed = 0;
@@ -1627,13 +1631,20 @@ module xhc_engine_tb;
         wait_core(8);
         if (core_cycle - start > 4000) fail($sformatf("no IN request for endpoint %0d", busy[k]));
       end
+      if (k == 0) first_request = core_cycle;
     end
     foreach (queued[k]) doorbell(queued[k]);
     lite_sync();
     wait_core(300);
+
+    // A walker may park its endpoint once it has waited 512 cycles for an answer, and then serve a
+    // queued endpoint; before that none may be served.
     foreach (queued[k]) begin
-      if (model.eps[queued[k]].bytes != 0 || model.eps[queued[k]].events_seen != 0)
+      endpoint_state e = model.eps[queued[k]];
+      if ((e.bytes != 0 || e.events_seen != 0) && core_cycle < first_request + 512)
         fail($sformatf("endpoint %0d served while every walker was busy", queued[k]));
+      if (e.events_seen != 0 && e.first_event_cycle < first_request + 512)
+        fail($sformatf("endpoint %0d served in cycle %0d while every walker was busy", queued[k], e.first_event_cycle));
     end
 
     // one answer frees one walker
