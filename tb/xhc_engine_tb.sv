@@ -370,7 +370,6 @@ module xhc_engine_tb;
     else if (link_since < 1000) link_since <= link_since + 1;
   end
 
-
   // The engine takes B in every cycle, and holds R back only for a data read's staging. A few cycles
   // after the window are left for its output registers, and two after the last data beat for RREADY.
   longint data_read_cycle = 0;
