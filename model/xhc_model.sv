@@ -910,6 +910,19 @@ package xhc_model_pkg;
       return p;
     endfunction
 
+    // AXI4-Lite response: OKAY, or SLVERR with read data 0 for an access that a core reset cut
+    int lite_errors;
+
+    function void lite_response(bit read, bit cut, logic [1:0] resp, logic [31:0] data);
+      string access = choose(read, "read", "write");
+      if (resp != 2'b00 && !(resp == 2'b10 && cut))
+        fail($sformatf("AXI4-Lite response %0d to a %s %s", resp, access,
+                       choose(cut, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
+      if (resp == 2'b10 && data != 32'd0)
+        fail($sformatf("AXI4-Lite SLVERR read response with data %h, 0 expected", data));
+      if (resp == 2'b10) lite_errors++;
+    endfunction
+
     // resets seen by the model
     function void core_reset();
       pending_b.delete();

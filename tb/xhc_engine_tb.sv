@@ -498,9 +498,7 @@ module xhc_engine_tb;
       if (s_axil_arvalid && s_axil_arready) lite_taken_r = 1;
       if (s_axil_bvalid && s_axil_bready) begin
         if (!lite_wait_b) fail("AXI4-Lite B response without a write in progress");
-        if (s_axil_bresp != 2'b00 && !(s_axil_bresp == 2'b10 && lite_cut_w))
-          fail($sformatf("AXI4-Lite B response %0d to a write %s", s_axil_bresp,
-                         choose(lite_cut_w, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
+        model.lite_response(0, lite_cut_w, s_axil_bresp, '0);
         lite_last_bresp = s_axil_bresp;
         lite_b_count++;
         lite_wait_b = 0;
@@ -509,11 +507,7 @@ module xhc_engine_tb;
       end
       if (s_axil_rvalid && s_axil_rready) begin
         if (!lite_wait_r) fail("AXI4-Lite R response without a read in progress");
-        if (s_axil_rresp != 2'b00 && !(s_axil_rresp == 2'b10 && lite_cut_r))
-          fail($sformatf("AXI4-Lite R response %0d to a read %s", s_axil_rresp,
-                         choose(lite_cut_r, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
-        if (s_axil_rresp == 2'b10 && s_axil_rdata != 32'd0)
-          fail($sformatf("AXI4-Lite SLVERR read response with data %h, 0 expected", s_axil_rdata));
+        model.lite_response(1, lite_cut_r, s_axil_rresp, s_axil_rdata);
         lite_last_rresp = s_axil_rresp;
         lite_last_rdata = s_axil_rdata;
         lite_r_count++;
@@ -1075,9 +1069,10 @@ module xhc_engine_tb;
     recovery_on = 0;
     check_contexts();
     check_interrupters(0, "at the end");
-    $display("[%0t] checked %0d events, %0d OUT packets, %0d IN requests, %0d AXI reads, %0d AXI writes, %0d bridge cycles",
+    $display("[%0t] checked %0d events, %0d OUT packets, %0d IN requests, %0d AXI reads, %0d AXI writes, %0d bridge cycles, %0d SLVERR",
              $time, model.events_total, u_link0.out_packets + u_link1.out_packets,
-             u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked);
+             u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
+             model.lite_errors);
     $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
     $display("BENCH PASS");
     $finish;
