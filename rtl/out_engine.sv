@@ -23,7 +23,8 @@ module out_engine
   output logic [10:0]              packet_sent_length,
   output logic [WALKERS-1:0]       packet_error,
   output logic [WALKERS-1:0]       request_issued,
-  input  logic [9:0]               buffer_free,
+  input  logic [9:0]               buffer_count,
+  input  logic [9:0]               buffer_read_gray,
   output logic                     r_room_one,
   output logic                     r_room_two,
   output logic                     ar_valid,
@@ -44,13 +45,13 @@ module out_engine
   localparam int QUEUE_DEPTH = 2;
 
   // Reads in flight. The fabric's first beat comes 120 cycles after the AR
-  // handshake. A word's room is back in room_words 2 cycles after the word is
-  // written, a request can reach the AR handshake 2 cycles later, and the first
-  // word of its answer is written 4 cycles after the fabric's first beat, so
-  // room is reused after about 128 cycles. At one word a cycle a stream must
-  // keep about 128 words (512 bytes) reserved. Of the buffer's 512 words, the
-  // 1024-byte packet being written and the rest of the one being sent hold
-  // about 256, which leaves twice the room needed.
+  // handshake. Room freed by the link side is back in room_words 4 cycles after
+  // the buffer's read pointer crosses, a request can reach the AR handshake 2
+  // cycles later, and the first word of its answer is written 4 cycles after
+  // the fabric's first beat, so room is reused after about 130 cycles. At one
+  // word a cycle a stream must keep about 130 words (520 bytes) reserved. Of
+  // the buffer's 512 words, the 1024-byte packet being written and the rest of
+  // the one being sent hold about 256, which leaves twice the room needed.
   //
   // Staging depth. The two ports' requests alternate only while both have one,
   // so a port's line can wait on R behind two lines of the other port. The
@@ -104,13 +105,17 @@ module out_engine
   logic [2:0] burst_beats;
 
   // OUT buffer reservation
+  logic [9:0] count_seen;
+  logic [9:0] count_held;
+  logic [9:0] read_gray_seen;
+  logic [9:0] read_seen;
   logic [9:0] free_seen;
   logic [9:0] reserved;
   logic [9:0] reserved_kept;
   logic [9:0] reserved_added;
   logic [10:0] room_words;
   logic word_written;
-  logic word_released;
+  logic [2:0] word_released;
 
   // packet queue
   packet_t new_packet;
@@ -301,30 +306,42 @@ module out_engine
     .count      (queue_count)
   );
 
-  // Reservation. A word written to the buffer lowers the free count a cycle
-  // after its handshake, as seen here through free_seen, so its reservation is
-  // released a cycle late as well and the room never counts a word twice.
-  // Words of IN requests and empty packets are not reserved, so the room can
-  // go negative for a while.
+  // Reservation. The buffer's write count and synchronized read pointer are
+  // taken into registers here first, since they come from the far end of the
+  // block, then the read pointer's Gray code is decoded and the free words are
+  // counted in a stage each. A word written to the buffer therefore shows in
+  // free_seen 3 cycles after its handshake, and its reservation is released
+  // as late, so the room never counts a word twice. Words of IN requests and
+  // empty packets are not reserved, so the room can go negative for a while.
   assign word_written = out_wr_valid & out_wr_ready & ~out_request & (out_wr_desc[10:0] != '0);
-  assign reserved_kept = reserved - 10'(word_released);
+  assign reserved_kept = reserved - 10'(word_released[2]);
   assign reserved_added = reserved_kept + 10'(burst_words);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_seen <= '0;
+      count_held <= '0;
+      read_gray_seen <= '0;
+      read_seen <= '0;
       free_seen <= '0;
       reserved <= '0;
-      word_released <= 1'b0;
+      word_released <= '0;
       room_words <= '0;
     end else begin
-      free_seen <= buffer_free;
+      count_seen <= buffer_count;
+      read_gray_seen <= buffer_read_gray;
+      count_held <= count_seen;
+      for (int i = 0; i < 10; i++) begin
+        read_seen[i] <= ^(read_gray_seen >> i);
+      end
+      free_seen <= (read_seen - count_held) ^ 10'h200;
       room_words <= {1'b0, free_seen} - {1'b0, reserved};
       if (abort) begin
         reserved <= '0;
-        word_released <= 1'b0;
+        word_released <= '0;
       end else begin
         reserved <= burst_issue ? reserved_added : reserved_kept;
-        word_released <= word_written;
+        word_released <= {word_released[1:0], word_written};
       end
     end
   end

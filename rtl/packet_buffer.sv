@@ -16,7 +16,8 @@ module packet_buffer #(
   input  logic [31:0] wr_data,
   input  logic        wr_last,
   input  logic [31:0] wr_desc,
-  output logic [9:0]  wr_free,
+  output logic [9:0]  wr_count,
+  output logic [9:0]  wr_read_gray,
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [31:0] rd_data,
@@ -150,7 +151,7 @@ module packet_buffer #(
     .wr_data          (wr_data),
     .wr_last          (wr_last),
     .wr_desc          (wr_desc[17:0]),
-    .free_words       (wr_free),
+    .write_count      (wr_count),
     .sram_enable      (write_enable),
     .sram_addr        (write_addr),
     .sram_data        (write_data),
@@ -180,5 +181,6 @@ module packet_buffer #(
   );
 
   assign rd_desc = {14'd0, read_desc};
+  assign wr_read_gray = read_pointers_seen[9:0];
 
 endmodule

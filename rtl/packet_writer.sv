@@ -10,7 +10,7 @@ module packet_writer (
   input  logic [31:0]         wr_data,
   input  logic                wr_last,
   input  logic [17:0]         wr_desc,
-  output logic [9:0]          free_words,
+  output logic [9:0]          write_count,
   output logic                sram_enable,
   output logic [8:0]          sram_addr,
   output logic [31:0]         sram_data,
@@ -54,9 +54,7 @@ module packet_writer (
   assign words_used = write_next - data_read;
   assign descs_used = desc_next - desc_read;
 
-  // Free words for the OUT engine's reservation. The count comes from registers
-  // only, because it is sampled on the ungated clock while this side may sleep.
-  assign free_words = (data_read - write_pointer) ^ 10'h200;
+  assign write_count = write_pointer;
 
   // pointers and ready
   always_ff @(posedge clk or negedge rst_n) begin

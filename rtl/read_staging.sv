@@ -69,7 +69,7 @@ module read_staging #(
       outstanding <= outstanding_next;
       if (abort) begin
         dropping <= outstanding_next;
-        dropping_any <= (outstanding_next != '0);
+        dropping_any <= request ? (outstanding_added != '0) : (outstanding_kept != '0);
       end else begin
         dropping <= dropping - 8'(drop);
         dropping_any <= (dropping != 8'(drop));

@@ -577,7 +577,8 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
-  logic [NUM_PORTS-1:0][9:0] out_free;
+  logic [NUM_PORTS-1:0][9:0] out_count;
+  logic [NUM_PORTS-1:0][9:0] out_read_gray;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -631,7 +632,8 @@ module xhc_engine
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
     .out_wr_desc       (out_wr_desc),
-    .out_free          (out_free),
+    .out_count         (out_count),
+    .out_read_gray     (out_read_gray),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
@@ -696,7 +698,8 @@ module xhc_engine
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
       .wr_desc      (out_wr_desc[p]),
-      .wr_free      (out_free[p]),
+      .wr_count     (out_count[p]),
+      .wr_read_gray (out_read_gray[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
@@ -717,7 +720,8 @@ module xhc_engine
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
       .wr_desc      (link_in_desc[p]),
-      .wr_free      (),
+      .wr_count     (),
+      .wr_read_gray (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
