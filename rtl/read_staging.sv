@@ -36,6 +36,7 @@ module read_staging #(
   logic [7:0] outstanding_next;
   logic [7:0] dropping;
   logic dropping_any;
+  logic nothing_due;
   logic drop;
   logic write;
   logic [COUNT_BITS:0] level;
@@ -52,10 +53,12 @@ module read_staging #(
   assign outstanding_added = outstanding_kept + 8'(request_beats);
   assign outstanding_next = request ? outstanding_added : outstanding_kept;
 
-  // room beyond the stored beats and the one arriving
+  // Room beyond the stored beats and the one arriving. With no beat still due
+  // the staging never holds R back, so TRB fills pass a full staging.
   assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid);
-  assign room_one = (level <= (COUNT_BITS + 1)'(DEPTH - 1));
-  assign room_two = (level <= (COUNT_BITS + 1)'(DEPTH - 2));
+  assign nothing_due = (outstanding_kept == '0);
+  assign room_one = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 1));
+  assign room_two = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
