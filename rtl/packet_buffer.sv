@@ -75,7 +75,9 @@ module packet_buffer #(
     assign core_enable = wr_valid | write_enable;
 
     // The buffer reset reaches the link side as a request, synchronized again
-    // because its reset synchronizer asserts without the clock.
+    // because its reset synchronizer asserts without the clock. A packet can
+    // still start in the two link cycles that the request takes to cross, and
+    // it then finishes like any packet in flight.
     sync_bits #(
       .WIDTH  (1)
     ) u_stop_sync (
