@@ -88,6 +88,7 @@ module data_mover
   logic [WALKERS-1:0] answer_open;
   logic [WALKERS-1:0][10:0] answer_length;
   logic [WALKERS-1:0] answer_ignored;
+  logic [WALKERS-1:0] catching_up;
   logic [NUM_PORTS-1:0][WALKERS-1:0] answer_queued;
 
   // events from the port engines
@@ -194,6 +195,7 @@ module data_mover
       .move_lost               (move_lost[c]),
       .move_park               (move_park[c]),
       .move_stalled            (move_stalled[c]),
+      .catching_up             (catching_up[c]),
       .move_done               (move_done[c]),
       .move_done_length        (move_done_length[c]),
       .move_done_short         (move_done_short[c]),
@@ -274,7 +276,7 @@ module data_mover
       .in_rd_length            (in_rd_desc[p][DESC_LENGTH_LSB +: DESC_LENGTH_BITS]),
       .in_rd_endpoint          (in_rd_desc[p][DESC_ENDPOINT_LSB +: 6]),
       .parked                  (parked),
-      .hold                    (move_hold),
+      .hold                    (move_hold | catching_up),
       .hold_endpoint           (move_endpoint),
       .wake_valid              (wake_valid[p]),
       .wake_endpoint           (wake_endpoint[p]),

@@ -24,7 +24,6 @@ module doorbell_arbiter
   input  logic [WALKERS-1:0][5:0]  release_endpoint,
   input  logic [WALKERS-1:0]       release_again,
   input  logic [WALKERS-1:0]       release_park,
-  input  logic [WALKERS-1:0]       release_lost,
   input  logic                     link_down,
   input  logic [NUM_PORTS-1:0]     wake_valid,
   input  logic [NUM_PORTS-1:0][5:0] wake_endpoint,
@@ -88,7 +87,6 @@ module doorbell_arbiter
   logic [NUM_ENDPOINTS-1:0] released;
   logic [NUM_ENDPOINTS-1:0] rung_again;
   logic [NUM_ENDPOINTS-1:0] parking;
-  logic [NUM_ENDPOINTS-1:0] parked_lost;
   logic [NUM_ENDPOINTS-1:0] woken;
   logic [NUM_ENDPOINTS-1:0] still_parked;
 
@@ -99,13 +97,10 @@ module doorbell_arbiter
       released[e] = 1'b0;
       rung_again[e] = 1'b0;
       parking[e] = 1'b0;
-      parked_lost[e] = 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         released[e] = released[e] | (release_valid[w] & (release_endpoint[w] == 6'(e)));
         rung_again[e] = rung_again[e] | (release_valid[w] & release_again[w] & (release_endpoint[w] == 6'(e)));
         parking[e] = parking[e] | (release_valid[w] & release_park[w] & (release_endpoint[w] == 6'(e)));
-        parked_lost[e] = parked_lost[e] | (release_valid[w] & release_park[w] & release_lost[w] &
-                                           (release_endpoint[w] == 6'(e)));
       end
       woken[e] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -131,7 +126,7 @@ module doorbell_arbiter
       pending_q <= (pending_q & ~assigned) | rung | rung_again | (still_parked & (woken | {NUM_ENDPOINTS{link_down}}));
       held_q <= (held_q & ~released) | assigned;
       parked_q <= still_parked | parking;
-      lost_q <= ((lost_q | {NUM_ENDPOINTS{link_down}}) & still_parked) | parked_lost;
+      lost_q <= (lost_q | {NUM_ENDPOINTS{link_down}}) & still_parked;
       if (assign_now) begin
         last_q <= choice_q;
       end

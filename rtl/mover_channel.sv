@@ -4,7 +4,9 @@
 // port engines arrive registered, one cycle after the engine acted.
 // An IN command can also be parked: it stops requesting, lets every answer
 // already on its way finish, and ends with its progress so that a later
-// command can resume it with the answers still due.
+// command can resume it with the answers still due. A resumed command first
+// steps its address past the bytes already answered, 1024 a cycle, and takes
+// no answer meanwhile.
 module mover_channel
   import xhc_pkg::*;
 (
@@ -23,6 +25,7 @@ module mover_channel
   input  logic        move_lost,
   input  logic        move_park,
   output logic        move_stalled,
+  output logic        catching_up,
   output logic        move_done,
   output logic [16:0] move_done_length,
   output logic        move_done_short,
@@ -81,6 +84,7 @@ module mover_channel
   logic        park_settled;
   logic        park_now;
   logic        parked;
+  logic [6:0]  catch_steps;
   logic [10:0] moved_step;
   logic [10:0] addr_step;
   logic [11:0] addr_low_sum;
@@ -100,8 +104,10 @@ module mover_channel
   // only when it is the last request and the only one open.
   assign answer_length = (issued_all && (requests == 3'd1)) ? last_request : 11'(MAX_PACKET_BYTES);
   assign packet_wanted = busy & ~is_in & ~abort & ~ended & (~issued_all | zero_pending);
-  assign request_wanted = busy & is_in & ~abort & ~ended & ~issued_all & (requests != 3'd4) & ~move_park;
-  assign answer_open = busy & is_in & (requests != '0);
+  assign request_wanted = busy & is_in & ~abort & ~ended & ~issued_all & (requests != 3'd4) & ~move_park &
+                          ~catching_up;
+  assign answer_open = busy & is_in & (requests != '0) & ~catching_up;
+  assign catching_up = busy & (catch_steps != '0);
   assign answer_ignored = ended;
 
   // completion
@@ -123,8 +129,10 @@ module mover_channel
   assign start_lost = abort | (move_resume & move_lost);
 
   // Address step. A step is at most 1024 bytes, so only the low 11 bits are
-  // added; the upper bits take their increment, made ahead, on a carry.
-  assign addr_step = (packet_issued ? packet_length : 11'd0) | matched_length;
+  // added; the upper bits take their increment, made ahead, on a carry. The
+  // steps of a resumed command come alone, as it issues and matches nothing.
+  assign addr_step = (packet_issued ? packet_length : 11'd0) | matched_length |
+                     (catching_up ? 11'(MAX_PACKET_BYTES) : 11'd0);
   assign addr_low_sum = {1'b0, next_addr[10:0]} + {1'b0, addr_step};
   assign addr_high_next = next_addr[63:11] + 53'd1;
 
@@ -149,6 +157,7 @@ module mover_channel
       short_seen <= 1'b0;
       error_seen <= 1'b0;
       aborted <= 1'b0;
+      catch_steps <= '0;
     end else if (accept) begin
       busy <= 1'b1;
       is_in <= move_in;
@@ -166,6 +175,7 @@ module mover_channel
       short_seen <= move_resume & move_progress.short_seen;
       error_seen <= move_resume & move_progress.error_seen;
       aborted <= start_lost;
+      catch_steps <= move_resume ? move_progress.moved[16:10] : 7'd0;
     end else if (done_now) begin
       busy <= 1'b0;
     end else begin
@@ -200,8 +210,11 @@ module mover_channel
         if (packet_issued) begin
           zero_pending <= 1'b0;
         end
-        if (packet_issued || answer_matched) begin
+        if (packet_issued || answer_matched || catching_up) begin
           next_addr <= {addr_low_sum[11] ? addr_high_next : next_addr[63:11], addr_low_sum[10:0]};
+        end
+        if (catching_up) begin
+          catch_steps <= catch_steps - 7'd1;
         end
       end
     end

@@ -29,7 +29,6 @@ module ring_walker
   output logic [5:0]  release_endpoint,
   output logic        release_again,
   output logic        release_park,
-  output logic        release_lost,
   output logic        ctx_req_valid,
   input  logic        ctx_req_ready,
   output logic        ctx_req_write,
@@ -122,6 +121,8 @@ module ring_walker
   logic           lost_q;
   move_progress_t progress_q;
   logic           park_start;
+  logic           move_taken;
+  logic           park_failed;
   logic           context_last;
   logic           context_progress;
   logic [1:0]     context_word;
@@ -307,8 +308,6 @@ module ring_walker
     end
   end
 
-  // A resumed TRB continues at its buffer pointer plus the bytes already
-  // answered.
   always_ff @(posedge gated_clk) begin
     if (issue_read) begin
       read_index_q <= {LINE_BASE + 7'(read_slot), read_entry};
@@ -316,8 +315,6 @@ module ring_walker
 
     if (trb_rsp_valid) begin
       trb_q <= trb_rsp_data;
-    end else if ((state_q == DECODE) & resume_q) begin
-      trb_q[63:0] <= trb_q[63:0] + 64'(progress_q.moved);
     end
   end
 
@@ -416,7 +413,7 @@ module ring_walker
         end
 
         MOVE: begin
-          if (move_ready) begin
+          if (move_taken) begin
             resume_q <= 1'b0;
             state_q <= MOVING;
           end
@@ -485,7 +482,11 @@ module ring_walker
         end
 
         RELEASE: begin
-          if (drained) begin
+          if (park_failed) begin
+            halt_q <= 1'b1;
+            parking_q <= 1'b0;
+            state_q <= POST;
+          end else if (drained) begin
             state_q <= IDLE;
           end
         end
@@ -507,7 +508,7 @@ module ring_walker
     end else begin
       if ((state_q == IDLE) & assign_valid) begin
         hold_q <= assign_parked;
-      end else if (release_valid | ((state_q == MOVE) & move_ready) |
+      end else if (release_valid | move_taken |
                    ((state_q == MOVING) & move_done & ~move_done_parked)) begin
         hold_q <= 1'b0;
       end else if (park_start) begin
@@ -516,7 +517,7 @@ module ring_walker
 
       if ((state_q == IDLE) & assign_valid) begin
         lost_q <= assign_lost | link_down;
-      end else if (((state_q == MOVE) & move_ready) | park_start) begin
+      end else if (move_taken | park_start) begin
         lost_q <= 1'b0;
       end else if (hold_q & link_down) begin
         lost_q <= 1'b1;
@@ -571,8 +572,16 @@ module ring_walker
       context1_q[1:0] <= EP_ERROR;
     end
 
-    if ((state_q == MOVING) & move_done & ~move_done_parked) begin
+    if ((state_q == MOVING) & move_done) begin
       residual_q <= length_q - move_done_length;
+    end
+
+    if (park_failed) begin
+      code_q <= CC_TRANSACTION_ERROR;
+      context1_q[1:0] <= EP_HALTED;
+    end
+
+    if ((state_q == MOVING) & move_done & ~move_done_parked) begin
       if (move_done_error) begin
         code_q <= CC_TRANSACTION_ERROR;
         context1_q[1:0] <= EP_HALTED;
@@ -587,11 +596,15 @@ module ring_walker
   // ports
   assign walker_free = state_q == IDLE;
 
-  assign release_valid = (state_q == RELEASE) & drained;
+  // A link reset after the channel parked, before the endpoint is marked parked,
+  // has lost the answers still due. The TRB then ends as if the reset had come
+  // while it moved: a transaction error, and the endpoint halted.
+  assign park_failed = (state_q == RELEASE) & parking_q & (lost_q | link_down);
+
+  assign release_valid = (state_q == RELEASE) & drained & ~park_failed;
   assign release_endpoint = endpoint_q;
   assign release_again = again_q;
   assign release_park = parking_q;
-  assign release_lost = lost_q;
 
   // context word 3 of a parked endpoint
   assign progress_word = {15'd0, progress_q.left, 7'd0, progress_q.moved, 2'd0,
@@ -623,6 +636,7 @@ module ring_walker
   assign ctx_req_write = state_q != CONTEXT;
 
   assign move_valid = state_q == MOVE;
+  assign move_taken = move_valid & move_ready;
   assign move_in = context1_q[2];
   assign move_port = context1_q[3];
   assign move_endpoint = endpoint_q;

@@ -253,7 +253,6 @@ module xhc_engine
   logic assign_parked;
   logic assign_lost;
   logic [WALKERS-1:0] release_park;
-  logic [WALKERS-1:0] release_lost;
   logic [NUM_ENDPOINTS-1:0] parked;
   logic link_down;
   logic [NUM_PORTS-1:0] wake_valid;
@@ -276,7 +275,6 @@ module xhc_engine
     .release_endpoint   (release_endpoint),
     .release_again      (release_again),
     .release_park       (release_park),
-    .release_lost       (release_lost),
     .link_down          (link_down),
     .wake_valid         (wake_valid),
     .wake_endpoint      (wake_endpoint),
@@ -351,7 +349,6 @@ module xhc_engine
       .release_endpoint   (release_endpoint[w]),
       .release_again      (release_again[w]),
       .release_park       (release_park[w]),
-      .release_lost       (release_lost[w]),
       .ctx_req_valid      (ctx_req_valid[w]),
       .ctx_req_ready      (ctx_req_ready[w]),
       .ctx_req_write      (ctx_req_write[w]),
