@@ -4,7 +4,9 @@
 // The walker drops walker_free by the time the next search result is used.
 // A parked endpoint is not held; it becomes pending again when an answer for
 // it reaches the head of its IN buffer, or when the link resets, which loses
-// its answers.
+// its answers. While RUN is 0 no walker can take a pending endpoint, so it
+// counts as waiting then too: a walker stuck behind a parked endpoint's answer
+// then parks as well, and HALTED is reached.
 module doorbell_arbiter
   import xhc_pkg::*;
 #(
@@ -131,7 +133,7 @@ module doorbell_arbiter
         last_q <= choice_q;
       end
       choice_valid_q <= (|waiting) & ~assign_now;
-      others_waiting_q <= (|waiting) & ~(|walker_free);
+      others_waiting_q <= (|waiting) & (~(|walker_free) | ~run);
       walkers_busy_q <= |held_q;
     end
   end
