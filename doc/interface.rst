@@ -360,7 +360,9 @@ until a walker takes the endpoint. That walker resumes the TRB from word 3
 and takes the answer as if the endpoint had never been released. Word 3 is
 trusted only for a parked endpoint, because context memory keeps its
 contents over a core reset. While RUN is 0 such an answer waits at the head,
-and the port's other IN answers wait behind it.
+and the port's other IN answers wait behind it. While RUN is 0 a walker
+parks after the same wait even if another walker is free, so that every
+walker can release and HALTED is reached.
 
 Software hands over a TD whole: every TRB of a TD is written before the
 doorbell that follows it. Software hands a link TRB over again, for the next

@@ -21,8 +21,12 @@ endpoints; it clears the pending bit and marks the endpoint held. The walker
 drops ``walker_free`` in the next cycle. ``release_valid[w]`` (pulse) with
 ``release_endpoint[w]`` and ``release_again[w]`` clears the held mark and, if
 ``release_again``, sets the pending bit again. ``others_waiting`` is high
-while some pending endpoint is not held and no walker is free.
-``walkers_busy`` is high while any walker holds an endpoint.
+while some pending endpoint is not held and either no walker is free or
+``run`` is low. With ``release_park`` the release also marks the endpoint
+parked; the 64-bit ``parked`` register goes to the mover, and an assignment
+carries ``assign_parked`` and ``assign_lost`` (a link reset came while the
+endpoint was parked). ``walkers_busy`` is high while any walker holds an
+endpoint.
 
 Context store
 -------------
@@ -69,7 +73,14 @@ every write response of the command has returned.
 
 The mover splits OUT data into packets of at most 1024 bytes, and sends IN
 requests of min(1024, remaining) bytes, at most four outstanding for each
-channel. While ``link_up`` is low it completes every open command with an
+channel. A channel counts the cycles in which it has a request open and takes
+no answer. After 512, with ``others_waiting`` high, the walker raises
+``move_park``. The channel then sends no more requests, waits until the
+answers already taken are written and their write responses are back, and
+ends with ``move_done_parked`` and its ``move_done_progress``, which the
+walker saves in context word 3. A command handed over with ``move_progress``
+resumes from it. An IN engine holds a packet for a parked endpoint at the
+head of its buffer and marks the endpoint pending. While ``link_up`` is low it completes every open command with an
 error, accepts and drops R beats still due, and keeps counting B responses
 still due; new commands complete at once with an error.
 
@@ -81,8 +92,10 @@ AXI manager
 ``evt_wr_*`` writes one 16-byte beat with all strobes (ID 1); ``evt_wr_done``
 (pulse) returns its B response with ``evt_wr_error``. The mover's ``dr_*``
 and ``dw_*`` are AXI4 channels without size and burst (always 4 and INCR);
-the mover chooses IDs 2 to 5 and must accept ``dr_r*`` and ``dw_b*`` in every
-cycle. The manager arbitrates AR and AW round-robin, passes W beats in AW
+the mover chooses IDs 2 to 5 and must accept ``dw_b*`` in every cycle. R
+beats for IDs 2 and 3 are paced by ``dr_rroom_one`` and ``dr_rroom_two``,
+which say whether one or two more beats fit in that port's read staging; the
+manager decides ``m_axi_rready`` from them a cycle ahead. The manager arbitrates AR and AW round-robin, passes W beats in AW
 order, and routes R and B by ID.
 
 Packet buffers and link ports
@@ -94,7 +107,13 @@ write side gives ``desc`` with the last beat. The read side shows ``desc`` on
 every beat of the packet, because a packet becomes visible to the reader only
 once its last beat is written. ``CORE_WRITES`` is 1 for OUT buffers (core
 writes, link reads) and 0 for IN buffers. The SRAM's port A is on the core
-side. Both sides hold ``ready`` and ``valid`` low while their reset is low.
+side. Both sides hold ``ready`` and ``valid`` low while their reset is low,
+apart from an OUT buffer's link side, which is reset by ``link_rst_n`` alone.
+A core reset reaches it as a synchronized stop request: it starts no new
+packet, finishes the one it is sending and clears, and the core side stays
+in reset until the synchronized ``link_cleared`` flag is seen. An OUT
+buffer's write side also gives its word count and the synchronized read
+pointer, from which the OUT engine counts free words for its reads.
 
 ``link_port`` registers both streams of one port between the ports and the
 buffers' link sides.
