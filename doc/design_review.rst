@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed once, by reading, before design work began. The
-reviews worked concrete cases through the plan and reported only faults that
-they could show. Each finding below has been fixed in the plan and the
-specification; the last column names the test or run that covers it.
+The plan was reviewed by reading before design work began. The reviews
+worked concrete cases through the plan and reported only faults that they
+could show. Each finding below has been fixed in the plan and the
+specification, and the last column names the test or run that covers it. A
+second reading after the first whole sign-off gave the cases at the end.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,9 @@ specification; the last column names the test or run that covers it.
        write burst is issued only when fully staged and a read only when its
        staging has room. Requests alternate between buffers by burst. An
        event is written only after its data's write responses. The depth
-       follows from the stated 16-cycle read latency (plan, Data mover).
+       first followed from a 16-cycle read latency. Since S2 below, reads
+       are issued against OUT buffer room at a 1 us latency and the staging
+       only converts widths.
      - Bench run ``test=workload`` (``FIGURE min_stream_mbps``, goal at
        least 400) and the bench assertion that no transfer event precedes
        its data's write responses
@@ -97,3 +100,78 @@ specification; the last column names the test or run that covers it.
        capped, and the pin channels keep room for about 600 delay cells.
      - Hold slack at the slow and fast corners in the first full sign-off
        run, and the delay-cell count (506 cells on 324 SRAM pins in run 05)
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, gave
+five more cases. Each held for the design as it then stood, apart from the
+part of S4 on a link reset. The table gives
+the case, what was built and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Drivers queue IN TDs on several endpoints before the OUT command that
+       makes the device send their data. Four walkers took the four IN
+       endpoints and waited, and the fifth endpoint with the command was
+       never assigned, so the engine hung.
+     - high
+     - A walker parks an IN endpoint that has taken no answer for 512 cycles
+       while another endpoint waits and no walker is free. It saves its
+       progress in context word 3 and releases. An answer for a parked
+       endpoint waits at the head of its IN buffer and marks the endpoint
+       pending, and the walker that takes it resumes the TRB.
+     - Model ``endpoint_parking`` (P7, P8) and bench run ``test=parking``
+   * - S2
+     - A data read was issued only when its staging had room, so each OUT
+       stream had at most 160 bytes in flight. Host memory behind the PCIe
+       upstream answers in 0.5 to 1 us, at which an OUT stream falls far
+       below 400 MB/s.
+     - high
+     - The read latency is specified as 1 us (120 cycles). Reads are issued
+       against reserved room in the 2 KB OUT buffer, the staging only
+       converts widths, and ``rready`` paces the R channel.
+     - Bench run ``test=workload`` with the memory model at 120 cycles
+   * - S3
+     - Every port held valid low while any domain behind it was in reset. A
+       core reset with BVALID waiting for BREADY dropped the response, and
+       the AXI4-Lite manager, not reset, waited for ever.
+     - high
+     - Only a port's own reset withdraws its valid signals. During another
+       domain's reset a port takes nothing new and finishes what it
+       started. An AXI4-Lite access cut by a core reset is answered SLVERR.
+       ``m_axi_`` bursts were already finished across a link reset.
+     - Bench run ``test=reset_core`` (response held over the reset) and the
+       valid-stability assertions on ``m_axi_``, ``s_axil_`` and
+       ``usbN_out_`` in every run
+   * - S4
+     - A core reset cut an IN packet on ``usbN_in_``, and its tail was
+       taken as a packet of its own. The same reset cut an OUT packet on
+       ``usbN_out_``, whose valid fell before its last beat. A link reset in
+       the middle of an OUT packet was claimed to leave the packet's tail in
+       the mover, but the mover's abort already flushed it.
+     - high
+     - After a core reset the link port drops the rest of a cut IN packet up
+       to its last beat. An OUT packet already started is finished with its
+       own data, and the OUT buffer's core side leaves reset only after the
+       link side has cleared.
+     - Bench runs ``test=reset_core`` and ``test=reset_link`` with packets cut
+       in the middle, and the framing check on every link packet
+   * - S5
+     - ``bridge_rst_n`` was released through a synchronizer, so a beat or
+       credit in the first two cycles after release was lost and the bridge
+       lost a credit for good.
+     - high
+     - ``bridge_rst_n`` comes synchronous to ``core_clk`` from the bridge's
+       own reset register, is timed as an input and resets the stages'
+       valid and credit bits without a synchronizer.
+     - Bench run ``test=reset_bridge`` with a beat and a credit in the first
+       cycle after release
