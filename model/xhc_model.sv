@@ -114,7 +114,6 @@ package xhc_model_pkg;
     int interrupter;
     logic [63:0] word2;
     logic [63:0] word3;
-    bit word3_free;
 
     // producer side of the ring
     longint unsigned seg_base[$];
@@ -330,7 +329,6 @@ package xhc_model_pkg;
       e.interrupter = interrupter;
       e.word2 = {rng.next64()};
       e.word3 = {rng.next64()};
-      e.word3_free = 0;
       e.seg_base = bases;
       e.seg_slots = slots;
       e.prod_seg = 0;

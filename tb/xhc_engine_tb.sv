@@ -1005,6 +1005,32 @@ module xhc_engine_tb;
   // a test that forces parking asks for at least this many endpoints with word 3 written by the engine
   int word3_written_needed = 0;
 
+  // Context word 3 keeps software's value until the engine parks the endpoint. A park may happen in any
+  // run with IN endpoints, so a changed word must hold the progress inside one of the endpoint's IN TRBs.
+  function automatic string word3_fault(int ep, logic [63:0] word);
+    endpoint_state e = model.eps[ep];
+    int requests = int'(word[3:1]);
+    int answered = int'(word[24:8]);
+    int unrequested = int'(word[48:32]);
+    if (word == e.word3) return "";
+    if (!e.in_dir) return "written for an OUT endpoint";
+    if (!word[0]) return "written without its valid bit";
+    if (requests > 4) return "more than four requests outstanding";
+    if (word[7:6] != 2'd0 || word[31:25] != 7'd0 || word[63:49] != 15'd0) return "reserved bits set";
+    foreach (e.recs[j]) begin
+      trb_record r = e.recs[j];
+      int due = r.length - answered - unrequested;
+
+      // bytes requested and not yet answered are exactly what the outstanding requests cover
+      if (!r.in_dir || r.skipped || r.bad_type || r.length == 0 || due < 0) continue;
+      if (word[5] && !r.data_error) continue;
+      if (word[4] && (r.short_at < 0 || due == 0)) continue;
+      if (!word[4] && (due < requests || due > 1024 * requests)) continue;
+      return "";
+    end
+    return "fits no IN TRB of the endpoint";
+  endfunction
+
   task automatic check_contexts();
     int word3_written = 0;
     foreach (model.eps[ep]) begin
@@ -1022,8 +1048,10 @@ module xhc_engine_tb;
         context_read(ep, 2, word);
         if (word != e.word2) fail($sformatf("endpoint %0d: context word 2 is %h, expected %h", ep, word, e.word2));
         context_read(ep, 3, word);
-        if (e.word3_free && word != e.word3) word3_written++;
-        else if (word != e.word3) fail($sformatf("endpoint %0d: context word 3 is %h, expected %h", ep, word, e.word3));
+        if (word3_fault(ep, word) != "")
+          fail($sformatf("endpoint %0d: context word 3 is %h, software wrote %h, and the engine's value %s", ep, word,
+                         e.word3, word3_fault(ep, word)));
+        if (word != e.word3) word3_written++;
       end
     end
     if (word3_written < word3_written_needed)
@@ -1297,12 +1325,16 @@ module xhc_engine_tb;
         if (word[63:4] == allowed[s][k][63:4] && word[0] == allowed[s][k][0]) found = 1;
       if (!found) fail($sformatf("endpoint %0d: context word 0 %h after the core reset is no TRB boundary",
                                  stream_ep[s], word));
-      for (int w = 1; w < 4; w++) begin
+      for (int w = 1; w < 3; w++) begin
         context_read(stream_ep[s], w, word);
         if (word != saved[s][w])
           fail($sformatf("endpoint %0d: context word %0d %h after the core reset, expected %h",
                          stream_ep[s], w, word, saved[s][w]));
       end
+      context_read(stream_ep[s], 3, word);
+      if (word3_fault(stream_ep[s], word) != "")
+        fail($sformatf("endpoint %0d: context word 3 %h after the core reset, software wrote %h, and the engine's value %s",
+                       stream_ep[s], word, saved[s][3], word3_fault(stream_ep[s], word)));
     end
 
     // the OUT packet was finished; stale answers of old requests drain and are dropped
@@ -1852,7 +1884,6 @@ module xhc_engine_tb;
     u_link0.release_on_out_endpoint = out_ep;
     foreach (in_eps[k]) begin
       endpoint_start(in_eps[k], 1, 0, k % 4, '{8}, '{k % 4});
-      model.eps[in_eps[k]].word3_free = 1;
       add_trb(in_eps[k], 6144, 1, 0, 1, 4 * k);
       add_trb(in_eps[k], 1500 + 100 * k, 1, 0, 0, 7);
     end
