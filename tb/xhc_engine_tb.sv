@@ -370,6 +370,13 @@ module xhc_engine_tb;
     else if (link_since < 1000) link_since <= link_since + 1;
   end
 
+  // TRB fetches seen, by 64-byte line
+  int trb_line_reads[longint unsigned];
+
+  always @(posedge core_clk) begin
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid == 4'd0) trb_line_reads[m_axi_araddr >> 6]++;
+  end
+
   // The engine takes B in every cycle, and holds R back only for a data read's staging. A few cycles
   // after the window are left for its output registers, and two after the last data beat for RREADY.
   longint data_read_cycle = 0;
@@ -1626,59 +1633,65 @@ module xhc_engine_tb;
     finish_run();
   endtask
 
-  // Round-robin assignment. Every walker waits for an IN answer that the link holds back, the last
-  // one taken being endpoint 40. Endpoints 44, 39 and 41 are rung meanwhile; the first answer then
-  // frees one walker, which must serve them as 41, 44, 39.
+  // Round-robin assignment. All walkers but one hold OUT endpoints with 8 KB TRBs that cannot finish,
+  // because the link takes no port 0 packets and the OUT buffer holds 2 KB. The last walker taken holds
+  // IN endpoint 40 on port 1, whose answer the link holds back. Endpoints 44, 39 and 41 are rung
+  // meanwhile. OUT endpoints are never parked, so parking endpoint 40 frees exactly one walker, which
+  // must serve them one after another as 41, 44, 39.
   task automatic check_assignment_order();
     int busy[$];
     int queued[3] = '{44, 39, 41};
     int order[3] = '{41, 44, 39};
     longint start;
-    longint first_request = 0;
+    longint requests;
+    longint parking_allowed;
     for (int k = 0; k < walkers - 1; k++) busy.push_back(45 + k);
-    busy.push_back(40);
-    u_link0.answers_allowed = 0;
+    u_link0.hold_out = 1;
+    u_link1.answers_allowed = 0;
     foreach (busy[k]) begin
-      endpoint_start(busy[k], 1, 0, k % 4, '{6}, '{k % 4});
-      add_trb(busy[k], 512, 1);
+      endpoint_start(busy[k], 0, 0, k % 4, '{6}, '{k % 4});
+      add_trb(busy[k], 8192, 1);
     end
+    endpoint_start(40, 1, 1, 0, '{6}, '{1});
+    add_trb(40, 512, 1);
     foreach (queued[k]) begin
       endpoint_start(queued[k], 0, 1, k, '{6}, '{k + 1});
       add_trb(queued[k], 300 + 200 * k, 1, 0, 0, 5 * k);
     end
     set_run(1);
 
-    // walkers taken one by one, each held by its request
+    // walkers taken one by one, each OUT walker seen by its first TRB fetch
     foreach (busy[k]) begin
-      longint requests = u_link0.in_requests;
+      longint unsigned line = model.eps[busy[k]].seg_base[0] >> 6;
       doorbell(busy[k]);
       start = core_cycle;
-      while (u_link0.in_requests == requests) begin
+      while (!trb_line_reads.exists(line)) begin
         wait_core(8);
-        if (core_cycle - start > 4000) fail($sformatf("no IN request for endpoint %0d", busy[k]));
+        if (core_cycle - start > 4000) fail($sformatf("no TRB fetch for endpoint %0d", busy[k]));
       end
-      if (k == 0) first_request = core_cycle;
     end
+    requests = u_link1.in_requests;
+    doorbell(40);
+    start = core_cycle;
+    while (u_link1.in_requests == requests) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("no IN request for endpoint 40");
+    end
+    parking_allowed = core_cycle + 512;
     foreach (queued[k]) doorbell(queued[k]);
     lite_sync();
-    wait_core(300);
 
-    // A walker may park its endpoint once it has waited 512 cycles for an answer, and then serve a
-    // queued endpoint; before that none may be served.
-    foreach (queued[k]) begin
-      endpoint_state e = model.eps[queued[k]];
-      if ((e.bytes != 0 || e.events_seen != 0) && core_cycle < first_request + 512)
-        fail($sformatf("endpoint %0d served while every walker was busy", queued[k]));
-      if (e.events_seen != 0 && e.first_event_cycle < first_request + 512)
-        fail($sformatf("endpoint %0d served in cycle %0d while every walker was busy", queued[k], e.first_event_cycle));
-    end
-
-    // one answer frees one walker
-    u_link0.answers_allowed = 1;
+    // nothing is served before endpoint 40 may park, and parking it frees one walker
     start = core_cycle;
     while (!(model.endpoint_done(39) && model.endpoint_done(41) && model.endpoint_done(44))) begin
-      wait_core(16);
-      if (core_cycle - start > 20000) fail($sformatf("queued endpoints not served:%s", model.progress()));
+      foreach (queued[k]) begin
+        endpoint_state e = model.eps[queued[k]];
+        if (e.bytes != 0 && core_cycle < parking_allowed)
+          fail($sformatf("endpoint %0d served in cycle %0d while every walker was busy", queued[k], core_cycle));
+      end
+      wait_core(8);
+      if (core_cycle - start > 20000)
+        fail($sformatf("queued endpoints not served, so endpoint 40 was not parked:%s", model.progress()));
     end
     for (int k = 1; k < 3; k++) begin
       if (model.eps[order[k]].first_event_cycle <= model.eps[order[k - 1]].first_event_cycle)
@@ -1688,7 +1701,8 @@ module xhc_engine_tb;
     end
     $display("[%0t] assignment after endpoint 40: first events of 41, 44, 39 in cycles %0d, %0d, %0d", $time,
              model.eps[41].first_event_cycle, model.eps[44].first_event_cycle, model.eps[39].first_event_cycle);
-    u_link0.answers_allowed = -1;
+    u_link0.hold_out = 0;
+    u_link1.answers_allowed = -1;
     wait_done(20000, "assignment order");
   endtask
 

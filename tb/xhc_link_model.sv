@@ -54,6 +54,7 @@ module xhc_link_model
   bit stray_after_core_reset = 0;
   int stray_endpoint = 0;
   int answers_allowed = -1;
+  bit hold_out = 0;
   bit core_was_low = 0;
   bit link_was_low = 0;
 
@@ -199,7 +200,7 @@ module xhc_link_model
         if (!out_desc[11]) count_bytes(int'(out_desc[17:12]), (remaining > 4) ? 4 : remaining);
         if (out_last) take_out_packet();
       end
-      out_ready <= (cfg_link_stall == 0) || !rng.chance(cfg_link_stall);
+      out_ready <= ((cfg_link_stall == 0) || !rng.chance(cfg_link_stall)) && !hold_out;
 
       // An IN packet that a core reset cuts stays on offer. In pause mode the link abandons the answers
       // it had not begun, and holds the rest of the cut packet back once the core is out of reset.
