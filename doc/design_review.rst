@@ -124,8 +124,9 @@ the case, what was built and the test that shows it.
        endpoints and waited, and the fifth endpoint with the command was
        never assigned, so the engine hung.
      - high
-     - A walker parks an IN endpoint that has taken no answer for 512 cycles
-       while another endpoint waits and no walker is free. It saves its
+     - A walker parks an IN endpoint whose port's link has been idle and
+       that has taken no answer for 512 cycles, while another endpoint waits
+       and no walker is free. It saves its
        progress in context word 3 and releases. An answer for a parked
        endpoint waits at the head of its IN buffer and marks the endpoint
        pending, and the walker that takes it resumes the TRB.

@@ -349,9 +349,12 @@ again, so its ring resumes when RUN is set.
 
 An IN TRB waits on the device, which may hold its data back until another
 endpoint has moved (a command on an OUT ring, for example). So a walker that
-holds an IN endpoint with requests outstanding, and has taken no answer for
-512 ``core_clk`` cycles while another endpoint is pending and no walker is
-free, parks its endpoint. It sends no further requests, writes context word 0
+holds an IN endpoint with requests outstanding parks its endpoint when
+another endpoint is pending, no walker is free, and for 512 ``core_clk``
+cycles the walker has taken no answer while its port's link has taken no
+word from the OUT buffer and given none to the IN buffer. A walker whose
+answers only queue behind other traffic on its port therefore keeps its
+endpoint. It sends no further requests, writes context word 0
 (still on the current TRB) and its progress in that TRB to word 3, and
 releases the endpoint, which is then parked. The answers to its outstanding
 requests still come, in request order. When one reaches the head of its

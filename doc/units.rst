@@ -73,8 +73,10 @@ every write response of the command has returned.
 
 The mover splits OUT data into packets of at most 1024 bytes, and sends IN
 requests of min(1024, remaining) bytes, at most four outstanding for each
-channel. A channel counts the cycles in which it has a request open and takes
-no answer. After 512, with ``others_waiting`` high, the walker raises
+channel. A channel counts the cycles in which it has a request open, takes
+no answer and its port is idle: the port is active in the cycle after the
+OUT buffer's synchronized read pointer moved or the IN buffer's core side
+gave a word. After 512, with ``others_waiting`` high, the walker raises
 ``move_park``. The channel then sends no more requests, waits until the
 answers already taken are written and their write responses are back, and
 ends with ``move_done_parked`` and its ``move_done_progress``, which the

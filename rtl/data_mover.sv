@@ -82,6 +82,9 @@ module data_mover
   logic link_seen;
   logic abort;
 
+  logic [NUM_PORTS-1:0][9:0] read_gray_before;
+  logic [NUM_PORTS-1:0] port_active;
+
   // channel state
   logic [WALKERS-1:0] channel_port;
   logic [WALKERS-1:0][5:0] channel_endpoint;
@@ -159,6 +162,21 @@ module data_mover
   assign abort = ~link_seen;
   assign link_down = abort;
 
+  // Link activity of each port, for the parking timers. A port is active in a
+  // cycle after the link took OUT words or the core side took an IN word, so
+  // a walker whose answers queue behind other traffic does not park.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_gray_before <= '0;
+      port_active <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        read_gray_before[p] <= out_read_gray[p];
+        port_active[p] <= (out_read_gray[p] != read_gray_before[p]) | (in_rd_valid[p] & in_rd_ready[p]);
+      end
+    end
+  end
+
   // channels
   // A channel is served by its own port's engines only, so the events of the
   // two ports can be joined, and so can the lengths, which are zero without
@@ -199,6 +217,7 @@ module data_mover
       .move_lost               (move_lost[c]),
       .move_park               (move_park[c]),
       .move_stalled            (move_stalled[c]),
+      .port_active             (port_active[channel_port[c]]),
       .catching_up             (catching_up[c]),
       .move_done               (move_done[c]),
       .move_done_length        (move_done_length[c]),

@@ -25,6 +25,7 @@ module mover_channel
   input  logic        move_lost,
   input  logic        move_park,
   output logic        move_stalled,
+  input  logic        port_active,
   output logic        catching_up,
   output logic        move_done,
   output logic [16:0] move_done_length,
@@ -220,8 +221,9 @@ module mover_channel
     end
   end
 
-  // Quiet time: cycles with a request open and no answer taken. It saturates
-  // at 511, which the walker sees a cycle later, after 512 quiet cycles.
+  // Quiet time: cycles with a request open, no answer taken and the port's
+  // link idle. It saturates at 511, which the walker sees a cycle later,
+  // after 512 quiet cycles.
   assign waiting_answer = busy & is_in & (requests != '0) & ~answer_matched;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,7 +233,7 @@ module mover_channel
       park_seen <= 1'b0;
       park_settled <= 1'b0;
     end else begin
-      if (!waiting_answer) begin
+      if (!waiting_answer || port_active) begin
         quiet_cycles <= '0;
       end else if (quiet_cycles != '1) begin
         quiet_cycles <= quiet_cycles + 9'd1;
