@@ -67,7 +67,7 @@
     {
       "port": "bridge_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {
@@ -94,7 +94,7 @@
       "+test=event_ring",
       "+test=random +seed=1",
       "+test=random +seed=18",
-      "+test=random +seed=50"
+      "+test=parking"
     ],
     "timescale": "1ns/1ps"
   },

@@ -264,8 +264,12 @@ reached only through the context window):
    * - 2
      - Free for software; the engine never writes it
    * - 3
-     - The engine's progress in the current TRB, written only when it parks
-       the endpoint (see Operation) and read back only while it is parked
+     - Progress inside the current IN TRB, written by the engine only when it
+       parks the endpoint: [0] valid (written as 1), [3:1] requests
+       outstanding (0 to 4), [4] a short answer was taken, [5] a write
+       response was not OKAY, [24:8] bytes answered and written so far,
+       [48:32] bytes not yet requested. Other bits are written 0. The engine
+       reads it only for an endpoint that was parked when a walker took it
 
 TRB (16 bytes): bits 63:0 are the data buffer pointer (a link TRB's
 next-segment pointer, 16-byte aligned), bits 80:64 the transfer length in
@@ -345,9 +349,12 @@ again, so its ring resumes when RUN is set.
 
 An IN TRB waits on the device, which may hold its data back until another
 endpoint has moved (a command on an OUT ring, for example). So a walker that
-holds an IN endpoint with requests outstanding, and has taken no answer for
-512 ``core_clk`` cycles while another endpoint is pending and no walker is
-free, parks its endpoint. It sends no further requests, writes context word 0
+holds an IN endpoint with requests outstanding parks its endpoint when
+another endpoint is pending, no walker is free, and for 512 ``core_clk``
+cycles the walker has taken no answer while its port's link has taken no
+word from the OUT buffer and given none to the IN buffer. A walker whose
+answers only queue behind other traffic on its port therefore keeps its
+endpoint. It sends no further requests, writes context word 0
 (still on the current TRB) and its progress in that TRB to word 3, and
 releases the endpoint, which is then parked. The answers to its outstanding
 requests still come, in request order. When one reaches the head of its
@@ -356,7 +363,9 @@ until a walker takes the endpoint. That walker resumes the TRB from word 3
 and takes the answer as if the endpoint had never been released. Word 3 is
 trusted only for a parked endpoint, because context memory keeps its
 contents over a core reset. While RUN is 0 such an answer waits at the head,
-and the port's other IN answers wait behind it.
+and the port's other IN answers wait behind it. While RUN is 0 a walker
+parks after the same wait even if another walker is free, so that every
+walker can release and HALTED is reached.
 
 Software hands over a TD whole: every TRB of a TD is written before the
 doorbell that follows it. Software hands a link TRB over again, for the next

@@ -7,6 +7,12 @@ package xhc_model_pkg;
     $fatal(1, "%s", reason);
   endfunction
 
+  // one of two texts; a conditional on two literals would pad the shorter one
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
   // xorshift generator, so both simulators see the same stimulus
   class xhc_random;
     longint unsigned state;
@@ -229,6 +235,11 @@ package xhc_model_pkg;
     int heap_turn;
     int events_total;
     bit verbose;
+
+    // A write beat is checked against its first handshake (AW or W), so that an event is seen to be
+    // issued after its data's responses. Interrupt timing counts from the later one, as the beat is
+    // only then complete.
+    longint write_done_cycle;
 
     function new(longint unsigned seed);
       rng = new(seed);
@@ -651,7 +662,7 @@ package xhc_model_pkg;
       it.enq_ptr = next_ptr;
       it.enq_ccs = next_ccs;
       it.written++;
-      it.last_write_cycle = cycle;
+      it.last_write_cycle = write_done_cycle;
       events_total++;
       e.events_seen++;
       if (e.first_event_cycle < 0) e.first_event_cycle = cycle;
@@ -792,6 +803,34 @@ package xhc_model_pkg;
       end
     endfunction
 
+    // byte offset inside its packet of an OUT data read beat, or -1
+    function int out_packet_offset(longint unsigned addr);
+      trb_record r;
+      if (!line_owner.exists(addr >> 6)) return -1;
+      r = records[line_owner[addr >> 6]];
+      if (r.in_dir || addr < r.buffer) return -1;
+      return int'((addr - r.buffer) % 1024);
+    endfunction
+
+    // the next OUT data packet of an endpoint, without taking it
+    function xhc_packet expect_out_packet(int port, int ep);
+      endpoint_state e = eps[ep];
+      int rec = e.packet_rec;
+      trb_record r;
+      xhc_packet p;
+      if (!e.used || e.in_dir || e.port != port) return null;
+      while (rec < e.recs.size() && (e.recs[rec].bad_type || e.recs[rec].skipped)) rec++;
+      if (rec >= e.recs.size()) return null;
+      r = e.recs[rec];
+      p = new;
+      p.endpoint = ep;
+      p.length = r.length - 1024 * ((rec == e.packet_rec) ? e.packet_num : 0);
+      if (p.length > 1024) p.length = 1024;
+      for (int k = 0; k < p.length; k++)
+        p.data.push_back(read_byte(r.buffer + 1024 * ((rec == e.packet_rec) ? e.packet_num : 0) + k));
+      return p;
+    endfunction
+
     function int next_request_length(endpoint_state e);
       int rec = e.request_rec;
       while (rec < e.recs.size() && (e.recs[rec].packets == 0 || e.recs[rec].skipped || e.recs[rec].bad_type)) rec++;
@@ -867,6 +906,19 @@ package xhc_model_pkg;
       p.length = length;
       for (int k = 0; k < length; k++) p.data.push_back(8'h5A ^ byte'(3 * k));
       return p;
+    endfunction
+
+    // AXI4-Lite response: OKAY, or SLVERR with read data 0 for an access that a core reset cut
+    int lite_errors;
+
+    function void lite_response(bit read, bit cut, logic [1:0] resp, logic [31:0] data);
+      string access = choose(read, "read", "write");
+      if (resp != 2'b00 && !(resp == 2'b10 && cut))
+        fail($sformatf("AXI4-Lite response %0d to a %s %s", resp, access,
+                       choose(cut, "cut by a core reset, OKAY or SLVERR expected", "that no reset cut")));
+      if (resp == 2'b10 && data != 32'd0)
+        fail($sformatf("AXI4-Lite SLVERR read response with data %h, 0 expected", data));
+      if (resp == 2'b10) lite_errors++;
     endfunction
 
     // resets seen by the model
@@ -967,6 +1019,7 @@ package xhc_model_pkg;
     logic [31:0] data;
     logic [3:0] strobe;
     bit may_drop;
+    logic [1:0] resp;
     int clears_ip = -1;
     int sets_ie = -1;
     bit done;
@@ -988,5 +1041,6 @@ package xhc_model_pkg;
   int cfg_link_stall = 0;
   int cfg_link_gap = 0;
   int cfg_link_turnaround = 3;
+  int cfg_lite_stall = 0;
 
 endpackage

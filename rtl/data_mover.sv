@@ -20,10 +20,22 @@ module data_mover
   input  logic [WALKERS-1:0][5:0]    move_endpoint,
   input  logic [WALKERS-1:0][63:0]   move_addr,
   input  logic [WALKERS-1:0][16:0]   move_length,
+  input  logic [WALKERS-1:0]         move_resume,
+  input  move_progress_t [WALKERS-1:0] move_progress,
+  input  logic [WALKERS-1:0]         move_lost,
+  input  logic [WALKERS-1:0]         move_park,
+  input  logic [WALKERS-1:0]         move_hold,
+  output logic [WALKERS-1:0]         move_stalled,
   output logic [WALKERS-1:0]         move_done,
   output logic [WALKERS-1:0][16:0]   move_done_length,
   output logic [WALKERS-1:0]         move_done_short,
   output logic [WALKERS-1:0]         move_done_error,
+  output logic [WALKERS-1:0]         move_done_parked,
+  output move_progress_t [WALKERS-1:0] move_done_progress,
+  input  logic [NUM_ENDPOINTS-1:0]   parked,
+  output logic                       link_down,
+  output logic [NUM_PORTS-1:0]       wake_valid,
+  output logic [NUM_PORTS-1:0][5:0]  wake_endpoint,
   output logic                       dr_arvalid,
   input  logic                       dr_arready,
   output logic [3:0]                 dr_arid,
@@ -34,6 +46,8 @@ module data_mover
   input  logic [127:0]               dr_rdata,
   input  logic [1:0]                 dr_rresp,
   input  logic                       dr_rlast,
+  output logic [NUM_PORTS-1:0]       dr_rroom_one,
+  output logic [NUM_PORTS-1:0]       dr_rroom_two,
   output logic                       dw_awvalid,
   input  logic                       dw_awready,
   output logic [3:0]                 dw_awid,
@@ -52,6 +66,8 @@ module data_mover
   output logic [NUM_PORTS-1:0][31:0] out_wr_data,
   output logic [NUM_PORTS-1:0]       out_wr_last,
   output logic [NUM_PORTS-1:0][31:0] out_wr_desc,
+  input  logic [NUM_PORTS-1:0][9:0]  out_count,
+  input  logic [NUM_PORTS-1:0][9:0]  out_read_gray,
   input  logic [NUM_PORTS-1:0]       in_rd_valid,
   output logic [NUM_PORTS-1:0]       in_rd_ready,
   input  logic [NUM_PORTS-1:0][31:0] in_rd_data,
@@ -66,6 +82,9 @@ module data_mover
   logic link_seen;
   logic abort;
 
+  logic [NUM_PORTS-1:0][9:0] read_gray_before;
+  logic [NUM_PORTS-1:0] port_active;
+
   // channel state
   logic [WALKERS-1:0] channel_port;
   logic [WALKERS-1:0][5:0] channel_endpoint;
@@ -76,6 +95,8 @@ module data_mover
   logic [WALKERS-1:0] answer_open;
   logic [WALKERS-1:0][10:0] answer_length;
   logic [WALKERS-1:0] answer_ignored;
+  logic [WALKERS-1:0] catching_up;
+  logic [NUM_PORTS-1:0][WALKERS-1:0] answer_queued;
 
   // events from the port engines
   logic [NUM_PORTS-1:0][WALKERS-1:0] packet_issued;
@@ -139,6 +160,22 @@ module data_mover
   );
 
   assign abort = ~link_seen;
+  assign link_down = abort;
+
+  // Link activity of each port, for the parking timers. A port is active in a
+  // cycle after the link took OUT words or the core side took an IN word, so
+  // a walker whose answers queue behind other traffic does not park.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_gray_before <= '0;
+      port_active <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        read_gray_before[p] <= out_read_gray[p];
+        port_active[p] <= (out_read_gray[p] != read_gray_before[p]) | (in_rd_valid[p] & in_rd_ready[p]);
+      end
+    end
+  end
 
   // channels
   // A channel is served by its own port's engines only, so the events of the
@@ -175,10 +212,19 @@ module data_mover
       .move_endpoint           (move_endpoint[c]),
       .move_addr               (move_addr[c]),
       .move_length             (move_length[c]),
+      .move_resume             (move_resume[c]),
+      .move_progress           (move_progress[c]),
+      .move_lost               (move_lost[c]),
+      .move_park               (move_park[c]),
+      .move_stalled            (move_stalled[c]),
+      .port_active             (port_active[channel_port[c]]),
+      .catching_up             (catching_up[c]),
       .move_done               (move_done[c]),
       .move_done_length        (move_done_length[c]),
       .move_done_short         (move_done_short[c]),
       .move_done_error         (move_done_error[c]),
+      .move_done_parked        (move_done_parked[c]),
+      .progress                (move_done_progress[c]),
       .port                    (channel_port[c]),
       .endpoint                (channel_endpoint[c]),
       .next_addr               (channel_addr[c]),
@@ -192,6 +238,7 @@ module data_mover
       .packet_sent             (packet_sent[0][c] | packet_sent[1][c]),
       .packet_error            (packet_error[0][c] | packet_error[1][c]),
       .request_issued          (request_issued[0][c] | request_issued[1][c]),
+      .answer_queued           (answer_queued[0][c] | answer_queued[1][c]),
       .answer_matched          (answer_matched[0][c] | answer_matched[1][c]),
       .answer_short            ((answer_matched[0][c] & answer_short[0]) | (answer_matched[1][c] & answer_short[1])),
       .matched_length          (matched_length),
@@ -225,6 +272,10 @@ module data_mover
       .packet_sent_length  (packet_sent_length[p]),
       .packet_error        (packet_error[p]),
       .request_issued      (request_issued[p]),
+      .buffer_count        (out_count[p]),
+      .buffer_read_gray    (out_read_gray[p]),
+      .r_room_one          (dr_rroom_one[p]),
+      .r_room_two          (dr_rroom_two[p]),
       .ar_valid            (ar_valid[p]),
       .ar_ready            (ar_ready[p]),
       .ar_addr             (ar_addr[p]),
@@ -251,6 +302,12 @@ module data_mover
       .in_rd_last              (in_rd_last[p]),
       .in_rd_length            (in_rd_desc[p][DESC_LENGTH_LSB +: DESC_LENGTH_BITS]),
       .in_rd_endpoint          (in_rd_desc[p][DESC_ENDPOINT_LSB +: 6]),
+      .parked                  (parked),
+      .hold                    (move_hold | catching_up),
+      .hold_endpoint           (move_endpoint),
+      .wake_valid              (wake_valid[p]),
+      .wake_endpoint           (wake_endpoint[p]),
+      .answer_queued           (answer_queued[p]),
       .answer_open             (answer_open & on_port),
       .endpoint                (channel_endpoint),
       .next_addr               (channel_addr),
@@ -291,7 +348,7 @@ module data_mover
     end
   end
 
-  // R beats by ID, taken in every cycle
+  // R beats by ID, paced by the AXI manager to the stagings' room
   assign r_valid[0] = dr_rvalid & (dr_rid == AXI_ID_READ_PORT0);
   assign r_valid[1] = dr_rvalid & (dr_rid == AXI_ID_READ_PORT1);
 

@@ -119,7 +119,7 @@ module xhc_engine
   // resets
   logic core_reset_n;
   logic lite_reset_n;
-  logic bridge_reset_n;
+  logic link_reset_n;
   logic buffer_core_reset_n;
   logic buffer_link_reset_n;
   logic link_seen_reset_n;
@@ -141,11 +141,12 @@ module xhc_engine
     .rst_out_n  (lite_reset_n)
   );
 
-  reset_sync u_bridge_reset (
-    .clk        (core_clk),
-    .rst_in_n   (bridge_rst_n),
+  // The link's own reset keeps the link ports' packet state across a core reset.
+  reset_sync u_link_reset (
+    .clk        (link_clk),
+    .rst_in_n   (link_rst_n),
     .test_mode  (test_mode),
-    .rst_out_n  (bridge_reset_n)
+    .rst_out_n  (link_reset_n)
   );
 
   // Either domain's reset clears every packet buffer from both sides, so the
@@ -250,6 +251,13 @@ module xhc_engine
   logic [WALKERS-1:0][5:0] release_endpoint;
   logic [WALKERS-1:0] release_again;
   logic others_waiting;
+  logic assign_parked;
+  logic assign_lost;
+  logic [WALKERS-1:0] release_park;
+  logic [NUM_ENDPOINTS-1:0] parked;
+  logic link_down;
+  logic [NUM_PORTS-1:0] wake_valid;
+  logic [NUM_PORTS-1:0][5:0] wake_endpoint;
 
   doorbell_arbiter #(
     .WALKERS (WALKERS)
@@ -262,9 +270,16 @@ module xhc_engine
     .walker_free        (walker_free),
     .assign_valid       (assign_valid),
     .assign_endpoint    (assign_endpoint),
+    .assign_parked      (assign_parked),
+    .assign_lost        (assign_lost),
     .release_valid      (release_valid),
     .release_endpoint   (release_endpoint),
     .release_again      (release_again),
+    .release_park       (release_park),
+    .link_down          (link_down),
+    .wake_valid         (wake_valid),
+    .wake_endpoint      (wake_endpoint),
+    .parked             (parked),
     .others_waiting     (others_waiting),
     .walkers_busy       (walkers_busy)
   );
@@ -295,10 +310,18 @@ module xhc_engine
   logic [WALKERS-1:0][5:0] move_endpoint;
   logic [WALKERS-1:0][63:0] move_addr;
   logic [WALKERS-1:0][16:0] move_length;
+  logic [WALKERS-1:0] move_resume;
+  move_progress_t [WALKERS-1:0] move_progress;
+  logic [WALKERS-1:0] move_lost;
+  logic [WALKERS-1:0] move_park;
+  logic [WALKERS-1:0] move_hold;
+  logic [WALKERS-1:0] move_stalled;
   logic [WALKERS-1:0] move_done;
   logic [WALKERS-1:0][16:0] move_done_length;
   logic [WALKERS-1:0] move_done_short;
   logic [WALKERS-1:0] move_done_error;
+  logic [WALKERS-1:0] move_done_parked;
+  move_progress_t [WALKERS-1:0] move_done_progress;
   logic [WALKERS-1:0] event_valid;
   logic [WALKERS-1:0] event_ready;
   logic [WALKERS-1:0][63:0] event_pointer;
@@ -320,9 +343,13 @@ module xhc_engine
       .walker_free        (walker_free[w]),
       .assign_valid       (assign_valid[w]),
       .assign_endpoint    (assign_endpoint),
+      .assign_parked      (assign_parked),
+      .assign_lost        (assign_lost),
+      .link_down          (link_down),
       .release_valid      (release_valid[w]),
       .release_endpoint   (release_endpoint[w]),
       .release_again      (release_again[w]),
+      .release_park       (release_park[w]),
       .ctx_req_valid      (ctx_req_valid[w]),
       .ctx_req_ready      (ctx_req_ready[w]),
       .ctx_req_write      (ctx_req_write[w]),
@@ -348,10 +375,18 @@ module xhc_engine
       .move_endpoint      (move_endpoint[w]),
       .move_addr          (move_addr[w]),
       .move_length        (move_length[w]),
+      .move_resume        (move_resume[w]),
+      .move_progress      (move_progress[w]),
+      .move_lost          (move_lost[w]),
+      .move_park          (move_park[w]),
+      .move_hold          (move_hold[w]),
+      .move_stalled       (move_stalled[w]),
       .move_done          (move_done[w]),
       .move_done_length   (move_done_length[w]),
       .move_done_short    (move_done_short[w]),
       .move_done_error    (move_done_error[w]),
+      .move_done_parked   (move_done_parked[w]),
+      .move_done_progress (move_done_progress[w]),
       .event_valid        (event_valid[w]),
       .event_ready        (event_ready[w]),
       .event_pointer      (event_pointer[w]),
@@ -472,6 +507,8 @@ module xhc_engine
   logic [127:0] dr_rdata;
   logic [1:0] dr_rresp;
   logic dr_rlast;
+  logic [NUM_PORTS-1:0] dr_rroom_one;
+  logic [NUM_PORTS-1:0] dr_rroom_two;
   logic dw_awvalid;
   logic dw_awready;
   logic [3:0] dw_awid;
@@ -552,6 +589,8 @@ module xhc_engine
     .dr_rdata        (dr_rdata),
     .dr_rresp        (dr_rresp),
     .dr_rlast        (dr_rlast),
+    .dr_rroom_one    (dr_rroom_one),
+    .dr_rroom_two    (dr_rroom_two),
     .dw_awvalid      (dw_awvalid),
     .dw_awready      (dw_awready),
     .dw_awid         (dw_awid),
@@ -573,6 +612,8 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
+  logic [NUM_PORTS-1:0][9:0] out_count;
+  logic [NUM_PORTS-1:0][9:0] out_read_gray;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -592,10 +633,22 @@ module xhc_engine
     .move_endpoint     (move_endpoint),
     .move_addr         (move_addr),
     .move_length       (move_length),
+    .move_resume       (move_resume),
+    .move_progress     (move_progress),
+    .move_lost         (move_lost),
+    .move_park         (move_park),
+    .move_hold         (move_hold),
+    .move_stalled      (move_stalled),
     .move_done         (move_done),
     .move_done_length  (move_done_length),
     .move_done_short   (move_done_short),
     .move_done_error   (move_done_error),
+    .move_done_parked  (move_done_parked),
+    .move_done_progress (move_done_progress),
+    .parked            (parked),
+    .link_down         (link_down),
+    .wake_valid        (wake_valid),
+    .wake_endpoint     (wake_endpoint),
     .dr_arvalid        (dr_arvalid),
     .dr_arready        (dr_arready),
     .dr_arid           (dr_arid),
@@ -606,6 +659,8 @@ module xhc_engine
     .dr_rdata          (dr_rdata),
     .dr_rresp          (dr_rresp),
     .dr_rlast          (dr_rlast),
+    .dr_rroom_one      (dr_rroom_one),
+    .dr_rroom_two      (dr_rroom_two),
     .dw_awvalid        (dw_awvalid),
     .dw_awready        (dw_awready),
     .dw_awid           (dw_awid),
@@ -624,6 +679,8 @@ module xhc_engine
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
     .out_wr_desc       (out_wr_desc),
+    .out_count         (out_count),
+    .out_read_gray     (out_read_gray),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
@@ -642,6 +699,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] link_out_data;
   logic [NUM_PORTS-1:0] link_out_last;
   logic [NUM_PORTS-1:0][31:0] link_out_desc;
+  logic [NUM_PORTS-1:0] link_out_first;
   logic [NUM_PORTS-1:0] usb_in_valid;
   logic [NUM_PORTS-1:0] usb_in_ready;
   logic [NUM_PORTS-1:0][31:0] usb_in_data;
@@ -682,17 +740,22 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (out_wr_valid[p]),
       .wr_ready     (out_wr_ready[p]),
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
       .wr_desc      (out_wr_desc[p]),
+      .wr_count     (out_count[p]),
+      .wr_read_gray (out_read_gray[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
       .rd_last      (link_out_last[p]),
-      .rd_desc      (link_out_desc[p])
+      .rd_desc      (link_out_desc[p]),
+      .rd_first     (link_out_first[p])
     );
 
     packet_buffer #(
@@ -702,22 +765,28 @@ module xhc_engine
       .link_clk     (link_clk),
       .core_rst_n   (buffer_core_reset_n),
       .link_rst_n   (buffer_link_reset_n),
+      .link_own_rst_n (link_reset_n),
+      .test_mode    (test_mode),
       .scan_en      (scan_en),
       .wr_valid     (link_in_valid[p]),
       .wr_ready     (link_in_ready[p]),
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
       .wr_desc      (link_in_desc[p]),
+      .wr_count     (),
+      .wr_read_gray (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
       .rd_last      (in_rd_last[p]),
-      .rd_desc      (in_rd_desc[p])
+      .rd_desc      (in_rd_desc[p]),
+      .rd_first     ()
     );
 
     link_port u_link_port (
       .clk            (link_clk),
       .rst_n          (buffer_link_reset_n),
+      .link_rst_n     (link_reset_n),
       .usb_in_valid   (usb_in_valid[p]),
       .usb_in_ready   (usb_in_ready[p]),
       .usb_in_data    (usb_in_data[p]),
@@ -733,6 +802,7 @@ module xhc_engine
       .out_rd_data    (link_out_data[p]),
       .out_rd_last    (link_out_last[p]),
       .out_rd_desc    (link_out_desc[p]),
+      .out_rd_first   (link_out_first[p]),
       .usb_out_valid  (usb_out_valid[p]),
       .usb_out_ready  (usb_out_ready[p]),
       .usb_out_data   (usb_out_data[p]),
@@ -741,10 +811,10 @@ module xhc_engine
     );
   end
 
-  // bridge pass-through
+  // bridge pass-through, reset synchronously by the bridge
   bridge_pipeline u_bridge_pipeline (
     .clk               (core_clk),
-    .rst_n             (bridge_reset_n),
+    .rst_n             (bridge_rst_n),
     .west_wr_data      (bridge_w_wr_data),
     .west_wr_strb      (bridge_w_wr_strb),
     .west_wr_tag       (bridge_w_wr_tag),
