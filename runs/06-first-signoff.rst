@@ -99,3 +99,22 @@ to refuse its bad input in the same run::
    XPROP PASS: 27 control outputs known in 384 core cycles after reset (netlist)
    TRB LATENCY PASS: 5 cycles at most without contention, limit 5 (rtl)
    TRB LATENCY PASS: 5 cycles at most without contention, limit 5 (build/xhc_engine/final/xhc_engine.v)
+
+DRC of the same layout
+----------------------
+
+The kit's deck was then run alone on the GDS of this build (``signoff run
+signoff/xhc_engine.toml --only drc`` with an output folder of its own, from
+commit 3dcff50, whose layout files are those of this run). It ran 862
+KLayout rules, the main deck in tiles and the six extra-rule parts, and
+found no marker; the GDS held every shape and cell of the database. It took
+6,765 s, of which the longest extra-rule part ran about 100 minutes, so a
+whole sign-off of this block takes about two and a half hours. Density was
+not checked, as the configuration asks for no fill::
+
+   FAIL  drc          3 of 4 items passed, 6765 s
+           fail pending/*: nothing fails under the pending row xhc_engine:drc: remove the row
+
+The one failing item is the pending row itself, which is now removed. The
+goals, faults and record checks were not part of this run, so
+``runs/signoff.csv`` still waits for a whole run.
