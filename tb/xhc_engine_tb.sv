@@ -1393,7 +1393,58 @@ module xhc_engine_tb;
     drain_links("after the second core reset");
     service_on = 1;
     streams_start(3, 4096, 2);
+    core_reset_out_held(3);
+    core_reset_out_held(4);
     finish_run();
+  endtask
+
+  // Core reset inside an OUT packet of port 1 that the link then holds with usb1_out_ready low for
+  // 3000 link cycles. Software restarts the port's OUT stream as soon as the core is out of reset, so
+  // new packets are ready long before the cut one can finish. They must wait for it, and the cut packet
+  // and every new one must come out whole. The second such reset cuts the first packet that the buffer
+  // carries after the first one has cleared it.
+  task automatic core_reset_out_held(int number);
+    longint start;
+    longint cut_before = u_link1.cut_packets_finished;
+    longint packets_before;
+    quiet_software();
+    lite_sync();
+    start = core_cycle;
+    while (!(u_link1.words.size() >= 2 && !u_link1.first_desc[11] &&
+             u_link1.words.size() + 8 < (int'(u_link1.first_desc[10:0]) + 3) / 4)) begin
+      @(posedge link_clk);
+      if (core_cycle - start > 20000) fail($sformatf("no OUT packet in flight on port 1 for core reset %0d", number));
+    end
+    #(0.37);
+    u_link1.hold_out = 1;
+    model.core_reset();
+    core_rst_n = 1'b0;
+    $display("[%0t] core reset %0d with OUT packet at beat %0d on port 1, held by the link", $time, number,
+             u_link1.words.size());
+    wait_core(6);
+    #(1.11);
+    core_rst_n = 1'b1;
+
+    // only the OUT stream restarts; IN endpoints would meet answers to requests sent before the reset
+    wait_core(4);
+    service_on = 1;
+    interrupter_start(2, '{11}, 2, 1);
+    endpoint_start(stream_ep[2], 0, 1, 2, '{5}, '{2}, 1);
+    for (int k = 0; k < 3; k++) add_trb(stream_ep[2], 4096, 1);
+    set_run(1);
+    doorbell(stream_ep[2]);
+
+    packets_before = u_link1.out_packets;
+    repeat (3000) @(posedge link_clk);
+    if (u_link1.out_packets != packets_before || u_link1.words.size() == 0)
+      fail("OUT packet of port 1 moved while the link held usb1_out_ready low");
+    u_link1.hold_out = 0;
+    start = core_cycle;
+    while (u_link1.cut_packets_finished == cut_before) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail($sformatf("OUT packet of port 1 cut by core reset %0d not finished", number));
+    end
+    $display("[%0t] OUT packet of port 1 cut by core reset %0d finished", $time, number);
   endtask
 
   // The link reset comes while the mover is part way through an OUT packet of port 0 and an IN write
@@ -1887,13 +1938,14 @@ module xhc_engine_tb;
 
   // Every walker holds an IN endpoint of port 0 whose answers the link withholds until it has seen an
   // OUT packet of another endpoint, rung afterwards. Only parking an IN endpoint frees a walker for it.
+  // The first endpoint is 47, so that a parked endpoint in the upper half of the range is woken too.
   task automatic test_parking();
     int in_eps[$];
     int out_ep = 50;
     longint start;
     longint requests;
     for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
-    for (int k = 0; k < walkers; k++) in_eps.push_back(20 + 3 * k);
+    for (int k = 0; k < walkers; k++) in_eps.push_back((k == 0) ? 47 : 20 + 3 * k);
     u_link0.answers_allowed = 0;
     u_link0.release_on_out_endpoint = out_ep;
     foreach (in_eps[k]) begin
