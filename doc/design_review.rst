@@ -52,14 +52,15 @@ second reading after the first whole sign-off gave the cases at the end.
        ``usbN_in_ready`` high and the AXI4-Lite port answering.
      - high
      - Each buffer is reset from both sides through one synchronizer in each
-       domain, neither side leaves reset before both have, and every port
-       holds ready and valid low while logic behind it is in reset,
-       including the synchronizer's tail. The specification states what
-       each reset alone does to traffic in flight.
+       domain, neither side leaves reset before both have, and no port
+       takes a transfer while logic behind it is in reset, including the
+       synchronizer's tail (a port still finishes what it started, S3). The
+       specification states what each reset alone does to traffic in
+       flight.
      - Bench runs ``test=reset_core``, ``test=reset_link``,
        ``test=reset_lite``, ``test=reset_bridge``, each with an access in
        the first cycle after release, and the assertion in every run that
-       no port completes a handshake while in reset
+       no port takes a transfer while logic behind it is in reset
    * - R4
      - A core reset in the middle of AXI4 bursts left the fabric with
        partial bursts that later transactions of the same ID completed.
