@@ -95,9 +95,10 @@ while {[llength $points] > $scan_enable_fanout} {
     set parents {}
     set index 0
     foreach group [location_groups $points $scan_enable_fanout] {
-        set name "scan_enable_tree_${level}_$index"
-        set net [odb::dbNet_create $block $name]
-        set inst [odb::dbInst_create $block $master $name]
+        # A net may not share its buffer's name: in SPEF a node of the net
+        # would then read as a pin of the buffer.
+        set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+        set inst [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
         set sum_x 0
         set sum_y 0
         foreach point $group {
