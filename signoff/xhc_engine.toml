@@ -31,6 +31,12 @@ modes = ["func"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 
+# bridge_rst_n comes from the bridge's own reset register on core_clk, so it has the pass-through's budget
+[[timing.port]]
+name = "bridge_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
 # scan shift at 25 MHz: the tester's budget is a quarter of the 40 ns period
 [[timing.port]]
 name = "*"
