@@ -102,8 +102,8 @@ reason = "AXI4-Lite reset, released through its synchronizer on lite_clk"
 # Fixed fields of the interfaces
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "usb*_out_desc[18]", "usb*_out_desc[19]", "usb*_out_desc[20]", "usb*_out_desc[21]", "usb*_out_desc[22]", "usb*_out_desc[23]", "usb*_out_desc[24]", "usb*_out_desc[25]", "usb*_out_desc[26]", "usb*_out_desc[27]", "usb*_out_desc[28]", "usb*_out_desc[29]", "usb*_out_desc[30]", "usb*_out_desc[31]"]
-reason = "an AXI4-Lite response is OKAY or SLVERR, never EXOKAY or DECERR, and descriptor bits 31:18 are zero by the interface specification"
+names = ["usb*_out_desc[18]", "usb*_out_desc[19]", "usb*_out_desc[20]", "usb*_out_desc[21]", "usb*_out_desc[22]", "usb*_out_desc[23]", "usb*_out_desc[24]", "usb*_out_desc[25]", "usb*_out_desc[26]", "usb*_out_desc[27]", "usb*_out_desc[28]", "usb*_out_desc[29]", "usb*_out_desc[30]", "usb*_out_desc[31]"]
+reason = "descriptor bits 31:18 are zero by the interface specification"
 
 [[allow]]
 what = "unread_input"
