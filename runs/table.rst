@@ -69,5 +69,14 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 0.00
      - 0.082 (fast)
      - 355 (let through)
-     - not finished
+     - 0 (deck run alone on the same GDS)
      - 1,495,379
+   * - 07-second-review
+     - 8d8f6c3 to 49199e5, the second review's RTL and a scan enable tree
+     - final, GDS and views
+     - 0.480
+     - 0.00
+     - 0.064 (fast)
+     - 3,191 (let through)
+     - n/a
+     - 1,473,013
