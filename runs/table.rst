@@ -80,3 +80,12 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 3,191 (let through)
      - n/a
      - 1,473,013
+   * - 08-second-signoff
+     - cfa75d4, make signoff
+     - sign-off of the routed layout, SIGNOFF PASS
+     - 0.750
+     - 0.00
+     - 0.070 (fast)
+     - 3,191 (let through)
+     - 0
+     - 1,473,013
