@@ -121,7 +121,9 @@ the doorbell. The ring holds eleven Normal TRBs of length 0, which complete at
 once, and a link TRB back to the start that toggles the cycle state, so
 walker 0 reads 13 TRBs and releases the endpoint. A second round rewrites the
 ring with the other cycle bit and rings again. The host memory answers
-16 cycles after the AR handshake, one beat a cycle.
+16 cycles after the AR handshake, one beat a cycle. The fabric's latency
+does not enter the figure, which counts from a walker's request to the TRB
+cache to its input register.
 
 The bench watches walker 0's request register (``read_valid_q``) and input
 register (``have_trb_q``, ``trb_q``). ``tests/trb_latency/trb_probes.py``
