@@ -176,6 +176,8 @@ package xhc_model_pkg;
     longint ip_clear_cycle;
     int written;
     longint last_write_cycle;
+    int answered;
+    longint last_answer_cycle;
     int consumed;
 
     function void next_position(inout int seg, inout longint unsigned ptr, inout bit ccs);
@@ -201,6 +203,7 @@ package xhc_model_pkg;
       deq_ccs = 1;
       erdp = seg_base[0];
       written = 0;
+      answered = 0;
       consumed = 0;
     endfunction
 
@@ -220,6 +223,7 @@ package xhc_model_pkg;
     // write bookkeeping per beat
     bit [15:0] written[longint unsigned];
     int pending_b[longint unsigned];
+    int event_owner[longint unsigned];
     longint last_b[longint unsigned];
     int beat_owner[longint unsigned];
     int line_owner[longint unsigned];
@@ -610,6 +614,13 @@ package xhc_model_pkg;
     function void write_response(longint unsigned beat, longint cycle);
       if (pending_b.exists(beat)) pending_b[beat] = pending_b[beat] - 1;
       last_b[beat] = cycle;
+
+      // the write response of an event gives its interrupter the pending event
+      if (event_owner.exists(beat)) begin
+        intr[event_owner[beat]].answered++;
+        intr[event_owner[beat]].last_answer_cycle = cycle;
+        event_owner.delete(beat);
+      end
     endfunction
 
     // every byte moved for an IN TRB is in memory and acknowledged before the given cycle
@@ -663,6 +674,7 @@ package xhc_model_pkg;
       it.enq_ccs = next_ccs;
       it.written++;
       it.last_write_cycle = write_done_cycle;
+      event_owner[addr >> 4] = e.interrupter;
       events_total++;
       e.events_seen++;
       if (e.first_event_cycle < 0) e.first_event_cycle = cycle;
@@ -924,6 +936,7 @@ package xhc_model_pkg;
     // resets seen by the model
     function void core_reset();
       pending_b.delete();
+      event_owner.delete();
       foreach (eps[k]) begin
         foreach (eps[k].recs[j]) eps[k].recs[j].dead = 1;
         eps[k].used = 0;

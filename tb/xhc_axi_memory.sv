@@ -87,6 +87,16 @@ module xhc_axi_memory
   bit w_hold = 0;
   longint w_hold_cycle = 0;
 
+  // A test may hold back the B response of the burst that writes one beat, and every response after it
+  bit b_hold = 0;
+  longint unsigned b_hold_beat = 0;
+
+  function automatic bit b_held(write_burst burst);
+    if (!b_hold || burst == null) return 0;
+    foreach (burst.beat_list[k]) if (burst.beat_list[k] == b_hold_beat) return 1;
+    return 0;
+  endfunction
+
   // data reads accepted and not yet finished, and the last R beat taken
   int data_reads_open = 0;
   longint r_taken = 0;
@@ -285,7 +295,7 @@ module xhc_axi_memory
       pair_writes(now);
 
       // outputs for the next edge
-      if (b_queue.size() > 0 && b_due[0] <= next) begin
+      if (b_queue.size() > 0 && b_due[0] <= next && !b_held(b_queue[0])) begin
         bvalid <= 1'b1;
         bid <= 4'(b_queue[0].id);
         bresp <= b_queue[0].error ? 2'b10 : 2'b00;

@@ -934,7 +934,7 @@ module xhc_engine_tb;
   longint irq_last_rise[4] = '{0, 0, 0, 0};
   int irq_rises[4] = '{0, 0, 0, 0};
   longint irq_pending_since[4] = '{-1, -1, -1, -1};
-  int irq_written_seen[4] = '{0, 0, 0, 0};
+  int irq_answered_seen[4] = '{0, 0, 0, 0};
   longint irq_min_interval[4] = '{0, 0, 0, 0};
   longint irq_max_interval[4] = '{0, 0, 0, 0};
   longint irq_high_cycle[4] = '{0, 0, 0, 0};
@@ -950,23 +950,23 @@ module xhc_engine_tb;
         irq_it = model.intr[i];
         if (!irq_it.active) begin
           irq_rises[i] = 0;
-          irq_written_seen[i] = 0;
+          irq_answered_seen[i] = 0;
           irq_pending_since[i] = -1;
           irq_last_rise[i] = core_cycle;
           continue;
         end
-        if (irq_it.written != irq_written_seen[i]) begin
-          irq_written_seen[i] = irq_it.written;
-          if (irq_pending_since[i] < 0) irq_pending_since[i] = irq_it.last_write_cycle;
+        if (irq_it.answered != irq_answered_seen[i]) begin
+          irq_answered_seen[i] = irq_it.answered;
+          if (irq_pending_since[i] < 0) irq_pending_since[i] = irq_it.last_answer_cycle;
         end
         if (irq_pending_since[i] >= 0 &&
             (irq_pending_since[i] <= irq_last_rise[i] + 8 || irq_pending_since[i] <= irq_it.ip_clear_cycle + 8))
-          irq_pending_since[i] = (irq_it.last_write_cycle > irq_pending_since[i] &&
-                                  irq_it.last_write_cycle > irq_last_rise[i] + 8 &&
-                                  irq_it.last_write_cycle > irq_it.ip_clear_cycle + 8) ? irq_it.last_write_cycle : -1;
+          irq_pending_since[i] = (irq_it.last_answer_cycle > irq_pending_since[i] &&
+                                  irq_it.last_answer_cycle > irq_last_rise[i] + 8 &&
+                                  irq_it.last_answer_cycle > irq_it.ip_clear_cycle + 8) ? irq_it.last_answer_cycle : -1;
         if (irq[i] && !irq_previous[i]) begin
           irq_interval = core_cycle - irq_last_rise[i];
-          if (irq_it.written == 0 || (irq_rises[i] > 0 && irq_it.last_write_cycle < irq_last_rise[i] - 16))
+          if (irq_it.answered == 0 || (irq_rises[i] > 0 && irq_it.last_answer_cycle < irq_last_rise[i] - 16))
             fail($sformatf("irq[%0d] raised with no new event", i));
           if (irq_rises[i] > 0 && irq_it.imod > 0 && irq_interval < 32 * (irq_it.imod - 1))
             fail($sformatf("irq[%0d] raised %0d cycles after the last, IMOD %0d allows no less than %0d",
@@ -1009,8 +1009,8 @@ module xhc_engine_tb;
     end
   endtask
 
-  // a test that forces parking asks for at least this many endpoints with word 3 written by the engine
-  int word3_written_needed = 0;
+  // a test that forces parking asks for at least this many endpoints of each port with word 3 written by the engine
+  int word3_written_needed[2] = '{0, 0};
 
   // Context word 3 keeps software's value until the engine parks the endpoint. A park may happen in any
   // run with IN endpoints, so a changed word must hold the progress inside one of the endpoint's IN TRBs.
@@ -1039,7 +1039,7 @@ module xhc_engine_tb;
   endfunction
 
   task automatic check_contexts();
-    int word3_written = 0;
+    int word3_written[2] = '{0, 0};
     foreach (model.eps[ep]) begin
       endpoint_state e = model.eps[ep];
       if (e.used) begin
@@ -1058,11 +1058,14 @@ module xhc_engine_tb;
         if (word3_fault(ep, word) != "")
           fail($sformatf("endpoint %0d: context word 3 is %h, software wrote %h, and the engine's value %s", ep, word,
                          e.word3, word3_fault(ep, word)));
-        if (word != e.word3) word3_written++;
+        if (word != e.word3) word3_written[e.port]++;
       end
     end
-    if (word3_written < word3_written_needed)
-      fail($sformatf("context word 3 written for %0d endpoints, so no IN endpoint was parked", word3_written));
+    for (int p = 0; p < 2; p++) begin
+      if (word3_written[p] < word3_written_needed[p])
+        fail($sformatf("context word 3 written for %0d endpoints of port %0d, so no IN endpoint of that port was parked",
+                       word3_written[p], p));
+    end
   endtask
 
   // Interrupter status. After a reset nothing is pending, full or failed. At the end no ring access has
@@ -1936,47 +1939,94 @@ module xhc_engine_tb;
     finish_run();
   endtask
 
-  // Every walker holds an IN endpoint of port 0 whose answers the link withholds until it has seen an
-  // OUT packet of another endpoint, rung afterwards. Only parking an IN endpoint frees a walker for it.
-  // The first endpoint is 47, so that a parked endpoint in the upper half of the range is woken too.
-  task automatic test_parking();
-    int in_eps[$];
-    int out_ep = 50;
+  // Every walker holds an IN endpoint of one port whose answers the link withholds until it has seen an
+  // OUT packet of another endpoint of that port, rung afterwards. Only parking an IN endpoint frees a
+  // walker for it. The round runs on port 0, then on port 1.
+  //
+  // On port 0 the first endpoint is 47, so that a parked endpoint in the upper half of the range is woken
+  // too. Its first TRB gets one answer, whose last write response the memory holds back and then answers
+  // with an error. Only that line of the buffer fails, so no later write can bring the error back. The endpoint's walker is the first to wait, so it starts to park while that response
+  // is still due. Word 3 records a failed write, so the park must wait for the response, and the TRB
+  // must still end with a transaction error once the endpoint is resumed. The link keeps the other
+  // answers until after the response, so that a walker which parked without it is idle when it comes.
+  task automatic parking_round(int port, int in_eps[$], int out_ep, bit held_error);
     longint start;
     longint requests;
-    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
-    for (int k = 0; k < walkers; k++) in_eps.push_back((k == 0) ? 47 : 20 + 3 * k);
-    u_link0.answers_allowed = 0;
-    u_link0.release_on_out_endpoint = out_ep;
+    longint answers;
+    longint unsigned buffer;
+    if (port == 0) begin
+      u_link0.answers_allowed = held_error ? 1 : 0;
+      u_link0.release_on_out_endpoint = held_error ? -1 : out_ep;
+    end else begin
+      u_link1.answers_allowed = 0;
+      u_link1.release_on_out_endpoint = out_ep;
+    end
     foreach (in_eps[k]) begin
-      endpoint_start(in_eps[k], 1, 0, k % 4, '{8}, '{k % 4});
-      add_trb(in_eps[k], 6144, 1, 0, 1, 4 * k);
+      endpoint_start(in_eps[k], 1, port, k % 4, '{8}, '{k % 4});
+      if (held_error && k == 0) begin
+        buffer = model.alloc(6144 + 64);
+        model.mark_error(buffer + 960, 64);
+        void'(model.enqueue(in_eps[k], buffer, 6144, 1, 0, 0, 1, make_plan(-1, 0, 0, 1)));
+        u_memory.b_hold_beat = (buffer + 1023) >> 4;
+        u_memory.b_hold = 1;
+      end else begin
+        add_trb(in_eps[k], 6144, 1, 0, 1, 4 * k);
+      end
       add_trb(in_eps[k], 1500 + 100 * k, 1, 0, 0, 7);
     end
-    endpoint_start(out_ep, 0, 0, 1, '{8}, '{2});
-    word3_written_needed = 1;
+    endpoint_start(out_ep, 0, port, 1, '{8}, '{2});
+    word3_written_needed[port] = 1;
     set_run(1);
     foreach (in_eps[k]) begin
-      requests = u_link0.in_requests;
+      requests = (port == 0) ? u_link0.in_requests : u_link1.in_requests;
+      answers = (port == 0) ? u_link0.in_packets : u_link1.in_packets;
       doorbell(in_eps[k]);
       start = core_cycle;
-      while (u_link0.in_requests == requests) begin
+      while (((port == 0) ? u_link0.in_requests : u_link1.in_requests) == requests) begin
         wait_core(8);
-        if (core_cycle - start > 4000) fail($sformatf("parking: no IN request for endpoint %0d", in_eps[k]));
+        if (core_cycle - start > 4000)
+          fail($sformatf("parking: no IN request for endpoint %0d on port %0d", in_eps[k], port));
+      end
+      if (held_error && k == 0) begin
+        while (u_link0.in_packets == answers) begin
+          wait_core(8);
+          if (core_cycle - start > 4000) fail($sformatf("parking: first answer for endpoint %0d not taken", in_eps[k]));
+        end
+        wait_core(600);
       end
     end
     add_trb(out_ep, 2000, 1, 0, 0, 5);
     doorbell(out_ep);
     lite_sync();
     start = core_cycle;
-    while (u_link0.release_on_out_endpoint >= 0) begin
+    while (held_error ? (model.eps[out_ep].bytes < 2000) :
+           (((port == 0) ? u_link0.release_on_out_endpoint : u_link1.release_on_out_endpoint) >= 0)) begin
       wait_core(16);
       if (core_cycle - start > 8000)
-        fail($sformatf("parking: OUT endpoint %0d not served %0d cycles after its doorbell while every walker waits on withheld IN answers, so no IN endpoint was parked:%s",
-                       out_ep, core_cycle - start, model.progress()));
+        fail($sformatf("parking: OUT endpoint %0d of port %0d not served %0d cycles after its doorbell while every walker waits on withheld IN answers, so no IN endpoint was parked:%s",
+                       out_ep, port, core_cycle - start, model.progress()));
     end
-    $display("[%0t] parking: OUT endpoint %0d served %0d cycles after its doorbell", $time, out_ep, core_cycle - start);
-    wait_done(60000, "parking");
+    $display("[%0t] parking: OUT endpoint %0d of port %0d served %0d cycles after its doorbell", $time, out_ep, port,
+             core_cycle - start);
+    if (held_error) begin
+      wait_core(100);
+      u_memory.b_hold = 0;
+      wait_core(200);
+      u_link0.answers_allowed = -1;
+    end
+    wait_done(60000, $sformatf("parking on port %0d", port));
+  endtask
+
+  task automatic test_parking();
+    int port0_eps[$];
+    int port1_eps[$];
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    for (int k = 0; k < walkers; k++) begin
+      port0_eps.push_back((k == 0) ? 47 : 20 + 3 * k);
+      port1_eps.push_back(52 + 2 * k);
+    end
+    parking_round(0, port0_eps, 50, 1);
+    parking_round(1, port1_eps, 36, 0);
     finish_run();
   endtask
 
