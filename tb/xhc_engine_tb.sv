@@ -1506,11 +1506,50 @@ module xhc_engine_tb;
     finish_run();
   endtask
 
+  // RUN cleared while the four streams move, every TRB a TD of its own. Each walker finishes the TD it is
+  // in and releases, so at most two TDs of a stream complete after the write's response: the one in
+  // progress, and one whose event was still on its way. The endpoints are marked pending again, so the
+  // streams resume when RUN is set, without a doorbell.
+  task automatic check_run_cleared(int tds);
+    int events_before[4];
+    int events_halted[4];
+    longint start;
+    lite_request request = lite_post(1, REG_CTRL, 32'd0);
+    lite_wait(request);
+    for (int s = 0; s < 4; s++) begin
+      events_before[s] = model.eps[stream_ep[s]].events_seen;
+      if (events_before[s] + 2 >= tds)
+        fail($sformatf("endpoint %0d had %0d of %0d TDs done when RUN was cleared, too few left to check the stop",
+                       stream_ep[s], events_before[s], tds));
+    end
+    wait_halted();
+    wait_core(200);
+    for (int s = 0; s < 4; s++) begin
+      events_halted[s] = model.eps[stream_ep[s]].events_seen;
+      if (events_halted[s] > events_before[s] + 2)
+        fail($sformatf("endpoint %0d completed %0d TDs after RUN was cleared, so its walker did not stop at the end of its TD",
+                       stream_ep[s], events_halted[s] - events_before[s]));
+    end
+    $display("[%0t] RUN cleared: TDs done %0d %0d %0d %0d, then %0d %0d %0d %0d at HALTED", $time,
+             events_before[0], events_before[1], events_before[2], events_before[3],
+             events_halted[0], events_halted[1], events_halted[2], events_halted[3]);
+    set_run(1);
+    start = core_cycle;
+    for (int s = 0; s < 4; s++) begin
+      while (model.eps[stream_ep[s]].events_seen == events_halted[s]) begin
+        wait_core(16);
+        if (core_cycle - start > 20000)
+          fail($sformatf("endpoint %0d did not resume when RUN was set again", stream_ep[s]));
+      end
+    end
+  endtask
+
   task automatic test_reset_lite();
     logic [31:0] value;
     lite_request request;
     streams_start(6, 4096, 3);
     wait_stream_bytes(4096, 100000);
+    check_run_cleared(6);
     quiet_software();
     reg_write(REG_CTX_INDEX, 32'h0000_00A6);
     lite_sync();
