@@ -177,7 +177,9 @@ cycles from the AR handshake to the first R beat, then one beat a cycle while
 room for all its words, counting the room that reads already in flight have
 reserved, so the data in flight for a port is bounded by the 2 KB buffer and
 not by the staging. The testbench memory answers reads at 120 cycles, and
-writes with a B response 8 cycles after the last W beat.
+writes with a B response 8 cycles after the last W beat. The parking run
+holds one write response back on purpose, so that a walker parks with a
+write of its data still unanswered.
 
 Registers
 ---------
@@ -343,9 +345,12 @@ follows a handed-over link TRB that comes next, so the dequeue pointer
 written back rests on a link TRB only when that link was not yet handed
 over. It releases at an empty ring, after a halt or error, and at the end
 of a TD when some endpoint is pending and no walker is free. In the last
-case the endpoint is marked pending again. RUN cleared stops assignment, and
-walkers finish their current TD and release with the endpoint marked pending
-again, so its ring resumes when RUN is set.
+case the endpoint is marked pending again. RUN cleared stops assignment
+once the CTRL write is answered. From then on no walker starts a new TD.
+Each finishes the TD it is in and releases with the endpoint marked pending
+again, so its ring resumes when RUN is set, without a doorbell. An event of
+an earlier TD may still be written after the answer, because it waits for
+its data's write responses.
 
 An IN TRB waits on the device, which may hold its data back until another
 endpoint has moved (a command on an OUT ring, for example). So a walker that
