@@ -131,9 +131,11 @@ proc snap_up {value step} {
 set block_width [expr {2 * $cache_width + $cache_centre_channel}]
 set low_x [snap_down [expr {($core_width - $block_width) / 2}] $site_width]
 set high_x [snap_up [expr {$low_x + $cache_width + $cache_centre_channel}] $site_width]
-# The context store stands over the cache's high half, so that the walkers'
-# traffic to the AXI manager in the north-west passes west of it.
-set context_x $high_x
+# The context store stands against the core's east edge, north of the
+# cache's high half. Its west end then lies well east of the centre channel,
+# where the cache's wires turn north, so the walkers' traffic passing west of
+# it to the north does not pile up on theirs.
+set context_x [snap_down [expr {$core_width - $cache_width}] $site_width]
 set east_buffer_x [snap_down [expr {$core_width - $buffer_width}] $site_width]
 set side_width [expr {$low_x - $macro_halo}]
 if {$side_width < 4 * $macro_halo} {

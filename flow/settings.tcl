@@ -113,7 +113,7 @@ set short_row_width 20.0
 
 # Free height is shared out south of the cache, between the cache and the
 # context store, and north of the context store, in this order.
-set height_shares {0.10 0.42 0.48}
+set height_shares {0.10 0.50 0.40}
 
 set cache_pattern {^u_trb_cache\.}
 set context_pattern {^u_context_store\.}
@@ -188,10 +188,11 @@ set repair_margin 20
 # 1,480 um, and a shorter limit put the bridge bus's repeaters in the pin
 # channel.
 set max_wire_length 1500
-# One cut of 0.3 on every layer, with the tracks on the cells' grid. Deeper
-# cuts on Metal2 and Metal3 only shorten detailed routing, which takes
-# minutes here, and left the channels short of tracks.
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# Cuts of 0.3 on Metal2 and Metal3, where the router reaches the cells'
+# Metal1 pins, and 0.15 on Metal4 and Metal5 above them. Deeper cuts on Metal2
+# and Metal3 only shorten detailed routing, which takes minutes here, and
+# left the channels short of tracks.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set ocv_late 1.05
 set ocv_early 0.95
 
@@ -225,13 +226,12 @@ set hold_cell_pattern {^sg13g2_(dlygate|buf)}
 set congestion_rounds 100
 
 # Global routing is to end without overflow. The floorplan still leaves
-# overflow against the adjusted capacity, mostly on Metal3 and Metal5 at the
-# context store's south-west corner, with free tracks on nearly every edge.
-# Placements of one RTL gave 179 to 3,191 tracks, and moving the context
-# store or deepening the cuts gave more. Detailed routing has cleared it
-# every time, and the route stage still fails on any router violation, so
-# this much is let through until the floorplan removes it.
-set route_overflow_limit 4000
+# about 90 tracks of overflow against the adjusted capacity, in the gap west
+# of the context store where the walkers' traffic passes it to the north.
+# Detailed routing has cleared such overflow every time, and the route stage
+# still fails on any router violation, so this much is let through until
+# the floorplan removes it.
+set route_overflow_limit 200
 set route_setup_margin 0.05
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
