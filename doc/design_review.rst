@@ -45,7 +45,8 @@ second reading after the first whole sign-off gave the cases at the end.
        beside bank 0, so the routed floorplan widens it to 400 um and the
        pin channel to 200 um.
      - Trial placement's congestion map and picture in runs/ (runs 02 to
-       05), and the CI floorplan check (channel widths, keep-outs)
+       05, and run 09 for the present floorplan), and the CI floorplan
+       check (channel widths, keep-outs)
    * - R3
      - A link reset alone cleared only the read pointer of an OUT buffer, so
        words were sent twice and unsent words overwritten. A core reset left

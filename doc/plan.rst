@@ -224,7 +224,7 @@ cell area, and the outline is fixed at RTL freeze.
    north   m_axi_ (west)                core_clk lite_clk   s_axil_  irq (east)
           +--------------------------------------------------------------------+
           | AXI channel registers, mover engines and staging | reg_file, events |
-          | axi_manager     [ context_store, R0, pins south ]  doorbell_arbiter |
+          | axi_manager     doorbell_arbiter   [ context_store, R0, pins south ]|
           |  port 0 words    walkers 0..W-1, gather register      port 1 words  |
    bridge | stage 1 |[ bank 0 low  R0 ]| ch |[ bank 0 high R0 ]| stage 2 | bridge
     _w_   | port 0  |   pin channel: DOUT capture, bank mux     | port 1  |  _e_
@@ -255,8 +255,12 @@ the walkers, the mover's channels and the AXI write data also cross between
 the north and the buffers, about 650 nets beside the cache at 1.2 tracks
 each, so the routed floorplan keeps the centre channel at 400 um as a
 routing channel under a placement blockage, widens the cache's pin channel
-to 200 um, lowers the cache and stands the context store over its high
-half (runs 04 and 05).
+to 200 um and lowers the cache (runs 04 and 05). The context store stands
+against the core's east edge, north of the cache's high half. Over the high
+half its west end had stood right above the centre channel's east edge,
+where the cache's wires turn north and the walkers' traffic passes the
+store to the north, and global routing overflowed along that line
+(run 09).
 
 The bridge bus (168 signals) runs east-west at the cache's latitude. Over the
 macros it has only Metal5, shared with the macro grid's straps, so the straps

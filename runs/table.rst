@@ -89,3 +89,22 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 3,191 (let through)
      - 0
      - 1,473,013
+   * - 09-context-store-east
+     - 875627e, context store against the east edge, cuts of 0.15 on
+       Metal4 and Metal5
+     - final, GDS and views
+     - 0.696
+     - 0.00
+     - 0.055 (fast)
+     - 89 (let through)
+     - n/a
+     - 1,461,501
+   * - 10-third-signoff
+     - 875627e, make signoff
+     - sign-off of the routed layout, SIGNOFF PASS
+     - 0.756
+     - 0.00
+     - 0.056 (fast)
+     - 89 (let through)
+     - 0
+     - 1,461,501
