@@ -133,6 +133,7 @@ the case, what was built and the test that shows it.
        endpoint waits at the head of its IN buffer and marks the endpoint
        pending, and the walker that takes it resumes the TRB.
      - Model ``endpoint_parking`` (P7, P8) and bench run ``test=parking``
+       on both ports, with one park that waits for a held write response
    * - S2
      - A data read was issued only when its staging had room, so each OUT
        stream had at most 160 bytes in flight. Host memory behind the PCIe
