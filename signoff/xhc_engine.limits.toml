@@ -83,3 +83,8 @@ output_ns = [0.0, 4.2]
 [[goal]]
 figure = "bench_min_stream_mbps"
 min = 400
+
+# outline fixed at RTL freeze: die 2468.16 x 1772.82 um (core 2448.00 x 1750.14 um, 52% starting utilization, 1.4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 4375700
