@@ -1,10 +1,12 @@
 # Scan enable buffer tree
 #
-# Left to repair_design, the scan enable net became strings of up to 42
-# buffers. We build it by location instead: the loads are split in halves
-# along the longer side until a group holds at most eight, each group gets a
-# buffer at its centre, and the buffers are grouped the same way up to the
-# port. repair_design later only adds buffers on the longest upper wires.
+# The loads are split in halves along the longer side until a group holds at
+# most eight, each group gets a buffer at its centre, and the buffers are
+# grouped the same way up to one root at the centre of the loads. A trunk of
+# strong buffers carries the port's signal to that root. The tree's cells and
+# nets are then kept from repair: in functional mode scan enable is constant,
+# so the repairs would size and rebuffer it for area alone, and that once left
+# loads 21 levels from the port.
 set block [ord::get_db_block]
 set scan_enable_port [$block findBTerm scan_en]
 set scan_enable_net [$scan_enable_port getNet]
@@ -91,7 +93,7 @@ set scan_enable_loads [llength $points]
 set level 0
 while {[llength $points] > $scan_enable_fanout} {
     incr level
-    set master [[ord::get_db] findMaster [expr {$level == 1 ? $scan_enable_leaf_buffer : $scan_enable_buffer}]]
+    set master [[ord::get_db] findMaster [lindex $scan_enable_level_buffers [expr {min($level, [llength $scan_enable_level_buffers]) - 1}]]]
     set parents {}
     set index 0
     foreach group [location_groups $points $scan_enable_fanout] {
@@ -118,7 +120,66 @@ while {[llength $points] > $scan_enable_fanout} {
     }
     set points $parents
 }
+# root at the centre of the top buffers
+incr level
+set root_master [[ord::get_db] findMaster $scan_enable_trunk_buffer]
+set root_net [odb::dbNet_create $block scan_enable_root]
+set root [odb::dbInst_create $block $root_master scan_enable_root_buffer]
+set sum_x 0
+set sum_y 0
 foreach point $points {
-    [lindex $point 2] connect $scan_enable_net
+    lassign $point x y iterm
+    $iterm connect $root_net
+    incr sum_x $x
+    incr sum_y $y
 }
-puts "scan enable tree: $scan_enable_loads loads, $level levels of buffers, [llength $points] at the port"
+set root_x [expr {$sum_x / [llength $points]}]
+set root_y [expr {$sum_y / [llength $points]}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+[$root findITerm $scan_enable_buffer_output] connect $root_net
+set tree_nets [list $root_net]
+set tree_insts [list $root]
+
+# Trunk from the port to the root: a buffer at the port and repeaters spaced
+# evenly along the L-shaped path, first along x and then along y.
+set port_box [$scan_enable_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk_length [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+set spacing [expr {round($scan_enable_trunk_spacing * [$block getDbUnitsPerMicron])}]
+set repeaters [expr {int(ceil(double($trunk_length) / $spacing)) - 1}]
+set load [$root findITerm $scan_enable_buffer_input]
+for {set index $repeaters} {$index >= 0} {incr index -1} {
+    set distance [expr {$trunk_length * $index / ($repeaters + 1)}]
+    set along_x [expr {min($distance, abs($root_x - $port_x))}]
+    set along_y [expr {$distance - $along_x}]
+    set x [expr {$port_x + ($root_x >= $port_x ? $along_x : -$along_x)}]
+    set y [expr {$port_y + ($root_y >= $port_y ? $along_y : -$along_y)}]
+    set net [odb::dbNet_create $block "scan_enable_trunk_$index"]
+    set inst [odb::dbInst_create $block $root_master "scan_enable_trunk_buffer_$index"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $scan_enable_buffer_output] connect $net
+    $load connect $net
+    set load [$inst findITerm $scan_enable_buffer_input]
+    lappend tree_nets $net
+    lappend tree_insts $inst
+    incr level
+}
+$load connect $scan_enable_net
+lappend tree_nets $scan_enable_net
+
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+        lappend tree_insts $inst
+        lappend tree_nets [[$inst findITerm $scan_enable_buffer_output] getNet]
+    }
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $tree_insts {
+    $inst setDoNotTouch 1
+}
+puts "scan enable tree: $scan_enable_loads loads, $level levels of buffers ([expr {$repeaters + 1}] in the trunk), [llength $tree_insts] buffers"

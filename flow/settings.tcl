@@ -172,8 +172,10 @@ set scan_data_pin SCD
 set scan_twin {{^sg13g2_(df)} {sg13g2_s\1}}
 set sync_stage1_pattern {\.stage1(\[\d+\])?(_reg)?(\$\S*)?$}
 set scan_enable_fanout 8
-set scan_enable_leaf_buffer sg13g2_buf_2
-set scan_enable_buffer sg13g2_buf_8
+# buffers from the loads up: wires grow about threefold a level
+set scan_enable_level_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_trunk_buffer sg13g2_buf_16
+set scan_enable_trunk_spacing 1000
 set scan_enable_buffer_input A
 set scan_enable_buffer_output X
 set scan_enable_buffer_pattern {^sg13g2_buf_\d+$}

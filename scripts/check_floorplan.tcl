@@ -29,6 +29,7 @@ set least_centre_channel 150.0
 set least_bus_tracks 200
 set chain_count 8
 set chain_clocks {core_clk link_clk lite_clk}
+set scan_enable_depth_limit 10
 set signal_top Metal5
 set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set allowed_supply_layers {Metal1 Metal5 TopMetal1}
@@ -664,6 +665,54 @@ if {$listed ne $traced} {
 }
 if {!$chain_faults} {
     ok "$chain_count scan chains, each in one clock domain, from scan_in to scan_out, $stitched registers, as in chains.txt"
+}
+
+# scan enable tree: every scan flop and clock gate reached through buffers alone, within the depth limit
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+    miss "scan enable: no scan_en port with a net"
+} else {
+    set enable_pins 0
+    set enable_depth 0
+    set enable_faults 0
+    set nets [list [list [$scan_enable getNet] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {_buf_\d+$} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [list [$out getNet] [expr {$depth + 1}]]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq $scan_enable_pin} {
+                incr enable_pins
+                set enable_depth [expr {max($enable_depth, $depth)}]
+            } else {
+                miss "scan enable reaches [plain [$inst getName]]/[[$iterm getMTerm] getName] ($master)"
+                incr enable_faults
+            }
+        }
+    }
+    set enable_targets 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm $scan_enable_pin] ne "NULL"} {
+            incr enable_targets
+        }
+    }
+    if {$enable_pins != $enable_targets || $enable_targets == 0} {
+        miss "scan enable reaches $enable_pins of $enable_targets $scan_enable_pin pins"
+    } elseif {$enable_depth > $scan_enable_depth_limit} {
+        miss "scan enable: $enable_depth buffer levels to the deepest load, limit $scan_enable_depth_limit"
+    } elseif {!$enable_faults} {
+        ok "scan enable: $enable_pins $scan_enable_pin pins, at most $enable_depth buffer levels from the port"
+    }
 }
 
 finish

@@ -7,9 +7,6 @@ create_clock -name lite_clk -period 40.0 [get_ports lite_clk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Scan enable is high while the tester shifts, which opens every clock gate and selects the scan data.
-set_case_analysis 1 [get_ports scan_en]
-
 # Test mode is high throughout test, so every reset comes straight from its port, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -49,6 +46,19 @@ set_input_delay {*}$link -max 10.0 $usb_in
 set_input_delay {*}$link -min 0.0 $usb_in
 set_output_delay {*}$link -max 10.0 $usb_out
 set_output_delay {*}$link -min 0.0 $usb_out
+
+# scan enable, every clock
+
+# The tester lowers scan enable for the capture cycle and raises it again to shift, so it is timed as a
+# tester input, not held by case analysis. Every scan flop and clock gate must see each change within one
+# shift cycle, and the tree's delay then counts against the same budget as the other ports. It is timed
+# against each clock, since it reaches the flops and gates of all three.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$link -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$link -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$lite -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$lite -min 0.0 -add_delay [get_ports scan_en]
 
 # crossings between core_clk and link_clk
 
