@@ -18,3 +18,6 @@ EQUIVALENCE_RUN = EQUIVALENCE='$(EQUIVALENCE)' tclsh tools/equivalence.tcl
 # simulator run of the own checks: compile and run at once, without timing checks of the cell models
 SIMULATE = $(SIMULATOR) sim --threads $(THREADS) -nospecify
 export SIMULATE
+
+# the same, keeping the compiled design in the folder named next, so that a series of runs builds it once
+SIMULATE_CACHED = $(SIMULATE) --cache
