@@ -112,6 +112,7 @@ module xhc_axi_memory
 
   initial begin
     void'($value$plusargs("read_latency=%d", read_latency));
+    $display("fabric read latency %0d cycles", read_latency);
     foreach (last_slot[k]) last_slot[k] = 0;
     awready = 1'b1;
     wready = 1'b1;
