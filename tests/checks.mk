@@ -94,3 +94,16 @@ own-checks:
 	  check-scan check-xprop-rtl check-xprop-synth check-xprop-netlist check-trb-latency-rtl check-trb-latency-netlist \
 	  check-scan-bad check-xprop-rtl-bad check-xprop-netlist-bad \
 	  check-trb-latency-rtl-bad check-trb-latency-netlist-bad
+
+# TRB read latency with every walker reading and fills into the banks, outside own-checks
+.PHONY: check-trb-contention-rtl check-trb-contention-netlist check-trb-contention-rtl-bad
+
+check-trb-contention-rtl:
+	scripts/check_trb_latency.sh --contention $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_contention rtl $(DESIGN_FILES)
+
+check-trb-contention-netlist:
+	scripts/check_trb_latency.sh --contention $(TRB_LATENCY_LIMIT) $(CHECK_NETLIST_DIR)/trb_contention netlist $(NETLIST)
+
+check-trb-contention-rtl-bad:
+	$(call patched_rtl,$(CHECKS_DIR)/rtl/trb_contention_bad/copy,tests/cases/trb_latency/fill_blocks_both_banks.patch)
+	$(call refuse,scripts/check_trb_latency.sh --contention $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_contention_bad rtl $(addprefix $(CHECKS_DIR)/rtl/trb_contention_bad/copy/,$(DESIGN_FILES)),$(CHECKS_DIR)/rtl/trb_contention_bad.log,^error: walker [0-9]+ waited in cycle [0-9]+ with its bank free and no grant)

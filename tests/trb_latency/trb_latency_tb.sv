@@ -1,14 +1,25 @@
-// TRB read latency of walker 0, from its request register to its input register
+// TRB read latency, from a walker's request register to its input register
 `timescale 1ns / 1ps
 
 module trb_latency_tb;
 
-  localparam int ENDPOINT = 1;
+  localparam int MAX_WALKERS = 6;
   localparam logic [63:0] RING_BASE = 64'h0000_0000_0001_0000;
-  localparam int RING_TRBS = 12;
-  localparam int ROUNDS = 2;
   localparam int READ_LATENCY = 16;
   localparam int TIMEOUT_CYCLES = 40000;
+
+  // Without +contention, endpoint 1 alone runs two rounds of a ring of 12
+  // TRBs on walker 0. With it, every walker gets an endpoint of its own, the
+  // rings differ in length so that the walkers drift against each other, and
+  // fetches are answered with a few cycles of jitter.
+  localparam int CONTENTION_RINGS [MAX_WALKERS] = '{13, 18, 23, 29, 34, 39};
+  localparam int CONTENTION_ROUNDS = 6;
+  localparam int JITTER_CYCLES = 8;
+
+  bit contention = 1'b0;
+  int rings = 1;
+  int rounds = 2;
+  int ring_trbs [MAX_WALKERS] = '{12, 0, 0, 0, 0, 0};
 
   // clocks: lite_clk rises with every second core_clk edge, link_clk is free
   logic core_clk = 1'b0;
@@ -172,10 +183,14 @@ module trb_latency_tb;
     .bridge_e_rd_credit (1'b0)
   );
 
-  // walker_request, walker_loaded, walker_trb and TRB_PROBED, per target
-  logic         walker_request;
-  logic         walker_loaded;
-  logic [127:0] walker_trb;
+  // walker_request, walker_bank, walker_loaded, walker_trb, fill_valid,
+  // fill_bank, WALKERS_PROBED and TRB_PROBED, per target
+  logic [MAX_WALKERS-1:0] walker_request;
+  logic [MAX_WALKERS-1:0] walker_bank;
+  logic [MAX_WALKERS-1:0] walker_loaded;
+  logic [127:0]           walker_trb [MAX_WALKERS];
+  logic                   fill_valid;
+  logic                   fill_bank;
 
   `include "trb_probes.svh"
 
@@ -190,6 +205,8 @@ module trb_latency_tb;
   // Reads answer READ_LATENCY cycles after the AR handshake, one beat a
   // cycle. Writes are answered OKAY a few cycles after their last beat.
   longint cycle = 0;
+  int jitter;
+  int unsigned jitter_state = 32'd1;
   longint beat_due [$];
   logic [3:0] beat_id [$];
   logic [63:0] beat_address [$];
@@ -198,6 +215,12 @@ module trb_latency_tb;
   longint response_due [$];
   logic [3:0] response_id [$];
 
+  // a fixed pseudo-random sequence, the same in every simulator
+  function automatic int next_jitter();
+    jitter_state = jitter_state * 32'd1103515245 + 32'd12345;
+    return int'((jitter_state >> 16) % JITTER_CYCLES);
+  endfunction
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
@@ -205,8 +228,9 @@ module trb_latency_tb;
   always @(negedge core_clk) begin
     if (core_rst_n) begin
       if (arvalid === 1'b1) begin
+        jitter = contention ? next_jitter() : 0;
         for (int k = 0; k <= int'(arlen); k++) begin
-          beat_due.push_back(cycle + READ_LATENCY + k);
+          beat_due.push_back(cycle + READ_LATENCY + jitter + k);
           beat_id.push_back(arid);
           beat_address.push_back((araddr & ~64'hF) + 64'(16 * k));
           beat_last.push_back(k == int'(arlen));
@@ -267,9 +291,9 @@ module trb_latency_tb;
     data = lite_rdata;
   endtask
 
-  task automatic context_write(int word, logic [63:0] value);
+  task automatic context_write(int endpoint, int word, logic [63:0] value);
     logic [31:0] status;
-    lite_write(16'h0010, 32'((ENDPOINT << 2) | word));
+    lite_write(16'h0010, 32'((endpoint << 2) | word));
     lite_write(16'h0018, value[31:0]);
     lite_write(16'h001C, value[63:32]);
     lite_write(16'h0014, 32'd1);
@@ -279,111 +303,238 @@ module trb_latency_tb;
   // Normal TRBs of length 0 on an IN endpoint complete at once, so the
   // walker reads one TRB after another. The last TRB links back to the start
   // and toggles the cycle state, which ends the round.
-  function automatic logic [127:0] ring_trb(int index, logic cycle_bit);
+  function automatic logic [63:0] ring_base(int ring);
+    return RING_BASE + 64'(ring) * 64'h1000;
+  endfunction
+
+  function automatic logic [127:0] ring_trb(int ring, int index, logic cycle_bit);
     logic [127:0] trb;
     trb = '0;
     trb[96] = cycle_bit;
-    if (index == RING_TRBS - 1) begin
-      trb[63:0] = RING_BASE;
+    if (index == ring_trbs[ring] - 1) begin
+      trb[63:0] = ring_base(ring);
       trb[97] = 1'b1;
       trb[111:106] = 6'd6;
     end else begin
-      trb[63:0] = 64'h0000_0000_0040_0000 + 64'(index) * 64'h1000;
+      trb[63:0] = 64'h0000_0000_0040_0000 + 64'(ring) * 64'h10_0000 + 64'(index) * 64'h1000;
       trb[111:106] = 6'd1;
     end
     return trb;
   endfunction
 
-  task automatic write_ring(logic cycle_bit);
-    for (int index = 0; index < RING_TRBS; index++) begin
-      memory[(RING_BASE >> 4) + index] = ring_trb(index, cycle_bit);
+  task automatic write_ring(int ring, logic cycle_bit);
+    for (int index = 0; index < ring_trbs[ring]; index++) begin
+      memory[(ring_base(ring) >> 4) + index] = ring_trb(ring, index, cycle_bit);
+    end
+  endtask
+
+  // The ring and index of a TRB that a walker loaded, in its probed bits
+  task automatic find_trb(int walker, output int ring, output int index);
+    ring = -1;
+    index = -1;
+    for (int r = 0; r < rings; r++) begin
+      for (int i = 0; i < ring_trbs[r]; i++) begin
+        for (int cycle_bit = 0; cycle_bit < 2; cycle_bit++) begin
+          if (((walker_trb[walker] ^ ring_trb(r, i, 1'(cycle_bit))) & TRB_PROBED[walker]) == '0) begin
+            ring = r;
+            index = i;
+          end
+        end
+      end
     end
   endtask
 
   // walker probes, sampled in the middle of each core cycle
-  longint request_cycle [$];
-  int request_hold [$];
-  logic request_before = 1'b0;
-  logic loaded_before = 1'b0;
+  logic [MAX_WALKERS-1:0] request_before = '0;
+  logic [MAX_WALKERS-1:0] loaded_before = '0;
+  logic [MAX_WALKERS-1:0] bank_before = '0;
+  logic fill_before = 1'b0;
+  logic fill_bank_before = 1'b0;
+  logic [MAX_WALKERS-1:0] granted;
+  bit pending [MAX_WALKERS];
+  longint requested [MAX_WALKERS];
+  int fill_cycles [MAX_WALKERS];
+  int fill_runs [MAX_WALKERS];
+  int grant_cycles [MAX_WALKERS];
+  int stretch_grants [MAX_WALKERS];
+  bit last_fill [MAX_WALKERS];
+  int walker_ring [MAX_WALKERS];
+  int walker_reads [MAX_WALKERS];
+  int walker_waited [MAX_WALKERS];
+  int walker_worst [MAX_WALKERS];
+  int histogram [int];
+  int at_once [MAX_WALKERS+1];
   longint last_activity = 0;
   int reads = 0;
   int free_reads = 0;
+  int fill_waits = 0;
+  int walker_waits = 0;
   int worst = 0;
   int worst_contended = 0;
   int limit = 5;
   int errors = 0;
 
+  task automatic fault(string message);
+    $display("error: %s", message);
+    errors++;
+  endtask
+
+  initial begin
+    for (int w = 0; w < MAX_WALKERS; w++) begin
+      pending[w] = 1'b0;
+      walker_ring[w] = -1;
+      walker_reads[w] = 0;
+      walker_waited[w] = 0;
+      walker_worst[w] = 0;
+    end
+    foreach (at_once[k]) at_once[k] = 0;
+  end
+
+  // Each cycle in which a request register stays loaded is a cycle of
+  // waiting, charged to the fill if the fill register wrote that walker's
+  // bank, else to the walker whose request register cleared, which was the
+  // one granted. A waiting cycle with neither is an arbitration fault.
   always @(negedge core_clk) begin
     if (core_rst_n) begin
-      if ($isunknown({walker_request, walker_loaded})) begin
-        if (request_cycle.size() != 0 || reads != 0) begin
-          $display("walker probes unknown in cycle %0d", cycle);
-          errors++;
+      if ($isunknown({walker_request, walker_loaded, fill_valid})) begin
+        if (reads != 0 || (request_before & ~walker_request) != '0) begin
+          fault($sformatf("walker probes unknown in cycle %0d", cycle));
         end
       end else begin
-        if (walker_request && !request_before) begin
-          request_cycle.push_back(cycle);
-          request_hold.push_back(0);
-          last_activity = cycle;
+        granted = request_before & ~walker_request;
+        if ($countones(granted) > 1) begin
+          fault($sformatf("walkers %b granted in one cycle, cycle %0d", granted, cycle - 1));
         end
-        if (walker_request && request_hold.size() != 0) begin
-          request_hold[request_hold.size() - 1]++;
+        if (contention) begin
+          at_once[$countones(walker_request)]++;
         end
-        if (walker_loaded && !loaded_before) begin
-          measure();
+        for (int w = 0; w < WALKERS_PROBED; w++) begin
+          if (request_before[w] && walker_request[w]) begin
+            if (fill_before && fill_bank_before == bank_before[w]) begin
+              fill_cycles[w]++;
+              if (!last_fill[w]) begin
+                fill_runs[w]++;
+              end
+              last_fill[w] = 1'b1;
+              stretch_grants[w] = 0;
+            end else if (granted != '0) begin
+              grant_cycles[w]++;
+              last_fill[w] = 1'b0;
+              stretch_grants[w]++;
+              if (stretch_grants[w] > WALKERS_PROBED - 1) begin
+                fault($sformatf("walker %0d passed over %0d times with its bank free, cycle %0d", w, stretch_grants[w],
+                                cycle - 1));
+              end
+            end else begin
+              fault($sformatf("walker %0d waited in cycle %0d with its bank free and no grant", w, cycle - 1));
+            end
+          end
+          if (walker_request[w] && !request_before[w]) begin
+            if ($isunknown(walker_bank[w])) begin
+              fault($sformatf("walker %0d requested an unknown bank in cycle %0d", w, cycle));
+            end
+            if (pending[w]) begin
+              fault($sformatf("walker %0d requested in cycle %0d before its read of cycle %0d was answered", w, cycle,
+                              requested[w]));
+            end
+            pending[w] = 1'b1;
+            requested[w] = cycle;
+            fill_cycles[w] = 0;
+            fill_runs[w] = 0;
+            grant_cycles[w] = 0;
+            stretch_grants[w] = 0;
+            last_fill[w] = 1'b0;
+            last_activity = cycle;
+          end
+          if (walker_loaded[w] && !loaded_before[w]) begin
+            measure(w);
+          end
+          if (pending[w] && cycle - requested[w] > 64) begin
+            fault($sformatf("walker %0d: read requested in cycle %0d never reached the walker", w, requested[w]));
+            pending[w] = 1'b0;
+          end
         end
         request_before = walker_request;
         loaded_before = walker_loaded;
-      end
-      if (request_cycle.size() != 0 && cycle - request_cycle[0] > 64) begin
-        $display("read requested in cycle %0d never reached the walker", request_cycle[0]);
-        errors++;
-        void'(request_cycle.pop_front());
-        void'(request_hold.pop_front());
+        bank_before = walker_bank;
+        fill_before = fill_valid;
+        fill_bank_before = fill_bank;
       end
     end
   end
 
   // The request register is loaded at edge r and the input register at edge
   // l, so the TRB is with the walker in cycle l - r, counting the request
-  // cycle as cycle 0. A request held for more than one cycle waited for its
-  // bank and is counted apart.
-  task automatic measure();
-    longint requested;
-    int held;
+  // cycle as cycle 0. A request held for more than one cycle is contended.
+  task automatic measure(int walker);
     int latency;
-    int found;
-    if (request_cycle.size() == 0) begin
-      $display("walker input register loaded in cycle %0d without a request", cycle);
-      errors++;
+    int bound;
+    int waited;
+    int ring;
+    int index;
+    if (!pending[walker]) begin
+      fault($sformatf("walker %0d input register loaded in cycle %0d without a request", walker, cycle));
       return;
     end
-    requested = request_cycle.pop_front();
-    held = request_hold.pop_front();
-    latency = int'(cycle - requested) + 1;
-    found = -1;
-    for (int index = 0; index < RING_TRBS; index++) begin
-      for (int cycle_bit = 0; cycle_bit < 2; cycle_bit++) begin
-        if (((walker_trb ^ ring_trb(index, 1'(cycle_bit))) & TRB_PROBED) == '0) begin
-          found = index;
-        end
-      end
-    end
+    pending[walker] = 1'b0;
+    latency = int'(cycle - requested[walker]) + 1;
+    waited = fill_cycles[walker] + grant_cycles[walker];
+    find_trb(walker, ring, index);
     reads++;
+    walker_reads[walker]++;
     last_activity = cycle;
-    if (held == 1) begin
+    if (histogram.exists(latency)) begin
+      histogram[latency]++;
+    end else begin
+      histogram[latency] = 1;
+    end
+    if (latency > walker_worst[walker]) begin
+      walker_worst[walker] = latency;
+    end
+    if (waited == 0) begin
       free_reads++;
       if (latency > worst) begin
         worst = latency;
       end
-    end else if (latency > worst_contended) begin
-      worst_contended = latency;
+    end else begin
+      walker_waited[walker]++;
+      if (fill_cycles[walker] != 0) begin
+        fill_waits++;
+      end
+      if (grant_cycles[walker] != 0) begin
+        walker_waits++;
+      end
+      if (latency > worst_contended) begin
+        worst_contended = latency;
+      end
     end
-    $display("read %0d: TRB %0d, requested in cycle %0d, waited %0d, latency %0d cycles%s", reads, found,
-             requested, held - 1, latency, (held == 1) ? "" : " (contended)");
-    if (found < 0) begin
-      $display("read %0d: walker holds %h, no TRB of the ring", reads, walker_trb);
-      errors++;
+
+    if (contention) begin
+      $display("walker %0d read %0d: ring %0d TRB %0d, requested in cycle %0d, waited %0d %s, latency %0d cycles",
+               walker, walker_reads[walker], ring, index, requested[walker], waited,
+               $sformatf("(fill %0d in %0d runs, other walkers %0d)", fill_cycles[walker], fill_runs[walker],
+                         grant_cycles[walker]), latency);
+    end else begin
+      $display("read %0d: TRB %0d, requested in cycle %0d, waited %0d, latency %0d cycles%s", reads, index,
+               requested[walker], waited, latency, (waited == 0) ? "" : " (contended)");
+    end
+    if (ring < 0) begin
+      fault($sformatf("walker %0d read %0d: walker holds %h, no TRB of a ring", walker, walker_reads[walker],
+                      walker_trb[walker]));
+    end else if (walker_ring[walker] >= 0 && walker_ring[walker] != ring) begin
+      fault($sformatf("walker %0d read %0d: TRB of ring %0d while the walker holds ring %0d", walker,
+                      walker_reads[walker], ring, walker_ring[walker]));
+    end
+    walker_ring[walker] = ring;
+
+    // A read waits only for fill beats into its bank and for grants to other
+    // walkers, and round-robin lets each other walker pass it at most once
+    // between fills. With F fill cycles in B runs it is with its walker
+    // within limit + F + (W - 1)(B + 1) cycles.
+    bound = limit + fill_cycles[walker] + (WALKERS_PROBED - 1) * (fill_runs[walker] + 1);
+    if (latency > bound) begin
+      fault($sformatf("walker %0d read %0d: %0d cycles, above the arbitration bound of %0d", walker,
+                      walker_reads[walker], latency, bound));
     end
   endtask
 
@@ -392,8 +543,56 @@ module trb_latency_tb;
     #1.1;
   endtask
 
+  task automatic report_contention();
+    int fewest;
+    fewest = walker_reads[0];
+    for (int w = 0; w < WALKERS_PROBED; w++) begin
+      $display("walker %0d: %0d reads, %0d contended, worst %0d cycles", w, walker_reads[w], walker_waited[w],
+               walker_worst[w]);
+      if (walker_reads[w] < fewest) begin
+        fewest = walker_reads[w];
+      end
+    end
+    foreach (histogram[latency]) begin
+      $display("latency %2d cycles: %0d reads", latency, histogram[latency]);
+    end
+    for (int k = 2; k <= WALKERS_PROBED; k++) begin
+      $display("requests at once: %0d walkers in %0d cycles", k, at_once[k]);
+    end
+    $display("contended reads %0d: %0d behind a fill in their bank, %0d behind other walkers", reads - free_reads,
+             fill_waits, walker_waits);
+    if (cycle >= TIMEOUT_CYCLES) begin
+      $display("TRB CONTENTION FAIL: timeout in cycle %0d", cycle);
+    end else if (errors != 0) begin
+      $display("TRB CONTENTION FAIL: %0d errors", errors);
+    end else if (fewest < 2 * CONTENTION_ROUNDS) begin
+      $display("TRB CONTENTION FAIL: a walker made only %0d reads", fewest);
+    end else if (walker_waits == 0 || fill_waits == 0) begin
+      $display("TRB CONTENTION FAIL: %0d reads waited behind other walkers and %0d behind a fill, too few to judge",
+               walker_waits, fill_waits);
+    end else if (worst > limit) begin
+      $display("TRB CONTENTION FAIL: %0d cycles without contention, above the limit of %0d", worst, limit);
+    end else begin
+      $display("TRB CONTENTION PASS: worst %0d cycles over %0d reads of %0d walkers, %0d contended, %s",
+               worst_contended, reads, WALKERS_PROBED, reads - free_reads,
+               $sformatf("each within %0d + F + %0d(B + 1)", limit, WALKERS_PROBED - 1));
+    end
+  endtask
+
   initial begin
+    logic [31:0] config_word;
+    int first;
+    int ring;
+
     void'($value$plusargs("limit=%d", limit));
+    contention = $test$plusargs("contention");
+    if (contention) begin
+      rings = WALKERS_PROBED;
+      rounds = CONTENTION_ROUNDS;
+      for (int r = 0; r < rings; r++) begin
+        ring_trbs[r] = CONTENTION_RINGS[r];
+      end
+    end
 
     // all four resets, released between clock edges
     wait_core(16);
@@ -404,36 +603,59 @@ module trb_latency_tb;
     bridge_rst_n = 1'b1;
     wait_core(16);
 
-    write_ring(1'b1);
-    context_write(1, 64'(1 | (1 << 2)));
-    context_write(0, RING_BASE | 64'd1);
+    lite_read(16'h0008, config_word);
+    if (int'(config_word[3:0]) != WALKERS_PROBED) begin
+      fault($sformatf("CONFIG reports %0d walkers, %0d probed", config_word[3:0], WALKERS_PROBED));
+    end
+
+    // Endpoint ring + 1 is IN on port ring % 2, with its ring at ring_base(ring) and DCS 1.
+    for (ring = 0; ring < rings; ring++) begin
+      write_ring(ring, 1'b1);
+      context_write(ring + 1, 1, 64'(1 | (1 << 2) | ((ring % 2) << 3)));
+      context_write(ring + 1, 0, ring_base(ring) | 64'd1);
+    end
     lite_write(16'h0000, 32'd1);
 
-    for (int round = 0; round < ROUNDS; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       // The walker wrote the dequeue pointer back at the start, with the
       // cycle state toggled, so the next round writes the other cycle bit.
       if (round > 0) begin
-        write_ring(1'(1 - round % 2));
+        for (ring = 0; ring < rings; ring++) begin
+          write_ring(ring, 1'(1 - round % 2));
+        end
+      end
+      for (int w = 0; w < MAX_WALKERS; w++) begin
+        walker_ring[w] = -1;
       end
       last_activity = cycle;
-      lite_write(16'h1000 + 16'(4 * ENDPOINT), 32'd1);
+
+      // the doorbells go out in a new order every round
+      first = round % rings;
+      for (int k = 0; k < rings; k++) begin
+        ring = (first + k) % rings;
+        lite_write(16'h1000 + 16'(4 * (ring + 1)), 32'd1);
+      end
       while (cycle - last_activity < 400 && cycle < TIMEOUT_CYCLES) begin
         wait_core(1);
       end
     end
 
-    $display("reads %0d, without contention %0d, worst %0d cycles, worst contended %0d, limit %0d", reads,
-             free_reads, worst, worst_contended, limit);
-    if (cycle >= TIMEOUT_CYCLES) begin
-      $display("TRB LATENCY FAIL: timeout in cycle %0d", cycle);
-    end else if (errors != 0) begin
-      $display("TRB LATENCY FAIL: %0d errors", errors);
-    end else if (reads < ROUNDS * (RING_TRBS + 1) || free_reads < 4) begin
-      $display("TRB LATENCY FAIL: %0d reads, %0d without contention, too few to judge", reads, free_reads);
-    end else if (worst > limit) begin
-      $display("TRB LATENCY FAIL: %0d cycles without contention, above the limit of %0d", worst, limit);
+    if (contention) begin
+      report_contention();
     end else begin
-      $display("TRB LATENCY PASS: %0d cycles at most without contention, limit %0d", worst, limit);
+      $display("reads %0d, without contention %0d, worst %0d cycles, worst contended %0d, limit %0d", reads,
+               free_reads, worst, worst_contended, limit);
+      if (cycle >= TIMEOUT_CYCLES) begin
+        $display("TRB LATENCY FAIL: timeout in cycle %0d", cycle);
+      end else if (errors != 0) begin
+        $display("TRB LATENCY FAIL: %0d errors", errors);
+      end else if (reads < rounds * (ring_trbs[0] + 1) || free_reads < 4) begin
+        $display("TRB LATENCY FAIL: %0d reads, %0d without contention, too few to judge", reads, free_reads);
+      end else if (worst > limit) begin
+        $display("TRB LATENCY FAIL: %0d cycles without contention, above the limit of %0d", worst, limit);
+      end else begin
+        $display("TRB LATENCY PASS: %0d cycles at most without contention, limit %0d", worst, limit);
+      end
     end
     $finish;
   end
