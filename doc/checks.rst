@@ -8,7 +8,8 @@ reaches its walker within five ``core_clk`` cycles. Each has a short
 simulation in the simulator, a make target in ``tests/checks.mk`` and a bad
 input in ``tests/cases/`` that it must refuse. The netlist checks take the
 netlist as ``NETLIST=...`` (the placed netlist by default, and the final one
-once it exists), and ``make own-checks`` runs every check and every bad input.
+once it exists), and ``make own-checks`` runs every check and every bad input
+but the contended TRB latency, which is a measurement and runs on its own.
 
 Netlists run in four states from unknown with the kit's cell and SRAM models
 (``FUNCTIONAL``) and without specify blocks. The RTL runs with the SRAM models
@@ -30,6 +31,9 @@ and our model of ``sg13g2_slgcp_1`` in ``tests/models/``. Work files go to
    * - ``check-trb-latency-rtl``, ``check-trb-latency-netlist``
      - TRB read latency of walker 0 on the RTL and ``NETLIST``
      - ``check-trb-latency-rtl-bad``: an extra read stage; ``check-trb-latency-netlist-bad``: a limit of four
+   * - ``check-trb-contention-rtl``, ``check-trb-contention-netlist``
+     - TRB read latency of every walker at once, with fills, on the RTL and ``NETLIST``
+     - ``check-trb-contention-rtl-bad``: a fill that holds back reads of both banks
 
 A bad-input target passes only if its check fails and the failure names the
 planted fault, so that an unrelated failure of the same check cannot stand in
@@ -129,7 +133,10 @@ The bench watches walker 0's request register (``read_valid_q``) and input
 register (``have_trb_q``, ``trb_q``). ``tests/trb_latency/trb_probes.py``
 gives their hierarchical names in the RTL, and in a netlist the output nets of
 the registers whose names begin with ``g_walker[0].u_ring_walker.`` (92 of the
-128 bits of ``trb_q`` survive synthesis). If the request register is loaded at
+128 bits of ``trb_q`` survive synthesis). It gives the same registers of the
+other walkers, the bank bit of each request (``read_index_q[2]``) and the
+cache's fill register (``fill_q_valid``, ``fill_q_index[2]``) for the
+contended run below. If the request register is loaded at
 edge r and the input register at edge l, the latency is l - r + 1 cycles,
 which counts the request cycle as cycle 0 as the plan does. The planned
 pipeline gives 5. A request held for more than one cycle waited for its bank
@@ -142,6 +149,39 @@ free of contention must be seen.
 gather register of the cache. That copy measured 6 cycles on all 26 reads and
 was refused. On the placed netlist, a limit of four was refused at the
 measured 5.
+
+TRB read latency under contention
+---------------------------------
+
+With ``+contention`` the same bench gives each walker an endpoint of its
+own, with rings of 13, 18, 23 and 29 TRBs, and runs six rounds. The
+doorbells go out in a new order each round, and fetches are answered after
+16 cycles plus 0 to 7 from a fixed pseudo-random sequence, so that the
+walkers drift against each other and against the fills. The bench first
+reads the walker count from CONFIG and fails if it differs from the probed
+one.
+
+Sampled in the middle of each cycle, a request register that stays loaded
+marks a waiting cycle. It is charged to the fill if the fill register wrote
+the request's bank in that cycle, and otherwise to the walker whose request
+register cleared, which is the one granted. Each read is then held to the
+arbitration's bound, 5 + F + (W - 1)(B + 1) cycles for F fill cycles in B
+runs (derived in the plan, *Zastrugi-XHC engine: design plan*, TRB read
+latency under contention). The run fails on a waiting cycle with neither
+cause, on two grants in one cycle, on a walker passed more than W - 1 times
+between fills, on a read above its bound or an uncontended read above the
+limit, on a TRB that is not one of the rings or not of the ring that the
+walker holds in that round, on a read never answered, and when any walker
+made fewer than 12 reads or no read waited for a fill or for another walker.
+It prints each walker's reads and worst case, a histogram of latencies and
+how often two, three and four walkers requested at once.
+
+``tests/cases/trb_latency/fill_blocks_both_banks.patch`` makes a fill hold
+back reads of both banks. That copy was refused with 1,319 errors, the
+first ``walker 2 waited in cycle 429 with its bank free and no grant``.
+Note that the walkers' reads are at least 7 cycles apart, longer than the
+W - 1 = 3 cycles of a full round, so a fixed-priority arbiter would meet the
+same bound here. A scratch copy with one passed the check.
 
 Results
 -------

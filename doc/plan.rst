@@ -190,6 +190,170 @@ cycles. The bench's workload measures the four rates together.
 Pass-through. ``bridge_w_`` to stage 1 to stage 2 to ``bridge_e_``, two
 ``core_clk`` cycles, and the credits likewise the other way.
 
+Throughput against read latency
+-------------------------------
+
+Only the OUT streams wait for the fabric's reads. ``make bench-latency``
+runs the bench's workload with the memory model's read latency set from
+0.25 to 2 us, then bisects to the cycle at which the slowest stream drops
+below 400 MB/s. The rates below are in MB/s (run 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read latency
+     - Port 0 OUT
+     - Port 0 IN
+     - Port 1 OUT
+     - Port 1 IN
+     - Slowest
+   * - 0.25 us (30 cycles)
+     - 459
+     - 462
+     - 459
+     - 462
+     - 459
+   * - 0.5 us (60 cycles)
+     - 447
+     - 458
+     - 447
+     - 464
+     - 447
+   * - 0.75 us (90 cycles)
+     - 462
+     - 461
+     - 462
+     - 461
+     - 461
+   * - 1.0 us (120 cycles)
+     - 460
+     - 461
+     - 460
+     - 461
+     - 460
+   * - 1.25 us (150 cycles)
+     - 460
+     - 460
+     - 460
+     - 460
+     - 460
+   * - 1.5 us (180 cycles)
+     - 461
+     - 461
+     - 461
+     - 461
+     - 461
+   * - 1.98 us (238 cycles)
+     - 444
+     - 460
+     - 444
+     - 460
+     - 444
+   * - 1.99 us (239 cycles)
+     - 393
+     - 464
+     - 393
+     - 462
+     - 393
+   * - 2.0 us (240 cycles)
+     - 381
+     - 462
+     - 381
+     - 462
+     - 381
+
+Every stream keeps 400 MB/s up to 238 cycles of read latency, and the OUT
+streams fall below it at 239 cycles (1.99 us), so the engine has about twice
+the specified latency in hand. At 300 cycles the OUT
+streams run at 345 MB/s and at 480 cycles at 313 MB/s, while the IN streams
+stay at about 460 MB/s. The dip at 60 cycles is probably a phase effect of
+the two ports' lines on R, and it stays well above 400 MB/s.
+
+The limit is the OUT buffer's depth. It holds exactly two 1024-byte packets
+(512 words, 32 lines), and the burst generator reserves room as soon as it
+frees, so at full rate one packet is complete and being sent while every line
+of the next is reserved or written. A packet reaches the link side only once
+its last word is written. The last line of the next packet can therefore be
+reserved only when the packet before the current one has left, that is when
+the link starts the current one, and it must be read and written before the
+link finishes the current packet (256 words at 8 ns, 246 core cycles). The
+239 cycles of fabric latency at the knee leave about 7 cycles for the
+engine's own part of that path (room count, AR and the beats into words).
+From there on the link waits for the next packet every time, so the fall is
+steep.
+
+We probed port 0 over core cycles 20,000 to 50,000 of the workload. Its
+burst generator waits for room in 85 to 87% of cycles at every latency. At
+1 us about 250 words are reserved and 250 written on average, and at 2 us
+312 are reserved and only 190 written, while the link side of the OUT buffer
+stands idle in 8,900 of 31,200 link cycles against 2,100 at 1 us. A scratch
+copy of the OUT engine that counts one word less of room, and so reserves
+one line less, gave 372 to 396 MB/s at every latency, so the buffer has no
+line to spare at full rate. The other candidates do not limit the rate. R is
+paced by ``rready``, so the 6-beat read staging only converts widths. Reads
+in flight have no bound besides the buffer room (the staging counted at most
+128 beats due). TRB fetches keep up, since the generator stood idle for want
+of a packet in under 1.5% of cycles.
+
+TRB read latency under contention
+---------------------------------
+
+The cache grants one read a cycle, round-robin among the walkers whose bank
+is not being filled, and a fill beat always writes its bank. A waiting read
+therefore loses a cycle only to a fill beat in its bank or to a grant of
+another walker, and between two runs of fill beats each other walker can
+pass it once. A read that meets F fill beats in its bank, in B separate runs,
+is with its walker within 5 + F + (W - 1)(B + 1) cycles. For four walkers and
+no fill that is 8 cycles. Fills have priority for as long as they come, so
+there is no fixed bound beyond this. Fill beats are limited only by the
+fetches in flight, at most two for each walker.
+
+``make check-trb-contention-rtl`` and ``check-trb-contention-netlist``
+measure it with every walker reading. Four IN endpoints are served by the
+four walkers over six rounds. Their rings hold 13, 18, 23 and 29 TRBs
+(Normal TRBs of length 0 and a link TRB back to the start), and fetches are
+answered 16 to 23 cycles after the AR handshake. Each read is counted from the walker's request register to its
+input register, as in the uncontended figure, and each waiting cycle is
+charged to a fill or to another walker's grant. The check fails on a waiting
+cycle with neither, on a read above its bound, on a TRB that is not one of
+the walker's own ring, on an uncontended read above 5 cycles, and when no
+read waited for another walker or for a fill.
+
+The RTL and the final netlist gave the same figures, read for read (run 12).
+Of 522 reads, 171 waited. 144 of those waited for a fill in their bank and
+87 for other walkers, some for both. All four walkers held a request in 11
+cycles and three walkers in 42. The worst read took 15 cycles. It
+met 8 fill beats (two lines written back to back into its bank) and 2 grants
+to other walkers. Every uncontended read took 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency, cycles
+     - Reads
+   * - 5
+     - 351
+   * - 6
+     - 40
+   * - 7
+     - 28
+   * - 8
+     - 20
+   * - 9
+     - 45
+   * - 10
+     - 18
+   * - 11
+     - 6
+   * - 12
+     - 9
+   * - 13
+     - 3
+   * - 14
+     - 1
+   * - 15
+     - 1
+
 Timing budgets at the slow corner
 ---------------------------------
 
