@@ -120,6 +120,8 @@ def main():
         print(row(latency, results[latency]) + ("  refinement" if latency in refined else ""))
     if first_below is None:
         print(f"every stream keeps {args.floor} MB/s up to {max(results)} cycles")
+    elif first_below == min(results):
+        print(f"the slowest stream is below {args.floor} MB/s already at {first_below} cycles")
     else:
         print(f"the slowest stream falls below {args.floor} MB/s at {first_below} cycles ({first_below / CORE_MHZ:.3f} us)")
     return 0
