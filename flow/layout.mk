@@ -32,7 +32,7 @@ LAYOUT_SETTINGS := flow/settings.tcl $(SDC_FILES)
 # The placed netlist, with its scan chains, is the last one that the flow writes.
 NETLIST := $(BUILD)/place/3_place.v
 
-.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case
+.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources
 
 ci: place check-floorplan check-floorplan-case
 
@@ -132,6 +132,14 @@ signoff: gds views check-floorplan equivalence
 	signoff run signoff/xhc_engine.toml --record || status=1; \
 	$(MAKE) $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) CHAINS=$(BUILD)/place/chains.txt || status=1; \
 	exit $$status
+
+# Feed points for the IR-drop check where the chip's TopMetal2 straps, every
+# CHIP_STRAP_PITCH um for each net, cross the block's TopMetal1 supply pins.
+# The points file is committed; rerun this after a change to the grid.
+CHIP_STRAP_PITCH := 150
+
+supply-sources: $(FINAL_DIR)/xhc_engine.def
+	python3 scripts/supply_sources.py $< $(CHIP_STRAP_PITCH) signoff/xhc_engine.sources.toml
 
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)

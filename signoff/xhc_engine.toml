@@ -1,5 +1,6 @@
 # Sign-off configuration of the flat block xhc_engine
-include = "signoff/xhc_engine.limits.toml"
+# the locked limits, and the feed points of the supplies that the chip provides
+include = ["signoff/xhc_engine.limits.toml", "signoff/xhc_engine.sources.toml"]
 design = "design.json"
 
 # lite_clk is the core PLL's clock divided by two, rising with every second core edge
