@@ -268,6 +268,12 @@ foreach entry $sram_clocks {
         error "no branch of $clock for $pin_name"
     }
     set tries [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]]
+
+    # The root is always tried, because the estimate can rank every branch
+    # above it while all of them reach the macro too late.
+    if {[lsearch -exact -index 1 $tries $root_net] < 0 && [loads $root_net] < $max_fanout} {
+        lappend tries [list 0.0 $root_net]
+    }
     set best ""
     set best_miss Inf
     foreach try $tries {
@@ -288,6 +294,52 @@ foreach entry $sram_clocks {
         incr index
     }
     lappend sram_report [list $pin_name $clock $best $macro $port]
+}
+
+# A clock whose SRAMs all hang from its port and still lead its registers by
+# too little has a register tree that is faster than the way to the macros.
+# Delay cells then go in front of the tree's root, as for the follower clock
+# above, and leave the SRAM branches where they are.
+foreach port_clock [lsort -unique [lmap entry $sram_report {lindex $entry 1}]] {
+    set port [$block findBTerm $port_clock]
+    if {$port eq "NULL"} {
+        continue
+    }
+    set port_net [$port getNet]
+    set entries [lsearch -all -inline -exact -index 1 $sram_report $port_clock]
+    if {[llength [lsearch -all -inline -exact -index 2 $entries $port_net]] != [llength $entries]} {
+        continue
+    }
+    set delays 0
+    while 1 {
+        set least_lead Inf
+        foreach entry $entries {
+            lassign $entry pin_name clock net macro macro_port
+            set lead [expr {[neighbour_latency $macro $macro_port $clock] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+            set least_lead [expr {min($least_lead, $lead)}]
+        }
+        if {$least_lead >= $sram_clock_lead - $sram_clock_tolerance} {
+            break
+        }
+        if {$delays >= 20} {
+            error "$port_clock: SRAMs lead their registers by [format %.3f $least_lead] ns after $delays root delays"
+        }
+        set box [$port getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set y [expr {$y < [[$block getCoreArea] yMin] / double($dbu) ? $y + 20.0 : $y - 20.0}]
+        set tree_pins {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+                lappend tree_pins [get_pins [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+        insert_buffer -buffer_cell $root_delay_cell -load_pins $tree_pins -location [list $x $y] \
+            -buffer_name ${port_clock}_tree_delay -net_name ${port_clock}_tree_delay
+        estimate_parasitics -placement
+        incr delays
+    }
+    puts [format "%s: %d delays in front of the register tree, least SRAM lead %.3f ns" $port_clock $delays $least_lead]
 }
 adopt_new_cells
 estimate_parasitics -placement

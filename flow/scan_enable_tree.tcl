@@ -1,8 +1,8 @@
 # Scan enable buffer tree
 #
-# The loads are split in halves along the longer side until a group holds at
-# most eight, each group gets a buffer at its centre, and the buffers are
-# grouped the same way up to one root at the centre of the loads. A trunk of
+# The loads are split along the longer side until a group holds at most
+# eight, each group gets a buffer at its centre, and the buffers are grouped
+# the same way up to one root at the centre of the loads. A trunk of
 # strong buffers carries the port's signal to that root. The tree's cells and
 # nets are then kept from repair: in functional mode scan enable is constant,
 # so the repairs would size and rebuffer it for area alone, and that once left
@@ -21,7 +21,9 @@ proc location_groups {points size} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
+    # The first part is cut at a whole number of groups, so that every group
+    # but the last of a side is full.
+    set half [expr {$size * int(ceil([llength $sorted] / (2.0 * $size)))}]
     return [concat \
         [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
         [location_groups [lrange $sorted $half end] $size]]

@@ -173,7 +173,7 @@ set scan_twin {{^sg13g2_(df)} {sg13g2_s\1}}
 set sync_stage1_pattern {\.stage1(\[\d+\])?(_reg)?(\$\S*)?$}
 set scan_enable_fanout 8
 # buffers from the loads up: wires grow about threefold a level
-set scan_enable_level_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_level_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 set scan_enable_trunk_buffer sg13g2_buf_16
 set scan_enable_trunk_spacing 1000
 set scan_enable_buffer_input A
@@ -202,7 +202,7 @@ set ocv_early 0.95
 set cts_cluster_size 8
 set cts_buffer_distance 800
 set cts_sink_slew 0.25
-set cts_max_skew 0.5
+set cts_max_skew 0.3
 set clock_buffer_pattern {^sg13g2_buf_\d+$}
 set clock_inverter_pattern {^sg13g2_inv_\d+$}
 
