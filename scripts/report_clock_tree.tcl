@@ -1,0 +1,440 @@
+# Clock trees and scan enable network of the final layout, at one corner (CORNER)
+source flow/settings.tcl
+
+set corner $::env(CORNER)
+set report_file $::env(CLOCK_REPORT)
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$final_dir/$design.def"}]
+set spef_file $views_dir/${design}_$corner.spef
+
+proc fail {messages} {
+    foreach message [lrange $messages 0 19] {
+        puts "FAIL: $message"
+    }
+    if {[llength $messages] > 20} {
+        puts "FAIL: and [expr {[llength $messages] - 20}] more"
+    }
+    puts "CLOCK REPORT FAIL: [llength $messages] faults at the $::corner corner"
+    exit 1
+}
+
+# inputs
+set missing {}
+foreach file [list $kit_dir/lef.txt $kit_dir/lib_$corner.txt $def_file $spef_file $sdc_file] {
+    if {![file exists $file]} {
+        lappend missing "missing file: $file"
+    }
+}
+if {[llength $missing]} {
+    fail $missing
+}
+set lef_files [kit_files lef.txt]
+set lib_files [kit_files lib_$corner.txt]
+foreach file [concat $lef_files $lib_files] {
+    if {![file exists $file]} {
+        lappend missing "missing kit file: $file"
+    }
+}
+if {[llength $missing]} {
+    fail $missing
+}
+
+foreach file $lef_files {
+    read_lef $file
+}
+read_def $def_file
+define_corners $corner
+foreach file $lib_files {
+    read_liberty -corner $corner $file
+}
+read_spef -corner $corner $spef_file
+
+# The port budgets of the SDC follow the built tree, which also propagates every clock.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+set faults {}
+
+proc clock_names {pin} {
+    lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+# Late arrival of a rising edge at the pin, with the SDC's derates, or empty.
+proc late_arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || [string match -nocase "*inf*" $time]} {
+        return ""
+    }
+    return $time
+}
+
+proc spread {values} {
+    set sum [tcl::mathop::+ 0.0 {*}$values]
+    list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+proc port_net {port} {
+    [[sta::get_port_pin $port] term] net
+}
+
+proc is_sram {cell} {
+    expr {[get_property $cell is_memory] || [get_property $cell is_macro]}
+}
+
+# register clock pins
+set register_clock [dict create]
+set register_arrivals [dict create]
+foreach clock $clocks {
+    dict set register_arrivals $clock {}
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_sram $cell]} {
+        continue
+    }
+    set names [clock_names $pin]
+    if {![llength $names]} {
+        lappend faults "register clock pin [get_full_name $pin] has no clock"
+        continue
+    }
+    set time [late_arrival $pin]
+    if {$time eq ""} {
+        lappend faults "register clock pin [get_full_name $pin] has no arrival of [join $names {, }]"
+        continue
+    }
+    foreach clock $names {
+        dict lappend register_arrivals $clock $time
+    }
+    dict set register_clock [get_full_name $cell] [list $names $time]
+}
+foreach clock $clocks {
+    if {![llength [dict get $register_arrivals $clock]]} {
+        lappend faults "clock $clock reaches no register"
+    }
+}
+
+# SRAM clock pins
+set sram_pins {}
+foreach cell [get_cells -filter "is_memory" *] {
+    set found 0
+    foreach name $sram_clock_pins {
+        set pin [get_pins -quiet [get_full_name $cell]/$name]
+        if {![llength $pin]} {
+            continue
+        }
+        incr found
+        set names [clock_names $pin]
+        set time [late_arrival $pin]
+        if {[llength $names] != 1 || $time eq ""} {
+            lappend faults "SRAM clock pin [get_full_name $pin] is not reached by its clock"
+            continue
+        }
+        lappend sram_pins [list $cell $name [lindex $names 0] $time [get_property $pin slew_max_rise]]
+    }
+    if {!$found} {
+        lappend faults "SRAM [get_full_name $cell] has none of the clock pins $sram_clock_pins"
+    }
+}
+
+# The registers next to an SRAM port are those whose outputs reach its
+# inputs and those that capture its outputs, on the port's own clock.
+set sram_leads {}
+set leads [dict create]
+foreach entry $sram_pins {
+    lassign $entry cell clock_pin clock time slew
+    set prefix [lindex [split $clock_pin _] 0]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins [get_full_name $cell]/${prefix}_*] {
+        set name [get_property $pin lib_pin_name]
+        if {$name in $sram_clock_pins || [string match *CLK $name]} {
+            continue
+        }
+        switch [get_property $pin direction] {
+            input {lappend inputs $pin}
+            output {lappend outputs $pin}
+        }
+    }
+    set neighbours {}
+    if {[llength $inputs]} {
+        foreach pin [get_fanin -to $inputs -startpoints_only] {
+            lappend neighbours [get_full_name [get_cells -quiet -of_objects $pin]]
+        }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanout -from $outputs -endpoints_only] {
+            lappend neighbours [get_full_name [get_cells -quiet -of_objects $pin]]
+        }
+    }
+    set times {}
+    foreach name [lsort -unique $neighbours] {
+        if {[dict exists $register_clock $name] && $clock in [lindex [dict get $register_clock $name] 0]} {
+            lappend times [lindex [dict get $register_clock $name] 1]
+        }
+    }
+    set pin_name [get_full_name $cell]/$clock_pin
+    if {![llength $times]} {
+        lappend faults "SRAM clock pin $pin_name has no $clock registers at its pins"
+        continue
+    }
+    set mean [lindex [spread $times] 1]
+    lappend sram_leads [list $pin_name $clock $time $slew [llength $times] $mean [expr {$mean - $time}]]
+}
+
+# Tree cells: every cell that the clock passes on its way from the port to
+# the sinks, by kind.
+proc tree_cells {clock} {
+    set counts [dict create buffers 0 inverters 0 gates 0 other 0]
+    set seen [dict create]
+    set nets {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend nets [port_net [get_ports [get_full_name $source]]]
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name] || [get_property $pin is_register_clock] || [is_sram $cell]} {
+                continue
+            }
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            set clocked {}
+            foreach output $outputs {
+                if {[llength [get_property $output clocks]]} {
+                    lappend clocked $output
+                }
+            }
+            if {![llength $clocked]} {
+                continue
+            }
+            dict set seen $name 1
+            if {[get_property $cell is_clock_gate]} {
+                dict incr counts gates
+            } elseif {[get_property $cell is_buffer]} {
+                dict incr counts buffers
+            } elseif {[get_property $cell is_inverter]} {
+                dict incr counts inverters
+            } else {
+                dict incr counts other
+            }
+            foreach output $clocked {
+                set next [get_nets -quiet -of_objects $output]
+                if {[llength $next]} {
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $counts
+}
+
+# Skew of connected register pairs, as the timer reports it: it includes the
+# uncertainty, the derates and the SRAM and clock gate checks, so it reads
+# higher than the tree's own skew.
+set path_skew [dict create]
+foreach check {setup hold} {
+    set clock ""
+    with_output_to_variable report [list report_clock_skew -$check -digits 3]
+    foreach text [split $report \n] {
+        if {[regexp {^Clock (\S+)} $text -> clock]} {
+            continue
+        }
+        if {[regexp {^\s*(-?[\d.]+) \S+ skew} $text -> value] && $clock ne ""} {
+            dict set path_skew $clock $check $value
+        }
+    }
+}
+
+# scan enable network
+
+# Scan enable is timed from a virtual clock at the port, without the
+# functional case analysis that holds it low.
+set scan_enable_port [get_ports scan_en]
+unset_case_analysis $scan_enable_port
+create_clock -name scan_enable -period [get_property [get_clocks core_clk] period]
+set_input_delay 0.0 -clock scan_enable $scan_enable_port
+
+set scan_level [dict create]
+set scan_buffers 0
+set scan_other {}
+set nets [list [list [port_net $scan_enable_port] 0 0]]
+while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level inverted
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            incr scan_buffers
+            set step [get_property $cell is_inverter]
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {[llength $next]} {
+                    lappend nets [list $next [expr {$level + 1}] [expr {$inverted ^ $step}]]
+                }
+            }
+        } elseif {[get_property $pin lib_pin_name] eq $scan_enable_pin && !$inverted} {
+            dict set scan_level [get_full_name $pin] $level
+        } else {
+            lappend scan_other [get_full_name $pin]
+        }
+    }
+}
+
+set scan_arrivals [dict create flops {} gates {}]
+set scan_slews [dict create flops {} gates {}]
+set scan_levels [dict create]
+foreach pin [get_pins */$scan_enable_pin] {
+    set cell [get_cells -of_objects $pin]
+    set kind [expr {[get_property $cell is_clock_gate] ? "gates" : "flops"}]
+    set name [get_full_name $pin]
+    if {![dict exists $scan_level $name]} {
+        lappend faults "scan enable pin $name is not reached from scan_en"
+        continue
+    }
+    dict incr scan_levels [dict get $scan_level $name]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[late_arrival $pin] eq "" || $fall eq "" || [string match -nocase "*inf*" $fall]} {
+        lappend faults "scan enable pin $name has no arrival from scan_en"
+        continue
+    }
+    dict lappend scan_arrivals $kind [expr {max($rise, $fall)}]
+    dict lappend scan_slews $kind [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+if {![llength [dict get $scan_arrivals flops]]} {
+    lappend faults "scan_en reaches no scan flop"
+}
+
+if {[llength $faults]} {
+    fail $faults
+}
+
+# report
+set handle [open $report_file w]
+proc line {args} {
+    puts $::handle [format {*}$args]
+}
+
+line "Clock trees and scan enable network of %s at the %s corner" $design $corner
+line ""
+line "Layout %s, parasitics %s, constraints %s." $def_file $spef_file $sdc_file
+line "Times are late arrivals of the rising edge at the pin in ns, with the SDC's derates and input drivers,"
+line "from the clock edge at the port."
+line ""
+
+line "Insertion delay to registers"
+line ""
+line "%-10s %8s %8s %8s %8s %8s %12s %12s" clock registers min mean max skew "path setup" "path hold"
+foreach clock $clocks {
+    set times [dict get $register_arrivals $clock]
+    lassign [spread $times] low mean high
+    dict set register_summary $clock [list $low $mean $high [expr {$high - $low}]]
+    set setup [expr {[dict exists $path_skew $clock setup] ? [dict get $path_skew $clock setup] : "n/a"}]
+    set hold [expr {[dict exists $path_skew $clock hold] ? [dict get $path_skew $clock hold] : "n/a"}]
+    line "%-10s %8d %8.3f %8.3f %8.3f %8.3f %12s %12s" $clock [llength $times] $low $mean $high [expr {$high - $low}] $setup $hold
+}
+line ""
+line "Skew is the latest register arrival less the earliest. Path skew is the worst of report_clock_skew over"
+line "connected pairs, with uncertainty, derates and the SRAM and clock gate checks included."
+line ""
+
+line "Insertion delay to SRAM clock pins"
+line ""
+line "%-10s %8s %8s %8s %8s" clock pins min mean max
+foreach clock $clocks {
+    set times [lmap entry $sram_pins {expr {[lindex $entry 2] eq $clock ? [lindex $entry 3] : [continue]}}]
+    if {[llength $times]} {
+        lassign [spread $times] low mean high
+        dict set sram_summary $clock [list $low $mean $high]
+        line "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength $times] $low $mean $high
+    } else {
+        line "%-10s %8d %8s %8s %8s" $clock 0 - - -
+    }
+}
+line ""
+
+line "SRAM clock lead: mean arrival of the registers at the port's pins less the SRAM's own arrival"
+line ""
+line "%-62s %-9s %8s %8s %9s %8s %8s" pin clock arrival slew registers mean lead
+foreach entry [lsort -index 0 $sram_leads] {
+    lassign $entry pin_name clock time slew count mean lead
+    line "%-62s %-9s %8.3f %8.3f %9d %8.3f %8.3f" $pin_name $clock $time $slew $count $mean $lead
+    dict lappend leads $clock $lead
+}
+line ""
+line "%-10s %8s %8s %8s %8s" clock pins min mean max
+foreach clock $clocks {
+    if {[dict exists $leads $clock]} {
+        lassign [spread [dict get $leads $clock]] low mean high
+        dict set lead_summary $clock [list $low $mean $high]
+        line "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength [dict get $leads $clock]] $low $mean $high
+    }
+}
+line ""
+
+line "Tree cells between the clock port and the sinks"
+line ""
+line "%-10s %8s %9s %11s %8s %8s" clock buffers inverters "clock gates" other total
+foreach clock $clocks {
+    set counts [tree_cells $clock]
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    dict set tree_summary $clock $total
+    line "%-10s %8d %9d %11d %8d %8d" $clock {*}[dict values $counts] $total
+}
+line ""
+
+line "Scan enable network from scan_en, timed from the port"
+line ""
+set flops [llength [dict get $scan_arrivals flops]]
+set gates [llength [dict get $scan_arrivals gates]]
+set all_arrivals [concat [dict get $scan_arrivals flops] [dict get $scan_arrivals gates]]
+lassign [spread $all_arrivals] scan_low scan_mean scan_high
+set flop_slew [tcl::mathfunc::max {*}[dict get $scan_slews flops]]
+set gate_slew [expr {$gates ? [format %.3f [tcl::mathfunc::max {*}[dict get $scan_slews gates]]] : "-"}]
+set deepest [tcl::mathfunc::max {*}[dict keys $scan_levels]]
+line "%-44s %8d" "scan flops (SCE)" $flops
+line "%-44s %8d" "clock gates (SCE)" $gates
+line "%-44s %8d" "other loads" [llength $scan_other]
+line "%-44s %8d" "buffers and inverters" $scan_buffers
+line "%-44s %8d" "levels, at most" $deepest
+line "%-44s %8.3f %8.3f %8.3f" "insertion delay min, mean, max" $scan_low $scan_mean $scan_high
+line "%-44s %8.3f" "skew" [expr {$scan_high - $scan_low}]
+line "%-44s %8.3f" "worst transition at scan flops" $flop_slew
+line "%-44s %8s" "worst transition at clock gates" $gate_slew
+line ""
+line "%-8s %8s" levels loads
+foreach level [lsort -integer [dict keys $scan_levels]] {
+    line "%-8d %8d" $level [dict get $scan_levels $level]
+}
+foreach pin [lrange $scan_other 0 9] {
+    line "other load: %s" $pin
+}
+line ""
+
+line "Summary"
+line ""
+set summary {}
+foreach clock $clocks {
+    set text [format "%s %s: registers %.3f/%.3f/%.3f ns, skew %.3f ns" $corner $clock {*}[dict get $register_summary $clock]]
+    if {[dict exists $path_skew $clock]} {
+        append text [format " (paths: setup %s, hold %s)" [dict get $path_skew $clock setup] [dict get $path_skew $clock hold]]
+    }
+    if {[dict exists $sram_summary $clock]} {
+        append text [format ", SRAMs %.3f/%.3f/%.3f ns, lead %.3f/%.3f/%.3f ns" \
+            {*}[dict get $sram_summary $clock] {*}[dict get $lead_summary $clock]]
+    }
+    append text [format ", tree %d cells" [dict get $tree_summary $clock]]
+    lappend summary $text
+}
+lappend summary [format "%s scan_en: %d loads, %d levels, %d buffers, delay %.3f/%.3f/%.3f ns, skew %.3f ns, transition %.3f ns at flops, %s ns at gates" \
+    $corner [expr {$flops + $gates}] $deepest $scan_buffers $scan_low $scan_mean $scan_high [expr {$scan_high - $scan_low}] $flop_slew $gate_slew]
+foreach text $summary {
+    line "%s" $text
+}
+close $handle
+
+foreach text $summary {
+    puts $text
+}
+puts "CLOCK REPORT PASS: $corner corner written to $report_file"
