@@ -87,6 +87,41 @@ check-trb-latency-netlist:
 check-trb-latency-netlist-bad:
 	$(call refuse,scripts/check_trb_latency.sh 4 $(CHECK_NETLIST_DIR)/trb_latency_bad netlist $(NETLIST),$(CHECK_NETLIST_DIR)/trb_latency_bad.log,^TRB LATENCY FAIL: 5 cycles)
 
+# clock trees and scan enable network of the final layout
+CLOCK_CORNERS := slow typ fast
+CLOCK_REPORT_DIR ?= $(BUILD)/clocks
+CLOCK_BAD_DIR = $(CLOCK_REPORT_DIR)/bad
+OPENROAD ?= openroad
+FINAL_DEF = $(BUILD)/final/$(TOP).def
+
+.PHONY: report-clocks report-clocks-bad $(addprefix report-clocks-,$(CLOCK_CORNERS))
+
+# one session of a corner: $(call clock_report,CORNER,REPORT,DEF)
+clock_report = CORNER=$(1) CLOCK_REPORT=$(2) DEF=$(3) BUILD=$(BUILD) KIT=$(or $(KIT),$(BUILD)/kit) \
+	SDC=$(or $(SDC),flow/constraints/$(TOP).func.sdc) $(OPENROAD) -no_splash -threads 1 -exit scripts/report_clock_tree.tcl
+
+# The corners run side by side, one thread each.
+report-clocks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j 3 $(addprefix report-clocks-,$(CLOCK_CORNERS))
+	@awk 'FNR == 1 {found = 0} found && NF; /^Summary$$/ {found = 1}' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).txt)
+
+$(addprefix report-clocks-,$(CLOCK_CORNERS)): report-clocks-%:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/$*.txt
+	$(call clock_report,$*,$(CLOCK_REPORT_DIR)/$*.txt,$(FINAL_DEF)) > $(CLOCK_REPORT_DIR)/$*.log 2>&1 \
+	  || { grep -E '^(FAIL|CLOCK REPORT)|rror' $(CLOCK_REPORT_DIR)/$*.log; exit 1; }
+	@tail -n 1 $(CLOCK_REPORT_DIR)/$*.log
+
+# One SRAM clock pin taken off its net, and one scan enable buffer cut off
+# from scan_en.
+report-clocks-bad:
+	@mkdir -p $(CLOCK_BAD_DIR)
+	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_clock.def u_context_store.u_sram.u_macro A_CLK
+	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/sram_clock.txt,$(CLOCK_BAD_DIR)/sram_clock.def),$(CLOCK_BAD_DIR)/sram_clock.log,^FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK is not reached by its clock)
+	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/scan_enable.def scan_enable_buffer_1_191 A
+	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/scan_enable.txt,$(CLOCK_BAD_DIR)/scan_enable.def),$(CLOCK_BAD_DIR)/scan_enable.log,^FAIL: scan enable pin .*/SCE is not reached from scan_en)
+	@rm -f $(CLOCK_BAD_DIR)/sram_clock.def $(CLOCK_BAD_DIR)/scan_enable.def
+
 # Every check, then every bad input, and all of them even where one fails.
 # The first makefile read is the one that includes this file.
 own-checks:
