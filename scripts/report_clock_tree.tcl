@@ -19,7 +19,7 @@ proc fail {messages} {
 
 # inputs
 set missing {}
-foreach file [list $kit_dir/lef.txt $kit_dir/lib_$corner.txt $def_file $spef_file $sdc_file] {
+foreach file [list $kit_dir/lef.txt $kit_dir/lib_$corner.txt $kit_dir/macros.txt $def_file $spef_file $sdc_file] {
     if {![file exists $file]} {
         lappend missing "missing file: $file"
     }
@@ -48,24 +48,30 @@ foreach file $lib_files {
 }
 read_spef -corner $corner $spef_file
 
-# The port budgets of the SDC follow the built tree, which also propagates every clock.
+# The SDC's port budgets follow the built tree, which also propagates every clock.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
 set clocks [lmap clock [all_clocks] {get_name $clock}]
+set sram_masters [kit_files macros.txt]
 set faults {}
 
 proc clock_names {pin} {
     lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
 
-# Late arrival of a rising edge at the pin, with the SDC's derates, or empty.
-proc late_arrival {pin} {
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq "" || [string match -nocase "*inf*" $time]} {
-        return ""
+# The late arrival at the pin, the latest of the given edges, or empty where
+# an edge has none.
+proc late_arrival {pin {edges rise}} {
+    set times {}
+    foreach edge $edges {
+        set time [get_property $pin arrival_max_$edge]
+        if {$time eq "" || [string match -nocase "*inf*" $time]} {
+            return ""
+        }
+        lappend times $time
     }
-    return $time
+    tcl::mathfunc::max {*}$times
 }
 
 proc spread {values} {
@@ -78,7 +84,7 @@ proc port_net {port} {
 }
 
 proc is_sram {cell} {
-    expr {[get_property $cell is_memory] || [get_property $cell is_macro]}
+    expr {[get_property $cell ref_name] in $::sram_masters}
 }
 
 # register clock pins
@@ -115,39 +121,39 @@ foreach clock $clocks {
 
 # SRAM clock pins
 set sram_pins {}
-foreach cell [get_cells -filter "is_memory" *] {
-    set found 0
-    foreach name $sram_clock_pins {
-        set pin [get_pins -quiet [get_full_name $cell]/$name]
-        if {![llength $pin]} {
-            continue
+foreach master $sram_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+        set found 0
+        foreach name $sram_clock_pins {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {![llength $pin]} {
+                continue
+            }
+            incr found
+            set names [clock_names $pin]
+            set time [late_arrival $pin]
+            if {[llength $names] != 1 || $time eq ""} {
+                lappend faults "SRAM clock pin [get_full_name $pin] is not reached by its clock"
+                continue
+            }
+            lappend sram_pins [list $cell $name [lindex $names 0] $time [get_property $pin slew_max_rise]]
         }
-        incr found
-        set names [clock_names $pin]
-        set time [late_arrival $pin]
-        if {[llength $names] != 1 || $time eq ""} {
-            lappend faults "SRAM clock pin [get_full_name $pin] is not reached by its clock"
-            continue
+        if {!$found} {
+            lappend faults "SRAM [get_full_name $cell] has none of the clock pins $sram_clock_pins"
         }
-        lappend sram_pins [list $cell $name [lindex $names 0] $time [get_property $pin slew_max_rise]]
-    }
-    if {!$found} {
-        lappend faults "SRAM [get_full_name $cell] has none of the clock pins $sram_clock_pins"
     }
 }
 
 # The registers next to an SRAM port are those whose outputs reach its
 # inputs and those that capture its outputs, on the port's own clock.
 set sram_leads {}
-set leads [dict create]
 foreach entry $sram_pins {
     lassign $entry cell clock_pin clock time slew
     set prefix [lindex [split $clock_pin _] 0]
     set inputs {}
     set outputs {}
     foreach pin [get_pins [get_full_name $cell]/${prefix}_*] {
-        set name [get_property $pin lib_pin_name]
-        if {$name in $sram_clock_pins || [string match *CLK $name]} {
+        if {[string match *CLK [get_property $pin lib_pin_name]]} {
             continue
         }
         switch [get_property $pin direction] {
@@ -181,8 +187,7 @@ foreach entry $sram_pins {
     lappend sram_leads [list $pin_name $clock $time $slew [llength $times] $mean [expr {$mean - $time}]]
 }
 
-# Tree cells: every cell that the clock passes on its way from the port to
-# the sinks, by kind.
+# Every cell that passes the clock on from the port towards the sinks, by kind.
 proc tree_cells {clock} {
     set counts [dict create buffers 0 inverters 0 gates 0 other 0]
     set seen [dict create]
@@ -198,9 +203,8 @@ proc tree_cells {clock} {
             if {[dict exists $seen $name] || [get_property $pin is_register_clock] || [is_sram $cell]} {
                 continue
             }
-            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
             set clocked {}
-            foreach output $outputs {
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
                 if {[llength [get_property $output clocks]]} {
                     lappend clocked $output
                 }
@@ -229,18 +233,20 @@ proc tree_cells {clock} {
     return $counts
 }
 
-# Skew of connected register pairs, as the timer reports it: it includes the
-# uncertainty, the derates and the SRAM and clock gate checks, so it reads
-# higher than the tree's own skew.
+# Skew of connected pairs as the timer reports it. It adds the uncertainty,
+# takes launch and capture at opposite derates and counts the SRAM and clock
+# gate checks, so it reads well above the tree's own skew.
 set path_skew [dict create]
+set skew_reports {}
 foreach check {setup hold} {
-    set clock ""
     with_output_to_variable report [list report_clock_skew -$check -digits 3]
+    lappend skew_reports [string trim $report]
+    set clock ""
     foreach text [split $report \n] {
         if {[regexp {^Clock (\S+)} $text -> clock]} {
             continue
         }
-        if {[regexp {^\s*(-?[\d.]+) \S+ skew} $text -> value] && $clock ne ""} {
+        if {$clock ne "" && [regexp {^\s*(-?[\d.]+) \S+ skew} $text -> value]} {
             dict set path_skew $clock $check $value
         }
     }
@@ -255,8 +261,9 @@ unset_case_analysis $scan_enable_port
 create_clock -name scan_enable -period [get_property [get_clocks core_clk] period]
 set_input_delay 0.0 -clock scan_enable $scan_enable_port
 
-set scan_level [dict create]
+set scan_load [dict create]
 set scan_buffers 0
+set scan_inverters 0
 set scan_other {}
 set nets [list [list [port_net $scan_enable_port] 0 0]]
 while {[llength $nets]} {
@@ -265,16 +272,16 @@ while {[llength $nets]} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-            incr scan_buffers
             set step [get_property $cell is_inverter]
+            incr [expr {$step ? "scan_inverters" : "scan_buffers"}]
             foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
                 set next [get_nets -quiet -of_objects $output]
                 if {[llength $next]} {
                     lappend nets [list $next [expr {$level + 1}] [expr {$inverted ^ $step}]]
                 }
             }
-        } elseif {[get_property $pin lib_pin_name] eq $scan_enable_pin && !$inverted} {
-            dict set scan_level [get_full_name $pin] $level
+        } elseif {[get_property $pin lib_pin_name] eq $scan_enable_pin} {
+            dict set scan_load [get_full_name $pin] [list $level $inverted]
         } else {
             lappend scan_other [get_full_name $pin]
         }
@@ -285,22 +292,28 @@ set scan_arrivals [dict create flops {} gates {}]
 set scan_slews [dict create flops {} gates {}]
 set scan_levels [dict create]
 foreach pin [get_pins */$scan_enable_pin] {
-    set cell [get_cells -of_objects $pin]
-    set kind [expr {[get_property $cell is_clock_gate] ? "gates" : "flops"}]
     set name [get_full_name $pin]
-    if {![dict exists $scan_level $name]} {
+    if {![dict exists $scan_load $name]} {
         lappend faults "scan enable pin $name is not reached from scan_en"
         continue
     }
-    dict incr scan_levels [dict get $scan_level $name]
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {[late_arrival $pin] eq "" || $fall eq "" || [string match -nocase "*inf*" $fall]} {
+    lassign [dict get $scan_load $name] level inverted
+    if {$inverted} {
+        lappend faults "scan enable pin $name is reached from scan_en inverted"
+        continue
+    }
+    set time [late_arrival $pin {rise fall}]
+    if {$time eq ""} {
         lappend faults "scan enable pin $name has no arrival from scan_en"
         continue
     }
-    dict lappend scan_arrivals $kind [expr {max($rise, $fall)}]
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_clock_gate] ? "gates" : "flops"}]
+    dict lappend scan_arrivals $kind $time
     dict lappend scan_slews $kind [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    dict incr scan_levels $level
+    if {![info exists scan_latest] || $time > [lindex $scan_latest 1]} {
+        set scan_latest [list $name $time $level]
+    }
 }
 if {![llength [dict get $scan_arrivals flops]]} {
     lappend faults "scan_en reaches no scan flop"
@@ -319,108 +332,124 @@ proc line {args} {
 line "Clock trees and scan enable network of %s at the %s corner" $design $corner
 line ""
 line "Layout %s, parasitics %s, constraints %s." $def_file $spef_file $sdc_file
-line "Times are late arrivals of the rising edge at the pin in ns, with the SDC's derates and input drivers,"
-line "from the clock edge at the port."
+line "Times are late arrivals in ns, with the SDC's derates and input drivers, from the clock edge at the port."
+line "Clock pins count the rising edge, scan enable pins the later of both edges."
 line ""
 
 line "Insertion delay to registers"
 line ""
-line "%-10s %8s %8s %8s %8s %8s %12s %12s" clock registers min mean max skew "path setup" "path hold"
+line "%-10s %9s %8s %8s %8s %8s %11s %11s" clock registers min mean max skew "path setup" "path hold"
+set register_summary [dict create]
 foreach clock $clocks {
     set times [dict get $register_arrivals $clock]
     lassign [spread $times] low mean high
     dict set register_summary $clock [list $low $mean $high [expr {$high - $low}]]
-    set setup [expr {[dict exists $path_skew $clock setup] ? [dict get $path_skew $clock setup] : "n/a"}]
-    set hold [expr {[dict exists $path_skew $clock hold] ? [dict get $path_skew $clock hold] : "n/a"}]
-    line "%-10s %8d %8.3f %8.3f %8.3f %8.3f %12s %12s" $clock [llength $times] $low $mean $high [expr {$high - $low}] $setup $hold
+    set setup [expr {[dict exists $path_skew $clock setup] ? [dict get $path_skew $clock setup] : "-"}]
+    set hold [expr {[dict exists $path_skew $clock hold] ? [dict get $path_skew $clock hold] : "-"}]
+    line "%-10s %9d %8.3f %8.3f %8.3f %8.3f %11s %11s" $clock [llength $times] $low $mean $high [expr {$high - $low}] $setup $hold
 }
 line ""
-line "Skew is the latest register arrival less the earliest. Path skew is the worst of report_clock_skew over"
-line "connected pairs, with uncertainty, derates and the SRAM and clock gate checks included."
+line "Skew is the latest register arrival less the earliest. Path skew is the worst that report_clock_skew"
+line "finds over connected pairs (at the end of this report)."
 line ""
 
 line "Insertion delay to SRAM clock pins"
 line ""
-line "%-10s %8s %8s %8s %8s" clock pins min mean max
+line "%-10s %9s %8s %8s %8s" clock pins min mean max
+set sram_summary [dict create]
 foreach clock $clocks {
-    set times [lmap entry $sram_pins {expr {[lindex $entry 2] eq $clock ? [lindex $entry 3] : [continue]}}]
+    set times {}
+    foreach entry $sram_pins {
+        if {[lindex $entry 2] eq $clock} {
+            lappend times [lindex $entry 3]
+        }
+    }
     if {[llength $times]} {
-        lassign [spread $times] low mean high
-        dict set sram_summary $clock [list $low $mean $high]
-        line "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength $times] $low $mean $high
+        dict set sram_summary $clock [spread $times]
+        line "%-10s %9d %8.3f %8.3f %8.3f" $clock [llength $times] {*}[spread $times]
     } else {
-        line "%-10s %8d %8s %8s %8s" $clock 0 - - -
+        line "%-10s %9d %8s %8s %8s" $clock 0 - - -
     }
 }
 line ""
 
-line "SRAM clock lead: mean arrival of the registers at the port's pins less the SRAM's own arrival"
+line "SRAM clock lead: mean arrival of the registers at the port's pins less the SRAM's own"
 line ""
 line "%-62s %-9s %8s %8s %9s %8s %8s" pin clock arrival slew registers mean lead
+set leads [dict create]
 foreach entry [lsort -index 0 $sram_leads] {
     lassign $entry pin_name clock time slew count mean lead
     line "%-62s %-9s %8.3f %8.3f %9d %8.3f %8.3f" $pin_name $clock $time $slew $count $mean $lead
     dict lappend leads $clock $lead
 }
 line ""
-line "%-10s %8s %8s %8s %8s" clock pins min mean max
+line "%-10s %9s %8s %8s %8s" clock pins min mean max
+set lead_summary [dict create]
 foreach clock $clocks {
     if {[dict exists $leads $clock]} {
-        lassign [spread [dict get $leads $clock]] low mean high
-        dict set lead_summary $clock [list $low $mean $high]
-        line "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength [dict get $leads $clock]] $low $mean $high
+        dict set lead_summary $clock [spread [dict get $leads $clock]]
+        line "%-10s %9d %8.3f %8.3f %8.3f" $clock [llength [dict get $leads $clock]] {*}[spread [dict get $leads $clock]]
     }
 }
 line ""
 
 line "Tree cells between the clock port and the sinks"
 line ""
-line "%-10s %8s %9s %11s %8s %8s" clock buffers inverters "clock gates" other total
+line "%-10s %9s %9s %11s %8s %8s" clock buffers inverters "clock gates" other total
+set tree_summary [dict create]
 foreach clock $clocks {
     set counts [tree_cells $clock]
     set total [tcl::mathop::+ {*}[dict values $counts]]
     dict set tree_summary $clock $total
-    line "%-10s %8d %9d %11d %8d %8d" $clock {*}[dict values $counts] $total
+    line "%-10s %9d %9d %11d %8d %8d" $clock {*}[dict values $counts] $total
 }
 line ""
 
-line "Scan enable network from scan_en, timed from the port"
+line "Scan enable network, timed from scan_en"
 line ""
 set flops [llength [dict get $scan_arrivals flops]]
 set gates [llength [dict get $scan_arrivals gates]]
-set all_arrivals [concat [dict get $scan_arrivals flops] [dict get $scan_arrivals gates]]
-lassign [spread $all_arrivals] scan_low scan_mean scan_high
+lassign [spread [concat {*}[dict values $scan_arrivals]]] scan_low scan_mean scan_high
 set flop_slew [tcl::mathfunc::max {*}[dict get $scan_slews flops]]
 set gate_slew [expr {$gates ? [format %.3f [tcl::mathfunc::max {*}[dict get $scan_slews gates]]] : "-"}]
 set deepest [tcl::mathfunc::max {*}[dict keys $scan_levels]]
-line "%-44s %8d" "scan flops (SCE)" $flops
-line "%-44s %8d" "clock gates (SCE)" $gates
-line "%-44s %8d" "other loads" [llength $scan_other]
-line "%-44s %8d" "buffers and inverters" $scan_buffers
-line "%-44s %8d" "levels, at most" $deepest
-line "%-44s %8.3f %8.3f %8.3f" "insertion delay min, mean, max" $scan_low $scan_mean $scan_high
-line "%-44s %8.3f" "skew" [expr {$scan_high - $scan_low}]
-line "%-44s %8.3f" "worst transition at scan flops" $flop_slew
-line "%-44s %8s" "worst transition at clock gates" $gate_slew
+line "%-40s %8d" "scan flops (SCE)" $flops
+line "%-40s %8d" "clock gates (SCE)" $gates
+line "%-40s %8d" "other loads" [llength $scan_other]
+line "%-40s %8d" "buffers" $scan_buffers
+line "%-40s %8d" "inverters" $scan_inverters
+line "%-40s %8d" "levels, at most" $deepest
+line "%-40s %8.3f %8.3f %8.3f" "insertion delay min, mean, max" $scan_low $scan_mean $scan_high
+line "%-40s %8.3f" "skew" [expr {$scan_high - $scan_low}]
+line "%-40s %8.3f" "worst transition at scan flops" $flop_slew
+line "%-40s %8s" "worst transition at clock gates" $gate_slew
+line "latest load: %s, %.3f ns after %d levels" {*}$scan_latest
+foreach pin [lrange $scan_other 0 9] {
+    line "other load: %s" $pin
+}
 line ""
 line "%-8s %8s" levels loads
 foreach level [lsort -integer [dict keys $scan_levels]] {
     line "%-8d %8d" $level [dict get $scan_levels $level]
 }
-foreach pin [lrange $scan_other 0 9] {
-    line "other load: %s" $pin
-}
 line ""
+
+line "Worst skew of connected pairs"
+line ""
+foreach report $skew_reports {
+    line "%s" $report
+    line ""
+}
 
 line "Summary"
 line ""
 set summary {}
 foreach clock $clocks {
     set text [format "%s %s: registers %.3f/%.3f/%.3f ns, skew %.3f ns" $corner $clock {*}[dict get $register_summary $clock]]
-    if {[dict exists $path_skew $clock]} {
+    if {[dict exists $path_skew $clock setup] && [dict exists $path_skew $clock hold]} {
         append text [format " (paths: setup %s, hold %s)" [dict get $path_skew $clock setup] [dict get $path_skew $clock hold]]
     }
-    if {[dict exists $sram_summary $clock]} {
+    if {[dict exists $sram_summary $clock] && [dict exists $lead_summary $clock]} {
         append text [format ", SRAMs %.3f/%.3f/%.3f ns, lead %.3f/%.3f/%.3f ns" \
             {*}[dict get $sram_summary $clock] {*}[dict get $lead_summary $clock]]
     }
@@ -428,7 +457,8 @@ foreach clock $clocks {
     lappend summary $text
 }
 lappend summary [format "%s scan_en: %d loads, %d levels, %d buffers, delay %.3f/%.3f/%.3f ns, skew %.3f ns, transition %.3f ns at flops, %s ns at gates" \
-    $corner [expr {$flops + $gates}] $deepest $scan_buffers $scan_low $scan_mean $scan_high [expr {$scan_high - $scan_low}] $flop_slew $gate_slew]
+    $corner [expr {$flops + $gates}] $deepest [expr {$scan_buffers + $scan_inverters}] \
+    $scan_low $scan_mean $scan_high [expr {$scan_high - $scan_low}] $flop_slew $gate_slew]
 foreach text $summary {
     line "%s" $text
 }
