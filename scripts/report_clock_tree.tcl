@@ -247,7 +247,7 @@ foreach check {setup hold} {
             continue
         }
         if {$clock ne "" && [regexp {^\s*(-?[\d.]+) \S+ skew} $text -> value]} {
-            dict set path_skew $clock $check $value
+            dict set path_skew $clock $check [format %.3f $value]
         }
     }
 }
@@ -432,6 +432,13 @@ line "%-8s %8s" levels loads
 foreach level [lsort -integer [dict keys $scan_levels]] {
     line "%-8d %8d" $level [dict get $scan_levels $level]
 }
+line ""
+
+line "Path to the latest scan enable load"
+line ""
+with_output_to_variable report [list report_checks -from $scan_enable_port -to [get_pins [lindex $scan_latest 0]] \
+    -path_delay max -fields {slew capacitance fanout} -digits 3]
+line "%s" [string trim $report]
 line ""
 
 line "Worst skew of connected pairs"
