@@ -143,6 +143,87 @@ gather register of the cache. That copy measured 6 cycles on all 26 reads and
 was refused. On the placed netlist, a limit of four was refused at the
 measured 5.
 
+Clock trees and scan enable
+---------------------------
+
+Sign-off checks clock skew only at the port registers, so the figures of
+the trees themselves come from ``scripts/report_clock_tree.tcl``. ``make
+report-clocks`` runs it on the final layout at the slow, typical and fast
+corners, in three sessions side by side with one thread each, and
+``BUILD=`` points it at another build folder. Each session reads the final
+DEF with the kit's LEFs, that corner's Liberty (SRAMs included), the
+corner's extracted SPEF from the views and the functional SDC with the tree
+marked as built, so every clock is propagated as in the flow's own views.
+It writes ``clocks/CORNER.txt`` in the build folder and prints one line per
+clock and one for ``scan_en``, for example::
+
+   slow link_clk: registers 1.103/1.115/1.135 ns, skew 0.032 ns (paths: setup 0.720, hold -0.530), SRAMs 0.750/0.754/0.758 ns, lead 0.355/0.361/0.367 ns, tree 204 cells
+
+Triples are minimum, mean and maximum. The figures are defined as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - Insertion delay
+     - Late arrival of the rising edge at a clock pin, from the clock edge at
+       the port, with the SDC's 5% derate and the port's input driver.
+       Registers are the edge-triggered cells other than SRAMs, so clock
+       gates are not among them.
+   * - Register skew
+     - Latest register arrival of the clock less its earliest
+   * - Path skew
+     - The worst setup and hold skew that ``report_clock_skew`` finds over
+       connected pairs
+   * - SRAM clock pins
+     - ``A_CLK`` of every macro and ``B_CLK`` of the two-port ones. The kit's
+       single-port macros name their clock ``A_CLK`` too.
+   * - SRAM clock lead
+     - For each SRAM clock pin, the mean arrival of the registers on its
+       clock that drive the port's inputs (``A_*`` or ``B_*``) or capture its
+       outputs, through any logic, less the pin's own arrival. It is
+       positive when the SRAM is clocked early, and the plan aims at about
+       0.3 ns.
+   * - Tree cells
+     - Buffers, inverters, clock gates and any other cells that pass the
+       clock on from its port to the registers and SRAMs
+   * - Scan enable levels
+     - Buffers and inverters between ``scan_en`` and each ``SCE`` pin of a
+       scan flop or clock gate
+   * - Scan enable insertion delay
+     - Later of the rising and falling late arrivals at an ``SCE`` pin,
+       timed from a virtual clock with zero input delay at ``scan_en``
+       and without the functional case analysis on it. The skew is the
+       latest less the earliest.
+
+Path skew reads high. It adds the clock uncertainty, takes the launch
+clock late and the capture clock early, and counts the SRAM and clock gate
+checks. At the slow corner ``core_clk``'s setup figure of 1.328 ns is a walker
+register (1.787 ns) launching into the event ring writer's clock gate
+(0.600 ns), and its hold figure of -0.755 ns is the context store's early
+clock (1.220 ns) against a read data register (1.768 ns), which is the
+planned lead. The register skew is the figure to compare between layouts.
+
+The report fails, with a ``FAIL:`` line for each fault, when an input file
+is missing, a clock reaches no register, a register clock pin has no clock
+or no arrival, an SRAM clock pin is not reached by its clock or has no
+registers of that clock at its pins, or a scan enable pin of a scan flop or
+clock gate is not reached from ``scan_en`` or is reached inverted.
+
+``tests/cases/clock_tree/disconnect_pin.py`` writes a copy of the final DEF
+with one pin taken off its net, and ``DEF=`` in the environment points a
+session at it. ``make report-clocks-bad`` takes the context store's
+``A_CLK`` off its net and then cuts the input of the scan enable buffer
+``scan_enable_buffer_1_191``. At the typical corner the first copy was
+refused with ``FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK is
+not reached by its clock``, and the second with one ``not reached from
+scan_en`` line for each of the buffer's eight scan flops.
+
+Each session takes about 1.5 minutes and 1 GB, most of it in reading the
+SPEF and the SDC's first timing update. The figures of the last layout are
+in the run record *13 Clock trees and scan enable network*.
+
 Results
 -------
 
