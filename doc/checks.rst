@@ -202,8 +202,8 @@ clock late and the capture clock early, and counts the SRAM and clock gate
 checks. At the slow corner ``core_clk``'s setup figure of 1.328 ns is a walker
 register (1.787 ns) launching into the event ring writer's clock gate
 (0.600 ns), and its hold figure of -0.755 ns is the context store's early
-clock (1.220 ns) against a read data register (1.768 ns), which is the
-planned lead. The register skew is the figure to compare between layouts.
+clock (1.220 ns, early) against a read data register (1.768 ns, late),
+which is the planned lead widened by the derates. The register skew is the figure to compare between layouts.
 
 The report fails, with a ``FAIL:`` line for each fault, when an input file
 is missing, a clock reaches no register, a register clock pin has no clock
