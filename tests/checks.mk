@@ -94,3 +94,89 @@ own-checks:
 	  check-scan check-xprop-rtl check-xprop-synth check-xprop-netlist check-trb-latency-rtl check-trb-latency-netlist \
 	  check-scan-bad check-xprop-rtl-bad check-xprop-netlist-bad \
 	  check-trb-latency-rtl-bad check-trb-latency-netlist-bad
+
+# Hand-off views: abstract, timing models, netlist, parasitics and constraints of the final layout
+STA ?= sta
+OPENROAD ?= openroad
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS ?= slow typ fast
+VIEW_CHECKS_DIR ?= $(CHECKS_DIR)/views
+VIEWS_BAD_DIR = $(VIEW_CHECKS_DIR)/bad
+MODEL_DIR = $(VIEW_CHECKS_DIR)/model
+MODEL_TOLERANCE ?= 0.05
+FINAL_DIR ?= $(BUILD)/final
+KIT ?= $(BUILD)/kit
+FUNC_SDC ?= flow/constraints/$(TOP).func.sdc
+VIEW_ENV = BUILD=$(BUILD) KIT=$(KIT) SDC=$(FUNC_SDC)
+
+.PHONY: check-views check-views-bad check-lef check-lef-bad check-timing-model check-timing-model-bad \
+	check-netlist-view check-netlist-view-bad check-spef check-spef-bad check-sdc check-sdc-bad
+
+check-views: check-lef check-timing-model check-netlist-view check-spef check-sdc
+
+check-views-bad: check-lef-bad check-timing-model-bad check-netlist-view-bad check-spef-bad check-sdc-bad
+
+check-lef:
+	$(VIEW_ENV) $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl
+
+check-lef-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 tests/cases/views/bad_views.py lef-pin-moved $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/pin_moved.lef
+	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/pin_moved.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/pin_moved.log,^LEF MISS: pin m_axi_awvalid at)
+	python3 tests/cases/views/bad_views.py lef-obstruction-hole $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/obstruction_hole.lef
+	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/obstruction_hole.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/obstruction_hole.log,^LEF MISS: Metal2: 17728.2 um2 of the block neither obstructed nor pin)
+	python3 tests/cases/views/bad_views.py lef-signal-on-top-metal $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/signal_on_top_metal.lef
+	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/signal_on_top_metal.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/signal_on_top_metal.log,^LEF MISS: signal pin irq\[0\] on TopMetal1)
+
+# The flat block's port slacks at each corner, with its SPEF, are computed once for each make run
+# and serve the model's check and its bad inputs.
+$(MODEL_DIR)/block_%.txt: FORCE
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=block CORNER=$* WORK=$(@D) NETLIST=$(FINAL_DIR)/xhc_engine.v \
+	  $(STA) -no_splash -threads $(THREADS) -exit scripts/interface_timing.tcl > $(@D)/block_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/block_$*.log; exit 1; }
+
+MODEL_CHECKS := $(addprefix check-timing-model-,$(VIEW_CORNERS))
+.PHONY: $(MODEL_CHECKS)
+
+check-timing-model: $(MODEL_CHECKS)
+
+$(MODEL_CHECKS): check-timing-model-%: $(MODEL_DIR)/block_%.txt
+	$(VIEW_ENV) VIEW=model CORNER=$* WORK=$(MODEL_DIR) TOLERANCE=$(MODEL_TOLERANCE) NETLIST=$(FINAL_DIR)/xhc_engine.v \
+	  $(STA) -no_splash -exit scripts/interface_timing.tcl > $(MODEL_DIR)/model_$*.log 2>&1; \
+	  status=$$?; grep -v '^Warning 1010' $(MODEL_DIR)/model_$*.log; exit $$status
+
+# Bad models at the slow corner, against the block's figures of the good check.
+check-timing-model-bad: $(MODEL_DIR)/block_slow.txt
+	@mkdir -p $(VIEWS_BAD_DIR)/arc_removed $(VIEWS_BAD_DIR)/delay_changed
+	python3 tests/cases/views/bad_views.py liberty-arc-removed $(VIEWS_DIR)/xhc_engine_slow.lib $(VIEWS_BAD_DIR)/arc_removed.lib
+	cp $(MODEL_DIR)/block_slow.txt $(MODEL_DIR)/insertion_slow.txt $(VIEWS_BAD_DIR)/arc_removed/
+	$(call refuse,$(VIEW_ENV) VIEW=model CORNER=slow WORK=$(VIEWS_BAD_DIR)/arc_removed MODEL=$(VIEWS_BAD_DIR)/arc_removed.lib NETLIST=$(FINAL_DIR)/xhc_engine.v $(STA) -no_splash -exit scripts/interface_timing.tcl,$(VIEWS_BAD_DIR)/arc_removed.log,^m_axi_rvalid hold: block [0-9.]+. model none)
+	python3 tests/cases/views/bad_views.py liberty-delay-changed $(VIEWS_DIR)/xhc_engine_slow.lib $(VIEWS_BAD_DIR)/delay_changed.lib
+	cp $(MODEL_DIR)/block_slow.txt $(MODEL_DIR)/insertion_slow.txt $(VIEWS_BAD_DIR)/delay_changed/
+	$(call refuse,$(VIEW_ENV) VIEW=model CORNER=slow WORK=$(VIEWS_BAD_DIR)/delay_changed MODEL=$(VIEWS_BAD_DIR)/delay_changed.lib NETLIST=$(FINAL_DIR)/xhc_engine.v $(STA) -no_splash -exit scripts/interface_timing.tcl,$(VIEWS_BAD_DIR)/delay_changed.log,^irq\[2\] setup: block [0-9.]+. model [0-9.]+. -0.1[0-9]+ ns apart)
+
+check-netlist-view:
+	python3 scripts/check_netlist_view.py $(VIEWS_DIR)/xhc_engine.v $(FINAL_DIR)/xhc_engine.v $(FINAL_DIR)/xhc_engine.def
+
+check-netlist-view-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 tests/cases/views/bad_views.py netlist-master-swapped $(VIEWS_DIR)/xhc_engine.v $(VIEWS_BAD_DIR)/master_swapped.v
+	$(call refuse,python3 scripts/check_netlist_view.py $(VIEWS_BAD_DIR)/master_swapped.v $(FINAL_DIR)/xhc_engine.v $(FINAL_DIR)/xhc_engine.def,$(VIEWS_BAD_DIR)/master_swapped.log,^NETLIST MISS: against the final DEF: u_axi_manager.m_axi_awvalid\S* is sg13g2_sdfbbp_1)
+
+check-spef:
+	$(VIEW_ENV) $(STA) -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl
+
+check-spef-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 tests/cases/views/bad_views.py spef-net-dropped $(VIEWS_DIR)/xhc_engine.spef $(VIEWS_BAD_DIR)/net_dropped.spef
+	$(call refuse,$(VIEW_ENV) SPEF=$(VIEWS_BAD_DIR)/net_dropped.spef $(STA) -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl,$(VIEWS_BAD_DIR)/net_dropped.log,^SPEF MISS: no parasitics for m_axi_rvalid)
+	rm -f $(VIEWS_BAD_DIR)/net_dropped.spef
+
+check-sdc:
+	$(VIEW_ENV) $(STA) -no_splash -exit scripts/check_sdc.tcl
+
+check-sdc-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 tests/cases/views/bad_views.py sdc-missing-port $(VIEWS_DIR)/xhc_engine.sdc $(VIEWS_BAD_DIR)/missing_port.sdc
+	$(call refuse,$(VIEW_ENV) HANDOFF_SDC=$(VIEWS_BAD_DIR)/missing_port.sdc $(STA) -no_splash -exit scripts/check_sdc.tcl,$(VIEWS_BAD_DIR)/missing_port.log,^SDC MISS: Warning .*port .m_axi_rvalid_missing. not found)
