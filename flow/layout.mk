@@ -121,8 +121,9 @@ $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/inputs.hash
 	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/views_$*.log; tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # The whole sign-off, from a clean build to GDS and views, with the floorplan
-# check and equivalence, then the project's own scripts on the final netlist.
-# The own scripts run even when sign-off fails, and either failure fails the target.
+# check and equivalence, then the project's own scripts on the final netlist
+# and on the hand-off views. The own scripts run even when sign-off fails, and
+# any failure fails the target.
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
@@ -131,7 +132,19 @@ signoff: gds views check-floorplan equivalence
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \
 	$(MAKE) $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) CHAINS=$(BUILD)/place/chains.txt || status=1; \
+	$(MAKE) -k check-views check-views-bad || status=1; \
 	exit $$status
+
+# The GDS and the views in one folder with a manifest of their checksums, the
+# commit and the last sign-off run. It collects what make signoff built and
+# builds nothing.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := $(GDS) $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xhc_engine_$(corner).spef)
+
+.PHONY: handoff
+
+handoff:
+	python3 scripts/handoff.py $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(HANDOFF_FILES)
 
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)
