@@ -143,6 +143,85 @@ gather register of the cache. That copy measured 6 cycles on all 26 reads and
 was refused. On the placed netlist, a limit of four was refused at the
 measured 5.
 
+Hand-off views
+--------------
+
+The views that chip integration receives (*Integration notes*, Hand-off
+views) are checked against the final layout that sign-off judged. Each
+check reads the views of ``BUILD`` (``build/xhc_engine`` by default), so it
+can run on any build folder, and ``make check-views`` runs them all.
+``make signoff`` runs ``check-views`` and ``check-views-bad`` after the
+other own checks, and either failure fails the target. Work files go to
+``build/xhc_engine/checks/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Holds
+     - Bad input (``tests/cases/views/bad_views.py``)
+   * - ``check-lef``
+     - the abstract against the final DEF
+     - ``check-lef-bad``: ``m_axi_awvalid`` moved 4.8 um east, a 10 um gap in the Metal2 obstruction,
+       ``irq[0]`` on TopMetal1
+   * - ``check-timing-model-{slow,typ,fast}``
+     - every port's setup and hold slack of the model against the flat block
+     - ``check-timing-model-bad``: the hold arc of ``m_axi_rvalid`` removed, 0.1 ns added to the late
+       clock-to-output arc of ``irq[2]`` (slow corner)
+   * - ``check-netlist-view``
+     - the netlist's instances, masters and ports against the final DEF and netlist
+     - ``check-netlist-view-bad``: the ``m_axi_awvalid`` register given another master
+   * - ``check-spef``
+     - parasitics for every net with a driver and a load
+     - ``check-spef-bad``: the ``*D_NET`` of ``m_axi_rvalid`` dropped
+   * - ``check-sdc``
+     - the constraints read against the netlist without a warning
+     - ``check-sdc-bad``: an input delay on a port that does not exist
+
+Abstract. ``scripts/check_lef.tcl`` reads the kit's technology LEF and then
+the abstract, so a layer name that the kit lacks stops it. The macro's size
+must equal the DEF's die area. Every port of the DEF must have a pin of the
+same name, use and direction with the same rectangles on the same layers,
+counted from the die's corner, and the abstract may have no other pin.
+Signal pins may lie on Metal1 to Metal5 only, and VDD and VSS on TopMetal1
+only. An obstruction is allowed on Metal1 to Metal5, and on TopMetal1 within
+the block, and on no other layer. For coverage the check grows every pin by
+1 um and adds it to the obstructions of its layer. On each of Metal1 to
+Metal5 the union of these rectangles must cover the die. The union is
+measured column by column between the rectangles' x edges, and any area
+left open is reported with its first corner. The abstract's bloated
+obstructions cover the whole die, so the pins are in fact covered as well.
+
+Timing models. ``scripts/interface_timing.tcl`` runs twice at each corner,
+in OpenSTA. With ``VIEW=block`` it times the final netlist with that corner's
+SPEF, the kit's corner libraries and the block's functional constraints, and
+it writes every port's worst setup and hold slack and the clock arrival at
+each clock's reference register. With ``VIEW=model`` it reads the corner's
+model, wraps it in a netlist with the block's ports, and reads a copy of the
+same constraints in which each port delay is moved by the reference
+register's arrival (late for max delays, early for min delays). The clocks
+are propagated, and the derating is kept (see *Integration notes*, Hand-off
+views, for why both matter). Every port's slack must agree with the block's
+within ``MODEL_TOLERANCE``, 50 ps, and an input that drives nothing in the
+block must be unconstrained in the model too. The clock ports are not
+compared, the test inputs are constant, and the three asynchronous resets
+are reported but not compared because of their exception. The check prints
+the worst slack of each interface from both views. The flat run takes about
+a minute a corner, the model's a second.
+
+Netlist, parasitics and constraints. ``scripts/check_netlist_view.py``
+compares instance names and masters of the hand-off netlist with the
+final DEF's components and the final netlist, and its ports with the DEF's
+signal pins. ``scripts/check_spef.tcl`` reads the netlist and the nominal
+SPEF in OpenSTA, fails on any warning of ``read_spef`` (a net that the
+netlist lacks), and takes the unannotated drivers of
+``report_parasitic_annotation``. A driver is exempt only if its net has no
+load. Today these are 200 unused SRAM data outputs (``B_DOUT`` of the IN
+buffers, ``A_DOUT`` of the OUT buffers). ``scripts/check_sdc.tcl`` reads the
+netlist with the typical corner's libraries, reads the SDC and fails on any
+warning or error it prints, and on a clock set other than the block's
+three.
+
 Results
 -------
 
@@ -193,3 +272,6 @@ The whole of ``own-checks`` took 71 s.
      - 42 s
 
 The final routed netlist has not been checked yet.
+
+The view checks and their bad inputs last ran on the views of run 10, all
+passing and refusing, in 5 minutes on 4 threads (run 14).

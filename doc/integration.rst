@@ -90,3 +90,108 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within
 one clock domain. In shift mode ``test_mode`` and ``scan_en`` are 1 and all
 three clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers
 and ``scan_en`` opens every clock gate. The SRAMs' BIST ports are tied off.
+
+Hand-off views
+--------------
+
+``make signoff`` builds the views from the final layout, and ``make
+handoff`` copies them with the GDS into ``build/xhc_engine/handoff/``. The
+folder's ``manifest.txt`` is generated. It gives each file's size and
+SHA-256, the commit, and the verdict and time of the last sign-off run, and
+it says whether the GDS is the one that run judged (the sign-off report
+keeps the checksum of every input). A folder without a sign-off report says
+"not signed off".
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from the final layout by
+     - Checked by
+   * - Layout
+     - ``xhc_engine.gds``
+     - ``flow/gds.py``, the final DEF merged with the kit's cell and SRAM layouts
+     - sign-off (DRC, LVS), and the checksum in the manifest
+   * - Abstract
+     - ``xhc_engine.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``check-lef``
+   * - Timing models
+     - ``xhc_engine_{slow,typ,fast}.lib``
+     - ``write_timing_model``, one session for each corner, on that corner's parasitics
+     - ``check-timing-model-{slow,typ,fast}``
+   * - Netlist
+     - ``xhc_engine.v``
+     - ``write_verilog``, filler cells included
+     - ``check-netlist-view``
+   * - Parasitics
+     - ``xhc_engine.spef``, ``xhc_engine_{slow,typ,fast}.spef``
+     - extraction with the kit's rules, the corner copies with capacitance scaled by 1.12, 1.0 and 0.88
+     - ``check-spef`` (the nominal file)
+   * - Constraints
+     - ``xhc_engine.sdc``
+     - ``write_sdc`` of the functional mode in the typical corner's session
+     - ``check-sdc``
+
+Abstract. The pins are on Metal3 (east and west edges) and Metal4 (north and
+south edges), exactly where the DEF has its ports. The supply pins VDD and
+VSS are the block's TopMetal1 straps, 4 um wide at a pitch of 75.6 um. The
+abstract obstructs Metal1 to Metal5 and TopMetal1 with one rectangle of the
+whole block on each layer, over the pins as well, and leaves TopMetal2 free.
+The chip's grid lands on the supply pins from TopMetal2 through the
+obstruction. We checked that with the chip's grid generator on a test die
+around the abstract: it placed the same 1,917 TopVia2 vias with and without
+the TopMetal1 obstruction.
+
+Timing models. The models contain the block's clock trees, so the chip must
+time them with propagated clocks. With ideal clocks, OpenSTA takes the
+clock tree back out of the arcs. The budgets of the port timing table above
+count from the clock at the block's registers, which is the insertion delay
+after the clock pin. In the chip's constraints an input delay is therefore
+increased by that delay and an output delay reduced by it, with the late
+value for setup and the early value for hold. At the slow corner, for
+example, an AXI4 input gets 3.3 + 1.658 = 4.958 ns for setup and 1.446 ns
+for hold, and an AXI4 output 3.3 - 1.658 = 1.642 ns for setup and
+-1.446 ns for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` late, early (ns)
+     - ``link_clk`` late, early (ns)
+     - ``lite_clk`` late, early (ns)
+   * - slow
+     - 1.658, 1.446
+     - 1.113, 0.954
+     - 1.867, 1.658
+   * - typ
+     - 1.051, 0.891
+     - 0.667, 0.566
+     - 1.154, 1.023
+   * - fast
+     - 0.695, 0.595
+     - 0.417, 0.348
+     - 0.767, 0.678
+
+The models' setup and hold arcs include the block's 5% on-chip variation,
+but their clock-to-output arcs do not. The chip's own derating must apply
+to the models' delays, as it does to any cell. Without it the outputs show
+up to 0.21 ns more setup slack and 0.16 ns more hold slack than the block
+has at the slow corner.
+
+Every input's and output's setup and hold slack in a wrapper that is timed
+this way agrees with the flat block within 50 ps, at each corner. The
+figure is the hold uncertainty of the block's constraints, the margin that
+every hold check already keeps. The largest difference we found was 44 ps,
+on the link ports. ``link_clk`` loads its pin with 0.32 pF, a long wire to
+the tree's root and the four SRAM clock buffers, and the model holds that
+load as one capacitance on the pin.
+
+The three asynchronous resets are the exception. In the block they are
+bounded by ``set_max_delay 8.0 -ignore_clock_latency``, which a model with
+the clock tree inside its recovery arcs cannot follow, and the models give
+them 0.65 to 1.65 ns more slack than the flat block at the slow corner. The
+chip should bound its reset paths into the block with the flat netlist and
+parasitics, not with the models.

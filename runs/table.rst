@@ -108,3 +108,12 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 89 (let through)
      - 0
      - 1,461,501
+   * - 14-handoff-views
+     - checks of the hand-off views, on the views of run 10 (875627e)
+     - every view check passed, every bad view refused
+     - 0.756 (run 10)
+     - 0.00
+     - 0.056 (fast, run 10)
+     - 89 (let through)
+     - 0
+     - 1,461,501
