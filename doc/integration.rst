@@ -140,9 +140,11 @@ VSS are the block's TopMetal1 straps, 4 um wide at a pitch of 75.6 um. The
 abstract obstructs Metal1 to Metal5 and TopMetal1 with one rectangle of the
 whole block on each layer, over the pins as well, and leaves TopMetal2 free.
 The chip's grid lands on the supply pins from TopMetal2 through the
-obstruction. We checked that with the chip's grid generator on a test die
-around the abstract: it placed the same 1,917 TopVia2 vias with and without
-the TopMetal1 obstruction.
+obstruction, and the router reaches the signal pins from outside the block.
+We checked both on a test die around the abstract. The grid generator
+placed the same 1,917 TopVia2 vias with and without the TopMetal1
+obstruction, and the router connected three pins on the north and west
+edges without a violation.
 
 Timing models. The models contain the block's clock trees, so the chip must
 time them with propagated clocks. With ideal clocks, OpenSTA takes the

@@ -149,7 +149,11 @@ the whole block each, the pins included. To see whether the TopMetal1
 obstruction keeps the chip's grid off the supply pins, we placed the
 abstract in a scratch die and let the grid generator connect TopMetal2
 straps (5 um wide, 60 um pitch) to it. It placed 1,917 vias with the
-obstruction and 1,917 with it removed, so the abstract was left as written.
+obstruction and 1,917 with it removed. In the same die the router connected
+three buffers outside the block to ``m_axi_rvalid`` and ``m_axi_awvalid``
+(Metal4, north edge) and ``bridge_w_rd_valid`` (Metal3, west edge) with no
+violation, although the obstructions cover those pins. So the abstract was
+left as written.
 
 The bad inputs were refused with::
 
@@ -171,5 +175,5 @@ Not checked
 The corner SPEF files are checked only through the timing models' runs,
 which read them, and not for coverage on their own. The models cover the
 functional mode only, not scan shift. The GDS is checked by sign-off and
-by its checksum, not by a check of ours. Routing to the signal pins at chip
-level under the bloated obstructions was not tried.
+by its checksum, not by a check of ours. The routing trial reached three
+pins only, and neither it nor the grid trial is part of the checks.
