@@ -6,6 +6,10 @@ foreach name {VIEW CORNER BUILD KIT SDC WORK} {
     }
 }
 set view $::env(VIEW)
+if {$view ni {block model}} {
+    puts "MODEL FAIL: VIEW is $view, not block or model"
+    exit 1
+}
 set corner $::env(CORNER)
 set views_dir $::env(BUILD)/views
 set work $::env(WORK)
@@ -69,6 +73,12 @@ if {$view eq "model"} {
     link_design xhc_engine_wrapper
 
     # insertion delays measured on the block at this corner
+    foreach file [list $work/insertion_$corner.txt $work/block_$corner.txt] {
+        if {![file readable $file]} {
+            puts "MODEL FAIL: $file is missing, which the run with VIEW=block writes"
+            exit 1
+        }
+    }
     set handle [open $work/insertion_$corner.txt]
     foreach line [split [string trim [read $handle]] \n] {
         lassign $line clock late early
