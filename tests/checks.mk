@@ -1,4 +1,4 @@
-# Own checks of scan shift, four-state reset and TRB read latency
+# Own checks of scan shift, four-state reset, TRB read latency and the hand-off views
 
 ifndef SIMULATOR
 include tools/tools.mk
@@ -124,7 +124,7 @@ check-lef-bad:
 	python3 tests/cases/views/bad_views.py lef-pin-moved $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/pin_moved.lef
 	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/pin_moved.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/pin_moved.log,^LEF MISS: pin m_axi_awvalid at)
 	python3 tests/cases/views/bad_views.py lef-obstruction-hole $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/obstruction_hole.lef
-	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/obstruction_hole.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/obstruction_hole.log,^LEF MISS: Metal2: 17728.2 um2 of the block neither obstructed nor pin)
+	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/obstruction_hole.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/obstruction_hole.log,^LEF MISS: Metal2: [0-9.]+ um2 of the block neither obstructed nor pin. from .1000.000. 0.000.)
 	python3 tests/cases/views/bad_views.py lef-signal-on-top-metal $(VIEWS_DIR)/xhc_engine.lef $(VIEWS_BAD_DIR)/signal_on_top_metal.lef
 	$(call refuse,$(VIEW_ENV) LEF=$(VIEWS_BAD_DIR)/signal_on_top_metal.lef $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_lef.tcl,$(VIEWS_BAD_DIR)/signal_on_top_metal.log,^LEF MISS: signal pin irq\[0\] on TopMetal1)
 
