@@ -216,8 +216,9 @@ signal pins. ``scripts/check_spef.tcl`` reads the netlist and the nominal
 SPEF in OpenSTA, fails on any warning of ``read_spef`` (a net that the
 netlist lacks), and takes the unannotated drivers of
 ``report_parasitic_annotation``. A driver is exempt only if its net has no
-load. Today these are 200 unused SRAM data outputs (``B_DOUT`` of the IN
-buffers, ``A_DOUT`` of the OUT buffers). ``scripts/check_sdc.tcl`` reads the
+load. Today these are 200 unused SRAM data outputs: the 32 ``B_DOUT`` bits
+of each IN buffer and ``A_DOUT`` bits of each OUT buffer, and 36 ``A_DOUT``
+bits of each TRB cache bank's high macro. ``scripts/check_sdc.tcl`` reads the
 netlist with the typical corner's libraries, reads the SDC and fails on any
 warning or error it prints, and on a clock set other than the block's
 three.
