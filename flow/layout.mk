@@ -133,6 +133,7 @@ signoff: gds views check-floorplan equivalence
 	signoff run signoff/xhc_engine.toml --record || status=1; \
 	$(MAKE) $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) CHAINS=$(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) -k check-views check-views-bad || status=1; \
+	$(MAKE) -k report-clocks report-clocks-bad || status=1; \
 	exit $$status
 
 # Feed points for the IR-drop check where the chip's TopMetal2 straps, every

@@ -127,8 +127,9 @@ report-clocks-bad:
 own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
 	  check-scan check-xprop-rtl check-xprop-synth check-xprop-netlist check-trb-latency-rtl check-trb-latency-netlist \
+	  check-trb-contention-rtl check-trb-contention-netlist \
 	  check-scan-bad check-xprop-rtl-bad check-xprop-netlist-bad \
-	  check-trb-latency-rtl-bad check-trb-latency-netlist-bad
+	  check-trb-latency-rtl-bad check-trb-latency-netlist-bad check-trb-contention-rtl-bad
 
 # TRB read latency with every walker reading and fills into the banks, outside own-checks
 .PHONY: check-trb-contention-rtl check-trb-contention-netlist check-trb-contention-rtl-bad
