@@ -164,6 +164,193 @@ of the rest::
         8    0.165    1.035    1.066    6.820 ^ scan_enable_buffer_1_1530/X (sg13g2_buf_1)
                       1.036    0.029    6.849 ^ u_data_mover.g_channel[1].u_channel.last_request[3]$_DFFE_PP0P_/SCE
 
+Changes
+-------
+
+Scan enable. In functional mode ``scan_en`` is held by case analysis, so it
+had no timing, and the repair at the clock tree stage resized and rebuffered
+the location-built tree for area alone: the buffers of the placed tree (6
+levels) were shrunk to ``sg13g2_buf_1`` and strung with inverter pairs. The
+tree is now built under one root at the centre of the loads, fed from the pin
+by a trunk of two ``sg13g2_buf_16``, and its cells and nets are kept from
+repair. The groups are cut at whole groups of eight, and the buffers grow
+from ``sg13g2_buf_4`` at the leaves to ``sg13g2_buf_16`` above. Five levels
+are the fanout-8 tree's own (13,390 loads need 8 to the fifth). The other two
+are the pin's buffer, which every port has, and one repeater halfway along
+the 1.8 mm from the pin near the north-west corner to the centre, so that no
+trunk wire is longer than about 0.9 mm. The floorplan check now counts the
+levels of the placed tree against a limit of 10, and the SCE pins reached.
+
+In shift mode ``scan_en`` is now timed as a tester input, 10 ns against
+each clock, in place of case analysis. Its paths are the worst of the shift
+mode's setup at every corner, with 24.9 ns to spare at the slow corner.
+
+SRAM clocks. On the second layout with the new scan enable tree (groups of
+eight) the link SRAMs were clocked 0.17 to 0.20 ns after their registers, and the two-port
+read path on ``link_clk`` fell to 0.30 ns of setup slack. Each SRAM clock
+pin is hung on the branch of the built tree whose estimate comes nearest the
+lead, and up to four are tried. The estimate ranked four leaf nets first,
+each of which reached the macro late, and the clock's root was never tried.
+The root is now always among the tries, and a clock whose SRAMs all hang from
+its port gets delay cells in front of its register tree while they lead by
+too little. On this layout the root alone gave the link SRAMs a lead of
+0.55 ns, and no delay cell was needed.
+
+Skew bound. The tree builder's bound of 0.5 ns never bound: the register skew
+was 0.236 ns in run 10, and a trial with 0.3 ns gave exactly the same tree
+and routing. The bound is set to 0.3 ns, just above what the builder reaches.
+
+After
+-----
+
+At commit 335c172, from the same netlist. The figures below were measured
+with ``make report-clocks`` on that layout; the clean sign-off of the final
+commit repeats them (run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - Insertion delay to 11,934 registers
+     - 1.726 / 1.900 / 2.110
+     - 1.074 / 1.175 / 1.307
+     - 0.702 / 0.762 / 0.853
+   * - ``core_clk``
+     - Register skew
+     - 0.384
+     - 0.233
+     - 0.150
+   * - ``core_clk``
+     - Insertion delay to 9 SRAM clock pins
+     - 1.593 / 1.661 / 1.775
+     - 0.992 / 1.031 / 1.111
+     - 0.652 / 0.674 / 0.732
+   * - ``core_clk``
+     - SRAM clock lead
+     - 0.132 / 0.246 / 0.329
+     - 0.074 / 0.152 / 0.205
+     - 0.042 / 0.097 / 0.132
+   * - ``core_clk``
+     - Tree cells
+     - 1,970: 1,670 buffers, 287 inverters, 13 clock gates
+     - 1,970
+     - 1,970
+   * - ``link_clk``
+     - Insertion delay to 1,350 registers
+     - 1.253 / 1.276 / 1.294
+     - 0.744 / 0.757 / 0.769
+     - 0.461 / 0.468 / 0.476
+   * - ``link_clk``
+     - Register skew
+     - 0.041
+     - 0.025
+     - 0.016
+   * - ``link_clk``
+     - SRAM clock lead
+     - 0.545 / 0.548 / 0.551
+     - 0.318 / 0.318 / 0.320
+     - 0.196 / 0.196 / 0.197
+   * - ``lite_clk``
+     - Insertion delay to 93 registers
+     - 2.046 / 2.055 / 2.071
+     - 1.264 / 1.268 / 1.275
+     - 0.840 / 0.842 / 0.845
+   * - ``scan_en``
+     - Levels, all loads
+     - 7
+     - 7
+     - 7
+   * - ``scan_en``
+     - Buffers
+     - 1,918, no inverters
+     - 1,918
+     - 1,918
+   * - ``scan_en``
+     - Insertion delay from the port
+     - 1.557 / 1.920 / 2.779
+     - 0.983 / 1.223 / 1.833
+     - 0.658 / 0.826 / 1.279
+   * - ``scan_en``
+     - Skew
+     - 1.222
+     - 0.850
+     - 0.620
+   * - ``scan_en``
+     - Worst transition at scan flops, at clock gates
+     - 0.953, 0.169
+     - 0.652, 0.109
+     - 0.476, 0.069
+
+The latest ``scan_en`` load is now reached in 2.78 ns at the slow corner,
+against 6.85 ns, through seven buffers::
+
+   Fanout      Cap     Slew    Delay     Time   Description
+        1    0.020    0.056    0.027    0.027 ^ scan_en (in)
+        1    0.133    0.069    0.138    0.166 ^ scan_enable_trunk_buffer_0/X (sg13g2_buf_16)
+        1    0.147    0.076    0.197    0.362 ^ scan_enable_trunk_buffer_1/X (sg13g2_buf_16)
+        4    0.680    0.280    0.337    0.700 ^ scan_enable_root_buffer/X (sg13g2_buf_16)
+        8    0.752    0.275    0.378    1.078 ^ scan_enable_buffer_4_2/X (sg13g2_buf_16)
+        8    0.514    0.169    0.539    1.618 ^ scan_enable_buffer_3_24/X (sg13g2_buf_16)
+        8    0.240    0.203    0.569    2.187 ^ scan_enable_buffer_2_189/X (sg13g2_buf_8)
+        8    0.254    0.412    0.548    2.734 ^ scan_enable_buffer_1_1502/X (sg13g2_buf_4)
+                      0.419    0.045    2.779 ^ u_data_mover.g_port[1].u_in.burst_open$_DFFE_PP0P_/SCE
+
+The same layout gave, in ``signoff run --only slack,electrical``, setup
+slack of 0.909 ns and hold slack of 0.033 ns (fast corner), with every
+electrical limit met, and 86 tracks of global-route overflow against 89.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Run 10
+     - New tree (a6b08ea)
+     - Groups of eight, old taps
+     - This layout (335c172)
+   * - ``scan_en`` levels, buffers
+     - 21, 2,440
+     - 7, 2,343
+     - 7, 1,918
+     - 7, 1,918
+   * - ``scan_en`` insertion delay, max, and skew
+     - 6.849, 5.998 ns
+     - 3.420, 1.554 ns
+     - 3.068, 1.430 ns
+     - 2.779, 1.222 ns
+   * - ``scan_en`` worst transition at scan flops
+     - 1.223 ns
+     - 1.150 ns
+     - 0.984 ns
+     - 0.953 ns
+   * - Link SRAM clock lead
+     - 0.355 to 0.367 ns
+     - 0.160 to 0.349 ns
+     - -0.198 to -0.172 ns
+     - 0.545 to 0.551 ns
+   * - Setup, hold (fast) at sign-off
+     - 0.756, 0.056 ns
+     - 0.484, 0.049 ns
+     - 0.300, 0.029 ns
+     - 0.909, 0.033 ns
+   * - Global-route overflow
+     - 89 tracks
+     - 151 tracks
+     - 129 tracks
+     - 86 tracks
+
+The ``core_clk`` register skew grew from 0.236 to 0.384 ns at the slow
+corner, over the new 0.3 ns bound. The builder measures its bound on its
+own estimate, without derates, and reported 0.128 ns for ``core_clk`` when it
+built the tree. Our figure adds the 5% derate on about 2 ns of latency, the
+repairs after the tree and the extracted wires. The four packet buffers' core sides still lead by
+only 0.13 to 0.21 ns. Their clock comes from a clock gate, and the taps
+are chosen below it. Both stay as measured; setup and hold are met with them.
+
 Not checked
 -----------
 
@@ -171,4 +358,5 @@ The figures rest on the flow's own extraction, scaled to each corner as
 sign-off scales it, and not on sign-off's parasitics. Path skew comes from
 ``report_clock_skew`` and is pessimistic, since it adds the uncertainty,
 takes launch and capture at opposite derates and counts the SRAM and clock
-gate checks. Early arrivals were not reported.
+gate checks. Early arrivals were not reported. The clock report is not a sign-off check,
+and no limit binds its figures.
