@@ -450,6 +450,14 @@ clocked about 0.3 ns early. This eases the two-port read path and the SRAM
 input hold at once, and SRAM input setup has over 0.5 ns to give. The slew at
 SRAM clock pins is capped because their hold grows with it, and the
 remaining hold (about 0.6 ns at the slow corner) is met with delay cells.
+The SRAM clock pins are taken off the nets before the tree is built, and
+each is then hung, through its own buffer in front of the pin, on the branch
+that comes nearest the lead. The clock's root is always among the branches
+tried. Where a clock's SRAMs all hang from its pin and still lead by too
+little, delay cells go in front of its register tree, as they do for
+``lite_clk``, whose registers are delayed at the root to ``core_clk``'s mean
+latency. The tree builder's skew bound is 0.3 ns, which it meets on its own
+estimate (0.13 ns for ``core_clk``).
 
 Scan enable. ``scan_en`` reaches about 13,400 loads, the SCE pins of every
 scan flop and clock gate, from a pin near the north-west corner. Its tree is
