@@ -340,6 +340,17 @@ foreach port_clock [lsort -unique [lmap entry $sram_report {lindex $entry 1}]] {
         incr delays
     }
     puts [format "%s: %d delays in front of the register tree, least SRAM lead %.3f ns" $port_clock $delays $least_lead]
+
+    # The SRAM branches make the pin's net long, and a timing model holds a
+    # pin's load as one capacitance, which put the model's link ports 50 ps
+    # off the block. A buffer at the pin leaves the pin one short load.
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set y [expr {$y < [[$block getCoreArea] yMin] / double($dbu) ? $y + 12.0 : $y - 12.0}]
+    insert_buffer -buffer_cell $clock_port_buffer -net $port_net -location [list $x $y] \
+        -buffer_name ${port_clock}_pin_buffer -net_name ${port_clock}_pin_net
+    estimate_parasitics -placement
 }
 adopt_new_cells
 estimate_parasitics -placement

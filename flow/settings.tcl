@@ -209,6 +209,7 @@ set clock_inverter_pattern {^sg13g2_inv_\d+$}
 # lite_clk follows core_clk, so its tree is delayed at the root to the core tree's mean latency.
 set balanced_clocks {lite_clk core_clk}
 set root_delay_cell sg13g2_buf_2
+set clock_port_buffer sg13g2_buf_16
 
 # Each SRAM is clocked this much ahead of the registers' mean, from its own
 # buffer beside the clock pin, which also keeps the pin's slew low.
