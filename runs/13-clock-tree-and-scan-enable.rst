@@ -200,12 +200,19 @@ Skew bound. The tree builder's bound of 0.5 ns never bound: the register skew
 was 0.236 ns in run 10, and a trial with 0.3 ns gave exactly the same tree
 and routing. The bound is set to 0.3 ns, just above what the builder reaches.
 
+Clock pin buffer. The view checks of run 14, run on this layout, found the
+link ports of the slow timing model 44 to 51 ps off the flat block, past
+their 50 ps tolerance. The link SRAM taps hang from the ``link_clk`` pin's
+net, which makes it long (0.32 pF), and a timing model holds a pin's load
+as one capacitance. A ``sg13g2_buf_16`` now stands at any clock pin whose net
+carries SRAM taps, and the link ports agree within 3 ps.
+
 After
 -----
 
-At commit 335c172, from the same netlist. The figures below were measured
-with ``make report-clocks`` on that layout; the clean sign-off of the final
-commit repeats them (run 15).
+At commit 03e627f, from the same netlist, measured with ``make
+report-clocks``. The clean sign-off of the final commit repeats them
+(run 15).
 
 .. list-table::
    :header-rows: 1
@@ -217,24 +224,24 @@ commit repeats them (run 15).
      - Fast
    * - ``core_clk``
      - Insertion delay to 11,934 registers
-     - 1.726 / 1.900 / 2.110
-     - 1.074 / 1.175 / 1.307
-     - 0.702 / 0.762 / 0.853
+     - 1.725 / 1.894 / 2.114
+     - 1.073 / 1.171 / 1.312
+     - 0.701 / 0.760 / 0.856
    * - ``core_clk``
      - Register skew
-     - 0.384
-     - 0.233
-     - 0.150
+     - 0.389
+     - 0.239
+     - 0.155
    * - ``core_clk``
      - Insertion delay to 9 SRAM clock pins
-     - 1.593 / 1.661 / 1.775
-     - 0.992 / 1.031 / 1.111
-     - 0.652 / 0.674 / 0.732
+     - 1.580 / 1.653 / 1.763
+     - 0.983 / 1.026 / 1.102
+     - 0.647 / 0.671 / 0.725
    * - ``core_clk``
      - SRAM clock lead
-     - 0.132 / 0.246 / 0.329
-     - 0.074 / 0.152 / 0.205
-     - 0.042 / 0.097 / 0.132
+     - 0.135 / 0.245 / 0.325
+     - 0.077 / 0.151 / 0.203
+     - 0.045 / 0.096 / 0.129
    * - ``core_clk``
      - Tree cells
      - 1,970: 1,670 buffers, 287 inverters, 13 clock gates
@@ -242,24 +249,29 @@ commit repeats them (run 15).
      - 1,970
    * - ``link_clk``
      - Insertion delay to 1,350 registers
-     - 1.253 / 1.276 / 1.294
-     - 0.744 / 0.757 / 0.769
-     - 0.461 / 0.468 / 0.476
+     - 0.952 / 0.975 / 0.991
+     - 0.589 / 0.602 / 0.612
+     - 0.387 / 0.393 / 0.401
    * - ``link_clk``
      - Register skew
-     - 0.041
-     - 0.025
-     - 0.016
+     - 0.038
+     - 0.023
+     - 0.015
    * - ``link_clk``
      - SRAM clock lead
-     - 0.545 / 0.548 / 0.551
-     - 0.318 / 0.318 / 0.320
-     - 0.196 / 0.196 / 0.197
+     - 0.510 / 0.511 / 0.513
+     - 0.298 / 0.300 / 0.300
+     - 0.181 / 0.183 / 0.183
+   * - ``link_clk``
+     - Tree cells
+     - 233: 43 buffers, 190 inverters
+     - 233
+     - 233
    * - ``lite_clk``
      - Insertion delay to 93 registers
-     - 2.046 / 2.055 / 2.071
-     - 1.264 / 1.268 / 1.275
-     - 0.840 / 0.842 / 0.845
+     - 2.036 / 2.045 / 2.062
+     - 1.258 / 1.262 / 1.270
+     - 0.837 / 0.839 / 0.841
    * - ``scan_en``
      - Levels, all loads
      - 7
@@ -272,37 +284,36 @@ commit repeats them (run 15).
      - 1,918
    * - ``scan_en``
      - Insertion delay from the port
-     - 1.557 / 1.920 / 2.779
-     - 0.983 / 1.223 / 1.833
-     - 0.658 / 0.826 / 1.279
+     - 1.618 / 1.955 / 2.763
+     - 1.019 / 1.242 / 1.808
+     - 0.681 / 0.837 / 1.254
    * - ``scan_en``
      - Skew
-     - 1.222
-     - 0.850
-     - 0.620
+     - 1.145
+     - 0.789
+     - 0.573
    * - ``scan_en``
      - Worst transition at scan flops, at clock gates
-     - 0.953, 0.169
-     - 0.652, 0.109
-     - 0.476, 0.069
+     - 0.719, 0.169
+     - 0.470, 0.108
+     - 0.323, 0.069
 
-The latest ``scan_en`` load is now reached in 2.78 ns at the slow corner,
+The latest ``scan_en`` load is now reached in 2.76 ns at the slow corner,
 against 6.85 ns, through seven buffers::
 
    Fanout      Cap     Slew    Delay     Time   Description
         1    0.020    0.056    0.027    0.027 ^ scan_en (in)
-        1    0.133    0.069    0.138    0.166 ^ scan_enable_trunk_buffer_0/X (sg13g2_buf_16)
-        1    0.147    0.076    0.197    0.362 ^ scan_enable_trunk_buffer_1/X (sg13g2_buf_16)
-        4    0.680    0.280    0.337    0.700 ^ scan_enable_root_buffer/X (sg13g2_buf_16)
-        8    0.752    0.275    0.378    1.078 ^ scan_enable_buffer_4_2/X (sg13g2_buf_16)
-        8    0.514    0.169    0.539    1.618 ^ scan_enable_buffer_3_24/X (sg13g2_buf_16)
-        8    0.240    0.203    0.569    2.187 ^ scan_enable_buffer_2_189/X (sg13g2_buf_8)
-        8    0.254    0.412    0.548    2.734 ^ scan_enable_buffer_1_1502/X (sg13g2_buf_4)
-                      0.419    0.045    2.779 ^ u_data_mover.g_port[1].u_in.burst_open$_DFFE_PP0P_/SCE
+        1    0.135    0.069    0.138    0.165 ^ scan_enable_trunk_buffer_0/X (sg13g2_buf_16)
+        1    0.149    0.077    0.199    0.364 ^ scan_enable_trunk_buffer_1/X (sg13g2_buf_16)
+        4    0.745    0.306    0.357    0.722 ^ scan_enable_root_buffer/X (sg13g2_buf_16)
+        8    0.758    0.287    0.397    1.118 ^ scan_enable_buffer_4_2/X (sg13g2_buf_16)
+        8    0.516    0.180    0.532    1.651 ^ scan_enable_buffer_3_24/X (sg13g2_buf_16)
+        8    0.294    0.242    0.331    1.981 ^ scan_enable_buffer_2_190/X (sg13g2_buf_8)
+        8    0.340    0.545    0.680    2.661 ^ scan_enable_buffer_1_1516/X (sg13g2_buf_4)
+                      0.573    0.102    2.763 ^ u_context_store.rdata_q[31]$_DFF_P_/SCE
 
-The same layout gave, in ``signoff run --only slack,electrical``, setup
-slack of 0.909 ns and hold slack of 0.033 ns (fast corner), with every
-electrical limit met, and 86 tracks of global-route overflow against 89.
+Each layout on the way was judged by ``signoff run --only slack,electrical``
+and every electrical limit was met on each.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +322,12 @@ electrical limit met, and 86 tracks of global-route overflow against 89.
      - Run 10
      - New tree (a6b08ea)
      - Groups of eight, old taps
-     - This layout (335c172)
+     - Taps try the root (335c172)
+     - Pin buffer (03e627f)
    * - ``scan_en`` levels, buffers
      - 21, 2,440
      - 7, 2,343
+     - 7, 1,918
      - 7, 1,918
      - 7, 1,918
    * - ``scan_en`` insertion delay, max, and skew
@@ -322,34 +335,46 @@ electrical limit met, and 86 tracks of global-route overflow against 89.
      - 3.420, 1.554 ns
      - 3.068, 1.430 ns
      - 2.779, 1.222 ns
+     - 2.763, 1.145 ns
    * - ``scan_en`` worst transition at scan flops
      - 1.223 ns
      - 1.150 ns
      - 0.984 ns
      - 0.953 ns
+     - 0.719 ns
    * - Link SRAM clock lead
      - 0.355 to 0.367 ns
      - 0.160 to 0.349 ns
      - -0.198 to -0.172 ns
      - 0.545 to 0.551 ns
+     - 0.510 to 0.513 ns
    * - Setup, hold (fast) at sign-off
      - 0.756, 0.056 ns
      - 0.484, 0.049 ns
      - 0.300, 0.029 ns
      - 0.909, 0.033 ns
+     - 0.724, 0.039 ns
    * - Global-route overflow
      - 89 tracks
      - 151 tracks
      - 129 tracks
      - 86 tracks
+     - 147 tracks
 
-The ``core_clk`` register skew grew from 0.236 to 0.384 ns at the slow
+The overflow moved between 86 and 151 tracks with these changes, none of
+which touches the congested gap west of the context store. As in run 09,
+the last hundred tracks or so move with any change that reaches the
+repairs. It stays listed under ``route_overflow`` at 147 tracks.
+
+The ``core_clk`` register skew grew from 0.236 to 0.389 ns at the slow
 corner, over the new 0.3 ns bound. The builder measures its bound on its
-own estimate, without derates, and reported 0.128 ns for ``core_clk`` when it
-built the tree. Our figure adds the 5% derate on about 2 ns of latency, the
-repairs after the tree and the extracted wires. The four packet buffers' core sides still lead by
-only 0.13 to 0.21 ns. Their clock comes from a clock gate, and the taps
-are chosen below it. Both stay as measured; setup and hold are met with them.
+own estimate, without derates, and reported 0.128 ns for ``core_clk`` when
+it built the tree. Our figure adds the 5% derate on about 2 ns of latency,
+the repairs after the tree and the extracted wires. The four packet buffers'
+core sides still lead by only 0.13 to 0.21 ns. Their clock comes from a
+clock gate, and the taps are chosen below it. The link SRAMs now lead by
+0.51 ns, more than the planned 0.3 ns, which costs their input setup as
+much. Both stay as measured, since setup and hold are met with them.
 
 Not checked
 -----------

@@ -109,15 +109,16 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 0
      - 1,461,501
    * - 13-clock-tree-and-scan-enable
-     - 335c172, scan enable tree under a central root and timed in shift
-       mode, SRAM taps try the root, skew bound 0.3 ns
+     - 03e627f, scan enable tree under a central root and timed in shift
+       mode, SRAM taps try the root, a buffer at the link clock pin, skew
+       bound 0.3 ns
      - final and views; sign-off of slack and electrical limits
-     - 0.909
+     - 0.724
      - 0.00
-     - 0.033 (fast)
-     - 86 (let through)
+     - 0.039 (fast)
+     - 147 (let through)
      - n/a
-     - 1,479,812
+     - 1,482,514
    * - 14-handoff-views
      - checks of the hand-off views, on the views of run 10 (875627e)
      - every view check passed, every bad view refused
