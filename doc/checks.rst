@@ -245,10 +245,18 @@ register (1.787 ns) launching into the event ring writer's clock gate
 clock (1.220 ns, early) against a read data register (1.768 ns, late),
 which is the planned lead widened by the derates. The register skew is the figure to compare between layouts.
 
+It also gives the worst setup and hold slack of the paths from
+``core_clk`` to ``lite_clk`` and back. A ``lite_clk`` pin that arrives later
+than the ``core_clk`` pin takes that time from the hold slack of the first
+and the setup slack of the second, so the smaller of those two is how late
+it may be, and likewise how early. The integration notes take the window
+from the fast corner, where it is narrowest.
+
 The report fails, with a ``FAIL:`` line for each fault, when an input file
 is missing, a clock reaches no register, a register clock pin has no clock
 or no arrival, an SRAM clock pin is not reached by its clock or has no
-registers of that clock at its pins, or a scan enable pin of a scan flop or
+registers of that clock at its pins, no path runs between ``core_clk`` and
+``lite_clk`` in either direction, or a scan enable pin of a scan flop or
 clock gate is not reached from ``scan_en`` or is reached inverted.
 
 ``tests/cases/clock_tree/disconnect_pin.py`` writes a copy of the final DEF

@@ -252,6 +252,27 @@ foreach check {setup hold} {
     }
 }
 
+# paths between core_clk and lite_clk
+
+# The chip must clock both pins from the same edge. A lite_clk pin that
+# arrives later eats the hold slack from core_clk to lite_clk and the setup
+# slack from lite_clk to core_clk, and an earlier one the other two.
+set pair_slack [dict create]
+foreach {from to} {core_clk lite_clk lite_clk core_clk} {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} {
+            lappend faults "no $check path from $from to $to"
+            continue
+        }
+        dict set pair_slack "$from $to $check" [get_property [lindex $paths 0] slack]
+    }
+}
+if {[dict size $pair_slack] == 4} {
+    set lite_later [expr {min([dict get $pair_slack "core_clk lite_clk hold"], [dict get $pair_slack "lite_clk core_clk setup"])}]
+    set lite_earlier [expr {min([dict get $pair_slack "core_clk lite_clk setup"], [dict get $pair_slack "lite_clk core_clk hold"])}]
+}
+
 # scan enable network
 
 # Scan enable is timed from a virtual clock at the port, without the
@@ -463,6 +484,9 @@ foreach clock $clocks {
     append text [format ", tree %d cells" [dict get $tree_summary $clock]]
     lappend summary $text
 }
+lappend summary [format "%s core_clk to lite_clk: setup %.3f, hold %.3f ns; lite_clk to core_clk: setup %.3f, hold %.3f ns; lite_clk pin may lag by %.3f or lead by %.3f ns" \
+    $corner [dict get $pair_slack "core_clk lite_clk setup"] [dict get $pair_slack "core_clk lite_clk hold"] \
+    [dict get $pair_slack "lite_clk core_clk setup"] [dict get $pair_slack "lite_clk core_clk hold"] $lite_later $lite_earlier]
 lappend summary [format "%s scan_en: %d loads, %d levels, %d buffers, delay %.3f/%.3f/%.3f ns, skew %.3f ns, transition %.3f ns at flops, %s ns at gates" \
     $corner [expr {$flops + $gates}] $deepest [expr {$scan_buffers + $scan_inverters}] \
     $scan_low $scan_mean $scan_high [expr {$scan_high - $scan_low}] $flop_slew $gate_slew]
