@@ -25,6 +25,52 @@ the pass-through uses it as a synchronous reset without a synchronizer. Its
 timing is that of the other pass-through inputs (4.2 ns), so the stages
 inside the block leave reset at the same edge as the bridge's own.
 
+Clock insertion delay
+---------------------
+
+The block's clock trees start at its clock pins. The table gives the late
+arrival at the registers' clock pins, counted from the edge at the block's
+pin, with the block's 5% derate (``make report-clocks``, run 15). Triples
+are minimum, mean and maximum in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, 11,934 registers
+     - ``lite_clk``, 93 registers
+     - ``link_clk``, 1,350 registers
+   * - slow
+     - 1.725 / 1.894 / 2.114
+     - 2.036 / 2.045 / 2.062
+     - 0.952 / 0.975 / 0.991
+   * - typ
+     - 1.073 / 1.171 / 1.312
+     - 1.258 / 1.262 / 1.270
+     - 0.589 / 0.602 / 0.612
+   * - fast
+     - 0.701 / 0.760 / 0.856
+     - 0.837 / 0.839 / 0.841
+     - 0.387 / 0.393 / 0.401
+
+The ``lite_clk`` tree is delayed at its root so that its registers are
+clocked with ``core_clk``'s, and the paths between the two are timed as one
+clock system. The chip must therefore deliver ``core_clk`` and ``lite_clk``
+to the block's pins from the same PLL edge, balanced at the pins and not at
+the registers. The block's own slack on the paths between the two clocks
+leaves a window. At the fast corner, where it is narrowest, the
+``lite_clk`` pin may arrive up to 0.698 ns after the ``core_clk`` pin or
+0.437 ns before it, and at the slow corner 1.480 ns after or 1.177 ns
+before. A chip that balances its own trees to the block's registers must
+add the insertion delays above to its targets for these pins.
+
+``link_clk`` is asynchronous to both, so its insertion delay matters only
+to the link port budgets (see Hand-off views). The SRAMs are clocked ahead
+of their registers by 0.13 to 0.33 ns on ``core_clk`` and 0.51 ns on
+``link_clk`` at the slow corner. The skew among each clock's registers is
+0.389 ns (``core_clk``), 0.038 ns (``link_clk``) and 0.026 ns (``lite_clk``)
+at the slow corner.
+
 AXI4 attributes
 ---------------
 
@@ -78,18 +124,90 @@ either side must allow for them.
 Power
 -----
 
-The block's VDD and VSS pins are on TopMetal1 along its vertical straps.
-TopMetal2 is left to the chip, whose straps join the block's from above. The
-block's static IR-drop limit is 3% of the supply measured from its TopMetal1
-pins; the chip's grid above them needs its own share.
+The block has one supply domain. Its VDD and VSS pins are the block's
+TopMetal1 straps, 4 um wide and running north-south over the whole core.
+Each net has a strap every 75.6 um, and the VDD and VSS straps alternate
+37.8 um apart. The SRAMs' array supply (``VDDARRAY!``) is joined to VDD
+inside the block. TopMetal2 is left to the chip.
+
+The static IR-drop figure assumes that the chip's TopMetal2 straps cross
+every TopMetal1 strap at least every 150 um for each net, with a via stack
+at each crossing. Sign-off feeds the grid at exactly those crossings (384
+points on VDD and 363 on VSS, ``signoff/xhc_engine.sources.toml``), and the
+block's own drop is then 0.19% on VDD and 0.07% on VSS (run 15). The
+specification's 3% is the block's share. The drop in the chip's grid above
+TopMetal1 comes on top of it and needs its own share.
+
+Power at the bench's workload, all four streams at 400 MB/s or more with
+``core_clk`` at 120 MHz, is 134 mW at the typical corner (run 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Registers (sequential)
+     - 65.5
+   * - SRAM macros
+     - 33.4
+   * - Clock trees
+     - 25.5
+   * - Other logic (combinational)
+     - 10.0
+   * - Leakage, included above
+     - 0.02
+
+Only static drop was computed. Dynamic drop and current density
+(electromigration) were not analyzed.
 
 Test
 ----
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within
-one clock domain. In shift mode ``test_mode`` and ``scan_en`` are 1 and all
-three clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers
-and ``scan_en`` opens every clock gate. The SRAMs' BIST ports are tied off.
+one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers each
+   * - 0 to 4
+     - ``core_clk``
+     - 1,983 or 1,984
+   * - 5
+     - ``core_clk``
+     - 2,016
+   * - 6
+     - ``link_clk``
+     - 1,350
+   * - 7
+     - ``lite_clk``
+     - 93
+
+A full load therefore takes 2,016 shift cycles, 80.6 us at 25 MHz. The
+tester holds ``test_mode`` at 1 for the whole test, which takes every
+register's reset straight from its pin past the synchronizers, and holds the
+four resets inactive while it shifts. It sets ``scan_en`` to 1 to shift,
+which also opens every clock gate, and to 0 for each capture cycle. All
+three clock pins get the same 25 MHz clock. Every scan flop and clock gate
+sees a change of ``scan_en`` 1.6 to 2.8 ns after the pin at the slow
+corner, through seven buffers, and shift mode times ``scan_en`` with the
+same 10 ns budget as the other pins. In functional use ``test_mode`` and
+``scan_en`` must be 0.
+
+The scan shift is simulated through all eight chains on the final netlist
+(own checks). Capture is timed only at the shift clock of 25 MHz, with the
+functional paths of shift mode. No ATPG was run, so there is no fault
+coverage figure.
+
+Memory test. The SRAM macros' BIST ports are tied inactive inside the block,
+and the block has no memory BIST, so the chip cannot test the arrays through
+their test ports. Scan covers the registers around the macros, not the
+arrays. The arrays can be reached only through functional traffic (TRB
+fetches into the cache, context loads through the AXI4-Lite context window,
+and packet data through the buffers), and no such test is written. The
+arrays are therefore untested in production test unless the chip adds one.
 
 Hand-off views
 --------------
@@ -141,10 +259,10 @@ abstract obstructs Metal1 to Metal5 and TopMetal1 with one rectangle of the
 whole block on each layer, over the pins as well, and leaves TopMetal2 free.
 The chip's grid lands on the supply pins from TopMetal2 through the
 obstruction, and the router reaches the signal pins from outside the block.
-We checked both on a test die around the abstract. The grid generator
-placed the same 1,917 TopVia2 vias with and without the TopMetal1
-obstruction, and the router connected three pins on the north and west
-edges without a violation.
+A trial on a test die around the abstract, which is not kept in the
+project, showed both. The grid generator placed the same 1,917 TopVia2 vias
+with and without the TopMetal1 obstruction, and the router connected three
+pins on the north and west edges without a violation.
 
 Timing models. The models contain the block's clock trees, so the chip must
 time them with propagated clocks. With ideal clocks, OpenSTA takes the
@@ -153,9 +271,10 @@ count from the clock at the block's registers, which is the insertion delay
 after the clock pin. In the chip's constraints an input delay is therefore
 increased by that delay and an output delay reduced by it, with the late
 value for setup and the early value for hold. At the slow corner, for
-example, an AXI4 input gets 3.3 + 1.658 = 4.958 ns for setup and 1.446 ns
-for hold, and an AXI4 output 3.3 - 1.658 = 1.642 ns for setup and
--1.446 ns for hold.
+example, an AXI4 input gets 3.3 + 1.890 = 5.190 ns for setup and 1.650 ns
+for hold, and an AXI4 output 3.3 - 1.890 = 1.410 ns for setup and
+-1.650 ns for hold. The values are the mean register's late and early
+arrival, from the view checks of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +284,17 @@ for hold, and an AXI4 output 3.3 - 1.658 = 1.642 ns for setup and
      - ``link_clk`` late, early (ns)
      - ``lite_clk`` late, early (ns)
    * - slow
-     - 1.658, 1.446
-     - 1.113, 0.954
-     - 1.867, 1.658
+     - 1.890, 1.650
+     - 0.974, 0.850
+     - 2.044, 1.815
    * - typ
-     - 1.051, 0.891
-     - 0.667, 0.566
-     - 1.154, 1.023
+     - 1.180, 1.001
+     - 0.601, 0.521
+     - 1.263, 1.117
    * - fast
-     - 0.695, 0.595
-     - 0.417, 0.348
-     - 0.767, 0.678
+     - 0.757, 0.651
+     - 0.393, 0.337
+     - 0.839, 0.740
 
 The models' setup and hold arcs include the block's 5% on-chip variation,
 but their clock-to-output arcs do not. The chip's own derating must apply
@@ -186,14 +305,28 @@ has at the slow corner.
 Every input's and output's setup and hold slack in a wrapper that is timed
 this way agrees with the flat block within 50 ps, at each corner. The
 figure is the hold uncertainty of the block's constraints, the margin that
-every hold check already keeps. The largest difference we found was 44 ps,
-on the link ports. ``link_clk`` loads its pin with 0.32 pF, a long wire to
-the tree's root and the four SRAM clock buffers, and the model holds that
-load as one capacitance on the pin.
+every hold check already keeps. The link ports had been 44 to 51 ps apart
+at the slow corner, because the ``link_clk`` pin's net carried long wires to
+the SRAM clock buffers and a model holds a pin's load as one capacitance. A
+buffer now stands at that pin, and the largest difference is a few ps.
 
 The three asynchronous resets are the exception. In the block they are
 bounded by ``set_max_delay 8.0 -ignore_clock_latency``, which a model with
-the clock tree inside its recovery arcs cannot follow, and the models give
-them 0.65 to 1.65 ns more slack than the flat block at the slow corner. The
+the clock tree inside its recovery arcs cannot follow, and the model gives
+the worst of them 0.82 ns more slack than the flat block at the slow corner
+(3.468 against 4.289 ns). The
 chip should bound its reset paths into the block with the flat netlist and
 parasitics, not with the models.
+
+Not analyzed
+------------
+
+The block was not analyzed for the following, and the chip's own analysis
+must cover them where it needs them:
+
+- timing of capture at functional speed (capture is timed at 25 MHz only)
+- ATPG and fault coverage
+- dynamic IR drop, and current density against electromigration limits
+- crosstalk and noise
+- the scan shift mode's timing models (the models cover functional mode
+  only)
