@@ -155,6 +155,16 @@ HANDOFF_FILES := $(GDS) $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/x
 handoff:
 	python3 scripts/handoff.py $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(HANDOFF_FILES)
 
+# The release bars on what make signoff built, in a folder of their own, and
+# the hand-off folder with that verdict in its manifest.
+RELEASE_OUT ?= build/signoff-release/xhc_engine
+
+.PHONY: release
+
+release:
+	signoff run signoff/xhc_engine.toml --release --out $(RELEASE_OUT)
+	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
+
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(THREADS) -exit flow/picture.tcl \
