@@ -169,6 +169,19 @@ The bad inputs were refused with::
 ``make handoff`` with the sign-off report of run 10 wrote the folder, and
 its manifest found the GDS to be the one that run judged.
 
+On the next layout
+------------------
+
+The same checks on the layout of run 13 (commit 335c172) failed once. At the
+slow corner five link ports of the model were 50.1 to 50.8 ps off the flat
+block, just past the 50 ps tolerance, and they had been 44 ps off on run
+10's views. The link SRAM taps hang from the ``link_clk`` pin's net, which
+makes the net long, and the model holds a pin's load as one capacitance, so
+the model's clock arrival at the link registers differs from the block's.
+A buffer at that pin (commit 03e627f, run 13) leaves the pin one short load,
+and the link ports then agreed within 3 ps at every corner, with every other
+check passing and every bad input refused.
+
 Not checked
 -----------
 
