@@ -111,3 +111,4 @@ ci: signoff-function synth equivalence check-withdrawn signoff-early
 
 FORCE:
 -include tests/checks.mk
+-include formal/formal.mk

@@ -1,0 +1,75 @@
+#!/bin/bash
+# Runs one proof of formal/survivors in its own work folder.
+#   prove.sh WORK PROOF [--patch PATCH MODULE] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP]...
+# PARAMETERS (NAME=VALUE,...) and SKIP (registers, comma separated) may be empty.
+set -euo pipefail
+
+work=$1
+proof=$2
+shift 2
+
+root=$(pwd)
+survivors=$root/formal/survivors
+design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+rm -rf "$work"
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+sources=("+incdir+$work" "+incdir+$survivors")
+for file in $design_files; do
+  sources+=("$root/$file")
+done
+sources+=("$root/tests/models/sg13g2_slgcp_1.v")
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --patch)
+      # mutated copy of the RTL, its module renamed to sit beside the original
+      patch_file=$2
+      module=$3
+      shift 3
+      mkdir -p "$work/copy"
+      cp -r rtl "$work/copy/"
+      patch -s -d "$work/copy" -p0 < "$patch_file"
+      sed -i "s/^module $module\$/module ${module}_mutant/" "$work/copy/rtl/$module.sv"
+      grep -q "^module ${module}_mutant\$" "$work/copy/rtl/$module.sv"
+      sources+=("$work/copy/rtl/$module.sv")
+      ;;
+    --state)
+      # registers and memories that both copies must hold alike
+      unit=$2
+      original=$3
+      mutated=$4
+      parameters=$5
+      skip=$6
+      shift 6
+      options=()
+      for parameter in ${parameters//,/ }; do
+        options+=(-G "$parameter")
+      done
+      skips=()
+      for register in ${skip//,/ }; do
+        skips+=(--skip "$register")
+      done
+      yosys -q -l "$work/$unit.log" -p "read_slang --top $unit ${options[*]} $root/${design_files// / $root/} $root/tests/models/sg13g2_slgcp_1.v; proc; flatten; opt_clean; write_json $work/$unit.json"
+      python3 "$root/formal/state_match.py" "$work/$unit.json" "$unit" "$original" "$mutated" "${skips[@]}" \
+        > "$work/${unit}_state.svh"
+      ;;
+    *)
+      echo "prove.sh: unknown argument $1" >&2
+      exit 2
+      ;;
+  esac
+done
+
+sources+=("$survivors/$proof.sv")
+printf '%s\n' "${sources[@]}" > "$work/sources.f"
+cp "$survivors/$proof.sby" "$work/"
+
+# sby gives 0 only when every task passes; a failure, an undecided proof and a timeout all give other codes
+cd "$work"
+status=0
+sby -f "$proof.sby" > sby.log 2>&1 || status=$?
+grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
+exit $status
