@@ -1,8 +1,7 @@
 # Proofs that the surviving mutants of the sign-off cannot be seen at their units' outputs
 
-ifndef BUILD
-BUILD := build/xhc_engine
-endif
+BUILD ?= build/xhc_engine
+THREADS ?= 4
 
 FORMAL_DIR ?= $(BUILD)/formal
 MUTANTS := tests/cases/mutants
@@ -10,7 +9,7 @@ MUTANTS := tests/cases/mutants
 comma := ,
 
 # $(call prove,FOLDER,PROOF,OPTIONS): one proof of formal/survivors in its own folder
-prove = formal/prove.sh $(FORMAL_DIR)/$(1) $(2) $(3)
+prove = THREADS=$(THREADS) formal/prove.sh $(FORMAL_DIR)/$(1) $(2) $(3)
 
 .PHONY: prove-survivors prove-survivors-bad prove-walker-channel prove-walker-park prove-channel-ready \
 	prove-axi-w-data prove-mover-w-port
@@ -20,23 +19,26 @@ prove-walker-channel:
 	$(call prove,walker_channel,walker_channel)
 
 prove-axi-w-data:
-	$(call prove,axi_w_data,axi_w_data,--state axi_manager copy_a copy_b WALKERS=4 "")
+	$(call prove,axi_w_data,axi_w_data,--state axi_manager copy_a copy_b WALKERS=4 "" "")
 
 # mutant 1: park_start's state term stuck at 1
 prove-walker-park:
 	$(call prove,walker_park,walker_park,--patch $(MUTANTS)/walker_park_start.patch ring_walker \
-	  --state ring_walker gold gate INDEX=3$(comma)WALKERS=4 "")
+	  --state ring_walker gold gate INDEX=3$(comma)WALKERS=4 "" "")
 
-# mutant 4: w_port without its reset
+# mutant 4: w_port without its reset, proved in groups of registers
+MOVER_GROUPS := "channels=g_channel port0_in=g_port[0].u_in port0_out=g_port[0].u_out \
+	port1_in=g_port[1].u_in port1_out=g_port[1].u_out"
+
 prove-mover-w-port:
 	$(call prove,mover_w_port,mover_w_port,--patch $(MUTANTS)/mover_w_port_reset.patch data_mover \
-	  --state data_mover gold gate WALKERS=4 w_port)
+	  --state data_mover gold gate WALKERS=4 w_port $(MOVER_GROUPS))
 
 # mutant 106: busy stuck at 0 in the channel's move_ready
 prove-channel-ready:
 	$(call prove,channel_ready,channel_ready,--patch $(MUTANTS)/channel_move_ready.patch mover_channel \
-	  --state ring_walker gold.walker gate.walker INDEX=3$(comma)WALKERS=4 "" \
-	  --state mover_channel gold.channel gate.channel "" "")
+	  --state ring_walker gold.walker gate.walker INDEX=3$(comma)WALKERS=4 "" "" \
+	  --state mover_channel gold.channel gate.channel "" "" "")
 
 # Every proof, and all of them even where one fails. The first makefile read
 # is the one that includes this file.
@@ -44,8 +46,11 @@ prove-survivors:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
 	  prove-walker-channel prove-axi-w-data prove-walker-park prove-channel-ready prove-mover-w-port
 
-# The same line stuck at 0 stops a stalled IN TRB from parking, which the
-# walker's outputs show.
+# Bad inputs. The walker's line stuck at 0 stops a stalled IN TRB from
+# parking, and the mover's W busy flag without its reset can raise wvalid out
+# of reset. Both show at the outputs.
 prove-survivors-bad:
 	$(call refuse,$(call prove,walker_park_bad,walker_park,--patch $(MUTANTS)/walker_park_start_zero.patch ring_walker \
-	  --state ring_walker gold gate INDEX=3$(comma)WALKERS=4 ""),$(FORMAL_DIR)/walker_park_bad.log,\[walker_park_bmc\] summary: +failed assertion walker_park.outputs_same)
+	  --state ring_walker gold gate INDEX=3$(comma)WALKERS=4 "" ""),$(FORMAL_DIR)/walker_park_bad.log,\[walker_park_bmc\] summary: +failed assertion walker_park.outputs_same)
+	$(call refuse,$(call prove,mover_w_busy_bad,mover_w_port,--patch $(MUTANTS)/mover_w_busy_reset.patch data_mover \
+	  --state data_mover gold gate WALKERS=4 w_busy $(MOVER_GROUPS)),$(FORMAL_DIR)/mover_w_busy_bad.log,\[mover_w_port_outputs\] summary: +failed assertion mover_w_port.outputs_same)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs one proof of formal/survivors in its own work folder.
-#   prove.sh WORK PROOF [--patch PATCH MODULE] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP]...
-# PARAMETERS (NAME=VALUE,...) and SKIP (registers, comma separated) may be empty.
+#   prove.sh WORK PROOF [--patch PATCH MODULE] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]...
+# PARAMETERS (NAME=VALUE,...), SKIP (registers, comma separated) and GROUPS
+# (NAME=PREFIX,... separated by spaces) may be empty.
 set -euo pipefail
 
 work=$1
@@ -43,17 +44,22 @@ while [ $# -gt 0 ]; do
       mutated=$4
       parameters=$5
       skip=$6
-      shift 6
+      groups=$7
+      shift 7
       options=()
       for parameter in ${parameters//,/ }; do
         options+=(-G "$parameter")
       done
-      skips=()
+      selection=()
       for register in ${skip//,/ }; do
-        skips+=(--skip "$register")
+        selection+=(--skip "$register")
+      done
+      read -r -a group_list <<< "$groups"
+      for group in "${group_list[@]}"; do
+        selection+=(--group "$group")
       done
       yosys -q -l "$work/$unit.log" -p "read_slang --top $unit ${options[*]} $root/${design_files// / $root/} $root/tests/models/sg13g2_slgcp_1.v; proc; flatten; opt_clean; write_json $work/$unit.json"
-      python3 "$root/formal/state_match.py" "$work/$unit.json" "$unit" "$original" "$mutated" "${skips[@]}" \
+      python3 "$root/formal/state_match.py" "$work/$unit.json" "$unit" "$original" "$mutated" "${selection[@]}" \
         > "$work/${unit}_state.svh"
       ;;
     *)
@@ -63,13 +69,22 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# every group of registers must have a task of its own
+for group in $(sed -n 's/^`ifdef \(SAME_[A-Z0-9_]*\)$/\1/p' "$work"/*_state.svh 2>/dev/null); do
+  if ! grep -q -E "^[a-z0-9_]+: read_slang -D $group -F" "$survivors/$proof.sby"; then
+    echo "prove.sh: no task of $proof.sby checks $group alone" >&2
+    exit 2
+  fi
+done
+
 sources+=("$survivors/$proof.sv")
 printf '%s\n' "${sources[@]}" > "$work/sources.f"
 cp "$survivors/$proof.sby" "$work/"
 
-# sby gives 0 only when every task passes; a failure, an undecided proof and a timeout all give other codes
+# sby gives 0 only when every task passes. A failure, an undecided proof and
+# a timeout all give other codes.
 cd "$work"
 status=0
-sby -f "$proof.sby" > sby.log 2>&1 || status=$?
+sby -j "${THREADS:-4}" -f "$proof.sby" > sby.log 2>&1 || status=$?
 grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
 exit $status

@@ -54,6 +54,9 @@ def main():
                         help="a register left out, the mutated one")
     parser.add_argument("--first", default="first",
                         help="signal that is high only in the initial state")
+    parser.add_argument("--group", action="append", default=[],
+                        help="NAME=PREFIX,...: registers checked under `ifdef SAME_NAME; "
+                             "the others go to SAME_REST")
     args = parser.parse_args()
 
     module = json.load(open(args.netlist))["modules"][args.module]
@@ -63,24 +66,51 @@ def main():
         sys.exit(f"no register named {', '.join(sorted(missing))}")
     signals += memory_words(module)
 
-    # Both copies power up alike. The bounded check needs only that, and the
-    # induction also needs the state to stay alike.
+    groups = []
+    for group in args.group:
+        name, prefixes = group.split("=")
+        groups.append((name.upper(), tuple(prefixes.split(","))))
+
+    def group_of(signal):
+        for name, prefixes in groups:
+            if signal.startswith(prefixes):
+                return name
+        return "REST"
+
+    pairs = [(f"{args.original}.{s}", f"{args.mutated}.{s}", group_of(s)) for s in signals]
+    empty = {name for name, _ in groups} - {group for _, _, group in pairs}
+    if empty:
+        sys.exit(f"no register in group {', '.join(sorted(empty))}")
+    same = f"{args.module}_same"
+
+    # Both copies power up alike.
     print(f"// state of {args.module}, {args.original} against {args.mutated}")
     print("always_comb begin")
     print(f"  if ({args.first}) begin")
-    for signal in signals:
-        print(f"    assume ({args.original}.{signal} == {args.mutated}.{signal});")
+    for original, mutated, _ in pairs:
+        print(f"    assume ({original} == {mutated});")
     print("  end")
     print("end")
     print()
-    print("`ifndef BOUNDED")
-    print("always_comb begin")
-    print(f"  if (!{args.first}) begin")
-    for signal in signals:
-        print(f"    assert ({args.original}.{signal} == {args.mutated}.{signal});")
-    print("  end")
-    print("end")
-    print("`endif")
+    print(f"logic {same};")
+    print()
+    print(f"assign {same} =")
+    print(" &&\n".join(f"  ({original} == {mutated})" for original, mutated, _ in pairs) + ";")
+
+    # Without groups every register is checked, unconditionally, so that the
+    # solver can substitute one copy's state for the other's.
+    names = [name for name, _ in groups] + ["REST"] if groups else [None]
+    for name in names:
+        print()
+        if name:
+            print(f"`ifdef SAME_{name}")
+        print("always_comb begin")
+        for original, mutated, group in pairs:
+            if name is None or group == name:
+                print(f"  assert ({original} == {mutated});")
+        print("end")
+        if name:
+            print("`endif")
 
 
 if __name__ == "__main__":
