@@ -9,6 +9,8 @@ simulation in the simulator, a make target in ``tests/checks.mk`` and a bad
 input in ``tests/cases/`` that it must refuse. The netlist checks take the
 netlist as ``NETLIST=...`` (the placed netlist by default, and the final one
 once it exists), and ``make own-checks`` runs every check and every bad input.
+The formal proofs that settle the mutation check's survivors are described
+at the end of this page.
 
 Netlists run in four states from unknown with the kit's cell and SRAM models
 (``FUNCTIONAL``) and without specify blocks. The RTL runs with the SRAM models
@@ -193,3 +195,183 @@ The whole of ``own-checks`` took 71 s.
      - 42 s
 
 The final routed netlist has not been checked yet.
+
+Proofs of the surviving mutants
+-------------------------------
+
+The sign-off's mutation check left three mutants that no testbench run
+catches (run 10). Each is now settled by a formal proof that the mutated
+unit gives the same outputs as the original from reset, for every input
+sequence. ``make prove-survivors`` runs the proofs with SymbiYosys (the
+``smtbmc`` engine with Yices) outside CI, and fails if any task of a proof
+does not pass. An induction that is not decided and a task that reaches the
+20-minute timeout count as failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Mutant
+     - Copies compared
+     - Rests on
+   * - ``walker_park``
+     - 1, ``(state_q == MOVING) & ~move_done`` stuck at 1 in ``park_start``
+     - ``ring_walker`` (walker 3 of 4)
+     - ``walker_channel``
+   * - ``mover_w_port``
+     - 4, ``w_port`` of ``data_mover`` without its reset
+     - ``data_mover`` (4 walkers)
+     - ``axi_w_data``
+   * - ``channel_ready``
+     - 106, ``busy`` stuck at 0 in ``move_ready`` of channel 3
+     - walker 3 with its ``mover_channel``
+     - nothing else
+   * - ``walker_channel``
+     - none, original RTL
+     - one walker 3 with its channel
+     - nothing else
+   * - ``axi_w_data``
+     - none, original RTL
+     - ``axi_manager`` against itself
+     - nothing else
+
+How a proof is built
+~~~~~~~~~~~~~~~~~~~~
+
+``formal/prove.sh`` copies ``rtl/`` into the proof's work folder, applies
+the mutant's patch from ``tests/cases/mutants/`` and renames the mutated
+module with a ``_mutant`` suffix, so that both versions can be elaborated
+together. The miter in ``formal/survivors/`` instantiates the original
+(``gold``) and the mutated copy (``gate``), feeds both the same inputs and
+asserts that their outputs are equal. Every input is free, apart from the
+reset, which is asserted in the first cycle and free afterwards, and the
+assumptions below. Both copies power up with the same state, except the
+register whose reset the mutant removes, which starts from its own
+arbitrary value in the mutated copy.
+
+Induction needs more than equal outputs, because a register can differ
+between the copies for a long time before it shows. ``formal/state_match.py``
+therefore lists every register and memory word of the unit from Yosys and
+writes assertions that both copies hold them equal. The lists are made at
+run time, so that a register added to the RTL is covered. Where a mutant
+lets a register differ, the miter leaves it out of the list and states by
+hand when it must agree. Each proof has a ``prove`` task (k-induction, whose
+base case is a bounded check from reset) and a ``bmc`` task that checks
+further from reset.
+
+The walkers' clock is gated (``clock_gate`` around ``sg13g2_slgcp_1``), so
+the proofs that contain a walker use SymbiYosys's ``multiclock`` mode with
+our model of the cell from ``tests/models/``. There the miter toggles
+``core_clk`` at every step of the solver, and one cycle takes two steps.
+``scan_en`` is left free, so the proofs also hold with the clock gates open.
+
+Assumptions and how they are proved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``walker_park`` assumes that the channel raises ``move_stalled`` only while
+the walker is in ``MOVING`` without ``move_done``, or while ``parking_q`` is
+set. With that, the mutated ``park_start`` equals the original. The stall
+flag is registered from the channel's quiet count, so it can still be high
+in the cycle of ``move_done`` of a parked command, which is why
+``parking_q`` is part of the rule. ``walker_channel`` proves the rule
+(``stall_while_moving``) on walker 3 and its channel, wired to each other
+as in the engine, with every other input free, the port engines' events
+included. It also proves that the walker offers a command only to an idle
+channel (``move_while_idle``), which is the argument of mutant 106. The
+induction needs four invariants there: the channel is busy only while the
+walker is in ``MOVING`` without ``move_done``, ``move_done`` comes only in
+``MOVING`` with the channel idle, and ``park_seen`` and ``park_settled`` are
+set only while the channel is busy and the walker is parking. The state
+``MOVING`` cannot be named through a hierarchical reference, so the miters
+use its value (5) and check it against the walker's own decode
+(``read_ahead``).
+
+``mover_w_port`` compares ``dw_wdata`` and ``dw_wstrb`` only while
+``dw_wvalid`` is high. Before the first edge after reset the select still
+holds its power-up value, so the unused data differ, and nothing else does.
+``w_port`` is left out of the state list and must agree with the original
+whenever ``w_busy`` is set. ``axi_w_data`` proves that the AXI manager does
+not depend on these two inputs while ``dw_wvalid`` is low: two copies, one
+of which sees other data and strobes in every such cycle, have the same
+outputs. That induction needs the read arbiter's last winner to stay below
+six, because a value past its six requesters would index beyond the request
+vector and give the two copies different unknowns.
+
+``channel_ready`` takes the walker and the channel together, because the
+mutated ``move_ready`` differs at the channel's own output in every cycle in
+which the channel is busy. Only the walker, which takes a command on
+``move_valid & move_ready``, hides it. The pair's outputs are its two units'
+outputs that leave the pair, and the invariants are those of
+``walker_channel``.
+
+The mover in groups
+~~~~~~~~~~~~~~~~~~~
+
+The induction step of the whole ``data_mover`` miter gave no answer in
+13 minutes. The two copies hold about 3,400 register bits and 3,424 memory
+bits each, and the solver has to show that each copy's next state is the
+same function of equal states. The proof is therefore split into tasks by
+unit: the four channels, the IN and OUT engines of each port, the rest of
+the mover with ``w_port``, and the outputs. Every task assumes that all
+registers agreed one cycle earlier (the register ``same_state_before``) and
+proves its own group in the cycle after. The outputs task also assumes that
+the state agrees in the same cycle, which the other tasks prove. By
+induction over the cycles the tasks together prove every group in every
+cycle, and ``prove.sh`` stops if a group written by ``state_match.py`` has
+no task of its own. The ``bmc`` task asserts every group and the outputs at
+once, without these assumptions.
+
+Bad input
+~~~~~~~~~
+
+``tests/cases/mutants/walker_park_start_zero.patch`` holds the same term at
+0, so a stalled IN TRB never parks, which the walker's outputs show.
+``make prove-survivors-bad`` passes only if ``walker_park`` fails on it with
+a counterexample of its ``bmc`` task on ``outputs_same``.
+
+Results and limits
+~~~~~~~~~~~~~~~~~~
+
+Every proof passed on the RTL of run 11, and both bad inputs were refused.
+Depths are in ``core_clk`` cycles from reset. Times are wall-clock on 4
+threads, model building included. The whole of ``prove-survivors`` took
+17.5 minutes and ``prove-survivors-bad`` 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Induction depth
+     - Bounded check
+     - Time
+   * - ``walker_channel``
+     - 3
+     - 10 cycles
+     - 3 s
+   * - ``axi_w_data``
+     - 3
+     - 10 cycles
+     - 1 min 41 s
+   * - ``walker_park``
+     - 2
+     - 8 cycles
+     - 3 min 56 s
+   * - ``channel_ready``
+     - 3
+     - 8 cycles
+     - 5 min 40 s
+   * - ``mover_w_port``
+     - 2, in seven tasks
+     - 6 cycles
+     - 6 min 2 s
+
+The bounded checks are short. The channel's stall flag needs 512 quiet
+cycles, so no bounded run of ``walker_channel`` or ``channel_ready``
+reaches a park, and parking there rests on the induction alone. In
+``walker_park`` the flag is an input and a park is reached within the
+bounded check, which is where the bad input fails (cycle 7). The proofs use
+the engine's four walkers, and walker and channel 3 as in the mutants. The
+units' inputs are free apart from the assumptions above, so they cover
+inputs that the neighbouring units never give, which only makes the proofs
+stronger. A proof is of the RTL alone. That the netlist matches the RTL is
+the equivalence check's job.

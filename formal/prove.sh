@@ -87,4 +87,5 @@ cd "$work"
 status=0
 sby -j "${THREADS:-4}" -f "$proof.sby" > sby.log 2>&1 || status=$?
 grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
+echo "$proof: $SECONDS s in $work"
 exit $status

@@ -3,7 +3,11 @@
 
 import argparse
 import json
+import re
 import sys
+
+REGISTER_TYPES = re.compile(r"^\$(ff|dff|dffe|dffsr|dffsre|adff|adffe|aldff|aldffe|sdff|sdffe|sdffce|"
+                            r"dlatch|adlatch|dlatchsr)$")
 
 
 def visible_names(module):
@@ -23,7 +27,9 @@ def state_names(module):
     found = set()
     for cell_name, cell in module["cells"].items():
         kind = cell["type"]
-        if not (kind.endswith("ff") or kind.endswith("dff") or "latch" in kind):
+        if kind.startswith("$_") or (("ff" in kind or "latch" in kind) and not REGISTER_TYPES.match(kind)):
+            sys.exit(f"cell {cell_name} of type {kind} is not understood")
+        if not REGISTER_TYPES.match(kind):
             continue
         for bit in cell["connections"]["Q"]:
             if not isinstance(bit, int):
@@ -60,8 +66,9 @@ def main():
     args = parser.parse_args()
 
     module = json.load(open(args.netlist))["modules"][args.module]
-    signals = [n for n in state_names(module) if n not in args.skip]
-    missing = set(args.skip) - set(state_names(module))
+    registers = state_names(module)
+    signals = [n for n in registers if n not in args.skip]
+    missing = set(args.skip) - set(registers)
     if missing:
         sys.exit(f"no register named {', '.join(sorted(missing))}")
     signals += memory_words(module)
@@ -97,8 +104,7 @@ def main():
     print(f"assign {same} =")
     print(" &&\n".join(f"  ({original} == {mutated})" for original, mutated, _ in pairs) + ";")
 
-    # Without groups every register is checked, unconditionally, so that the
-    # solver can substitute one copy's state for the other's.
+    # Without groups every register is checked in one block.
     names = [name for name, _ in groups] + ["REST"] if groups else [None]
     for name in names:
         print()

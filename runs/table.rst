@@ -108,3 +108,12 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 89 (let through)
      - 0
      - 1,461,501
+   * - 11-survivor-proofs
+     - RTL of 875627e, formal proofs of mutants 1, 4 and 106
+     - proofs pass, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

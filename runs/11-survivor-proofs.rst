@@ -1,0 +1,93 @@
+11 Proofs of the surviving mutants
+==================================
+
+The mutation check of run 10 left three survivors: mutants 1, 4 and 106.
+We had argued from the RTL that none of them can be seen at the ports, and
+the sign-off command's own proof gave up on each. This run replaces the
+arguments with formal proofs that the mutated unit gives the same outputs
+as the original from reset. How the proofs are built, their assumptions and
+how each assumption is proved are in *Own checks*, section *Proofs of the
+surviving mutants*. The RTL is that of run 10 and is not changed.
+
+The run
+-------
+
+On 4 threads, from the worktree's build folder::
+
+   make prove-survivors THREADS=4
+   make prove-survivors-bad THREADS=4
+
+Every task of every proof passed. The lines that the proofs end with::
+
+   [walker_channel_prove] summary: successful proof by k-induction.
+   [walker_channel_bmc] DONE (PASS, rc=0)
+   [axi_w_data_prove] summary: successful proof by k-induction.
+   [axi_w_data_bmc] DONE (PASS, rc=0)
+   [walker_park_prove] summary: successful proof by k-induction.
+   [walker_park_bmc] DONE (PASS, rc=0)
+   [channel_ready_prove] summary: successful proof by k-induction.
+   [channel_ready_bmc] DONE (PASS, rc=0)
+   [mover_w_port_channels] DONE (PASS, rc=0)
+   [mover_w_port_port0_in] DONE (PASS, rc=0)
+   [mover_w_port_port0_out] DONE (PASS, rc=0)
+   [mover_w_port_port1_in] DONE (PASS, rc=0)
+   [mover_w_port_port1_out] DONE (PASS, rc=0)
+   [mover_w_port_rest] DONE (PASS, rc=0)
+   [mover_w_port_outputs] DONE (PASS, rc=0)
+   [mover_w_port_bmc] DONE (PASS, rc=0)
+
+The bad inputs failed with counterexamples from reset, as they should. With
+``park_start``'s state term held at 0 the walker no longer parks, and the
+two copies part in cycle 7, where the original raises ``parking_q`` and
+``move_hold``. With the reset taken off ``w_busy`` instead of ``w_port``,
+``dw_wvalid`` of the mutated copy differs in the first cycle::
+
+   [walker_park_bmc] summary:   failed assertion walker_park.outputs_same at .../walker_park.sv:182.5-182.48 step 14
+   [mover_w_port_bmc] summary:   failed assertion mover_w_port.outputs_same at .../mover_w_port.sv:207.5-207.48
+   prove-survivors-bad: bad input refused
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+     - Time
+   * - 1, ``park_start`` in ``ring_walker``
+     - argued from the RTL
+     - proved, ``walker_park`` on the assumption that ``walker_channel`` proves
+     - 3 min 56 s and 3 s
+   * - 4, ``w_port`` reset in ``data_mover``
+     - argued from the RTL
+     - proved, ``mover_w_port`` on the rule that ``axi_w_data`` proves
+     - 6 min 2 s and 1 min 41 s
+   * - 106, ``move_ready`` in ``mover_channel``
+     - argued from the RTL
+     - proved, ``channel_ready`` on the walker and its channel together
+     - 5 min 40 s
+
+What it took
+------------
+
+The walker and channel proofs passed at the first attempt once the
+invariants of ``walker_channel`` were written. The AXI manager's induction
+first failed on an unreachable state of its read arbiter, whose last winner
+can hold 6 or 7 on three bits and then index past its six requesters. The
+range is now an invariant of that proof.
+
+The mover was the hard case. One k-induction step over the whole miter gave
+no answer after 13 minutes with Yices or 7 minutes with Z3, and a miter of
+two identical copies did no better, so the size and not the mutant was the
+cause. Split into
+groups of registers (the four channels, each IN and OUT engine, the rest),
+where each group is proved for the cycle after one in which all of them
+agreed, the slowest group takes about three minutes.
+
+Not checked
+-----------
+
+The bounded checks reach 6 to 10 cycles from reset. No bounded run of the
+pair proofs reaches a park, because the stall flag needs 512 quiet cycles,
+so parking rests on the inductions alone. The proofs are of the RTL and run
+outside CI. They are not a part of the sign-off command's mutation check,
+which still lists the three mutants as survivors.
