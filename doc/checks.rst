@@ -332,10 +332,11 @@ a counterexample of its ``bmc`` task on ``outputs_same``.
 Results and limits
 ~~~~~~~~~~~~~~~~~~
 
-Every proof passed on the RTL of run 11, and both bad inputs were refused.
+Every proof passed on the signed-off RTL of run 10 (run 11), and both bad
+inputs were refused.
 Depths are in ``core_clk`` cycles from reset. Times are wall-clock on 4
 threads, model building included. The whole of ``prove-survivors`` took
-17.5 minutes and ``prove-survivors-bad`` 6 minutes.
+18 minutes and ``prove-survivors-bad`` 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -351,19 +352,19 @@ threads, model building included. The whole of ``prove-survivors`` took
    * - ``axi_w_data``
      - 3
      - 10 cycles
-     - 1 min 41 s
+     - 1 min 53 s
    * - ``walker_park``
      - 2
      - 8 cycles
-     - 3 min 56 s
+     - 4 min 2 s
    * - ``channel_ready``
      - 3
      - 8 cycles
-     - 5 min 40 s
+     - 6 min 20 s
    * - ``mover_w_port``
      - 2, in seven tasks
      - 6 cycles
-     - 6 min 2 s
+     - 5 min 38 s
 
 The bounded checks are short. The channel's stall flag needs 512 quiet
 cycles, so no bounded run of ``walker_channel`` or ``channel_ready``

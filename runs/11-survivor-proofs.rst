@@ -12,12 +12,13 @@ surviving mutants*. The RTL is that of run 10 and is not changed.
 The run
 -------
 
-On 4 threads, from the worktree's build folder::
+On 4 threads::
 
    make prove-survivors THREADS=4
    make prove-survivors-bad THREADS=4
 
-Every task of every proof passed. The lines that the proofs end with::
+Every task of every proof passed, in 18 minutes, and the bad inputs took 7
+minutes more. The lines that the proofs end with::
 
    [walker_channel_prove] summary: successful proof by k-induction.
    [walker_channel_bmc] DONE (PASS, rc=0)
@@ -56,15 +57,15 @@ two copies part in cycle 7, where the original raises ``parking_q`` and
    * - 1, ``park_start`` in ``ring_walker``
      - argued from the RTL
      - proved, ``walker_park`` on the assumption that ``walker_channel`` proves
-     - 3 min 56 s and 3 s
+     - 4 min 2 s and 3 s
    * - 4, ``w_port`` reset in ``data_mover``
      - argued from the RTL
      - proved, ``mover_w_port`` on the rule that ``axi_w_data`` proves
-     - 6 min 2 s and 1 min 41 s
+     - 5 min 38 s and 1 min 53 s
    * - 106, ``move_ready`` in ``mover_channel``
      - argued from the RTL
      - proved, ``channel_ready`` on the walker and its channel together
-     - 5 min 40 s
+     - 6 min 20 s
 
 What it took
 ------------

@@ -101,11 +101,9 @@ module channel_ready
   // A command is offered only to an idle channel, the same invariants as in
   // walker_channel.
   always_comb begin
-    if (!first) begin
-      move_while_idle: assert (!gold.move_valid || !busy);
-      busy_moving: assert (!busy || (moving && !gold.move_done));
-      done_moving: assert (!gold.move_done || (moving && !busy));
-    end
+    move_while_idle: assert (!gold.move_valid || !busy);
+    busy_moving: assert (!busy || (moving && !gold.move_done));
+    done_moving: assert (!gold.move_done || (moving && !busy));
   end
 
   // state

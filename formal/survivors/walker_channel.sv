@@ -79,20 +79,16 @@ module walker_channel
 
   // promises
   always_comb begin
-    if (!first) begin
-      stall_while_moving: assert (!pair.move_stalled || (moving && !pair.move_done) || pair.walker.parking_q);
-      move_while_idle: assert (!pair.move_valid || !busy);
-    end
+    stall_while_moving: assert (!pair.move_stalled || (moving && !pair.move_done) || pair.walker.parking_q);
+    move_while_idle: assert (!pair.move_valid || !busy);
   end
 
   // invariants
   always_comb begin
-    if (!first) begin
-      busy_moving: assert (!busy || (moving && !pair.move_done));
-      done_moving: assert (!pair.move_done || (moving && !busy));
-      park_seen_parking: assert (!pair.channel.park_seen || (busy && pair.walker.parking_q));
-      park_settled_parking: assert (!pair.channel.park_settled || (busy && pair.walker.parking_q));
-    end
+    busy_moving: assert (!busy || (moving && !pair.move_done));
+    done_moving: assert (!pair.move_done || (moving && !busy));
+    park_seen_parking: assert (!pair.channel.park_seen || (busy && pair.walker.parking_q));
+    park_settled_parking: assert (!pair.channel.park_settled || (busy && pair.walker.parking_q));
   end
 
 endmodule
