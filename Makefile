@@ -112,3 +112,4 @@ ci: signoff-function synth equivalence check-withdrawn signoff-early
 FORCE:
 -include tests/checks.mk
 -include tests/bench.mk
+-include formal/formal.mk

@@ -108,6 +108,15 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 89 (let through)
      - 0
      - 1,461,501
+   * - 11-survivor-proofs
+     - RTL of 875627e, formal proofs of mutants 1, 4 and 106
+     - proofs pass, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 13-clock-tree-and-scan-enable
      - 03e627f, scan enable tree under a central root and timed in shift
        mode, SRAM taps try the root, a buffer at the link clock pin, skew
