@@ -356,11 +356,10 @@ three.
 Results
 -------
 
-Last run: ``make own-checks`` on commit e156874, with the RTL of that commit
-and the netlists that ``make place`` built from it, and
-``make check-trb-latency-netlist NETLIST=build/xhc_engine/synth/xhc_engine.v``.
-Times are wall-clock with four simulator threads, netlist parsing included.
-The whole of ``own-checks`` took 71 s.
+Last run: ``make signoff`` in run 15 (commit 66b30d3), on the final netlist
+and views of that run, with four simulator threads. The own checks took
+about one minute, the view checks about five and the clock report about
+three.
 
 .. list-table::
    :header-rows: 1
@@ -368,44 +367,31 @@ The whole of ``own-checks`` took 71 s.
    * - Check
      - Target
      - Result
-     - Time
    * - Scan shift
-     - placed netlist
-     - pass: 8 chains (2,056 to 2,085 registers on ``core_clk``, 1,334 on ``link_clk``, 88 on ``lite_clk``), 2,149 cycles
-     - 16 s
+     - final netlist
+     - pass: 8 chains (1,983 to 2,016 registers on ``core_clk``, 1,350 on
+       ``link_clk``, 93 on ``lite_clk``), 2,080 shift cycles
    * - Four-state reset
-     - RTL
-     - fail: ``m_axi_wlast``, ``usb0_out_last``, ``usb1_out_last``
-     - 1 s
-   * - Four-state reset
-     - synthesized netlist
-     - fail: the same three
-     - 1 s
-   * - Four-state reset
-     - placed netlist
-     - fail: the same three
-     - 2 s
+     - RTL, synthesized and final netlists
+     - pass: 27 control outputs known in 384 core cycles after reset
    * - TRB read latency
-     - RTL
-     - pass: 24 reads of 5 cycles, 2 contended reads of 7
-     - 2 s
-   * - TRB read latency
-     - synthesized netlist
-     - pass: as the RTL
-     - 5 s
-   * - TRB read latency
-     - placed netlist
-     - pass: as the RTL
-     - 5 s
+     - RTL and final netlist
+     - pass: 5 cycles at most without contention
+   * - TRB read latency under contention
+     - RTL and final netlist
+     - pass: worst 15 cycles over 522 reads, 171 contended, each within its
+       bound
+   * - Hand-off views
+     - views of the final layout
+     - pass: abstract, three timing models (2,394 port slacks each within
+       50 ps), netlist, parasitics, constraints
+   * - Clock report
+     - final layout, three corners
+     - pass, figures in run 15
    * - Bad inputs
-     - all seven
-     - refused
-     - 42 s
+     - every one above
+     - refused, each for its planted fault
 
-The final routed netlist has not been checked yet.
-
-The view checks and their bad inputs last ran on the views of run 10, all
-passing and refusing, in 5 minutes on 4 threads (run 14).
 
 Proofs of the surviving mutants
 -------------------------------

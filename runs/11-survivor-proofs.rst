@@ -84,6 +84,15 @@ groups of registers (the four channels, each IN and OUT engine, the rest),
 where each group is proved for the cycle after one in which all of them
 agreed, the slowest group takes about three minutes.
 
+Again on the merged project
+---------------------------
+
+``make prove-survivors THREADS=4`` and ``make prove-survivors-bad
+THREADS=4`` ran again on commit 66b30d3, the RTL of release 1.0, which is
+the RTL of run 10. Every task of every proof passed and both bad inputs
+were refused, in 21 minutes in all. The slowest proofs took 332 s
+(``channel_ready``) and 318 s (``mover_w_port``).
+
 Not checked
 -----------
 
