@@ -84,8 +84,21 @@ cp "$survivors/$proof.sby" "$work/"
 # sby gives 0 only when every task passes. A failure, an undecided proof and
 # a timeout all give other codes.
 cd "$work"
+threads=${THREADS:-4}
+
+# Run limit. sby 0.68 has been seen to hang after its tasks reached their
+# timeout, so the whole run is stopped once every round of tasks could have
+# used its own limit, and fails.
+task_limit=$(sed -n 's/^timeout \([0-9][0-9]*\)$/\1/p' "$proof.sby")
+tasks=$(sed -n '/^\[tasks\]$/,/^\[/{/^[a-z0-9_]/p}' "$proof.sby" | wc -l)
+rounds=$(( (tasks + threads - 1) / threads ))
+run_limit=$(( ${task_limit:-1200} * (rounds > 0 ? rounds : 1) + 300 ))
+
 status=0
-sby -j "${THREADS:-4}" -f "$proof.sby" > sby.log 2>&1 || status=$?
+timeout -k 30 "$run_limit" sby -j "$threads" -f "$proof.sby" > sby.log 2>&1 || status=$?
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+  echo "$proof: stopped after $run_limit s"
+fi
 grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
 echo "$proof: $SECONDS s in $work"
 exit $status
