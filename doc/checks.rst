@@ -411,12 +411,16 @@ Proofs of the surviving mutants
 -------------------------------
 
 The sign-off's mutation check left three mutants that no testbench run
-catches (run 10). Each is now settled by a formal proof that the mutated
+catches (run 10). A later sign-off run left a fourth, mutant 30, which the
+sign-off command's own equivalence proof settles in some runs and not in
+others. Each of the four is now settled by a formal proof that the mutated
 unit gives the same outputs as the original from reset, for every input
 sequence. ``make prove-survivors`` runs the proofs with SymbiYosys (the
 ``smtbmc`` engine with Yices) outside CI, and fails if any task of a proof
 does not pass. An induction that is not decided and a task that reaches the
-20-minute timeout count as failures.
+20-minute timeout count as failures. SymbiYosys 0.68 can hang after its
+tasks time out, so ``prove.sh`` also stops a whole proof once every round
+of its tasks could have used the timeout, plus 5 minutes, and fails it.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +441,10 @@ does not pass. An induction that is not decided and a task that reaches the
      - 106, ``busy`` stuck at 0 in ``move_ready`` of channel 3
      - walker 3 with its ``mover_channel``
      - nothing else
+   * - ``out_packet_issued``
+     - 30, ``packet_issued`` of the port 1 ``out_engine`` without its reset
+     - ``data_mover`` (4 walkers), both OUT engines mutated
+     - nothing else
    * - ``walker_channel``
      - none, original RTL
      - one walker 3 with its channel
@@ -452,13 +460,15 @@ How a proof is built
 ``formal/prove.sh`` copies ``rtl/`` into the proof's work folder, applies
 the mutant's patch from ``tests/cases/mutants/`` and renames the mutated
 module with a ``_mutant`` suffix, so that both versions can be elaborated
-together. The miter in ``formal/survivors/`` instantiates the original
-(``gold``) and the mutated copy (``gate``), feeds both the same inputs and
-asserts that their outputs are equal. Every input is free, apart from the
-reset, which is asserted in the first cycle and free afterwards, and the
-assumptions below. Both copies power up with the same state, except the
-register whose reset the mutant removes, which starts from its own
-arbitrary value in the mutated copy.
+together. When the mutated module sits below the unit that hides the mutant,
+the unit is copied and renamed as well, and the copy instantiates the
+mutated module in place of the original. The miter in ``formal/survivors/``
+instantiates the original (``gold``) and the mutated copy (``gate``), feeds
+both the same inputs and asserts that their outputs are equal. Every input
+is free, apart from the reset, which is asserted in the first cycle and free
+afterwards, and the assumptions below. Both copies power up with the same
+state, except the register whose reset the mutant removes, which starts from
+its own arbitrary value in the mutated copy.
 
 Induction needs more than equal outputs, because a register can differ
 between the copies for a long time before it shows. ``formal/state_match.py``
@@ -508,6 +518,19 @@ outputs. That induction needs the read arbiter's last winner to stay below
 six, because a value past its six requesters would index beyond the request
 vector and give the two copies different unknowns.
 
+``out_packet_issued`` needs the whole mover, because ``packet_issued`` is an
+output of the OUT engine and differs there from the start of reset until
+the first clock edge after it. The channels count it only at an edge where
+they neither accept a command nor see ``abort``. ``abort`` is the inverse of
+the link status from a two-stage synchronizer that resets to 0, so it is
+high through reset and at the first two edges after it. From the first
+edge on, the engine loads ``packet_issued`` from state that both copies
+share. The register is left out of the state list and must agree with the
+original whenever ``abort`` is low (``issued_while_link_up``). The same
+holds after a later reset, where the mutated register keeps its last value
+while the original clears. Without the ``abort`` term the rule fails at
+the first step, as it should, since the two copies do differ in reset.
+
 ``channel_ready`` takes the walker and the channel together, because the
 mutated ``move_ready`` differs at the channel's own output in every cycle in
 which the channel is busy. Only the walker, which takes a command on
@@ -530,7 +553,9 @@ the state agrees in the same cycle, which the other tasks prove. By
 induction over the cycles the tasks together prove every group in every
 cycle, and ``prove.sh`` stops if a group written by ``state_match.py`` has
 no task of its own. The ``bmc`` task asserts every group and the outputs at
-once, without these assumptions.
+once, without these assumptions. ``out_packet_issued`` is split the same
+way, with ``issued_while_link_up`` in the rest of the mover, and compares
+``dw_wdata`` and ``dw_wstrb`` in every cycle.
 
 Bad input
 ~~~~~~~~~
@@ -544,10 +569,12 @@ Results and limits
 ~~~~~~~~~~~~~~~~~~
 
 Every proof passed on the signed-off RTL of run 10 (run 11), and both bad
-inputs were refused.
+inputs were refused. ``out_packet_issued`` was added later and passed on
+the same RTL.
 Depths are in ``core_clk`` cycles from reset. Times are wall-clock on 4
 threads, model building included. The whole of ``prove-survivors`` took
-18 minutes and ``prove-survivors-bad`` 7 minutes.
+18 minutes before ``out_packet_issued`` was added, and
+``prove-survivors-bad`` 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -576,14 +603,22 @@ threads, model building included. The whole of ``prove-survivors`` took
      - 2, in seven tasks
      - 6 cycles
      - 5 min 38 s
+   * - ``out_packet_issued``
+     - 2, in seven tasks
+     - 6 cycles
+     - 5 min 21 s
 
 The bounded checks are short. The channel's stall flag needs 512 quiet
-cycles, so no bounded run of ``walker_channel`` or ``channel_ready``
-reaches a park, and parking there rests on the induction alone. In
-``walker_park`` the flag is an input and a park is reached within the
-bounded check, which is where the bad input fails (cycle 7). The proofs use
-the engine's four walkers, and walker and channel 3 as in the mutants. The
-units' inputs are free apart from the assumptions above, so they cover
-inputs that the neighbouring units never give, which only makes the proofs
-stronger. A proof is of the RTL alone. That the netlist matches the RTL is
-the equivalence check's job.
+cycles, so no bounded run of ``walker_channel`` or ``channel_ready`` reaches
+a park, and parking there rests on the induction alone. In ``walker_park``
+the flag is an input and a park is reached within the bounded check, which
+is where the bad input fails (cycle 7). The proofs use the engine's four
+walkers, and walker and channel 3 as in the mutants. The units' inputs are
+free apart from the assumptions above, so they cover inputs that the
+neighbouring units never give, which only makes the proofs stronger. The
+patch of mutant 30 acts on the module, so both OUT engines of
+``out_packet_issued`` lose the reset, while the sign-off's mutant takes it
+off port 1 only. The argument is the same for each port, but a proof of both
+ports at once does not strictly contain the case of port 1 alone, because
+there the port 0 register still clears in reset. A proof is of the RTL
+alone. That the netlist matches the RTL is the equivalence check's job.

@@ -12,7 +12,7 @@ comma := ,
 prove = THREADS=$(THREADS) formal/prove.sh $(FORMAL_DIR)/$(1) $(2) $(3)
 
 .PHONY: prove-survivors prove-survivors-bad prove-walker-channel prove-walker-park prove-channel-ready \
-	prove-axi-w-data prove-mover-w-port
+	prove-axi-w-data prove-mover-w-port prove-out-packet-issued
 
 # neighbours
 prove-walker-channel:
@@ -34,6 +34,11 @@ prove-mover-w-port:
 	$(call prove,mover_w_port,mover_w_port,--patch $(MUTANTS)/mover_w_port_reset.patch data_mover \
 	  --state data_mover gold gate WALKERS=4 w_port $(MOVER_GROUPS))
 
+# mutant 30: packet_issued of the OUT engines without its reset, in the whole mover
+prove-out-packet-issued:
+	$(call prove,out_packet_issued,out_packet_issued,--patch $(MUTANTS)/out_packet_issued_reset.patch out_engine \
+	  --parent data_mover --state data_mover gold gate WALKERS=4 packet_issued $(MOVER_GROUPS))
+
 # mutant 106: busy stuck at 0 in the channel's move_ready
 prove-channel-ready:
 	$(call prove,channel_ready,channel_ready,--patch $(MUTANTS)/channel_move_ready.patch mover_channel \
@@ -44,7 +49,8 @@ prove-channel-ready:
 # is the one that includes this file.
 prove-survivors:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
-	  prove-walker-channel prove-axi-w-data prove-walker-park prove-channel-ready prove-mover-w-port
+	  prove-walker-channel prove-axi-w-data prove-walker-park prove-channel-ready prove-mover-w-port \
+	  prove-out-packet-issued
 
 # Bad inputs. The walker's line stuck at 0 stops a stalled IN TRB from
 # parking, and the mover's W busy flag without its reset can raise wvalid out

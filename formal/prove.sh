@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs one proof of formal/survivors in its own work folder.
-#   prove.sh WORK PROOF [--patch PATCH MODULE] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]...
+#   prove.sh WORK PROOF [--patch PATCH MODULE [--parent PARENT]] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]...
 # PARAMETERS (NAME=VALUE,...), SKIP (registers, comma separated) and GROUPS
 # (NAME=PREFIX,... separated by spaces) may be empty.
 set -euo pipefail
@@ -36,6 +36,16 @@ while [ $# -gt 0 ]; do
       sed -i "s/^module $module\$/module ${module}_mutant/" "$work/copy/rtl/$module.sv"
       grep -q "^module ${module}_mutant\$" "$work/copy/rtl/$module.sv"
       sources+=("$work/copy/rtl/$module.sv")
+      ;;
+    --parent)
+      # copy of the unit above, with every instance of the module mutated
+      parent=$2
+      shift 2
+      sed -i -e "s/^module $parent\$/module ${parent}_mutant/" \
+        -e "s/^\( *\)$module #(\$/\1${module}_mutant #(/" "$work/copy/rtl/$parent.sv"
+      grep -q "^module ${parent}_mutant\$" "$work/copy/rtl/$parent.sv"
+      grep -q "^ *${module}_mutant #(\$" "$work/copy/rtl/$parent.sv"
+      sources+=("$work/copy/rtl/$parent.sv")
       ;;
     --state)
       # registers and memories that both copies must hold alike

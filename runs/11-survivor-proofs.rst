@@ -66,6 +66,10 @@ two copies part in cycle 7, where the original raises ``parking_q`` and
      - argued from the RTL
      - proved, ``channel_ready`` on the walker and its channel together
      - 6 min 20 s
+   * - 30, ``packet_issued`` reset in ``out_engine``
+     - equivalent by the sign-off's own proof in run 10
+     - proved, ``out_packet_issued`` on the whole mover
+     - 5 min 21 s
 
 What it took
 ------------
@@ -84,6 +88,49 @@ groups of registers (the four channels, each IN and OUT engine, the rest),
 where each group is proved for the cycle after one in which all of them
 agreed, the slowest group takes about three minutes.
 
+Mutant 30
+---------
+
+A later sign-off run listed a fourth survivor, mutant 30, which leaves
+``packet_issued`` of the port 1 OUT engine without its reset. Run 10's
+mutation check had found it equivalent with its own proof, but in that
+later run the proof did not settle within its time limit. The register is
+an output of the OUT engine, so the engine alone shows the mutant in reset.
+The mover hides it, because the channels ignore the event while ``abort``
+is high, and ``abort`` stays high through reset and for two edges after
+it, by which time the register has been loaded from shared state. The
+proof ``out_packet_issued`` takes the mover in the same groups as
+``mover_w_port`` and requires the register to agree whenever ``abort`` is
+low. The patch acts on the module, so both OUT engines are mutated in the
+proof. The RTL is unchanged. On 4 threads::
+
+   make prove-out-packet-issued THREADS=4
+
+Every task passed in 5 min 21 s (4 min 31 s in an earlier run of the same
+proof)::
+
+   [out_packet_issued_channels] DONE (PASS, rc=0)
+   [out_packet_issued_port0_in] DONE (PASS, rc=0)
+   [out_packet_issued_port0_out] DONE (PASS, rc=0)
+   [out_packet_issued_port1_in] DONE (PASS, rc=0)
+   [out_packet_issued_port1_out] DONE (PASS, rc=0)
+   [out_packet_issued_rest] DONE (PASS, rc=0)
+   [out_packet_issued_outputs] DONE (PASS, rc=0)
+   [out_packet_issued_bmc] DONE (PASS, rc=0)
+   out_packet_issued: 321 s in .../formal/out_packet_issued
+
+Two variants were run by hand and not kept. Without the ``abort`` term in
+the rule, the rest and ``bmc`` tasks fail at step 0, since the copies do
+differ in reset. With the timeout cut to 20 s every task stopped with
+``DONE (TIMEOUT, rc=8)``, but SymbiYosys itself never exited and had to be
+killed after half an hour. ``prove.sh`` now stops a proof once every round
+of its tasks could have reached the timeout, plus 5 minutes, and fails it.
+The variant was run again with that limit and the target failed after
+342 s::
+
+   out_packet_issued: stopped after 340 s
+   make: *** [formal/formal.mk:39: prove-out-packet-issued] Error 124
+
 Not checked
 -----------
 
@@ -91,4 +138,8 @@ The bounded checks reach 6 to 10 cycles from reset. No bounded run of the
 pair proofs reaches a park, because the stall flag needs 512 quiet cycles,
 so parking rests on the inductions alone. The proofs are of the RTL and run
 outside CI. They are not a part of the sign-off command's mutation check,
-which still lists the three mutants as survivors.
+which still lists the three mutants as survivors, and mutant 30 in runs
+where its own proof gives up. The proof of mutant 30 covers both ports
+without the reset at once, which does not strictly contain port 1 alone.
+``prove-survivors`` as a whole was not run again after mutant 30 was
+added, and the bad-input targets were not rerun with the new run limit.

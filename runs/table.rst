@@ -109,7 +109,7 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 0
      - 1,461,501
    * - 11-survivor-proofs
-     - RTL of 875627e, formal proofs of mutants 1, 4 and 106
+     - RTL of 875627e, formal proofs of mutants 1, 4 and 106, later 30
      - proofs pass, RTL unchanged
      - n/a
      - n/a
