@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs one proof of formal/survivors in its own work folder.
-#   prove.sh WORK PROOF [--patch PATCH MODULE] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]...
+#   prove.sh WORK PROOF [--patch PATCH MODULE [--parent PARENT]] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]...
 # PARAMETERS (NAME=VALUE,...), SKIP (registers, comma separated) and GROUPS
 # (NAME=PREFIX,... separated by spaces) may be empty.
 set -euo pipefail
@@ -36,6 +36,16 @@ while [ $# -gt 0 ]; do
       sed -i "s/^module $module\$/module ${module}_mutant/" "$work/copy/rtl/$module.sv"
       grep -q "^module ${module}_mutant\$" "$work/copy/rtl/$module.sv"
       sources+=("$work/copy/rtl/$module.sv")
+      ;;
+    --parent)
+      # copy of the unit above, with every instance of the module mutated
+      parent=$2
+      shift 2
+      sed -i -e "s/^module $parent\$/module ${parent}_mutant/" \
+        -e "s/^\( *\)$module #(\$/\1${module}_mutant #(/" "$work/copy/rtl/$parent.sv"
+      grep -q "^module ${parent}_mutant\$" "$work/copy/rtl/$parent.sv"
+      grep -q "^ *${module}_mutant #(\$" "$work/copy/rtl/$parent.sv"
+      sources+=("$work/copy/rtl/$parent.sv")
       ;;
     --state)
       # registers and memories that both copies must hold alike
@@ -84,8 +94,21 @@ cp "$survivors/$proof.sby" "$work/"
 # sby gives 0 only when every task passes. A failure, an undecided proof and
 # a timeout all give other codes.
 cd "$work"
+threads=${THREADS:-4}
+
+# Run limit. sby 0.68 has been seen to hang after its tasks reached their
+# timeout, so the whole run is stopped once every round of tasks could have
+# used its own limit, and fails.
+task_limit=$(sed -n 's/^timeout \([0-9][0-9]*\)$/\1/p' "$proof.sby")
+tasks=$(sed -n '/^\[tasks\]$/,/^\[/{/^[a-z0-9_]/p}' "$proof.sby" | wc -l)
+rounds=$(( (tasks + threads - 1) / threads ))
+run_limit=$(( ${task_limit:-1200} * (rounds > 0 ? rounds : 1) + 300 ))
+
 status=0
-sby -j "${THREADS:-4}" -f "$proof.sby" > sby.log 2>&1 || status=$?
+timeout -k 30 "$run_limit" sby -j "$threads" -f "$proof.sby" > sby.log 2>&1 || status=$?
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+  echo "$proof: stopped after $run_limit s"
+fi
 grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
 echo "$proof: $SECONDS s in $work"
 exit $status
