@@ -135,10 +135,11 @@ Again on the merged project
 ---------------------------
 
 ``make prove-survivors THREADS=4`` and ``make prove-survivors-bad
-THREADS=4`` ran again on commit 66b30d3, the RTL of release 1.0, which is
-the RTL of run 10. Every task of every proof passed and both bad inputs
-were refused, in 21 minutes in all. The slowest proofs took 332 s
-(``channel_ready``) and 318 s (``mover_w_port``).
+THREADS=4`` ran again on commit c67cde2, with the RTL of release 1.0, which
+is the RTL of run 10, and all six proofs (mutant 30's included). Every task
+of every proof passed and both bad inputs were refused, in 25 minutes in
+all. The slowest proofs took 319 s (``channel_ready``), 303 s
+(``mover_w_port``) and 286 s (``out_packet_issued``).
 
 Not checked
 -----------
