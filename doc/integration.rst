@@ -134,7 +134,7 @@ The static IR-drop figure assumes that the chip's TopMetal2 straps cross
 every TopMetal1 strap at least every 150 um for each net, with a via stack
 at each crossing. Sign-off feeds the grid at exactly those crossings (384
 points on VDD and 363 on VSS, ``signoff/xhc_engine.sources.toml``), and the
-block's own drop is then 0.19% on VDD and 0.07% on VSS (run 15). The
+block's own drop is then 0.064% on VDD and 0.060% on VSS (run 15). The
 specification's 3% is the block's share. The drop in the chip's grid above
 TopMetal1 comes on top of it and needs its own share.
 
@@ -147,13 +147,13 @@ Power at the bench's workload, all four streams at 400 MB/s or more with
    * - Part
      - mW
    * - Registers (sequential)
-     - 65.5
+     - 65.4
    * - SRAM macros
      - 33.4
    * - Clock trees
-     - 25.5
+     - 25.1
    * - Other logic (combinational)
-     - 10.0
+     - 10.1
    * - Leakage, included above
      - 0.02
 

@@ -137,3 +137,13 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 89 (let through)
      - 0
      - 1,461,501
+   * - 15-release
+     - 66b30d3, make signoff in a fresh clone from an empty build, then
+       make release
+     - sign-off of the routed layout, SIGNOFF PASS
+     - 0.724
+     - 0.00
+     - 0.039 (fast)
+     - 147 (let through)
+     - 0
+     - 1,482,514
