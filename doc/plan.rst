@@ -461,13 +461,14 @@ estimate (0.13 ns for ``core_clk``).
 
 Scan enable. ``scan_en`` reaches about 13,400 loads, the SCE pins of every
 scan flop and clock gate, from a pin near the north-west corner. Its tree is
-built by location after global placement: the loads are halved along the
-longer side until a group holds at most eight, each group gets a buffer at
-its centre, and so on up to one root at the centre of the loads. That takes
-five levels (8 to the fifth is 32,768). A trunk of two ``sg13g2_buf_16``
+built by location after global placement: the loads are split along the
+longer side, each cut at a whole number of groups of eight, until a group
+holds at most eight. Each group gets a buffer at its centre, and so on up to
+one root at the centre of the loads. That takes five levels (8 to the fifth
+is 32,768) and 1,918 buffers. A trunk of two ``sg13g2_buf_16``
 carries the pin's signal to the root, one at the pin and one halfway, so
 that no trunk wire is longer than about 1 mm. Each load is then 7 buffers
-from the pin. Buffers grow from ``sg13g2_buf_2`` at the leaves to
+from the pin. Buffers grow from ``sg13g2_buf_4`` at the leaves to
 ``sg13g2_buf_16`` at the top, since each level's wires are about three times
 longer than the one below. In functional mode ``scan_en`` is constant, so
 the timing repairs would size and rebuffer the tree for area alone, and
