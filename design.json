@@ -23,6 +23,7 @@
     "rtl/round_robin.sv",
     "rtl/skid_buffer.sv",
     "rtl/small_fifo.sv",
+    "rtl/spare_cells.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/sync_bits.sv",

@@ -852,4 +852,11 @@ module xhc_engine
     .east_rd_credit    (bridge_e_rd_credit)
   );
 
+  // spare cells for metal-only fixes
+  localparam int SPARE_GROUPS = 48;
+
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : spare_group
+    spare_cells u_spare ();
+  end
+
 endmodule
