@@ -69,6 +69,12 @@ set_layout_estimate -figures {derate 0.05}
 # An instantiated clock gate stays even if its enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1} *]
 
+# Spare cells read only their own tie and drive nothing, so they are held the same way. Their tie
+# nets are held too, because buffers on them would take the flops' clock pins off the tie.
+set spare_pattern {^spare_group\[\d+\]\..*}
+set_dont_touch [get_cells -hierarchical -regexp $spare_pattern]
+set_dont_touch [get_nets -hierarchical -regexp $spare_pattern]
+
 file mkdir $out/reports
 if {$by_unit} {
   synthesize
@@ -134,6 +140,7 @@ if {$by_unit} {
   report_check_types > $out/reports/check_types.txt
   report_self_check > $out/reports/self_check.txt
   write_register_record $out/reports/registers.tsv
-  write_counts $out/reports/summary.txt [list $setting(top) [count_cells $all_cells]]
+  set spare_cells [get_cells -hierarchical -regexp $spare_pattern]
+  write_counts $out/reports/summary.txt [list $setting(top) [count_cells $all_cells] spares [count_cells $spare_cells]]
   write_netlist $out/$setting(top).v
 }
