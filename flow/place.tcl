@@ -39,6 +39,7 @@ if {$timing_driven_placement} {
 } else {
     global_placement -density $place_density
 }
+source flow/spare_cells.tcl
 
 # scan chains
 source flow/scan_stitch.tcl
@@ -53,6 +54,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $max_wire_length -case_ports
 adopt_new_cells
 detailed_placement
+
+# spare cells stay where legal placement put them
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
+
 global_connect
 set failures {}
 if {[catch {check_placement} message]} {

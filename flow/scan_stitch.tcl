@@ -39,11 +39,11 @@ proc remove_unread {net} {
     }
 }
 
-# scan registers by clock
+# scan registers by clock, spare flops aside
 set registers 0
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [regexp $spare_pattern [string map {\\ ""} [$inst getName]]]} {
         continue
     }
     if {[$inst findITerm $scan_data_pin] eq "NULL"} {

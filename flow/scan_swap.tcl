@@ -1,4 +1,4 @@
-# Scan twins of the registers
+# Scan twins of the registers; spare flops stay plain
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -15,7 +15,7 @@ if {$scan_net eq "NULL"} {
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![regexp $spare_pattern [string map {\\ ""} [$inst getName]]]} {
         lappend flops $inst
     }
 }

@@ -206,6 +206,12 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set ocv_late 1.05
 set ocv_early 0.95
 
+# spare cell groups, one row each, with the group index in the pattern's
+# first capture
+set spare_pattern {^spare_group\[(\d+)\]\.}
+set spare_lattice 20.0
+set spare_rounds 8
+
 # clock trees
 set cts_cluster_size 8
 set cts_buffer_distance 800
