@@ -33,6 +33,21 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Timing-driven global placement already resizes cells and removes buffers,
+# so the spare cells and their nets are held before it.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $spare_pattern [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # global placement
 if {$timing_driven_placement} {
     global_placement -timing_driven -density $place_density

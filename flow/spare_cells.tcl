@@ -179,14 +179,4 @@ foreach group $spare_groups centre $centres {
     }
 }
 
-# No repair may size, buffer or remove a spare cell, nor buffer its tie net.
-foreach inst $spare_cells {
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            $net setDoNotTouch 1
-        }
-    }
-}
 puts "spare cells: [llength $spare_cells] cells in $group_count groups"
