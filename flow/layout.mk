@@ -32,9 +32,10 @@ LAYOUT_SETTINGS := flow/settings.tcl $(SDC_FILES)
 # The placed netlist, with its scan chains, is the last one that the flow writes.
 NETLIST := $(BUILD)/place/3_place.v
 
-.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources
+.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
+	report-spares report-spares-bad
 
-ci: place check-floorplan check-floorplan-case
+ci: place check-floorplan check-floorplan-case report-spares
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -176,3 +177,21 @@ check-floorplan: $(PLACE_VIEWS) $(BUILD)/synth/xhc_engine.v
 # The check must refuse its own bad case.
 check-floorplan-case: $(LAYOUT_KIT)
 	! BUILD=tests/cases/floorplan_bad $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# spare cell groups of the placed design, and their reach
+report-spares: $(PLACE_VIEWS)
+	$(OPENROAD) -no_splash -exit scripts/report_spares.tcl
+
+# The bad case holds one fault of each kind: a scan flop, a clock off the tie,
+# a short group, an unplaced spare and a cell beyond reach. The report must
+# refuse it and name every fault.
+SPARES_BAD_LOG := $(BUILD)/place/reports/spares_bad.log
+
+report-spares-bad: $(LAYOUT_KIT)
+	@mkdir -p $(dir $(SPARES_BAD_LOG))
+	! BUILD=tests/cases/spares_bad REPORT=$(BUILD)/place/reports/spares_bad.txt \
+	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl > $(SPARES_BAD_LOG) 2>&1
+	@for fault in "is a scan cell" "not its group's tie" "holds 16 cells" "is unplaced" "above the limit"; do \
+	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
+	done
+	grep "^MISS" $(SPARES_BAD_LOG)

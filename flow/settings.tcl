@@ -211,6 +211,9 @@ set ocv_early 0.95
 set spare_pattern {^spare_group\[(\d+)\]\.}
 set spare_lattice 20.0
 set spare_rounds 8
+# Largest Manhattan distance from a placed cell to the nearest group centre.
+# The placed design measured 313.7 um, from a port buffer on the west edge.
+set spare_reach 320.0
 
 # clock trees
 set cts_cluster_size 8

@@ -605,8 +605,10 @@ proc clock_of {inst} {
     return ""
 }
 
+# Spare flops are meant to be off the chains and are counted apart.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -615,12 +617,17 @@ foreach inst [$block getInsts] {
     if {[$master findMTerm $scan_data_pin] ne "NULL"} {
         incr scan_flops
     } elseif {[regexp {_df} [$master getName]]} {
-        incr plain_flops
+        if {[regexp $spare_pattern [plain [$inst getName]]]} {
+            incr spare_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
 if {$plain_flops} {
     miss "$plain_flops flip-flops without scan"
 }
+ok "$spare_flops spare flip-flops, off the chains"
 
 set traced {}
 set chain_faults 0
