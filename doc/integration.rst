@@ -214,6 +214,51 @@ fetches into the cache, context loads through the AXI4-Lite context window,
 and packet data through the buffers), and no such test is written. The
 arrays are therefore untested in production test unless the chip adds one.
 
+Spare cells
+-----------
+
+The block carries 48 groups of spare kit cells so that the next release can
+fix logic by changing metal alone. Each group is one instance of
+``spare_cells`` inside the ``spare_group`` loop of ``xhc_engine``, so its
+cells are named ``spare_group[N].u_spare.*``. A group holds 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``
+     - 2 each
+   * - ``sg13g2_dfrbp_1`` (flop with reset)
+     - 2
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_tielo``
+     - 1
+
+The group's own tie cell drives every input, including the flops' clock,
+data and reset, so a spare flop is held in reset, off every clock tree and
+constant. Outputs are left open. In all, the spares are 816 cells and
+12,367 um2 at synthesis, and none of them is merged, sized or removed by
+synthesis or repair.
+
+After global placement, the free standard-cell area (the core without the
+macros, their halos, hard blockages and the bridge stage fences) is sampled
+on a 20 um lattice. Eight rounds of k-means, started from an even grid of
+8 by 6 points, pick the 48 group centres. Each group is set in one row at
+its centre, and legal placement then fixes it in place. The spare flops stay
+plain flops and are not on the scan chains.
+
+``make report-spares`` lists every group with its cells and centre, and the
+reach, which is the largest Manhattan distance from a placed cell to the
+nearest group centre. The placed design reaches 313.7 um (from a port
+buffer at the west edge), and the check fails above 320 um.
+
+Note that each tie drives 35 pins, beyond the constraints' maximum fanout of
+8, and placement leaves it so because the tie nets are held. The spare flops
+are not tested by scan, so a fix that takes one gets no production test of
+it unless the fix also puts it on a chain.
+
 Hand-off views
 --------------
 
