@@ -178,3 +178,12 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 91 (let through)
      - 0
      - 1,349,748
+   * - 19-spare-cells
+     - 48 groups of spare cells, held from global placement on
+     - global placement, trial global route
+     - 0.080
+     - 0.00
+     - -0.610 (ideal clocks)
+     - 131
+     - n/a
+     - 961,328 (synthesis)
