@@ -33,12 +33,28 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Timing-driven global placement already resizes cells and removes buffers,
+# so the spare cells and their nets are held before it.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $spare_pattern [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # global placement
 if {$timing_driven_placement} {
     global_placement -timing_driven -density $place_density
 } else {
     global_placement -density $place_density
 }
+source flow/spare_cells.tcl
 
 # scan chains
 source flow/scan_stitch.tcl
@@ -53,6 +69,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $max_wire_length -case_ports
 adopt_new_cells
 detailed_placement
+
+# spare cells stay where legal placement put them
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
+
 global_connect
 set failures {}
 if {[catch {check_placement} message]} {
