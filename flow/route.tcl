@@ -58,11 +58,12 @@ adopt_new_cells
 detailed_placement
 global_route -end_incremental
 
-# antennas, then detailed routing
+# antennas, decap cells, then detailed routing
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 adopt_new_cells
 detailed_placement
 global_connect
+source flow/decap.tcl
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 set violations [check_antennas -report_file $reports/antennas.txt]
 if {$violations} {
@@ -71,7 +72,8 @@ if {$violations} {
     set violations [check_antennas -report_file $reports/antennas.txt]
 }
 
-# Filler cells alone: decap cells placed after routing break Metal1 spacing.
+# Fillers take the gaps that the decap cells left. Decap cells placed here,
+# after routing, would break Metal1 spacing.
 filler_placement $fill_cells
 global_connect
 set failures {}

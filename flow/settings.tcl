@@ -248,6 +248,19 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Decap cells go in before detailed routing, one beside each clock buffer,
+# clock inverter and clock gate, and one at each end of an SRAM's Metal5
+# supply straps, on the sides without signal pins. The larger cell is tried
+# first. The distance counts from the driver's centre, or from the halo's
+# edge at the strap, to the decap's centre, in x and y added.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_distance 20.0
+# Small-signal capacitance between VDD and VSS at 1.20 V and 1 MHz, from the
+# kit's typical ngspice models (scripts/decap_capacitance.py), in fF.
+set decap_capacitance {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}
+# Leakage from the kit's Liberty at the typical and slow corners, in nW.
+set decap_leakage {sg13g2_decap_8 {0.791 0.197} sg13g2_decap_4 {0.396 0.099}}
+
 # Sign-off scales the kit's nominal extraction rules by these factors at its
 # slow and fast corners, and so does the flow.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
