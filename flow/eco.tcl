@@ -66,8 +66,15 @@ set changed [expr {$setup_before < 0 || $hold_before < 0 || $limit_misses}]
 if {!$changed} {
     puts $summary "nothing to repair"
 } else {
+    # Only the filler cells go. remove_fillers would take the decap cells
+    # too, which are of the same LEF class.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+
     # Unchanged cells are locked, so that only new and resized ones move.
-    remove_fillers
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

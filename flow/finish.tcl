@@ -31,15 +31,20 @@ if {[regexp {Number of violations = (\d+)} $check -> count] && $count > 0} {
     lappend failures "$count router violations"
 }
 
-# cells, area and utilization without filler cells
+# cells, area and utilization without filler and decap cells
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
+set decaps 0
+set decap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $decap_cells} {
+        incr decaps
+        set decap_area [expr {$decap_area + $area}]
     } elseif {[$master getType] ne "CORE_SPACER"} {
         incr cells
         set cell_area [expr {$cell_area + $area}]
@@ -50,6 +55,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
 set summary [open $reports/summary.txt w]
 puts $summary [format "%d cells, %.0f um2, macros %.0f um2, utilization %.1f%%" \
     $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%d decap cells, %.0f um2" $decaps $decap_area]
 close $summary
 puts [read [open $reports/summary.txt]]
 
