@@ -50,7 +50,7 @@ def simulate(cell, kit):
     return float(capacitance.group(1)), float(current.group(1))
 
 
-# leakage_power of a cell: Liberty units of the library header
+# cell leakage in watts, scaled by the library's own unit
 def leakage(liberty, cell):
     with open(liberty) as handle:
         text = handle.read()
