@@ -26,8 +26,8 @@ proc kit_files {list_name} {
     return $files
 }
 
-# The kit's corner libraries come first, for the block's cells and the SDC's driving cell.
-foreach lib [kit_files lib_$corner.txt] {
+# The corner libraries that sign-off times with come first, for the block's cells and the SDC's driving cell.
+foreach lib [kit_files timing_$corner.txt] {
     read_liberty $lib
 }
 

@@ -19,7 +19,7 @@ proc fail {messages} {
 
 # inputs
 set missing {}
-foreach file [list $kit_dir/lef.txt $kit_dir/lib_$corner.txt $kit_dir/macros.txt $def_file $spef_file $sdc_file] {
+foreach file [list $kit_dir/lef.txt $kit_dir/timing_$corner.txt $kit_dir/macros.txt $def_file $spef_file $sdc_file] {
     if {![file exists $file]} {
         lappend missing "missing file: $file"
     }
@@ -28,7 +28,7 @@ if {[llength $missing]} {
     fail $missing
 }
 set lef_files [kit_files lef.txt]
-set lib_files [kit_files lib_$corner.txt]
+set lib_files [kit_files timing_$corner.txt]
 foreach file [concat $lef_files $lib_files] {
     if {![file exists $file]} {
         lappend missing "missing kit file: $file"

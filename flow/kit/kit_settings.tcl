@@ -4,6 +4,11 @@ set kit ihp-sg13g2
 set stdcell_dir libs.ref/sg13g2_stdcell
 set sram_dir libs.ref/sg13g2_sram
 
+# Sign-off times the standard cells with the flow platform's Liberty, revision 0.1.3, where the kit's own is
+# 0.1.4, and the SRAMs with the kit's. The timing lists (timing_CORNER.txt) follow it, so that the hand-off
+# models and the clock report read what sign-off reads.
+set signoff_stdcell_dir platforms/ihp-sg13g2/lib
+
 # corner, then the names that the standard-cell and the SRAM Liberty files end in
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}

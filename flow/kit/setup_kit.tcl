@@ -29,6 +29,12 @@ foreach {corner names} $corners {
   set libs($corner) [list [need $stdcell/lib/sg13g2_stdcell_[lindex $names 0].lib]]
 }
 
+# standard cells as sign-off times them
+set flow_home [expr {[info exists env(FLOW_HOME)] && $env(FLOW_HOME) ne "" ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+foreach {corner names} $corners {
+  set timing($corner) [list [need [file join $flow_home $signoff_stdcell_dir sg13g2_stdcell_[lindex $names 0].lib]]]
+}
+
 # SRAM macros of the installed release, less the withdrawn shapes
 set sram [file join $root $sram_dir]
 set macros {}
@@ -53,6 +59,7 @@ foreach path [lsort [glob -nocomplain -directory $sram/lef *.lef]] {
   need $sram/verilog/$name.v
   foreach {corner names} $corners {
     lappend libs($corner) [need $sram/lib/${name}_[lindex $names 1].lib]
+    lappend timing($corner) $sram/lib/${name}_[lindex $names 1].lib
   }
 }
 if {![llength $macros]} {
@@ -60,12 +67,20 @@ if {![llength $macros]} {
   exit 1
 }
 
-# lists, one entry a line
+# Lists, one entry a line. A list whose content is unchanged keeps its date, since the layout
+# stages depend on the date of macros.txt.
 proc write_list {path items} {
-  set channel [open $path.new w]
-  foreach item $items {
-    puts $channel $item
+  set text [join $items \n]\n
+  if {[file exists $path]} {
+    set channel [open $path]
+    set old [read $channel]
+    close $channel
+    if {$old eq $text} {
+      return
+    }
   }
+  set channel [open $path.new w]
+  puts -nonewline $channel $text
   close $channel
   file rename -force $path.new $path
 }
@@ -77,5 +92,6 @@ write_list $out_dir/gds.txt $gds
 write_list $out_dir/dont_use.txt $dont_use
 foreach corner [dict keys $corners] {
   write_list $out_dir/lib_$corner.txt $libs($corner)
+  write_list $out_dir/timing_$corner.txt $timing($corner)
 }
 puts "kit: [llength $macros] SRAM macros: [join $macros {, }]"
