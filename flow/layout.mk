@@ -21,6 +21,7 @@ FINAL_VIEWS := $(FINAL_DIR)/xhc_engine.def $(FINAL_DIR)/xhc_engine.v
 GDS := $(FINAL_DIR)/xhc_engine.gds
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
+VIEW_SPEFS := $(VIEWS_DIR)/xhc_engine.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xhc_engine_$(corner).spef)
 VIEWS := $(addprefix $(VIEWS_DIR)/xhc_engine,.lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xhc_engine_$(corner).lib)
 PICTURES := $(BUILD)/pictures/layout.png $(BUILD)/pictures/congestion.png
 
@@ -111,13 +112,19 @@ $(GDS) $(FINAL_DIR)/xhc_engine.png &: $(FINAL_DIR)/xhc_engine.def flow/gds.py $(
 views: $(VIEWS)
 
 $(VIEWS_DIR)/inputs.hash: FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) flow/views.tcl,)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/views.tcl flow/extract.tcl,)
 
-$(filter-out %.lib,$(VIEWS)) &: $(FINAL_ODB) $(VIEWS_DIR)/inputs.hash
+$(filter-out %.lib %.spef,$(VIEWS)) &: $(FINAL_ODB) $(VIEWS_DIR)/inputs.hash
 	$(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/views.log; tail -n 20 $(VIEWS_DIR)/views.log; exit 1; }
 
+# The router's own extraction gave 2.5% more capacitance than sign-off's and
+# cost 5 ps of hold at the fast corner, so OpenROAD extracts the hand-off
+# parasitics from the final DEF, as sign-off does.
+$(VIEW_SPEFS) &: $(FINAL_DIR)/xhc_engine.def $(VIEWS_DIR)/inputs.hash
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/extract.log; tail -n 20 $(VIEWS_DIR)/extract.log; exit 1; }
+
 # Each corner's timing model comes from a session with that corner alone.
-$(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/inputs.hash
+$(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT)/timing_%.txt $(VIEWS_DIR)/inputs.hash
 	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/views_$*.log; tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # The whole sign-off, from a clean build to GDS and views, with the floorplan

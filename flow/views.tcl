@@ -1,12 +1,13 @@
 # Hand-off views of xhc_engine. Each corner's timing model is written in a
 # session of its own (CORNER set), the other views in one without CORNER.
+# The parasitics come from flow/extract.tcl.
 source flow/settings.tcl
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 file mkdir $views_dir
 read_db $final_dir/$design.odb
 
-# abstract, netlist, parasitics and constraints
+# abstract, netlist and constraints
 if {$corner eq ""} {
     foreach lib [kit_files lib_typ.txt] {
         read_liberty $lib
@@ -15,8 +16,6 @@ if {$corner eq ""} {
     read_sdc $sdc_file
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     write_verilog $views_dir/$design.v
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $views_dir/$design.spef
     write_sdc -map_hpins $views_dir/$design.sdc
     exit 0
 }
@@ -34,13 +33,17 @@ foreach file [glob [file dirname $sdc_file]/*.sdc] {
     close $handle
 }
 
+# timing model, on the libraries and parasitics that sign-off times with
 define_corners $corner
-foreach lib [kit_files lib_$corner.txt] {
+foreach lib [kit_files timing_$corner.txt] {
     read_liberty -corner $corner $lib
 }
+set spef $views_dir/${design}_$corner.spef
+read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_sdc $model_sdc_dir/[file tail $sdc_file]
-file mkdir $views_dir/parasitics/$corner
-read_extracted $views_dir/parasitics/$corner/$design.spef [list $corner]
-file copy -force $views_dir/parasitics/$corner/$design.$corner.spef $views_dir/${design}_$corner.spef
+
+# The SDC's port delays ask for arrivals, after which a net's reduced model
+# misses the later set_load until the parasitics are read again.
+read_spef -corner $corner $spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
