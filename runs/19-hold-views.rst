@@ -120,3 +120,10 @@ ns, clock report before and after, against sign-off:
 
 At the typical corner the report now gives hold of 0.070, 0.149 and 0.209 ns
 for ``core_clk``, ``link_clk`` and ``lite_clk``, as sign-off does.
+
+Every view check passed (the models within 0.05 ns of the block at all three
+corners, 2,394 port slacks each) and every bad input of ``check-views-bad``
+and ``report-clocks-bad`` was refused. Sign-off was not run again, and no
+layout stage was: the layout stages still time on the kit's Liberty, and the
+routing and ECO stages extract with the database's via resistances, so their
+own hold figures can differ from sign-off's in the same way.
