@@ -190,7 +190,7 @@ report-spares: $(PLACE_VIEWS)
 	$(OPENROAD) -no_splash -exit scripts/report_spares.tcl
 
 # The bad case holds one fault of each kind: a scan flop, a clock off the tie,
-# a short group, an unplaced spare and a cell beyond reach. The report must
+# a short group, an unplaced spare, an overloaded tie and a cell beyond reach. The report must
 # refuse it and name every fault.
 SPARES_BAD_LOG := $(BUILD)/place/reports/spares_bad.log
 
@@ -198,7 +198,7 @@ report-spares-bad: $(LAYOUT_KIT)
 	@mkdir -p $(dir $(SPARES_BAD_LOG))
 	! BUILD=tests/cases/spares_bad REPORT=$(BUILD)/place/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl > $(SPARES_BAD_LOG) 2>&1
-	@for fault in "is a scan cell" "not its group's tie" "holds 16 cells" "is unplaced" "above the limit"; do \
+	@for fault in "is a scan cell" "not a tie of its group" "drives 9 pins" "holds 30 cells" "is unplaced" "above the limit"; do \
 	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
 	done
 	grep "^MISS" $(SPARES_BAD_LOG)

@@ -212,8 +212,12 @@ set spare_pattern {^spare_group\[(\d+)\]\.}
 set spare_lattice 20.0
 set spare_rounds 8
 # Largest Manhattan distance from a placed cell to the nearest group centre.
-# The placed design measured 313.7 um, from a port buffer on the west edge.
-set spare_reach 320.0
+# Forty-eight groups share about 2.4 mm2 of free area, some 50,000 um2 or a
+# square of 224 um each, and the areas between the macros are far from
+# square. The placed design of release 2.0 measured 322 um.
+set spare_reach 340.0
+# Each spare cell has a tie of its own, well inside the fanout limit of the constraints.
+set spare_tie_fanout 8
 
 # clock trees
 set cts_cluster_size 8

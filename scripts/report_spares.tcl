@@ -108,19 +108,27 @@ foreach group $groups {
     if {[llength $members($group)] != $group_size} {
         miss "spare group $group holds [llength $members($group)] cells, the others $group_size"
     }
-    if {[llength $ties] != 1} {
-        miss "spare group $group has [llength $ties] tie nets"
+    if {![llength $ties]} {
+        miss "spare group $group has no tie cell"
     }
 
-    # A spare flop's clock is on its group's tie, and so off every clock tree.
-    foreach inst $members($group) {
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL"} {
-            continue
+    # Every input is on one of the group's ties, which the fanout limit
+    # bounds like any other net. A flop's clock is therefore off every tree.
+    foreach net $ties {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads > $spare_tie_fanout} {
+            miss "spare tie net [plain [$net getName]] drives $loads pins, limit $spare_tie_fanout"
         }
-        if {[$clock getNet] eq "NULL" || [$clock getNet] ni $ties} {
-            set net [expr {[$clock getNet] eq "NULL" ? "no net" : [plain [[$clock getNet] getName]]}]
-            miss "spare flop [plain [$inst getName]] is clocked by $net, not its group's tie"
+    }
+    foreach inst $members($group) {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$iterm getNet] eq "NULL" || [$iterm getNet] ni $ties} {
+                set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [plain [[$iterm getNet] getName]]}]
+                miss "spare input [plain [$inst getName]]/[[$iterm getMTerm] getName] is on $net, not a tie of its group"
+            }
         }
     }
 

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Writes place/3_place.def, the bad case of the spare report, with one fault of each kind."""
+import os
+
+CELLS = [
+    ("inv_0", "sg13g2_inv_2", ["A"]), ("inv_1", "sg13g2_inv_2", ["A"]),
+    ("nand_0", "sg13g2_nand2_1", ["A", "B"]), ("nand_1", "sg13g2_nand2_1", ["A", "B"]),
+    ("nor_0", "sg13g2_nor2_1", ["A", "B"]), ("nor_1", "sg13g2_nor2_1", ["A", "B"]),
+    ("and", "sg13g2_and2_1", ["A", "B"]), ("or", "sg13g2_or2_1", ["A", "B"]),
+    ("xor", "sg13g2_xor2_1", ["A", "B"]),
+    ("aoi", "sg13g2_a21oi_1", ["A1", "A2", "B1"]), ("oai", "sg13g2_o21ai_1", ["A1", "A2", "B1"]),
+    ("mux_0", "sg13g2_mux2_1", ["A0", "A1", "S"]), ("mux_1", "sg13g2_mux2_1", ["A0", "A1", "S"]),
+    ("flop_0", "sg13g2_dfrbp_1", ["CLK", "D", "RESET_B"]), ("flop_1", "sg13g2_dfrbp_1", ["CLK", "D", "RESET_B"]),
+    ("buf", "sg13g2_buf_4", ["A"]),
+]
+SITE = 480
+ROW = 3780
+
+components = []
+nets = []
+x = 20000
+for group in range(3):
+    prefix = f"spare_group\\[{group}\\].u_spare"
+    for name, master, inputs in CELLS:
+        # faults of group 1: a scan flop, a clock off the tie, a cell left unplaced, one cell missing
+        if group == 1 and name == "buf":
+            continue
+        if group == 1 and name == "flop_0":
+            master = "sg13g2_sdfrbpq_1"
+        place = "+ UNPLACED" if group == 1 and name == "mux_1" else f"+ PLACED ( {x} {2 * ROW} ) N"
+        components.append(f"    - {prefix}.u_{name}_tie sg13g2_tielo + PLACED ( {x} {4 * ROW} ) N ;")
+        components.append(f"    - {prefix}.u_{name} {master} {place} ;")
+        x += 20 * SITE
+        tied = [pin for pin in inputs if not (group == 1 and name == "flop_1" and pin == "CLK")]
+        pins = " ".join(f"( {prefix}.u_{name} {pin} )" for pin in tied)
+        nets.append(f"    - {prefix}.{name}_tie ( {prefix}.u_{name}_tie L_LO ) {pins} + USE SIGNAL ;")
+# fault of group 2: one tie drives nine pins
+overloaded = " ".join(f"( u_load_{index} A )" for index in range(9))
+for index in range(9):
+    components.append(f"    - u_load_{index} sg13g2_inv_1 + PLACED ( {x + index * 4 * SITE} {2 * ROW} ) N ;")
+components.append(f"    - spare_group\\[2\\].u_spare.u_extra_tie sg13g2_tielo + PLACED ( {x} {4 * ROW} ) N ;")
+nets.append(f"    - spare_group\\[2\\].u_spare.extra_tie ( spare_group\\[2\\].u_spare.u_extra_tie L_LO ) {overloaded} + USE SIGNAL ;")
+# a cell far beyond reach
+components.append(f"    - u_far sg13g2_inv_1 + PLACED ( 2000000 {8 * ROW} ) N ;")
+nets.append("    - core_clk ( PIN core_clk ) ( spare_group\\[1\\].u_spare.u_flop_1 CLK ) + USE CLOCK ;")
+
+lines = [
+    "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN xhc_engine ;",
+    "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( 2100000 {16 * ROW} ) ;",
+    f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+    "PINS 1 ;", "    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;", "END PINS",
+    f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN",
+]
+folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "place")
+os.makedirs(folder, exist_ok=True)
+with open(os.path.join(folder, "3_place.def"), "w") as handle:
+    handle.write("# Written by make_def.py in the folder above; edit that script, not this file.\n")
+    handle.write("\n".join(lines) + "\n")
