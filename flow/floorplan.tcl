@@ -199,6 +199,8 @@ set mouths [list \
     [core_box [expr {$cache_east - $mouth_depth}] $pin_channel_bottom [expr {$cache_east + $mouth_depth}] $bank0_y] \
     [core_box $low_east [expr {$bank0_y + $cache_height - $mouth_depth}] $high_x [expr {$bank0_y + $cache_height + $mouth_depth}]] \
     [core_box $low_east [expr {$bank1_y - $mouth_depth}] $high_x [expr {$bank1_y + $mouth_depth}]] \
+    [core_box [expr {$low_east - $mouth_depth}] $pin_channel_bottom $low_east $bank0_y] \
+    [core_box $high_x $pin_channel_bottom [expr {$high_x + $mouth_depth}] $bank0_y] \
     [core_box [expr {$buffer_width - $mouth_depth}] $buffer_height [expr {$buffer_width + $mouth_depth}] $out_y] \
     [core_box [expr {$east_buffer_x - $mouth_depth}] $buffer_height [expr {$east_buffer_x + $mouth_depth}] $out_y]]
 foreach box $mouths {

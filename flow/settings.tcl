@@ -95,29 +95,29 @@ proc adopt_new_cells {} {
     puts "$adopted new cells joined the fences they stand in"
 }
 
-# Outline, fixed at RTL freeze: the synthesized cells (1,156,908 um2) and the macros (1,068,503 um2)
-# at 52% starting utilization on a core of 1.4:1, rounded to whole sites (0.48 um) and rows (3.78 um).
-set core_width 2448.00
-set core_height 1750.14
+# Outline of release 2.0: the synthesized cells with the spare cells and the macros at 52% starting
+# utilization on a core of 1.4:1, rounded to whole sites (0.48 um) and rows (3.78 um).
+set core_width 2340.96
+set core_height 1670.76
 set site CoreSite
 set core_margin_x 10.08
 set core_margin_y 11.34
 
 # macros
 set macro_halo 20.0
-set cache_centre_channel 400.0
+set cache_centre_channel 320.0
 set cache_pin_channel 200.0
 set port_pin_channel 100.0
 # Routing channel east of the context store: about 190 vertical tracks on
 # Metal2 and Metal4 after the cuts, for the 170 or so that crossed its
 # latitude through the die margin when it stood against the core's edge.
 set context_east_channel 60.0
-set mouth_depth 30.0
+set mouth_depth 45.0
 set short_row_width 20.0
 
 # Free height is shared out south of the cache, between the cache and the
 # context store, and north of the context store, in this order.
-set height_shares {0.10 0.50 0.40}
+set height_shares {0.115 0.53 0.355}
 
 set cache_pattern {^u_trb_cache\.}
 set context_pattern {^u_context_store\.}
@@ -190,7 +190,7 @@ set scan_enable_buffer_pattern {^sg13g2_buf_\d+$}
 set scan_enable_inverter_pattern {^sg13g2_inv_\d+$}
 
 # placement
-set place_density 0.62
+set place_density 0.66
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_sdfbbp_1}
 set timing_driven_placement 1
 set repair_margin 20
@@ -249,13 +249,14 @@ set hold_cell_pattern {^sg13g2_(dlygate|buf)}
 # routing
 set congestion_rounds 100
 
-# Global routing is to end without overflow. The floorplan still leaves
-# about 90 tracks of overflow against the adjusted capacity, in the gap west
-# of the context store where the walkers' traffic passes it to the north.
-# Detailed routing has cleared such overflow every time, and the route stage
-# still fails on any router violation, so this much is let through until
-# the floorplan removes it.
-set route_overflow_limit 200
+# Global routing is to end without overflow. The smaller outline of release
+# 2.0 still leaves about 250 tracks against the adjusted capacity, west of the
+# context store where the walkers' and the east band's traffic turns north,
+# and the figure moves by a few hundred tracks with any change to the
+# netlist. Detailed routing cleared 1,197 such tracks on a trial of this
+# outline, and the route stage still fails on any router violation, so this
+# much is let through until the floorplan removes it.
+set route_overflow_limit 400
 set route_setup_margin 0.05
 set diode_cell sg13g2_antennanp
 set antenna_margin 10

@@ -51,7 +51,7 @@ proc finish {} {
 
 # targets
 set target_utilization 0.52
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005
 set target_aspect 1.4
 set aspect_tolerance 0.05
 set least_halo 20.0
@@ -292,7 +292,9 @@ if {[llength $expected] == 27} {
         "centre channel north" [expr {($b0l_x2 + $b0h_x1) / 2}] $b0l_y2 \
         "centre channel south" [expr {($b1l_x2 + $b1h_x1) / 2}] $b1l_y1 \
         "port 0 channel" $p0_x2 [expr {($p0_in_y2 + $p0_y1) / 2}] \
-        "port 1 channel" $p1_x1 [expr {($p0_in_y2 + $p0_y1) / 2}]]
+        "port 1 channel" $p1_x1 [expr {($p0_in_y2 + $p0_y1) / 2}] \
+        "pin channel crossing west" [expr {$b1l_x2 - 5}] [expr {($b1l_y2 + $b0l_y1) / 2}] \
+        "pin channel crossing east" [expr {$b1h_x1 + 5}] [expr {($b1l_y2 + $b0l_y1) / 2}]]
     set covered 1
     foreach {what x y} $mouths {
         set found 0
@@ -308,7 +310,7 @@ if {[llength $expected] == 27} {
         }
     }
     if {$covered} {
-        ok "placement blockages over the six channel mouths"
+        ok "placement blockages over the eight channel mouths"
     }
 }
 
