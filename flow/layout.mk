@@ -36,7 +36,7 @@ NETLIST := $(BUILD)/place/3_place.v
 .PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
 	report-spares report-spares-bad
 
-ci: place check-floorplan check-floorplan-case report-spares
+ci: place check-floorplan check-floorplan-case report-spares report-spares-bad
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -135,7 +135,7 @@ $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
-signoff: gds views check-floorplan equivalence
+signoff: gds views check-floorplan report-spares report-spares-bad equivalence
 	$(MAKE) check-withdrawn
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \

@@ -73,6 +73,12 @@ workload = "test=workload"
 figure = "power_mw"
 max = 112
 
+# Release 2.0: the outline of the plan's Floorplan section, sized for the gated netlist
+# with its spare cells at 52% starting utilization (die 2,361.12 x 1,693.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3998416
+
 [[goal]]
 figure = "cell_area_um2"
 max = 1400000
