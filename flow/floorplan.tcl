@@ -131,13 +131,15 @@ proc snap_up {value step} {
 set block_width [expr {2 * $cache_width + $cache_centre_channel}]
 set low_x [snap_down [expr {($core_width - $block_width) / 2}] $site_width]
 set high_x [snap_up [expr {$low_x + $cache_width + $cache_centre_channel}] $site_width]
-# The context store stands near the core's east edge, north of the cache's
-# high half. Its west end then lies well east of the centre channel, where
-# the cache's wires turn north, so the walkers' traffic passing west of it to
-# the north does not pile up on theirs. The store blocks every vertical
-# layer, so a channel is left at its east end for the nets that cross its
-# latitude there, such as those of port 1's IN staging, which lies on both
-# sides of it.
+# The context store sits on the cache's high half, pins north, with only the
+# two halos between them, since neither faces the other with pins. The stack
+# leaves no band between the store and the cache, where the walkers' and the
+# east side's traffic had to turn north round the store's west end, and it
+# gives the north, where the mover and the AXI manager sit, the height that
+# the band took. The store stands near the core's east edge, so its west end
+# lies well east of the centre channel's east edge, where the cache's wires
+# turn north. The store blocks every vertical layer, so a channel is left at
+# its east end for the nets that cross its latitude there.
 set context_x [snap_down [expr {$core_width - $cache_width - $context_east_channel}] $site_width]
 set east_buffer_x [snap_down [expr {$core_width - $buffer_width}] $site_width]
 set side_width [expr {$low_x - $macro_halo}]
@@ -148,17 +150,17 @@ if {$side_width < 4 * $macro_halo} {
 # rows, from the core's south edge
 set out_y [snap_up [expr {$buffer_height + $port_pin_channel}] $row_height]
 set ports_top [expr {$out_y + $buffer_height}]
-set fixed_height [expr {$ports_top + 3 * $cache_height + $cache_pin_channel}]
+set fixed_height [expr {$ports_top + 3 * $cache_height + $cache_pin_channel + 2 * $macro_halo}]
 set free_height [expr {$core_height - $fixed_height}]
 foreach share $height_shares {
     if {$share * $free_height < 3 * $macro_halo} {
         error [format "%.1f um of free height cannot be shared out as %s" $free_height $height_shares]
     }
 }
-lassign $height_shares south_share middle_share
+lassign $height_shares south_share
 set bank1_y [snap_down [expr {$ports_top + $south_share * $free_height}] $row_height]
 set bank0_y [snap_up [expr {$bank1_y + $cache_height + $cache_pin_channel}] $row_height]
-set context_y [snap_down [expr {$bank0_y + $cache_height + $middle_share * $free_height}] $row_height]
+set context_y [snap_up [expr {$bank0_y + $cache_height + 2 * $macro_halo}] $row_height]
 
 # Cache banks face each other across the pin channel with like bits above one
 # another: bank 0 in R0 (pins south), bank 1 in MX (pins north).
@@ -167,7 +169,7 @@ set placements [list \
     $cache(0,high) $high_x $bank0_y R0 \
     $cache(1,low) $low_x $bank1_y MX \
     $cache(1,high) $high_x $bank1_y MX \
-    $context $context_x $context_y R0 \
+    $context $context_x $context_y MX \
     $out_buffer(0) 0 $out_y R0 \
     $in_buffer(0) 0 0 MX \
     $out_buffer(1) $east_buffer_x $out_y R0 \

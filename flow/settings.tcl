@@ -115,9 +115,9 @@ set context_east_channel 60.0
 set mouth_depth 45.0
 set short_row_width 20.0
 
-# Free height is shared out south of the cache, between the cache and the
-# context store, and north of the context store, in this order.
-set height_shares {0.115 0.53 0.355}
+# Free height is shared out south of the cache, and north of the cache and
+# the context store stacked on it, in this order.
+set height_shares {0.125 0.875}
 
 set cache_pattern {^u_trb_cache\.}
 set context_pattern {^u_context_store\.}
@@ -190,7 +190,7 @@ set scan_enable_buffer_pattern {^sg13g2_buf_\d+$}
 set scan_enable_inverter_pattern {^sg13g2_inv_\d+$}
 
 # placement
-set place_density 0.66
+set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_sdfbbp_1}
 set timing_driven_placement 1
 set repair_margin 20
@@ -249,14 +249,13 @@ set hold_cell_pattern {^sg13g2_(dlygate|buf)}
 # routing
 set congestion_rounds 100
 
-# Global routing is to end without overflow. The smaller outline of release
-# 2.0 still leaves about 250 tracks against the adjusted capacity, west of the
-# context store where the walkers' and the east band's traffic turns north,
-# and the figure moves by a few hundred tracks with any change to the
-# netlist. Detailed routing cleared 1,197 such tracks on a trial of this
-# outline, and the route stage still fails on any router violation, so this
-# much is let through until the floorplan removes it.
-set route_overflow_limit 400
+# Global routing is to end without overflow. The floorplan of release 2.0
+# still leaves 18 tracks against the adjusted capacity, at the north-west
+# corner of the context store, and small changes to the floorplan moved the
+# figure between 18 and 74. Detailed routing has cleared far more (1,197 on
+# a trial of this outline), and the route stage still fails on any router
+# violation, so this much is let through until the floorplan removes it.
+set route_overflow_limit 100
 set route_setup_margin 0.05
 set diode_cell sg13g2_antennanp
 set antenna_margin 10

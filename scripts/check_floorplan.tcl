@@ -200,7 +200,7 @@ foreach key {0,low 0,high 1,low 1,high} {
     }
 }
 if {[info exists context]} {
-    lappend expected $context R0 "context store"
+    lappend expected $context MX "context store"
 } else {
     miss "context store macro not found"
 }
