@@ -14,7 +14,8 @@ at the end of this page.
 
 Netlists run in four states from unknown with the kit's cell and SRAM models
 (``FUNCTIONAL``) and without specify blocks. The RTL runs with the SRAM models
-and our model of ``sg13g2_slgcp_1`` in ``tests/models/``. Work files go to
+and our model of ``sg13g2_slgcp_1`` in ``tests/models/``, and takes the kit's
+cell models as a library for the spare cells that it places. Work files go to
 ``build/xhc_engine/checks/`` unless ``CHECKS_DIR`` says otherwise.
 
 .. list-table::
@@ -392,6 +393,37 @@ three.
      - every one above
      - refused, each for its planted fault
 
+
+Spare cells
+-----------
+
+``make report-spares`` reads the placed DEF and lists every spare group
+(``spare_group[N]``) with its cells by kit cell and its centre, then the
+reach, the largest distance in x and y from a placed cell that is not a
+spare or a filler to the nearest group centre. It fails when a group holds
+another number of cells than the others, when a spare cell is unplaced or a
+scan cell, when a spare cell's input is on a net other than one of its
+group's ties, when a tie net drives more pins than ``spare_tie_fanout`` (8),
+or when the reach exceeds ``spare_reach`` (340 um), both set in
+``flow/settings.tcl``. The report goes to
+``build/xhc_engine/place/reports/spares.txt``, and CI runs it.
+
+``make report-spares-bad`` runs it on ``tests/cases/spares_bad``, a DEF
+written by ``make_def.py`` there with one fault of each kind: a scan flop, a
+flop clock on ``core_clk``, a group one cell and its tie short, an unplaced
+cell, a tie with nine loads and a cell 1,600 um from any group. It passes
+only if every fault is named.
+
+Decap capacitance
+-----------------
+
+``scripts/decap_capacitance.py`` writes an ngspice deck for each decap cell
+of the kit at run time, from the cell's subcircuit in the kit's SPICE netlist
+and the kit's typical MOS models, biases VDD at 1.20 V and reads the
+capacitance from the AC current at 1 MHz. It also prints each cell's leakage
+from the kit's Liberty. Its figures (17.92 fF for ``sg13g2_decap_4`` and
+35.47 fF for ``sg13g2_decap_8``) are held in ``flow/settings.tcl``, from
+which the route stage's decap report counts the capacitance placed.
 
 Proofs of the surviving mutants
 -------------------------------

@@ -491,18 +491,41 @@ Timing budgets at the slow corner
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.4:1, long side east-west. Its core
-area is the placed cell area and the macro area (1.07 mm2 for the nine
-macros) over the 52% starting utilization. The first synthesis gives the
-cell area, and the outline is fixed at RTL freeze.
+The outline is a rectangle of about 1.4:1, long side east-west, whose core
+holds the synthesized cells and the macros at the 52% starting utilization.
+The kit's flow places no tap cells, so nothing else is counted. Release 1.0
+fixed its outline for the ungated netlist (1,156,908 um2 of cells). Clock
+gating took 0.19 mm2 of cells out of it, so release 2.0 sizes a new outline
+for the gated netlist with its spare cells (*Spare cells* below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - synthesized cells without the spares
+     - 950,269 um2
+   * - spare cells, 48 groups of 366.5 um2
+     - 17,592 um2
+   * - macros: five 1P 256x64 (784.48 x 118.78 um) and four 2P 512x32 (685.49 x 219.77 um)
+     - 1,068,503 um2
+   * - total at 52%
+     - 3,916,085 um2 of core, 2,341.5 x 1,672.5 um at 1.4:1
+   * - core on whole sites (0.48 um) and rows (3.78 um)
+     - 2,340.96 x 1,670.76 um, 3,911,186 um2, 52.07%
+   * - die, with margins of 10.08 um east and west and 11.34 um north and south
+     - 2,361.12 x 1,693.44 um, 3,998,415 um2
+
+The die is 8.6% smaller than release 1.1's (2,468.16 x 1,772.82 um), and its
+pins keep their edges and their order along them.
 
 ::
 
    north   m_axi_ (west)                core_clk lite_clk   s_axil_  irq (east)
           +--------------------------------------------------------------------+
           | AXI channel registers, mover engines and staging | reg_file, events |
-          | axi_manager     doorbell_arbiter   [ context_store, R0, pins south ]|
-          |  port 0 words    walkers 0..W-1, gather register      port 1 words  |
+          | axi_manager     doorbell_arbiter     context store logic, walkers |
+          |  port 0 words    gather register   [ context_store, MX, pins north ]|
    bridge | stage 1 |[ bank 0 low  R0 ]| ch |[ bank 0 high R0 ]| stage 2 | bridge
     _w_   | port 0  |   pin channel: DOUT capture, bank mux     | port 1  |  _e_
           |  words  |[ bank 1 low  MX ]| ch |[ bank 1 high MX ]|  words  |
@@ -523,31 +546,46 @@ The mover and its staging sit in the north next to ``m_axi_``. Each buffer's
 core side is a 32-bit word stream with its descriptor and handshake, and
 port 0's streams run north-south along the west side of the cache, port 1's
 along the east side. The vertical channel between the cache's low and high
-halves carries only the TRB return, fill data and requests. For four walkers
-that is a 128-bit fill bus, four 9-bit requests with handshakes and the
-return path of the gathered TRB, about 300 nets. At the 0.48 um pitch on
-Metal2 and Metal4, with half the tracks usable between the halos, 300 nets
-need about 75 um of channel, so 150 um was planned. Routing showed more:
-the walkers, the mover's channels and the AXI write data also cross between
-the north and the buffers, about 650 nets beside the cache at 1.2 tracks
-each, so the routed floorplan keeps the centre channel at 400 um as a
-routing channel under a placement blockage, widens the cache's pin channel
-to 200 um and lowers the cache (runs 04 and 05). The context store stands
-against the core's east edge, north of the cache's high half. Over the high
-half its west end had stood right above the centre channel's east edge,
-where the cache's wires turn north and the walkers' traffic passes the
-store to the north, and global routing overflowed along that line
-(run 09).
+halves carries the TRB return, fill data and requests (about 300 nets for
+four walkers), and beside the cache the walkers, the mover's channels and
+the AXI write data also cross between the north and the buffers, about 650
+nets at 1.2 tracks each (run 04). Metal2 and Metal4 give 3.2 usable tracks
+per um of channel after the routing cuts (0.7 and 0.85 of a 0.48 um
+pitch), so 650 nets need 240 um, and with both halos the channel is 320 um
+wide. Release 1.0 kept it at 400 um, which the narrower core can no longer
+spare. It is a routing channel under a placement blockage, crossing
+included. The cache's pin channel stays 200 um.
+
+Release 1.1 had the context store near the east edge north of the cache,
+with a band of logic between the two. In the smaller core that band became
+the tightest spot of the die: the east band's and the walkers' traffic
+turned north round the store's west end, and global routing overflowed
+there by 250 to 1,200 tracks from one netlist to the next (run 22). The
+store now sits on the cache's high half, with its pins north and only the
+two halos between the macros, whose facing edges carry no pins. The stack
+leaves no band to funnel, and the north gains its height for the mover and
+the AXI manager. The store's west end stands 167 um east of the centre
+channel's east edge, where the cache's wires turn north, and a 60 um channel
+without cells is left between its east end and the core's edge for the nets
+that cross its latitude there.
+
+Soft placement blockages, 45 um deep, keep global placement out of the
+channel mouths and out of both ends of the pin channel's crossing with the
+centre channel, where the wires turning out of a channel would otherwise
+meet a wall of cells. In the smaller core the crossing's ends took most of
+the overflow until they were kept free (run 22).
 
 The bridge bus (168 signals) runs east-west at the cache's latitude. Over the
 macros it has only Metal5, shared with the macro grid's straps, so the straps
 leave a band of at least 200 free Metal5 tracks (0.42 um pitch, 84 um)
 across each bank row. Stage 1 sits in a region west of the cache and stage 2
-east of it, and the middle hop crosses in one cycle.
+east of it, and the middle hop crosses in one cycle. The cache leaves 226 um
+beside it on either side for the stage regions (120 um) and the word
+streams.
 
-Every macro has a 20 um halo and the channel mouths carry placement
-blockages. Rows narrower than a cell row beside a macro are blocked. The pin
-channels keep room for about 600 hold delay cells on SRAM inputs.
+Every macro has a 20 um halo. Rows narrower than a cell row beside a macro
+are blocked. The pin channels keep room for about 600 hold delay cells on
+SRAM inputs.
 
 Power grid. Metal1 follow-pins, Metal5 horizontal straps, TopMetal1 vertical
 straps, and the block's supply pins on TopMetal1 along its straps. TopMetal2
@@ -598,6 +636,126 @@ they once left loads 21 levels deep. The tree's cells and nets are therefore
 kept from repair. In shift mode ``scan_en`` is timed as a tester input with
 the same 10 ns budget as the other ports, so that every change reaches every
 load within one shift cycle.
+
+Spare cells
+-----------
+
+The next release is planned as a metal-only fix, so release 2.0 places its
+spare cells now. The mix follows the fixes that a block like this one
+usually needs: a gate or an inverter in a control path, an enable term, a
+multiplexer, a register for a missed pipeline stage and a buffer for a long
+wire. One group holds these cells, each with a tie cell of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - For
+     - Area (um2)
+   * - 2 ``sg13g2_inv_2``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+     - a gate or an inversion in a control path
+     - 43.6
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - an enable term
+     - 36.3
+   * - ``sg13g2_xor2_1``
+     - a compare bit
+     - 14.5
+   * - 2 ``sg13g2_mux2_1``
+     - a select
+     - 36.3
+   * - 2 ``sg13g2_dfrbp_1``
+     - a missed pipeline stage, with reset
+     - 105.2
+   * - ``sg13g2_buf_4``
+     - a long or heavily loaded wire
+     - 14.5
+   * - 16 ``sg13g2_tielo``
+     - every input of the cells above
+     - 116.2
+
+A group takes 366.5 um2, and 48 groups take 17,592 um2. The spare logic
+itself (250.4 um2 a group, 12,019 um2 in all) is 0.9% of release 1.1's routed
+cell area, and the ties bring the set to 1.3%. It is counted in the starting
+utilization above. Each cell has its own tie so that a fix can take the cell
+and leave the others tied, and so that no tie net drives more than three
+pins against the constraints' fanout limit of 8. Every input is tied low
+and every output is left open. A spare flop therefore has its clock, data
+and reset low, so it is held in reset with Q low and is off every clock
+tree and off the scan chains. The 96 spare flops are the only flops that
+scan does not test.
+
+The groups are instances of the ``spare_cells`` wrapper in
+``xhc_engine``, named ``spare_group[N].u_spare.u_CELL`` and
+``spare_group[N].u_spare.u_CELL_tie``, so that a later frozen-layout check
+can except ``spare*``. Synthesis and every layout repair leave them
+untouched. After global placement the free standard-cell area (the core less
+the macros with their halos, the hard blockages and the bridge stage
+regions) is sampled on a 20 um lattice, and eight rounds of k-means from an
+even spread choose 48 centres. Each group is set in one row at its centre,
+legalized with the rest and then fixed. Every placed cell then has a group
+within 340 um, counted in x and y (325.6 um in run 22, at a port 1 staging
+register west of the cache). A wire of that length adds about 0.3 ns at the
+slow corner. ``make report-spares`` lists each group with its cells and
+centre, and fails on a group of another size, an unplaced or scan spare, an
+input off its group's ties, a tie over the fanout limit, or a cell beyond
+reach. The integration notes give the map.
+
+Decoupling capacitance
+----------------------
+
+Decap cells are placed after the antenna repair and before detailed
+routing, so that the router sees their Metal1 rails (placed after routing,
+they broke the Metal1 spacing rule). They go only into free sites, and no
+placed cell moves for them. One is placed beside every clock buffer, clock
+inverter and clock gate, within 20 um (x and y added) of its centre. One
+more goes at each end of every Metal5 strap of an SRAM's own grid, just
+outside the halo on the sides that carry no signal pins, so that the pin
+channels keep their room for hold cells. Each target gets an
+``sg13g2_decap_8``, or an ``sg13g2_decap_4`` where only that fits.
+``scripts/decap_capacitance.py`` measures the cells with the kit's typical
+ngspice models at 1.20 V and reads their leakage from the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Width
+     - Capacitance at 1.20 V
+     - Leakage, typical
+     - Leakage, slow corner
+   * - ``sg13g2_decap_4``
+     - 1.92 um
+     - 17.9 fF
+     - 0.40 nW
+     - 0.10 nW
+   * - ``sg13g2_decap_8``
+     - 3.36 um
+     - 35.5 fF
+     - 0.79 nW
+     - 0.20 nW
+
+The block switches about 0.092 W / ((1.2 V)^2 x 120 MHz) = 533 pF a cycle,
+and the clock takes 93 pF of that. Over some 3,600 clock drivers that is
+about 26 fF a driver, so an edge draws about 31 fC near each of them. A
+``sg13g2_decap_8`` gives 4.3 fC at a droop of 0.12 V (10%), a seventh of
+that, and the rest comes through the rails and from the quiet cells nearby.
+Supplying a whole edge locally would take about seven cells a driver
+(0.33 mm2, 8% of the core). Sign-off measures static IR drop only, so no
+figure asks for that much, and one cell a driver gives a local reserve for
+the sharpest edges at 1.2% of the core's area.
+
+For the SRAMs the figures show that decap cells do little. A macro averages
+about 3.7 mW, 26 pC a cycle, drawn through its own straps from TopMetal1,
+while the cells at the ends of a 512x32's straps hold at most 0.8 pF, 0.1 pC
+at 10% droop. They serve the standard cells in the rows beside the macro.
+Where a macro stands on the core's edge or under a hard blockage, its strap
+ends have no rows, so about half of those targets find no room.
+
+In run 22 that placed 3,624 cells (3,585 ``sg13g2_decap_8`` and 39
+``sg13g2_decap_4``), 127.9 pF, with 2.9 uW of leakage at the typical corner.
+Of the 3,574 clock targets 66 found no room within 20 um, and 116 of the 232
+strap ends. The route report (``route/reports/decap.txt``) lists them.
 
 Sizing
 ------

@@ -178,7 +178,7 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 91 (let through)
      - 0
      - 1,349,748
-   * - 19-spare-cells
+   * - 20-spare-cells
      - 48 groups of spare cells, held from global placement on
      - global placement, trial global route
      - 0.080

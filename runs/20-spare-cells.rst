@@ -1,4 +1,4 @@
-19 Spare cells for metal-only fixes
+20 Spare cells for metal-only fixes
 ===================================
 
 Release 2.0 adds 48 groups of spare cells (*Spare cells* in the integration
@@ -67,3 +67,19 @@ structure checks on it, with no new allowance.
 
 Not run: the clock tree, routing, the full sign-off and mutants. Whether
 sign-off's fanout check counts the spare ties is therefore not known.
+
+Tie cells
+---------
+
+The next step gave each spare cell a tie of its own (16 ties a group), so
+that no tie net drives more than three pins and a fix that takes one cell
+leaves the others tied. The group then holds 32 cells and 366.5 um2, and the
+48 groups 1,536 cells and 17,592 um2. The spare report now checks every
+input against its group's ties and each tie against the fanout limit, and its
+bad case, written by ``tests/cases/spares_bad/make_def.py``, adds a tie with
+nine loads. Synthesis of the whole block moved again with that change
+(45,445 cells with the spares, 43,909 without), and the placed setup slack of
+``core_clk`` on release 1.1's floorplan scaled to the new outline read
+-1.330 ns before the tree (run 22). The RTL runs of the reset and TRB latency
+checks first failed, with no model for the spare cells, and now take the
+kit's cells as a library.
