@@ -73,6 +73,12 @@ workload = "test=workload"
 figure = "power_mw"
 max = 112
 
+# The specification's 3% of static IR drop is shared with the chip's grid above
+# TopMetal1, whose drop adds to the block's: the block takes 1% and leaves 2%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
+
 # Release 2.0: the outline of the plan's Floorplan section, sized for the gated netlist
 # with its spare cells at 52% starting utilization (die 2,361.12 x 1,693.44 um)
 [[goal]]
