@@ -189,16 +189,18 @@ check-floorplan-case: $(LAYOUT_KIT)
 report-spares: $(PLACE_VIEWS)
 	$(OPENROAD) -no_splash -exit scripts/report_spares.tcl
 
-# The bad case holds one fault of each kind: a scan flop, a clock off the tie,
-# a short group, an unplaced spare, an overloaded tie and a cell beyond reach. The report must
-# refuse it and name every fault.
+# The bad case holds one fault of each kind: a plain flop where a scan flop is planned, a
+# clock off the tie, a short group, an unplaced spare, an overloaded tie, a cell beyond reach
+# and a cell within reach in x and y but beyond it round a macro. The report must refuse it and
+# name every fault.
 SPARES_BAD_LOG := $(BUILD)/place/reports/spares_bad.log
 
 report-spares-bad: $(LAYOUT_KIT)
 	@mkdir -p $(dir $(SPARES_BAD_LOG))
 	! BUILD=tests/cases/spares_bad REPORT=$(BUILD)/place/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl > $(SPARES_BAD_LOG) 2>&1
-	@for fault in "is a scan cell" "not a tie of its group" "drives 9 pins" "holds 30 cells" "is unplaced" "above the limit"; do \
+	@for fault in "u_flop_0 is sg13g2_dfrbp_1, not the planned" "not a tie of its group" "drives 9 pins" "holds 32 cells" \
+	  "is unplaced" "u_far is .* above the limit" "u_behind_macro is .* round the macros .*(Manhattan 2"; do \
 	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
 	done
 	grep "^MISS" $(SPARES_BAD_LOG)

@@ -211,13 +211,24 @@ set ocv_early 0.95
 set spare_pattern {^spare_group\[(\d+)\]\.}
 set spare_lattice 20.0
 set spare_rounds 8
-# Largest Manhattan distance from a placed cell to the nearest group centre.
-# Forty-eight groups share about 2.4 mm2 of free area, some 50,000 um2 or a
-# square of 224 um each, and the areas between the macros are far from
-# square. The placed design of release 2.0 measured 322 um.
-set spare_reach 340.0
+# Longest path round the macros from a placed cell to the nearest group centre
+# (505.8 um in run 23, where the largest Manhattan distance was 319.6 um).
+set spare_reach 510.0
 # Each spare cell has a tie of its own, well inside the fanout limit of the constraints.
 set spare_tie_fanout 8
+# planned master of each cell of a group by its name (u_NAME), as spare_cells places them;
+# every cell's tie (u_NAME_tie) is the tie master
+set spare_masters {
+    inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2
+    nand_0 sg13g2_nand2_1 nand_1 sg13g2_nand2_1
+    nor_0 sg13g2_nor2_1 nor_1 sg13g2_nor2_1
+    and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1
+    aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
+    mux_0 sg13g2_mux2_1 mux_1 sg13g2_mux2_1
+    flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
+    buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1
+}
+set spare_tie_master sg13g2_tielo
 
 # clock trees
 set cts_cluster_size 8

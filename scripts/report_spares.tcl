@@ -58,17 +58,8 @@ if {![llength $groups]} {
     miss "no cell matches $spare_pattern"
 }
 
-# The usual size of a group is the most common one.
-set sizes [dict create]
-foreach group $groups {
-    dict incr sizes [llength $members($group)]
-}
-set group_size 0
-dict for {size count} $sizes {
-    if {$group_size == 0 || $count > [dict get $sizes $group_size]} {
-        set group_size $size
-    }
-}
+# a group holds every planned cell with its tie
+set group_size [expr {2 * [dict size $spare_masters]}]
 
 set lines {}
 lappend lines [format "%5s %5s %10s %10s  %s" group cells x_um y_um masters]
@@ -98,15 +89,24 @@ foreach group $groups {
                 }
             }
         }
-        foreach pin [list $scan_data_pin $scan_enable_pin] {
-            if {[$master findMTerm $pin] ne "NULL"} {
-                miss "spare cell $name is a scan cell ([$master getName])"
-                break
-            }
+        if {![regexp {\.u_(\w+)$} $name -> cell]} {
+            set cell ""
+        }
+        if {[regsub {_tie$} $cell "" place]} {
+            set planned $spare_tie_master
+        } elseif {[dict exists $spare_masters $cell]} {
+            set planned [dict get $spare_masters $cell]
+        } else {
+            set planned ""
+        }
+        if {$planned eq "" || ![dict exists $spare_masters $place]} {
+            miss "spare cell $name has no place in the group plan"
+        } elseif {[$master getName] ne $planned} {
+            miss "spare cell $name is [$master getName], not the planned $planned"
         }
     }
     if {[llength $members($group)] != $group_size} {
-        miss "spare group $group holds [llength $members($group)] cells, the others $group_size"
+        miss "spare group $group holds [llength $members($group)] cells, planned $group_size"
     }
     if {![llength $ties]} {
         miss "spare group $group has no tie cell"
@@ -144,34 +144,145 @@ foreach group $groups {
     }
 }
 
-# reach: the largest Manhattan distance, which an ECO wire follows, from a
-# placed cell to the nearest group centre
-set reach 0.0
-set farthest ""
-foreach inst $others {
-    lassign [centre $inst] x y
-    set nearest Inf
-    foreach centre $centres {
-        lassign $centre centre_x centre_y
-        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
+# Macros block Metal1 to Metal4, so an ECO wire goes round them. The core is
+# sampled on a lattice whose points inside a macro are blocked (its halo is
+# free), and the path length from the nearest group centre to every free
+# point is spread out from the centres, one step at a time in x or y.
+set core [$block getCoreArea]
+set step [expr {round($spare_lattice * $dbu)}]
+set origin_x [expr {[$core xMin] + $step / 2}]
+set origin_y [expr {[$core yMin] + $step / 2}]
+set columns [expr {max(1, ([$core xMax] - [$core xMin]) / $step)}]
+set rows [expr {max(1, ([$core yMax] - [$core yMin]) / $step)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set blocked [lrepeat [expr {$columns * $rows}] 0]
+foreach box $macros {
+    lassign $box x1 y1 x2 y2
+    set column_first [expr {max(0, int(ceil(($x1 - $origin_x) / double($step))))}]
+    set column_last [expr {min($columns - 1, int(floor(($x2 - $origin_x) / double($step))))}]
+    set row_first [expr {max(0, int(ceil(($y1 - $origin_y) / double($step))))}]
+    set row_last [expr {min($rows - 1, int(floor(($y2 - $origin_y) / double($step))))}]
+    for {set row $row_first} {$row <= $row_last} {incr row} {
+        for {set column $column_first} {$column <= $column_last} {incr column} {
+            lset blocked [expr {$row * $columns + $column}] 1
         }
     }
-    if {$nearest > $reach} {
-        set reach $nearest
+}
+
+# nearest free lattice point of a location, and the Manhattan offset to it
+proc nearest_point {x y} {
+    set column [expr {min($::columns - 1, max(0, int(round(($x - $::origin_x) / double($::step)))))}]
+    set row [expr {min($::rows - 1, max(0, int(round(($y - $::origin_y) / double($::step)))))}]
+    for {set radius 0} {$radius < max($::columns, $::rows)} {incr radius} {
+        set best ""
+        set best_offset Inf
+        for {set j [expr {max(0, $row - $radius)}]} {$j <= min($::rows - 1, $row + $radius)} {incr j} {
+            for {set i [expr {max(0, $column - $radius)}]} {$i <= min($::columns - 1, $column + $radius)} {incr i} {
+                if {max(abs($i - $column), abs($j - $row)) != $radius} {
+                    continue
+                }
+                set index [expr {$j * $::columns + $i}]
+                if {[lindex $::blocked $index]} {
+                    continue
+                }
+                set offset [expr {abs($::origin_x + $i * $::step - $x) + abs($::origin_y + $j * $::step - $y)}]
+                if {$offset < $best_offset} {
+                    set best $index
+                    set best_offset $offset
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [list $best $best_offset]
+        }
+    }
+    return [list "" Inf]
+}
+
+# Each centre starts its own point at its offset; the queue takes a point
+# again whenever a shorter path reaches it.
+set path [lrepeat [expr {$columns * $rows}] Inf]
+set queue {}
+foreach centre $centres {
+    lassign [nearest_point {*}$centre] index offset
+    if {$index ne "" && $offset < [lindex $path $index]} {
+        lset path $index $offset
+        lappend queue $index
+    }
+}
+while {[llength $queue]} {
+    set next {}
+    foreach index $queue {
+        set distance [expr {[lindex $path $index] + $step}]
+        set column [expr {$index % $columns}]
+        set row [expr {$index / $columns}]
+        foreach {i j} [list [expr {$column - 1}] $row [expr {$column + 1}] $row $column [expr {$row - 1}] $column [expr {$row + 1}]] {
+            if {$i < 0 || $j < 0 || $i >= $columns || $j >= $rows} {
+                continue
+            }
+            set neighbour [expr {$j * $columns + $i}]
+            if {![lindex $blocked $neighbour] && $distance < [lindex $path $neighbour]} {
+                lset path $neighbour $distance
+                lappend next $neighbour
+            }
+        }
+    }
+    set queue [lsort -unique -integer $next]
+}
+
+# Reach is the longest path from a placed cell to the nearest group, with the
+# plain Manhattan distance beside it for comparison.
+set reach 0.0
+set farthest ""
+set manhattan_reach 0.0
+set manhattan_farthest ""
+set beyond {}
+foreach inst $others {
+    lassign [centre $inst] x y
+    set manhattan Inf
+    foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set manhattan [expr {min($manhattan, abs($centre_x - $x) + abs($centre_y - $y))}]
+    }
+    lassign [nearest_point $x $y] index offset
+    set distance [expr {$index eq "" ? Inf : [lindex $path $index] + $offset}]
+    if {$distance > $reach} {
+        set reach $distance
         set farthest $inst
+    }
+    if {$manhattan > $manhattan_reach} {
+        set manhattan_reach $manhattan
+        set manhattan_farthest $inst
+    }
+    if {[um $distance] > $spare_reach} {
+        lappend beyond [list $inst $distance $manhattan]
     }
 }
 lappend lines ""
-lappend lines "[llength $groups] spare groups, [llength $others] other placed cells"
+lappend lines "[llength $groups] spare groups, [llength $others] other placed cells, [llength $macros] macros"
 if {$farthest ne ""} {
     lassign [centre $farthest] x y
-    lappend lines [format "reach %.1f um (limit %.1f um), from %s at %.1f %.1f um" \
+    lappend lines [format "reach %.1f um round the macros (limit %.1f um), from %s at %.1f %.1f um" \
         [um $reach] $spare_reach [plain [$farthest getName]] [um $x] [um $y]]
-    if {[um $reach] > $spare_reach} {
-        miss [format "reach %.1f um is above the limit of %.1f um" [um $reach] $spare_reach]
-    }
+}
+if {$manhattan_farthest ne ""} {
+    lassign [centre $manhattan_farthest] x y
+    lappend lines [format "Manhattan reach %.1f um, from %s at %.1f %.1f um" \
+        [um $manhattan_reach] [plain [$manhattan_farthest getName]] [um $x] [um $y]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
+    lassign $entry inst distance manhattan
+    miss [format "cell %s is %.1f um round the macros from the nearest group (Manhattan %.1f um), above the limit of %.1f um" \
+        [plain [$inst getName]] [um $distance] [um $manhattan] $spare_reach]
+}
+if {[llength $beyond] > 10} {
+    miss "[llength $beyond] cells in all are above the reach limit"
 }
 
 file mkdir [file dirname $report_file]

@@ -10,11 +10,14 @@ CELLS = [
     ("xor", "sg13g2_xor2_1", ["A", "B"]),
     ("aoi", "sg13g2_a21oi_1", ["A1", "A2", "B1"]), ("oai", "sg13g2_o21ai_1", ["A1", "A2", "B1"]),
     ("mux_0", "sg13g2_mux2_1", ["A0", "A1", "S"]), ("mux_1", "sg13g2_mux2_1", ["A0", "A1", "S"]),
-    ("flop_0", "sg13g2_dfrbp_1", ["CLK", "D", "RESET_B"]), ("flop_1", "sg13g2_dfrbp_1", ["CLK", "D", "RESET_B"]),
-    ("buf", "sg13g2_buf_4", ["A"]),
+    ("flop_0", "sg13g2_sdfrbp_1", ["CLK", "D", "RESET_B", "SCD", "SCE"]),
+    ("flop_1", "sg13g2_sdfrbp_1", ["CLK", "D", "RESET_B", "SCD", "SCE"]),
+    ("buf", "sg13g2_buf_4", ["A"]), ("delay", "sg13g2_dlygate4sd3_1", ["A"]),
 ]
 SITE = 480
 ROW = 3780
+ROWS = 100
+SITES = 4375
 
 components = []
 nets = []
@@ -22,31 +25,38 @@ x = 20000
 for group in range(3):
     prefix = f"spare_group\\[{group}\\].u_spare"
     for name, master, inputs in CELLS:
-        # faults of group 1: a scan flop, a clock off the tie, a cell left unplaced, one cell missing
+        # faults of group 1: a plain flop, a clock off the tie, a cell left unplaced, one cell missing
         if group == 1 and name == "buf":
             continue
         if group == 1 and name == "flop_0":
-            master = "sg13g2_sdfrbpq_1"
+            master = "sg13g2_dfrbp_1"
+            inputs = ["CLK", "D", "RESET_B"]
         place = "+ UNPLACED" if group == 1 and name == "mux_1" else f"+ PLACED ( {x} {2 * ROW} ) N"
-        components.append(f"    - {prefix}.u_{name}_tie sg13g2_tielo + PLACED ( {x} {4 * ROW} ) N ;")
-        components.append(f"    - {prefix}.u_{name} {master} {place} ;")
+        components.append(f"    - {prefix}.g_{name}.u_{name}_tie sg13g2_tielo + PLACED ( {x} {4 * ROW} ) N ;")
+        components.append(f"    - {prefix}.g_{name}.u_{name} {master} {place} ;")
         x += 20 * SITE
         tied = [pin for pin in inputs if not (group == 1 and name == "flop_1" and pin == "CLK")]
-        pins = " ".join(f"( {prefix}.u_{name} {pin} )" for pin in tied)
-        nets.append(f"    - {prefix}.{name}_tie ( {prefix}.u_{name}_tie L_LO ) {pins} + USE SIGNAL ;")
-# fault of group 2: one tie drives nine pins
-overloaded = " ".join(f"( u_load_{index} A )" for index in range(9))
-for index in range(9):
+        pins = " ".join(f"( {prefix}.g_{name}.u_{name} {pin} )" for pin in tied)
+        # fault of group 2: the buffer's tie also drives eight other cells
+        if group == 2 and name == "buf":
+            pins += "".join(f" ( u_load_{index} A )" for index in range(8))
+        nets.append(f"    - {prefix}.g_{name}.tie ( {prefix}.g_{name}.u_{name}_tie L_LO ) {pins} + USE SIGNAL ;")
+for index in range(8):
     components.append(f"    - u_load_{index} sg13g2_inv_1 + PLACED ( {x + index * 4 * SITE} {2 * ROW} ) N ;")
-components.append(f"    - spare_group\\[2\\].u_spare.u_extra_tie sg13g2_tielo + PLACED ( {x} {4 * ROW} ) N ;")
-nets.append(f"    - spare_group\\[2\\].u_spare.extra_tie ( spare_group\\[2\\].u_spare.u_extra_tie L_LO ) {overloaded} + USE SIGNAL ;")
+
+# A macro north of group 0, and a cell north of the macro: near group 0 in x
+# and y, far from every group round the macro's east end.
+components.append(f"    - u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 {16 * ROW} ) N ;")
+components.append(f"    - u_behind_macro sg13g2_inv_1 + PLACED ( {40 * SITE} {52 * ROW} ) N ;")
 # a cell far beyond reach
 components.append(f"    - u_far sg13g2_inv_1 + PLACED ( 2000000 {8 * ROW} ) N ;")
-nets.append("    - core_clk ( PIN core_clk ) ( spare_group\\[1\\].u_spare.u_flop_1 CLK ) + USE CLOCK ;")
+nets.append("    - core_clk ( PIN core_clk ) ( spare_group\\[1\\].u_spare.g_flop_1.u_flop_1 CLK ) + USE CLOCK ;")
 
+rows = [f"ROW ROW_{row} CoreSite 0 {row * ROW} {'N' if row % 2 == 0 else 'FS'} DO {SITES} BY 1 STEP {SITE} 0 ;"
+        for row in range(ROWS)]
 lines = [
     "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN xhc_engine ;",
-    "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( 2100000 {16 * ROW} ) ;",
+    "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {SITES * SITE} {ROWS * ROW} ) ;", *rows,
     f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
     "PINS 1 ;", "    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;", "END PINS",
     f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN",

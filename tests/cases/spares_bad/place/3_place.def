@@ -4,166 +4,274 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN xhc_engine ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2100000 60480 ) ;
-COMPONENTS 105 ;
-    - spare_group\[0\].u_spare.u_inv_0_tie sg13g2_tielo + PLACED ( 20000 15120 ) N ;
-    - spare_group\[0\].u_spare.u_inv_0 sg13g2_inv_2 + PLACED ( 20000 7560 ) N ;
-    - spare_group\[0\].u_spare.u_inv_1_tie sg13g2_tielo + PLACED ( 29600 15120 ) N ;
-    - spare_group\[0\].u_spare.u_inv_1 sg13g2_inv_2 + PLACED ( 29600 7560 ) N ;
-    - spare_group\[0\].u_spare.u_nand_0_tie sg13g2_tielo + PLACED ( 39200 15120 ) N ;
-    - spare_group\[0\].u_spare.u_nand_0 sg13g2_nand2_1 + PLACED ( 39200 7560 ) N ;
-    - spare_group\[0\].u_spare.u_nand_1_tie sg13g2_tielo + PLACED ( 48800 15120 ) N ;
-    - spare_group\[0\].u_spare.u_nand_1 sg13g2_nand2_1 + PLACED ( 48800 7560 ) N ;
-    - spare_group\[0\].u_spare.u_nor_0_tie sg13g2_tielo + PLACED ( 58400 15120 ) N ;
-    - spare_group\[0\].u_spare.u_nor_0 sg13g2_nor2_1 + PLACED ( 58400 7560 ) N ;
-    - spare_group\[0\].u_spare.u_nor_1_tie sg13g2_tielo + PLACED ( 68000 15120 ) N ;
-    - spare_group\[0\].u_spare.u_nor_1 sg13g2_nor2_1 + PLACED ( 68000 7560 ) N ;
-    - spare_group\[0\].u_spare.u_and_tie sg13g2_tielo + PLACED ( 77600 15120 ) N ;
-    - spare_group\[0\].u_spare.u_and sg13g2_and2_1 + PLACED ( 77600 7560 ) N ;
-    - spare_group\[0\].u_spare.u_or_tie sg13g2_tielo + PLACED ( 87200 15120 ) N ;
-    - spare_group\[0\].u_spare.u_or sg13g2_or2_1 + PLACED ( 87200 7560 ) N ;
-    - spare_group\[0\].u_spare.u_xor_tie sg13g2_tielo + PLACED ( 96800 15120 ) N ;
-    - spare_group\[0\].u_spare.u_xor sg13g2_xor2_1 + PLACED ( 96800 7560 ) N ;
-    - spare_group\[0\].u_spare.u_aoi_tie sg13g2_tielo + PLACED ( 106400 15120 ) N ;
-    - spare_group\[0\].u_spare.u_aoi sg13g2_a21oi_1 + PLACED ( 106400 7560 ) N ;
-    - spare_group\[0\].u_spare.u_oai_tie sg13g2_tielo + PLACED ( 116000 15120 ) N ;
-    - spare_group\[0\].u_spare.u_oai sg13g2_o21ai_1 + PLACED ( 116000 7560 ) N ;
-    - spare_group\[0\].u_spare.u_mux_0_tie sg13g2_tielo + PLACED ( 125600 15120 ) N ;
-    - spare_group\[0\].u_spare.u_mux_0 sg13g2_mux2_1 + PLACED ( 125600 7560 ) N ;
-    - spare_group\[0\].u_spare.u_mux_1_tie sg13g2_tielo + PLACED ( 135200 15120 ) N ;
-    - spare_group\[0\].u_spare.u_mux_1 sg13g2_mux2_1 + PLACED ( 135200 7560 ) N ;
-    - spare_group\[0\].u_spare.u_flop_0_tie sg13g2_tielo + PLACED ( 144800 15120 ) N ;
-    - spare_group\[0\].u_spare.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 144800 7560 ) N ;
-    - spare_group\[0\].u_spare.u_flop_1_tie sg13g2_tielo + PLACED ( 154400 15120 ) N ;
-    - spare_group\[0\].u_spare.u_flop_1 sg13g2_dfrbp_1 + PLACED ( 154400 7560 ) N ;
-    - spare_group\[0\].u_spare.u_buf_tie sg13g2_tielo + PLACED ( 164000 15120 ) N ;
-    - spare_group\[0\].u_spare.u_buf sg13g2_buf_4 + PLACED ( 164000 7560 ) N ;
-    - spare_group\[1\].u_spare.u_inv_0_tie sg13g2_tielo + PLACED ( 173600 15120 ) N ;
-    - spare_group\[1\].u_spare.u_inv_0 sg13g2_inv_2 + PLACED ( 173600 7560 ) N ;
-    - spare_group\[1\].u_spare.u_inv_1_tie sg13g2_tielo + PLACED ( 183200 15120 ) N ;
-    - spare_group\[1\].u_spare.u_inv_1 sg13g2_inv_2 + PLACED ( 183200 7560 ) N ;
-    - spare_group\[1\].u_spare.u_nand_0_tie sg13g2_tielo + PLACED ( 192800 15120 ) N ;
-    - spare_group\[1\].u_spare.u_nand_0 sg13g2_nand2_1 + PLACED ( 192800 7560 ) N ;
-    - spare_group\[1\].u_spare.u_nand_1_tie sg13g2_tielo + PLACED ( 202400 15120 ) N ;
-    - spare_group\[1\].u_spare.u_nand_1 sg13g2_nand2_1 + PLACED ( 202400 7560 ) N ;
-    - spare_group\[1\].u_spare.u_nor_0_tie sg13g2_tielo + PLACED ( 212000 15120 ) N ;
-    - spare_group\[1\].u_spare.u_nor_0 sg13g2_nor2_1 + PLACED ( 212000 7560 ) N ;
-    - spare_group\[1\].u_spare.u_nor_1_tie sg13g2_tielo + PLACED ( 221600 15120 ) N ;
-    - spare_group\[1\].u_spare.u_nor_1 sg13g2_nor2_1 + PLACED ( 221600 7560 ) N ;
-    - spare_group\[1\].u_spare.u_and_tie sg13g2_tielo + PLACED ( 231200 15120 ) N ;
-    - spare_group\[1\].u_spare.u_and sg13g2_and2_1 + PLACED ( 231200 7560 ) N ;
-    - spare_group\[1\].u_spare.u_or_tie sg13g2_tielo + PLACED ( 240800 15120 ) N ;
-    - spare_group\[1\].u_spare.u_or sg13g2_or2_1 + PLACED ( 240800 7560 ) N ;
-    - spare_group\[1\].u_spare.u_xor_tie sg13g2_tielo + PLACED ( 250400 15120 ) N ;
-    - spare_group\[1\].u_spare.u_xor sg13g2_xor2_1 + PLACED ( 250400 7560 ) N ;
-    - spare_group\[1\].u_spare.u_aoi_tie sg13g2_tielo + PLACED ( 260000 15120 ) N ;
-    - spare_group\[1\].u_spare.u_aoi sg13g2_a21oi_1 + PLACED ( 260000 7560 ) N ;
-    - spare_group\[1\].u_spare.u_oai_tie sg13g2_tielo + PLACED ( 269600 15120 ) N ;
-    - spare_group\[1\].u_spare.u_oai sg13g2_o21ai_1 + PLACED ( 269600 7560 ) N ;
-    - spare_group\[1\].u_spare.u_mux_0_tie sg13g2_tielo + PLACED ( 279200 15120 ) N ;
-    - spare_group\[1\].u_spare.u_mux_0 sg13g2_mux2_1 + PLACED ( 279200 7560 ) N ;
-    - spare_group\[1\].u_spare.u_mux_1_tie sg13g2_tielo + PLACED ( 288800 15120 ) N ;
-    - spare_group\[1\].u_spare.u_mux_1 sg13g2_mux2_1 + UNPLACED ;
-    - spare_group\[1\].u_spare.u_flop_0_tie sg13g2_tielo + PLACED ( 298400 15120 ) N ;
-    - spare_group\[1\].u_spare.u_flop_0 sg13g2_sdfrbpq_1 + PLACED ( 298400 7560 ) N ;
-    - spare_group\[1\].u_spare.u_flop_1_tie sg13g2_tielo + PLACED ( 308000 15120 ) N ;
-    - spare_group\[1\].u_spare.u_flop_1 sg13g2_dfrbp_1 + PLACED ( 308000 7560 ) N ;
-    - spare_group\[2\].u_spare.u_inv_0_tie sg13g2_tielo + PLACED ( 317600 15120 ) N ;
-    - spare_group\[2\].u_spare.u_inv_0 sg13g2_inv_2 + PLACED ( 317600 7560 ) N ;
-    - spare_group\[2\].u_spare.u_inv_1_tie sg13g2_tielo + PLACED ( 327200 15120 ) N ;
-    - spare_group\[2\].u_spare.u_inv_1 sg13g2_inv_2 + PLACED ( 327200 7560 ) N ;
-    - spare_group\[2\].u_spare.u_nand_0_tie sg13g2_tielo + PLACED ( 336800 15120 ) N ;
-    - spare_group\[2\].u_spare.u_nand_0 sg13g2_nand2_1 + PLACED ( 336800 7560 ) N ;
-    - spare_group\[2\].u_spare.u_nand_1_tie sg13g2_tielo + PLACED ( 346400 15120 ) N ;
-    - spare_group\[2\].u_spare.u_nand_1 sg13g2_nand2_1 + PLACED ( 346400 7560 ) N ;
-    - spare_group\[2\].u_spare.u_nor_0_tie sg13g2_tielo + PLACED ( 356000 15120 ) N ;
-    - spare_group\[2\].u_spare.u_nor_0 sg13g2_nor2_1 + PLACED ( 356000 7560 ) N ;
-    - spare_group\[2\].u_spare.u_nor_1_tie sg13g2_tielo + PLACED ( 365600 15120 ) N ;
-    - spare_group\[2\].u_spare.u_nor_1 sg13g2_nor2_1 + PLACED ( 365600 7560 ) N ;
-    - spare_group\[2\].u_spare.u_and_tie sg13g2_tielo + PLACED ( 375200 15120 ) N ;
-    - spare_group\[2\].u_spare.u_and sg13g2_and2_1 + PLACED ( 375200 7560 ) N ;
-    - spare_group\[2\].u_spare.u_or_tie sg13g2_tielo + PLACED ( 384800 15120 ) N ;
-    - spare_group\[2\].u_spare.u_or sg13g2_or2_1 + PLACED ( 384800 7560 ) N ;
-    - spare_group\[2\].u_spare.u_xor_tie sg13g2_tielo + PLACED ( 394400 15120 ) N ;
-    - spare_group\[2\].u_spare.u_xor sg13g2_xor2_1 + PLACED ( 394400 7560 ) N ;
-    - spare_group\[2\].u_spare.u_aoi_tie sg13g2_tielo + PLACED ( 404000 15120 ) N ;
-    - spare_group\[2\].u_spare.u_aoi sg13g2_a21oi_1 + PLACED ( 404000 7560 ) N ;
-    - spare_group\[2\].u_spare.u_oai_tie sg13g2_tielo + PLACED ( 413600 15120 ) N ;
-    - spare_group\[2\].u_spare.u_oai sg13g2_o21ai_1 + PLACED ( 413600 7560 ) N ;
-    - spare_group\[2\].u_spare.u_mux_0_tie sg13g2_tielo + PLACED ( 423200 15120 ) N ;
-    - spare_group\[2\].u_spare.u_mux_0 sg13g2_mux2_1 + PLACED ( 423200 7560 ) N ;
-    - spare_group\[2\].u_spare.u_mux_1_tie sg13g2_tielo + PLACED ( 432800 15120 ) N ;
-    - spare_group\[2\].u_spare.u_mux_1 sg13g2_mux2_1 + PLACED ( 432800 7560 ) N ;
-    - spare_group\[2\].u_spare.u_flop_0_tie sg13g2_tielo + PLACED ( 442400 15120 ) N ;
-    - spare_group\[2\].u_spare.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 442400 7560 ) N ;
-    - spare_group\[2\].u_spare.u_flop_1_tie sg13g2_tielo + PLACED ( 452000 15120 ) N ;
-    - spare_group\[2\].u_spare.u_flop_1 sg13g2_dfrbp_1 + PLACED ( 452000 7560 ) N ;
-    - spare_group\[2\].u_spare.u_buf_tie sg13g2_tielo + PLACED ( 461600 15120 ) N ;
-    - spare_group\[2\].u_spare.u_buf sg13g2_buf_4 + PLACED ( 461600 7560 ) N ;
-    - u_load_0 sg13g2_inv_1 + PLACED ( 471200 7560 ) N ;
-    - u_load_1 sg13g2_inv_1 + PLACED ( 473120 7560 ) N ;
-    - u_load_2 sg13g2_inv_1 + PLACED ( 475040 7560 ) N ;
-    - u_load_3 sg13g2_inv_1 + PLACED ( 476960 7560 ) N ;
-    - u_load_4 sg13g2_inv_1 + PLACED ( 478880 7560 ) N ;
-    - u_load_5 sg13g2_inv_1 + PLACED ( 480800 7560 ) N ;
-    - u_load_6 sg13g2_inv_1 + PLACED ( 482720 7560 ) N ;
-    - u_load_7 sg13g2_inv_1 + PLACED ( 484640 7560 ) N ;
-    - u_load_8 sg13g2_inv_1 + PLACED ( 486560 7560 ) N ;
-    - spare_group\[2\].u_spare.u_extra_tie sg13g2_tielo + PLACED ( 471200 15120 ) N ;
+DIEAREA ( 0 0 ) ( 2100000 378000 ) ;
+ROW ROW_0 CoreSite 0 0 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 0 3780 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 0 7560 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 0 11340 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_4 CoreSite 0 15120 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_5 CoreSite 0 18900 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_6 CoreSite 0 22680 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_7 CoreSite 0 26460 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_8 CoreSite 0 30240 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_9 CoreSite 0 34020 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_10 CoreSite 0 37800 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_11 CoreSite 0 41580 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_12 CoreSite 0 45360 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_13 CoreSite 0 49140 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_14 CoreSite 0 52920 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_15 CoreSite 0 56700 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_16 CoreSite 0 60480 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_17 CoreSite 0 64260 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_18 CoreSite 0 68040 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_19 CoreSite 0 71820 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_20 CoreSite 0 75600 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_21 CoreSite 0 79380 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_22 CoreSite 0 83160 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_23 CoreSite 0 86940 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_24 CoreSite 0 90720 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_25 CoreSite 0 94500 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_26 CoreSite 0 98280 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_27 CoreSite 0 102060 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_28 CoreSite 0 105840 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_29 CoreSite 0 109620 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_30 CoreSite 0 113400 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_31 CoreSite 0 117180 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_32 CoreSite 0 120960 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_33 CoreSite 0 124740 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_34 CoreSite 0 128520 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_35 CoreSite 0 132300 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_36 CoreSite 0 136080 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_37 CoreSite 0 139860 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_38 CoreSite 0 143640 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_39 CoreSite 0 147420 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_40 CoreSite 0 151200 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_41 CoreSite 0 154980 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_42 CoreSite 0 158760 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_43 CoreSite 0 162540 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_44 CoreSite 0 166320 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_45 CoreSite 0 170100 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_46 CoreSite 0 173880 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_47 CoreSite 0 177660 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_48 CoreSite 0 181440 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_49 CoreSite 0 185220 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_50 CoreSite 0 189000 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_51 CoreSite 0 192780 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_52 CoreSite 0 196560 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_53 CoreSite 0 200340 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_54 CoreSite 0 204120 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_55 CoreSite 0 207900 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_56 CoreSite 0 211680 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_57 CoreSite 0 215460 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_58 CoreSite 0 219240 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_59 CoreSite 0 223020 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_60 CoreSite 0 226800 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_61 CoreSite 0 230580 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_62 CoreSite 0 234360 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_63 CoreSite 0 238140 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_64 CoreSite 0 241920 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_65 CoreSite 0 245700 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_66 CoreSite 0 249480 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_67 CoreSite 0 253260 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_68 CoreSite 0 257040 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_69 CoreSite 0 260820 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_70 CoreSite 0 264600 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_71 CoreSite 0 268380 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_72 CoreSite 0 272160 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_73 CoreSite 0 275940 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_74 CoreSite 0 279720 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_75 CoreSite 0 283500 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_76 CoreSite 0 287280 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_77 CoreSite 0 291060 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_78 CoreSite 0 294840 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_79 CoreSite 0 298620 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_80 CoreSite 0 302400 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_81 CoreSite 0 306180 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_82 CoreSite 0 309960 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_83 CoreSite 0 313740 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_84 CoreSite 0 317520 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_85 CoreSite 0 321300 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_86 CoreSite 0 325080 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_87 CoreSite 0 328860 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_88 CoreSite 0 332640 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_89 CoreSite 0 336420 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_90 CoreSite 0 340200 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_91 CoreSite 0 343980 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_92 CoreSite 0 347760 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_93 CoreSite 0 351540 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_94 CoreSite 0 355320 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_95 CoreSite 0 359100 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_96 CoreSite 0 362880 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_97 CoreSite 0 366660 FS DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_98 CoreSite 0 370440 N DO 4375 BY 1 STEP 480 0 ;
+ROW ROW_99 CoreSite 0 374220 FS DO 4375 BY 1 STEP 480 0 ;
+COMPONENTS 111 ;
+    - spare_group\[0\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 20000 15120 ) N ;
+    - spare_group\[0\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 20000 7560 ) N ;
+    - spare_group\[0\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 29600 15120 ) N ;
+    - spare_group\[0\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 29600 7560 ) N ;
+    - spare_group\[0\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 39200 15120 ) N ;
+    - spare_group\[0\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 39200 7560 ) N ;
+    - spare_group\[0\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 48800 15120 ) N ;
+    - spare_group\[0\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 48800 7560 ) N ;
+    - spare_group\[0\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 58400 15120 ) N ;
+    - spare_group\[0\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 58400 7560 ) N ;
+    - spare_group\[0\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 68000 15120 ) N ;
+    - spare_group\[0\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 68000 7560 ) N ;
+    - spare_group\[0\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 77600 15120 ) N ;
+    - spare_group\[0\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 77600 7560 ) N ;
+    - spare_group\[0\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 87200 15120 ) N ;
+    - spare_group\[0\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 87200 7560 ) N ;
+    - spare_group\[0\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 96800 15120 ) N ;
+    - spare_group\[0\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 96800 7560 ) N ;
+    - spare_group\[0\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 106400 15120 ) N ;
+    - spare_group\[0\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 106400 7560 ) N ;
+    - spare_group\[0\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 116000 15120 ) N ;
+    - spare_group\[0\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 116000 7560 ) N ;
+    - spare_group\[0\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 125600 15120 ) N ;
+    - spare_group\[0\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 125600 7560 ) N ;
+    - spare_group\[0\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 135200 15120 ) N ;
+    - spare_group\[0\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 135200 7560 ) N ;
+    - spare_group\[0\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 144800 15120 ) N ;
+    - spare_group\[0\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 144800 7560 ) N ;
+    - spare_group\[0\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 154400 15120 ) N ;
+    - spare_group\[0\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 154400 7560 ) N ;
+    - spare_group\[0\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 164000 15120 ) N ;
+    - spare_group\[0\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 164000 7560 ) N ;
+    - spare_group\[0\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 173600 15120 ) N ;
+    - spare_group\[0\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 173600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 183200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 183200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 192800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 192800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 202400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 202400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 212000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 212000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 221600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 221600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 231200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 231200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 240800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 240800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 250400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 250400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 260000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 260000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 269600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 269600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 279200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 279200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 288800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 288800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 298400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + UNPLACED ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 308000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 308000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 317600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 317600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 327200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 327200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 336800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 336800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 346400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 346400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 356000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 356000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 365600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 365600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 375200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 375200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 384800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 384800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 394400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 394400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 404000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 404000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 413600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 413600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 423200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 423200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 432800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 432800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 442400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 442400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 452000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 452000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 461600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 461600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 471200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 471200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 480800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 480800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 490400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 490400 7560 ) N ;
+    - u_load_0 sg13g2_inv_1 + PLACED ( 500000 7560 ) N ;
+    - u_load_1 sg13g2_inv_1 + PLACED ( 501920 7560 ) N ;
+    - u_load_2 sg13g2_inv_1 + PLACED ( 503840 7560 ) N ;
+    - u_load_3 sg13g2_inv_1 + PLACED ( 505760 7560 ) N ;
+    - u_load_4 sg13g2_inv_1 + PLACED ( 507680 7560 ) N ;
+    - u_load_5 sg13g2_inv_1 + PLACED ( 509600 7560 ) N ;
+    - u_load_6 sg13g2_inv_1 + PLACED ( 511520 7560 ) N ;
+    - u_load_7 sg13g2_inv_1 + PLACED ( 513440 7560 ) N ;
+    - u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 60480 ) N ;
+    - u_behind_macro sg13g2_inv_1 + PLACED ( 19200 196560 ) N ;
     - u_far sg13g2_inv_1 + PLACED ( 2000000 30240 ) N ;
 END COMPONENTS
 PINS 1 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;
 END PINS
-NETS 49 ;
-    - spare_group\[0\].u_spare.inv_0_tie ( spare_group\[0\].u_spare.u_inv_0_tie L_LO ) ( spare_group\[0\].u_spare.u_inv_0 A ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.inv_1_tie ( spare_group\[0\].u_spare.u_inv_1_tie L_LO ) ( spare_group\[0\].u_spare.u_inv_1 A ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.nand_0_tie ( spare_group\[0\].u_spare.u_nand_0_tie L_LO ) ( spare_group\[0\].u_spare.u_nand_0 A ) ( spare_group\[0\].u_spare.u_nand_0 B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.nand_1_tie ( spare_group\[0\].u_spare.u_nand_1_tie L_LO ) ( spare_group\[0\].u_spare.u_nand_1 A ) ( spare_group\[0\].u_spare.u_nand_1 B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.nor_0_tie ( spare_group\[0\].u_spare.u_nor_0_tie L_LO ) ( spare_group\[0\].u_spare.u_nor_0 A ) ( spare_group\[0\].u_spare.u_nor_0 B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.nor_1_tie ( spare_group\[0\].u_spare.u_nor_1_tie L_LO ) ( spare_group\[0\].u_spare.u_nor_1 A ) ( spare_group\[0\].u_spare.u_nor_1 B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.and_tie ( spare_group\[0\].u_spare.u_and_tie L_LO ) ( spare_group\[0\].u_spare.u_and A ) ( spare_group\[0\].u_spare.u_and B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.or_tie ( spare_group\[0\].u_spare.u_or_tie L_LO ) ( spare_group\[0\].u_spare.u_or A ) ( spare_group\[0\].u_spare.u_or B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.xor_tie ( spare_group\[0\].u_spare.u_xor_tie L_LO ) ( spare_group\[0\].u_spare.u_xor A ) ( spare_group\[0\].u_spare.u_xor B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.aoi_tie ( spare_group\[0\].u_spare.u_aoi_tie L_LO ) ( spare_group\[0\].u_spare.u_aoi A1 ) ( spare_group\[0\].u_spare.u_aoi A2 ) ( spare_group\[0\].u_spare.u_aoi B1 ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.oai_tie ( spare_group\[0\].u_spare.u_oai_tie L_LO ) ( spare_group\[0\].u_spare.u_oai A1 ) ( spare_group\[0\].u_spare.u_oai A2 ) ( spare_group\[0\].u_spare.u_oai B1 ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.mux_0_tie ( spare_group\[0\].u_spare.u_mux_0_tie L_LO ) ( spare_group\[0\].u_spare.u_mux_0 A0 ) ( spare_group\[0\].u_spare.u_mux_0 A1 ) ( spare_group\[0\].u_spare.u_mux_0 S ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.mux_1_tie ( spare_group\[0\].u_spare.u_mux_1_tie L_LO ) ( spare_group\[0\].u_spare.u_mux_1 A0 ) ( spare_group\[0\].u_spare.u_mux_1 A1 ) ( spare_group\[0\].u_spare.u_mux_1 S ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.flop_0_tie ( spare_group\[0\].u_spare.u_flop_0_tie L_LO ) ( spare_group\[0\].u_spare.u_flop_0 CLK ) ( spare_group\[0\].u_spare.u_flop_0 D ) ( spare_group\[0\].u_spare.u_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.flop_1_tie ( spare_group\[0\].u_spare.u_flop_1_tie L_LO ) ( spare_group\[0\].u_spare.u_flop_1 CLK ) ( spare_group\[0\].u_spare.u_flop_1 D ) ( spare_group\[0\].u_spare.u_flop_1 RESET_B ) + USE SIGNAL ;
-    - spare_group\[0\].u_spare.buf_tie ( spare_group\[0\].u_spare.u_buf_tie L_LO ) ( spare_group\[0\].u_spare.u_buf A ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.inv_0_tie ( spare_group\[1\].u_spare.u_inv_0_tie L_LO ) ( spare_group\[1\].u_spare.u_inv_0 A ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.inv_1_tie ( spare_group\[1\].u_spare.u_inv_1_tie L_LO ) ( spare_group\[1\].u_spare.u_inv_1 A ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.nand_0_tie ( spare_group\[1\].u_spare.u_nand_0_tie L_LO ) ( spare_group\[1\].u_spare.u_nand_0 A ) ( spare_group\[1\].u_spare.u_nand_0 B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.nand_1_tie ( spare_group\[1\].u_spare.u_nand_1_tie L_LO ) ( spare_group\[1\].u_spare.u_nand_1 A ) ( spare_group\[1\].u_spare.u_nand_1 B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.nor_0_tie ( spare_group\[1\].u_spare.u_nor_0_tie L_LO ) ( spare_group\[1\].u_spare.u_nor_0 A ) ( spare_group\[1\].u_spare.u_nor_0 B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.nor_1_tie ( spare_group\[1\].u_spare.u_nor_1_tie L_LO ) ( spare_group\[1\].u_spare.u_nor_1 A ) ( spare_group\[1\].u_spare.u_nor_1 B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.and_tie ( spare_group\[1\].u_spare.u_and_tie L_LO ) ( spare_group\[1\].u_spare.u_and A ) ( spare_group\[1\].u_spare.u_and B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.or_tie ( spare_group\[1\].u_spare.u_or_tie L_LO ) ( spare_group\[1\].u_spare.u_or A ) ( spare_group\[1\].u_spare.u_or B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.xor_tie ( spare_group\[1\].u_spare.u_xor_tie L_LO ) ( spare_group\[1\].u_spare.u_xor A ) ( spare_group\[1\].u_spare.u_xor B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.aoi_tie ( spare_group\[1\].u_spare.u_aoi_tie L_LO ) ( spare_group\[1\].u_spare.u_aoi A1 ) ( spare_group\[1\].u_spare.u_aoi A2 ) ( spare_group\[1\].u_spare.u_aoi B1 ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.oai_tie ( spare_group\[1\].u_spare.u_oai_tie L_LO ) ( spare_group\[1\].u_spare.u_oai A1 ) ( spare_group\[1\].u_spare.u_oai A2 ) ( spare_group\[1\].u_spare.u_oai B1 ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.mux_0_tie ( spare_group\[1\].u_spare.u_mux_0_tie L_LO ) ( spare_group\[1\].u_spare.u_mux_0 A0 ) ( spare_group\[1\].u_spare.u_mux_0 A1 ) ( spare_group\[1\].u_spare.u_mux_0 S ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.mux_1_tie ( spare_group\[1\].u_spare.u_mux_1_tie L_LO ) ( spare_group\[1\].u_spare.u_mux_1 A0 ) ( spare_group\[1\].u_spare.u_mux_1 A1 ) ( spare_group\[1\].u_spare.u_mux_1 S ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.flop_0_tie ( spare_group\[1\].u_spare.u_flop_0_tie L_LO ) ( spare_group\[1\].u_spare.u_flop_0 CLK ) ( spare_group\[1\].u_spare.u_flop_0 D ) ( spare_group\[1\].u_spare.u_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_group\[1\].u_spare.flop_1_tie ( spare_group\[1\].u_spare.u_flop_1_tie L_LO ) ( spare_group\[1\].u_spare.u_flop_1 D ) ( spare_group\[1\].u_spare.u_flop_1 RESET_B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.inv_0_tie ( spare_group\[2\].u_spare.u_inv_0_tie L_LO ) ( spare_group\[2\].u_spare.u_inv_0 A ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.inv_1_tie ( spare_group\[2\].u_spare.u_inv_1_tie L_LO ) ( spare_group\[2\].u_spare.u_inv_1 A ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.nand_0_tie ( spare_group\[2\].u_spare.u_nand_0_tie L_LO ) ( spare_group\[2\].u_spare.u_nand_0 A ) ( spare_group\[2\].u_spare.u_nand_0 B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.nand_1_tie ( spare_group\[2\].u_spare.u_nand_1_tie L_LO ) ( spare_group\[2\].u_spare.u_nand_1 A ) ( spare_group\[2\].u_spare.u_nand_1 B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.nor_0_tie ( spare_group\[2\].u_spare.u_nor_0_tie L_LO ) ( spare_group\[2\].u_spare.u_nor_0 A ) ( spare_group\[2\].u_spare.u_nor_0 B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.nor_1_tie ( spare_group\[2\].u_spare.u_nor_1_tie L_LO ) ( spare_group\[2\].u_spare.u_nor_1 A ) ( spare_group\[2\].u_spare.u_nor_1 B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.and_tie ( spare_group\[2\].u_spare.u_and_tie L_LO ) ( spare_group\[2\].u_spare.u_and A ) ( spare_group\[2\].u_spare.u_and B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.or_tie ( spare_group\[2\].u_spare.u_or_tie L_LO ) ( spare_group\[2\].u_spare.u_or A ) ( spare_group\[2\].u_spare.u_or B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.xor_tie ( spare_group\[2\].u_spare.u_xor_tie L_LO ) ( spare_group\[2\].u_spare.u_xor A ) ( spare_group\[2\].u_spare.u_xor B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.aoi_tie ( spare_group\[2\].u_spare.u_aoi_tie L_LO ) ( spare_group\[2\].u_spare.u_aoi A1 ) ( spare_group\[2\].u_spare.u_aoi A2 ) ( spare_group\[2\].u_spare.u_aoi B1 ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.oai_tie ( spare_group\[2\].u_spare.u_oai_tie L_LO ) ( spare_group\[2\].u_spare.u_oai A1 ) ( spare_group\[2\].u_spare.u_oai A2 ) ( spare_group\[2\].u_spare.u_oai B1 ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.mux_0_tie ( spare_group\[2\].u_spare.u_mux_0_tie L_LO ) ( spare_group\[2\].u_spare.u_mux_0 A0 ) ( spare_group\[2\].u_spare.u_mux_0 A1 ) ( spare_group\[2\].u_spare.u_mux_0 S ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.mux_1_tie ( spare_group\[2\].u_spare.u_mux_1_tie L_LO ) ( spare_group\[2\].u_spare.u_mux_1 A0 ) ( spare_group\[2\].u_spare.u_mux_1 A1 ) ( spare_group\[2\].u_spare.u_mux_1 S ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.flop_0_tie ( spare_group\[2\].u_spare.u_flop_0_tie L_LO ) ( spare_group\[2\].u_spare.u_flop_0 CLK ) ( spare_group\[2\].u_spare.u_flop_0 D ) ( spare_group\[2\].u_spare.u_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.flop_1_tie ( spare_group\[2\].u_spare.u_flop_1_tie L_LO ) ( spare_group\[2\].u_spare.u_flop_1 CLK ) ( spare_group\[2\].u_spare.u_flop_1 D ) ( spare_group\[2\].u_spare.u_flop_1 RESET_B ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.buf_tie ( spare_group\[2\].u_spare.u_buf_tie L_LO ) ( spare_group\[2\].u_spare.u_buf A ) + USE SIGNAL ;
-    - spare_group\[2\].u_spare.extra_tie ( spare_group\[2\].u_spare.u_extra_tie L_LO ) ( u_load_0 A ) ( u_load_1 A ) ( u_load_2 A ) ( u_load_3 A ) ( u_load_4 A ) ( u_load_5 A ) ( u_load_6 A ) ( u_load_7 A ) ( u_load_8 A ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( spare_group\[1\].u_spare.u_flop_1 CLK ) + USE CLOCK ;
+NETS 51 ;
+    - spare_group\[0\].u_spare.g_inv_0.tie ( spare_group\[0\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[0\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_inv_1.tie ( spare_group\[0\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[0\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_nand_0.tie ( spare_group\[0\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[0\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[0\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_nand_1.tie ( spare_group\[0\].u_spare.g_nand_1.u_nand_1_tie L_LO ) ( spare_group\[0\].u_spare.g_nand_1.u_nand_1 A ) ( spare_group\[0\].u_spare.g_nand_1.u_nand_1 B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_nor_0.tie ( spare_group\[0\].u_spare.g_nor_0.u_nor_0_tie L_LO ) ( spare_group\[0\].u_spare.g_nor_0.u_nor_0 A ) ( spare_group\[0\].u_spare.g_nor_0.u_nor_0 B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_nor_1.tie ( spare_group\[0\].u_spare.g_nor_1.u_nor_1_tie L_LO ) ( spare_group\[0\].u_spare.g_nor_1.u_nor_1 A ) ( spare_group\[0\].u_spare.g_nor_1.u_nor_1 B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_and.tie ( spare_group\[0\].u_spare.g_and.u_and_tie L_LO ) ( spare_group\[0\].u_spare.g_and.u_and A ) ( spare_group\[0\].u_spare.g_and.u_and B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_or.tie ( spare_group\[0\].u_spare.g_or.u_or_tie L_LO ) ( spare_group\[0\].u_spare.g_or.u_or A ) ( spare_group\[0\].u_spare.g_or.u_or B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_xor.tie ( spare_group\[0\].u_spare.g_xor.u_xor_tie L_LO ) ( spare_group\[0\].u_spare.g_xor.u_xor A ) ( spare_group\[0\].u_spare.g_xor.u_xor B ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_aoi.tie ( spare_group\[0\].u_spare.g_aoi.u_aoi_tie L_LO ) ( spare_group\[0\].u_spare.g_aoi.u_aoi A1 ) ( spare_group\[0\].u_spare.g_aoi.u_aoi A2 ) ( spare_group\[0\].u_spare.g_aoi.u_aoi B1 ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_oai.tie ( spare_group\[0\].u_spare.g_oai.u_oai_tie L_LO ) ( spare_group\[0\].u_spare.g_oai.u_oai A1 ) ( spare_group\[0\].u_spare.g_oai.u_oai A2 ) ( spare_group\[0\].u_spare.g_oai.u_oai B1 ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_mux_0.tie ( spare_group\[0\].u_spare.g_mux_0.u_mux_0_tie L_LO ) ( spare_group\[0\].u_spare.g_mux_0.u_mux_0 A0 ) ( spare_group\[0\].u_spare.g_mux_0.u_mux_0 A1 ) ( spare_group\[0\].u_spare.g_mux_0.u_mux_0 S ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_mux_1.tie ( spare_group\[0\].u_spare.g_mux_1.u_mux_1_tie L_LO ) ( spare_group\[0\].u_spare.g_mux_1.u_mux_1 A0 ) ( spare_group\[0\].u_spare.g_mux_1.u_mux_1 A1 ) ( spare_group\[0\].u_spare.g_mux_1.u_mux_1 S ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_flop_0.tie ( spare_group\[0\].u_spare.g_flop_0.u_flop_0_tie L_LO ) ( spare_group\[0\].u_spare.g_flop_0.u_flop_0 CLK ) ( spare_group\[0\].u_spare.g_flop_0.u_flop_0 D ) ( spare_group\[0\].u_spare.g_flop_0.u_flop_0 RESET_B ) ( spare_group\[0\].u_spare.g_flop_0.u_flop_0 SCD ) ( spare_group\[0\].u_spare.g_flop_0.u_flop_0 SCE ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_flop_1.tie ( spare_group\[0\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 CLK ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_buf.tie ( spare_group\[0\].u_spare.g_buf.u_buf_tie L_LO ) ( spare_group\[0\].u_spare.g_buf.u_buf A ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_delay.tie ( spare_group\[0\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[0\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_inv_0.tie ( spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[1\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_inv_1.tie ( spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[1\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_nand_0.tie ( spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[1\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[1\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_nand_1.tie ( spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie L_LO ) ( spare_group\[1\].u_spare.g_nand_1.u_nand_1 A ) ( spare_group\[1\].u_spare.g_nand_1.u_nand_1 B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_nor_0.tie ( spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie L_LO ) ( spare_group\[1\].u_spare.g_nor_0.u_nor_0 A ) ( spare_group\[1\].u_spare.g_nor_0.u_nor_0 B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_nor_1.tie ( spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie L_LO ) ( spare_group\[1\].u_spare.g_nor_1.u_nor_1 A ) ( spare_group\[1\].u_spare.g_nor_1.u_nor_1 B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_and.tie ( spare_group\[1\].u_spare.g_and.u_and_tie L_LO ) ( spare_group\[1\].u_spare.g_and.u_and A ) ( spare_group\[1\].u_spare.g_and.u_and B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_or.tie ( spare_group\[1\].u_spare.g_or.u_or_tie L_LO ) ( spare_group\[1\].u_spare.g_or.u_or A ) ( spare_group\[1\].u_spare.g_or.u_or B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_xor.tie ( spare_group\[1\].u_spare.g_xor.u_xor_tie L_LO ) ( spare_group\[1\].u_spare.g_xor.u_xor A ) ( spare_group\[1\].u_spare.g_xor.u_xor B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_aoi.tie ( spare_group\[1\].u_spare.g_aoi.u_aoi_tie L_LO ) ( spare_group\[1\].u_spare.g_aoi.u_aoi A1 ) ( spare_group\[1\].u_spare.g_aoi.u_aoi A2 ) ( spare_group\[1\].u_spare.g_aoi.u_aoi B1 ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_oai.tie ( spare_group\[1\].u_spare.g_oai.u_oai_tie L_LO ) ( spare_group\[1\].u_spare.g_oai.u_oai A1 ) ( spare_group\[1\].u_spare.g_oai.u_oai A2 ) ( spare_group\[1\].u_spare.g_oai.u_oai B1 ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_mux_0.tie ( spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie L_LO ) ( spare_group\[1\].u_spare.g_mux_0.u_mux_0 A0 ) ( spare_group\[1\].u_spare.g_mux_0.u_mux_0 A1 ) ( spare_group\[1\].u_spare.g_mux_0.u_mux_0 S ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_mux_1.tie ( spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie L_LO ) ( spare_group\[1\].u_spare.g_mux_1.u_mux_1 A0 ) ( spare_group\[1\].u_spare.g_mux_1.u_mux_1 A1 ) ( spare_group\[1\].u_spare.g_mux_1.u_mux_1 S ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_flop_0.tie ( spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie L_LO ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 CLK ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 D ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 RESET_B ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_flop_1.tie ( spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_delay.tie ( spare_group\[1\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[1\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_inv_0.tie ( spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[2\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_inv_1.tie ( spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[2\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_nand_0.tie ( spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[2\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[2\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_nand_1.tie ( spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie L_LO ) ( spare_group\[2\].u_spare.g_nand_1.u_nand_1 A ) ( spare_group\[2\].u_spare.g_nand_1.u_nand_1 B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_nor_0.tie ( spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie L_LO ) ( spare_group\[2\].u_spare.g_nor_0.u_nor_0 A ) ( spare_group\[2\].u_spare.g_nor_0.u_nor_0 B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_nor_1.tie ( spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie L_LO ) ( spare_group\[2\].u_spare.g_nor_1.u_nor_1 A ) ( spare_group\[2\].u_spare.g_nor_1.u_nor_1 B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_and.tie ( spare_group\[2\].u_spare.g_and.u_and_tie L_LO ) ( spare_group\[2\].u_spare.g_and.u_and A ) ( spare_group\[2\].u_spare.g_and.u_and B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_or.tie ( spare_group\[2\].u_spare.g_or.u_or_tie L_LO ) ( spare_group\[2\].u_spare.g_or.u_or A ) ( spare_group\[2\].u_spare.g_or.u_or B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_xor.tie ( spare_group\[2\].u_spare.g_xor.u_xor_tie L_LO ) ( spare_group\[2\].u_spare.g_xor.u_xor A ) ( spare_group\[2\].u_spare.g_xor.u_xor B ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_aoi.tie ( spare_group\[2\].u_spare.g_aoi.u_aoi_tie L_LO ) ( spare_group\[2\].u_spare.g_aoi.u_aoi A1 ) ( spare_group\[2\].u_spare.g_aoi.u_aoi A2 ) ( spare_group\[2\].u_spare.g_aoi.u_aoi B1 ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_oai.tie ( spare_group\[2\].u_spare.g_oai.u_oai_tie L_LO ) ( spare_group\[2\].u_spare.g_oai.u_oai A1 ) ( spare_group\[2\].u_spare.g_oai.u_oai A2 ) ( spare_group\[2\].u_spare.g_oai.u_oai B1 ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_mux_0.tie ( spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie L_LO ) ( spare_group\[2\].u_spare.g_mux_0.u_mux_0 A0 ) ( spare_group\[2\].u_spare.g_mux_0.u_mux_0 A1 ) ( spare_group\[2\].u_spare.g_mux_0.u_mux_0 S ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_mux_1.tie ( spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie L_LO ) ( spare_group\[2\].u_spare.g_mux_1.u_mux_1 A0 ) ( spare_group\[2\].u_spare.g_mux_1.u_mux_1 A1 ) ( spare_group\[2\].u_spare.g_mux_1.u_mux_1 S ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_flop_0.tie ( spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie L_LO ) ( spare_group\[2\].u_spare.g_flop_0.u_flop_0 CLK ) ( spare_group\[2\].u_spare.g_flop_0.u_flop_0 D ) ( spare_group\[2\].u_spare.g_flop_0.u_flop_0 RESET_B ) ( spare_group\[2\].u_spare.g_flop_0.u_flop_0 SCD ) ( spare_group\[2\].u_spare.g_flop_0.u_flop_0 SCE ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_flop_1.tie ( spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 CLK ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_buf.tie ( spare_group\[2\].u_spare.g_buf.u_buf_tie L_LO ) ( spare_group\[2\].u_spare.g_buf.u_buf A ) ( u_load_0 A ) ( u_load_1 A ) ( u_load_2 A ) ( u_load_3 A ) ( u_load_4 A ) ( u_load_5 A ) ( u_load_6 A ) ( u_load_7 A ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_delay.tie ( spare_group\[2\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[2\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
