@@ -607,7 +607,8 @@ proc clock_of {inst} {
     return ""
 }
 
-# Spare flops are meant to be off the chains and are counted apart.
+# Spare flops are scan flops that stay off the chains until a fix stitches
+# one in, so they are counted apart from the flops that the chains must hold.
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
@@ -617,19 +618,19 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master findMTerm $scan_data_pin] ne "NULL"} {
-        incr scan_flops
-    } elseif {[regexp {_df} [$master getName]]} {
         if {[regexp $spare_pattern [plain [$inst getName]]]} {
             incr spare_flops
         } else {
-            incr plain_flops
+            incr scan_flops
         }
+    } elseif {[regexp {_df} [$master getName]]} {
+        incr plain_flops
     }
 }
 if {$plain_flops} {
     miss "$plain_flops flip-flops without scan"
 }
-ok "$spare_flops spare flip-flops, off the chains"
+ok "$spare_flops spare scan flip-flops, off the chains"
 
 set traced {}
 set chain_faults 0
@@ -707,7 +708,8 @@ if {!$chain_faults} {
     ok "$chain_count scan chains, each in one clock domain, from scan_in to scan_out, $stitched registers, as in chains.txt"
 }
 
-# scan enable tree: every scan flop and clock gate reached through buffers alone, within the depth limit
+# scan enable tree: every scan flop but the spares and every clock gate reached through buffers alone,
+# within the depth limit
 set scan_enable [$block findBTerm scan_en]
 if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
     miss "scan enable: no scan_en port with a net"
@@ -742,7 +744,7 @@ if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
     }
     set enable_targets 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm $scan_enable_pin] ne "NULL"} {
+        if {[[$inst getMaster] findMTerm $scan_enable_pin] ne "NULL" && ![regexp $spare_pattern [plain [$inst getName]]]} {
             incr enable_targets
         }
     }

@@ -449,8 +449,15 @@ while {[llength $nets]} {
 set scan_arrivals [dict create flops {} gates {}]
 set scan_slews [dict create flops {} gates {}]
 set scan_levels [dict create]
+# Spare flops keep SCE on their own tie until a fix stitches them in.
 foreach pin [get_pins */$scan_enable_pin] {
     set name [get_full_name $pin]
+    if {[regexp $spare_pattern [string map {\\ ""} $name]]} {
+        if {[dict exists $scan_load $name]} {
+            lappend faults "spare scan enable pin $name is reached from scan_en"
+        }
+        continue
+    }
     if {![dict exists $scan_load $name]} {
         lappend faults "scan enable pin $name is not reached from scan_en"
         continue

@@ -2,6 +2,7 @@
 # Chain lengths and register probes of a netlist with scan chains, for scan_shift_tb
 import argparse
 import os
+import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -9,6 +10,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import netlist_cells  # noqa: E402
 
 CHAINS = 8
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "settings.tcl")
+
+
+def spare_pattern():
+    """The layout's pattern of spare cell names, which is also a Python regular expression."""
+    with open(SETTINGS) as handle:
+        match = re.search(r"^set spare_pattern \{(.*)\}$", handle.read(), re.M)
+    if not match:
+        raise ValueError(f"{SETTINGS} sets no spare_pattern")
+    return re.compile(match.group(1))
 
 
 def read_chains(path):
@@ -51,7 +62,9 @@ def main():
             if name in listed:
                 errors.append(f"{name} is in chains {listed[name]} and {index}")
             listed[name] = index
-    scan_flops = {name for name, cell in cells.items() if "SCD" in cell.pins}
+    # Spare flops are scan flops too, kept off the chains until a fix takes one.
+    spare = spare_pattern()
+    scan_flops = {name for name, cell in cells.items() if "SCD" in cell.pins and not spare.search(name)}
     for name in sorted(set(listed) - scan_flops):
         errors.append(f"{name} of chain {listed[name]} is no scan register of the netlist")
     for name in sorted(scan_flops - set(listed)):
