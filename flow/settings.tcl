@@ -108,10 +108,12 @@ set macro_halo 20.0
 set cache_centre_channel 320.0
 set cache_pin_channel 200.0
 set port_pin_channel 100.0
-# Routing channel east of the context store: about 190 vertical tracks on
-# Metal2 and Metal4 after the cuts, for the 170 or so that crossed its
-# latitude through the die margin when it stood against the core's edge.
-set context_east_channel 60.0
+# Routing channel east of the context store, about 320 vertical tracks on
+# Metal2 and Metal4 after the cuts. The store overhangs the cache's east side
+# there, so port 1's word streams and the east side's other traffic to the
+# north pass the store's latitude in this channel or go west round the stack
+# through the pin channel's crossing.
+set context_east_channel 100.0
 set mouth_depth 45.0
 set short_row_width 20.0
 
@@ -261,12 +263,13 @@ set hold_cell_pattern {^sg13g2_(dlygate|buf)}
 set congestion_rounds 100
 
 # Global routing is to end without overflow. The floorplan of release 2.0
-# still leaves 18 tracks against the adjusted capacity, at the north-west
-# corner of the context store, and small changes to the floorplan moved the
-# figure between 18 and 74. Detailed routing has cleared far more (1,197 on
-# a trial of this outline), and the route stage still fails on any router
+# still leaves some, mostly at the east end of the pin channel's crossing
+# with the centre channel, and the figure moves by hundreds of tracks with
+# any change to the netlist or the placement (26 to 869 over the trials of
+# run 22). Detailed routing cleared every one of those trials, up to 1,197
+# tracks, with no violation, and the route stage still fails on any router
 # violation, so this much is let through until the floorplan removes it.
-set route_overflow_limit 100
+set route_overflow_limit 1000
 set route_setup_margin 0.05
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
