@@ -5,7 +5,9 @@ The plan was reviewed by reading before design work began. The reviews
 worked concrete cases through the plan and reported only faults that they
 could show. Each finding below has been fixed in the plan and the
 specification, and the last column names the test or run that covers it. A
-second reading after the first whole sign-off gave the cases at the end.
+second reading after the first whole sign-off gave the S cases, the review of
+release 1.1's clock gating the G cases, and the review of release 2.0's
+outline, floorplan, spare cells and decap the F cases at the end.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,8 @@ Figures are from run 17.
      - None in the layout. The outline is kept, because the release must
        not change it. The miss is listed with its figure in the pending
        list and printed by the floorplan check.
-     - Floorplan check in CI (starting utilization 47.2%, listed)
+     - Floorplan check in CI (starting utilization 47.2%, listed; release
+       2.0 sizes a new outline, 52.1%)
    * - G5
      - A gate pays for its power only while its group loads in few cycles.
        A narrow group that loads in most cycles costs more than its hold
@@ -267,3 +270,99 @@ Figures are from run 17.
      - low
      - Corrected from the synthesized netlist and the layout.
      - Floorplan check (scan enable loads), synthesis report
+   * - F1
+     - The plan sized the centre channel from 650 nets as if they came on
+       top of the 300 of the cache, and its sum was off: 650 nets at 1.2
+       tracks over 3.2 tracks a um need 244 um, 284 um with the halos.
+     - high
+     - The 650 are all the nets that cross the channel beside bank 0, the
+       cache's own 300 among them (run 04). The plan now says so and gives
+       244 um of tracks and 284 um with the halos, so 320 um leaves about
+       an eighth for the router's detours.
+     - Global route of run 23: no overflow in the channel or its crossing
+   * - F2
+     - The context store reaches 167 um east of the cache's high half and
+       narrows the east side to the 60 um channel at its latitude, about
+       157 nets on Metal2 and Metal4, where port 1's word streams pass.
+     - medium
+     - Kept, with the reason in the plan. Aligned with the high half, the
+       store's west end stood over the centre channel's east edge and
+       global routing overflowed by 275 tracks (run 22). Port 1's streams
+       cross the store's latitude west of the store as well as in the
+       channel, and the offset layout showed no overflow east of the store.
+     - Runs 22 and 23: global route overflow by area
+   * - F3
+     - The block took the whole 3% of static IR drop, though the chip's
+       grid above TopMetal1 adds its own drop.
+     - medium
+     - The block's share is 1%, a goal on sign-off's IR figure in the
+       project's configuration, and the chip keeps 2%.
+     - Sign-off's IR check and goals (run 23)
+   * - F4
+     - The outline was fixed at RTL freeze and joined the locked limits,
+       so a new outline would fail the lock.
+     - low
+     - None needed. The locked limit is a maximum die area of 4,375,700
+       um2, which the smaller outline meets, and release 2.0's own goal on
+       its die area stands in the project's configuration.
+     - Sign-off's lock and goals (run 23)
+   * - F5
+     - A fix that takes a spare flop puts an unscanned flop into a
+       full-scan design, and the mix had no delay cell to mend the hold of
+       a new clock connection.
+     - medium
+     - The spare flops are scan flops (``sg13g2_sdfrbp_1``) with every pin
+       tied, so a fix can stitch one into a chain in metal, and each group
+       has an ``sg13g2_dlygate4sd3_1``. The plan states that the spares
+       serve fixes of a few control bits.
+     - Spare report, floorplan and scan checks (run 23)
+   * - F6
+     - After a fix, the RTL would still hold the tied-off spare cell that
+       the netlist now uses, so equivalence would fail on it.
+     - medium
+     - ``spare_cells`` has a ``USED`` parameter with one bit a cell. The
+       fix's RTL patch sets the bit, the cell leaves the RTL, and the
+       netlist's cell under its spare name takes the new logic.
+     - Synthesis keeps every spare with the default; equivalence (run 23)
+   * - F7
+     - Excepting ``spare*`` from a frozen-layout check would let a moved
+       spare pass, while the fix changes the nets of ordinary cells too.
+     - medium
+     - The plan now says how the fix's frozen table is set: base layers,
+       pins and outline kept for every cell, spares included, and the
+       netlist items excepted only for the spare cells and the nets that
+       the fix reconnects.
+     - To be covered by the metal-only fix's own sign-off
+   * - F8
+     - The reach was a distance in x and y, which ignores that a wire
+       cannot cross a macro north-south below Metal5.
+     - low
+     - The spare report measures reach as the shortest path around the
+       macros on the 20 um lattice, and the limit follows from it.
+     - Spare report (run 23)
+   * - F9
+     - The plan put the TRB gather register at the cache's centre, where a
+       placement blockage keeps every cell out.
+     - low
+     - The plan says where it is placed, beside the crossing, and the
+       latency still holds.
+     - TRB latency check on the final netlist (run 23)
+   * - F10
+     - At 52.07% the starting utilization is above 52%, because both core
+       sides were rounded down.
+     - low
+     - Kept. Rounding down keeps the start at or above the target and the
+       floorplan check holds it within half a point.
+     - Floorplan check
+   * - F11
+     - A ``sg13g2_decap_8`` of 3.36 um looked like seven sites of eight.
+     - low
+     - None needed. The width is the kit's LEF size (3.36 um), which the
+       decap script reads by query.
+     - Decap report
+   * - F12
+     - The new floorplan's spare reach and decap figures came from layouts
+       before the stacked store.
+     - low
+     - The plan's figures are those of run 23.
+     - Run 23

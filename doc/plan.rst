@@ -260,8 +260,10 @@ Pipelines and rates
 TRB read. Without contention a read takes five cycles from the walker's
 request to data in the walker's input register: the request register (cycle
 0), bank arbitration and SRAM address (captured at edge 1), DOUT captured
-with the 2:1 bank select at the pin edge (edge 2), the gather register at the
-cache's centre (edge 3) and the walker's input register (edge 4). A fill
+with the 2:1 bank select at the pin edge (edge 2), the gather register
+beside the crossing of the cache's channels (edge 3) and the walker's input
+register (edge 4). The crossing itself holds no cells, so the gather
+register stands at one of its ends. A fill
 writes one TRB a cycle into one bank and has priority there, while a read of
 the other bank goes ahead.
 
@@ -503,19 +505,22 @@ for the gated netlist with its spare cells (*Spare cells* below).
 
    * - Item
      - Release 2.0
-   * - synthesized cells without the spares
-     - 950,269 um2
-   * - spare cells, 48 groups of 366.5 um2
-     - 17,592 um2
+   * - synthesized cells without the spares (LEF areas)
+     - 949,247 um2
+   * - spare cells, 48 groups of 422.75 um2
+     - 20,292 um2
    * - macros: five 1P 256x64 (784.48 x 118.78 um) and four 2P 512x32 (685.49 x 219.77 um)
      - 1,068,503 um2
    * - total at 52%
-     - 3,916,085 um2 of core, 2,341.5 x 1,672.5 um at 1.4:1
-   * - core on whole sites (0.48 um) and rows (3.78 um)
-     - 2,340.96 x 1,670.76 um, 3,911,186 um2, 52.07%
+     - 3,918,830 um2 of core, 2,342.3 x 1,673.1 um at 1.4:1
+   * - core, rounded down to whole sites (0.48 um) and rows (3.78 um)
+     - 2,340.96 x 1,670.76 um, 3,911,186 um2, 52.11%
    * - die, with margins of 10.08 um east and west and 11.34 um north and south
      - 2,361.12 x 1,693.44 um, 3,998,415 um2
 
+The core was set when the first spare set (17,592 um2) was sized and is
+kept for the final one. The synthesized netlist then starts at 52.11%, and
+the floorplan check holds the start within half a point of 52%.
 The die is 8.6% smaller than release 1.1's (2,468.16 x 1,772.82 um), and its
 pins keep their edges and their order along them.
 
@@ -547,12 +552,12 @@ core side is a 32-bit word stream with its descriptor and handshake, and
 port 0's streams run north-south along the west side of the cache, port 1's
 along the east side. The vertical channel between the cache's low and high
 halves carries the TRB return, fill data and requests (about 300 nets for
-four walkers), and beside the cache the walkers, the mover's channels and
-the AXI write data also cross between the north and the buffers, about 650
-nets at 1.2 tracks each (run 04). Metal2 and Metal4 give 3.2 usable tracks
-per um of channel after the routing cuts (0.7 and 0.85 of a 0.48 um
-pitch), so 650 nets need 240 um, and with both halos the channel is 320 um
-wide. Release 1.0 kept it at 400 um, which the narrower core can no longer
+four walkers), and the walkers, the mover's channels and the AXI write data
+also cross it between the north and the buffers. Run 04 counted 650 nets in
+all crossing it beside bank 0, at 1.2 tracks each. Metal2 and Metal4 give
+3.2 usable tracks per um of channel after the routing cuts (0.7 and 0.85 of
+a 0.48 um pitch), so 650 nets need 244 um, 284 um with both halos, and the
+channel is 320 um wide, an eighth more for the router's detours. Release 1.0 kept it at 400 um, which the narrower core can no longer
 spare. It is a routing channel under a placement blockage, crossing
 included. The cache's pin channel stays 200 um.
 
@@ -567,7 +572,11 @@ leaves no band to funnel, and the north gains its height for the mover and
 the AXI manager. The store's west end stands 167 um east of the centre
 channel's east edge, where the cache's wires turn north, and a 60 um channel
 without cells is left between its east end and the core's edge for the nets
-that cross its latitude there.
+that cross its latitude there. Aligned with the high half, the store's west
+end stood over that edge and global routing overflowed by 275 tracks. The
+offset narrows the east side to the 60 um channel at the store's latitude
+(about 190 tracks on Metal2 and Metal4 after the cuts), and port 1's word
+streams may also pass west of the store.
 
 Soft placement blockages, 45 um deep, keep global placement out of the
 channel mouths and out of both ends of the pin channel's crossing with the
@@ -592,7 +601,8 @@ straps, and the block's supply pins on TopMetal1 along its straps. TopMetal2
 belongs to the chip and the block draws nothing on it. Over each SRAM, Metal5
 straps cross its Metal4 supply stripes (VDD! and VDDARRAY! to VDD, VSS! to
 VSS). Signals use Metal1 to Metal5. The static IR drop limit of 3% of each
-rail is the block's share; the chip's grid above TopMetal1 has its own.
+rail is shared with the chip's grid above TopMetal1, whose drop adds to the
+block's. The block takes 1% and leaves 2% to the chip.
 
 Clock trees. The ``core_clk`` tree is rooted at the north-centre pin and the
 ``link_clk`` tree at the south-centre pin. Each SRAM's clock pin is driven
@@ -664,42 +674,57 @@ wire. One group holds these cells, each with a tie cell of its own.
    * - 2 ``sg13g2_mux2_1``
      - a select
      - 36.3
-   * - 2 ``sg13g2_dfrbp_1``
-     - a missed pipeline stage, with reset
-     - 105.2
+   * - 2 ``sg13g2_sdfrbp_1``
+     - a missed pipeline stage, with reset and a scan input
+     - 137.9
    * - ``sg13g2_buf_4``
      - a long or heavily loaded wire
      - 14.5
-   * - 16 ``sg13g2_tielo``
+   * - ``sg13g2_dlygate4sd3_1``
+     - the hold of a new clock connection
+     - 16.3
+   * - 17 ``sg13g2_tielo``
      - every input of the cells above
-     - 116.2
+     - 123.4
 
-A group takes 366.5 um2, and 48 groups take 17,592 um2. The spare logic
-itself (250.4 um2 a group, 12,019 um2 in all) is 0.9% of release 1.1's routed
-cell area, and the ties bring the set to 1.3%. It is counted in the starting
-utilization above. Each cell has its own tie so that a fix can take the cell
-and leave the others tied, and so that no tie net drives more than three
-pins against the constraints' fanout limit of 8. Every input is tied low
-and every output is left open. A spare flop therefore has its clock, data
-and reset low, so it is held in reset with Q low and is off every clock
-tree and off the scan chains. The 96 spare flops are the only flops that
-scan does not test.
+A group takes 422.75 um2, and 48 groups take 20,292 um2. The spare logic
+itself (299.4 um2 a group, 14,369 um2 in all) is 1.1% of release 1.1's
+routed cell area, and the ties bring the set to 1.5%. It is counted in the
+starting utilization above. Each cell has its own tie so that a fix can take
+the cell and leave the others tied, and so that no tie net drives more than
+five pins against the constraints' fanout limit of 8. Every input is tied
+low and every output is left open. A spare flop therefore has its clock,
+data, reset, scan data and scan enable low, so it is held in reset with Q
+low and is off every clock tree and off the scan chains. It is a scan flop
+so that a fix can stitch it into a chain in metal and keep the block fully
+scanned.
 
 The groups are instances of the ``spare_cells`` wrapper in
-``xhc_engine``, named ``spare_group[N].u_spare.u_CELL`` and
-``spare_group[N].u_spare.u_CELL_tie``, so that a later frozen-layout check
-can except ``spare*``. Synthesis and every layout repair leave them
+``xhc_engine``, named ``spare_group[N].u_spare.g_CELL.u_CELL`` and
+``spare_group[N].u_spare.g_CELL.u_CELL_tie``, so that a later frozen-layout
+check can name them by ``spare*``. Synthesis and every layout repair leave them
 untouched. After global placement the free standard-cell area (the core less
 the macros with their halos, the hard blockages and the bridge stage
 regions) is sampled on a 20 um lattice, and eight rounds of k-means from an
 even spread choose 48 centres. Each group is set in one row at its centre,
 legalized with the rest and then fixed. Every placed cell then has a group
-within 340 um, counted in x and y (325.6 um in run 22, at a port 1 staging
-register west of the cache). A wire of that length adds about 0.3 ns at the
-slow corner. ``make report-spares`` lists each group with its cells and
-centre, and fails on a group of another size, an unplaced or scan spare, an
-input off its group's ties, a tie over the fanout limit, or a cell beyond
-reach. The integration notes give the map.
+within 510 um along a path round the macros, which block Metal1 to Metal4
+(503.2 um in run 23, from a cell south of bank 1's low half, whose nearest
+group by x and y lies beyond the bank). Counted in x and y alone, the reach
+is 324.5 um. ``make report-spares`` lists each group with its cells and
+centre, and fails on a group of another size, a spare of another kit cell
+than planned for its place, an unplaced spare, an input off its group's
+ties, a tie over the fanout limit, or a cell beyond reach. The integration notes give the map.
+
+A metal-only fix takes spare cells under their spare names and changes only
+wires and vias. Its RTL patch sets the taken cells' bits in the group's
+``USED`` parameter, so that the RTL no longer holds those tied-off cells and
+equivalence pairs the new logic with them. Its frozen-layout table keeps
+the base layers, the pins and the outline for every cell, spares included,
+since no cell may move or change, and excepts the netlist items only for the
+spare cells and the nets that the fix reconnects. The spares serve fixes of
+a few control bits: a fix that needs a wider register draws on several
+groups.
 
 Decoupling capacitance
 ----------------------
