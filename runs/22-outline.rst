@@ -89,13 +89,61 @@ mouths:
      - 0
      - 0
 
-The remaining 18 tracks lie at the store's north-west corner. The
-``route_overflow`` row stays with that figure, and the route stage lets up
-to 100 tracks through. A sign-off run on an earlier commit of this outline
-(store not yet stacked) passed the lock, design, size, placement, structure,
-grid, antenna, bench, macros, equivalence, parasitics, electrical, corners,
-crossings, slack and coverage checks before it was stopped for the new
-floorplan. The floorplan check met every target with the store planned in
-MX, and the spare report measured a reach of 325.6 um against its limit of
-340 um. Not run here: the ECO, the views and sign-off of this layout, which
-run 23 covers.
+The review of this floorplan (design review F2, F5 and F6) then changed the
+spare groups, and synthesis built the block differently again. On that
+netlist the same floorplan gave 311 tracks, now at the east end of the pin
+channel's crossing: the store overhangs the cache's east side, and with only
+60 um east of it, the east side's traffic to the north turned west through
+the crossing. Every variant below routed with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stacked floorplan, netlist with the final spare groups
+     - Overflow
+     - Setup ``core_clk`` ns
+     - Hold fast ns
+   * - 60 um east of the store
+     - 311
+     - 1.078
+     - 0.035
+   * - 60 um, mouths 30 um
+     - 204
+     - 1.079
+     - 0.020
+   * - 80 um
+     - 106
+     - 0.960
+     - 0.031
+   * - 80 um, mouths 30 um / density 0.64
+     - 171 / 869
+     - 0.522 / 0.669
+     - 0.022 / -0.024
+   * - 100 um
+     - 26
+     - 0.774
+     - 0.037
+   * - 100 um, mouths 30 um / density 0.64 / density 0.60
+     - 216 / 299 / 278
+     - 0.769 / 0.887 / 0.753
+     - 0.038 / -0.007 / 0.043
+
+We kept 100 um east of the store, which gives the east side about 320
+vertical tracks at the store's latitude. The figure still moves by a few
+hundred tracks with small changes, so the route stage now lets up to 1,000
+tracks through and still fails on any router violation. The hold figures
+here are the route stage's own, before the ECO, which repairs what sign-off
+finds.
+
+On the earlier netlist the remaining 18 tracks lay at the store's north-west
+corner. The ``route_overflow`` row stays with the figure of run 23.
+
+Two sign-off runs on earlier commits were stopped once the next change was
+due. The first (7129fc3, store not yet stacked) passed the lock, design,
+size, placement, structure, grid, antenna, bench, macros, equivalence,
+parasitics, electrical, corners, crossings, slack and coverage checks. The
+second (af84de4, stacked store, 60 um channel, first spare set) passed every
+check it reached, LVS, mutants, the RTL check, power and the timing checks
+among them, and the DRC decks' front-end, well and five of the six
+extra-rule parts had no marker when it was stopped. The floorplan check met
+every target with the store planned in MX. Run 23 covers the final layout.

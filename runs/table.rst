@@ -178,6 +178,15 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 91 (let through)
      - 0
      - 1,349,748
+   * - 19-hold-views
+     - hand-off views from sign-off's cell Liberty and from parasitics extracted off the final DEF, on run 18's layout
+     - views and clock report
+     - 0.712 (clock report)
+     - 0.00
+     - 0.029 (fast, views and sign-off alike)
+     - n/a
+     - n/a
+     - 1,349,748
    * - 20-spare-cells
      - 48 groups of spare cells, held from global placement on
      - global placement, trial global route
@@ -187,3 +196,21 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 131
      - n/a
      - 961,328 (synthesis)
+   * - 21-decap
+     - decap before detailed routing on run 18's clock-tree database
+     - routing, ECO, GDS, sign-off LVS
+     - 0.599
+     - 0.00
+     - 0.007 (fast, route stage)
+     - 91 (let through)
+     - 0 (router)
+     - 1,349,748 (logic)
+   * - 22-outline
+     - outline of release 2.0: release 1.1's floorplan scaled, channel and mouth variants, the stacked context store, the final spare groups and a 100 um channel east of the store
+     - detailed routing of each trial
+     - 0.774 (route stage)
+     - 0.00
+     - 0.037 (fast, route stage)
+     - 26 (trials 18 to 1,197)
+     - 0 (router)
+     - n/a
