@@ -93,12 +93,22 @@ set register_arrivals [dict create]
 foreach clock $clocks {
     dict set register_arrivals $clock {}
 }
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[is_sram $cell]} {
         continue
     }
     set names [clock_names $pin]
+
+    # Spare flops keep their clock on their own tie until a fix takes them.
+    if {[regexp $spare_pattern [string map {\\ ""} [get_full_name $pin]]]} {
+        if {[llength $names]} {
+            lappend faults "spare clock pin [get_full_name $pin] is reached by [join $names {, }]"
+        }
+        incr spare_flops
+        continue
+    }
     if {![llength $names]} {
         lappend faults "register clock pin [get_full_name $pin] has no clock"
         continue
@@ -689,6 +699,7 @@ lappend summary [format "%s core_clk to lite_clk: setup %.3f, hold %.3f ns; lite
 lappend summary [format "%s scan_en: %d loads, %d levels, %d buffers, delay %.3f/%.3f/%.3f ns, skew %.3f ns, transition %.3f ns at flops, %s ns at gates" \
     $corner [expr {$flops + $gates}] $deepest [expr {$scan_buffers + $scan_inverters}] \
     $scan_low $scan_mean $scan_high [expr {$scan_high - $scan_low}] $flop_slew $gate_slew]
+lappend summary [format "%s spare flops: %d, clock on their ties, on no tree" $corner $spare_flops]
 foreach text $summary {
     line "%s" $text
 }
