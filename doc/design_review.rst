@@ -281,15 +281,17 @@ Figures are from run 17.
        an eighth for the router's detours.
      - Global route of run 23: no overflow in the channel or its crossing
    * - F2
-     - The context store reaches 167 um east of the cache's high half and
-       narrows the east side to the 60 um channel at its latitude, about
+     - The context store reached 167 um east of the cache's high half and
+       narrowed the east side to the 60 um channel at its latitude, about
        157 nets on Metal2 and Metal4, where port 1's word streams pass.
      - medium
-     - Kept, with the reason in the plan. Aligned with the high half, the
-       store's west end stood over the centre channel's east edge and
-       global routing overflowed by 275 tracks (run 22). Port 1's streams
-       cross the store's latitude west of the store as well as in the
-       channel, and the offset layout showed no overflow east of the store.
+     - The channel east of the store is 100 um (about 320 tracks), and the
+       store's west end stands 126 um east of the high half's. Aligned
+       with the high half, the store's west end stood over the centre
+       channel's east edge and global routing overflowed by 275 tracks. On
+       the final netlist the 60 um channel sent the east side's traffic
+       west through the pin channel's crossing (311 tracks of overflow),
+       and 100 um took that to 26.
      - Runs 22 and 23: global route overflow by area
    * - F3
      - The block took the whole 3% of static IR drop, though the chip's

@@ -116,13 +116,128 @@ registers. Every output comes from a register. Inputs are sized for a
 Pins and floorplan
 ------------------
 
-The block is a rectangle of about 1.4:1, long side east-west. ``m_axi_``,
-``s_axil_``, ``irq``, ``core_clk`` and ``lite_clk`` are on the north edge,
-the link streams and ``link_clk`` on the south edge, the bridge's west side
-and the test inputs on the west edge, and the bridge's east side and
-``scan_out`` on the east edge. The bridge bus crosses the block from west to
-east in exactly two ``core_clk`` cycles, so the chip's bridge stages on
-either side must allow for them.
+The block is a rectangle of 2,361.12 x 1,693.44 um (3,998,415 um2), long
+side east-west, from release 2.0 on. ``m_axi_``, ``s_axil_``, ``irq``,
+``core_clk`` and ``lite_clk`` are on the north edge, the link streams and
+``link_clk`` on the south edge, the bridge's west side and the test inputs on
+the west edge, and the bridge's east side and ``scan_out`` on the east edge.
+The bridge bus crosses the block from west to east in exactly two
+``core_clk`` cycles, so the chip's bridge stages on either side must allow
+for them. Signal pins are on Metal3 on the east and west edges and on Metal4
+on the north and south edges. The spans below are measured from the die's
+south-west corner in the final DEF of run 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - From (um)
+     - To (um)
+   * - ``m_axi_*``
+     - 458
+     - north
+     - 50.40
+     - 1,510.56
+   * - ``core_rst_n``
+     - 1
+     - north
+     - 1,004.64
+     - 1,004.64
+   * - ``core_clk``
+     - 1
+     - north
+     - 1,214.88
+     - 1,214.88
+   * - ``lite_clk``
+     - 1
+     - north
+     - 1,251.36
+     - 1,251.36
+   * - ``lite_rst_n``
+     - 1
+     - north
+     - 1,355.04
+     - 1,355.04
+   * - ``s_axil_*``
+     - 114
+     - north
+     - 1,605.60
+     - 2,172.00
+   * - ``irq[3:0]``
+     - 4
+     - north
+     - 2,220.00
+     - 2,222.88
+   * - ``bridge_e_*``
+     - 168
+     - east
+     - 616.14
+     - 1,055.46
+   * - ``scan_out[7:0]``
+     - 8
+     - east
+     - 1,459.50
+     - 1,468.74
+   * - ``usb0_*``
+     - 134
+     - south
+     - 715.68
+     - 1,109.28
+   * - ``link_rst_n``
+     - 1
+     - south
+     - 1,002.72
+     - 1,002.72
+   * - ``link_clk``
+     - 1
+     - south
+     - 1,227.36
+     - 1,227.36
+   * - ``usb1_*``
+     - 134
+     - south
+     - 1,252.32
+     - 1,644.96
+   * - ``bridge_w_*``
+     - 168
+     - west
+     - 616.98
+     - 1,055.46
+   * - ``bridge_rst_n``
+     - 1
+     - west
+     - 942.06
+     - 942.06
+   * - ``test_mode``
+     - 1
+     - west
+     - 1,456.98
+     - 1,456.98
+   * - ``scan_en``
+     - 1
+     - west
+     - 1,457.82
+     - 1,457.82
+   * - ``scan_in[7:0]``
+     - 8
+     - west
+     - 1,458.66
+     - 1,657.74
+
+Release 2.0 changes the abstract for the chip. The die is 107.04 um
+narrower and 79.38 um lower than release 1.1's (2,468.16 x 1,772.82 um), and
+every pin group keeps its edge and its order along it but moves with the
+edge's new length. The bridge pins stand at the cache's latitude as before,
+now 616 to 1,055 um from the south edge. The VDD and VSS straps on
+TopMetal1 keep their width, pitch and offset from the west edge, and there
+are now 31 of each. The abstract obstructs every layer up to TopMetal1 over
+the whole block, as before, so the chip routes nothing across it. Inside,
+the context store now sits on the TRB cache's east half, and 48 groups of
+spare cells and 3,660 decap cells are placed (see Spare cells and
+Power). The ports, their timing budgets and the behaviour are those of
+release 1.1.
 
 Power
 -----
@@ -219,45 +334,164 @@ Spare cells
 
 The block carries 48 groups of spare kit cells so that the next release can
 fix logic by changing metal alone. Each group is one instance of
-``spare_cells`` inside the ``spare_group`` loop of ``xhc_engine``, so its
-cells are named ``spare_group[N].u_spare.*``. A group holds 17 cells:
+``spare_cells`` inside the ``spare_group`` loop of ``xhc_engine``, and each
+of its cells has a tie cell of its own beside it. A cell is named
+``spare_group[N].u_spare.g_CELL.u_CELL`` and its tie
+``spare_group[N].u_spare.g_CELL.u_CELL_tie``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
-     - Count
-   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``
-     - 2 each
-   * - ``sg13g2_dfrbp_1`` (flop with reset)
-     - 2
-   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
-     - 1 each
-   * - ``sg13g2_tielo``
-     - 1
+   * - Cell (``CELL``)
+     - Kit cell
+     - ``USED`` bit
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - 0, 1
+   * - ``nand_0``, ``nand_1``
+     - ``sg13g2_nand2_1``
+     - 2, 3
+   * - ``nor_0``, ``nor_1``
+     - ``sg13g2_nor2_1``
+     - 4, 5
+   * - ``and``, ``or``, ``xor``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 6, 7, 8
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 9, 10
+   * - ``mux_0``, ``mux_1``
+     - ``sg13g2_mux2_1``
+     - 11, 12
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 13, 14
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 15
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 16
 
-The group's own tie cell drives every input, including the flops' clock,
-data and reset, so a spare flop is held in reset, off every clock tree and
-constant. Outputs are left open. In all, the spares are 816 cells and
-12,367 um2 at synthesis, and none of them is merged, sized or removed by
-synthesis or repair.
+Every input is on the cell's own ``sg13g2_tielo`` and every output is open,
+so a spare flop is held in reset, off every clock tree and off the scan
+chains. The 48 groups hold 1,632 cells and 20,292 um2, and synthesis and
+the layout's repairs neither merge, size nor remove any of them. A fix that
+takes a cell cuts its inputs from the tie and connects them in metal, and
+its RTL patch sets the cell's bit in that group's ``USED`` parameter. A fix
+that takes a spare flop should stitch it into a ``core_clk`` chain, whose
+scan enable and scan data it then needs, to keep the block fully scanned.
 
-After global placement, the free standard-cell area (the core without the
-macros, their halos, hard blockages and the bridge stage fences) is sampled
-on a 20 um lattice. Eight rounds of k-means, started from an even grid of
-8 by 6 points, pick the 48 group centres. Each group is set in one row at
-its centre, and legal placement then fixes it in place. The spare flops stay
-plain flops and are not on the scan chains.
+The groups' centres, measured from the die's south-west corner in the
+placed DEF of run 23 (``make report-spares``), in um:
 
-``make report-spares`` lists every group with its cells and centre, and the
-reach, which is the largest Manhattan distance from a placed cell to the
-nearest group centre. The placed design reaches 313.7 um (from a port
-buffer at the west edge), and the check fails above 320 um.
+.. list-table::
+   :header-rows: 1
 
-Note that each tie drives 35 pins, beyond the constraints' maximum fanout of
-8, and placement leaves it so because the tie nets are held. The spare flops
-are not tested by scan, so a fix that takes one gets no production test of
-it unless the fix also puts it on a chain.
+   * - Group
+     - x, y
+     - Group
+     - x, y
+     - Group
+     - x, y
+     - Group
+     - x, y
+   * - 0
+     - 167.8, 263.3
+     - 12
+     - 1,327.8, 443.0
+     - 24
+     - 168.0, 1,083.0
+     - 36
+     - 1,348.1, 1,363.0
+   * - 1
+     - 507.7, 282.9
+     - 13
+     - 1,547.7, 462.8
+     - 25
+     - 347.8, 845.2
+     - 37
+     - 1,627.0, 1,343.3
+   * - 2
+     - 827.3, 163.1
+     - 14
+     - 1,689.6, 281.7
+     - 26
+     - 628.2, 902.8
+     - 38
+     - 1,927.5, 1,344.1
+   * - 3
+     - 1,067.8, 142.0
+     - 15
+     - 2,208.3, 301.1
+     - 27
+     - 1,007.9, 1,143.6
+     - 39
+     - 2,208.0, 1,344.6
+   * - 4
+     - 1,327.8, 141.5
+     - 16
+     - 147.8, 760.6
+     - 28
+     - 1,308.2, 1,162.9
+     - 40
+     - 167.8, 1,562.5
+   * - 5
+     - 1,547.9, 164.8
+     - 17
+     - 508.2, 763.6
+     - 29
+     - 1,627.1, 844.7
+     - 41
+     - 447.7, 1,543.9
+   * - 6
+     - 1,947.6, 282.1
+     - 18
+     - 747.3, 821.0
+     - 30
+     - 1,927.6, 864.1
+     - 42
+     - 747.5, 1,562.4
+   * - 7
+     - 2,208.4, 263.5
+     - 19
+     - 928.0, 845.8
+     - 31
+     - 2,208.7, 902.6
+     - 43
+     - 1,047.8, 1,563.1
+   * - 8
+     - 167.7, 301.3
+     - 20
+     - 1,467.5, 822.9
+     - 32
+     - 167.6, 1,325.2
+     - 44
+     - 1,327.6, 1,581.0
+   * - 9
+     - 508.0, 300.2
+     - 21
+     - 1,767.7, 784.5
+     - 33
+     - 467.8, 1,222.2
+     - 45
+     - 1,627.8, 1,582.0
+   * - 10
+     - 827.9, 462.8
+     - 22
+     - 2,007.9, 764.8
+     - 34
+     - 747.7, 1,263.7
+     - 46
+     - 1,927.2, 1,563.9
+   * - 11
+     - 1,087.4, 443.8
+     - 23
+     - 2,227.0, 723.5
+     - 35
+     - 1,047.2, 1,344.7
+     - 47
+     - 2,208.0, 1,563.9
 
 Hand-off views
 --------------
@@ -287,7 +521,7 @@ keeps the checksum of every input). A folder without a sign-off report says
      - ``check-lef``
    * - Timing models
      - ``xhc_engine_{slow,typ,fast}.lib``
-     - ``write_timing_model``, one session for each corner, on that corner's parasitics
+     - ``write_timing_model``, one session for each corner, on that corner's parasitics and sign-off's standard-cell Liberty
      - ``check-timing-model-{slow,typ,fast}``
    * - Netlist
      - ``xhc_engine.v``
@@ -295,7 +529,7 @@ keeps the checksum of every input). A folder without a sign-off report says
      - ``check-netlist-view``
    * - Parasitics
      - ``xhc_engine.spef``, ``xhc_engine_{slow,typ,fast}.spef``
-     - extraction with the kit's rules, the corner copies with capacitance scaled by 1.12, 1.0 and 0.88
+     - OpenROAD's extraction from the final DEF with the kit's LEFs and rules, as sign-off extracts, the corner copies with capacitance scaled by 1.12, 1.0 and 0.88
      - ``check-spef`` (the nominal file)
    * - Constraints
      - ``xhc_engine.sdc``
@@ -313,6 +547,19 @@ A trial on a test die around the abstract, which is not kept in the
 project, showed both. The grid generator placed the same 1,917 TopVia2 vias
 with and without the TopMetal1 obstruction, and the router connected three
 pins on the north and west edges without a violation.
+
+Agreement with sign-off. From release 2.0 on, the views are made from the
+same inputs as sign-off's timing: the standard-cell Liberty of the flow's
+platform, with the kit's SRAM views, and parasitics extracted from the final
+DEF with the kit's via resistances. Release 1.1's views were extracted from
+the layout database, whose vias carried 2 ohm a cut against the kit's 20,
+by the router's own extractor, and timed with the kit's newer cell Liberty.
+Together that read ``core_clk`` hold at the fast corner 22 ps lower than
+sign-off (0.007 against 0.029 ns). The clock report, which reads the views,
+now gives every clock's worst setup and hold at each corner as sign-off does
+(run 19, and run 23 for this release). An integrator who times the block
+with the kit's newer Liberty or with parasitics of another extractor will
+see hold figures that differ by some tens of ps.
 
 Timing models. The models contain the block's clock trees, so the chip must
 time them with propagated clocks. With ideal clocks, OpenSTA takes the

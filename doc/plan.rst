@@ -569,14 +569,17 @@ there by 250 to 1,200 tracks from one netlist to the next (run 22). The
 store now sits on the cache's high half, with its pins north and only the
 two halos between the macros, whose facing edges carry no pins. The stack
 leaves no band to funnel, and the north gains its height for the mover and
-the AXI manager. The store's west end stands 167 um east of the centre
-channel's east edge, where the cache's wires turn north, and a 60 um channel
-without cells is left between its east end and the core's edge for the nets
-that cross its latitude there. Aligned with the high half, the store's west
-end stood over that edge and global routing overflowed by 275 tracks. The
-offset narrows the east side to the 60 um channel at the store's latitude
-(about 190 tracks on Metal2 and Metal4 after the cuts), and port 1's word
-streams may also pass west of the store.
+the AXI manager. The store's west end stands 126 um east of the centre
+channel's east edge, where the cache's wires turn north, and a 100 um
+channel without cells is left between its east end and the core's edge.
+Aligned with the high half, the store's west end stood over that edge and
+global routing overflowed by 275 tracks. The offset makes the store overhang
+the cache's east side, whose traffic to the north (port 1's word streams
+among it) then crosses the store's latitude in that channel, about 320
+tracks on Metal2 and Metal4 after the cuts, or turns west through the pin
+channel's crossing. With a 60 um channel it turned west and overflowed the
+crossing's east end by 311 tracks, and with 100 um the overflow fell to 26
+(run 22).
 
 Soft placement blockages, 45 um deep, keep global placement out of the
 channel mouths and out of both ends of the pin channel's crossing with the
@@ -800,7 +803,8 @@ The cell area, 1.16 mm2, is close to the planned 1.0 mm2 because most of
 the extra cells are small gates, so the outline moves little. Release 1.1
 gates the clocks of the enabled groups (*Clock gating*), which removes the
 enable multiplexers and brings synthesis to 44,232 cells and 0.95 mm2 in the
-same outline.
+same outline. Release 2.0 adds 1,632 spare cells (0.02 mm2) and sizes a new
+outline for the whole (*Floorplan*): 45,497 cells and 0.97 mm2 at synthesis.
 
 Verification
 ------------
