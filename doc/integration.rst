@@ -30,10 +30,12 @@ Clock insertion delay
 
 The block's clock trees start at its clock pins. The table gives the late
 arrival at the registers' clock pins, counted from the edge at the block's
-pin, with the block's 5% derate (``make report-clocks``, run 17). Triples
+pin, with the block's 5% derate (``make report-clocks``, run 23). Triples
 are minimum, mean and maximum in ns. Release 1.1 put clock gates in front
 of most register groups, and the trees grew by a gate level and its
 buffers: 0.41 ns on ``core_clk`` at the slow corner against release 1.0.
+Release 2.0's smaller die shortened them again, by 0.23 ns on the mean
+``core_clk`` register at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -43,17 +45,17 @@ buffers: 0.41 ns on ``core_clk`` at the slow corner against release 1.0.
      - ``lite_clk``, 93 registers
      - ``link_clk``, 1,350 registers
    * - slow
-     - 2.162 / 2.307 / 2.565
-     - 2.491 / 2.513 / 2.538
-     - 1.132 / 1.176 / 1.256
+     - 1.926 / 2.076 / 2.561
+     - 2.110 / 2.122 / 2.140
+     - 1.068 / 1.107 / 1.201
    * - typ
-     - 1.342 / 1.431 / 1.584
-     - 1.543 / 1.556 / 1.564
-     - 0.704 / 0.735 / 0.781
+     - 1.241 / 1.332 / 1.602
+     - 1.305 / 1.320 / 1.333
+     - 0.671 / 0.703 / 0.752
    * - fast
-     - 0.876 / 0.938 / 1.031
-     - 1.021 / 1.028 / 1.032
-     - 0.467 / 0.486 / 0.517
+     - 0.835 / 0.906 / 1.050
+     - 0.868 / 0.879 / 0.891
+     - 0.446 / 0.474 / 0.501
 
 The ``lite_clk`` tree is delayed at its root so that its registers are
 clocked with ``core_clk``'s, and the paths between the two are timed as one
@@ -61,16 +63,16 @@ clock system. The chip must therefore deliver ``core_clk`` and ``lite_clk``
 to the block's pins from the same PLL edge, balanced at the pins and not at
 the registers. The block's own slack on the paths between the two clocks
 leaves a window. At the fast corner, where it is narrowest, the
-``lite_clk`` pin may arrive up to 0.555 ns after the ``core_clk`` pin or
-0.394 ns before it, and at the slow corner 1.267 ns after or 1.215 ns
+``lite_clk`` pin may arrive up to 0.804 ns after the ``core_clk`` pin or
+0.267 ns before it, and at the slow corner 1.328 ns after or 0.851 ns
 before. A chip that balances its own trees to the block's registers must
 add the insertion delays above to its targets for these pins.
 
 ``link_clk`` is asynchronous to both, so its insertion delay matters only
 to the link port budgets (see Hand-off views). The SRAMs are clocked ahead
-of their registers by 0.14 to 0.41 ns on ``core_clk`` and 0.21 to 0.37 ns
+of their registers by 0.13 to 0.73 ns on ``core_clk`` and 0.21 to 0.40 ns
 on ``link_clk`` at the slow corner. The skew among each clock's registers is
-0.403 ns (``core_clk``), 0.124 ns (``link_clk``) and 0.046 ns (``lite_clk``)
+0.635 ns (``core_clk``), 0.133 ns (``link_clk``) and 0.030 ns (``lite_clk``)
 at the slow corner. The 347 clock gates sit inside the trees and need
 nothing from the chip, but for ``scan_en`` (see Scan and test).
 
@@ -250,15 +252,17 @@ inside the block. TopMetal2 is left to the chip.
 
 The static IR-drop figure assumes that the chip's TopMetal2 straps cross
 every TopMetal1 strap at least every 150 um for each net, with a via stack
-at each crossing. Sign-off feeds the grid at exactly those crossings (384
-points on VDD and 363 on VSS, ``signoff/xhc_engine.sources.toml``), and the
-block's own drop is then 0.087% on VDD and 0.066% on VSS (run 17). The
-specification's 3% is the block's share. The drop in the chip's grid above
-TopMetal1 comes on top of it and needs its own share.
+at each crossing. Sign-off feeds the grid at exactly those crossings (341
+points on each net, ``signoff/xhc_engine.sources.toml``, written by ``make
+supply-sources`` from the final DEF), and the block's own drop is then
+0.096% on VDD and 0.079% on VSS (run 23). The drops of the block and of the
+chip's grid above TopMetal1 add, so the specification's 3% is shared out:
+the block takes 1%, a goal of its sign-off, and leaves 2% to the chip.
 
 Power at the bench's workload, all four streams at 400 MB/s or more with
-``core_clk`` at 120 MHz, is 92.1 mW at the typical corner (run 17), against
-134.0 mW in release 1.0, before the clock gates (run 15).
+``core_clk`` at 120 MHz, is 91.1 mW at the typical corner (run 23), against
+92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
+clock gates (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,7 @@ Power at the bench's workload, all four streams at 400 MB/s or more with
    * - SRAM macros
      - 33.4
    * - Clock trees
-     - 16.1
+     - 15.1
    * - Other logic (combinational)
      - 8.4
    * - Leakage, included above
@@ -310,11 +314,13 @@ register's reset straight from its pin past the synchronizers, and holds the
 four resets inactive while it shifts. It sets ``scan_en`` to 1 to shift,
 which also opens every clock gate, and to 0 for each capture cycle. All
 three clock pins get the same 25 MHz clock. Every scan flop and clock gate
-sees a change of ``scan_en`` 1.7 to 3.2 ns after the pin at the slow
+sees a change of ``scan_en`` 1.8 to 3.4 ns after the pin at the slow
 corner, through seven buffers (13,724 loads: 13,377 scan flops and 347
 clock gates, whose test enable is ``scan_en``), and shift mode times ``scan_en`` with the
 same 10 ns budget as the other pins. In functional use ``test_mode`` and
-``scan_en`` must be 0.
+``scan_en`` must be 0. The 96 spare flops are scan flops too, but they stay
+off the chains with every pin tied low until a fix takes one (see Spare
+cells).
 
 The scan shift is simulated through all eight chains on the final netlist
 (own checks). Capture is timed only at the shift clock of 25 MHz, with the
@@ -568,10 +574,10 @@ count from the clock at the block's registers, which is the insertion delay
 after the clock pin. In the chip's constraints an input delay is therefore
 increased by that delay and an output delay reduced by it, with the late
 value for setup and the early value for hold. At the slow corner, for
-example, an AXI4 input gets 3.3 + 2.306 = 5.606 ns for setup and 2.028 ns
-for hold, and an AXI4 output 3.3 - 2.306 = 0.994 ns for setup and
--2.028 ns for hold. The values are the mean register's late and early
-arrival, from the view checks of run 17.
+example, an AXI4 input gets 3.3 + 2.076 = 5.376 ns for setup and 1.878 ns
+for hold, and an AXI4 output 3.3 - 2.076 = 1.224 ns for setup and
+-1.878 ns for hold. The values are the mean register's late and early
+arrival, from the view checks of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -581,17 +587,17 @@ arrival, from the view checks of run 17.
      - ``link_clk`` late, early (ns)
      - ``lite_clk`` late, early (ns)
    * - slow
-     - 2.306, 2.028
-     - 1.176, 1.032
-     - 2.516, 2.228
+     - 2.076, 1.878
+     - 1.106, 1.001
+     - 2.122, 1.920
    * - typ
-     - 1.427, 1.253
-     - 0.734, 0.641
-     - 1.561, 1.374
+     - 1.332, 1.205
+     - 0.703, 0.636
+     - 1.321, 1.195
    * - fast
-     - 0.944, 0.807
-     - 0.486, 0.422
-     - 1.027, 0.907
+     - 0.906, 0.819
+     - 0.474, 0.429
+     - 0.879, 0.796
 
 The models' setup and hold arcs include the block's 5% on-chip variation,
 but their clock-to-output arcs do not. The chip's own derating must apply

@@ -625,12 +625,13 @@ estimate (0.13 ns for ``core_clk``).
 
 The packet buffers' core-side SRAMs are clocked behind the buffer's core
 gate, so their taps can only be branches of that gate's tree, and the gate
-is the earliest point. In run 17 at the slow corner the IN buffers' core
-sides lead their registers by 0.39 and 0.41 ns, and the OUT buffers' by
-0.19 and 0.30 ns. The core side of an OUT buffer only writes, so there the
-lead serves the input hold alone, and the delay cells meet it. Its worst
-path, into port 0's ``A_DIN[16]``, is also the block's worst hold path, at
-0.029 ns at the fast corner.
+is the earliest point. In run 23 at the slow corner the IN buffers' core
+sides lead their registers by 0.25 and 0.39 ns, and the OUT buffers' by
+0.73 and 0.29 ns. The core side of an OUT buffer only writes, so there the
+lead serves the input hold alone, and the delay cells meet it. The worst
+hold paths of the block are SRAM inputs: port 1's IN buffer on its link side
+at 0.056 ns at the fast corner, and the context store at 0.066 ns on
+``core_clk``.
 
 Scan enable. ``scan_en`` reaches 13,724 loads, the SCE pins of the 13,377
 scan flops and the 347 clock gates, from a pin near the north-west corner. Its tree is
@@ -780,10 +781,10 @@ at 10% droop. They serve the standard cells in the rows beside the macro.
 Where a macro stands on the core's edge or under a hard blockage, its strap
 ends have no rows, so about half of those targets find no room.
 
-In run 22 that placed 3,624 cells (3,585 ``sg13g2_decap_8`` and 39
-``sg13g2_decap_4``), 127.9 pF, with 2.9 uW of leakage at the typical corner.
-Of the 3,574 clock targets 66 found no room within 20 um, and 116 of the 232
-strap ends. The route report (``route/reports/decap.txt``) lists them.
+In run 23 that placed 3,660 cells (3,599 ``sg13g2_decap_8`` and 61
+``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with 2.9 uW of leakage at the
+typical corner. Of the 3,591 clock targets 45 found no room within 20 um,
+and 118 of the 232 strap ends. The route report (``route/reports/decap.txt``) lists them.
 
 Sizing
 ------

@@ -1,5 +1,5 @@
 22 Outline of release 2.0 and the stacked context store
-======================================================
+=======================================================
 
 The new outline (2,340.96 x 1,670.76 um core, 52.1% starting utilization
 with the spare cells) was first tried with release 1.1's floorplan scaled to
