@@ -399,19 +399,21 @@ Spare cells
 
 ``make report-spares`` reads the placed DEF and lists every spare group
 (``spare_group[N]``) with its cells by kit cell and its centre, then the
-reach, the largest distance in x and y from a placed cell that is not a
-spare or a filler to the nearest group centre. It fails when a group holds
-another number of cells than the others, when a spare cell is unplaced or a
-scan cell, when a spare cell's input is on a net other than one of its
-group's ties, when a tie net drives more pins than ``spare_tie_fanout`` (8),
-or when the reach exceeds ``spare_reach`` (340 um), both set in
-``flow/settings.tcl``. The report goes to
-``build/xhc_engine/place/reports/spares.txt``, and CI runs it.
+reach: the longest path from a placed cell that is not a spare or a filler
+to the nearest group centre, on a 20 um lattice over the core on which the
+macros' boxes are blocked, with the distance in x and y beside it. It fails
+when a group holds another number of cells than the planned 34, when a spare
+is not the kit cell planned for its place (``spare_masters`` in
+``flow/settings.tcl``), when a spare cell is unplaced, when a spare cell's
+input is on a net other than one of its group's ties, when a tie net drives
+more pins than ``spare_tie_fanout`` (8), or when the reach exceeds
+``spare_reach`` (510 um). The report goes to
+``build/xhc_engine/place/reports/spares.txt``, and CI runs it. The
+floorplan check and the clock report count the spare flops apart and fail
+if one is on a chain, on the scan enable tree or on a clock.
 
 ``make report-spares-bad`` runs it on ``tests/cases/spares_bad``, a DEF
-written by ``make_def.py`` there with one fault of each kind: a scan flop, a
-flop clock on ``core_clk``, a group one cell and its tie short, an unplaced
-cell, a tie with nine loads and a cell 1,600 um from any group. It passes
+written by ``make_def.py`` there with one fault of each kind, and passes
 only if every fault is named.
 
 Decap capacitance
