@@ -15,11 +15,25 @@ The report took every register without a clock as a fault, and the 96 spare
 flops keep their clocks on their own ties. It now counts them apart and
 fails if a clock reaches one ("spare flops: 96, clock on their ties, on no
 tree"), and the rerun of the report on that build passed. The second run, at
-922a963 with ``--record``, is the release: @@SECONDRUN@@
+922a963 with ``--record``, is the release. It started from an empty build
+folder in a fresh clone at 02:57 and ended at 03:57 with exit status 0::
 
-The layout took about five minutes, sign-off about 65 (DRC with the extra
-rules 56 of them), and the own checks, view checks and clock report about
-ten.
+   PASS  drc          3 of 3 items passed, 2980 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS xhc_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SCAN PASS: 8 chains, 2082 shift cycles (build/xhc_engine/final/xhc_engine.v)
+   TRB LATENCY PASS: 5 cycles at most without contention, limit 5 (build/xhc_engine/final/xhc_engine.v)
+   MODEL PASS fast: 2394 port slacks within 0.05 ns of the block (build/xhc_engine/views/xhc_engine_fast.lib)
+   CLOCK REPORT PASS: fast corner written to build/xhc_engine/clocks/fast.txt
+
+Every bad input of the own checks, the view checks and the clock report was
+refused. Its final DEF is the same file as the first run's, byte for byte,
+and so are sign-off's figures. ``runs/signoff.csv`` and ``runs/layout.png``
+are this run's.
+
+Synthesis and the layout to GDS took under two minutes on 8 threads, the
+views one more, sign-off 50 minutes (the DRC deck with its extra rules most
+of it), and the own checks, view checks and clock report seven.
 
 .. list-table::
    :header-rows: 1

@@ -214,3 +214,13 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 26 (trials 18 to 1,197)
      - 0 (router)
      - n/a
+   * - 23-release-2-0
+     - 922a963, make signoff in a fresh clone from an empty build, then
+       make release
+     - sign-off of the routed layout, SIGNOFF PASS
+     - 0.830
+     - 0.00
+     - 0.056 (fast)
+     - 26 (let through)
+     - 0
+     - 1,361,740
