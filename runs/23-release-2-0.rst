@@ -31,6 +31,16 @@ refused. Its final DEF is the same file as the first run's, byte for byte,
 and so are sign-off's figures. ``runs/signoff.csv`` and ``runs/layout.png``
 are this run's.
 
+``make release`` on the same build then ran sign-off with the release bars
+in a folder of its own and took 15 minutes::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS xhc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` wrote the manifest of the GDS and the views, which names
+the commit (922a963, with ``runs/signoff.csv`` as the record left it) and
+says that its GDS is the one that sign-off judged.
+
 Synthesis and the layout to GDS took under two minutes on 8 threads, the
 views one more, sign-off 50 minutes (the DRC deck with its extra rules most
 of it), and the own checks, view checks and clock report seven.
