@@ -113,3 +113,4 @@ FORCE:
 -include tests/checks.mk
 -include tests/bench.mk
 -include formal/formal.mk
+-include eco/eco.mk

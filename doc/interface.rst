@@ -224,7 +224,7 @@ which is answered SLVERR with read data 0.
      - IMAN i, i = 0 to 3
      - [0] IP, write 1 to clear. [1] IE, read/write. [2] ERR, set by an error
        response on the interrupter's segment table read or event write, write 1
-       to clear. All reset to 0
+       to clear. ``irq[i]`` is IE and (IP or ERR). All reset to 0
    * - 0x2004 + 0x20 i
      - IMOD i
      - [15:0] moderation interval in units of 32 ``core_clk`` cycles, 0 for none
@@ -406,9 +406,26 @@ ERSTSZ are read at each segment table read.
 After an event is written, the interrupter has an event pending. Its
 moderation counter counts down by one every 32 ``core_clk`` cycles while not
 zero. When an event is pending and the counter is zero, IP is set, the
-pending mark is cleared and the counter is loaded with IMOD. ``irq[i]`` is
-IP and IE of interrupter i, from a register. IP is set three cycles after
-the event's write response and ``irq`` follows two cycles later.
+pending mark is cleared and the counter is loaded with IMOD. IP is set three
+cycles after the event's write response and ``irq`` follows two cycles later.
+
+``irq[i]`` is IE and (IP or ERR) of interrupter i, from a register, so an
+error on a ring raises its interrupt even when no event can be written. ERR
+is set at the second rising edge of ``core_clk`` after the error response is
+taken (``bvalid`` and ``bready`` high for an event write, ``rvalid`` and
+``rready`` for a segment table read), and ``irq`` rises at the third edge if
+IE is 1. ERR does not wait for the moderation counter, and an error changes
+neither the counter nor IP. ``irq`` follows the register bits one cycle
+later, so it falls one cycle after software clears ERR (write 1) or IE,
+unless IP still holds it high. With IE at 0, ERR is still set and read, and
+``irq`` rises one cycle after IE is set.
+
+For example, a segment table read of interrupter 2 that returns SLVERR with
+IE at 1 raises ``irq[2]`` three cycles after its R beat. The ring holds its
+events, so IP stays 0, and ``irq[2]`` stays high until software writes IMAN 2
+with ERR at 1 (clearing it) or IE at 0. Software that waits for interrupts
+therefore reads IMAN on each interrupt, and clears ERR and restarts the ring
+when ERR is set.
 
 Where requests meet
 -------------------
@@ -434,6 +451,8 @@ Where requests meet
      - Served in the order in which they reach the context store; the later
        one is kept. Software writes words 0 and 1 only while the endpoint is
        not running, or while HALTED is set
+   * - An error response for an interrupter and a write of 1 to its ERR in one cycle
+     - The error wins and ERR stays 1. The same holds for IP and a new interrupt
    * - Two walkers post events to one interrupter in one cycle
      - Written one after the other in round-robin order; order between walkers is free
    * - OUT packets of two walkers on one port
@@ -459,21 +478,24 @@ Resets
        ``usbN_out_`` is finished with its own data, and no new one starts until
        the core is out of reset. The AXI4-Lite port takes no new access; an
        access that it had taken and that the core did not complete is answered
-       SLVERR, and a response already raised stays until its handshake. The
-       pass-through goes on
+       SLVERR, and a response already raised stays until its handshake. IP,
+       IE and ERR are cleared and ``irq`` goes low as the reset asserts.
+       The pass-through goes on
    * - ``link_rst_n``
      - All four packet buffers are cleared and packets in them are lost. Every
        TRB in progress, held or parked, ends with a transaction error, and its
        endpoint is halted. Bursts already issued on ``m_axi_`` complete: the W
        beats of a write are sent, and the R beats of a read are taken and
-       dropped. Core registers keep their values. The link streams hold
+       dropped. Core registers keep their values, so IP, IE, ERR and ``irq``
+       are unchanged. The link streams hold
        ``ready`` and ``valid`` low until both domains are out of reset
    * - ``lite_rst_n``
      - The AXI4-Lite front end drops the access in progress without a
-       response; register contents are kept
+       response; register contents are kept and ``irq`` is unchanged
    * - ``bridge_rst_n``
      - At each ``core_clk`` edge with ``bridge_rst_n`` low the pass-through
-       clears its valid and credit bits. Data bits keep their values
+       clears its valid and credit bits. Data bits keep their values. The
+       interrupters are not affected
 
 No port accepts a transfer while logic behind it is in reset, including the
 synchronizer's three cycles after release. A port still finishes what it had
