@@ -13,6 +13,7 @@ set route_dir $build_dir/route
 set final_dir $build_dir/final
 set views_dir $build_dir/views
 set eco_dir $build_dir/eco
+set fix_dir $build_dir/fix
 set picture_dir $build_dir/pictures
 
 proc kit_files {list_name} {
@@ -304,3 +305,6 @@ set picture_route_iterations 3
 
 # The platform's wire values for timing, used where they lie.
 set rc_script [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 setRC.tcl]
+
+# metal-only fix: layers that its new routes keep off
+set eco_closed_layers {Metal4 Metal5}
