@@ -55,7 +55,7 @@ ECO_ATTEMPTS := 6
 ECO_DIR := $(ECO_BUILD)/fix
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_ENV := BUILD=$(ECO_BUILD) KIT=$(KIT) SDC=$(SDC) BASE_ODB=build/xhc_engine/final/xhc_engine.odb
-ECO_SCRIPTS := flow/settings.tcl flow/eco_irq.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(SDC_FILES)
+ECO_SCRIPTS := flow/settings.tcl flow/eco_irq.tcl flow/eco_cut.py flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(SDC_FILES)
 
 eco: $(ECO_FINAL)/xhc_engine.def
 
@@ -67,13 +67,14 @@ $(ECO_FINAL)/xhc_engine.def: $(ECO_BUILD)/base.ok $(ECO_DIR)/inputs.hash
 	mkdir -p $(ECO_DIR) $(ECO_FINAL)
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  $(ECO_ENV) $(PNR_ECO) flow/eco_irq.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -n 20 $(ECO_DIR)/edit.log; exit 1; }; \
+	  python3 flow/eco_cut.py $(ECO_DIR)/edit.def $(ECO_DIR)/cut.txt $(ECO_DIR)/cut.def $(ECO_DIR)/reports/cut.txt || exit 1; \
 	  status=0; $(ECO_ENV) $(PNR_ECO) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then tail -n 20 $(ECO_DIR)/route.log; exit 1; fi; \
 	  grep "^unreachable:" $(ECO_DIR)/route.log; \
 	done
 	cat $(ECO_DIR)/reports/spares_taken.txt
-	python3 flow/eco_splice.py $(ECO_DIR)/edit.def $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/touched.txt \
+	python3 flow/eco_splice.py $(ECO_DIR)/cut.def $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/touched.txt \
 	  $(ECO_DIR)/spliced.def $(ECO_DIR)/reports/splice.txt
 	$(ECO_ENV) $(PNR_ECO) flow/eco_finish.tcl > $(ECO_FINAL)/finish.log 2>&1 || { grep -E "^FAIL|rror" $(ECO_FINAL)/finish.log; tail -n 20 $(ECO_FINAL)/finish.log; exit 1; }
 	cat $(ECO_FINAL)/reports/summary.txt

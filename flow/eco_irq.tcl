@@ -47,6 +47,16 @@ proc driver {net} {
     fail "net [plain [$net getName]] has no driving cell"
 }
 
+# A pin taken off its net, with the box of the pin and of the net's driver,
+# so that the wire to the pin can be cut back later
+proc cut_pin {iterm} {
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set source [[driver $net] getBBox]
+    lappend ::cut "[$net getName] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]\
+        [$source xMin] [$source yMin] [$source xMax] [$source yMax]"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -108,6 +118,7 @@ set forms {
 set report [open $fix_dir/reports/spares_taken.txt w]
 puts $report [format "%-12s %-40s %10s %10s %10s" interrupter cell x_um y_um wire_um]
 set touched {}
+set new_pins {}
 set cut {}
 set taken {}
 foreach i {0 1 2 3} {
@@ -175,30 +186,32 @@ foreach i {0 1 2 3} {
     }
     foreach {pin net} $first_pins {
         set iterm [$gate findITerm $pin]
-        lappend cut [$iterm getNet]
+        cut_pin $iterm
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
         lappend touched $net
+        lappend new_pins [list [$net getName] [$gate getName] $pin]
     }
     [output_net $gate] setDoNotTouch 0
     foreach {pin net} $second_pins {
         set iterm [$invert findITerm $pin]
-        lappend cut [$iterm getNet]
+        cut_pin $iterm
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
         lappend touched $net
+        lappend new_pins [list [$net getName] [$invert getName] $pin]
     }
 
     # the inverter drives D, and the old term is left open
     set d [$irq findITerm D]
+    cut_pin $d
     $d disconnect
     set outer [output_net $invert]
     $outer setDoNotTouch 0
     $d connect $outer
     lappend touched $outer
-    lappend cut $term_net
     foreach cell [list $gate $invert] {
         $cell setDoNotTouch 1
     }
@@ -212,22 +225,16 @@ foreach i {0 1 2 3} {
 close $report
 puts [read [open $fix_dir/reports/spares_taken.txt]]
 
-# Wires of nets that lost a pin go, since they end on it. Nets that gained a
-# pin keep theirs and are routed to it.
-foreach net [lsort -unique $cut] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 set handle [open $fix_dir/touched.txt w]
 foreach net [lsort -unique $touched] {
     puts $handle [$net getName]
 }
 close $handle
+set handle [open $fix_dir/new_pins.txt w]
+puts $handle [join $new_pins \n]
+close $handle
 set handle [open $fix_dir/cut.txt w]
-foreach net [lsort -unique $cut] {
-    puts $handle [$net getName]
-}
+puts $handle [join $cut \n]
 close $handle
 set handle [open $fix_dir/taken.txt w]
 puts $handle [join $taken \n]

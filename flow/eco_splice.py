@@ -48,12 +48,14 @@ for name in names:
     old = "".join(edited[first:last + 1])
     first, last = routed_entries[name]
     new = "".join(routed[first:last + 1])
-    pins = [re.findall(r"\( \S+ \S+ \)", text.split("+ USE")[0]) for text in (old, new)]
-    if sorted(pins[0]) != sorted(pins[1]):
+    old_pins, new_pins = (re.findall(r"\( \S+ \S+ \)", text.split("+ USE")[0]) for text in (old, new))
+    if sorted(old_pins) != sorted(new_pins):
         failures.append(f"net {name} has other pins after routing")
     if "+ ROUTED" not in new:
         failures.append(f"net {name} was not routed")
-    before, after = statements(old), statements(new)
+        continue
+    entry = new
+    before, after = statements(old), statements(entry)
     removed = [item for item in before if item not in after]
     added = [item for item in after if item not in before]
     layers = {item.split()[0] for item in removed + added}
@@ -63,7 +65,7 @@ for name in names:
             layers.add(via.group(1))
     layers = sorted(layers)
     rows.append(f"{name:48s} {len(before):6d} {len(removed):8d} {len(added):6d}  {' '.join(layers)}")
-    replacements[edited_entries[name][0]] = (edited_entries[name][1], new)
+    replacements[edited_entries[name][0]] = (edited_entries[name][1], entry)
 
 with open(report_path, "w") as report:
     report.write(f"{'net':48s} {'before':>6s} {'removed':>8s} {'added':>6s}  layers\n")
