@@ -79,7 +79,7 @@ class Side:
             found = []
             while not iterator.at_end():
                 shape = iterator.shape()
-                position = iterator.trans() * shape.text_pos
+                position = iterator.trans() * (kdb.Point() + shape.text_pos)
                 found.append((shape.text_string, position))
                 iterator.next()
             self.texts[key] = found
@@ -191,6 +191,8 @@ def main(reference_path, changed_path, report_path):
 
     def write_report():
         say()
+        lines.extend("FAIL: " + line for line in failures)
+        say("FAIL" if failures else "PASS")
         say(f"run time {time.time() - start:.1f} s")
         os.makedirs(os.path.dirname(os.path.abspath(report_path)), exist_ok=True)
         with open(report_path, "w") as handle:
@@ -200,7 +202,6 @@ def main(reference_path, changed_path, report_path):
 
     def fail(line):
         failures.append(line)
-        say("FAIL: " + line)
 
     say("Mask changes")
     say(f"reference {reference_path}")
@@ -299,7 +300,7 @@ def main(reference_path, changed_path, report_path):
         if not is_routing(info):
             below.setdefault(base or f"{info.layer}/{info.datatype}", []).append(purpose)
             fail(f"{name} ({info.layer}/{info.datatype}) differs below Metal1: "
-                 f"{area:.3f} um2 in {pieces} pieces, {texts} texts")
+                 f"{area:.3f} um2 in {pieces} pieces" + (f" and {texts} texts" if texts else ""))
         elif purpose in MARKS:
             marks.setdefault(base, []).append(purpose)
         else:
@@ -316,7 +317,6 @@ def main(reference_path, changed_path, report_path):
         say("Pin and text marks only: " + ", ".join(listed))
     if below:
         say("Layers below Metal1 that differ: " + ", ".join(sorted(below)))
-    say("FAIL" if failures else "PASS")
     return write_report()
 
 
