@@ -134,19 +134,19 @@ def compare_cells(reference, changed, layers):
 
 
 def differing_instances(top_instances, changed_cells):
-    """Instances of the top cell found in one layout only, or of a cell that changed."""
+    """Instances of the top cell found in one layout only, or of a cell that changed,
+    by cell index in each layout."""
     left_instances, right_instances = top_instances
-    extra_left, extra_right = [], []
+    extra_left, extra_right = {}, {}
     for key in left_instances.keys() | right_instances.keys():
         left_found = left_instances.get(key, [])
         right_found = right_instances.get(key, [])
-        if changed_cells.get(key[0], True):
-            extra_left += left_found
-            extra_right += right_found
-        else:
+        if not changed_cells.get(key[0], True):
             common = min(len(left_found), len(right_found))
-            extra_left += left_found[common:]
-            extra_right += right_found[common:]
+            left_found, right_found = left_found[common:], right_found[common:]
+        for extra, found in ((extra_left, left_found), (extra_right, right_found)):
+            for instance in found:
+                extra.setdefault(instance.cell_index, []).append(instance)
     return extra_left, extra_right
 
 
@@ -163,11 +163,14 @@ def compare_layer(reference, changed, info, extra):
     right_texts = own_texts(right_top, right_layer)
     for side, found, texts, layer in ((reference, extra[0], left_texts, left_layer),
                                       (changed, extra[1], right_texts, right_layer)):
-        for instance in found:
-            box = instance.bbox(layer)
-            if not box.empty():
-                footprint.insert(box)
-            texts.update(side.instance_texts(instance, layer))
+        for cell_index, group in found.items():
+            if side.layout.cell(cell_index).bbox(layer).empty():
+                continue
+            for instance in group:
+                footprint.insert(instance.bbox(layer))
+            if side.cell_texts(cell_index, layer):
+                for instance in group:
+                    texts.update(side.instance_texts(instance, layer))
     footprint.merge()
 
     difference = kdb.Region()
@@ -279,7 +282,8 @@ def main(reference_path, changed_path, report_path):
     # layers
     top_instances = (instances(reference.layout, reference.top), instances(changed.layout, changed.top))
     extra = differing_instances(top_instances, changed_cells)
-    say(f"  {len(extra[0])} instances of the top cell differ in the reference, {len(extra[1])} in the changed layout")
+    counts = [sum(len(group) for group in side.values()) for side in extra]
+    say(f"  {counts[0]} instances of the top cell differ in the reference, {counts[1]} in the changed layout")
     say()
     say("Layers, flat on the top cell")
     say(f"  {'layer':<8} {'kit name':<20} {'result':<8} {'XOR um2':>12} {'pieces':>8} {'texts':>6}")
