@@ -427,6 +427,89 @@ from the kit's Liberty. Its figures (17.92 fF for ``sg13g2_decap_4`` and
 35.47 fF for ``sg13g2_decap_8``) are held in ``flow/settings.tcl``, from
 which the route stage's decap report counts the capacitance placed.
 
+Mask changes
+------------
+
+Release 2.1 is a metal-only fix, so its GDS may differ from release 2.0's
+only on Metal1 to TopMetal2 and the vias between them (Via1 to Via4, TopVia1
+and TopVia2). ``make report-masks`` runs ``scripts/gds_layers_changed.py`` on
+``MASKS_REFERENCE`` (release 2.0's GDS) and ``MASKS_CHANGED`` (the fix's GDS)
+and writes ``MASKS_REPORT``, by default
+``build/xhc_engine_eco/final/reports/masks.txt``. The report has one row for
+every layer and datatype found in either file, with its name from the kit's
+layer table, and ends with the masks that differ. It fails on any difference
+on another layer (Activ, GatPoly, Cont, nSD, pSD, NWell, prBoundary and every
+layer that the kit's table does not name).
+
+The comparison is exact and flat. Cells are matched by name, their own
+shapes are compared layer by layer, and the top cell's instances are matched
+by cell and placement. Only the top cell's own shapes that differ and the
+instances that differ are flattened, and the XOR of both layouts is taken
+inside that footprint, so a via cell moved in the top cell shows on its cut
+and both metals. An instance of a cell whose contents changed counts as
+differing everywhere it is placed. Texts are compared by string and position
+only.
+
+Pin, text and label datatypes (``Metal3.pin``, ``Metal3.text``) are
+compared like the drawing but make no mask. A metal that differs only there
+is listed under "Pin and text marks only" and does not fail. The same
+datatypes of a layer below Metal1 fail like its drawing.
+
+The report also fails when a file cannot be read, the top cells or database
+units differ, a placed cell has no layout, a cell that draws a layer below
+Metal1 is missing from the changed layout, or a cell's own shapes differ below
+Metal1. A via cell that the changed layout no longer holds is only listed,
+because the router can stop using a via.
+
+``make report-masks-bad`` plants two faults in copies of the changed GDS
+with ``tests/cases/masks_bad/plant.py`` and passes only if each is refused
+for a layer below Metal1: a 1 um Activ square near the die corner, and the
+middle standard cell of the die moved east by one site (0.48 um).
+``make report-masks-metal`` adds a Metal3 rectangle and a Via2 cut and passes
+only if the report passes and lists exactly Metal3 and Via2.
+
+On release 2.0's GDS against the same layout rebuilt from the same commit
+(the same DEF, and a stream that differs only in the dates of its library
+and cell records), the report
+found no layer that differs. Figures from one thread, 1.5 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed layout
+     - Layers that differ
+     - Result
+     - Time
+   * - release 2.0 rebuilt
+     - none
+     - PASS
+     - 21 s
+   * - Metal3 rectangle and Via2 cut added
+     - Metal3 (0.800 um2), Via2 (0.036 um2)
+     - PASS
+     - 24 s
+   * - one Via2 via cell moved 2 um north
+     - Metal2, Via2, Metal3
+     - PASS
+     - 20 s
+   * - Activ square added
+     - Activ (1.000 um2)
+     - FAIL
+     - 20 s
+   * - ``sg13g2_a22oi_1`` moved by one site
+     - Activ, GatPoly, Cont, pSD, Metal1 and its pins and 14 texts
+     - FAIL
+     - 20 s
+   * - ``VIA_Via2_YX`` renamed (224,154 instances differ)
+     - none
+     - PASS
+     - 71 s
+
+A flat XOR of both whole layouts did not finish Metal1, the first layer,
+within 4 minutes and took 8 GB. klayout's deep-mode XOR of every layer took
+75 s alone (100 to 110 s beside two other jobs) and gave the same areas and
+piece counts as the report for the moved via and the moved cell.
+
 Proofs of the surviving mutants
 -------------------------------
 
