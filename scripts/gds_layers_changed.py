@@ -211,7 +211,11 @@ def main(reference_path, changed_path, report_path):
     say(f"changed   {changed_path}")
 
     # kit layer table
-    names = kit_layers()
+    try:
+        names = kit_layers()
+    except Exception as error:
+        fail(f"cannot read the kit's layer table: {error}")
+        return write_report()
     kit_bases = {name.split(".")[0] for name in names.values()}
     absent = [name for name in METALS + VIAS if name not in kit_bases]
     if absent:
@@ -286,7 +290,7 @@ def main(reference_path, changed_path, report_path):
     say(f"  {counts[0]} instances of the top cell differ in the reference, {counts[1]} in the changed layout")
     say()
     say("Layers, flat on the top cell")
-    say(f"  {'layer':<8} {'kit name':<20} {'result':<8} {'XOR um2':>12} {'pieces':>8} {'texts':>6}")
+    say(f"  {'layer':<8} {'kit name':<20} {'kind':<7} {'result':<8} {'XOR um2':>12} {'pieces':>8} {'texts':>6}")
     masks, marks, below = {}, {}, {}
     for info in layers:
         name = name_of(info)
@@ -295,13 +299,14 @@ def main(reference_path, changed_path, report_path):
         except Exception as error:
             fail(f"{name} ({info.layer}/{info.datatype}) cannot be compared: {error}")
             continue
+        base, purpose = (name.split(".") + [""])[:2]
+        kind = "metal" if base in METALS else "via" if base in VIAS else "base"
         result = "differs" if pieces or texts else "same"
-        say(f"  {info.layer}/{info.datatype:<{7 - len(str(info.layer))}} {name:<20} {result:<8} "
+        say(f"  {f'{info.layer}/{info.datatype}':<8} {name:<20} {kind:<7} {result:<8} "
             f"{area:>12.3f} {pieces:>8} {texts:>6}")
         if result == "same":
             continue
-        base, purpose = (name.split(".") + [""])[:2]
-        if not is_routing(info):
+        if kind == "base":
             below.setdefault(base or f"{info.layer}/{info.datatype}", []).append(purpose)
             fail(f"{name} ({info.layer}/{info.datatype}) differs below Metal1: "
                  f"{area:.3f} um2 in {pieces} pieces" + (f" and {texts} texts" if texts else ""))
