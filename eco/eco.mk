@@ -11,6 +11,10 @@ BASE_THREADS := 8
 BASE_DEF := build/xhc_engine/final/xhc_engine.def
 BASE_GDS := build/xhc_engine/final/xhc_engine.gds
 
+# The fix's rules are left out of a make call that works inside its build
+# folder (the own checks), where the layout's rules of the same names hold.
+ifneq ($(BUILD),$(ECO_BUILD))
+
 .PHONY: eco-src eco-base
 
 # sources of the fix: rtl/, model/, tb/ and the design description copied and
@@ -87,3 +91,94 @@ $(ECO_FINAL)/xhc_engine.gds: $(ECO_FINAL)/xhc_engine.def flow/gds.py $(LAYOUT_KI
 	$(PYTHON_EXE) flow/gds.py xhc_engine $< $(KIT) $@.new $(ECO_FINAL)/xhc_engine.png > $(ECO_FINAL)/gds.log 2>&1 \
 	  || { grep -v "^Warning" $(ECO_FINAL)/gds.log | tail -n 20; exit 1; }
 	mv $@.new $@
+
+-include eco/masks.mk
+
+# hand-off views of the fix, by the flow's own view scripts
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEW_SPEFS := $(ECO_VIEWS_DIR)/xhc_engine.spef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).spef)
+ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/xhc_engine,.lef .v .spef .sdc) $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).lib)
+ECO_VIEW_ENV := BUILD=$(ECO_BUILD) KIT=$(KIT) SDC=$(SDC)
+
+.PHONY: eco-views
+
+eco-views: $(ECO_VIEWS)
+
+$(filter-out %.lib %.spef,$(ECO_VIEWS)) &: $(ECO_FINAL)/xhc_engine.odb flow/views.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	$(ECO_VIEW_ENV) $(PNR) flow/views.tcl > $(ECO_VIEWS_DIR)/views.log 2>&1 || { grep -E "rror" $(ECO_VIEWS_DIR)/views.log; tail -n 20 $(ECO_VIEWS_DIR)/views.log; exit 1; }
+
+$(ECO_VIEW_SPEFS) &: $(ECO_FINAL)/xhc_engine.def flow/extract.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	$(ECO_VIEW_ENV) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(ECO_VIEWS_DIR)/extract.log 2>&1 || { grep -E "rror" $(ECO_VIEWS_DIR)/extract.log; tail -n 20 $(ECO_VIEWS_DIR)/extract.log; exit 1; }
+
+$(ECO_VIEWS_DIR)/xhc_engine_%.lib: $(ECO_FINAL)/xhc_engine.odb $(ECO_VIEWS_DIR)/xhc_engine_%.spef $(KIT)/timing_%.txt flow/views.tcl
+	CORNER=$* $(ECO_VIEW_ENV) $(PNR) flow/views.tcl > $(ECO_VIEWS_DIR)/views_$*.log 2>&1 || { grep -E "rror" $(ECO_VIEWS_DIR)/views_$*.log; tail -n 20 $(ECO_VIEWS_DIR)/views_$*.log; exit 1; }
+
+# The fix leaves the abstract as release 2.0's. A pin moved in a copy must be
+# refused.
+.PHONY: check-abstract check-abstract-bad
+
+check-abstract: $(ECO_VIEWS_DIR)/xhc_engine.lef
+	$(MAKE) views THREADS=$(BASE_THREADS)
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/xhc_engine.lef $<
+
+check-abstract-bad: $(ECO_VIEWS_DIR)/xhc_engine.lef
+	@mkdir -p $(ECO_BUILD)/checks/abstract
+	python3 tests/cases/views/bad_views.py lef-pin-moved $< $(ECO_BUILD)/checks/abstract/pin_moved.lef
+	$(call refuse,python3 scripts/compare_lef.py $(VIEWS_DIR)/xhc_engine.lef $(ECO_BUILD)/checks/abstract/pin_moved.lef,$(ECO_BUILD)/checks/abstract/pin_moved.log,^LEF MISS: pin \S+ differs)
+
+# spare cells after the fix: those it took, held to the USED bits of the
+# fixed RTL, and the reach of those left
+ECO_SPARES_ENV := BUILD=build/xhc_engine KIT=$(KIT) SDC=$(SDC) USED_RTL=$(ECO_SRC)/rtl/xhc_engine.sv
+
+.PHONY: report-spares-eco report-spares-eco-bad
+
+report-spares-eco: $(ECO_FINAL)/xhc_engine.def
+	$(ECO_SPARES_ENV) DEF=$< REPORT=$(ECO_FINAL)/reports/spares.txt $(OPENROAD) -no_splash -exit scripts/report_spares.tcl
+
+# Release 2.0's layout read with the fix's USED bits: every taken cell is still
+# on its tie there, and the report must say so.
+report-spares-eco-bad: $(ECO_FINAL)/xhc_engine.def
+	$(call refuse,$(ECO_SPARES_ENV) DEF=$(BASE_DEF) REPORT=$(ECO_FINAL)/reports/spares_bad.txt \
+	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl,$(ECO_FINAL)/reports/spares_bad.log,^MISS: spare cell spare_group.42.\.u_spare\.g_oai\.u_oai has its USED bit set. but 3 of its inputs are still on a tie)
+
+# equivalence of the fix's final netlist with the fixed RTL
+.PHONY: equivalence-eco
+
+equivalence-eco: eco-synth $(ECO_FINAL)/xhc_engine.v
+	$(EQUIVALENCE_RUN) top=$(TOP) files='$(ECO_DESIGN_FILES)' walkers=$(WALKERS) kit=$(KIT_DIR) \
+	  netlist=$(ECO_FINAL)/xhc_engine.v stages=$(ECO_BUILD)/synth/stages work=$(ECO_BUILD)/equivalence clocks='$(CLOCKS)' \
+	  constants='$(TEST_INPUTS)' removed='$(SCAN_OUTPUTS)' threads=$(THREADS)
+
+# Release 2.1's whole sign-off: release 2.0 rebuilt and checked against its
+# checksum, the fix on it, its GDS and views, the mask report, the spare report
+# and equivalence, then the sign-off command on the fix and the project's own
+# scripts on the fixed netlist, RTL and views. The own scripts run even when
+# sign-off fails, and any failure fails the target.
+ECO_SIGNOFF_OUT := build/signoff/xhc_engine_eco
+ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.v CHAINS=build/xhc_engine/place/chains.txt \
+	DESIGN_FILES="$(ECO_DESIGN_FILES)"
+
+.PHONY: signoff release handoff
+
+signoff: eco-gds eco-views check-abstract check-abstract-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+	scripts/check_withdrawn_macro.sh $(ECO_BUILD)/synth/xhc_engine.v $(ECO_FINAL)/xhc_engine.v $(ECO_FINAL)/xhc_engine.def $(ECO_FINAL)/xhc_engine.gds
+	status=0; \
+	signoff run signoff/xhc_engine_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k check-views check-views-bad $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k report-clocks report-clocks-bad $(ECO_OWN_CHECKS) || status=1; \
+	exit $$status
+
+ECO_HANDOFF_FILES := $(ECO_FINAL)/xhc_engine.gds $(ECO_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).spef)
+ECO_RELEASE_OUT := build/signoff-release/xhc_engine_eco
+
+handoff:
+	python3 scripts/handoff.py $(ECO_BUILD)/handoff $(or $(HANDOFF_REPORT),$(ECO_SIGNOFF_OUT)/report.json) $(ECO_HANDOFF_FILES)
+
+release:
+	signoff run signoff/xhc_engine_eco.toml --release --out $(ECO_RELEASE_OUT)
+	$(MAKE) handoff HANDOFF_REPORT=$(ECO_RELEASE_OUT)/report.json
+
+endif

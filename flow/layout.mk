@@ -33,7 +33,7 @@ LAYOUT_SETTINGS := flow/settings.tcl $(SDC_FILES)
 # The placed netlist, with its scan chains, is the last one that the flow writes.
 NETLIST := $(BUILD)/place/3_place.v
 
-.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
+.PHONY: floorplan place cts route eco final gds views signoff-base pictures check-floorplan check-floorplan-case supply-sources \
 	report-spares report-spares-bad
 
 ci: place check-floorplan check-floorplan-case report-spares report-spares-bad
@@ -128,14 +128,14 @@ $(VIEW_SPEFS) &: $(FINAL_DIR)/xhc_engine.def $(VIEWS_DIR)/inputs.hash
 $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT)/timing_%.txt $(VIEWS_DIR)/inputs.hash
 	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/views_$*.log; tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-# The whole sign-off, from a clean build to GDS and views, with the floorplan
-# check and equivalence, then the project's own scripts on the final netlist
-# and on the hand-off views. The own scripts run even when sign-off fails, and
-# any failure fails the target.
+# Release 2.0's whole sign-off, from a clean build to GDS and views, with the
+# floorplan check and equivalence, then the project's own scripts on the final
+# netlist and on the hand-off views. The own scripts run even when sign-off
+# fails, and any failure fails the target. Release 2.1's is in eco/eco.mk.
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
-signoff: gds views check-floorplan report-spares report-spares-bad equivalence
+signoff-base: gds views check-floorplan report-spares report-spares-bad equivalence
 	$(MAKE) check-withdrawn
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \
@@ -152,26 +152,26 @@ CHIP_STRAP_PITCH := 150
 supply-sources: $(FINAL_DIR)/xhc_engine.def
 	python3 scripts/supply_sources.py $< $(CHIP_STRAP_PITCH) signoff/xhc_engine.sources.toml
 
-# The GDS and the views in one folder with a manifest of their checksums, the
-# commit and the last sign-off run. It collects what make signoff built and
-# builds nothing.
+# Release 2.0's GDS and views in one folder with a manifest of their
+# checksums, the commit and the last sign-off run. It collects what make
+# signoff-base built and builds nothing.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_FILES := $(GDS) $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xhc_engine_$(corner).spef)
 
-.PHONY: handoff
+.PHONY: handoff-base
 
-handoff:
+handoff-base:
 	python3 scripts/handoff.py $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(HANDOFF_FILES)
 
-# The release bars on what make signoff built, in a folder of their own, and
-# the hand-off folder with that verdict in its manifest.
+# The release bars on what make signoff-base built, in a folder of their own,
+# and the hand-off folder with that verdict in its manifest.
 RELEASE_OUT ?= build/signoff-release/xhc_engine
 
-.PHONY: release
+.PHONY: release-base
 
-release:
+release-base:
 	signoff run signoff/xhc_engine.toml --release --out $(RELEASE_OUT)
-	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) handoff-base SIGNOFF_OUT=$(RELEASE_OUT)
 
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)

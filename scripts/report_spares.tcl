@@ -40,6 +40,28 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# Cells that a metal-only fix took, from the USED bits of the fixed RTL's
+# spare_used function: bit N is the Nth cell of spare_masters.
+set taken [dict create]
+if {[info exists ::env(USED_RTL)]} {
+    set handle [open $::env(USED_RTL)]
+    set text [read $handle]
+    close $handle
+    set cells [dict keys $spare_masters]
+    foreach {match group bits} [regexp -all -inline {(\d+): return 17'h([0-9a-fA-F]+);} $text] {
+        set bits [scan $bits %x]
+        for {set bit 0} {$bit < [llength $cells]} {incr bit} {
+            if {($bits >> $bit) & 1} {
+                dict set taken "$group [lindex $cells $bit]" 1
+            }
+        }
+    }
+    if {![dict size $taken]} {
+        miss "$::env(USED_RTL) sets no USED bit"
+    }
+}
+set taken_lines {}
+
 # spare cells by group, and the rest of the standard cells
 set others {}
 foreach inst [$block getInsts] {
@@ -64,6 +86,7 @@ set group_size [expr {2 * [dict size $spare_masters]}]
 set lines {}
 lappend lines [format "%5s %5s %10s %10s  %s" group cells x_um y_um masters]
 set centres {}
+set group_centre [dict create]
 foreach group $groups {
     set ties {}
     set masters [dict create]
@@ -120,22 +143,60 @@ foreach group $groups {
             miss "spare tie net [plain [$net getName]] drives $loads pins, limit $spare_tie_fanout"
         }
     }
+    # A cell that the fix took is on signal nets and drives one, and every
+    # other cell is still on its ties.
     foreach inst $members($group) {
+        if {![regexp {\.u_(\w+)$} [plain [$inst getName]] -> cell] || [string match *_tie $cell]} {
+            continue
+        }
+        set used [dict exists $taken "$group $cell"]
+        set on_tie 0
+        set inputs {}
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[$iterm getNet] eq "NULL" || [$iterm getNet] ni $ties} {
-                set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [plain [[$iterm getNet] getName]]}]
-                miss "spare input [plain [$inst getName]]/[[$iterm getMTerm] getName] is on $net, not a tie of its group"
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net in $ties} {
+                incr on_tie
+            }
+            lappend inputs "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "none" : [plain [$net getName]]}]"
+            if {!$used && ($net eq "NULL" || $net ni $ties)} {
+                miss "spare input [plain [$inst getName]]/[[$iterm getMTerm] getName] is on [lindex [split [lindex $inputs end] =] 1], not a tie of its group, and its USED bit is clear"
             }
         }
+        if {!$used} {
+            continue
+        }
+        if {$on_tie} {
+            miss "spare cell [plain [$inst getName]] has its USED bit set, but $on_tie of its inputs are still on a tie"
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || [llength [$output getITerms]] < 2} {
+            miss "spare cell [plain [$inst getName]] has its USED bit set, but its output drives nothing"
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+            }
+        }
+        lassign [centre $inst] x y
+        lappend taken_lines [format "%5d %-6s %-20s %8.1f %8.1f  %s -> %s" $group $cell [[$inst getMaster] getName] \
+            [um $x] [um $y] [join $inputs " "] [join $loads " "]]
     }
 
     if {$placed} {
         set x [expr {$sum_x / $placed}]
         set y [expr {$sum_y / $placed}]
         lappend centres [list $x $y]
+        dict set group_centre $group [list $x $y]
         set listed {}
         foreach master [lsort [dict keys $masters]] {
             lappend listed "$master [dict get $masters $master]"
@@ -207,34 +268,38 @@ proc nearest_point {x y} {
 
 # Each centre starts its own point at its offset; the queue takes a point
 # again whenever a shorter path reaches it.
-set path [lrepeat [expr {$columns * $rows}] Inf]
-set queue {}
-foreach centre $centres {
-    lassign [nearest_point {*}$centre] index offset
-    if {$index ne "" && $offset < [lindex $path $index]} {
-        lset path $index $offset
-        lappend queue $index
-    }
-}
-while {[llength $queue]} {
-    set next {}
-    foreach index $queue {
-        set distance [expr {[lindex $path $index] + $step}]
-        set column [expr {$index % $columns}]
-        set row [expr {$index / $columns}]
-        foreach {i j} [list [expr {$column - 1}] $row [expr {$column + 1}] $row $column [expr {$row - 1}] $column [expr {$row + 1}]] {
-            if {$i < 0 || $j < 0 || $i >= $columns || $j >= $rows} {
-                continue
-            }
-            set neighbour [expr {$j * $columns + $i}]
-            if {![lindex $blocked $neighbour] && $distance < [lindex $path $neighbour]} {
-                lset path $neighbour $distance
-                lappend next $neighbour
-            }
+proc paths_from {centres} {
+    set path [lrepeat [expr {$::columns * $::rows}] Inf]
+    set queue {}
+    foreach centre $centres {
+        lassign [nearest_point {*}$centre] index offset
+        if {$index ne "" && $offset < [lindex $path $index]} {
+            lset path $index $offset
+            lappend queue $index
         }
     }
-    set queue [lsort -unique -integer $next]
+    while {[llength $queue]} {
+        set next {}
+        foreach index $queue {
+            set distance [expr {[lindex $path $index] + $::step}]
+            set column [expr {$index % $::columns}]
+            set row [expr {$index / $::columns}]
+            foreach {i j} [list [expr {$column - 1}] $row [expr {$column + 1}] $row $column [expr {$row - 1}] $column [expr {$row + 1}]] {
+                if {$i < 0 || $j < 0 || $i >= $::columns || $j >= $::rows} {
+                    continue
+                }
+                set neighbour [expr {$j * $::columns + $i}]
+                if {![lindex $::blocked $neighbour] && $distance < [lindex $path $neighbour]} {
+                    lset path $neighbour $distance
+                    lappend next $neighbour
+                }
+            }
+        }
+        set queue [lsort -unique -integer $next]
+    }
+    return $path
 }
+set path [paths_from $centres]
 
 # Reach is the longest path from a placed cell to the nearest group, with the
 # plain Manhattan distance beside it for comparison.
@@ -283,6 +348,36 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
 }
 if {[llength $beyond] > 10} {
     miss "[llength $beyond] cells in all are above the reach limit"
+}
+
+# After a fix, the reach of each kind of cell that it took, to the nearest
+# group where that kind is still free
+if {[dict size $taken]} {
+    lappend lines ""
+    lappend lines "cells taken by the fix, with their inputs and loads:"
+    lappend lines [format "%5s %-6s %-20s %8s %8s  %s" group cell master x_um y_um "inputs -> loads"]
+    lappend lines {*}$taken_lines
+    if {[llength $taken_lines] != [dict size $taken]} {
+        miss "[dict size $taken] cells have their USED bit set, [llength $taken_lines] are in use"
+    }
+    set kinds [lsort -unique [lmap key [dict keys $taken] {lindex $key 1}]]
+    foreach kind $kinds {
+        set free {}
+        dict for {group centre} $group_centre {
+            if {![dict exists $taken "$group $kind"]} {
+                lappend free $centre
+            }
+        }
+        set kind_path [paths_from $free]
+        set kind_reach 0.0
+        foreach inst $others {
+            lassign [centre $inst] x y
+            lassign [nearest_point $x $y] index offset
+            set distance [expr {$index eq "" ? Inf : [lindex $kind_path $index] + $offset}]
+            set kind_reach [expr {max($kind_reach, $distance)}]
+        }
+        lappend lines [format "reach of the free %s cells: %.1f um round the macros, in %d groups" $kind [um $kind_reach] [llength $free]]
+    }
 }
 
 file mkdir [file dirname $report_file]

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Compare two abstracts pin by pin, in any order, and the rest line by line."""
+import re
+import sys
+
+PIN = re.compile(r"\n  PIN (\S+)\n(.*?)\n  END \1", re.S)
+
+
+def read(path):
+    text = open(path).read()
+    return dict(PIN.findall(text)), PIN.sub("", text)
+
+
+(reference_pins, reference_rest), (changed_pins, changed_rest) = read(sys.argv[1]), read(sys.argv[2])
+misses = []
+if not reference_pins:
+    misses.append(f"{sys.argv[1]} has no pin")
+for name in sorted(set(reference_pins) | set(changed_pins)):
+    if name not in changed_pins:
+        misses.append(f"pin {name} is missing from {sys.argv[2]}")
+    elif name not in reference_pins:
+        misses.append(f"pin {name} is new in {sys.argv[2]}")
+    elif reference_pins[name] != changed_pins[name]:
+        misses.append(f"pin {name} differs")
+if reference_rest != changed_rest:
+    misses.append("the abstract outside its pins differs")
+for miss in misses[:20]:
+    print(f"LEF MISS: {miss}")
+if misses:
+    print(f"abstracts differ: {len(misses)} misses")
+    sys.exit(1)
+print(f"abstracts equal: {len(reference_pins)} pins and the rest")
