@@ -724,11 +724,11 @@ A metal-only fix takes spare cells under their spare names and changes only
 wires and vias. Its RTL patch sets the taken cells' bits in the group's
 ``USED`` parameter, so that the RTL no longer holds those tied-off cells and
 equivalence pairs the new logic with them. Its frozen-layout table keeps
-the base layers, the pins and the outline for every cell, spares included,
-since no cell may move or change, and excepts the netlist items only for the
-spare cells and the nets that the fix reconnects. The spares serve fixes of
-a few control bits: a fix that needs a wider register draws on several
-groups.
+the base layers, the placement, the clock tree, the pins and the outline,
+since no cell may move or change, and leaves the netlist free. The spares
+serve fixes of a few control bits: a fix that needs a wider register draws
+on several groups. Release 2.1 is the first such fix (*Metal-only fix of
+release 2.1*).
 
 Decoupling capacitance
 ----------------------
@@ -785,6 +785,130 @@ In run 23 that placed 3,660 cells (3,599 ``sg13g2_decap_8`` and 61
 ``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with 2.9 uW of leakage at the
 typical corner. Of the 3,591 clock targets 45 found no room within 20 um,
 and 118 of the 232 strap ends. The route report (``route/reports/decap.txt``) lists them.
+
+Metal-only fix of release 2.1
+-----------------------------
+
+Release 2.1 changes one term: ``irq[i]`` becomes IE and (IP or ERR) of
+interrupter i, still from a register (the interface specification, *Event
+rings and interrupters*). Release 2.0's base layers have gone to the mask
+shop, so the fix is made in metal on release 2.0's routed layout, with its
+cells, their places and the fill unchanged.
+
+Sources and base
+~~~~~~~~~~~~~~~~
+
+The frozen design's files stay as release 2.0 has them, so that ``make``
+rebuilds its layout. Every change of the fix is a patch in ``eco/``:
+``irq_error_rtl.patch`` holds the new term in ``reg_file`` and the ``USED``
+bits of the taken spare cells, and ``irq_error_bench.patch`` the reference
+model's and the testbench's changes with the new runs. ``make eco-src``
+applies them to a copy of ``rtl/``, ``model/``, ``tb/`` and the design
+description, which points at the copy.
+
+The base is rebuilt by the flow from the committed files at eight threads,
+the count that release 2.0 was built with, since the placer and router give
+another layout at another count. Its final DEF must have the checksum that
+run 23 recorded (``eco/base.sha256``), or the fix stops.
+
+The edit
+~~~~~~~~
+
+In release 2.0, ``irq[i]``'s register takes its D from one ``sg13g2_and2_1``
+on IP and IE. ``flow/eco_irq.tcl`` finds the four registers, their IP, IE
+and ERR sources and that gate by the RTL's register names, and checks that
+the gate reads IP and IE alone and drives only the D pin. The new term takes
+two cells of one spare group, in one of two forms:
+
+* an ``sg13g2_o21ai_1`` on IP, ERR and IE with an ``sg13g2_inv_2`` after it;
+* an ``sg13g2_or2_1`` on IP and ERR with an ``sg13g2_and2_1`` on IE after it.
+
+Each group has one of each, so the nearest group serves two interrupters.
+For each interrupter in turn the script takes the free pair with the
+shortest sum of Manhattan distances from the three sources to the first
+cell, between the cells and to the register. The cells' inputs are cut from
+their ties, their outputs' open nets carry the new term, and the register's
+D moves to the second cell. The old gate stays, driving its net with no
+load. No cell is added, removed, moved or resized. The ties stay placed with
+their outputs open.
+
+Routes
+~~~~~~
+
+The router moves any wire in its way, so the fix's nets are routed in a
+scratch copy of the edited layout, in which every other net is held as
+special wiring that the router only routes around. Only the routed nets'
+entries are then copied into the edited DEF (``flow/eco_splice.py``), and
+every other line stays as release 2.0 wrote it. The nets are:
+
+* the twelve source nets of IP, IE and ERR, which keep their wires and get
+  a branch to the new load;
+* the eight nets between the new cells and to the registers, routed new;
+* the eight tie nets and the four old D nets, which lost their loads.
+
+The new routes use Metal2 and Metal3 with Via1 and Via2 (and the Metal1 pads
+of Via1). Via3 to Metal5 are blocked over the die in the scratch copy, except
+0.3 um round the kept wires of the source nets, which is clear of the
+spacing rule but too narrow for a new wire with its spacing. A wire cut from
+its load is taken back from the lost pin on Metal1 to Metal3 only, up to the
+first via to a higher layer (``flow/eco_cut.py``). Two of the old D nets run
+on Metal4 and Metal5, so their upper parts stay on the old gate as stubs, and
+the Metal3 landing of their last via stays with them for its minimum area.
+The fix therefore changes four masks, Via1, Metal2, Via2 and Metal3
+(``make report-masks``, which fails on any change below Metal1).
+
+A spare pin can be shut in by wires of release 2.0 that pass over it, which
+the router may not move here. The router then names it, the edit passes it
+over and takes the next nearest pair, at most six times. In this release
+the ``and2`` of group 43 was passed over once, so interrupters 2 and 3 use
+groups 43 and 34.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+The new term is a register-to-register path of 0.5 to 1.7 mm of wire
+through two gates, against a period of 8.333 ns, and its hold is set by the
+wire and the gates. ``flow/eco_finish.tcl`` times it at both corners on the
+router's extraction, and checks placement, the grid, antennas and the
+router's rules. If a hold or setup repair were needed, it would take spare
+buffers or delay cells alone, by the same edit. The fix's own sign-off
+configuration (``signoff/xhc_engine_eco.toml``) has release 2.0's limits and
+goals, a ``[frozen]`` table against release 2.0's DEF that keeps the ports,
+pins, pin order, outline, placement, base layers and clock tree, and goals
+of 0 on cells added, removed, moved and resized. ``equiv`` and ``rtl``
+compare the fixed layout with the fixed RTL. The abstract must equal
+release 2.0's pin by pin (``make check-abstract``), and the spare report
+lists the taken cells against the ``USED`` bits and the reach of the kinds
+that are left.
+
+Next release with new base layers
+---------------------------------
+
+A metal-only fix cannot change these, so the next release with new base
+layers takes them up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Placement and the tree's repairs time the cells with the kit's Liberty
+       (revision 0.1.4), while sign-off and the views read the platform's (0.1.3)
+     - worst fast ``core_clk`` hold 0.016 ns against 0.029 ns on the same parasitics
+     - 19
+   * - SRAM clock leads follow the nearest branch rather than a set delay
+     - 0.13 to 0.73 ns on ``core_clk``, 0.73 ns on port 0's OUT buffer, against 0.3 ns planned
+     - 23
+   * - ``core_clk`` skew among registers, slow corner
+     - 0.635 ns, from 0.403 ns in release 1.1
+     - 18, 23
+   * - SRAM strap-end decap targets that find no room
+     - 118 of 232
+     - 23
+   * - The route stage lets global-route overflow through
+     - up to 1,000 tracks (26 in release 2.0)
+     - 23
 
 Sizing
 ------
