@@ -107,7 +107,8 @@ signoff-function:
 signoff-early: $(BUILD)/place/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff-early
 
-ci: signoff-function synth equivalence check-withdrawn signoff-early
+# Release 2.0's bench runs in signoff-function; CI runs the fix's (eco/eco.mk).
+ci: synth equivalence check-withdrawn signoff-early
 
 FORCE:
 -include tests/checks.mk

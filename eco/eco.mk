@@ -171,6 +171,20 @@ signoff: eco-gds eco-views check-abstract check-abstract-bad check-floorplan rep
 	$(MAKE) -k report-clocks report-clocks-bad $(ECO_OWN_CHECKS) || status=1; \
 	exit $$status
 
+# CI of the fix: the fixed RTL's bench with its new runs, mutants, coverage
+# and faults, then the fix on the rebuilt base with its frozen check, masks,
+# spares and equivalence. make signoff adds the rest of sign-off, the views
+# and the own checks on the fixed netlist.
+.PHONY: signoff-function-eco eco-ci
+
+ci: signoff-function-eco eco-ci
+
+signoff-function-eco: eco-src
+	signoff run signoff/xhc_engine_eco.toml --only lock,design,bench,mutants,coverage,faults --out $(ECO_BUILD)/signoff-function
+
+eco-ci: eco-gds report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+	signoff run signoff/xhc_engine_eco.toml --only frozen --out $(ECO_BUILD)/signoff-frozen
+
 ECO_HANDOFF_FILES := $(ECO_FINAL)/xhc_engine.gds $(ECO_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).spef)
 ECO_RELEASE_OUT := build/signoff-release/xhc_engine_eco
 
