@@ -1,6 +1,9 @@
 """Layers of a changed GDS whose flat geometry differs from a reference GDS, for a metal-only ECO.
 
-usage: gds_layers_changed.py REFERENCE.gds CHANGED.gds REPORT.txt
+usage: gds_layers_changed.py REFERENCE.gds CHANGED.gds REPORT.txt [DECLARED]
+
+DECLARED is a comma-separated list of the masks that the change may touch,
+such as Via1,Metal2,Via2,Metal3; any other metal or via mask that differs then fails.
 """
 
 import os
@@ -184,7 +187,7 @@ def compare_layer(reference, changed, info, extra):
     return area, difference.count(), text_count
 
 
-def main(reference_path, changed_path, report_path):
+def main(reference_path, changed_path, report_path, declared=None):
     start = time.time()
     lines = []
     failures = []
@@ -326,10 +329,17 @@ def main(reference_path, changed_path, report_path):
         say("Pin and text marks only: " + ", ".join(listed))
     if below:
         say("Layers below Metal1 that differ: " + ", ".join(sorted(below)))
+
+    # masks that the fix declares it changes
+    if declared is not None:
+        say("Masks declared: " + (", ".join(declared) if declared else "none"))
+        for base in sorted(set(masks) - set(declared), key=lambda name: order.get(name, 99)):
+            fail(f"{base} differs but is not a declared mask")
     return write_report()
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__.strip())
-    sys.exit(main(*sys.argv[1:4]))
+    declared = [name for name in sys.argv[4].split(",") if name] if len(sys.argv) == 5 else None
+    sys.exit(main(*sys.argv[1:4], declared))
