@@ -159,3 +159,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The interrupt term of release 2.0 in the fix's RTL copy: ERR then never raises irq
+[[fault]]
+patch = "tests/faults/old_irq_term.patch"
+fails = "bench"
