@@ -167,8 +167,10 @@ AXI4-Lite resets do.
      - Data write for port 0, port 1 (IN endpoints)
 
 A response other than OKAY on a data read or write ends the transfer with a
-transaction error. On a TRB fetch it is a TRB error. On the event ring it
-sets the interrupter's error bit and the event is lost.
+transaction error. On a TRB fetch it is a TRB error. On an event write it
+sets the interrupter's error bit (ERR) and the event is lost. On a segment
+table read it sets ERR and the ring holds its events until it is restarted
+(see Event rings and interrupters).
 
 Host memory is reached through the PCIe upstream, where a read takes 0.5 to
 1 us. The engine is sized for a fabric read latency of 1 us, 120 ``core_clk``
@@ -188,7 +190,8 @@ The AXI4-Lite port decodes a 16-bit byte address. Accesses are 32 bits; a
 write with ``strb`` other than 4'hF is ignored and answered OKAY. An access
 to an address not listed reads 0 and writes are ignored, answered OKAY. Every
 response is OKAY, apart from an access that a core reset cuts (see Resets),
-which is answered SLVERR with read data 0.
+which is answered SLVERR with read data 0. A register write takes effect at
+the second rising edge of ``core_clk`` after its W handshake.
 
 .. list-table::
    :header-rows: 1
@@ -398,16 +401,22 @@ effect when the low word is written, so the writer never compares against
 half an update.
 
 A ring that was never started, or whose segment table read failed, holds its
-events until ERSTBA high is written. A failed event write loses the event and
-its slot is used again. An event already accepted when the ring is
+events until ERSTBA high is written. The writer has one event write in
+flight at a time, so a failed event write loses the event and the next event
+takes its slot. An event already accepted when the ring is
 restarted goes to the old ring, then the restart takes place. ERSTBA and
 ERSTSZ are read at each segment table read.
 
 After an event is written, the interrupter has an event pending. Its
 moderation counter counts down by one every 32 ``core_clk`` cycles while not
 zero. When an event is pending and the counter is zero, IP is set, the
-pending mark is cleared and the counter is loaded with IMOD. IP is set three
-cycles after the event's write response and ``irq`` follows two cycles later.
+pending mark is cleared and the counter is loaded with IMOD. With the
+counter at zero, IP is set at the fourth rising edge of ``core_clk`` after
+the edge at which the event write's response is taken (``bvalid`` and
+``bready`` high), and ``irq`` rises at the fifth if IE is 1. The counter is
+loaded one cycle before IP is set, so a pending event sets IP again no
+sooner than 32 x IMOD + 1 cycles after the last time. IMOD is read at each
+load, and a restart of the ring changes neither IP nor the counter.
 
 ``irq[i]`` is IE and (IP or ERR) of interrupter i, from a register, so an
 error on a ring raises its interrupt even when no event can be written. ERR
@@ -416,9 +425,11 @@ taken (``bvalid`` and ``bready`` high for an event write, ``rvalid`` and
 ``rready`` for a segment table read), and ``irq`` rises at the third edge if
 IE is 1. ERR does not wait for the moderation counter, and an error changes
 neither the counter nor IP. ``irq`` follows the register bits one cycle
-later, so it falls one cycle after software clears ERR (write 1) or IE,
-unless IP still holds it high. With IE at 0, ERR is still set and read, and
-``irq`` rises one cycle after IE is set.
+later. A write to IMAN takes effect at the second ``core_clk`` edge after its
+W handshake (see Registers), so ``irq`` falls at the third edge after the W
+handshake of a write that clears ERR (write 1) or IE, unless IP still holds
+it high. With IE at 0, ERR is still set and read, and ``irq`` rises at the
+third edge after the W handshake of the write that sets IE.
 
 For example, a segment table read of interrupter 2 that returns SLVERR with
 IE at 1 raises ``irq[2]`` three cycles after its R beat. The ring holds its
@@ -451,8 +462,11 @@ Where requests meet
      - Served in the order in which they reach the context store; the later
        one is kept. Software writes words 0 and 1 only while the endpoint is
        not running, or while HALTED is set
-   * - An error response for an interrupter and a write of 1 to its ERR in one cycle
+   * - An error response and a write of 1 to ERR that would set and clear ERR at the same ``core_clk`` edge
      - The error wins and ERR stays 1. The same holds for IP and a new interrupt
+   * - ERSTBA high written while that interrupter's segment table read is in flight
+     - The read's response is taken first, and an error on it sets ERR. Then
+       the restart takes place and reads entry 0 again
    * - Two walkers post events to one interrupter in one cycle
      - Written one after the other in round-robin order; order between walkers is free
    * - OUT packets of two walkers on one port
@@ -486,12 +500,14 @@ Resets
        TRB in progress, held or parked, ends with a transaction error, and its
        endpoint is halted. Bursts already issued on ``m_axi_`` complete: the W
        beats of a write are sent, and the R beats of a read are taken and
-       dropped. Core registers keep their values, so IP, IE, ERR and ``irq``
-       are unchanged. The link streams hold
+       dropped. Core registers keep their values, so the reset itself clears
+       none of IP, IE and ERR, and ``irq`` stays as they make it. The events of
+       the ended TRBs set IP as any event does. The link streams hold
        ``ready`` and ``valid`` low until both domains are out of reset
    * - ``lite_rst_n``
      - The AXI4-Lite front end drops the access in progress without a
-       response; register contents are kept and ``irq`` is unchanged
+       response; register contents are kept, and the reset itself changes
+       neither IP, IE, ERR nor ``irq``
    * - ``bridge_rst_n``
      - At each ``core_clk`` edge with ``bridge_rst_n`` low the pass-through
        clears its valid and credit bits. Data bits keep their values. The
