@@ -32,8 +32,10 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.hash
 	mv $(ECO_SRC)/patched/rtl $(ECO_SRC)/patched/model $(ECO_SRC)/patched/tb $(ECO_SRC)/
 	python3 eco/design.py $(ECO_SRC)/patched/design.json $(ECO_SRC) > $@
 
-# The base's final DEF must be release 2.0's, byte for byte, as run 23 recorded it.
+# The base's final DEF must be release 2.0's, byte for byte, as run 23
+# recorded it, and its GDS the same as run 23's but for the stream's dates.
 BASE_CHECKSUM := eco/base.sha256
+BASE_GDS_CHECKSUM := eco/base_gds.sha256
 
 eco-base: $(ECO_BUILD)/base.ok
 
@@ -41,7 +43,19 @@ $(ECO_BUILD)/base.ok: FORCE
 	$(MAKE) gds THREADS=$(BASE_THREADS)
 	@mkdir -p $(@D)
 	sha256sum -c $(BASE_CHECKSUM)
-	@if ! cmp -s $(BASE_CHECKSUM) $@; then cp $(BASE_CHECKSUM) $@; fi
+	python3 scripts/gds_content_hash.py $(BASE_GDS) | diff $(BASE_GDS_CHECKSUM) - \
+	  || { echo "the base GDS is not release 2.0's"; exit 1; }
+	@cat $(BASE_CHECKSUM) $(BASE_GDS_CHECKSUM) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A copy of the base GDS with one Activ rectangle more must not pass as release 2.0's.
+.PHONY: eco-base-bad
+
+eco-base-bad: $(ECO_BUILD)/base.ok
+	@mkdir -p $(ECO_BUILD)/checks/base
+	$(PYTHON_EXE) tests/cases/masks_bad/plant.py activ $(BASE_GDS) $(ECO_BUILD)/checks/base/activ.gds
+	$(call refuse,python3 scripts/gds_content_hash.py $(ECO_BUILD)/checks/base/activ.gds | sed 's|  .*|  $(BASE_GDS)|' | diff $(BASE_GDS_CHECKSUM) -,$(ECO_BUILD)/checks/base/activ.log,^[<>] [0-9a-f]{64})
+	@rm -f $(ECO_BUILD)/checks/base/activ.gds
 
 # The fixed RTL, synthesized as the base was, is the reference of equivalence.
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
@@ -162,7 +176,7 @@ ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.
 
 .PHONY: signoff release handoff
 
-signoff: eco-gds eco-views check-abstract check-abstract-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+signoff: eco-base-bad eco-gds eco-views check-abstract check-abstract-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
 	scripts/check_withdrawn_macro.sh $(ECO_BUILD)/synth/xhc_engine.v $(ECO_FINAL)/xhc_engine.v $(ECO_FINAL)/xhc_engine.def $(ECO_FINAL)/xhc_engine.gds
 	status=0; \
 	signoff run signoff/xhc_engine_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=1; \
@@ -182,7 +196,7 @@ ci: signoff-function-eco eco-ci
 signoff-function-eco: eco-src
 	signoff run signoff/xhc_engine_eco.toml --only lock,design,bench,mutants,coverage,faults --out $(ECO_BUILD)/signoff-function
 
-eco-ci: eco-gds report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+eco-ci: eco-base-bad eco-gds report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
 	signoff run signoff/xhc_engine_eco.toml --only frozen --out $(ECO_BUILD)/signoff-frozen
 
 ECO_HANDOFF_FILES := $(ECO_FINAL)/xhc_engine.gds $(ECO_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).spef)

@@ -1,11 +1,13 @@
 # Final database of the metal-only fix, its checks and the new term's timing
 source flow/settings.tcl
 
+# Sign-off's cell Liberty, as the views read it, so that the new term is
+# timed as sign-off times it
 define_corners slow fast
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty -corner slow $lib
 }
-foreach lib [kit_files lib_fast.txt] {
+foreach lib [kit_files timing_fast.txt] {
     read_liberty -corner fast $lib
 }
 foreach lef [kit_files lef.txt] {

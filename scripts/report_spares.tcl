@@ -86,7 +86,6 @@ set group_size [expr {2 * [dict size $spare_masters]}]
 set lines {}
 lappend lines [format "%5s %5s %10s %10s  %s" group cells x_um y_um masters]
 set centres {}
-set group_centre [dict create]
 foreach group $groups {
     set ties {}
     set masters [dict create]
@@ -196,7 +195,6 @@ foreach group $groups {
         set x [expr {$sum_x / $placed}]
         set y [expr {$sum_y / $placed}]
         lappend centres [list $x $y]
-        dict set group_centre $group [list $x $y]
         set listed {}
         foreach master [lsort [dict keys $masters]] {
             lappend listed "$master [dict get $masters $master]"
@@ -351,7 +349,7 @@ if {[llength $beyond] > 10} {
 }
 
 # After a fix, the reach of each kind of cell that it took, to the nearest
-# group where that kind is still free
+# free cell of that kind (a group spreads over about 110 um of its row)
 if {[dict size $taken]} {
     lappend lines ""
     lappend lines "cells taken by the fix, with their inputs and loads:"
@@ -363,9 +361,14 @@ if {[dict size $taken]} {
     set kinds [lsort -unique [lmap key [dict keys $taken] {lindex $key 1}]]
     foreach kind $kinds {
         set free {}
-        dict for {group centre} $group_centre {
-            if {![dict exists $taken "$group $kind"]} {
-                lappend free $centre
+        foreach group $groups {
+            if {[dict exists $taken "$group $kind"]} {
+                continue
+            }
+            foreach inst $members($group) {
+                if {[string match "*.u_$kind" [plain [$inst getName]]] && [$inst isPlaced]} {
+                    lappend free [centre $inst]
+                }
             }
         }
         set kind_path [paths_from $free]
@@ -376,7 +379,7 @@ if {[dict size $taken]} {
             set distance [expr {$index eq "" ? Inf : [lindex $kind_path $index] + $offset}]
             set kind_reach [expr {max($kind_reach, $distance)}]
         }
-        lappend lines [format "reach of the free %s cells: %.1f um round the macros, in %d groups" $kind [um $kind_reach] [llength $free]]
+        lappend lines [format "reach of the free %s cells: %.1f um round the macros, to the nearest of %d" $kind [um $kind_reach] [llength $free]]
     }
 }
 
