@@ -854,8 +854,14 @@ its load is taken back from the lost pin on Metal1 to Metal3 only, up to the
 first via to a higher layer (``flow/eco_cut.py``). Two of the old D nets run
 on Metal4 and Metal5, so their upper parts stay on the old gate as stubs, and
 the Metal3 landing of their last via stays with them for its minimum area.
-The fix therefore changes four masks, Via1, Metal2, Via2 and Metal3
-(``make report-masks``, which fails on any change below Metal1).
+The Metal1 pads of the new and removed Via1 cuts lie inside the cells'
+Metal1 pins, and the router draws no Metal1 wire, so Metal1 does not change.
+The fix therefore changes four masks, Via1, Metal2, Via2 and Metal3. ``make
+report-masks`` compares the fixed GDS with release 2.0's layer by layer and
+fails on a change below Metal1 or on any mask outside that declared list.
+The block carries no metal fill (its GDS has no fill layers, and sign-off's
+DRC runs without the density rules), so no fill of its own is changed, and
+the chip's fill over the block must be drawn again on Metal2 and Metal3.
 
 A spare pin can be shut in by wires of release 2.0 that pass over it, which
 the router may not move here. The router then names it, the edit passes it
@@ -869,8 +875,8 @@ Timing and checks
 The new term is a register-to-register path of 0.5 to 1.7 mm of wire
 through two gates, against a period of 8.333 ns, and its hold is set by the
 wire and the gates. ``flow/eco_finish.tcl`` times it at both corners on the
-router's extraction, and checks placement, the grid, antennas and the
-router's rules. If a hold or setup repair were needed, it would take spare
+router's extraction and sign-off's cell Liberty, and checks placement, the
+grid, antennas and the router's rules. If a hold or setup repair were needed, it would take spare
 buffers or delay cells alone, by the same edit. The fix's own sign-off
 configuration (``signoff/xhc_engine_eco.toml``) has release 2.0's limits and
 goals, a ``[frozen]`` table against release 2.0's DEF that keeps the ports,
@@ -909,6 +915,21 @@ layers takes them up.
    * - The route stage lets global-route overflow through
      - up to 1,000 tracks (26 in release 2.0)
      - 23
+   * - Release 2.1's patches in ``eco/`` are folded into ``rtl/``, ``model/``
+       and ``tb/``, the four dead ``and2`` gates of the old term and the
+       Metal4 and Metal5 stubs of two old D nets go, and the taken spare
+       cells are placed again
+     - 8 spare cells in groups 34, 42 and 43, 4 gates, 2 stubs
+     - 24
+   * - Spare pairs are ranked by x and y distance, not by the path round the
+       macros that the routes take, and the group reach is measured to group
+       centres
+     - reach of the free ``oai`` cells 541.7 um after the fix
+     - 24
+   * - The spare set has no antenna diode, so a long fix wire can only be
+       cured by a jumper or a buffer
+     - none needed in release 2.1
+     - 24
 
 Sizing
 ------
@@ -929,7 +950,11 @@ the extra cells are small gates, so the outline moves little. Release 1.1
 gates the clocks of the enabled groups (*Clock gating*), which removes the
 enable multiplexers and brings synthesis to 44,232 cells and 0.95 mm2 in the
 same outline. Release 2.0 adds 1,632 spare cells (0.02 mm2) and sizes a new
-outline for the whole (*Floorplan*): 45,497 cells and 0.97 mm2 at synthesis.
+outline for the whole (*Floorplan*): 45,497 cells and 0.97 mm2 at synthesis,
+which is 1,632 spare cells more than release 1.1 less 367 cells that
+synthesis of the unchanged units gave fewer (synthesis output moves with any
+change of the RTL). Release 2.1's RTL synthesizes to 45,567 cells, with 16
+spare cells and ties fewer.
 
 Verification
 ------------
