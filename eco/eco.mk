@@ -148,12 +148,12 @@ ECO_SPARES_ENV := BUILD=build/xhc_engine KIT=$(KIT) SDC=$(SDC) USED_RTL=$(ECO_SR
 
 .PHONY: report-spares-eco report-spares-eco-bad
 
-report-spares-eco: $(ECO_FINAL)/xhc_engine.def
+report-spares-eco: $(ECO_FINAL)/xhc_engine.def $(ECO_SRC)/design.json
 	$(ECO_SPARES_ENV) DEF=$< REPORT=$(ECO_FINAL)/reports/spares.txt $(OPENROAD) -no_splash -exit scripts/report_spares.tcl
 
 # Release 2.0's layout read with the fix's USED bits: every taken cell is still
 # on its tie there, and the report must say so.
-report-spares-eco-bad: $(ECO_FINAL)/xhc_engine.def
+report-spares-eco-bad: $(ECO_FINAL)/xhc_engine.def $(ECO_SRC)/design.json
 	$(call refuse,$(ECO_SPARES_ENV) DEF=$(BASE_DEF) REPORT=$(ECO_FINAL)/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl,$(ECO_FINAL)/reports/spares_bad.log,^MISS: spare cell spare_group.42.\.u_spare\.g_oai\.u_oai has its USED bit set. but 3 of its inputs are still on a tie)
 
