@@ -5,6 +5,42 @@ These notes are for the chip integrator who places ``xhc_engine`` in the
 host controller. The ports and their behaviour are in the interface
 specification; this page says how to connect, clock and time the block.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only fix on release 2.0. ``irq[i]`` is now IE and (IP
+or ERR) of interrupter i, from a register, so an error response on the
+interrupter's segment table read or event write raises its interrupt line
+while IE is 1, even when the ring holds its events and IP never sets. The
+line stays high until software clears ERR (write 1 to IMAN bit 2) or IE.
+Interrupt software must therefore read IMAN on every interrupt, and when ERR
+is set, clear it and restart the ring (write ERSTBA high), or clear IE.
+Before, it had to poll STATUS.RING_ERROR to learn of the error. The cycles
+are in the interface specification (*Event rings and interrupters*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Ports, pins, outline, abstract (LEF)
+     - unchanged; the LEF equals release 2.0's pin by pin
+   * - Cells, places, fill cells, clock trees, scan chains
+     - unchanged; eight spare cells of groups 34, 42 and 43 now carry the new
+       term, and the four old ``and2`` gates drive nothing
+   * - Masks
+     - Via1, Metal2, Via2 and Metal3 change; every other layer is release
+       2.0's (base layers, Metal1, Via3 to TopMetal1)
+   * - Timing views, netlist, SPEF, SDC
+     - renewed from the fixed layout
+   * - Production test
+     - scan patterns that capture ``irq``'s registers must be made again
+
+The block has no metal fill of its own. A chip fill drawn over release 2.0
+must be drawn again on Metal2 and Metal3 over the block, where the fix's
+wires run (north of the cache, between the register file and groups 34, 42
+and 43).
+
 Clocks and resets
 -----------------
 
@@ -325,7 +361,11 @@ cells).
 The scan shift is simulated through all eight chains on the final netlist
 (own checks). Capture is timed only at the shift clock of 25 MHz, with the
 functional paths of shift mode. No ATPG was run, so there is no fault
-coverage figure.
+coverage figure. In release 2.1 the four old ``and2`` gates of the interrupt
+term drive nothing and the ties of the eight taken spare cells load nothing,
+so their faults cannot be detected, and a pattern set made for release 2.0
+expects release 2.0's ``irq`` term in the capture of the four ``irq``
+registers.
 
 Memory test. The SRAM macros' BIST ports are tied inactive inside the block,
 and the block has no memory BIST, so the chip cannot test the arrays through
@@ -384,7 +424,11 @@ so a spare flop is held in reset, off every clock tree and off the scan
 chains. The 48 groups hold 1,632 cells and 20,292 um2, and synthesis and
 the layout's repairs neither merge, size nor remove any of them. A fix that
 takes a cell cuts its inputs from the tie and connects them in metal, and
-its RTL patch sets the cell's bit in that group's ``USED`` parameter. A fix
+its RTL patch sets the cell's bit in that group's ``USED`` parameter.
+Release 2.1 took eight: ``oai``, ``inv_1``, ``or`` and ``and`` of group 42
+(interrupters 0 and 1), ``oai`` and ``inv_0`` of group 43 (interrupter 2)
+and ``oai`` and ``inv_1`` of group 34 (interrupter 3). Their ties stay placed
+with open outputs. A fix
 that takes a spare flop should stitch it into a ``core_clk`` chain, whose
 scan enable and scan data it then needs, to keep the block fully scanned.
 
@@ -502,8 +546,10 @@ placed DEF of run 23 (``make report-spares``), in um:
 Hand-off views
 --------------
 
-``make signoff`` builds the views from the final layout, and ``make
-handoff`` copies them with the GDS into ``build/xhc_engine/handoff/``. The
+``make signoff`` builds the views from the final layout of release 2.1, and
+``make handoff`` copies them with the GDS into
+``build/xhc_engine_eco/handoff/`` (release 2.0's views: ``make signoff-base``
+and ``make handoff-base`` into ``build/xhc_engine/handoff/``). The
 folder's ``manifest.txt`` is generated. It gives each file's size and
 SHA-256, the commit, and the verdict and time of the last sign-off run, and
 it says whether the GDS is the one that run judged (the sign-off report
