@@ -10,9 +10,10 @@ import re
 import sys
 from collections import defaultdict
 
+from def_nets import finish, net_entries
+
 edited_path, cuts_path, out_path, report_path = sys.argv[1:5]
 LOWER = {"Metal1", "Metal2", "Metal3", "Via1", "Via2"}
-ENTRY = re.compile(r"^    - (\S+) ")
 
 
 class Piece:
@@ -165,17 +166,7 @@ for line in open(cuts_path):
         sources[name] = tuple(values[4:])
 
 lines = open(edited_path).readlines()
-start = next(number for number, line in enumerate(lines) if line.startswith("NETS "))
-end = lines.index("END NETS\n")
-entries = {}
-name = None
-for number in range(start + 1, end):
-    match = ENTRY.match(lines[number])
-    if match:
-        name, first = match.group(1), number
-    if name and lines[number].rstrip().endswith(";"):
-        entries[name] = (first, number)
-        name = None
+entries = net_entries(lines)
 
 rows = []
 failures = []
@@ -198,22 +189,5 @@ for name, pins in cuts.items():
     replacements[first] = (last, new)
     rows.append(f"{name:48s} {total:10d} {gone:8d}  {' '.join(sorted(layers)) or '-'}")
 
-with open(report_path, "w") as report:
-    report.write(f"{'net':48s} {'statements':>10s} {'removed':>8s}  layers left\n")
-    report.write("\n".join(rows) + "\n")
-    for failure in failures:
-        report.write(f"FAIL: {failure}\n")
-print(open(report_path).read(), end="")
-if failures:
-    sys.exit(1)
-
-with open(out_path, "w") as out:
-    number = 0
-    while number < len(lines):
-        if number in replacements:
-            last, text = replacements[number]
-            out.write(text)
-            number = last + 1
-        else:
-            out.write(lines[number])
-            number += 1
+sys.exit(finish(report_path, f"{'net':48s} {'statements':>10s} {'removed':>8s}  layers left",
+                rows, failures, lines, replacements, out_path))

@@ -177,31 +177,18 @@ foreach i {0 1 2 3} {
     }
 
     # ties off, sources on
-    set first_pins [list $pending_pin [output_net $pending] $error_pin [output_net $error]]
-    set second_pins [list $inner_pin [output_net $gate]]
-    if {$first eq "oai"} {
-        lappend first_pins $enable_pin [output_net $enable]
-    } else {
-        lappend second_pins $enable_pin [output_net $enable]
-    }
-    foreach {pin net} $first_pins {
-        set iterm [$gate findITerm $pin]
-        cut_pin $iterm
-        [$iterm getNet] setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        lappend touched $net
-        lappend new_pins [list [$net getName] [$gate getName] $pin]
-    }
     [output_net $gate] setDoNotTouch 0
-    foreach {pin net} $second_pins {
-        set iterm [$invert findITerm $pin]
+    set inputs [list $gate $pending_pin [output_net $pending] $gate $error_pin [output_net $error] \
+        $invert $inner_pin [output_net $gate]]
+    lappend inputs [expr {$first eq "oai" ? $gate : $invert}] $enable_pin [output_net $enable]
+    foreach {cell pin net} $inputs {
+        set iterm [$cell findITerm $pin]
         cut_pin $iterm
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
         lappend touched $net
-        lappend new_pins [list [$net getName] [$invert getName] $pin]
+        lappend new_pins [list [$net getName] [$cell getName] $pin]
     }
 
     # the inverter drives D, and the old term is left open

@@ -3,27 +3,9 @@
 import re
 import sys
 
+from def_nets import finish, net_entries
+
 edited_path, routed_path, names_path, out_path, report_path = sys.argv[1:6]
-ENTRY = re.compile(r"^    - (\S+) ")
-
-
-def net_entries(lines):
-    """Map each net of the NETS section to its first and last line."""
-    entries = {}
-    start = lines.index(next(line for line in lines if line.startswith("NETS "))) + 1
-    end = lines.index("END NETS\n")
-    name = None
-    for number in range(start, end):
-        match = ENTRY.match(lines[number])
-        if match:
-            name = match.group(1)
-            first = number
-        if name and lines[number].rstrip().endswith(";"):
-            entries[name] = (first, number)
-            name = None
-    return entries
-
-
 def statements(text):
     """Wiring statements of one entry, each a layer and its points, without ROUTED or NEW."""
     body = text.split("\n", 1)[1] if "\n" in text else ""
@@ -67,22 +49,5 @@ for name in names:
     rows.append(f"{name:48s} {len(before):6d} {len(removed):8d} {len(added):6d}  {' '.join(layers)}")
     replacements[edited_entries[name][0]] = (edited_entries[name][1], entry)
 
-with open(report_path, "w") as report:
-    report.write(f"{'net':48s} {'before':>6s} {'removed':>8s} {'added':>6s}  layers\n")
-    report.write("\n".join(rows) + "\n")
-    for failure in failures:
-        report.write(f"FAIL: {failure}\n")
-print(open(report_path).read(), end="")
-if failures:
-    sys.exit(1)
-
-with open(out_path, "w") as out:
-    number = 0
-    while number < len(edited):
-        if number in replacements:
-            last, text = replacements[number]
-            out.write(text)
-            number = last + 1
-        else:
-            out.write(edited[number])
-            number += 1
+sys.exit(finish(report_path, f"{'net':48s} {'before':>6s} {'removed':>8s} {'added':>6s}  layers",
+                rows, failures, edited, replacements, out_path))
