@@ -6,8 +6,9 @@ worked concrete cases through the plan and reported only faults that they
 could show. Each finding below has been fixed in the plan and the
 specification, and the last column names the test or run that covers it. A
 second reading after the first whole sign-off gave the S cases, the review of
-release 1.1's clock gating the G cases, and the review of release 2.0's
-outline, floorplan, spare cells and decap the F cases at the end.
+release 1.1's clock gating the G cases, the review of release 2.0's
+outline, floorplan, spare cells and decap the F cases, and the review of
+release 2.1's interrupt change and its metal-only fix the M cases at the end.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,136 @@ Figures are from run 17.
      - low
      - The plan's figures are those of run 23.
      - Run 23
+   * - M1
+     - The plan named four masks, but a fix that cuts ties and lands Via1
+       could change Metal1, the 0.3 um openings could let Via3 onto kept
+       wires, and the mask report failed only below Metal1. A tie kept by an
+       unchanged Metal1 segment would fight the new driver.
+     - high
+     - Measured: Metal1 does not change, since the Via1 pads lie inside the
+       cells' Metal1 pins and the router draws no Metal1 wire (tie nets run
+       on Metal2), and Via3 to Metal5 are unchanged. The report now fails on
+       any mask outside the declared list (Via1, Metal2, Via2, Metal3), and
+       the rebuilt base's GDS is held to release 2.0's by a checksum that
+       leaves out the stream's dates.
+     - Mask report and its bad cases (run 24, CI)
+   * - M2
+     - New routes drawn without release 2.0's metal fill could short to it.
+     - high
+     - The block has no metal fill (its GDS has no fill layers, and sign-off
+       runs the DRC deck without the density rules). The integration notes
+       say that a chip fill over the block must be drawn again on Metal2 and
+       Metal3.
+     - Mask report's layer list (run 24)
+   * - M3
+     - IP was said to be set three cycles after the write response with irq
+       two cycles later, while the new rule has irq one cycle after the
+       register bits, so a bench built from the text expects irq one edge
+       late.
+     - medium
+     - The specification gives the edges from the response's handshake: IP
+       at the fourth, irq at the fifth, as the RTL has them.
+     - ``test=event_ring``, exact edge check
+   * - M4
+     - A long new branch on a source net that climbs to Metal4 could break
+       the antenna rule with no diode to cure it.
+     - medium
+     - Checked rather than assumed: the router's antenna check in the fix's
+       final session and sign-off's antenna check find no violation. The
+       next full-layer release adds a diode to the spare set.
+     - ``antenna`` (run 24)
+   * - M5
+     - A pattern set made for release 2.0 expects the old term in the
+       capture of the irq registers, and the old gates' faults become
+       undetectable.
+     - medium
+     - No ATPG was run in this project. The integration notes say that the
+       patterns must be made again and which cells cannot be tested.
+     - Integration notes, *Test*
+   * - M6
+     - "irq falls one cycle after software clears ERR" could not be checked
+       at the ports, because the edge at which a register write takes
+       effect was not given.
+     - medium
+     - The specification gives it (the second ``core_clk`` edge after the W
+       handshake), and with it irq's edge after an IMAN write.
+     - ``test=event_ring`` and the reset runs
+   * - M7
+     - One paragraph said that an error on the event ring loses the event,
+       another that a failed segment table read holds the ring's events.
+     - medium
+     - Loss is stated for event writes only.
+     - ``test=event_ring``
+   * - M8
+     - The link and AXI4-Lite reset rows said IP, ERR and irq are unchanged,
+       while a link reset ends TRBs with events that set IP.
+     - medium
+     - The rows say what the reset itself does, and that events of the ended
+       TRBs set IP as usual.
+     - ``test=reset_link``, ``test=reset_lite``
+   * - M9
+     - The moderation counter's load and the interval between two IP
+       settings were not exact.
+     - medium
+     - The specification gives the load one cycle before IP and the interval
+       of at least 32 x IMOD + 1 cycles.
+     - ``test=event_ring``, moderation with ERR
+   * - M10
+     - The first AXI4-Lite access after a core reset could fall on either
+       ``lite_clk`` edge.
+     - medium
+     - None needed: ``lite_clk`` rises with every second ``core_clk`` edge
+       and the Resets section gives the synchronizer's cycles, so the first
+       accepting edge follows. The reset runs offer the access in the first
+       cycle after release, at one phase of the release only.
+     - Reset runs
+   * - M11
+     - A restart written while the ring's segment table read is in flight
+       had no stated outcome when that read fails.
+     - medium
+     - A row under *Where requests meet*: the response is taken first, an
+       error sets ERR, then the restart reads entry 0 again.
+     - ``test=event_ring``
+   * - M12
+     - The next release built from ``rtl/`` would lose the fix.
+     - medium
+     - The plan's list for the next full-layer release folds the patches
+       into the sources and removes the dead gates and stubs.
+     - Plan, *Next release with new base layers*
+   * - M13
+     - A cut-back that left a lone via on a tie output would break the
+       minimum area of Metal2.
+     - low
+     - A net that lost its only loads loses its whole wiring on Metal1 to
+       Metal3, vias included, and a Metal3 landing stays only under a kept
+       Via3. The router's rule check and sign-off's DRC judge the result.
+       Keeping the old gate behind a spare ``or2`` was not taken: the fix
+       builds the whole term from spare cells and leaves the old output
+       open, and it would change no fewer masks.
+     - Cut report, ``drc`` (run 24)
+   * - M14
+     - Pairs are ranked by x and y distance although the routes must go
+       round the macros.
+     - low
+     - Listed for the next full-layer release. The chosen groups lie north
+       of the cache beside the register file, where no macro stands between.
+     - Plan, *Next release with new base layers*
+   * - M15
+     - The fix's own timing did not name its Liberty.
+     - low
+     - It reads sign-off's cell Liberty, as the views do.
+     - Fix's final report (run 24)
+   * - M16
+     - Reach to a group centre can be 56 um short of a given cell in the
+       group's row.
+     - low
+     - The reach of each taken kind is measured to the free cells
+       themselves. The group reach and its limit stay measured to centres.
+     - Spare report (run 24)
+   * - M17
+     - 44,232 cells and 1,632 spare cells do not make the 45,497 of release
+       2.0.
+     - low
+     - The plan says that synthesis of the unchanged units gave 367 cells
+       fewer.
+     - Plan, *Sizing*
