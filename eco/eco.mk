@@ -142,6 +142,24 @@ check-abstract-bad: $(ECO_VIEWS_DIR)/xhc_engine.lef
 	python3 tests/cases/views/bad_views.py lef-pin-moved $< $(ECO_BUILD)/checks/abstract/pin_moved.lef
 	$(call refuse,python3 scripts/compare_lef.py $(VIEWS_DIR)/xhc_engine.lef $(ECO_BUILD)/checks/abstract/pin_moved.lef,$(ECO_BUILD)/checks/abstract/pin_moved.log,^LEF MISS: pin \S+ differs)
 
+# timing of the new term on the hand-off parasitics at both corners; release
+# 2.0's layout, whose term is the old gate, must be refused
+TERM_ENV := BUILD=$(ECO_BUILD) KIT=$(KIT) SDC=$(SDC)
+
+.PHONY: report-irq-term report-irq-term-bad
+
+report-irq-term: $(ECO_VIEW_SPEFS)
+	for corner in slow fast; do \
+	  $(TERM_ENV) CORNER=$$corner TERM_REPORT=$(ECO_FINAL)/reports/term_$$corner.txt \
+	    $(OPENROAD) -no_splash -exit scripts/report_irq_term.tcl > $(ECO_FINAL)/reports/term_$$corner.log 2>&1 \
+	    || { grep -E "FAIL|rror" $(ECO_FINAL)/reports/term_$$corner.log; exit 1; }; \
+	  cat $(ECO_FINAL)/reports/term_$$corner.txt; \
+	done
+
+report-irq-term-bad: check-abstract
+	$(call refuse,$(TERM_ENV) CORNER=fast TERM_REPORT=$(ECO_FINAL)/reports/term_bad.txt DEF=$(BASE_DEF) SPEF=$(VIEWS_DIR)/xhc_engine_fast.spef \
+	  $(OPENROAD) -no_splash -exit scripts/report_irq_term.tcl,$(ECO_FINAL)/reports/term_bad.log,^FAIL: irq.0. is reached from interrupt_pending.0. through _\S+, not through spare cells alone)
+
 # spare cells after the fix: those it took, held to the USED bits of the
 # fixed RTL, and the reach of those left
 ECO_SPARES_ENV := BUILD=build/xhc_engine KIT=$(KIT) SDC=$(SDC) USED_RTL=$(ECO_SRC)/rtl/xhc_engine.sv
@@ -176,7 +194,7 @@ ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.
 
 .PHONY: signoff release handoff
 
-signoff: eco-base-bad eco-gds eco-views check-abstract check-abstract-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+signoff: eco-base-bad eco-gds eco-views check-abstract check-abstract-bad report-irq-term report-irq-term-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
 	scripts/check_withdrawn_macro.sh $(ECO_BUILD)/synth/xhc_engine.v $(ECO_FINAL)/xhc_engine.v $(ECO_FINAL)/xhc_engine.def $(ECO_FINAL)/xhc_engine.gds
 	status=0; \
 	signoff run signoff/xhc_engine_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=1; \
