@@ -416,6 +416,50 @@ if one is on a chain, on the scan enable tree or on a clock.
 written by ``make_def.py`` there with one fault of each kind, and passes
 only if every fault is named.
 
+After a metal-only fix, ``make report-spares-eco`` reads the fixed final DEF
+and the ``USED`` bits of the fixed RTL (``spare_used`` in ``xhc_engine``, bit
+N being the Nth cell of ``spare_masters``). A cell whose bit is set must be
+off its tie and drive a load, and it is listed with its inputs and loads.
+Every other cell must still be on its tie. The report then gives, for each
+kind of cell that the fix took, the reach to the nearest free cell of that
+kind. ``make report-spares-eco-bad`` reads release 2.0's DEF with the fix's
+bits and passes only if the report names the taken ``o21ai`` of group 42 as
+still on its tie.
+
+Release 2.1
+-----------
+
+The fix has five checks of its own besides the mask report below, all run by
+``make signoff`` and each refusing a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad input
+   * - ``eco-base``
+     - the rebuilt base's final DEF has run 23's SHA-256, and its GDS the
+       checksum of run 23's GDS without the stream's dates
+       (``scripts/gds_content_hash.py``)
+     - ``eco-base-bad``: a copy of the base GDS with an Activ square
+   * - ``check-abstract``
+     - the fix's LEF equals release 2.0's pin by pin and in the rest
+       (``scripts/compare_lef.py``); the pins may come in another order
+     - ``check-abstract-bad``: a pin moved in a copy
+   * - ``report-irq-term``
+     - each irq register's D is reached from IP, IE and ERR of its
+       interrupter through spare cells alone, with setup and hold slack at
+       the slow and fast corners on the hand-off parasitics
+       (``scripts/report_irq_term.tcl``)
+     - ``report-irq-term-bad``: release 2.0's layout
+   * - ``report-spares-eco``
+     - the taken spare cells against the ``USED`` bits (above)
+     - ``report-spares-eco-bad``
+   * - ``equivalence-eco``
+     - the fixed final netlist equals the fixed RTL (eqcheck)
+     - the equivalence job's own refusals (*Equivalence* in the tools page)
+
 Decap capacitance
 -----------------
 
@@ -432,7 +476,8 @@ Mask changes
 
 Release 2.1 is a metal-only fix, so its GDS may differ from release 2.0's
 only on Metal1 to TopMetal2 and the vias between them (Via1 to Via4, TopVia1
-and TopVia2). ``make report-masks`` runs ``scripts/gds_layers_changed.py`` on
+and TopVia2), and only on the masks that its plan declares (``MASKS_DECLARED``,
+Via1, Metal2, Via2 and Metal3). ``make report-masks`` runs ``scripts/gds_layers_changed.py`` on
 ``MASKS_REFERENCE`` (release 2.0's GDS) and ``MASKS_CHANGED`` (the fix's GDS)
 and writes ``MASKS_REPORT``, by default
 ``build/xhc_engine_eco/final/reports/masks.txt``. The report has one row for
@@ -464,7 +509,9 @@ because the router can stop using a via.
 ``make report-masks-bad`` plants two faults in copies of the changed GDS
 with ``tests/cases/masks_bad/plant.py`` and passes only if each is refused
 for a layer below Metal1: a 1 um Activ square near the die corner, and the
-middle standard cell of the die moved east by one site (0.48 um).
+middle standard cell of the die moved east by one site (0.48 um). It also
+runs the report on the fix's GDS with a declared list one mask short
+(without Metal3), which must fail on Metal3.
 ``make report-masks-metal`` adds a Metal3 rectangle and a Via2 cut and passes
 only if the report passes and lists exactly Metal3 and Via2.
 
