@@ -429,8 +429,8 @@ still on its tie.
 Release 2.1
 -----------
 
-The fix has five checks of its own besides the mask report below, all run by
-``make signoff`` and each refusing a bad input:
+The fix has these checks besides the mask report below, all run by ``make
+signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +457,9 @@ The fix has five checks of its own besides the mask report below, all run by
      - the taken spare cells against the ``USED`` bits (above)
      - ``report-spares-eco-bad``
    * - ``equivalence-eco``
-     - the fixed final netlist equals the fixed RTL (eqcheck)
-     - the equivalence job's own refusals (*Equivalence* in the tools page)
+     - the fixed final netlist equals the fixed RTL (the equivalence tool)
+     - none of its own; sign-off's ``equiv`` and ``rtl`` judge the same pair,
+       and the fault ``old_irq_term`` shows the bench telling the two terms apart
 
 Decap capacitance
 -----------------
