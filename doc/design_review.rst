@@ -420,7 +420,7 @@ Figures are from run 17.
        at the ports, because the edge at which a register write takes
        effect was not given.
      - medium
-     - The specification gives it (the second ``core_clk`` edge after the W
+     - The specification gives it (the first ``core_clk`` edge after the W
        handshake), and with it irq's edge after an IMAN write.
      - ``test=event_ring`` and the reset runs
    * - M7

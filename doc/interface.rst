@@ -191,7 +191,7 @@ write with ``strb`` other than 4'hF is ignored and answered OKAY. An access
 to an address not listed reads 0 and writes are ignored, answered OKAY. Every
 response is OKAY, apart from an access that a core reset cuts (see Resets),
 which is answered SLVERR with read data 0. A register write takes effect at
-the second rising edge of ``core_clk`` after its W handshake.
+the first rising edge of ``core_clk`` after the edge of its W handshake.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +425,11 @@ taken (``bvalid`` and ``bready`` high for an event write, ``rvalid`` and
 ``rready`` for a segment table read), and ``irq`` rises at the third edge if
 IE is 1. ERR does not wait for the moderation counter, and an error changes
 neither the counter nor IP. ``irq`` follows the register bits one cycle
-later. A write to IMAN takes effect at the second ``core_clk`` edge after its
-W handshake (see Registers), so ``irq`` falls at the third edge after the W
+later. A write to IMAN takes effect at the first ``core_clk`` edge after its
+W handshake (see Registers), so ``irq`` falls at the second edge after the W
 handshake of a write that clears ERR (write 1) or IE, unless IP still holds
 it high. With IE at 0, ERR is still set and read, and ``irq`` rises at the
-third edge after the W handshake of the write that sets IE.
+second edge after the W handshake of the write that sets IE.
 
 For example, a segment table read of interrupter 2 that returns SLVERR with
 IE at 1 raises ``irq[2]`` three cycles after its R beat. The ring holds its
