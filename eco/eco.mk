@@ -99,7 +99,13 @@ $(ECO_FINAL)/xhc_engine.def: $(ECO_BUILD)/base.ok $(ECO_DIR)/inputs.hash
 
 $(ECO_FINAL)/xhc_engine.odb $(ECO_FINAL)/xhc_engine.v: $(ECO_FINAL)/xhc_engine.def
 
-eco-gds: $(ECO_FINAL)/xhc_engine.gds
+eco-gds: $(ECO_FINAL)/xhc_engine.gds $(ECO_FINAL)/fix.png
+
+# the wires that the fix added and removed, over the cells that it took
+$(ECO_FINAL)/fix.png: $(ECO_FINAL)/xhc_engine.def flow/picture_fix.py flow/def_nets.py
+	{ cat $(ECO_DIR)/touched.txt; cut -d' ' -f1 $(ECO_DIR)/cut.txt | sort -u; } > $(ECO_DIR)/fix_nets.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_fix.py $(BASE_DEF) $< $(KIT)/lef.txt $(ECO_DIR)/fix_nets.txt \
+	  $(ECO_DIR)/taken.txt $@
 
 $(ECO_FINAL)/xhc_engine.gds: $(ECO_FINAL)/xhc_engine.def flow/gds.py $(LAYOUT_KIT)
 	$(PYTHON_EXE) flow/gds.py xhc_engine $< $(KIT) $@.new $(ECO_FINAL)/xhc_engine.png > $(ECO_FINAL)/gds.log 2>&1 \
