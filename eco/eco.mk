@@ -73,7 +73,7 @@ ECO_ATTEMPTS := 6
 ECO_DIR := $(ECO_BUILD)/fix
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_ENV := BUILD=$(ECO_BUILD) KIT=$(KIT) SDC=$(SDC) BASE_ODB=build/xhc_engine/final/xhc_engine.odb
-ECO_SCRIPTS := flow/settings.tcl flow/eco_irq.tcl flow/eco_cut.py flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(SDC_FILES)
+ECO_SCRIPTS := flow/settings.tcl flow/eco_irq.tcl flow/eco_cut.py flow/def_nets.py flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(SDC_FILES)
 
 eco: $(ECO_FINAL)/xhc_engine.def
 
