@@ -1,8 +1,8 @@
 diff --git a/model/xhc_model.sv b/model/xhc_model.sv
-index f418dfd..ec19357 100644
+index f418dfd..a1d9f49 100644
 --- a/model/xhc_model.sv
 +++ b/model/xhc_model.sv
-@@ -180,6 +180,18 @@ package xhc_model_pkg;
+@@ -180,6 +180,23 @@ package xhc_model_pkg;
      longint last_answer_cycle;
      int consumed;
  
@@ -18,20 +18,25 @@ index f418dfd..ec19357 100644
 +    int last_event_seg;
 +    bit last_event_ccs;
 +
++    // segment table reads, by the edge of their AR handshake
++    int table_reads;
++    longint table_read_cycle = -1;
++    longint unsigned table_read_addr;
++
      function void next_position(inout int seg, inout longint unsigned ptr, inout bit ccs);
        if (ptr + 16 == seg_base[seg] + 16 * longint'(seg_size[seg])) begin
          seg = seg + 1;
-@@ -228,7 +240,9 @@ package xhc_model_pkg;
+@@ -228,7 +245,9 @@ package xhc_model_pkg;
      int beat_owner[longint unsigned];
      int line_owner[longint unsigned];
      bit table_line[longint unsigned];
 +    int table_owner[longint unsigned];
      bit error_line[longint unsigned];
-+    bit error_beat[longint unsigned];
++    int error_beat[longint unsigned];
  
      trb_record records[$];
      trb_plan plans[longint unsigned];
-@@ -299,7 +313,16 @@ package xhc_model_pkg;
+@@ -299,7 +318,24 @@ package xhc_model_pkg;
      endfunction
  
      function bit is_error(longint unsigned addr);
@@ -40,8 +45,16 @@ index f418dfd..ec19357 100644
 +    endfunction
 +
 +    // one beat whose write fails, for an event slot that shares its line with good ones
-+    function void fail_beat(longint unsigned addr);
-+      error_beat[addr >> 4] = 1;
++    function void fail_beat(longint unsigned addr, bit once = 0);
++      error_beat[addr >> 4] = once ? 2 : 1;
++    endfunction
++
++    // Error of a write beat. A beat failed once turns good at its first write, so that the next event
++    // can take the lost one's slot straight after the error response.
++    function bit write_error(longint unsigned addr);
++      bit error = is_error(addr);
++      if (error_beat.exists(addr >> 4) && error_beat[addr >> 4] == 2) error_beat.delete(addr >> 4);
++      return error;
 +    endfunction
 +
 +    function void heal_beat(longint unsigned addr);
@@ -49,7 +62,7 @@ index f418dfd..ec19357 100644
      endfunction
  
      // event ring set-up by software
-@@ -320,9 +343,36 @@ package xhc_model_pkg;
+@@ -320,9 +356,36 @@ package xhc_model_pkg;
          entry[79:64] = 16'(sizes[k]);
          mem[(it.table_base >> 4) + k] = entry;
          table_line[(it.table_base + 16 * k) >> 6] = 1;
@@ -86,7 +99,20 @@ index f418dfd..ec19357 100644
      // transfer ring set-up by software; the first segment may start anywhere in a line
      function void endpoint_setup(int ep, bit in_dir, int port, int interrupter,
                                   longint unsigned bases[$], int slots[$], bit garbage);
-@@ -611,18 +661,35 @@ package xhc_model_pkg;
+@@ -561,6 +624,12 @@ package xhc_model_pkg;
+         1: begin
+           if ((addr & 15) != 0 || len != 0) fail($sformatf("segment table read not one aligned beat: addr %h", addr));
+           if (!table_line.exists(addr >> 6)) fail($sformatf("segment table read outside every table: addr %h", addr));
++          if (table_owner.exists(addr >> 6)) begin
++            interrupter_state it = intr[table_owner[addr >> 6]];
++            it.table_reads++;
++            it.table_read_cycle = cycle;
++            it.table_read_addr = addr;
++          end
+         end
+         2, 3: begin
+           longint unsigned line = addr >> 6;
+@@ -611,18 +680,35 @@ package xhc_model_pkg;
        pending_b[beat] = (pending_b.exists(beat) ? pending_b[beat] : 0) + 1;
      endfunction
  
@@ -110,8 +136,8 @@ index f418dfd..ec19357 100644
        end
      endfunction
  
-+    // The specification reuses the slot of a lost event. The bench fails only one event at a time, so
-+    // any event written after it would be a second write in flight that the rule does not place.
++    // A lost event gives its slot to the next one. With one event write in flight, the lost one is
++    // always the last written.
 +    function void event_lost(int index, longint unsigned addr, longint cycle);
 +      interrupter_state it = intr[index];
 +      if (addr != it.last_event_ptr)
@@ -126,7 +152,16 @@ index f418dfd..ec19357 100644
      // every byte moved for an IN TRB is in memory and acknowledged before the given cycle
      function void check_in_done(trb_record r, longint cycle, string when);
        if (r.verified || r.dead || r.skipped || r.bad_type || r.data_error || !r.in_dir) return;
-@@ -669,6 +736,9 @@ package xhc_model_pkg;
+@@ -659,6 +745,8 @@ package xhc_model_pkg;
+       if (!e.used) fail($sformatf("event for endpoint %0d that has no ring: %h", ep, data));
+       it = intr[e.interrupter];
+       if (!it.active) fail($sformatf("event for interrupter %0d whose ring is not running", e.interrupter));
++      foreach (event_owner[beat])
++        fail($sformatf("event written at %h while the write at %h waits for its response", addr, beat << 4));
+       if (addr != it.enq_ptr)
+         fail($sformatf("interrupter %0d: event written at %h, expected %h", e.interrupter, addr, it.enq_ptr));
+       if (data[96] != it.enq_ccs)
+@@ -669,6 +757,9 @@ package xhc_model_pkg;
        it.next_position(next_seg, next_ptr, next_ccs);
        if (next_ptr == it.erdp)
          fail($sformatf("interrupter %0d: event written at %h into a full ring (ERDP %h)", e.interrupter, addr, it.erdp));
@@ -136,7 +171,7 @@ index f418dfd..ec19357 100644
        it.enq_seg = next_seg;
        it.enq_ptr = next_ptr;
        it.enq_ccs = next_ccs;
-@@ -941,7 +1011,12 @@ package xhc_model_pkg;
+@@ -941,7 +1032,12 @@ package xhc_model_pkg;
          foreach (eps[k].recs[j]) eps[k].recs[j].dead = 1;
          eps[k].used = 0;
        end
@@ -150,7 +185,7 @@ index f418dfd..ec19357 100644
      endfunction
  
      function void link_reset();
-@@ -1033,6 +1108,8 @@ package xhc_model_pkg;
+@@ -1033,6 +1129,8 @@ package xhc_model_pkg;
      logic [3:0] strobe;
      bit may_drop;
      logic [1:0] resp;
@@ -160,9 +195,18 @@ index f418dfd..ec19357 100644
      int sets_ie = -1;
      bit done;
 diff --git a/tb/xhc_axi_memory.sv b/tb/xhc_axi_memory.sv
-index 721ee42..224dd5a 100644
+index 721ee42..f1b062f 100644
 --- a/tb/xhc_axi_memory.sv
 +++ b/tb/xhc_axi_memory.sv
+@@ -195,7 +195,7 @@ module xhc_axi_memory
+       first = (burst.first_cycle < burst.aw_cycle) ? burst.first_cycle : burst.aw_cycle;
+       model.write_done_cycle = (when > burst.aw_cycle) ? when : burst.aw_cycle;
+       model.write_data(burst.id, beat, strobe, data, first);
+-      if (model.is_error(beat << 4)) burst.error = 1;
++      if (model.write_error(beat << 4)) burst.error = 1;
+       else model.write_beat_raw(beat, strobe, data);
+       burst.beat_list.push_back(beat);
+       burst.beats++;
 @@ -282,11 +282,12 @@ module xhc_axi_memory
        if (bvalid && bready) begin
          done_burst = b_queue.pop_front();
@@ -178,7 +222,7 @@ index 721ee42..224dd5a 100644
          if (out_beat.last && (out_beat.id == 2 || out_beat.id == 3)) data_reads_open--;
          r_taken++;
 diff --git a/tb/xhc_engine_tb.sv b/tb/xhc_engine_tb.sv
-index 228a1dc..4e1f283 100644
+index 228a1dc..06876dd 100644
 --- a/tb/xhc_engine_tb.sv
 +++ b/tb/xhc_engine_tb.sv
 @@ -541,12 +541,15 @@ module xhc_engine_tb;
@@ -202,7 +246,7 @@ index 228a1dc..4e1f283 100644
        @(posedge lite_clk or negedge lite_rst_n);
        aw_taken = s_axil_awvalid && s_axil_awready;
        w_taken = s_axil_wvalid && s_axil_wready;
-+      if (aw_taken || w_taken) w_cycle = core_cycle;
++      if (w_taken) w_cycle = core_cycle;
        #(DRIVER_STEP);
        if (!lite_rst_n) begin
          lite_drop();
@@ -342,7 +386,7 @@ index 228a1dc..4e1f283 100644
          if (irq_it.answered != irq_answered_seen[i]) begin
            irq_answered_seen[i] = irq_it.answered;
            if (irq_pending_since[i] < 0) irq_pending_since[i] = irq_it.last_answer_cycle;
-@@ -964,10 +1032,10 @@ module xhc_engine_tb;
+@@ -964,13 +1032,13 @@ module xhc_engine_tb;
            irq_pending_since[i] = (irq_it.last_answer_cycle > irq_pending_since[i] &&
                                    irq_it.last_answer_cycle > irq_last_rise[i] + 8 &&
                                    irq_it.last_answer_cycle > irq_it.ip_clear_cycle + 8) ? irq_it.last_answer_cycle : -1;
@@ -351,10 +395,15 @@ index 228a1dc..4e1f283 100644
            irq_interval = core_cycle - irq_last_rise[i];
            if (irq_it.answered == 0 || (irq_rises[i] > 0 && irq_it.last_answer_cycle < irq_last_rise[i] - 16))
 -            fail($sformatf("irq[%0d] raised with no new event", i));
+-          if (irq_rises[i] > 0 && irq_it.imod > 0 && irq_interval < 32 * (irq_it.imod - 1))
 +            fail($sformatf("irq[%0d] raised with no new event and no error", i));
-           if (irq_rises[i] > 0 && irq_it.imod > 0 && irq_interval < 32 * (irq_it.imod - 1))
++          if (irq_rises[i] > 0 && irq_it.imod > 0 && irq_interval < 32 * irq_it.imod + 1)
              fail($sformatf("irq[%0d] raised %0d cycles after the last, IMOD %0d allows no less than %0d",
-                            i, irq_interval, irq_it.imod, 32 * (irq_it.imod - 1)));
+-                           i, irq_interval, irq_it.imod, 32 * (irq_it.imod - 1)));
++                           i, irq_interval, irq_it.imod, 32 * irq_it.imod + 1));
+           if (irq_rises[i] > 1) begin
+             if (irq_min_interval[i] == 0 || irq_interval < irq_min_interval[i]) irq_min_interval[i] = irq_interval;
+             if (irq_interval > irq_max_interval[i]) irq_max_interval[i] = irq_interval;
 @@ -979,7 +1047,6 @@ module xhc_engine_tb;
            irq_last_rise[i] = core_cycle;
            irq_pending_since[i] = -1;
@@ -363,7 +412,31 @@ index 228a1dc..4e1f283 100644
  
          // a pending event must raise IP once the moderation counter has run out
          if (irq[i]) irq_high_cycle[i] = core_cycle;
-@@ -1259,6 +1326,7 @@ module xhc_engine_tb;
+@@ -1000,6 +1067,15 @@ module xhc_engine_tb;
+     irq_previous <= irq;
+   end
+ 
++  // An edge check that misses is listed and the run goes on, so that one wrong edge does not hide the
++  // checks behind it. finish_run fails the run on any miss.
++  string edge_misses[$];
++
++  function automatic void edge_miss(string reason);
++    $display("[%0t] BENCH MISS %s", $time, reason);
++    edge_misses.push_back(reason);
++  endfunction
++
+   // progress, end of run and checks common to every test
+   task automatic wait_done(longint limit, string what);
+     longint start = core_cycle;
+@@ -1112,6 +1188,7 @@ module xhc_engine_tb;
+              u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
+              model.lite_errors);
+     $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
++    if (edge_misses.size() > 0) fail($sformatf("%0d edge checks missed, the first: %s", edge_misses.size(), edge_misses[0]));
+     $display("BENCH PASS");
+     $finish;
+   endtask
+@@ -1259,6 +1336,7 @@ module xhc_engine_tb;
      longint start;
      bit placed = 0;
      bit status_posted = 0;
@@ -371,7 +444,7 @@ index 228a1dc..4e1f283 100644
      cfg_link_stall = 10;
      streams_start(10, 4096, 2);
      for (int s = 0; s < 4; s++) begin
-@@ -1458,6 +1526,7 @@ module xhc_engine_tb;
+@@ -1458,6 +1536,7 @@ module xhc_engine_tb;
      longint start;
      longint taken = 0;
      int offset = -1;
@@ -379,7 +452,7 @@ index 228a1dc..4e1f283 100644
      streams_start(12, 4096, 2);
      wait_stream_bytes(8192, 100000);
      start = core_cycle;
-@@ -1547,6 +1616,7 @@ module xhc_engine_tb;
+@@ -1547,6 +1626,7 @@ module xhc_engine_tb;
    task automatic test_reset_lite();
      logic [31:0] value;
      lite_request request;
@@ -387,7 +460,7 @@ index 228a1dc..4e1f283 100644
      streams_start(6, 4096, 3);
      wait_stream_bytes(4096, 100000);
      check_run_cleared(6);
-@@ -1658,6 +1728,7 @@ module xhc_engine_tb;
+@@ -1658,6 +1738,7 @@ module xhc_engine_tb;
    task automatic test_reset_bridge();
      longint first_seen;
      if (test_mode) test_mode_phase();
@@ -395,7 +468,7 @@ index 228a1dc..4e1f283 100644
      first_seen = u_bridge.first_after_release;
      streams_start(6, 4096, 2);
      wait_stream_bytes(6000, 100000);
-@@ -1902,10 +1973,7 @@ module xhc_engine_tb;
+@@ -1902,10 +1983,7 @@ module xhc_engine_tb;
    // a failed segment table read sets ERR and RING_ERROR of its interrupter; software clears ERR
    task automatic check_table_error(int index);
      logic [31:0] value;
@@ -407,7 +480,7 @@ index 228a1dc..4e1f283 100644
      reg_write(intr_reg(REG_ERSTSZ, index), 32'd1);
      reg_write(intr_reg(REG_ERSTBA_LO, index), table_base[31:0]);
      reg_write(intr_reg(REG_ERSTBA_HI, index), table_base[63:32]);
-@@ -1917,6 +1985,7 @@ module xhc_engine_tb;
+@@ -1917,6 +1995,7 @@ module xhc_engine_tb;
      if (value[8 + index] != 1'b1)
        fail($sformatf("STATUS %h after the segment table read of interrupter %0d failed", value, index));
      reg_write(intr_reg(REG_IMAN, index), 32'h0000_0004);
@@ -415,7 +488,7 @@ index 228a1dc..4e1f283 100644
      reg_read(intr_reg(REG_IMAN, index), value);
      if (value[2] != 1'b0) fail($sformatf("IMAN %0d reads %h after ERR was cleared", index, value));
    endtask
-@@ -2204,6 +2273,447 @@ module xhc_engine_tb;
+@@ -2204,6 +2283,575 @@ module xhc_engine_tb;
      finish_run(100000);
    endtask
  
@@ -482,27 +555,29 @@ index 228a1dc..4e1f283 100644
 +    expect_others_still(index, changes, what);
 +  endtask
 +
-+  // The line follows IMAN one edge after the register changes. The interface gives no cycle for a
-+  // register write, so the change must come between the write's W handshake and one edge after its B
-+  // handshake, and the same number of edges after the W handshake for every IMAN write.
-+  longint iman_latency = -1;
-+
++  // A register write takes effect at the second edge after its W handshake and the line follows one
++  // edge later.
 +  task automatic expect_write_change(int index, bit level, longint w_cycle, longint b_cycle, int changes[4],
 +                                     string what);
 +    longint changed;
-+    wait_core(4);
++    while (core_cycle < w_cycle + 6 || core_cycle < b_cycle + 2) wait_core(1);
 +    changed = level ? irq_rise_edge[index] : irq_fall_edge[index];
 +    if (irq[index] != level || irq_changes[index] != changes[index] + 1)
 +      fail($sformatf("irq[%0d] is %0d after %0d changes since %s, one change to %0d expected", index, irq[index],
 +                     irq_changes[index] - changes[index], what, level));
-+    if (changed < w_cycle + 1 || changed > b_cycle + 1)
-+      fail($sformatf("irq[%0d] changed after edge %0d for %s, whose W and B handshakes were at edges %0d and %0d",
-+                     index, changed, what, w_cycle, b_cycle));
-+    if (iman_latency < 0) iman_latency = changed - w_cycle;
-+    else if (changed - w_cycle != iman_latency)
-+      fail($sformatf("irq[%0d] changed %0d edges after the W handshake of %s, %0d after the first IMAN write",
-+                     index, changed - w_cycle, what, iman_latency));
++    if (changed != w_cycle + 3)
++      edge_miss($sformatf("irq[%0d] went %0d after edge %0d for %s, whose W handshake was at edge %0d, so after edge %0d expected",
++                          index, level, changed, what, w_cycle, w_cycle + 3));
 +    expect_others_still(index, changes, what);
++  endtask
++
++  // With the counter at zero, IP is set at the fourth edge after the event's write response and the
++  // line follows at the fifth.
++  task automatic expect_event_rise(int index, string what);
++    interrupter_state it = model.intr[index];
++    if (irq_rise_edge[index] != it.last_answer_cycle + 5)
++      edge_miss($sformatf("irq[%0d] rose after edge %0d for %s, whose write response was taken at edge %0d, so after edge %0d expected",
++                          index, irq_rise_edge[index], what, it.last_answer_cycle, it.last_answer_cycle + 5));
 +  endtask
 +
 +  // An error on each interrupter's segment table read with IE set, cleared by software; then the same
@@ -533,8 +608,8 @@ index 228a1dc..4e1f283 100644
 +      expect_write_change(i, 0, w_cycle, b_cycle, changes, $sformatf("the write clearing ERR of interrupter %0d", i));
 +      expect_iman(i, 3'b010, "after ERR was cleared");
 +    end
-+    $display("[%0t] ERR on each interrupter: irq three edges after the error response, down %0d edges after the W handshake of the clear",
-+             $time, iman_latency);
++    $display("[%0t] ERR on each interrupter: irq three edges after the error response, down after edge %0d for a W handshake at edge %0d",
++             $time, irq_fall_edge[3], w_cycle);
 +
 +    // IE clear: ERR is set and read, and the line rises only once IE is set
 +    iman_write(2, 3'b000, w_cycle, b_cycle);
@@ -558,6 +633,7 @@ index 228a1dc..4e1f283 100644
 +    check_event_write_error();
 +    check_error_moderation();
 +    check_error_against_clear();
++    check_restart_against_table_read();
 +
 +    // back to the reset state of IMAN for the event ring test
 +    for (int i = 0; i < 4; i++) iman_write(i, 3'b001, w_cycle, b_cycle);
@@ -586,6 +662,7 @@ index 228a1dc..4e1f283 100644
 +      wait_core(4);
 +      if (core_cycle - start > 4000) fail("no interrupt for the first event of interrupter 0");
 +    end
++    expect_event_rise(0, "the first event of interrupter 0");
 +
 +    slot = it.enq_ptr;
 +    model.fail_beat(slot);
@@ -612,6 +689,34 @@ index 228a1dc..4e1f283 100644
 +    if (it.written != 2 || model.get_beat(slot >> 4) == '0)
 +      fail($sformatf("interrupter 0: %0d events written, slot %h of the lost event not used again", it.written, slot));
 +    $display("[%0t] event write failed at edge %0d with IP set: line held by IP, slot %h used again", $time, error_cycle, slot);
++
++    // two events in a row, the first write fails and the second takes its slot
++    iman_write(0, 3'b011, w_cycle, b_cycle);
++    wait_core(8);
++    slot = it.enq_ptr;
++    model.fail_beat(slot, 1);
++    changes = irq_changes;
++    add_trb(24, 64, 1);
++    add_trb(24, 64, 1);
++    doorbell(24);
++    wait_error(0, it.errors, error_cycle);
++    wait_done(4000, "event after a failed event write in a row");
++    if (it.written != 3 || it.answered != 3 || model.get_beat(slot >> 4) == '0)
++      fail($sformatf("interrupter 0: %0d events written and %0d answered after two in a row, the first lost; slot %h %s",
++                     it.written, it.answered, slot, choose(model.get_beat(slot >> 4) == '0, "empty", "written")));
++    if (it.last_answer_cycle <= error_cycle)
++      fail($sformatf("second event of a pair answered at edge %0d, not after the lost one at edge %0d", it.last_answer_cycle,
++                     error_cycle));
++    while (!irq[0]) begin
++      wait_core(1);
++      if (core_cycle > it.last_answer_cycle + 40) fail("irq[0] low after the failed write and the event behind it");
++    end
++    changes = irq_changes;
++    iman_write(0, 3'b111, w_cycle, b_cycle);
++    it.err = 0;
++    expect_write_change(0, 0, w_cycle, b_cycle, changes, "the write clearing IP and ERR of interrupter 0");
++    $display("[%0t] two events in a row, the first write failed at edge %0d: the second written into slot %h, answered at edge %0d",
++             $time, error_cycle, slot, it.last_answer_cycle);
 +  endtask
 +
 +  // ERR with an event pending behind the moderation counter: the error raises the line at once, and IP
@@ -640,6 +745,7 @@ index 228a1dc..4e1f283 100644
 +      if (core_cycle - start > 4000) fail("no interrupt for the first event of interrupter 1");
 +    end
 +    first_rise = irq_rise_edge[1];
++    expect_event_rise(1, "the first event of interrupter 1");
 +    iman_write(1, 3'b011, w_cycle, b_cycle);
 +    wait_core(4);
 +    if (irq[1]) fail("irq[1] high after IP was cleared");
@@ -675,9 +781,9 @@ index 228a1dc..4e1f283 100644
 +      if (core_cycle - start > 32 * imod + 200) fail("held event of interrupter 1 never raised IP after the error");
 +    end
 +    second_rise = irq_rise_edge[1];
-+    if (second_rise - first_rise < 32 * (imod - 1) || second_rise - first_rise > 32 * imod + 4)
-+      fail($sformatf("irq[1] rose for the held event %0d cycles after the first interrupt, IMOD %0d gives %0d to %0d",
-+                     second_rise - first_rise, imod, 32 * (imod - 1), 32 * imod + 4));
++    if (second_rise - first_rise != 32 * imod + 1)
++      edge_miss($sformatf("irq[1] rose for the held event %0d cycles after the first interrupt, IMOD %0d gives %0d",
++                          second_rise - first_rise, imod, 32 * imod + 1));
 +    expect_iman(1, 3'b011, "after the moderation interval");
 +    iman_write(1, 3'b011, w_cycle, b_cycle);
 +    $display("[%0t] ERR during moderation: irq at edge %0d, three after the error; IP %0d cycles after the first interrupt (IMOD %0d)",
@@ -702,6 +808,7 @@ index 228a1dc..4e1f283 100644
 +    longint w_cycle;
 +    longint b_cycle;
 +    longint unsigned table_base;
++    logic [31:0] value;
 +    int changes[4];
 +    iman_write(3, 3'b010, w_cycle, b_cycle);
 +    changes = irq_changes;
@@ -723,7 +830,7 @@ index 228a1dc..4e1f283 100644
 +      wait_core(100);
 +      iman_write(3, 3'b110, w_cycle, b_cycle);
 +      wait_error(3, errors, error_cycle);
-+      clear_edge = w_cycle + iman_latency - 1;
++      clear_edge = w_cycle + 2;
 +      set_edge = error_cycle + 2;
 +      while (core_cycle < clear_edge + 8 || core_cycle < set_edge + 8) wait_core(1);
 +      if (clear_edge < set_edge) begin
@@ -742,21 +849,26 @@ index 228a1dc..4e1f283 100644
 +        clear_later = 1;
 +      end
 +      if (irq_log_edge[3].size() - first != expect_edge.size())
-+        fail($sformatf("irq[3] changed %0d times with the error at edge %0d and the ERR clear at edge %0d, %0d expected",
-+                       irq_log_edge[3].size() - first, set_edge, clear_edge, expect_edge.size()));
-+      foreach (expect_edge[k]) begin
-+        if (irq_log_edge[3][first + k] != expect_edge[k] || irq_log_level[3][first + k] != expect_level[k])
-+          fail($sformatf("irq[3] went %0d after edge %0d with the error at edge %0d and the ERR clear at edge %0d, %0d after edge %0d expected",
-+                         irq_log_level[3][first + k], irq_log_edge[3][first + k], set_edge, clear_edge, expect_level[k],
-+                         expect_edge[k]));
-+      end
-+      expect_iman(3, {err_after, 2'b10}, $sformatf("with the error at edge %0d and the ERR clear at edge %0d", set_edge,
-+                                                   clear_edge));
-+      $display("[%0t] ERR set at edge %0d, cleared by software at edge %0d: ERR %0d, irq changes %0d", $time, set_edge,
-+               clear_edge, err_after, expect_edge.size());
++        edge_miss($sformatf("irq[3] changed %0d times with the error at edge %0d and the ERR clear at edge %0d, %0d expected",
++                            irq_log_edge[3].size() - first, set_edge, clear_edge, expect_edge.size()));
++      else
++        foreach (expect_edge[k]) begin
++          if (irq_log_edge[3][first + k] != expect_edge[k] || irq_log_level[3][first + k] != expect_level[k])
++            edge_miss($sformatf("irq[3] went %0d after edge %0d with the error at edge %0d and the ERR clear at edge %0d, %0d after edge %0d expected",
++                                irq_log_level[3][first + k], irq_log_edge[3][first + k], set_edge, clear_edge,
++                                expect_level[k], expect_edge[k]));
++        end
++      reg_read(intr_reg(REG_IMAN, 3), value);
++      if (value[1:0] != 2'b10) fail($sformatf("IMAN 3 reads %h in the same-edge trials, IE alone expected in bits 1:0", value));
++      if (value[2] != err_after)
++        edge_miss($sformatf("IMAN 3 reads %h with the error at edge %0d and the ERR clear at edge %0d, ERR %0d expected",
++                            value, set_edge, clear_edge, err_after));
++      it.err = value[2];
++      $display("[%0t] ERR set at edge %0d, cleared by software at edge %0d: ERR %0d, irq changes %0d (expected ERR %0d, %0d changes)",
++               $time, set_edge, clear_edge, value[2], irq_log_edge[3].size() - first, err_after, expect_edge.size());
 +
 +      // ERR back for the next trial
-+      if (!err_after) begin
++      if (!value[2]) begin
 +        errors = it.errors;
 +        first = irq_log_edge[3].size();
 +        request = lite_post(1, intr_reg(REG_ERSTBA_HI, 3), table_base[63:32]);
@@ -780,6 +892,95 @@ index 228a1dc..4e1f283 100644
 +    expect_write_change(3, 0, w_cycle, b_cycle, changes, "the last write clearing ERR of interrupter 3");
 +    irq_exact[3] = 0;
 +    expect_iman(3, 3'b010, "at the end of the same-edge trials");
++  endtask
++
++  // ERSTBA high written again while the segment table read that the first write started is in flight,
++  // and that read fails. Its response comes first and sets ERR, then the restart reads entry 0 again
++  // and the ring runs. The table line fails only for the first read.
++  task automatic check_restart_against_table_read();
++    interrupter_state it = model.intr[2];
++    int latency = u_memory.read_latency;
++    int errors = it.errors;
++    int reads;
++    longint first_read;
++    longint error_cycle;
++    longint w_cycle;
++    longint b_cycle;
++    longint restart_w;
++    longint start;
++    longint unsigned table_base;
++    lite_request request;
++    int changes[4];
++    iman_write(2, 3'b010, w_cycle, b_cycle);
++    model.interrupter_setup(2, '{8});
++    table_base = it.table_base;
++    model.mark_error(table_base, 16);
++    it.imod = 0;
++    reg_write(intr_reg(REG_IMOD, 2), 32'd0);
++    reg_write(intr_reg(REG_ERSTSZ, 2), 32'd1);
++    reg_write(intr_reg(REG_ERDP_HI, 2), it.seg_base[0][63:32]);
++    reg_write(intr_reg(REG_ERDP_LO, 2), it.seg_base[0][31:0]);
++    reg_write(intr_reg(REG_ERSTBA_LO, 2), table_base[31:0]);
++    lite_sync();
++    it.start();
++    u_memory.read_latency = 200;
++    reads = it.table_reads;
++    changes = irq_changes;
++    reg_write(intr_reg(REG_ERSTBA_HI, 2), table_base[63:32]);
++
++    // first read out, then the restart
++    start = core_cycle;
++    while (it.table_reads == reads) begin
++      wait_core(1);
++      if (core_cycle - start > 400) fail("no segment table read of interrupter 2 after ERSTBA high was written");
++    end
++    first_read = it.table_read_cycle;
++    model.error_line.delete(table_base >> 6);
++    request = lite_post(1, intr_reg(REG_ERSTBA_HI, 2), table_base[63:32]);
++    lite_wait(request);
++    restart_w = request.w_cycle;
++    wait_error(2, errors, error_cycle);
++    u_memory.read_latency = latency;
++    if (restart_w >= error_cycle - 2)
++      fail($sformatf("bench: restart written at edge %0d, not while the table read of edge %0d was in flight (response at edge %0d)",
++                     restart_w, first_read, error_cycle));
++    if (it.table_reads != reads + 1)
++      fail($sformatf("interrupter 2: %0d segment table reads before the response of the first, taken at edge %0d",
++                     it.table_reads - reads, error_cycle));
++    expect_error_rise(2, error_cycle, changes);
++
++    // entry 0 read again after the response
++    start = core_cycle;
++    while (it.table_reads == reads + 1) begin
++      wait_core(1);
++      if (core_cycle - start > 400) fail("interrupter 2: no segment table read for the restart after the failed one");
++    end
++    if (it.table_read_addr != table_base || it.table_read_cycle <= error_cycle)
++      fail($sformatf("interrupter 2: restart read %h at edge %0d, entry 0 at %h after edge %0d expected", it.table_read_addr,
++                     it.table_read_cycle, table_base, error_cycle));
++    expect_iman(2, 3'b110, "after the table read failed under a restart");
++
++    // the ring runs, and the line follows IP once ERR is cleared
++    changes = irq_changes;
++    iman_write(2, 3'b110, w_cycle, b_cycle);
++    it.err = 0;
++    expect_write_change(2, 0, w_cycle, b_cycle, changes, "the write clearing ERR of interrupter 2 after the restart");
++    changes = irq_changes;
++    endpoint_start(26, 0, 0, 2, '{8}, '{0});
++    add_trb(26, 64, 1);
++    doorbell(26);
++    wait_done(4000, "event after the restart against a table read");
++    start = core_cycle;
++    while (irq_changes[2] == changes[2]) begin
++      wait_core(1);
++      if (core_cycle - start > 400) fail("irq[2] not raised for the first event after the restart");
++    end
++    if (it.written != 1 || it.answered != 1)
++      fail($sformatf("interrupter 2: %0d events written after the restart, 1 expected", it.written));
++    expect_event_rise(2, "the first event after the restart");
++    expect_iman(2, 3'b011, "after the first event of the restarted ring");
++    $display("[%0t] restart against a table read: read at edge %0d, restart W at edge %0d, error at edge %0d, entry 0 read again at edge %0d, event answered at edge %0d",
++             $time, first_read, restart_w, error_cycle, it.table_read_cycle, it.last_answer_cycle);
 +  endtask
 +
 +  // A reset alone with ERR and IE set on interrupter 1, then a read of IMAN 1 offered in the first
@@ -863,7 +1064,7 @@ index 228a1dc..4e1f283 100644
    // AXI4-Lite decode corners
    task automatic check_register_corners();
      logic [31:0] value;
-@@ -2303,6 +2813,7 @@ module xhc_engine_tb;
+@@ -2303,6 +2951,7 @@ module xhc_engine_tb;
        "parking": test_parking();
        "event_ring": begin
          check_register_corners();
