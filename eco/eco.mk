@@ -32,8 +32,10 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.hash
 	mv $(ECO_SRC)/patched/rtl $(ECO_SRC)/patched/model $(ECO_SRC)/patched/tb $(ECO_SRC)/
 	python3 eco/design.py $(ECO_SRC)/patched/design.json $(ECO_SRC) > $@
 
-# The base's final DEF must be release 2.0's, byte for byte, as run 23 recorded it.
+# The base's final DEF must be release 2.0's, byte for byte, as run 23
+# recorded it, and its GDS the same as run 23's but for the stream's dates.
 BASE_CHECKSUM := eco/base.sha256
+BASE_GDS_CHECKSUM := eco/base_gds.sha256
 
 eco-base: $(ECO_BUILD)/base.ok
 
@@ -41,7 +43,19 @@ $(ECO_BUILD)/base.ok: FORCE
 	$(MAKE) gds THREADS=$(BASE_THREADS)
 	@mkdir -p $(@D)
 	sha256sum -c $(BASE_CHECKSUM)
-	@if ! cmp -s $(BASE_CHECKSUM) $@; then cp $(BASE_CHECKSUM) $@; fi
+	python3 scripts/gds_content_hash.py $(BASE_GDS) | diff $(BASE_GDS_CHECKSUM) - \
+	  || { echo "the base GDS is not release 2.0's"; exit 1; }
+	@cat $(BASE_CHECKSUM) $(BASE_GDS_CHECKSUM) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A copy of the base GDS with one Activ rectangle more must not pass as release 2.0's.
+.PHONY: eco-base-bad
+
+eco-base-bad: $(ECO_BUILD)/base.ok
+	@mkdir -p $(ECO_BUILD)/checks/base
+	$(PYTHON_EXE) tests/cases/masks_bad/plant.py activ $(BASE_GDS) $(ECO_BUILD)/checks/base/activ.gds
+	$(call refuse,python3 scripts/gds_content_hash.py $(ECO_BUILD)/checks/base/activ.gds | sed 's|  .*|  $(BASE_GDS)|' | diff $(BASE_GDS_CHECKSUM) -,$(ECO_BUILD)/checks/base/activ.log,^[<>] [0-9a-f]{64})
+	@rm -f $(ECO_BUILD)/checks/base/activ.gds
 
 # The fixed RTL, synthesized as the base was, is the reference of equivalence.
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
@@ -128,18 +142,36 @@ check-abstract-bad: $(ECO_VIEWS_DIR)/xhc_engine.lef
 	python3 tests/cases/views/bad_views.py lef-pin-moved $< $(ECO_BUILD)/checks/abstract/pin_moved.lef
 	$(call refuse,python3 scripts/compare_lef.py $(VIEWS_DIR)/xhc_engine.lef $(ECO_BUILD)/checks/abstract/pin_moved.lef,$(ECO_BUILD)/checks/abstract/pin_moved.log,^LEF MISS: pin \S+ differs)
 
+# timing of the new term on the hand-off parasitics at both corners; release
+# 2.0's layout, whose term is the old gate, must be refused
+TERM_ENV := BUILD=$(ECO_BUILD) KIT=$(KIT) SDC=$(SDC)
+
+.PHONY: report-irq-term report-irq-term-bad
+
+report-irq-term: $(ECO_VIEW_SPEFS)
+	for corner in slow fast; do \
+	  $(TERM_ENV) CORNER=$$corner TERM_REPORT=$(ECO_FINAL)/reports/term_$$corner.txt \
+	    $(OPENROAD) -no_splash -exit scripts/report_irq_term.tcl > $(ECO_FINAL)/reports/term_$$corner.log 2>&1 \
+	    || { grep -E "FAIL|rror" $(ECO_FINAL)/reports/term_$$corner.log; exit 1; }; \
+	  cat $(ECO_FINAL)/reports/term_$$corner.txt; \
+	done
+
+report-irq-term-bad: check-abstract
+	$(call refuse,$(TERM_ENV) CORNER=fast TERM_REPORT=$(ECO_FINAL)/reports/term_bad.txt DEF=$(BASE_DEF) SPEF=$(VIEWS_DIR)/xhc_engine_fast.spef \
+	  $(OPENROAD) -no_splash -exit scripts/report_irq_term.tcl,$(ECO_FINAL)/reports/term_bad.log,^FAIL: irq.0. is reached from interrupt_pending.0. through _\S+, not through spare cells alone)
+
 # spare cells after the fix: those it took, held to the USED bits of the
 # fixed RTL, and the reach of those left
 ECO_SPARES_ENV := BUILD=build/xhc_engine KIT=$(KIT) SDC=$(SDC) USED_RTL=$(ECO_SRC)/rtl/xhc_engine.sv
 
 .PHONY: report-spares-eco report-spares-eco-bad
 
-report-spares-eco: $(ECO_FINAL)/xhc_engine.def
+report-spares-eco: $(ECO_FINAL)/xhc_engine.def $(ECO_SRC)/design.json
 	$(ECO_SPARES_ENV) DEF=$< REPORT=$(ECO_FINAL)/reports/spares.txt $(OPENROAD) -no_splash -exit scripts/report_spares.tcl
 
 # Release 2.0's layout read with the fix's USED bits: every taken cell is still
 # on its tie there, and the report must say so.
-report-spares-eco-bad: $(ECO_FINAL)/xhc_engine.def
+report-spares-eco-bad: $(ECO_FINAL)/xhc_engine.def $(ECO_SRC)/design.json
 	$(call refuse,$(ECO_SPARES_ENV) DEF=$(BASE_DEF) REPORT=$(ECO_FINAL)/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl,$(ECO_FINAL)/reports/spares_bad.log,^MISS: spare cell spare_group.42.\.u_spare\.g_oai\.u_oai has its USED bit set. but 3 of its inputs are still on a tie)
 
@@ -162,7 +194,7 @@ ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.
 
 .PHONY: signoff release handoff
 
-signoff: eco-gds eco-views check-abstract check-abstract-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+signoff: eco-base-bad eco-gds eco-views check-abstract check-abstract-bad report-irq-term report-irq-term-bad check-floorplan report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
 	scripts/check_withdrawn_macro.sh $(ECO_BUILD)/synth/xhc_engine.v $(ECO_FINAL)/xhc_engine.v $(ECO_FINAL)/xhc_engine.def $(ECO_FINAL)/xhc_engine.gds
 	status=0; \
 	signoff run signoff/xhc_engine_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=1; \
@@ -182,7 +214,7 @@ ci: signoff-function-eco eco-ci
 signoff-function-eco: eco-src
 	signoff run signoff/xhc_engine_eco.toml --only lock,design,bench,mutants,coverage,faults --out $(ECO_BUILD)/signoff-function
 
-eco-ci: eco-gds report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
+eco-ci: eco-base-bad eco-gds report-masks report-masks-bad report-spares-eco report-spares-eco-bad equivalence-eco
 	signoff run signoff/xhc_engine_eco.toml --only frozen --out $(ECO_BUILD)/signoff-frozen
 
 ECO_HANDOFF_FILES := $(ECO_FINAL)/xhc_engine.gds $(ECO_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/xhc_engine_$(corner).spef)
