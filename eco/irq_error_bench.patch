@@ -1,17 +1,19 @@
 diff --git a/model/xhc_model.sv b/model/xhc_model.sv
-index f418dfd..a1d9f49 100644
+index f418dfd..1bd98c7 100644
 --- a/model/xhc_model.sv
 +++ b/model/xhc_model.sv
-@@ -180,6 +180,23 @@ package xhc_model_pkg;
+@@ -180,6 +180,25 @@ package xhc_model_pkg;
      longint last_answer_cycle;
      int consumed;
  
-+    // ERR as the error responses and software's writes leave it, and the window of the last IMAN write
++    // ERR as the error responses and software's writes leave it
 +    bit err;
 +    int errors;
 +    longint error_cycle = -1;
-+    longint iman_from = -1;
-+    longint iman_to = -1;
++
++    // last IMAN write, by the edge of its W handshake
++    longint iman_w = -1;
++    logic [2:0] iman_bits;
 +
 +    // position of the last event written, so that a failed write gives its slot back
 +    longint unsigned last_event_ptr;
@@ -26,7 +28,7 @@ index f418dfd..a1d9f49 100644
      function void next_position(inout int seg, inout longint unsigned ptr, inout bit ccs);
        if (ptr + 16 == seg_base[seg] + 16 * longint'(seg_size[seg])) begin
          seg = seg + 1;
-@@ -228,7 +245,9 @@ package xhc_model_pkg;
+@@ -228,7 +247,9 @@ package xhc_model_pkg;
      int beat_owner[longint unsigned];
      int line_owner[longint unsigned];
      bit table_line[longint unsigned];
@@ -36,7 +38,7 @@ index f418dfd..a1d9f49 100644
  
      trb_record records[$];
      trb_plan plans[longint unsigned];
-@@ -299,7 +318,24 @@ package xhc_model_pkg;
+@@ -299,7 +320,24 @@ package xhc_model_pkg;
      endfunction
  
      function bit is_error(longint unsigned addr);
@@ -62,7 +64,7 @@ index f418dfd..a1d9f49 100644
      endfunction
  
      // event ring set-up by software
-@@ -320,9 +356,36 @@ package xhc_model_pkg;
+@@ -320,9 +358,36 @@ package xhc_model_pkg;
          entry[79:64] = 16'(sizes[k]);
          mem[(it.table_base >> 4) + k] = entry;
          table_line[(it.table_base + 16 * k) >> 6] = 1;
@@ -99,7 +101,7 @@ index f418dfd..a1d9f49 100644
      // transfer ring set-up by software; the first segment may start anywhere in a line
      function void endpoint_setup(int ep, bit in_dir, int port, int interrupter,
                                   longint unsigned bases[$], int slots[$], bit garbage);
-@@ -561,6 +624,12 @@ package xhc_model_pkg;
+@@ -561,6 +626,12 @@ package xhc_model_pkg;
          1: begin
            if ((addr & 15) != 0 || len != 0) fail($sformatf("segment table read not one aligned beat: addr %h", addr));
            if (!table_line.exists(addr >> 6)) fail($sformatf("segment table read outside every table: addr %h", addr));
@@ -112,7 +114,7 @@ index f418dfd..a1d9f49 100644
          end
          2, 3: begin
            longint unsigned line = addr >> 6;
-@@ -611,18 +680,35 @@ package xhc_model_pkg;
+@@ -611,18 +682,35 @@ package xhc_model_pkg;
        pending_b[beat] = (pending_b.exists(beat) ? pending_b[beat] : 0) + 1;
      endfunction
  
@@ -152,7 +154,7 @@ index f418dfd..a1d9f49 100644
      // every byte moved for an IN TRB is in memory and acknowledged before the given cycle
      function void check_in_done(trb_record r, longint cycle, string when);
        if (r.verified || r.dead || r.skipped || r.bad_type || r.data_error || !r.in_dir) return;
-@@ -659,6 +745,8 @@ package xhc_model_pkg;
+@@ -659,6 +747,8 @@ package xhc_model_pkg;
        if (!e.used) fail($sformatf("event for endpoint %0d that has no ring: %h", ep, data));
        it = intr[e.interrupter];
        if (!it.active) fail($sformatf("event for interrupter %0d whose ring is not running", e.interrupter));
@@ -161,7 +163,7 @@ index f418dfd..a1d9f49 100644
        if (addr != it.enq_ptr)
          fail($sformatf("interrupter %0d: event written at %h, expected %h", e.interrupter, addr, it.enq_ptr));
        if (data[96] != it.enq_ccs)
-@@ -669,6 +757,9 @@ package xhc_model_pkg;
+@@ -669,6 +759,9 @@ package xhc_model_pkg;
        it.next_position(next_seg, next_ptr, next_ccs);
        if (next_ptr == it.erdp)
          fail($sformatf("interrupter %0d: event written at %h into a full ring (ERDP %h)", e.interrupter, addr, it.erdp));
@@ -171,7 +173,7 @@ index f418dfd..a1d9f49 100644
        it.enq_seg = next_seg;
        it.enq_ptr = next_ptr;
        it.enq_ccs = next_ccs;
-@@ -941,7 +1032,12 @@ package xhc_model_pkg;
+@@ -941,7 +1034,12 @@ package xhc_model_pkg;
          foreach (eps[k].recs[j]) eps[k].recs[j].dead = 1;
          eps[k].used = 0;
        end
@@ -185,7 +187,7 @@ index f418dfd..a1d9f49 100644
      endfunction
  
      function void link_reset();
-@@ -1033,6 +1129,8 @@ package xhc_model_pkg;
+@@ -1033,6 +1131,8 @@ package xhc_model_pkg;
      logic [3:0] strobe;
      bit may_drop;
      logic [1:0] resp;
@@ -222,10 +224,23 @@ index 721ee42..f1b062f 100644
          if (out_beat.last && (out_beat.id == 2 || out_beat.id == 3)) data_reads_open--;
          r_taken++;
 diff --git a/tb/xhc_engine_tb.sv b/tb/xhc_engine_tb.sv
-index 228a1dc..06876dd 100644
+index 228a1dc..f3f1adc 100644
 --- a/tb/xhc_engine_tb.sv
 +++ b/tb/xhc_engine_tb.sv
-@@ -541,12 +541,15 @@ module xhc_engine_tb;
+@@ -537,16 +537,28 @@ module xhc_engine_tb;
+     lite_cut_r = 0;
+   endtask
+ 
++  // IMAN write seen by the irq monitor
++  function automatic void iman_handshake(logic [15:0] addr, logic [31:0] data);
++    int index;
++    if (model == null || addr < REG_IMAN || addr >= REG_IMAN + 16'h0080 || addr[4:2] != 3'd0) return;
++    index = int'((addr - REG_IMAN) >> 5);
++    model.intr[index].iman_w = core_cycle;
++    model.intr[index].iman_bits = data[2:0];
++  endfunction
++
+   // One write. Inputs change a little after the clock edge, never on it, because Verilator lets a
    // process resumed by an edge update a signal before the flops of that edge have sampled it.
    // done stays 0 when a reset of the AXI4-Lite side dropped the access.
    task automatic lite_write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
@@ -242,15 +257,16 @@ index 228a1dc..06876dd 100644
      while (!lite_rst_n) begin
        @(posedge lite_clk);
        #(DRIVER_STEP);
-@@ -561,6 +564,7 @@ module xhc_engine_tb;
+@@ -561,6 +573,8 @@ module xhc_engine_tb;
        @(posedge lite_clk or negedge lite_rst_n);
        aw_taken = s_axil_awvalid && s_axil_awready;
        w_taken = s_axil_wvalid && s_axil_wready;
 +      if (w_taken) w_cycle = core_cycle;
++      if (w_taken && lite_rst_n && strobe == 4'hF) iman_handshake(addr, data);
        #(DRIVER_STEP);
        if (!lite_rst_n) begin
          lite_drop();
-@@ -583,12 +587,14 @@ module xhc_engine_tb;
+@@ -583,12 +597,14 @@ module xhc_engine_tb;
        end
        if (s_axil_bvalid && s_axil_bready) break;
      end
@@ -265,7 +281,7 @@ index 228a1dc..06876dd 100644
  
    task automatic lite_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit done,
                                 output logic [1:0] resp);
-@@ -605,7 +611,10 @@ module xhc_engine_tb;
+@@ -605,7 +621,10 @@ module xhc_engine_tb;
      forever begin
        @(posedge lite_clk or negedge lite_rst_n);
        taken = s_axil_arvalid && s_axil_arready && lite_rst_n;
@@ -277,52 +293,30 @@ index 228a1dc..06876dd 100644
        #(DRIVER_STEP);
        if (!lite_rst_n) begin
          lite_drop();
-@@ -639,16 +648,32 @@ module xhc_engine_tb;
-   lite_request lite_queue[$];
-   bit lite_idle = 1;
- 
-+  // interrupter whose IMAN a write addresses, or -1
-+  function automatic int iman_of(lite_request request);
-+    if (!request.write || request.addr < REG_IMAN || request.addr >= REG_IMAN + 16'h0080 || request.addr[4:0] != 5'd0)
-+      return -1;
-+    return int'((request.addr - REG_IMAN) >> 5);
-+  endfunction
-+
-   initial begin : lite_driver
-     lite_request request;
-+    int iman_index;
-     forever begin
-       @(posedge lite_clk);
-       #(DRIVER_STEP);
+@@ -647,7 +666,9 @@ module xhc_engine_tb;
        if (lite_queue.size() > 0) begin
          lite_idle = 0;
          request = lite_queue.pop_front();
 -        if (request.write) lite_write_raw(request.addr, request.data, request.strobe, request.ok, request.resp);
-+        iman_index = iman_of(request);
-+        if (iman_index >= 0) begin
-+          model.intr[iman_index].iman_from = core_cycle;
-+          model.intr[iman_index].iman_to = -1;
-+        end
 +        if (request.write)
 +          lite_write_raw(request.addr, request.data, request.strobe, request.ok, request.resp, request.w_cycle,
 +                         request.b_cycle);
          else lite_read_raw(request.addr, request.data, request.ok, request.resp);
-+        if (iman_index >= 0) model.intr[iman_index].iman_to = core_cycle;
          if (!request.ok && !request.may_drop)
            fail($sformatf("AXI4-Lite %s of %h dropped", request.write ? "write" : "read", request.addr));
-         if (request.ok && request.clears_ip >= 0) model.intr[request.clears_ip].ip_clear_cycle = core_cycle;
-@@ -929,7 +954,9 @@ module xhc_engine_tb;
+@@ -929,7 +950,10 @@ module xhc_engine_tb;
      end
    end
  
 -  // interrupt lines against the moderation rules
-+  // Interrupt lines. IP is held to the moderation rules and ERR to its cycle: irq[i] rises right after the
-+  // third core_clk edge past the error response, unless an IMAN write is in flight. A rise that ERR
-+  // explains is no moderated interrupt and leaves the interval figures alone.
++  // Interrupt lines. IP is held to the moderation rules and ERR to its edges: irq[i] rises right after the
++  // third core_clk edge past the error response, or the second past the W handshake of the IMAN write
++  // that sets IE, and may fall only from the second edge past the W handshake of a write that clears
++  // ERR. A rise that ERR explains is no moderated interrupt and leaves the interval figures alone.
    logic [3:0] irq_previous = '0;
    longint irq_last_rise[4] = '{0, 0, 0, 0};
    int irq_rises[4] = '{0, 0, 0, 0};
-@@ -939,22 +966,63 @@ module xhc_engine_tb;
+@@ -939,22 +963,68 @@ module xhc_engine_tb;
    longint irq_max_interval[4] = '{0, 0, 0, 0};
    longint irq_high_cycle[4] = '{0, 0, 0, 0};
  
@@ -342,8 +336,13 @@ index 228a1dc..06876dd 100644
 +  // a directed test that checks every change of a line itself
 +  bit irq_exact[4] = '{0, 0, 0, 0};
 +
-+  function automatic bit iman_in_flight(interrupter_state it, longint cycle);
-+    return it.iman_from >= 0 && cycle >= it.iman_from && (it.iman_to < 0 || cycle <= it.iman_to + 4);
++  function automatic bit ie_set_at(interrupter_state it, longint cycle);
++    return it.iman_w >= 0 && it.iman_bits[1] && cycle == it.iman_w + 2;
++  endfunction
++
++  // A clear at the edge that the error sets ERR loses to the error.
++  function automatic bit err_cleared_by(interrupter_state it, longint cycle);
++    return it.iman_w >= 0 && it.iman_bits[2] && cycle >= it.iman_w + 2 && it.iman_w + 1 > it.error_cycle + 2;
 +  endfunction
  
    always @(posedge core_clk) begin
@@ -363,11 +362,11 @@ index 228a1dc..06876dd 100644
          irq_it = model.intr[i];
 +        if (irq_exact[i]) continue;
 +        irq_by_error = irq_it.err && irq_it.ie &&
-+                       (core_cycle - 1 == irq_it.error_cycle + 3 || iman_in_flight(irq_it, core_cycle));
++                       (core_cycle - 1 == irq_it.error_cycle + 3 || ie_set_at(irq_it, core_cycle - 1));
 +        if (irq[i] && !irq_it.ie && core_cycle > irq_it.ie_cycle + 16) fail($sformatf("irq[%0d] high with IE clear", i));
 +
 +        // ERR stands until software clears it, so the line must be high three edges after the error
-+        if (irq_it.err && irq_it.ie && core_cycle > irq_it.ie_cycle + 16 && !iman_in_flight(irq_it, core_cycle) &&
++        if (irq_it.err && irq_it.ie && core_cycle > irq_it.ie_cycle + 16 && !err_cleared_by(irq_it, core_cycle - 1) &&
 +            irq_it.error_cycle >= 0 && core_cycle - 1 >= irq_it.error_cycle + 3 && !irq[i])
 +          fail($sformatf("irq[%0d] low after edge %0d with ERR and IE set, the error response was taken at edge %0d",
 +                         i, core_cycle - 1, irq_it.error_cycle));
@@ -386,7 +385,7 @@ index 228a1dc..06876dd 100644
          if (irq_it.answered != irq_answered_seen[i]) begin
            irq_answered_seen[i] = irq_it.answered;
            if (irq_pending_since[i] < 0) irq_pending_since[i] = irq_it.last_answer_cycle;
-@@ -964,13 +1032,13 @@ module xhc_engine_tb;
+@@ -964,13 +1034,13 @@ module xhc_engine_tb;
            irq_pending_since[i] = (irq_it.last_answer_cycle > irq_pending_since[i] &&
                                    irq_it.last_answer_cycle > irq_last_rise[i] + 8 &&
                                    irq_it.last_answer_cycle > irq_it.ip_clear_cycle + 8) ? irq_it.last_answer_cycle : -1;
@@ -404,7 +403,7 @@ index 228a1dc..06876dd 100644
            if (irq_rises[i] > 1) begin
              if (irq_min_interval[i] == 0 || irq_interval < irq_min_interval[i]) irq_min_interval[i] = irq_interval;
              if (irq_interval > irq_max_interval[i]) irq_max_interval[i] = irq_interval;
-@@ -979,7 +1047,6 @@ module xhc_engine_tb;
+@@ -979,7 +1049,6 @@ module xhc_engine_tb;
            irq_last_rise[i] = core_cycle;
            irq_pending_since[i] = -1;
          end
@@ -412,7 +411,7 @@ index 228a1dc..06876dd 100644
  
          // a pending event must raise IP once the moderation counter has run out
          if (irq[i]) irq_high_cycle[i] = core_cycle;
-@@ -1000,6 +1067,15 @@ module xhc_engine_tb;
+@@ -1000,6 +1069,15 @@ module xhc_engine_tb;
      irq_previous <= irq;
    end
  
@@ -428,7 +427,7 @@ index 228a1dc..06876dd 100644
    // progress, end of run and checks common to every test
    task automatic wait_done(longint limit, string what);
      longint start = core_cycle;
-@@ -1112,6 +1188,7 @@ module xhc_engine_tb;
+@@ -1112,6 +1190,7 @@ module xhc_engine_tb;
               u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
               model.lite_errors);
      $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
@@ -436,7 +435,7 @@ index 228a1dc..06876dd 100644
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -1259,6 +1336,7 @@ module xhc_engine_tb;
+@@ -1259,6 +1338,7 @@ module xhc_engine_tb;
      longint start;
      bit placed = 0;
      bit status_posted = 0;
@@ -444,7 +443,7 @@ index 228a1dc..06876dd 100644
      cfg_link_stall = 10;
      streams_start(10, 4096, 2);
      for (int s = 0; s < 4; s++) begin
-@@ -1458,6 +1536,7 @@ module xhc_engine_tb;
+@@ -1458,6 +1538,7 @@ module xhc_engine_tb;
      longint start;
      longint taken = 0;
      int offset = -1;
@@ -452,7 +451,7 @@ index 228a1dc..06876dd 100644
      streams_start(12, 4096, 2);
      wait_stream_bytes(8192, 100000);
      start = core_cycle;
-@@ -1547,6 +1626,7 @@ module xhc_engine_tb;
+@@ -1547,6 +1628,7 @@ module xhc_engine_tb;
    task automatic test_reset_lite();
      logic [31:0] value;
      lite_request request;
@@ -460,7 +459,7 @@ index 228a1dc..06876dd 100644
      streams_start(6, 4096, 3);
      wait_stream_bytes(4096, 100000);
      check_run_cleared(6);
-@@ -1658,6 +1738,7 @@ module xhc_engine_tb;
+@@ -1658,6 +1740,7 @@ module xhc_engine_tb;
    task automatic test_reset_bridge();
      longint first_seen;
      if (test_mode) test_mode_phase();
@@ -468,7 +467,7 @@ index 228a1dc..06876dd 100644
      first_seen = u_bridge.first_after_release;
      streams_start(6, 4096, 2);
      wait_stream_bytes(6000, 100000);
-@@ -1902,10 +1983,7 @@ module xhc_engine_tb;
+@@ -1902,10 +1985,7 @@ module xhc_engine_tb;
    // a failed segment table read sets ERR and RING_ERROR of its interrupter; software clears ERR
    task automatic check_table_error(int index);
      logic [31:0] value;
@@ -480,7 +479,7 @@ index 228a1dc..06876dd 100644
      reg_write(intr_reg(REG_ERSTSZ, index), 32'd1);
      reg_write(intr_reg(REG_ERSTBA_LO, index), table_base[31:0]);
      reg_write(intr_reg(REG_ERSTBA_HI, index), table_base[63:32]);
-@@ -1917,6 +1995,7 @@ module xhc_engine_tb;
+@@ -1917,6 +1997,7 @@ module xhc_engine_tb;
      if (value[8 + index] != 1'b1)
        fail($sformatf("STATUS %h after the segment table read of interrupter %0d failed", value, index));
      reg_write(intr_reg(REG_IMAN, index), 32'h0000_0004);
@@ -488,7 +487,7 @@ index 228a1dc..06876dd 100644
      reg_read(intr_reg(REG_IMAN, index), value);
      if (value[2] != 1'b0) fail($sformatf("IMAN %0d reads %h after ERR was cleared", index, value));
    endtask
-@@ -2204,6 +2283,575 @@ module xhc_engine_tb;
+@@ -2204,6 +2285,575 @@ module xhc_engine_tb;
      finish_run(100000);
    endtask
  
@@ -555,7 +554,7 @@ index 228a1dc..06876dd 100644
 +    expect_others_still(index, changes, what);
 +  endtask
 +
-+  // A register write takes effect at the second edge after its W handshake and the line follows one
++  // A register write takes effect at the first edge after its W handshake and the line follows one
 +  // edge later.
 +  task automatic expect_write_change(int index, bit level, longint w_cycle, longint b_cycle, int changes[4],
 +                                     string what);
@@ -565,9 +564,9 @@ index 228a1dc..06876dd 100644
 +    if (irq[index] != level || irq_changes[index] != changes[index] + 1)
 +      fail($sformatf("irq[%0d] is %0d after %0d changes since %s, one change to %0d expected", index, irq[index],
 +                     irq_changes[index] - changes[index], what, level));
-+    if (changed != w_cycle + 3)
++    if (changed != w_cycle + 2)
 +      edge_miss($sformatf("irq[%0d] went %0d after edge %0d for %s, whose W handshake was at edge %0d, so after edge %0d expected",
-+                          index, level, changed, what, w_cycle, w_cycle + 3));
++                          index, level, changed, what, w_cycle, w_cycle + 2));
 +    expect_others_still(index, changes, what);
 +  endtask
 +
@@ -794,8 +793,8 @@ index 228a1dc..06876dd 100644
 +  endtask
 +
 +  // The error response and a write of 1 to ERR land on one register edge: the error wins and ERR stays
-+  // set. The fabric's read latency moves the error response one edge at a time against the write; the
-+  // write's own edge follows from the latency measured on the clean clears above.
++  // set. The write takes effect at the first edge after its W handshake and the error at the second
++  // after its response, and the fabric's read latency moves the error one edge at a time against the write.
 +  task automatic check_error_against_clear();
 +    interrupter_state it = model.intr[3];
 +    int latency = u_memory.read_latency;
@@ -830,7 +829,7 @@ index 228a1dc..06876dd 100644
 +      wait_core(100);
 +      iman_write(3, 3'b110, w_cycle, b_cycle);
 +      wait_error(3, errors, error_cycle);
-+      clear_edge = w_cycle + 2;
++      clear_edge = w_cycle + 1;
 +      set_edge = error_cycle + 2;
 +      while (core_cycle < clear_edge + 8 || core_cycle < set_edge + 8) wait_core(1);
 +      if (clear_edge < set_edge) begin
@@ -1064,7 +1063,7 @@ index 228a1dc..06876dd 100644
    // AXI4-Lite decode corners
    task automatic check_register_corners();
      logic [31:0] value;
-@@ -2303,6 +2951,7 @@ module xhc_engine_tb;
+@@ -2303,6 +2953,7 @@ module xhc_engine_tb;
        "parking": test_parking();
        "event_ring": begin
          check_register_corners();
