@@ -27,13 +27,19 @@ define refuse
 	@echo "$@: bad input refused"
 endef
 
-# RTL copy with a patch from tests/cases applied: $(call patched_rtl,FOLDER,PATCH)
+# RTL copy with a patch from tests/cases applied: $(call patched_rtl,FOLDER,PATCH).
+# The copy is of the folder that holds the design's files (a fix's patched
+# copy, say), and $(call copied_rtl,FOLDER) names its files.
+RTL_DIR = $(patsubst %/,%,$(dir $(lastword $(DESIGN_FILES))))
+
 define patched_rtl
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp -r rtl $(1)/
+	cp -r $(RTL_DIR) $(1)/rtl
 	patch -s -d $(1) -p0 < $(2)
 endef
+
+copied_rtl = $(addprefix $(1)/rtl/,$(notdir $(DESIGN_FILES)))
 
 .PHONY: own-checks check-scan check-scan-bad check-xprop-rtl check-xprop-rtl-bad check-xprop-netlist \
 	check-xprop-netlist-bad check-xprop-synth check-trb-latency-rtl check-trb-latency-rtl-bad \
@@ -59,7 +65,7 @@ check-xprop-rtl:
 
 check-xprop-rtl-bad:
 	$(call patched_rtl,$(CHECKS_DIR)/rtl/xprop_bad/copy,tests/cases/xprop_reset/bvalid_reset.patch)
-	$(call refuse,scripts/check_xprop.sh rtl $(CHECKS_DIR)/rtl/xprop_bad $(addprefix $(CHECKS_DIR)/rtl/xprop_bad/copy/,$(DESIGN_FILES)),$(CHECKS_DIR)/rtl/xprop_bad.log,^unknown: s_axil_bvalid)
+	$(call refuse,scripts/check_xprop.sh rtl $(CHECKS_DIR)/rtl/xprop_bad $(call copied_rtl,$(CHECKS_DIR)/rtl/xprop_bad/copy),$(CHECKS_DIR)/rtl/xprop_bad.log,^unknown: s_axil_bvalid)
 
 check-xprop-netlist:
 	scripts/check_xprop.sh netlist $(CHECK_NETLIST_DIR)/xprop $(NETLIST)
@@ -78,7 +84,7 @@ check-trb-latency-rtl:
 
 check-trb-latency-rtl-bad:
 	$(call patched_rtl,$(CHECKS_DIR)/rtl/trb_latency_bad/copy,tests/cases/trb_latency/extra_stage.patch)
-	$(call refuse,scripts/check_trb_latency.sh $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_latency_bad rtl $(addprefix $(CHECKS_DIR)/rtl/trb_latency_bad/copy/,$(DESIGN_FILES)),$(CHECKS_DIR)/rtl/trb_latency_bad.log,^TRB LATENCY FAIL: 6 cycles)
+	$(call refuse,scripts/check_trb_latency.sh $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_latency_bad rtl $(call copied_rtl,$(CHECKS_DIR)/rtl/trb_latency_bad/copy),$(CHECKS_DIR)/rtl/trb_latency_bad.log,^TRB LATENCY FAIL: 6 cycles)
 
 check-trb-latency-netlist:
 	scripts/check_trb_latency.sh $(TRB_LATENCY_LIMIT) $(CHECK_NETLIST_DIR)/trb_latency netlist $(NETLIST)
@@ -142,7 +148,7 @@ check-trb-contention-netlist:
 
 check-trb-contention-rtl-bad:
 	$(call patched_rtl,$(CHECKS_DIR)/rtl/trb_contention_bad/copy,tests/cases/trb_latency/fill_blocks_both_banks.patch)
-	$(call refuse,scripts/check_trb_latency.sh --contention $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_contention_bad rtl $(addprefix $(CHECKS_DIR)/rtl/trb_contention_bad/copy/,$(DESIGN_FILES)),$(CHECKS_DIR)/rtl/trb_contention_bad.log,^error: walker [0-9]+ waited in cycle [0-9]+ with its bank free and no grant)
+	$(call refuse,scripts/check_trb_latency.sh --contention $(TRB_LATENCY_LIMIT) $(CHECKS_DIR)/rtl/trb_contention_bad rtl $(call copied_rtl,$(CHECKS_DIR)/rtl/trb_contention_bad/copy),$(CHECKS_DIR)/rtl/trb_contention_bad.log,^error: walker [0-9]+ waited in cycle [0-9]+ with its bank free and no grant)
 
 # Hand-off views: abstract, timing models, netlist, parasitics and constraints of the final layout
 STA ?= sta
