@@ -195,7 +195,7 @@ equivalence-eco: eco-synth $(ECO_FINAL)/xhc_engine.v
 # scripts on the fixed netlist, RTL and views. The own scripts run even when
 # sign-off fails, and any failure fails the target.
 ECO_SIGNOFF_OUT := build/signoff/xhc_engine_eco
-ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.v CHAINS=build/xhc_engine/place/chains.txt \
+ECO_OWN_CHECKS = BUILD=$(ECO_BUILD) KIT=$(KIT) NETLIST=$(ECO_FINAL)/xhc_engine.v CHAINS=build/xhc_engine/place/chains.txt \
 	DESIGN_FILES="$(ECO_DESIGN_FILES)"
 
 .PHONY: signoff release handoff
