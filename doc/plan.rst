@@ -872,9 +872,10 @@ groups 43 and 34.
 Timing and checks
 ~~~~~~~~~~~~~~~~~
 
-The new term is a register-to-register path of 0.5 to 1.7 mm of wire
-through two gates, against a period of 8.333 ns, and its hold is set by the
-wire and the gates. ``flow/eco_finish.tcl`` times it at both corners on the
+The new term is a register-to-register path through two gates, with 0.4
+to 1.9 mm of new wire for each interrupter (3.8 mm in all), against a period
+of 8.333 ns. Its hold rests on the wire and the gates, with the 0.635 ns of
+``core_clk`` skew against it where the register's clock comes late. ``flow/eco_finish.tcl`` times it at both corners on the
 router's extraction and sign-off's cell Liberty, and checks placement, the
 grid, antennas and the router's rules. If a hold or setup repair were needed, it would take spare
 buffers or delay cells alone, by the same edit. The fix's own sign-off
