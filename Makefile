@@ -4,6 +4,9 @@
 
 -include tools/tools.mk
 
+# Python with the klayout module, for the GDS and the pictures
+PYTHON_EXE ?= python3
+
 # design sources, from design.json once it exists
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

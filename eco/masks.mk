@@ -8,7 +8,6 @@ MASKS_CASES_DIR ?= $(dir $(MASKS_REPORT))masks_cases
 MASKS_DECLARED ?= Via1,Metal2,Via2,Metal3
 # a declared list one mask short, which the report must refuse
 MASKS_SHORT := Via1,Metal2,Via2
-PYTHON_EXE ?= python3
 
 masks_report = $(PYTHON_EXE) scripts/gds_layers_changed.py $(1) $(2) $(3) $(4)
 
