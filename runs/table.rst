@@ -224,3 +224,13 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 26 (let through)
      - 0
      - 1,361,740
+   * - 24-release-2-1
+     - 7e7ff77 on release 2.0's rebuilt layout, make signoff in a fresh
+       clone from an empty build, then make release
+     - metal-only fix signed off, SIGNOFF PASS with the frozen check
+     - 0.830
+     - 0.00
+     - 0.056 (fast)
+     - 26 (release 2.0's routing)
+     - 0
+     - 1,361,740
