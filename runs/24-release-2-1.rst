@@ -66,8 +66,8 @@ Thirty-two nets changed: the twelve IP, IE and ERR nets kept their wires
 and gained a branch, the eight nets between the new cells and to the
 registers were routed new, and the eight tie nets and four old D nets were
 cut back. Two old D nets (interrupters 2 and 3) run on Metal4 and Metal5,
-so only their last Via1, Metal2 segment and Via2 went and the rest stays
-on the old gate. The new wire is 3.78 mm with 181 vias, all on Metal2 and
+so only their last Via1, the Metal2 above it and their last Via2 went, and
+the rest stays on the old gate. The new wire is 3.78 mm with 181 vias, all on Metal2 and
 Metal3. ``runs/fix-wires.png`` draws it.
 
 Sign-off
