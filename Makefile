@@ -100,7 +100,7 @@ check-withdrawn: $(NETLIST)
 
 # sign-off of the sources (lock, design, bench) and of the placed layout's constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 .PHONY: signoff-function signoff-early
 
@@ -110,11 +110,9 @@ signoff-function:
 signoff-early: $(BUILD)/place/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff-early
 
-# Release 2.0's bench runs in signoff-function; CI runs the fix's (eco/eco.mk).
-ci: synth equivalence check-withdrawn signoff-early
+ci: signoff-function synth equivalence check-withdrawn signoff-early
 
 FORCE:
 -include tests/checks.mk
 -include tests/bench.mk
 -include formal/formal.mk
--include eco/eco.mk

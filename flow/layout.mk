@@ -33,7 +33,7 @@ LAYOUT_SETTINGS := flow/settings.tcl $(SDC_FILES)
 # The placed netlist, with its scan chains, is the last one that the flow writes.
 NETLIST := $(BUILD)/place/3_place.v
 
-.PHONY: floorplan place cts route eco final gds views signoff-base pictures check-floorplan check-floorplan-case supply-sources \
+.PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
 	report-spares report-spares-bad
 
 ci: place check-floorplan check-floorplan-case report-spares report-spares-bad
@@ -128,14 +128,14 @@ $(VIEW_SPEFS) &: $(FINAL_DIR)/xhc_engine.def $(VIEWS_DIR)/inputs.hash
 $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT)/timing_%.txt $(VIEWS_DIR)/inputs.hash
 	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { grep -E "rror" $(VIEWS_DIR)/views_$*.log; tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-# Release 2.0's whole sign-off, from a clean build to GDS and views, with the
-# floorplan check and equivalence, then the project's own scripts on the final
-# netlist and on the hand-off views. The own scripts run even when sign-off
-# fails, and any failure fails the target. Release 2.1's is in eco/eco.mk.
+# The whole sign-off, from a clean build to GDS and views, with the floorplan
+# check, the abstract against release 2.1's and equivalence, then the
+# project's own scripts on the final netlist and on the hand-off views. The
+# own scripts run even when sign-off fails, and any failure fails the target.
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
-signoff-base: gds views check-floorplan report-spares report-spares-bad equivalence
+signoff: gds views check-floorplan check-abstract check-abstract-bad report-spares report-spares-bad equivalence
 	$(MAKE) check-withdrawn
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \
@@ -143,6 +143,20 @@ signoff-base: gds views check-floorplan report-spares report-spares-bad equivale
 	$(MAKE) -k check-views check-views-bad || status=1; \
 	$(MAKE) -k report-clocks report-clocks-bad || status=1; \
 	exit $$status
+
+# The chip places this block where release 2.1 stood, so its pins and size
+# must equal release 2.1's, pin by pin. A pin moved in a copy must be refused.
+ABSTRACT_REFERENCE := tests/cases/abstract/release_2_1.lef
+
+.PHONY: check-abstract check-abstract-bad
+
+check-abstract: $(VIEWS_DIR)/xhc_engine.lef
+	python3 scripts/compare_lef.py --pins $(ABSTRACT_REFERENCE) $<
+
+check-abstract-bad: $(VIEWS_DIR)/xhc_engine.lef
+	@mkdir -p $(BUILD)/checks/abstract
+	python3 tests/cases/views/bad_views.py lef-pin-moved $< $(BUILD)/checks/abstract/pin_moved.lef
+	$(call refuse,python3 scripts/compare_lef.py --pins $(ABSTRACT_REFERENCE) $(BUILD)/checks/abstract/pin_moved.lef,$(BUILD)/checks/abstract/pin_moved.log,^LEF MISS: pin \S+ differs)
 
 # Feed points for the IR-drop check where the chip's TopMetal2 straps, every
 # CHIP_STRAP_PITCH um for each net, cross the block's TopMetal1 supply pins.
@@ -152,26 +166,26 @@ CHIP_STRAP_PITCH := 150
 supply-sources: $(FINAL_DIR)/xhc_engine.def
 	python3 scripts/supply_sources.py $< $(CHIP_STRAP_PITCH) signoff/xhc_engine.sources.toml
 
-# Release 2.0's GDS and views in one folder with a manifest of their
+# The GDS and views in one folder with a manifest of their
 # checksums, the commit and the last sign-off run. It collects what make
-# signoff-base built and builds nothing.
+# signoff built and builds nothing.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_FILES := $(GDS) $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xhc_engine_$(corner).spef)
 
-.PHONY: handoff-base
+.PHONY: handoff
 
-handoff-base:
+handoff:
 	python3 scripts/handoff.py $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(HANDOFF_FILES)
 
-# The release bars on what make signoff-base built, in a folder of their own,
+# The release bars on what make signoff built, in a folder of their own,
 # and the hand-off folder with that verdict in its manifest.
 RELEASE_OUT ?= build/signoff-release/xhc_engine
 
-.PHONY: release-base
+.PHONY: release
 
-release-base:
+release:
 	signoff run signoff/xhc_engine.toml --release --out $(RELEASE_OUT)
-	$(MAKE) handoff-base SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
 
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)

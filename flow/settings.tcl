@@ -305,10 +305,3 @@ set picture_route_iterations 3
 
 # The platform's wire values for timing, used where they lie.
 set rc_script [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 setRC.tcl]
-
-# metal-only fix: its new routes keep off these layers
-set eco_blocked_layers {Via3 Metal4 Via4 Metal5}
-# Clearance round the wires that those layers keep, in database units: above
-# the spacing rule, so that no kept wire is crowded, and below a new wire with
-# its spacing (0.41 um), so that none fits beside it.
-set eco_hole_margin 300

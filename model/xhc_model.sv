@@ -180,6 +180,25 @@ package xhc_model_pkg;
     longint last_answer_cycle;
     int consumed;
 
+    // ERR as the error responses and software's writes leave it
+    bit err;
+    int errors;
+    longint error_cycle = -1;
+
+    // last IMAN write, by the edge of its W handshake
+    longint iman_w = -1;
+    logic [2:0] iman_bits;
+
+    // position of the last event written, so that a failed write gives its slot back
+    longint unsigned last_event_ptr;
+    int last_event_seg;
+    bit last_event_ccs;
+
+    // segment table reads, by the edge of their AR handshake
+    int table_reads;
+    longint table_read_cycle = -1;
+    longint unsigned table_read_addr;
+
     function void next_position(inout int seg, inout longint unsigned ptr, inout bit ccs);
       if (ptr + 16 == seg_base[seg] + 16 * longint'(seg_size[seg])) begin
         seg = seg + 1;
@@ -228,7 +247,9 @@ package xhc_model_pkg;
     int beat_owner[longint unsigned];
     int line_owner[longint unsigned];
     bit table_line[longint unsigned];
+    int table_owner[longint unsigned];
     bit error_line[longint unsigned];
+    int error_beat[longint unsigned];
 
     trb_record records[$];
     trb_plan plans[longint unsigned];
@@ -299,7 +320,24 @@ package xhc_model_pkg;
     endfunction
 
     function bit is_error(longint unsigned addr);
-      return error_line.exists(addr >> 6);
+      return error_line.exists(addr >> 6) || error_beat.exists(addr >> 4);
+    endfunction
+
+    // one beat whose write fails, for an event slot that shares its line with good ones
+    function void fail_beat(longint unsigned addr, bit once = 0);
+      error_beat[addr >> 4] = once ? 2 : 1;
+    endfunction
+
+    // Error of a write beat. A beat failed once turns good at its first write, so that the next event
+    // can take the lost one's slot straight after the error response.
+    function bit write_error(longint unsigned addr);
+      bit error = is_error(addr);
+      if (error_beat.exists(addr >> 4) && error_beat[addr >> 4] == 2) error_beat.delete(addr >> 4);
+      return error;
+    endfunction
+
+    function void heal_beat(longint unsigned addr);
+      error_beat.delete(addr >> 4);
     endfunction
 
     // event ring set-up by software
@@ -320,7 +358,34 @@ package xhc_model_pkg;
         entry[79:64] = 16'(sizes[k]);
         mem[(it.table_base >> 4) + k] = entry;
         table_line[(it.table_base + 16 * k) >> 6] = 1;
+        table_owner[(it.table_base + 16 * k) >> 6] = index;
       end
+    endfunction
+
+    // a one-entry segment table whose read fails; the ring then holds its events
+    function longint unsigned failing_table(int index);
+      longint unsigned base = alloc(64, 64);
+      zero(base, 64);
+      mark_error(base, 64);
+      table_line[base >> 6] = 1;
+      table_owner[base >> 6] = index;
+      intr[index].active = 0;
+      return base;
+    endfunction
+
+    // an error response on a ring access of interrupter index, taken at the given core_clk edge
+    function void ring_error(int index, longint cycle);
+      intr[index].err = 1;
+      intr[index].errors++;
+      intr[index].error_cycle = cycle;
+      if (verbose) $display("[%0t] interrupter %0d: ring access failed at edge %0d", $time, index, cycle);
+    endfunction
+
+    // one R beat of a segment table read
+    function void table_response(longint unsigned beat, bit error, longint cycle);
+      if (!error) return;
+      if (!table_owner.exists(beat >> 2)) fail($sformatf("failed segment table read at %h of no interrupter", beat << 4));
+      ring_error(table_owner[beat >> 2], cycle);
     endfunction
 
     // transfer ring set-up by software; the first segment may start anywhere in a line
@@ -561,6 +626,12 @@ package xhc_model_pkg;
         1: begin
           if ((addr & 15) != 0 || len != 0) fail($sformatf("segment table read not one aligned beat: addr %h", addr));
           if (!table_line.exists(addr >> 6)) fail($sformatf("segment table read outside every table: addr %h", addr));
+          if (table_owner.exists(addr >> 6)) begin
+            interrupter_state it = intr[table_owner[addr >> 6]];
+            it.table_reads++;
+            it.table_read_cycle = cycle;
+            it.table_read_addr = addr;
+          end
         end
         2, 3: begin
           longint unsigned line = addr >> 6;
@@ -611,16 +682,33 @@ package xhc_model_pkg;
       pending_b[beat] = (pending_b.exists(beat) ? pending_b[beat] : 0) + 1;
     endfunction
 
-    function void write_response(longint unsigned beat, longint cycle);
+    function void write_response(longint unsigned beat, longint cycle, bit error = 0);
       if (pending_b.exists(beat)) pending_b[beat] = pending_b[beat] - 1;
       last_b[beat] = cycle;
 
-      // the write response of an event gives its interrupter the pending event
+      // the write response of an event gives its interrupter the pending event; a failed one loses
+      // the event, sets ERR and gives the slot back
       if (event_owner.exists(beat)) begin
-        intr[event_owner[beat]].answered++;
-        intr[event_owner[beat]].last_answer_cycle = cycle;
+        if (error) event_lost(event_owner[beat], beat << 4, cycle);
+        else begin
+          intr[event_owner[beat]].answered++;
+          intr[event_owner[beat]].last_answer_cycle = cycle;
+        end
         event_owner.delete(beat);
       end
+    endfunction
+
+    // A lost event gives its slot to the next one. With one event write in flight, the lost one is
+    // always the last written.
+    function void event_lost(int index, longint unsigned addr, longint cycle);
+      interrupter_state it = intr[index];
+      if (addr != it.last_event_ptr)
+        fail($sformatf("interrupter %0d: event write at %h failed after a later event was written", index, addr));
+      it.enq_ptr = it.last_event_ptr;
+      it.enq_seg = it.last_event_seg;
+      it.enq_ccs = it.last_event_ccs;
+      it.written--;
+      ring_error(index, cycle);
     endfunction
 
     // every byte moved for an IN TRB is in memory and acknowledged before the given cycle
@@ -659,6 +747,8 @@ package xhc_model_pkg;
       if (!e.used) fail($sformatf("event for endpoint %0d that has no ring: %h", ep, data));
       it = intr[e.interrupter];
       if (!it.active) fail($sformatf("event for interrupter %0d whose ring is not running", e.interrupter));
+      foreach (event_owner[beat])
+        fail($sformatf("event written at %h while the write at %h waits for its response", addr, beat << 4));
       if (addr != it.enq_ptr)
         fail($sformatf("interrupter %0d: event written at %h, expected %h", e.interrupter, addr, it.enq_ptr));
       if (data[96] != it.enq_ccs)
@@ -669,6 +759,9 @@ package xhc_model_pkg;
       it.next_position(next_seg, next_ptr, next_ccs);
       if (next_ptr == it.erdp)
         fail($sformatf("interrupter %0d: event written at %h into a full ring (ERDP %h)", e.interrupter, addr, it.erdp));
+      it.last_event_ptr = it.enq_ptr;
+      it.last_event_seg = it.enq_seg;
+      it.last_event_ccs = it.enq_ccs;
       it.enq_seg = next_seg;
       it.enq_ptr = next_ptr;
       it.enq_ccs = next_ccs;
@@ -941,7 +1034,12 @@ package xhc_model_pkg;
         foreach (eps[k].recs[j]) eps[k].recs[j].dead = 1;
         eps[k].used = 0;
       end
-      foreach (intr[k]) intr[k].active = 0;
+      foreach (intr[k]) begin
+        intr[k].active = 0;
+        intr[k].ie = 0;
+        intr[k].ie_cycle = 0;
+        intr[k].err = 0;
+      end
     endfunction
 
     function void link_reset();
@@ -1033,6 +1131,8 @@ package xhc_model_pkg;
     logic [3:0] strobe;
     bit may_drop;
     logic [1:0] resp;
+    longint w_cycle;
+    longint b_cycle;
     int clears_ip = -1;
     int sets_ie = -1;
     bit done;

@@ -1,13 +1,28 @@
 #!/usr/bin/env python3
-"""Compare two abstracts pin by pin, in any order, and the rest line by line."""
+"""Compare two abstracts pin by pin, in any order, and the rest line by line.
+
+With --pins, only the pins and the macro's size are compared, and comment
+lines and obstructions are left out."""
 import re
 import sys
+
+pins_only = "--pins" in sys.argv
+if pins_only:
+    sys.argv.remove("--pins")
 
 PIN = re.compile(r"\n  PIN (\S+)\n(.*?)\n  END \1", re.S)
 
 
+SIZE = re.compile(r"^  SIZE .*$", re.M)
+OBS = re.compile(r"\n  OBS\n.*?\n  END(?=\n)", re.S)
+
+
 def read(path):
     text = open(path).read()
+    if pins_only:
+        text = "\n".join(line for line in text.splitlines() if not line.startswith("#"))
+        rest = "\n".join(SIZE.findall(OBS.sub("", text)))
+        return dict(PIN.findall(text)), rest
     return dict(PIN.findall(text)), PIN.sub("", text)
 
 
@@ -23,10 +38,10 @@ for name in sorted(set(reference_pins) | set(changed_pins)):
     elif reference_pins[name] != changed_pins[name]:
         misses.append(f"pin {name} differs")
 if reference_rest != changed_rest:
-    misses.append("the abstract outside its pins differs")
+    misses.append("the macro's size differs" if pins_only else "the abstract outside its pins differs")
 for miss in misses[:20]:
     print(f"LEF MISS: {miss}")
 if misses:
     print(f"abstracts differ: {len(misses)} misses")
     sys.exit(1)
-print(f"abstracts equal: {len(reference_pins)} pins and the rest")
+print(f"abstracts equal: {len(reference_pins)} pins and the {'size' if pins_only else 'rest'}")

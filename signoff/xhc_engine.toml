@@ -66,6 +66,11 @@ reason = "scan flops and chains are inserted after synthesis"
 [power]
 workload = "test=workload"
 
+# The interrupt term of release 2.0, under which ERR never raises irq
+[[fault]]
+patch = "tests/faults/old_irq_term.patch"
+fails = "bench"
+
 # Release 1.1: power and area recovered by gating the clocks of enabled register
 # groups, at the same workload and corner as release 1.0 (134.0 mW, 1,482,514 um2
 # after routing, 67,064 cells at synthesis)

@@ -195,7 +195,7 @@ module xhc_axi_memory
       first = (burst.first_cycle < burst.aw_cycle) ? burst.first_cycle : burst.aw_cycle;
       model.write_done_cycle = (when > burst.aw_cycle) ? when : burst.aw_cycle;
       model.write_data(burst.id, beat, strobe, data, first);
-      if (model.is_error(beat << 4)) burst.error = 1;
+      if (model.write_error(beat << 4)) burst.error = 1;
       else model.write_beat_raw(beat, strobe, data);
       burst.beat_list.push_back(beat);
       burst.beats++;
@@ -282,11 +282,12 @@ module xhc_axi_memory
       if (bvalid && bready) begin
         done_burst = b_queue.pop_front();
         void'(b_due.pop_front());
-        foreach (done_burst.beat_list[k]) model.write_response(done_burst.beat_list[k], now);
+        foreach (done_burst.beat_list[k]) model.write_response(done_burst.beat_list[k], now, done_burst.error);
         outstanding--;
       end
       if (rvalid && rready) begin
         out_beat = r_queue.pop_front();
+        if (out_beat.id == 1) model.table_response(out_beat.beat, out_beat.error, now);
         if (out_beat.last) outstanding--;
         if (out_beat.last && (out_beat.id == 2 || out_beat.id == 3)) data_reads_open--;
         r_taken++;

@@ -1,166 +1,0 @@
-# Sign-off configuration of release 2.1, the metal-only fix on release 2.0
-# the locked limits, and the feed points of the supplies that the chip provides
-include = ["signoff/xhc_engine.limits.toml", "signoff/xhc_engine.sources.toml"]
-design = "build/xhc_engine_eco/src/design.json"
-
-# lite_clk is the core PLL's clock divided by two, rising with every second core edge
-related_clocks = [["core_clk", "lite_clk"]]
-
-[files]
-synth = "build/xhc_engine_eco/synth/xhc_engine.v"
-def = "build/xhc_engine_eco/final/xhc_engine.def"
-gds = "build/xhc_engine_eco/final/xhc_engine.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/xhc_engine.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/xhc_engine.shift.sdc"]
-
-# drivers and loads at every port
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# scan ports in functional use carry nothing; they get the pass-through's budget
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-# bridge_rst_n comes from the bridge's own reset register on core_clk, so it has the pass-through's budget
-[[timing.port]]
-name = "bridge_rst_n"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-
-# scan shift at 25 MHz: the tester's budget is a quarter of the 40 ns period
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# The layout is made with the kit's own technology, cell and SRAM LEFs
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
-
-[power]
-workload = "test=workload"
-
-# Release 1.1: power and area recovered by gating the clocks of enabled register
-# groups, at the same workload and corner as release 1.0 (134.0 mW, 1,482,514 um2
-# after routing, 67,064 cells at synthesis)
-[[goal]]
-figure = "power_mw"
-max = 112
-
-# The specification's 3% of static IR drop is shared with the chip's grid above
-# TopMetal1, whose drop adds to the block's: the block takes 1% and leaves 2%.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1
-
-# Release 2.0: the outline of the plan's Floorplan section, sized for the gated netlist
-# with its spare cells at 52% starting utilization (die 2,361.12 x 1,693.44 um)
-[[goal]]
-figure = "die_area_um2"
-max = 3998416
-
-[[goal]]
-figure = "cell_area_um2"
-max = 1400000
-
-[[goal]]
-figure = "synth_cells"
-max = 56000
-
-# Crossings between core_clk and link_clk, and the asynchronous resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_port[*].u_in_buffer.u_reader.data_read_gray", "g_port[*].u_in_buffer.u_reader.desc_read_gray", "g_port[*].u_in_buffer.u_writer.desc_write_gray", "g_port[*].u_out_buffer.u_reader.data_read_gray", "g_port[*].u_out_buffer.u_reader.desc_read_gray", "g_port[*].u_out_buffer.u_writer.desc_write_gray"]
-reason = "Gray-coded pointers of the packet buffers' data and descriptor FIFOs, through two-stage synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_port[*].u_out_buffer.g_core_writes.link_cleared"]
-reason = "level from an OUT buffer's link side that it has cleared after a reset, through a two-stage synchronizer into the core side's reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["g_port[*].u_out_buffer.u_writer.desc_entries", "g_port[*].u_in_buffer.u_writer.desc_entries"]
-reason = "descriptor FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "core reset, released through its own synchronizer and, joined with the link reset, through the buffers' synchronizers in both domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["link_rst_n"]
-to = ["u_buffer_core_reset.stage1", "u_buffer_core_reset.stage2", "u_buffer_link_reset.stage1", "u_buffer_link_reset.stage2", "u_link_status_reset.stage1", "u_link_status_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
-reason = "link reset, released through the buffers' synchronizers in both domains, the status bit's synchronizer on core_clk and the link domain's own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["lite_rst_n"]
-to = ["u_lite_reset.stage1", "u_lite_reset.stage2"]
-reason = "AXI4-Lite reset, released through its synchronizer on lite_clk"
-
-# Fixed fields of the interfaces
-[[allow]]
-what = "constant_output"
-names = ["usb*_out_desc[18]", "usb*_out_desc[19]", "usb*_out_desc[20]", "usb*_out_desc[21]", "usb*_out_desc[22]", "usb*_out_desc[23]", "usb*_out_desc[24]", "usb*_out_desc[25]", "usb*_out_desc[26]", "usb*_out_desc[27]", "usb*_out_desc[28]", "usb*_out_desc[29]", "usb*_out_desc[30]", "usb*_out_desc[31]"]
-reason = "descriptor bits 31:18 are zero by the interface specification"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "usb*_in_desc[11]", "usb*_in_desc[18]", "usb*_in_desc[19]", "usb*_in_desc[20]", "usb*_in_desc[21]", "usb*_in_desc[22]", "usb*_in_desc[23]", "usb*_in_desc[24]", "usb*_in_desc[25]", "usb*_in_desc[26]", "usb*_in_desc[27]", "usb*_in_desc[28]", "usb*_in_desc[29]", "usb*_in_desc[30]", "usb*_in_desc[31]"]
-reason = "registers are 32-bit aligned, so address bits 1:0 are ignored; an IN packet's descriptor has no request flag and bits 31:18 are zero"
-
-# Release 2.1 is a metal-only fix: release 2.0's cells, places, fill, clock
-# tree, pins and outline stay, and only wires and vias change.
-[frozen]
-start = "build/xhc_engine/final/xhc_engine.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The interrupt term of release 2.0 in the fix's RTL copy: ERR then never raises irq
-[[fault]]
-patch = "tests/faults/old_irq_term.patch"
-fails = "bench"
