@@ -21,4 +21,3 @@ export SIMULATE
 
 # the same, keeping the compiled design in the folder named next, so that a series of runs builds it once
 SIMULATE_CACHED = $(SIMULATE) --cache
-PNR_ECO = laypnr -threads $(ECO_THREADS) -exit
