@@ -98,6 +98,31 @@ max = 1400000
 figure = "synth_cells"
 max = 56000
 
+# Release 3.0: the chip places the block where release 2.1 stood, so the
+# outline is held exactly
+[[goal]]
+figure = "die_width_um"
+min = 2361.12
+max = 2361.12
+
+[[goal]]
+figure = "die_height_um"
+min = 1693.44
+max = 1693.44
+
+# hold positive at every corner, and a clean layout
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "drc_violations"
+max = 0
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
 # Crossings between core_clk and link_clk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
