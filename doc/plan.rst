@@ -786,151 +786,109 @@ In run 23 that placed 3,660 cells (3,599 ``sg13g2_decap_8`` and 61
 typical corner. Of the 3,591 clock targets 45 found no room within 20 um,
 and 118 of the 232 strap ends. The route report (``route/reports/decap.txt``) lists them.
 
-Metal-only fix of release 2.1
------------------------------
+Metal-only fixes
+----------------
 
-Release 2.1 changes one term: ``irq[i]`` becomes IE and (IP or ERR) of
-interrupter i, still from a register (the interface specification, *Event
-rings and interrupters*). Release 2.0's base layers have gone to the mask
-shop, so the fix is made in metal on release 2.0's routed layout, with its
-cells, their places and the fill unchanged.
+A fix after the base layers have gone to the mask shop is made in metal on
+the released layout, with spare cells (*Spare cells*). Release 2.1 was one:
+it changed ``irq[i]`` to IE and (IP or ERR) by taking eight spare cells of
+release 2.0 and rerouting 32 nets on Via1 to Metal3. Its flow (the edit by
+query, the routing of the touched nets alone in a scratch copy where every
+other net is held, the splice into the released DEF, the mask report and a
+sign-off configuration with a ``[frozen]`` table) stands at its build commit
+and is described in run 24. Release 3.0 carries the new term in the RTL, so
+that flow is no longer part of ``make signoff``. A later fix on release 3.0
+starts from it.
 
-Sources and base
-~~~~~~~~~~~~~~~~
+Release 3.0
+-----------
 
-The frozen design's files stay as release 2.0 has them, so that ``make``
-rebuilds its layout. Every change of the fix is a patch in ``eco/``:
-``irq_error_rtl.patch`` holds the new term in ``reg_file`` and the ``USED``
-bits of the taken spare cells, and ``irq_error_bench.patch`` the reference
-model's and the testbench's changes with the new runs. ``make eco-src``
-applies them to a copy of ``rtl/``, ``model/``, ``tb/`` and the design
-description, which points at the copy.
-
-The base is rebuilt by the flow from the committed files at eight threads,
-the count that release 2.0 was built with, since the placer and router give
-another layout at another count. Its final DEF must have the checksum that
-run 23 recorded (``eco/base.sha256``), or the fix stops.
-
-The edit
-~~~~~~~~
-
-In release 2.0, ``irq[i]``'s register takes its D from one ``sg13g2_and2_1``
-on IP and IE. ``flow/eco_irq.tcl`` finds the four registers, their IP, IE
-and ERR sources and that gate by the RTL's register names, and checks that
-the gate reads IP and IE alone and drives only the D pin. The new term takes
-two cells of one spare group, in one of two forms:
-
-* an ``sg13g2_o21ai_1`` on IP, ERR and IE with an ``sg13g2_inv_2`` after it;
-* an ``sg13g2_or2_1`` on IP and ERR with an ``sg13g2_and2_1`` on IE after it.
-
-Each group has one of each, so the nearest group serves two interrupters.
-For each interrupter in turn the script takes the free pair with the
-shortest sum of Manhattan distances from the three sources to the first
-cell, between the cells and to the register. The cells' inputs are cut from
-their ties, their outputs' open nets carry the new term, and the register's
-D moves to the second cell. The old gate stays, driving its net with no
-load. No cell is added, removed, moved or resized. The ties stay placed with
-their outputs open.
-
-Routes
-~~~~~~
-
-The router moves any wire in its way, so the fix's nets are routed in a
-scratch copy of the edited layout, in which every other net is held as
-special wiring that the router only routes around. Only the routed nets'
-entries are then copied into the edited DEF (``flow/eco_splice.py``), and
-every other line stays as release 2.0 wrote it. The nets are:
-
-* the twelve source nets of IP, IE and ERR, which keep their wires and get
-  a branch to the new load;
-* the eight nets between the new cells and to the registers, routed new;
-* the eight tie nets and the four old D nets, which lost their loads.
-
-The new routes use Metal2 and Metal3 with Via1 and Via2 (and the Metal1 pads
-of Via1). Via3 to Metal5 are blocked over the die in the scratch copy, except
-0.3 um round the kept wires of the source nets, which is clear of the
-spacing rule but too narrow for a new wire with its spacing. A wire cut from
-its load is taken back from the lost pin on Metal1 to Metal3 only, up to the
-first via to a higher layer (``flow/eco_cut.py``). Two of the old D nets run
-on Metal4 and Metal5, so their upper parts stay on the old gate as stubs, and
-the Metal3 landing of their last via stays with them for its minimum area.
-The Metal1 pads of the new and removed Via1 cuts lie inside the cells'
-Metal1 pins, and the router draws no Metal1 wire, so Metal1 does not change.
-The fix therefore changes four masks, Via1, Metal2, Via2 and Metal3. ``make
-report-masks`` compares the fixed GDS with release 2.0's layer by layer and
-fails on a change below Metal1 or on any mask outside that declared list.
-The block carries no metal fill (its GDS has no fill layers, and sign-off's
-DRC runs without the density rules), so no fill of its own is changed, and
-the chip's fill over the block must be drawn again on Metal2 and Metal3.
-
-A spare pin can be shut in by wires of release 2.0 that pass over it, which
-the router may not move here. The router then names it, the edit passes it
-over and takes the next nearest pair, at most six times. In this release
-the ``and2`` of group 43 was passed over once, so interrupters 2 and 3 use
-groups 43 and 34.
-
-Timing and checks
-~~~~~~~~~~~~~~~~~
-
-The new term is a register-to-register path through two gates, with 0.4
-to 1.9 mm of new wire for each interrupter (3.8 mm in all), against a period
-of 8.333 ns. Its hold rests on the wire and the gates, with the 0.635 ns of
-``core_clk`` skew against it where the register's clock comes late. ``flow/eco_finish.tcl`` times it at both corners on the
-router's extraction and sign-off's cell Liberty, and checks placement, the
-grid, antennas and the router's rules. If a hold or setup repair were needed, it would take spare
-buffers or delay cells alone, by the same edit. The fix's own sign-off
-configuration (``signoff/xhc_engine_eco.toml``) has release 2.0's limits and
-goals, a ``[frozen]`` table against release 2.0's DEF that keeps the ports,
-pins, pin order, outline, placement, base layers and clock tree, and goals
-of 0 on cells added, removed, moved and resized. ``equiv`` and ``rtl``
-compare the fixed layout with the fixed RTL. The abstract must equal
-release 2.0's pin by pin (``make check-abstract``), and the spare report
-lists the taken cells against the ``USED`` bits and the reach of the kinds
-that are left.
-
-Next release with new base layers
----------------------------------
-
-A metal-only fix cannot change these, so the next release with new base
-layers takes them up.
+Release 3.0 is a full-layer respin of release 2.1 for the chip's next
+tape-out. The function is release 2.1's and the chip places the block in the
+same spot, so the outline (2,361.12 x 1,693.44 um), the pins and their order
+stay those of release 2.1, and its abstract must equal release 2.1's pin by
+pin (``make check-abstract``). Every mask is new, so the release takes up
+what a metal-only fix could not change.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Run
-   * - Placement and the tree's repairs time the cells with the kit's Liberty
-       (revision 0.1.4), while sign-off and the views read the platform's (0.1.3)
-     - worst fast ``core_clk`` hold 0.016 ns against 0.029 ns on the same parasitics
-     - 19
-   * - SRAM clock leads follow the nearest branch rather than a set delay
-     - 0.13 to 0.73 ns on ``core_clk``, 0.73 ns on port 0's OUT buffer, against 0.3 ns planned
-     - 23
+     - Release 2.1
+     - Release 3.0
+   * - Interrupt term
+     - a patch and eight spare cells, four dead ``and2`` gates and two
+       Metal4 and Metal5 stubs (run 24)
+     - ``irq[i]`` is IE and (IP or ERR) in ``reg_file``, the model and the
+       bench as release 2.1's; every ``USED`` bit is 0
+   * - Liberty of the flow
+     - placement and the tree's repairs read the kit's cell Liberty
+       (revision 0.1.4), sign-off and the views the platform's (0.1.3);
+       fast ``core_clk`` hold 0.016 ns against 0.029 ns on the same
+       parasitics (run 19)
+     - every stage that times or repairs cells reads the timing lists that
+       sign-off reads, one per corner; each stage compares the libraries it
+       has loaded with its corner's list and stops on any other
+       (*Liberty*)
+   * - SRAM clock leads
+     - the nearest branch to a fixed 0.3 ns lead, 0.13 to 0.73 ns achieved
+       (run 23)
+     - a lead per macro clock pin, set from its read and write paths
+       (*SRAM clocks*), built within 0.10 ns
    * - ``core_clk`` skew among registers, slow corner
-     - 0.635 ns, from 0.403 ns in release 1.1
-     - 18, 23
-   * - SRAM strap-end decap targets that find no room
-     - 118 of 232
-     - 23
-   * - The route stage lets global-route overflow through
-     - up to 1,000 tracks (26 in release 2.0)
-     - 23
-   * - Release 2.1's patches in ``eco/`` are folded into ``rtl/``, ``model/``
-       and ``tb/``, the four dead ``and2`` gates of the old term and the
-       Metal4 and Metal5 stubs of two old D nets go, and the taken spare
-       cells are placed again
-     - 8 spare cells in groups 34, 42 and 43, 4 gates, 2 stubs
-     - 24
-   * - Spare pairs are ranked by x and y distance, not by the path round the
-       macros that the routes take, and the group reach is measured to group
-       centres
-     - reach of the free ``oai`` cells 541.7 um after the fix
-     - 24
-   * - The spare set has no antenna diode, so a long fix wire can only be
-       cured by a jumper or a buffer
-     - none needed in release 2.1
-     - 24
+     - 0.635 ns (0.403 ns in release 1.1)
+     - at most 0.40 ns, by finding the late and early branches in the tree
+   * - Decap at SRAM strap ends
+     - 114 of 232 targets filled (run 23)
+     - room reserved at every strap end in the floorplan, 232 of 232
+       (*Decoupling capacitance*)
+   * - Global-route overflow after the tree
+     - 26 tracks, with up to 1,000 let through by the route stage
+     - a bound derived from the respin's measured figure (*Routing*)
+   * - Spare placement and reach
+     - groups spread by straight-line k-means, reach measured to group
+       centres, 541.7 um for the free ``oai`` cells after the fix
+     - groups placed by the path round the macros, reach of every kind
+       measured to the free cells themselves, at most 510 um, and an
+       antenna diode in every group (*Spare cells*)
+
+Liberty
+~~~~~~~
+
+Sign-off times the standard cells with the flow platform's Liberty
+(revision 0.1.3) and the SRAMs with the kit's, and the hand-off views are
+written from the same files. The kit's own cell Liberty (revision 0.1.4)
+differs by up to 13 ps in hold at the fast corner, which is enough to let a
+repair stop short of what sign-off asks. From release 3.0 synthesis, every
+layout stage and the views read only the per-corner timing lists
+(``timing_slow.txt``, ``timing_typ.txt``, ``timing_fast.txt``) that the kit
+set-up writes, and each stage checks the libraries that its timer holds
+against the list and stops on any difference. The run record compares the
+flow's own worst setup and hold per clock and corner with sign-off's on
+sign-off's parasitics, within 5 ps.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro clock pin (nine on ``core_clk``, four on ``link_clk``) gets its
+own lead against the registers it talks to. A larger lead gives the read
+path (clock to DOUT into the capture register) more time and the input path
+(register to address, data and control setup) less, and it eases the
+macro's input hold. The lead is set where the two sides' setup slack at the
+slow corner are equal, from the paths of the placed design with an ideal
+clock, and kept between 0.1 ns and 0.6 ns so that input hold is not left to
+delay cells alone. The tree hangs each clock pin on a branch that reaches
+that lead, and the clock report lists planned against achieved lead for
+every pin and fails beyond 0.10 ns.
+
+Routing
+~~~~~~~
+
+Global routing after the tree is to end without overflow. The overflow moves
+by tens of tracks with any change of the netlist or placement, so the route
+stage stops above a bound set from the figures measured on the respin's
+floorplan, well under the hundreds that release 2.0's trials reached, and
+detailed routing must then end with no violation.
 
 Sizing
 ------
