@@ -416,50 +416,13 @@ if one is on a chain, on the scan enable tree or on a clock.
 written by ``make_def.py`` there with one fault of each kind, and passes
 only if every fault is named.
 
-After a metal-only fix, ``make report-spares-eco`` reads the fixed final DEF
-and the ``USED`` bits of the fixed RTL (``spare_used`` in ``xhc_engine``, bit
-N being the Nth cell of ``spare_masters``). A cell whose bit is set must be
-off its tie and drive a load, and it is listed with its inputs and loads.
-Every other cell must still be on its tie. The report then gives, for each
-kind of cell that the fix took, the reach to the nearest free cell of that
-kind. ``make report-spares-eco-bad`` reads release 2.0's DEF with the fix's
-bits and passes only if the report names the taken ``o21ai`` of group 42 as
-still on its tie.
-
-Release 2.1
------------
-
-The fix has these checks besides the mask report below, all run by ``make
-signoff``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Checks
-     - Bad input
-   * - ``eco-base``
-     - the rebuilt base's final DEF has run 23's SHA-256, and its GDS the
-       checksum of run 23's GDS without the stream's dates
-       (``scripts/gds_content_hash.py``)
-     - ``eco-base-bad``: a copy of the base GDS with an Activ square
-   * - ``check-abstract``
-     - the fix's LEF equals release 2.0's pin by pin and in the rest
-       (``scripts/compare_lef.py``); the pins may come in another order
-     - ``check-abstract-bad``: a pin moved in a copy
-   * - ``report-irq-term``
-     - each irq register's D is reached from IP, IE and ERR of its
-       interrupter through spare cells alone, with setup and hold slack at
-       the slow and fast corners on the hand-off parasitics
-       (``scripts/report_irq_term.tcl``)
-     - ``report-irq-term-bad``: release 2.0's layout
-   * - ``report-spares-eco``
-     - the taken spare cells against the ``USED`` bits (above)
-     - ``report-spares-eco-bad``
-   * - ``equivalence-eco``
-     - the fixed final netlist equals the fixed RTL (the equivalence tool)
-     - none of its own; sign-off's ``equiv`` and ``rtl`` judge the same pair,
-       and the fault ``old_irq_term`` shows the bench telling the two terms apart
+Release 3.0 keeps the abstract of release 2.1, because the chip places the
+block in the same spot. ``make check-abstract`` compares the new LEF with
+release 2.1's (``tests/cases/abstract/release_2_1.lef``, its abstract
+without the obstructions) pin by pin, in any order, and the macro's size,
+with ``scripts/compare_lef.py --pins``. ``make check-abstract-bad`` moves one
+pin in a copy and passes only if the comparison names it. Both run in ``make
+signoff``.
 
 Decap capacitance
 -----------------
@@ -471,92 +434,6 @@ capacitance from the AC current at 1 MHz. It also prints each cell's leakage
 from the kit's Liberty. Its figures (17.92 fF for ``sg13g2_decap_4`` and
 35.47 fF for ``sg13g2_decap_8``) are held in ``flow/settings.tcl``, from
 which the route stage's decap report counts the capacitance placed.
-
-Mask changes
-------------
-
-Release 2.1 is a metal-only fix, so its GDS may differ from release 2.0's
-only on Metal1 to TopMetal2 and the vias between them (Via1 to Via4, TopVia1
-and TopVia2), and only on the masks that its plan declares (``MASKS_DECLARED``,
-Via1, Metal2, Via2 and Metal3). ``make report-masks`` runs ``scripts/gds_layers_changed.py`` on
-``MASKS_REFERENCE`` (release 2.0's GDS) and ``MASKS_CHANGED`` (the fix's GDS)
-and writes ``MASKS_REPORT``, by default
-``build/xhc_engine_eco/final/reports/masks.txt``. The report has one row for
-every layer and datatype found in either file, with its name from the kit's
-layer table, and ends with the masks that differ. It fails on any difference
-on another layer (Activ, GatPoly, Cont, nSD, pSD, NWell, prBoundary and every
-layer that the kit's table does not name).
-
-The comparison is exact and flat. Cells are matched by name, their own
-shapes are compared layer by layer, and the top cell's instances are matched
-by cell and placement. Only the top cell's own shapes that differ and the
-instances that differ are flattened, and the XOR of both layouts is taken
-inside that footprint, so a via cell moved in the top cell shows on its cut
-and both metals. An instance of a cell whose contents changed counts as
-differing everywhere it is placed. Texts are compared by string and position
-only.
-
-Pin, text and label datatypes (``Metal3.pin``, ``Metal3.text``) are
-compared like the drawing but make no mask. A metal that differs only there
-is listed under "Pin and text marks only" and does not fail. The same
-datatypes of a layer below Metal1 fail like its drawing.
-
-The report also fails when a file cannot be read, the top cells or database
-units differ, a placed cell has no layout, a cell that draws a layer below
-Metal1 is missing from the changed layout, or a cell's own shapes differ below
-Metal1. A via cell that the changed layout no longer holds is only listed,
-because the router can stop using a via.
-
-``make report-masks-bad`` plants two faults in copies of the changed GDS
-with ``tests/cases/masks_bad/plant.py`` and passes only if each is refused
-for a layer below Metal1: a 1 um Activ square near the die corner, and the
-middle standard cell of the die moved east by one site (0.48 um). It also
-runs the report on the fix's GDS with a declared list one mask short
-(without Metal3), which must fail on Metal3.
-``make report-masks-metal`` adds a Metal3 rectangle and a Via2 cut and passes
-only if the report passes and lists exactly Metal3 and Via2.
-
-On release 2.0's GDS against the same layout rebuilt from the same commit
-(the same DEF, and a stream that differs only in the dates of its library
-and cell records), the report
-found no layer that differs. Figures from one thread, 1.5 GB:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Changed layout
-     - Layers that differ
-     - Result
-     - Time
-   * - release 2.0 rebuilt
-     - none
-     - PASS
-     - 21 s
-   * - Metal3 rectangle and Via2 cut added
-     - Metal3 (0.800 um2), Via2 (0.036 um2)
-     - PASS
-     - 24 s
-   * - one Via2 via cell moved 2 um north
-     - Metal2, Via2, Metal3
-     - PASS
-     - 20 s
-   * - Activ square added
-     - Activ (1.000 um2)
-     - FAIL
-     - 20 s
-   * - ``sg13g2_a22oi_1`` moved by one site
-     - Activ, GatPoly, Cont, pSD, Metal1 and its pins and 14 texts
-     - FAIL
-     - 20 s
-   * - ``VIA_Via2_YX`` renamed (224,154 instances differ)
-     - none
-     - PASS
-     - 71 s
-
-A flat XOR of both whole layouts did not finish Metal1, the first layer,
-within 4 minutes and took 8 GB. klayout's deep-mode XOR of every layer took
-75 s alone (100 to 110 s beside two other jobs) and gave the same areas and
-piece counts as the report for the moved via and the moved cell.
 
 Proofs of the surviving mutants
 -------------------------------
