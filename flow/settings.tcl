@@ -115,7 +115,11 @@ set port_pin_channel 100.0
 # north pass the store's latitude in this channel or go west round the stack
 # through the pin channel's crossing.
 set context_east_channel 100.0
-set mouth_depth 45.0
+# Soft blockages this deep keep placement back from the channel mouths. On the
+# respin's netlist, 45 um left 98 tracks of overflow in a strip up to 160 um
+# west of the pin channel's crossing with the centre channel and at the
+# north mouth's west corner; 90 um left 7.
+set mouth_depth 90.0
 set short_row_width 20.0
 
 # Free height is shared out south of the cache, and north of the cache and
