@@ -213,7 +213,7 @@ report-spares-bad: $(LAYOUT_KIT)
 	@mkdir -p $(dir $(SPARES_BAD_LOG))
 	! BUILD=tests/cases/spares_bad REPORT=$(BUILD)/place/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl > $(SPARES_BAD_LOG) 2>&1
-	@for fault in "u_flop_0 is sg13g2_dfrbp_1, not the planned" "not a tie of its group" "drives 9 pins" "holds 32 cells" \
+	@for fault in "u_flop_0 is sg13g2_dfrbp_1, not the planned" "not a tie of its group" "drives 9 pins" "holds 34 cells" \
 	  "is unplaced" "u_far is .* above the limit" "u_behind_macro is .* round the macros .*(Manhattan 2"; do \
 	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
 	done

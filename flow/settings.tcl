@@ -234,6 +234,7 @@ set spare_masters {
     mux_0 sg13g2_mux2_1 mux_1 sg13g2_mux2_1
     flop_0 sg13g2_sdfrbp_1 flop_1 sg13g2_sdfrbp_1
     buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1
+    antenna sg13g2_antennanp
 }
 set spare_tie_master sg13g2_tielo
 

@@ -7,8 +7,8 @@ module spare_cells #(
   //   bit  4  5  nor_0 nor_1      bit 15     buf
   //   bit  6  7  and or           bit 16     delay
   //   bit  8     xor
-  //   bit  9 10  aoi oai
-  parameter logic [16:0] USED = '0
+  //   bit  9 10  aoi oai         bit 17     antenna
+  parameter logic [17:0] USED = '0
 );
 
   // inverters
@@ -264,6 +264,19 @@ module spare_cells #(
     (* keep *) sg13g2_dlygate4sd3_1 u_delay (
       .A (tie),
       .X (out)
+    );
+  end
+
+  // The diode's pin sits on a tie low of its own, so that its junction is
+  // unbiased and a fix can move the pin onto a long net in metal alone.
+  if (!USED[17]) begin : g_antenna
+    logic tie;
+
+    (* keep *) sg13g2_tielo u_antenna_tie (
+      .L_LO (tie)
+    );
+    (* keep *) sg13g2_antennanp u_antenna (
+      .A (tie)
     );
   end
 

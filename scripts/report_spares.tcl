@@ -48,7 +48,7 @@ if {[info exists ::env(USED_RTL)]} {
     set text [read $handle]
     close $handle
     set cells [dict keys $spare_masters]
-    foreach {match group bits} [regexp -all -inline {(\d+): return 17'h([0-9a-fA-F]+);} $text] {
+    foreach {match group bits} [regexp -all -inline {(\d+): return \\d+'h([0-9a-fA-F]+);} $text] {
         set bits [scan $bits %x]
         for {set bit 0} {$bit < [llength $cells]} {incr bit} {
             if {($bits >> $bit) & 1} {

@@ -13,6 +13,7 @@ CELLS = [
     ("flop_0", "sg13g2_sdfrbp_1", ["CLK", "D", "RESET_B", "SCD", "SCE"]),
     ("flop_1", "sg13g2_sdfrbp_1", ["CLK", "D", "RESET_B", "SCD", "SCE"]),
     ("buf", "sg13g2_buf_4", ["A"]), ("delay", "sg13g2_dlygate4sd3_1", ["A"]),
+    ("antenna", "sg13g2_antennanp", ["A"]),
 ]
 SITE = 480
 ROW = 3780

@@ -105,7 +105,7 @@ ROW ROW_96 CoreSite 0 362880 N DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_97 CoreSite 0 366660 FS DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_98 CoreSite 0 370440 N DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_99 CoreSite 0 374220 FS DO 4375 BY 1 STEP 480 0 ;
-COMPONENTS 111 ;
+COMPONENTS 117 ;
     - spare_group\[0\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 20000 15120 ) N ;
     - spare_group\[0\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 20000 7560 ) N ;
     - spare_group\[0\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 29600 15120 ) N ;
@@ -140,80 +140,86 @@ COMPONENTS 111 ;
     - spare_group\[0\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 164000 7560 ) N ;
     - spare_group\[0\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 173600 15120 ) N ;
     - spare_group\[0\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 173600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 183200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 183200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 192800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 192800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 202400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 202400 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 212000 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 212000 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 221600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 221600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 231200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 231200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 240800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 240800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 250400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 250400 7560 ) N ;
-    - spare_group\[1\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 260000 15120 ) N ;
-    - spare_group\[1\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 260000 7560 ) N ;
-    - spare_group\[1\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 269600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 269600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 279200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 279200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 288800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 288800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 298400 15120 ) N ;
+    - spare_group\[0\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 183200 15120 ) N ;
+    - spare_group\[0\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 183200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 192800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 192800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 202400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 202400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 212000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 212000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 221600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 221600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 231200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 231200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 240800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 240800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 250400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 250400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 260000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 260000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 269600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 269600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 279200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 279200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 288800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 288800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 298400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 298400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 308000 15120 ) N ;
     - spare_group\[1\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + UNPLACED ;
-    - spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 308000 15120 ) N ;
-    - spare_group\[1\].u_spare.g_flop_0.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 308000 7560 ) N ;
-    - spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 317600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 317600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 327200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 327200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 336800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 336800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 346400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 346400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 356000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 356000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 365600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 365600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 375200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 375200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 384800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 384800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 394400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 394400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 404000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 404000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 413600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 413600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 423200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 423200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 432800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 432800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 442400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 442400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 452000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 452000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 461600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 461600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 471200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 471200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 480800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 480800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 490400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 490400 7560 ) N ;
-    - u_load_0 sg13g2_inv_1 + PLACED ( 500000 7560 ) N ;
-    - u_load_1 sg13g2_inv_1 + PLACED ( 501920 7560 ) N ;
-    - u_load_2 sg13g2_inv_1 + PLACED ( 503840 7560 ) N ;
-    - u_load_3 sg13g2_inv_1 + PLACED ( 505760 7560 ) N ;
-    - u_load_4 sg13g2_inv_1 + PLACED ( 507680 7560 ) N ;
-    - u_load_5 sg13g2_inv_1 + PLACED ( 509600 7560 ) N ;
-    - u_load_6 sg13g2_inv_1 + PLACED ( 511520 7560 ) N ;
-    - u_load_7 sg13g2_inv_1 + PLACED ( 513440 7560 ) N ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 317600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 317600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 327200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 327200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 336800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 336800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 346400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 346400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 356000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 356000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 365600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 365600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 375200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 375200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 384800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 384800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 394400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 394400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 404000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 404000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 413600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 413600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 423200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 423200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 432800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 432800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 442400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 442400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 452000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 452000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 461600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 461600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 471200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 471200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 480800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 480800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 490400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 490400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 500000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 500000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 509600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 509600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 519200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 519200 7560 ) N ;
+    - u_load_0 sg13g2_inv_1 + PLACED ( 528800 7560 ) N ;
+    - u_load_1 sg13g2_inv_1 + PLACED ( 530720 7560 ) N ;
+    - u_load_2 sg13g2_inv_1 + PLACED ( 532640 7560 ) N ;
+    - u_load_3 sg13g2_inv_1 + PLACED ( 534560 7560 ) N ;
+    - u_load_4 sg13g2_inv_1 + PLACED ( 536480 7560 ) N ;
+    - u_load_5 sg13g2_inv_1 + PLACED ( 538400 7560 ) N ;
+    - u_load_6 sg13g2_inv_1 + PLACED ( 540320 7560 ) N ;
+    - u_load_7 sg13g2_inv_1 + PLACED ( 542240 7560 ) N ;
     - u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 60480 ) N ;
     - u_behind_macro sg13g2_inv_1 + PLACED ( 19200 196560 ) N ;
     - u_far sg13g2_inv_1 + PLACED ( 2000000 30240 ) N ;
@@ -221,7 +227,7 @@ END COMPONENTS
 PINS 1 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;
 END PINS
-NETS 51 ;
+NETS 54 ;
     - spare_group\[0\].u_spare.g_inv_0.tie ( spare_group\[0\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[0\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
     - spare_group\[0\].u_spare.g_inv_1.tie ( spare_group\[0\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[0\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
     - spare_group\[0\].u_spare.g_nand_0.tie ( spare_group\[0\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[0\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[0\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
@@ -239,6 +245,7 @@ NETS 51 ;
     - spare_group\[0\].u_spare.g_flop_1.tie ( spare_group\[0\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 CLK ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[0\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
     - spare_group\[0\].u_spare.g_buf.tie ( spare_group\[0\].u_spare.g_buf.u_buf_tie L_LO ) ( spare_group\[0\].u_spare.g_buf.u_buf A ) + USE SIGNAL ;
     - spare_group\[0\].u_spare.g_delay.tie ( spare_group\[0\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[0\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - spare_group\[0\].u_spare.g_antenna.tie ( spare_group\[0\].u_spare.g_antenna.u_antenna_tie L_LO ) ( spare_group\[0\].u_spare.g_antenna.u_antenna A ) + USE SIGNAL ;
     - spare_group\[1\].u_spare.g_inv_0.tie ( spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[1\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
     - spare_group\[1\].u_spare.g_inv_1.tie ( spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[1\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
     - spare_group\[1\].u_spare.g_nand_0.tie ( spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[1\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[1\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
@@ -255,6 +262,7 @@ NETS 51 ;
     - spare_group\[1\].u_spare.g_flop_0.tie ( spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie L_LO ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 CLK ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 D ) ( spare_group\[1\].u_spare.g_flop_0.u_flop_0 RESET_B ) + USE SIGNAL ;
     - spare_group\[1\].u_spare.g_flop_1.tie ( spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
     - spare_group\[1\].u_spare.g_delay.tie ( spare_group\[1\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[1\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - spare_group\[1\].u_spare.g_antenna.tie ( spare_group\[1\].u_spare.g_antenna.u_antenna_tie L_LO ) ( spare_group\[1\].u_spare.g_antenna.u_antenna A ) + USE SIGNAL ;
     - spare_group\[2\].u_spare.g_inv_0.tie ( spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie L_LO ) ( spare_group\[2\].u_spare.g_inv_0.u_inv_0 A ) + USE SIGNAL ;
     - spare_group\[2\].u_spare.g_inv_1.tie ( spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie L_LO ) ( spare_group\[2\].u_spare.g_inv_1.u_inv_1 A ) + USE SIGNAL ;
     - spare_group\[2\].u_spare.g_nand_0.tie ( spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie L_LO ) ( spare_group\[2\].u_spare.g_nand_0.u_nand_0 A ) ( spare_group\[2\].u_spare.g_nand_0.u_nand_0 B ) + USE SIGNAL ;
@@ -272,6 +280,7 @@ NETS 51 ;
     - spare_group\[2\].u_spare.g_flop_1.tie ( spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie L_LO ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 CLK ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 D ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 RESET_B ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 SCD ) ( spare_group\[2\].u_spare.g_flop_1.u_flop_1 SCE ) + USE SIGNAL ;
     - spare_group\[2\].u_spare.g_buf.tie ( spare_group\[2\].u_spare.g_buf.u_buf_tie L_LO ) ( spare_group\[2\].u_spare.g_buf.u_buf A ) ( u_load_0 A ) ( u_load_1 A ) ( u_load_2 A ) ( u_load_3 A ) ( u_load_4 A ) ( u_load_5 A ) ( u_load_6 A ) ( u_load_7 A ) + USE SIGNAL ;
     - spare_group\[2\].u_spare.g_delay.tie ( spare_group\[2\].u_spare.g_delay.u_delay_tie L_LO ) ( spare_group\[2\].u_spare.g_delay.u_delay A ) + USE SIGNAL ;
+    - spare_group\[2\].u_spare.g_antenna.tie ( spare_group\[2\].u_spare.g_antenna.u_antenna_tie L_LO ) ( spare_group\[2\].u_spare.g_antenna.u_antenna A ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( spare_group\[1\].u_spare.g_flop_1.u_flop_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
