@@ -213,13 +213,15 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set ocv_late 1.05
 set ocv_early 0.95
 
-# spare cell groups, one row each, with the group index in the pattern's
-# first capture
+# spare cell groups, each a block of a few rows, with the group index in the
+# pattern's first capture
 set spare_pattern {^spare_group\[(\d+)\]\.}
 set spare_lattice 20.0
 set spare_rounds 8
-# Longest path round the macros from a placed cell to the nearest group centre
-# (505.8 um in run 23, where the largest Manhattan distance was 319.6 um).
+set spare_steps 60
+set spare_group_rows 3
+# Longest path round the macros and their halos from a placed cell to the
+# nearest spare cell of each kind
 set spare_reach 510.0
 # Each spare cell has a tie of its own, well inside the fanout limit of the constraints.
 set spare_tie_fanout 8

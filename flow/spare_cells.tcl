@@ -1,179 +1,277 @@
-# Spare cell groups, spread over the free standard-cell area
+# Spare cell groups, spread by the path round the macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+source flow/spare_paths.tcl
 
-# spare cells by group
+# spare cells by group, and the placed cells that they serve
 set spare_cells {}
+set served {}
 foreach inst [$block getInsts] {
     if {[regexp $spare_pattern [string map {\\ ""} [$inst getName]] -> index]} {
         lappend spare_members($index) $inst
         lappend spare_cells $inst
+    } elseif {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        lappend served $inst
     }
 }
 set spare_groups [lsort -integer [array names spare_members]]
 if {![llength $spare_groups]} {
     error "no spare cells match $spare_pattern"
 }
+set group_count [llength $spare_groups]
 
-# keep-outs: macros with their halos, hard blockages and fences
-set keep_outs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
-        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+lattice_setup $block $spare_lattice
+set columns $lattice(columns)
+set point_count [expr {$columns * $lattice(rows)}]
+
+# Each lattice point that holds a placed cell or a pin must be reached, with
+# the largest offset of its cells on top of the path. The pins stand for the
+# port buffers, which are placed later.
+set served_boxes [lmap inst $served {$inst getBBox}]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend served_boxes $box
+        }
     }
 }
+array unset demand
+foreach box $served_boxes {
+    lassign [lattice_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] index offset
+    if {$index ne "" && (![info exists demand($index)] || $offset > $demand($index))} {
+        set demand($index) $offset
+    }
+}
+puts "spare cells: [llength $served] placed cells and [llength [$block getBTerms]] pins on [array size demand] lattice points of $point_count"
+
+# A group may stand on a free point outside the hard blockages and fences.
+# Spare cells join no group, so legal placement would push any that stand in
+# a bridge stage's fence out of it.
+set keep_outs {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         set box [$blockage getBBox]
         lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-
-# Spare cells join no group, so legal placement would push any that stand in
-# a fence out of it. The bridge stages' fences are left out for that reason.
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-
-# free lattice points
-set step [expr {round($spare_lattice * $dbu)}]
-set samples {}
-for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-        set free 1
-        foreach box $keep_outs {
-            lassign $box x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            lappend samples [list $x $y]
+set allowed {}
+for {set index 0} {$index < $point_count} {incr index} {
+    if {[lindex $lattice(blocked) $index]} {
+        continue
+    }
+    lassign [lattice_location $index] x y
+    set free 1
+    foreach box $keep_outs {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            set free 0
+            break
         }
     }
+    if {$free} {
+        lappend allowed $index
+    }
 }
-puts "spare cells: [llength $samples] free lattice points at $spare_lattice um"
 
-proc nearest_sample {x y samples} {
+# nearest allowed point to a lattice column and row, among the given points
+proc nearest_allowed {column row points} {
+    set best ""
     set best_distance Inf
-    foreach sample $samples {
-        lassign $sample sample_x sample_y
-        set distance [expr {double($sample_x - $x) ** 2 + double($sample_y - $y) ** 2}]
+    foreach index $points {
+        set distance [expr {abs($index % $::columns - $column) + abs($index / $::columns - $row)}]
         if {$distance < $best_distance} {
-            set best $sample
+            set best $index
             set best_distance $distance
         }
     }
     return $best
 }
 
-# Start from an even grid of columns and rows in the core's proportions, each
-# point moved to the nearest free sample not yet taken.
-set group_count [llength $spare_groups]
+# Largest path from a group to a served point, and how many served points
+# lie within one lattice step of it. The count breaks ties between two
+# spreads of the same reach.
+proc spread_reach {centres} {
+    lassign [lattice_paths [lmap centre $centres {list $centre 0}]] path owner
+    set reach 0
+    foreach {index offset} [array get ::demand] {
+        set reach [expr {max($reach, [lindex $path $index] + $offset)}]
+    }
+    set near 0
+    foreach {index offset} [array get ::demand] {
+        if {[lindex $path $index] + $offset > $reach - $::lattice(step)} {
+            incr near
+        }
+    }
+    list $reach $near $path $owner
+}
+
+# Start from an even grid of columns and rows in the core's proportions.
 set core_width_dbu [expr {[$core xMax] - [$core xMin]}]
 set core_height_dbu [expr {[$core yMax] - [$core yMin]}]
-set columns [expr {max(1, round(sqrt($group_count * double($core_width_dbu) / $core_height_dbu)))}]
-set grid_rows [expr {int(ceil($group_count / double($columns)))}]
+set grid_columns [expr {max(1, round(sqrt($group_count * double($core_width_dbu) / $core_height_dbu)))}]
+set grid_rows [expr {int(ceil($group_count / double($grid_columns)))}]
 set centres {}
-set untaken $samples
+set untaken $allowed
 for {set index 0} {$index < $group_count} {incr index} {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    set in_row [expr {min($columns, $group_count - $row * $columns)}]
-    set x [expr {[$core xMin] + ($column + 0.5) * $core_width_dbu / $in_row}]
-    set y [expr {[$core yMin] + ($row + 0.5) * $core_height_dbu / $grid_rows}]
-    set centre [nearest_sample $x $y $untaken]
+    set grid_row [expr {$index / $grid_columns}]
+    set in_row [expr {min($grid_columns, $group_count - $grid_row * $grid_columns)}]
+    set column [expr {(($index % $grid_columns) + 0.5) * $columns / $in_row - 0.5}]
+    set row [expr {($grid_row + 0.5) * $lattice(rows) / $grid_rows - 0.5}]
+    set centre [nearest_allowed $column $row $untaken]
     lappend centres $centre
     set untaken [lsearch -all -inline -not -exact $untaken $centre]
 }
 
-# k-means: each centre moves to the mean of the samples nearest to it, then
-# back onto the nearest of those samples, so that it stays in free area
+# Each round gives every served point to its nearest group along the
+# lattice, then moves each group to the middle of its points in x + y and
+# x - y, where the largest distance to them in x and y is smallest. The group
+# stays on an allowed point of its own area, which keeps it on the side of a
+# macro that its points are on.
+lassign [spread_reach $centres] reach near path owner
+set best_centres $centres
+set best_reach $reach
 for {set round 0} {$round < $spare_rounds} {incr round} {
-    array unset cluster
-    foreach sample $samples {
-        lassign $sample x y
-        set best_distance Inf
-        set index 0
-        foreach centre $centres {
-            lassign $centre centre_x centre_y
-            set distance [expr {double($centre_x - $x) ** 2 + double($centre_y - $y) ** 2}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
+    array unset low_u
+    array unset high_u
+    array unset low_v
+    array unset high_v
+    foreach index [array names demand] {
+        set group [lindex $owner $index]
+        set u [expr {$index % $columns + $index / $columns}]
+        set v [expr {$index % $columns - $index / $columns}]
+        if {![info exists low_u($group)]} {
+            lassign [list $u $u $v $v] low_u($group) high_u($group) low_v($group) high_v($group)
         }
-        lappend cluster($best) $sample
+        set low_u($group) [expr {min($low_u($group), $u)}]
+        set high_u($group) [expr {max($high_u($group), $u)}]
+        set low_v($group) [expr {min($low_v($group), $v)}]
+        set high_v($group) [expr {max($high_v($group), $v)}]
     }
-    set moved 0.0
+    array unset own
+    foreach index $allowed {
+        lappend own([lindex $owner $index]) $index
+    }
     set next {}
-    for {set index 0} {$index < $group_count} {incr index} {
-        set centre [lindex $centres $index]
-        if {[info exists cluster($index)]} {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach sample $cluster($index) {
-                lassign $sample x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set count [llength $cluster($index)]
-            set new [nearest_sample [expr {$sum_x / $count}] [expr {$sum_y / $count}] $cluster($index)]
-            set moved [expr {max($moved, hypot([lindex $new 0] - [lindex $centre 0], [lindex $new 1] - [lindex $centre 1]))}]
-            set centre $new
+    for {set group 0} {$group < $group_count} {incr group} {
+        set centre [lindex $centres $group]
+        if {[info exists low_u($group)] && [info exists own($group)]} {
+            set u [expr {($low_u($group) + $high_u($group)) / 2.0}]
+            set v [expr {($low_v($group) + $high_v($group)) / 2.0}]
+            set centre [nearest_allowed [expr {($u + $v) / 2}] [expr {($u - $v) / 2}] $own($group)]
         }
         lappend next $centre
     }
     set centres $next
-    puts [format "spare cells: round %d, largest move %.1f um" [expr {$round + 1}] [expr {$moved / $dbu}]]
+    lassign [spread_reach $centres] reach near path owner
+    if {$reach < $best_reach} {
+        set best_centres $centres
+        set best_reach $reach
+    }
+    puts [format "spare cells: round %d, reach %.1f um to the group centres" [expr {$round + 1}] [expr {$reach / double($dbu)}]]
 }
 
-# Each group is set side by side on the row nearest its centre that holds the
-# whole group, and detailed placement legalizes it later.
-set rows [$block getRows]
+# Then the group that serves the farthest point tries a step to each side
+# along the lattice, and takes the best step while the reach falls (or
+# stays, with fewer points near it).
+set centres $best_centres
+lassign [spread_reach $centres] reach near path owner
+for {set attempt 0} {$attempt < $spare_steps} {incr attempt} {
+    set farthest ""
+    foreach {index offset} [array get demand] {
+        if {$farthest eq "" || [lindex $path $index] + $offset > [lindex $path $farthest] + $demand($farthest)} {
+            set farthest $index
+        }
+    }
+    set group [lindex $owner $farthest]
+    set centre [lindex $centres $group]
+    set best ""
+    foreach move [list 1 -1 $columns -$columns 2 -2 [expr {2 * $columns}] [expr {-2 * $columns}]] {
+        set trial [expr {$centre + $move}]
+        if {abs($trial % $columns - $centre % $columns) > 2 || $trial ni $allowed || $trial in $centres} {
+            continue
+        }
+        set result [spread_reach [lreplace $centres $group $group $trial]]
+        if {[lindex $result 0] < $reach || ([lindex $result 0] == $reach && [lindex $result 1] < $near)} {
+            if {$best eq "" || [lindex $result 0] < [lindex $best 1 0] ||
+                ([lindex $result 0] == [lindex $best 1 0] && [lindex $result 1] < [lindex $best 1 1])} {
+                set best [list $trial $result]
+            }
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lset centres $group [lindex $best 0]
+    lassign [lindex $best 1] reach near path owner
+}
+puts [format "spare cells: reach %.1f um to the group centres after %d steps" [expr {$reach / double($dbu)}] $attempt]
+
+# Each group is set in a block of rows at its centre, each cell beside its
+# tie, and detailed placement legalizes it later. A block of a few short
+# rows keeps every kind of cell close to the centre.
+set row_boxes {}
+foreach row [$block getRows] {
+    lappend row_boxes $row
+}
 foreach group $spare_groups centre $centres {
-    lassign $centre x y
+    lassign [lattice_location $centre] x y
     set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_members($group)]
     set width 0
     foreach inst $cells {
         incr width [[$inst getMaster] getWidth]
     }
-    set start [expr {$x - $width / 2}]
+    set line_width [expr {int(ceil($width / double($spare_group_rows)))}]
+    set start [expr {$x - $line_width / 2}]
+
+    # rows that hold the block's width, by height
+    set holding {}
+    foreach row $row_boxes {
+        set box [$row getBBox]
+        if {$start >= [$box xMin] && $start + $line_width + 20 * [[$row getSite] getWidth] <= [$box xMax]} {
+            lappend holding [list [$box yMin] $row]
+        }
+    }
+    set holding [lsort -integer -index 0 $holding]
     set chosen ""
     set best_distance Inf
-    foreach row $rows {
-        set box [$row getBBox]
-        if {$start < [$box xMin] || $start + $width > [$box xMax]} {
+    for {set first 0} {$first + $spare_group_rows <= [llength $holding]} {incr first} {
+        set block_rows [lrange $holding $first [expr {$first + $spare_group_rows - 1}]]
+        set row_height [[[lindex $block_rows 0 1] getSite] getHeight]
+        set bottom [lindex $block_rows 0 0]
+        set top [lindex $block_rows end 0]
+        if {$top - $bottom != ($spare_group_rows - 1) * $row_height} {
             continue
         }
-        set distance [expr {abs([$box yMin] - $y)}]
+        set distance [expr {abs(($bottom + $top + $row_height) / 2 - $y)}]
         if {$distance < $best_distance} {
-            set chosen $row
+            set chosen $block_rows
             set best_distance $distance
         }
     }
     if {$chosen eq ""} {
-        error "no row holds spare group $group at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
+        error "no rows hold spare group $group at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
     }
-    set box [$chosen getBBox]
-    set site_width [[$chosen getSite] getWidth]
-    set place_x [expr {[$box xMin] + (($start - [$box xMin]) / $site_width) * $site_width}]
+
+    set line 0
+    set row [lindex $chosen 0 1]
+    set site_width [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    set place_x [expr {$row_x + (($start - $row_x) / $site_width) * $site_width}]
+    set line_start $place_x
     foreach inst $cells {
-        $inst setOrient [$chosen getOrient]
-        $inst setLocation $place_x [$box yMin]
+        if {$place_x - $line_start >= $line_width && $line < $spare_group_rows - 1} {
+            incr line
+            set row [lindex $chosen $line 1]
+            set place_x $line_start
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $place_x [[$row getBBox] yMin]
         $inst setPlacementStatus PLACED
         incr place_x [[$inst getMaster] getWidth]
     }
