@@ -204,9 +204,10 @@ report-spares: $(PLACE_VIEWS)
 	$(OPENROAD) -no_splash -exit scripts/report_spares.tcl
 
 # The bad case holds one fault of each kind: a plain flop where a scan flop is planned, a
-# clock off the tie, a short group, an unplaced spare, an overloaded tie, a cell beyond reach
-# and a cell within reach in x and y but beyond it round a macro. The report must refuse it and
-# name every fault.
+# clock off the tie, a short group, an unplaced spare, an overloaded tie, a cell beyond reach,
+# a cell within reach in x and y but beyond it round a macro, and a cell beside the group that
+# lacks a buffer, beyond the reach of the buffers alone. The report must refuse it and name
+# every fault.
 SPARES_BAD_LOG := $(BUILD)/place/reports/spares_bad.log
 
 report-spares-bad: $(LAYOUT_KIT)
@@ -214,7 +215,10 @@ report-spares-bad: $(LAYOUT_KIT)
 	! BUILD=tests/cases/spares_bad REPORT=$(BUILD)/place/reports/spares_bad.txt \
 	  $(OPENROAD) -no_splash -exit scripts/report_spares.tcl > $(SPARES_BAD_LOG) 2>&1
 	@for fault in "u_flop_0 is sg13g2_dfrbp_1, not the planned" "not a tie of its group" "drives 9 pins" "holds 34 cells" \
-	  "is unplaced" "u_far is .* above the limit" "u_behind_macro is .* round the macros .*(Manhattan 2"; do \
+	  "is unplaced" "u_far is .* above the limit" "u_behind_macro is .* round the macros .*(2[0-9.]* um in x and y)" \
+	  "u_beside_group_1 is .* from the nearest sg13g2_buf_4 "; do \
 	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
 	done
+	@test "$$(grep -c 'MISS: cell u_beside_group_1 ' $(SPARES_BAD_LOG))" -eq 1 \
+	  || { echo "report-spares-bad: u_beside_group_1 must be beyond the reach of the buffers alone"; exit 1; }
 	grep "^MISS" $(SPARES_BAD_LOG)

@@ -1,4 +1,4 @@
-# Spare cell groups of a placed DEF, and how far the farthest cell is from one
+# Spare cell groups of a placed DEF, and the reach of each kind of spare cell
 set failures 0
 
 proc miss {text} {
@@ -40,6 +40,17 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# distance in x and y from a cell to the nearest of some locations
+proc manhattan {inst locations} {
+    lassign [centre $inst] x y
+    set distance Inf
+    foreach location $locations {
+        lassign $location source_x source_y
+        set distance [expr {min($distance, abs($source_x - $x) + abs($source_y - $y))}]
+    }
+    return $distance
+}
+
 # Cells that a metal-only fix took, from the USED bits of the fixed RTL's
 # spare_used function: bit N is the Nth cell of spare_masters.
 set taken [dict create]
@@ -48,7 +59,7 @@ if {[info exists ::env(USED_RTL)]} {
     set text [read $handle]
     close $handle
     set cells [dict keys $spare_masters]
-    foreach {match group bits} [regexp -all -inline {(\d+): return \\d+'h([0-9a-fA-F]+);} $text] {
+    foreach {match group bits} [regexp -all -inline {(\d+): return \d+'h([0-9a-fA-F]+);} $text] {
         set bits [scan $bits %x]
         for {set bit 0} {$bit < [llength $cells]} {incr bit} {
             if {($bits >> $bit) & 1} {
@@ -203,153 +214,90 @@ foreach group $groups {
     }
 }
 
-# Macros block Metal1 to Metal4, so an ECO wire goes round them. The core is
-# sampled on a lattice whose points inside a macro are blocked (its halo is
-# free), and the path length from the nearest group centre to every free
-# point is spread out from the centres, one step at a time in x or y.
-set core [$block getCoreArea]
-set step [expr {round($spare_lattice * $dbu)}]
-set origin_x [expr {[$core xMin] + $step / 2}]
-set origin_y [expr {[$core yMin] + $step / 2}]
-set columns [expr {max(1, ([$core xMax] - [$core xMin]) / $step)}]
-set rows [expr {max(1, ([$core yMax] - [$core yMin]) / $step)}]
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
-        set box [$inst getBBox]
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set blocked [lrepeat [expr {$columns * $rows}] 0]
-foreach box $macros {
-    lassign $box x1 y1 x2 y2
-    set column_first [expr {max(0, int(ceil(($x1 - $origin_x) / double($step))))}]
-    set column_last [expr {min($columns - 1, int(floor(($x2 - $origin_x) / double($step))))}]
-    set row_first [expr {max(0, int(ceil(($y1 - $origin_y) / double($step))))}]
-    set row_last [expr {min($rows - 1, int(floor(($y2 - $origin_y) / double($step))))}]
-    for {set row $row_first} {$row <= $row_last} {incr row} {
-        for {set column $column_first} {$column <= $column_last} {incr column} {
-            lset blocked [expr {$row * $columns + $column}] 1
-        }
-    }
-}
+# Reach of each kind of spare cell: the path round the macros from every
+# placed cell to the nearest free spare of that kind, along the lattice
+source flow/spare_paths.tcl
+lattice_setup $block $spare_lattice
 
-# nearest free lattice point of a location, and the Manhattan offset to it
-proc nearest_point {x y} {
-    set column [expr {min($::columns - 1, max(0, int(round(($x - $::origin_x) / double($::step)))))}]
-    set row [expr {min($::rows - 1, max(0, int(round(($y - $::origin_y) / double($::step)))))}]
-    for {set radius 0} {$radius < max($::columns, $::rows)} {incr radius} {
-        set best ""
-        set best_offset Inf
-        for {set j [expr {max(0, $row - $radius)}]} {$j <= min($::rows - 1, $row + $radius)} {incr j} {
-            for {set i [expr {max(0, $column - $radius)}]} {$i <= min($::columns - 1, $column + $radius)} {incr i} {
-                if {max(abs($i - $column), abs($j - $row)) != $radius} {
-                    continue
-                }
-                set index [expr {$j * $::columns + $i}]
-                if {[lindex $::blocked $index]} {
-                    continue
-                }
-                set offset [expr {abs($::origin_x + $i * $::step - $x) + abs($::origin_y + $j * $::step - $y)}]
-                if {$offset < $best_offset} {
-                    set best $index
-                    set best_offset $offset
-                }
-            }
-        }
-        if {$best ne ""} {
-            return [list $best $best_offset]
-        }
-    }
-    return [list "" Inf]
-}
-
-# Each centre starts its own point at its offset; the queue takes a point
-# again whenever a shorter path reaches it.
-proc paths_from {centres} {
-    set path [lrepeat [expr {$::columns * $::rows}] Inf]
-    set queue {}
-    foreach centre $centres {
-        lassign [nearest_point {*}$centre] index offset
-        if {$index ne "" && $offset < [lindex $path $index]} {
-            lset path $index $offset
-            lappend queue $index
-        }
-    }
-    while {[llength $queue]} {
-        set next {}
-        foreach index $queue {
-            set distance [expr {[lindex $path $index] + $::step}]
-            set column [expr {$index % $::columns}]
-            set row [expr {$index / $::columns}]
-            foreach {i j} [list [expr {$column - 1}] $row [expr {$column + 1}] $row $column [expr {$row - 1}] $column [expr {$row + 1}]] {
-                if {$i < 0 || $j < 0 || $i >= $::columns || $j >= $::rows} {
-                    continue
-                }
-                set neighbour [expr {$j * $::columns + $i}]
-                if {![lindex $::blocked $neighbour] && $distance < [lindex $path $neighbour]} {
-                    lset path $neighbour $distance
-                    lappend next $neighbour
-                }
-            }
-        }
-        set queue [lsort -unique -integer $next]
-    }
-    return $path
-}
-set path [paths_from $centres]
-
-# Reach is the longest path from a placed cell to the nearest group, with the
-# plain Manhattan distance beside it for comparison.
-set reach 0.0
-set farthest ""
-set manhattan_reach 0.0
-set manhattan_farthest ""
-set beyond {}
+# lattice point and offset of every placed cell, keeping the largest offset
+# on each point
+array set point_offset {}
 foreach inst $others {
     lassign [centre $inst] x y
-    set manhattan Inf
-    foreach centre $centres {
-        lassign $centre centre_x centre_y
-        set manhattan [expr {min($manhattan, abs($centre_x - $x) + abs($centre_y - $y))}]
+    lassign [lattice_point $x $y] index offset
+    if {$index eq ""} {
+        set index none
+        set offset Inf
     }
-    lassign [nearest_point $x $y] index offset
-    set distance [expr {$index eq "" ? Inf : [lindex $path $index] + $offset}]
-    if {$distance > $reach} {
-        set reach $distance
-        set farthest $inst
+    lappend point_cells($index) [list $inst $offset]
+    if {![info exists point_offset($index)] || $offset > $point_offset($index)} {
+        set point_offset($index) $offset
     }
-    if {$manhattan > $manhattan_reach} {
-        set manhattan_reach $manhattan
-        set manhattan_farthest $inst
-    }
-    if {[um $distance] > $spare_reach} {
-        lappend beyond [list $inst $distance $manhattan]
-    }
-}
-lappend lines ""
-lappend lines "[llength $groups] spare groups, [llength $others] other placed cells, [llength $macros] macros"
-if {$farthest ne ""} {
-    lassign [centre $farthest] x y
-    lappend lines [format "reach %.1f um round the macros (limit %.1f um), from %s at %.1f %.1f um" \
-        [um $reach] $spare_reach [plain [$farthest getName]] [um $x] [um $y]]
-}
-if {$manhattan_farthest ne ""} {
-    lassign [centre $manhattan_farthest] x y
-    lappend lines [format "Manhattan reach %.1f um, from %s at %.1f %.1f um" \
-        [um $manhattan_reach] [plain [$manhattan_farthest getName]] [um $x] [um $y]]
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
-    lassign $entry inst distance manhattan
-    miss [format "cell %s is %.1f um round the macros from the nearest group (Manhattan %.1f um), above the limit of %.1f um" \
-        [plain [$inst getName]] [um $distance] [um $manhattan] $spare_reach]
-}
-if {[llength $beyond] > 10} {
-    miss "[llength $beyond] cells in all are above the reach limit"
 }
 
-# After a fix, the reach of each kind of cell that it took, to the nearest
-# free cell of that kind (a group spreads over about 110 um of its row)
+lappend lines ""
+lappend lines "[llength $groups] spare groups, [llength $others] other placed cells, $lattice(obstacles) macros"
+lappend lines [format "%-22s %5s %9s %10s  %s" kind cells reach_um xy_um "farthest cell (x, y um)"]
+set beyond_count 0
+foreach kind [lsort -unique [dict values $spare_masters]] {
+    set sources {}
+    set locations {}
+    foreach group $groups {
+        foreach inst $members($group) {
+            if {![regexp {\.u_(\w+)$} [plain [$inst getName]] -> cell] || ![dict exists $spare_masters $cell]} {
+                continue
+            }
+            if {[dict get $spare_masters $cell] ne $kind || [[$inst getMaster] getName] ne $kind ||
+                ![$inst isPlaced] || [dict exists $taken "$group $cell"]} {
+                continue
+            }
+            lassign [centre $inst] x y
+            lappend sources [lattice_point $x $y]
+            lappend locations [list $x $y]
+        }
+    }
+    set path [lindex [lattice_paths $sources] 0]
+
+    # distance of each cell on the points beyond the limit, and the farthest
+    set reach 0.0
+    set farthest ""
+    set beyond {}
+    foreach index [array names point_offset] {
+        set base [expr {$index eq "none" ? Inf : [lindex $path $index]}]
+        if {$base + $point_offset($index) <= $reach && $base + $point_offset($index) <= $spare_reach * $dbu} {
+            continue
+        }
+        foreach entry $point_cells($index) {
+            lassign $entry inst offset
+            set distance [expr {$base + $offset}]
+            if {$distance > $reach || $farthest eq ""} {
+                set reach $distance
+                set farthest $inst
+            }
+            if {[um $distance] > $spare_reach} {
+                lappend beyond [list $inst $distance]
+            }
+        }
+    }
+
+    if {$farthest eq ""} {
+        lappend lines [format "%-22s %5d %9s" $kind [llength $sources] none]
+    } else {
+        lassign [centre $farthest] x y
+        lappend lines [format "%-22s %5d %9.1f %10.1f  %s (%.1f, %.1f)" $kind [llength $sources] [um $reach] \
+            [um [manhattan $farthest $locations]] [plain [$farthest getName]] [um $x] [um $y]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
+        lassign $entry inst distance
+        miss [format "cell %s is %.1f um round the macros from the nearest %s (%.1f um in x and y), above the limit of %.1f um" \
+            [plain [$inst getName]] [um $distance] $kind [um [manhattan $inst $locations]] $spare_reach]
+    }
+    if {[llength $beyond] > 10} {
+        miss "[llength $beyond] cells in all are beyond the reach of $kind"
+    }
+}
+
+# cells that a fix took
 if {[dict size $taken]} {
     lappend lines ""
     lappend lines "cells taken by the fix, with their inputs and loads:"
@@ -357,29 +305,6 @@ if {[dict size $taken]} {
     lappend lines {*}$taken_lines
     if {[llength $taken_lines] != [dict size $taken]} {
         miss "[dict size $taken] cells have their USED bit set, [llength $taken_lines] are in use"
-    }
-    set kinds [lsort -unique [lmap key [dict keys $taken] {lindex $key 1}]]
-    foreach kind $kinds {
-        set free {}
-        foreach group $groups {
-            if {[dict exists $taken "$group $kind"]} {
-                continue
-            }
-            foreach inst $members($group) {
-                if {[string match "*.u_$kind" [plain [$inst getName]]] && [$inst isPlaced]} {
-                    lappend free [centre $inst]
-                }
-            }
-        }
-        set kind_path [paths_from $free]
-        set kind_reach 0.0
-        foreach inst $others {
-            lassign [centre $inst] x y
-            lassign [nearest_point $x $y] index offset
-            set distance [expr {$index eq "" ? Inf : [lindex $kind_path $index] + $offset}]
-            set kind_reach [expr {max($kind_reach, $distance)}]
-        }
-        lappend lines [format "reach of the free %s cells: %.1f um round the macros, to the nearest of %d" $kind [um $kind_reach] [llength $free]]
     }
 }
 

@@ -22,9 +22,11 @@ SITES = 4375
 
 components = []
 nets = []
-x = 20000
+# Groups 0 and 2 stand at the west end and group 1 far east of them.
+starts = {0: 20000, 1: 1200000, 2: 200000}
 for group in range(3):
     prefix = f"spare_group\\[{group}\\].u_spare"
+    x = starts[group]
     for name, master, inputs in CELLS:
         # faults of group 1: a plain flop, a clock off the tie, a cell left unplaced, one cell missing
         if group == 1 and name == "buf":
@@ -44,6 +46,10 @@ for group in range(3):
         nets.append(f"    - {prefix}.g_{name}.tie ( {prefix}.g_{name}.u_{name}_tie L_LO ) {pins} + USE SIGNAL ;")
 for index in range(8):
     components.append(f"    - u_load_{index} sg13g2_inv_1 + PLACED ( {x + index * 4 * SITE} {2 * ROW} ) N ;")
+
+# A cell beside group 1, which has no buffer: within reach of every other
+# kind, beyond the reach of the buffers of groups 0 and 2.
+components.append(f"    - u_beside_group_1 sg13g2_inv_1 + PLACED ( 1300000 {8 * ROW} ) N ;")
 
 # A macro north of group 0, and a cell north of the macro: near group 0 in x
 # and y, far from every group round the macro's east end.

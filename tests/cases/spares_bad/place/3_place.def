@@ -105,7 +105,7 @@ ROW ROW_96 CoreSite 0 362880 N DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_97 CoreSite 0 366660 FS DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_98 CoreSite 0 370440 N DO 4375 BY 1 STEP 480 0 ;
 ROW ROW_99 CoreSite 0 374220 FS DO 4375 BY 1 STEP 480 0 ;
-COMPONENTS 117 ;
+COMPONENTS 118 ;
     - spare_group\[0\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 20000 15120 ) N ;
     - spare_group\[0\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 20000 7560 ) N ;
     - spare_group\[0\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 29600 15120 ) N ;
@@ -142,84 +142,85 @@ COMPONENTS 117 ;
     - spare_group\[0\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 173600 7560 ) N ;
     - spare_group\[0\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 183200 15120 ) N ;
     - spare_group\[0\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 183200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 192800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 192800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 202400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 202400 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 212000 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 212000 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 221600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 221600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 231200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 231200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 240800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 240800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 250400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 250400 7560 ) N ;
-    - spare_group\[1\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 260000 15120 ) N ;
-    - spare_group\[1\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 260000 7560 ) N ;
-    - spare_group\[1\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 269600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 269600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 279200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 279200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 288800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 288800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 298400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 298400 7560 ) N ;
-    - spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 308000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 1200000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 1200000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 1209600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 1209600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 1219200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 1219200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 1228800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 1228800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 1238400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 1238400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 1248000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 1248000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 1257600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 1257600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 1267200 15120 ) N ;
+    - spare_group\[1\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 1267200 7560 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 1276800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 1276800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 1286400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 1286400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 1296000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 1296000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 1305600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 1305600 7560 ) N ;
+    - spare_group\[1\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 1315200 15120 ) N ;
     - spare_group\[1\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + UNPLACED ;
-    - spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 317600 15120 ) N ;
-    - spare_group\[1\].u_spare.g_flop_0.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 317600 7560 ) N ;
-    - spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 327200 15120 ) N ;
-    - spare_group\[1\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 327200 7560 ) N ;
-    - spare_group\[1\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 336800 15120 ) N ;
-    - spare_group\[1\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 336800 7560 ) N ;
-    - spare_group\[1\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 346400 15120 ) N ;
-    - spare_group\[1\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 346400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 356000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 356000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 365600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 365600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 375200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 375200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 384800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 384800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 394400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 394400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 404000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 404000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 413600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 413600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 423200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 423200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 432800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 432800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 442400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 442400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 452000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 452000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 461600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 461600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 471200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 471200 7560 ) N ;
-    - spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 480800 15120 ) N ;
-    - spare_group\[2\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 480800 7560 ) N ;
-    - spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 490400 15120 ) N ;
-    - spare_group\[2\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 490400 7560 ) N ;
-    - spare_group\[2\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 500000 15120 ) N ;
-    - spare_group\[2\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 500000 7560 ) N ;
-    - spare_group\[2\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 509600 15120 ) N ;
-    - spare_group\[2\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 509600 7560 ) N ;
-    - spare_group\[2\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 519200 15120 ) N ;
-    - spare_group\[2\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 519200 7560 ) N ;
-    - u_load_0 sg13g2_inv_1 + PLACED ( 528800 7560 ) N ;
-    - u_load_1 sg13g2_inv_1 + PLACED ( 530720 7560 ) N ;
-    - u_load_2 sg13g2_inv_1 + PLACED ( 532640 7560 ) N ;
-    - u_load_3 sg13g2_inv_1 + PLACED ( 534560 7560 ) N ;
-    - u_load_4 sg13g2_inv_1 + PLACED ( 536480 7560 ) N ;
-    - u_load_5 sg13g2_inv_1 + PLACED ( 538400 7560 ) N ;
-    - u_load_6 sg13g2_inv_1 + PLACED ( 540320 7560 ) N ;
-    - u_load_7 sg13g2_inv_1 + PLACED ( 542240 7560 ) N ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 1324800 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_0.u_flop_0 sg13g2_dfrbp_1 + PLACED ( 1324800 7560 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 1334400 15120 ) N ;
+    - spare_group\[1\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 1334400 7560 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 1344000 15120 ) N ;
+    - spare_group\[1\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 1344000 7560 ) N ;
+    - spare_group\[1\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 1353600 15120 ) N ;
+    - spare_group\[1\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 1353600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0_tie sg13g2_tielo + PLACED ( 200000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_0.u_inv_0 sg13g2_inv_2 + PLACED ( 200000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1_tie sg13g2_tielo + PLACED ( 209600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_inv_1.u_inv_1 sg13g2_inv_2 + PLACED ( 209600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0_tie sg13g2_tielo + PLACED ( 219200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_0.u_nand_0 sg13g2_nand2_1 + PLACED ( 219200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1_tie sg13g2_tielo + PLACED ( 228800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nand_1.u_nand_1 sg13g2_nand2_1 + PLACED ( 228800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0_tie sg13g2_tielo + PLACED ( 238400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_0.u_nor_0 sg13g2_nor2_1 + PLACED ( 238400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1_tie sg13g2_tielo + PLACED ( 248000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_nor_1.u_nor_1 sg13g2_nor2_1 + PLACED ( 248000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and_tie sg13g2_tielo + PLACED ( 257600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_and.u_and sg13g2_and2_1 + PLACED ( 257600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or_tie sg13g2_tielo + PLACED ( 267200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_or.u_or sg13g2_or2_1 + PLACED ( 267200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor_tie sg13g2_tielo + PLACED ( 276800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_xor.u_xor sg13g2_xor2_1 + PLACED ( 276800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi_tie sg13g2_tielo + PLACED ( 286400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_aoi.u_aoi sg13g2_a21oi_1 + PLACED ( 286400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai_tie sg13g2_tielo + PLACED ( 296000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_oai.u_oai sg13g2_o21ai_1 + PLACED ( 296000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0_tie sg13g2_tielo + PLACED ( 305600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_0.u_mux_0 sg13g2_mux2_1 + PLACED ( 305600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1_tie sg13g2_tielo + PLACED ( 315200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_mux_1.u_mux_1 sg13g2_mux2_1 + PLACED ( 315200 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0_tie sg13g2_tielo + PLACED ( 324800 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_0.u_flop_0 sg13g2_sdfrbp_1 + PLACED ( 324800 7560 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1_tie sg13g2_tielo + PLACED ( 334400 15120 ) N ;
+    - spare_group\[2\].u_spare.g_flop_1.u_flop_1 sg13g2_sdfrbp_1 + PLACED ( 334400 7560 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf_tie sg13g2_tielo + PLACED ( 344000 15120 ) N ;
+    - spare_group\[2\].u_spare.g_buf.u_buf sg13g2_buf_4 + PLACED ( 344000 7560 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay_tie sg13g2_tielo + PLACED ( 353600 15120 ) N ;
+    - spare_group\[2\].u_spare.g_delay.u_delay sg13g2_dlygate4sd3_1 + PLACED ( 353600 7560 ) N ;
+    - spare_group\[2\].u_spare.g_antenna.u_antenna_tie sg13g2_tielo + PLACED ( 363200 15120 ) N ;
+    - spare_group\[2\].u_spare.g_antenna.u_antenna sg13g2_antennanp + PLACED ( 363200 7560 ) N ;
+    - u_load_0 sg13g2_inv_1 + PLACED ( 372800 7560 ) N ;
+    - u_load_1 sg13g2_inv_1 + PLACED ( 374720 7560 ) N ;
+    - u_load_2 sg13g2_inv_1 + PLACED ( 376640 7560 ) N ;
+    - u_load_3 sg13g2_inv_1 + PLACED ( 378560 7560 ) N ;
+    - u_load_4 sg13g2_inv_1 + PLACED ( 380480 7560 ) N ;
+    - u_load_5 sg13g2_inv_1 + PLACED ( 382400 7560 ) N ;
+    - u_load_6 sg13g2_inv_1 + PLACED ( 384320 7560 ) N ;
+    - u_load_7 sg13g2_inv_1 + PLACED ( 386240 7560 ) N ;
+    - u_beside_group_1 sg13g2_inv_1 + PLACED ( 1300000 30240 ) N ;
     - u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 60480 ) N ;
     - u_behind_macro sg13g2_inv_1 + PLACED ( 19200 196560 ) N ;
     - u_far sg13g2_inv_1 + PLACED ( 2000000 30240 ) N ;
