@@ -399,22 +399,32 @@ Spare cells
 
 ``make report-spares`` reads the placed DEF and lists every spare group
 (``spare_group[N]``) with its cells by kit cell and its centre, then the
-reach: the longest path from a placed cell that is not a spare or a filler
-to the nearest group centre, on a 20 um lattice over the core on which the
-macros' boxes are blocked, with the distance in x and y beside it. It fails
-when a group holds another number of cells than the planned 34, when a spare
-is not the kit cell planned for its place (``spare_masters`` in
-``flow/settings.tcl``), when a spare cell is unplaced, when a spare cell's
-input is on a net other than one of its group's ties, when a tie net drives
-more pins than ``spare_tie_fanout`` (8), or when the reach exceeds
-``spare_reach`` (510 um). The report goes to
-``build/xhc_engine/place/reports/spares.txt``, and CI runs it. The
-floorplan check and the clock report count the spare flops apart and fail
-if one is on a chain, on the scan enable tree or on a clock.
+reach of each kind of spare cell (each kit cell of ``spare_masters`` in
+``flow/settings.tcl``): the longest path from a placed cell that is not a
+spare to the nearest spare of that kind, on a 20 um lattice over the core
+on which the macros and their halos are blocked, with the distance in x and
+y beside it. It fails when a group holds another number of cells than the
+planned 36, when a spare is not the kit cell planned for its place, when a
+spare cell is unplaced, when a spare cell's input is on a net other than
+one of its group's ties, when a tie net drives more pins than
+``spare_tie_fanout`` (8), or when a kind's reach exceeds ``spare_reach``
+(510 um). A spare of the wrong kit cell does not count for its kind. The
+report goes to ``build/xhc_engine/place/reports/spares.txt``, and CI runs
+it. The floorplan check and the clock report count the spare flops apart
+and fail if one is on a chain, on the scan enable tree or on a clock.
 
 ``make report-spares-bad`` runs it on ``tests/cases/spares_bad``, a DEF
 written by ``make_def.py`` there with one fault of each kind, and passes
-only if every fault is named.
+only if every fault is named. One of its cells stands beside the group
+that lacks a buffer, and it must be named beyond the reach of the buffers
+and of no other kind.
+
+For a metal-only fix, ``USED_RTL`` names the fixed RTL, and the report
+reads the ``USED`` bits from it (``spare_used`` in ``xhc_engine``, bit N
+being the Nth cell of ``spare_masters``). A cell whose bit is set must be
+off its tie and drive a load, and it is listed with its inputs and loads.
+Every other cell must still be on its tie, and the reach of each kind then
+counts the free cells alone.
 
 Release 3.0 keeps the abstract of release 2.1, because the chip places the
 block in the same spot. ``make check-abstract`` compares the new LEF with

@@ -378,7 +378,7 @@ arrays are therefore untested in production test unless the chip adds one.
 Spare cells
 -----------
 
-The block carries 48 groups of spare kit cells so that the next release can
+The block carries 48 groups of spare kit cells so that a later release can
 fix logic by changing metal alone. Each group is one instance of
 ``spare_cells`` inside the ``spare_group`` loop of ``xhc_engine``, and each
 of its cells has a tie cell of its own beside it. A cell is named
@@ -418,22 +418,27 @@ of its cells has a tie cell of its own beside it. A cell is named
    * - ``delay``
      - ``sg13g2_dlygate4sd3_1``
      - 16
+   * - ``antenna``
+     - ``sg13g2_antennanp`` (antenna diode)
+     - 17
 
 Every input is on the cell's own ``sg13g2_tielo`` and every output is open,
 so a spare flop is held in reset, off every clock tree and off the scan
-chains. The 48 groups hold 1,632 cells and 20,292 um2, and synthesis and
-the layout's repairs neither merge, size nor remove any of them. A fix that
-takes a cell cuts its inputs from the tie and connects them in metal, and
-its RTL patch sets the cell's bit in that group's ``USED`` parameter.
-Release 2.1 took eight: ``oai``, ``inv_1``, ``or`` and ``and`` of group 42
-(interrupters 0 and 1), ``oai`` and ``inv_0`` of group 43 (interrupter 2)
-and ``oai`` and ``inv_1`` of group 34 (interrupter 3). Their ties stay placed
-with open outputs. A fix
-that takes a spare flop should stitch it into a ``core_clk`` chain, whose
-scan enable and scan data it then needs, to keep the block fully scanned.
+chains, and the diode's pin sits at VSS. The 48 groups hold 1,728 cells and
+20,902 um2, and synthesis and the layout's repairs neither merge, size nor
+remove any of them. Release 3.0 is built from RTL, so every cell of the set
+is free and every ``USED`` bit is clear. A fix that takes a cell cuts its
+inputs from the tie and connects them in metal, and its RTL patch sets the
+cell's bit in that group's ``USED`` parameter. A fix that takes a spare flop
+should stitch it into a ``core_clk`` chain, whose scan enable and scan data
+it then needs, to keep the block fully scanned.
 
-The groups' centres, measured from the die's south-west corner in the
-placed DEF of run 23 (``make report-spares``), in um:
+Each group is a block of three rows, about 38 um wide. The groups are
+spread by the path that a fix wire takes round the macros and their halos,
+and every placed cell has a spare of each kind within 350 um along such a
+path (the plan, *Spare cells*). The groups' centres, measured from the die's
+south-west corner in the placed DEF of release 3.0 (``make
+report-spares``), in um:
 
 .. list-table::
    :header-rows: 1
@@ -447,101 +452,101 @@ placed DEF of run 23 (``make report-spares``), in um:
      - Group
      - x, y
    * - 0
-     - 167.8, 263.3
+     - 177.5, 265.5
      - 12
-     - 1,327.8, 443.0
+     - 1,317.7, 440.7
      - 24
-     - 168.0, 1,083.0
+     - 137.2, 981.6
      - 36
-     - 1,348.1, 1,363.0
+     - 1,316.9, 1,321.6
    * - 1
-     - 507.7, 282.9
+     - 497.1, 264.6
      - 13
-     - 1,547.7, 462.8
+     - 1,636.8, 580.3
      - 25
-     - 347.8, 845.2
+     - 397.7, 860.2
      - 37
-     - 1,627.0, 1,343.3
+     - 1,618.1, 1,340.1
    * - 2
-     - 827.3, 163.1
+     - 797.5, 160.3
      - 14
-     - 1,689.6, 281.7
+     - 1,857.3, 296.5
      - 26
-     - 628.2, 902.8
+     - 737.4, 860.3
      - 38
-     - 1,927.5, 1,344.1
+     - 1,857.4, 1,249.2
    * - 3
-     - 1,067.8, 142.0
+     - 1,018.4, 180.2
      - 15
-     - 2,208.3, 301.1
+     - 2,197.3, 298.0
      - 27
-     - 1,007.9, 1,143.6
+     - 997.4, 892.6
      - 39
-     - 2,208.0, 1,344.6
+     - 2,177.0, 1,322.4
    * - 4
-     - 1,327.8, 141.5
+     - 1,316.2, 161.3
      - 16
-     - 147.8, 760.6
+     - 177.7, 641.1
      - 28
-     - 1,308.2, 1,162.9
+     - 1,276.9, 1,106.1
      - 40
-     - 167.8, 1,562.5
+     - 156.9, 1,541.0
    * - 5
-     - 1,547.9, 164.8
+     - 1,537.3, 160.3
      - 17
-     - 508.2, 763.6
+     - 417.6, 780.9
      - 29
-     - 1,627.1, 844.7
+     - 1,616.6, 884.2
      - 41
-     - 447.7, 1,543.9
+     - 437.0, 1,541.5
    * - 6
-     - 1,947.6, 282.1
+     - 1,857.4, 265.5
      - 18
-     - 747.3, 821.0
+     - 736.8, 781.2
      - 30
-     - 1,927.6, 864.1
+     - 1,918.0, 883.5
      - 42
-     - 747.5, 1,562.4
+     - 737.9, 1,540.7
    * - 7
-     - 2,208.4, 263.5
+     - 2,196.7, 266.1
      - 19
-     - 928.0, 845.8
+     - 999.4, 790.2
      - 31
-     - 2,208.7, 902.6
+     - 2,257.6, 920.9
      - 43
-     - 1,047.8, 1,563.1
+     - 1,037.3, 1,542.1
    * - 8
-     - 167.7, 301.3
+     - 157.4, 298.5
      - 20
-     - 1,467.5, 822.9
+     - 1,375.0, 808.2
      - 32
-     - 167.6, 1,325.2
+     - 197.1, 1,261.3
      - 44
-     - 1,327.6, 1,581.0
+     - 1,317.5, 1,541.4
    * - 9
-     - 508.0, 300.2
+     - 496.6, 298.7
      - 21
-     - 1,767.7, 784.5
+     - 1,617.8, 780.4
      - 33
-     - 467.8, 1,222.2
+     - 497.5, 1,200.3
      - 45
-     - 1,627.8, 1,582.0
+     - 1,617.5, 1,540.9
    * - 10
-     - 827.9, 462.8
+     - 717.7, 580.6
      - 22
-     - 2,007.9, 764.8
+     - 1,917.9, 800.4
      - 34
-     - 747.7, 1,263.7
+     - 737.4, 1,181.7
      - 46
-     - 1,927.2, 1,563.9
+     - 1,897.3, 1,540.3
    * - 11
-     - 1,087.4, 443.8
+     - 1,036.9, 440.5
      - 23
-     - 2,227.0, 723.5
+     - 2,158.3, 589.0
      - 35
-     - 1,047.2, 1,344.7
+     - 937.1, 1,261.8
      - 47
-     - 2,208.0, 1,563.9
+     - 2,177.1, 1,540.7
 
 Hand-off views
 --------------

@@ -654,11 +654,12 @@ load within one shift cycle.
 Spare cells
 -----------
 
-The next release is planned as a metal-only fix, so release 2.0 places its
-spare cells now. The mix follows the fixes that a block like this one
-usually needs: a gate or an inverter in a control path, an enable term, a
-multiplexer, a register for a missed pipeline stage and a buffer for a long
-wire. One group holds these cells, each with a tie cell of its own.
+Each release built from RTL places a fresh set of spare cells, so that the
+release after it can be a metal-only fix. The mix follows the fixes that a
+block like this one usually needs: a gate or an inverter in a control path,
+an enable term, a multiplexer, a register for a missed pipeline stage, a
+buffer for a long wire and a diode for a fix wire that breaks the antenna
+rule. One group holds these cells, each with a tie cell of its own.
 
 .. list-table::
    :header-rows: 1
@@ -687,38 +688,153 @@ wire. One group holds these cells, each with a tie cell of its own.
    * - ``sg13g2_dlygate4sd3_1``
      - the hold of a new clock connection
      - 16.3
-   * - 17 ``sg13g2_tielo``
+   * - ``sg13g2_antennanp``
+     - a fix wire whose antenna ratio is too high
+     - 5.4
+   * - 18 ``sg13g2_tielo``
      - every input of the cells above
-     - 123.4
+     - 130.6
 
-A group takes 422.75 um2, and 48 groups take 20,292 um2. The spare logic
-itself (299.4 um2 a group, 14,369 um2 in all) is 1.1% of release 1.1's
-routed cell area, and the ties bring the set to 1.5%. It is counted in the
-starting utilization above. Each cell has its own tie so that a fix can take
-the cell and leave the others tied, and so that no tie net drives more than
-five pins against the constraints' fanout limit of 8. Every input is tied
-low and every output is left open. A spare flop therefore has its clock,
-data, reset, scan data and scan enable low, so it is held in reset with Q
-low and is off every clock tree and off the scan chains. It is a scan flop
-so that a fix can stitch it into a chain in metal and keep the block fully
-scanned.
+A group takes 435.45 um2, and 48 groups take 20,902 um2. The spare logic
+itself (304.8 um2 a group, 14,632 um2 in all) is 1.1% of release 2.0's
+routed cell area (1,361,740 um2), and the ties bring the set to 1.5%. It is
+counted in the starting utilization. Release 3.0's netlist starts at 52.18%
+on release 2.0's core, of which the diodes and their ties take 0.016
+points. Each cell has its own tie so that a fix can take the cell and leave
+the others tied, and so that no tie net drives more than five pins against
+the constraints' fanout limit of 8. Every input is tied low and every output
+is left open. A spare flop therefore has its clock, data, reset, scan data
+and scan enable low, so it is held in reset with Q low and is off every
+clock tree and off the scan chains. It is a scan flop so that a fix can
+stitch it into a chain in metal and keep the block fully scanned.
+
+The kit's antenna cell (``sg13g2_antennanp``) holds two diodes, one from
+VSS to its pin and one from its pin to VDD. With the pin on its own tie
+low, the first has no bias and the second is reverse biased, so neither
+conducts, and LVS sees the cell's two diodes on an ordinary signal net. A
+fix that takes the diode moves its pin from the tie onto the long net.
+Without it, the only cures for such a net in metal were a jumper to a
+higher layer or a spare buffer.
 
 The groups are instances of the ``spare_cells`` wrapper in
 ``xhc_engine``, named ``spare_group[N].u_spare.g_CELL.u_CELL`` and
 ``spare_group[N].u_spare.g_CELL.u_CELL_tie``, so that a later frozen-layout
-check can name them by ``spare*``. Synthesis and every layout repair leave them
-untouched. After global placement the free standard-cell area (the core less
-the macros with their halos, the hard blockages and the bridge stage
-regions) is sampled on a 20 um lattice, and eight rounds of k-means from an
-even spread choose 48 centres. Each group is set in one row at its centre,
-legalized with the rest and then fixed. Every placed cell then has a group
-within 510 um along a path round the macros, which block Metal1 to Metal4
-(503.2 um in run 23, from a cell south of bank 1's low half, whose nearest
-group by x and y lies beyond the bank). Counted in x and y alone, the reach
-is 324.5 um. ``make report-spares`` lists each group with its cells and
-centre, and fails on a group of another size, a spare of another kit cell
-than planned for its place, an unplaced spare, an input off its group's
-ties, a tie over the fanout limit, or a cell beyond reach. The integration notes give the map.
+check can name them by ``spare*``. Synthesis and every layout repair leave
+them untouched.
+
+Placement by path
+~~~~~~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4, so a fix wire goes round them, and the
+groups are spread by the path that such a wire takes rather than by
+distance in x and y. After global placement the core is sampled on a 20 um
+lattice. A lattice point inside a macro or its 20 um halo is blocked, and
+the path between two points is the shortest walk of x and y steps over free
+points. Every lattice point that holds a placed cell or a pin must be
+served (5,409 of the 9,711 points in release 3.0). A group may stand on any
+free point outside the hard blockages and the bridge stages' fences.
+
+The 48 groups start on an even grid of 8 columns and 6 rows. In each of
+eight rounds every served point is given to its nearest group along the
+lattice, and each group moves to the point of its own area whose largest
+distance in x and y to its served points is smallest. Keeping a group in
+its own area keeps it on the side of a macro that its points are on. Then
+the group that serves the farthest point tries a step of one or two lattice
+points in each direction and takes the best one, as long as the farthest
+path shrinks (at most 60 steps). In release 3.0 the farthest path to a
+group's point is 401.1 um after the first round and 396.2 um after the
+last, and twelve steps bring it to 317.7 um.
+
+Each group is then set as a block of three rows, about 38 um wide, at its
+point, each cell beside its tie, so that every kind of cell lies within
+about 20 um of the point. Detailed placement legalizes the groups with the
+rest, and the spare cells are then fixed.
+
+Reach
+~~~~~
+
+A fix needs a cell of a given kind, not just a group, so the reach is
+measured for each kind (each kit cell of the table) to the spare cells
+themselves. For every placed cell that is not a spare, ``make
+report-spares`` takes the path on the same lattice to the nearest spare of
+that kind, from the cell's centre to the spare's centre. Every kind must
+reach every placed cell within 510 um. The placed design of release 3.0
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Reach round the macros (um)
+     - Same cell, in x and y (um)
+   * - ``sg13g2_a21oi_1``
+     - 48
+     - 349.0
+     - 311.0
+   * - ``sg13g2_xor2_1``
+     - 48
+     - 347.3
+     - 306.7
+   * - ``sg13g2_buf_4``
+     - 48
+     - 346.3
+     - 310.8
+   * - ``sg13g2_dlygate4sd3_1``
+     - 48
+     - 346.0
+     - 316.3
+   * - ``sg13g2_nor2_1``
+     - 96
+     - 345.8
+     - 291.8
+   * - ``sg13g2_antennanp``
+     - 48
+     - 345.0
+     - 327.4
+   * - ``sg13g2_o21ai_1``
+     - 48
+     - 342.2
+     - 297.8
+   * - ``sg13g2_and2_1``
+     - 48
+     - 341.8
+     - 321.1
+   * - ``sg13g2_inv_2``
+     - 96
+     - 340.5
+     - 308.0
+   * - ``sg13g2_or2_1``
+     - 48
+     - 340.1
+     - 302.1
+   * - ``sg13g2_sdfrbp_1``
+     - 96
+     - 330.3
+     - 296.0
+   * - ``sg13g2_mux2_1``
+     - 96
+     - 329.7
+     - 308.8
+   * - ``sg13g2_nand2_1``
+     - 96
+     - 325.1
+     - 314.4
+
+The farthest cells are output buffers at the east edge (2,350 um, 694 um)
+and cache logic in the cache's centre channel at bank 0's latitude
+(1,189 um, 614 um). The k-means placement of releases 2.0 and 2.1 (in x and
+y over the free area, with the reach measured to group centres) gives 496.6
+to 527.9 um on release 3.0's netlist by the same measure, and its
+``a21oi`` cells fail the limit.
+
+The report lists each group with its cells and centre, and fails on a
+group of another size, a spare of another kit cell than planned for its
+place, an unplaced spare, an input off its group's ties, a tie over the
+fanout limit, or a kind beyond reach. The integration notes give the map.
+
+Taking spare cells
+~~~~~~~~~~~~~~~~~~
 
 A metal-only fix takes spare cells under their spare names and changes only
 wires and vias. Its RTL patch sets the taken cells' bits in the group's
@@ -727,8 +843,9 @@ equivalence pairs the new logic with them. Its frozen-layout table keeps
 the base layers, the placement, the clock tree, the pins and the outline,
 since no cell may move or change, and leaves the netlist free. The spares
 serve fixes of a few control bits: a fix that needs a wider register draws
-on several groups. Release 2.1 is the first such fix (*Metal-only fix of
-release 2.1*).
+on several groups. Release 2.1 was the first such fix (*Metal-only
+fixes*). Release 3.0 is built from RTL, so its set is fresh and every
+``USED`` bit is clear.
 
 Decoupling capacitance
 ----------------------
@@ -913,7 +1030,9 @@ outline for the whole (*Floorplan*): 45,497 cells and 0.97 mm2 at synthesis,
 which is 1,632 spare cells more than release 1.1 less 367 cells that
 synthesis of the unchanged units gave fewer (synthesis output moves with any
 change of the RTL). Release 2.1's RTL synthesizes to 45,567 cells, with 16
-spare cells and ties fewer.
+spare cells and ties fewer. Release 3.0 adds a diode and its tie to each
+spare group and synthesizes to 45,692 cells (1,728 of them spare cells and
+ties) and 0.97 mm2.
 
 Verification
 ------------
