@@ -96,7 +96,6 @@ set group_size [expr {2 * [dict size $spare_masters]}]
 
 set lines {}
 lappend lines [format "%5s %5s %10s %10s  %s" group cells x_um y_um masters]
-set centres {}
 foreach group $groups {
     set ties {}
     set masters [dict create]
@@ -205,7 +204,6 @@ foreach group $groups {
     if {$placed} {
         set x [expr {$sum_x / $placed}]
         set y [expr {$sum_y / $placed}]
-        lappend centres [list $x $y]
         set listed {}
         foreach master [lsort [dict keys $masters]] {
             lappend listed "$master [dict get $masters $master]"
