@@ -236,7 +236,6 @@ foreach inst $others {
 lappend lines ""
 lappend lines "[llength $groups] spare groups, [llength $others] other placed cells, $lattice(obstacles) macros"
 lappend lines [format "%-22s %5s %9s %10s  %s" kind cells reach_um xy_um "farthest cell (x, y um)"]
-set beyond_count 0
 foreach kind [lsort -unique [dict values $spare_masters]] {
     set sources {}
     set locations {}
