@@ -267,8 +267,8 @@ module spare_cells #(
     );
   end
 
-  // The diode's pin sits on a tie low of its own, so that its junction is
-  // unbiased and a fix can move the pin onto a long net in metal alone.
+  // The diode's pin sits on a tie low of its own, so that neither of its two
+  // diodes conducts and a fix can move the pin onto a long net in metal alone.
   if (!USED[17]) begin : g_antenna
     logic tie;
 
