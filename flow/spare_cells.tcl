@@ -45,19 +45,29 @@ foreach box $served_boxes {
 }
 puts "spare cells: [llength $served] placed cells and [llength [$block getBTerms]] pins on [array size demand] lattice points of $point_count"
 
-# A group may stand on a free point outside the hard blockages and fences.
-# Spare cells join no group, so legal placement would push any that stand in
-# a bridge stage's fence out of it.
-set keep_outs {}
+# A group may stand on a free point outside the blockages and the fences,
+# and its block of rows must clear them and the macros with their halos. The
+# soft blockages keep the channel mouths clear for routes, and spare cells
+# join no group, so legal placement would push any that stand in a bridge
+# stage's fence out of it.
+set barred {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set box [$blockage getBBox]
+    lappend barred [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend barred [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set keep_outs $barred
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        set grow [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+        lappend keep_outs [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
 }
 set allowed {}
@@ -67,9 +77,9 @@ for {set index 0} {$index < $point_count} {incr index} {
     }
     lassign [lattice_location $index] x y
     set free 1
-    foreach box $keep_outs {
+    foreach box $barred {
         lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
             set free 0
             break
         }
@@ -176,9 +186,9 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
     puts [format "spare cells: round %d, reach %.1f um to the group centres" [expr {$round + 1}] [expr {$reach / double($dbu)}]]
 }
 
-# Then the group that serves the farthest point tries a step to each side
-# along the lattice, and takes the best step while the reach falls (or
-# stays, with fewer points near it).
+# Then the group that serves the farthest point tries steps of one, two and
+# four lattice points to each side, and takes the best step while the reach
+# falls (or stays, with fewer points near it).
 set centres $best_centres
 lassign [spread_reach $centres] reach near path owner
 for {set attempt 0} {$attempt < $spare_steps} {incr attempt} {
@@ -191,9 +201,13 @@ for {set attempt 0} {$attempt < $spare_steps} {incr attempt} {
     set group [lindex $owner $farthest]
     set centre [lindex $centres $group]
     set best ""
-    foreach move [list 1 -1 $columns -$columns 2 -2 [expr {2 * $columns}] [expr {-2 * $columns}]] {
+    set moves {}
+    foreach distance {1 2 4} {
+        lappend moves $distance -$distance [expr {$distance * $columns}] [expr {-$distance * $columns}]
+    }
+    foreach move $moves {
         set trial [expr {$centre + $move}]
-        if {abs($trial % $columns - $centre % $columns) > 2 || $trial ni $allowed || $trial in $centres} {
+        if {abs($trial % $columns - $centre % $columns) > 4 || $trial ni $allowed || $trial in $centres} {
             continue
         }
         set result [spread_reach [lreplace $centres $group $group $trial]]
@@ -212,13 +226,24 @@ for {set attempt 0} {$attempt < $spare_steps} {incr attempt} {
 }
 puts [format "spare cells: reach %.1f um to the group centres after %d steps" [expr {$reach / double($dbu)}] $attempt]
 
-# Each group is set in a block of rows at its centre, each cell beside its
-# tie, and detailed placement legalizes it later. A block of a few short
-# rows keeps every kind of cell close to the centre.
-set row_boxes {}
-foreach row [$block getRows] {
-    lappend row_boxes $row
+# Each group is set as a block of a few short rows, each cell beside its
+# tie, which keeps every kind of cell close to the group's point. The block
+# goes where it clears every keep-out, as near the point as the rows allow
+# within two lattice steps, so that a group can serve a narrow strip between
+# two halos. Detailed placement legalizes it later.
+proc block_clear {x1 y1 x2 y2} {
+    foreach box $::keep_outs {
+        lassign $box left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            return 0
+        }
+    }
+    return 1
 }
+set rows_by_height [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set search [expr {2 * $lattice(step)}]
+set shift_step [expr {8 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set moved_groups 0
 foreach group $spare_groups centre $centres {
     lassign [lattice_location $centre] x y
     set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_members($group)]
@@ -227,54 +252,88 @@ foreach group $spare_groups centre $centres {
         incr width [[$inst getMaster] getWidth]
     }
     set line_width [expr {int(ceil($width / double($spare_group_rows)))}]
-    set start [expr {$x - $line_width / 2}]
 
-    # rows that hold the block's width, by height
-    set holding {}
-    foreach row $row_boxes {
-        set box [$row getBBox]
-        if {$start >= [$box xMin] && $start + $line_width + 20 * [[$row getSite] getWidth] <= [$box xMax]} {
-            lappend holding [list [$box yMin] $row]
+    # cells by row of the block, a row ending near its even share
+    set lines {}
+    set line {}
+    set line_used 0
+    foreach inst $cells {
+        set cell_width [[$inst getMaster] getWidth]
+        if {[llength $line] && $line_used + $cell_width / 2 > $line_width && [llength $lines] < $spare_group_rows - 1} {
+            lappend lines $line
+            set line {}
+            set line_used 0
+        }
+        lappend line $inst
+        incr line_used $cell_width
+    }
+    lappend lines $line
+    set block_width 0
+    foreach line $lines {
+        set used 0
+        foreach inst $line {
+            incr used [[$inst getMaster] getWidth]
+        }
+        set block_width [expr {max($block_width, $used)}]
+    }
+
+    set clear ""
+    set clear_cost Inf
+    set nearest ""
+    set nearest_cost Inf
+    for {set shift [expr {-$search}]} {$shift <= $search} {incr shift $shift_step} {
+        set start [expr {$x - $block_width / 2 + $shift}]
+        set holding {}
+        foreach entry $rows_by_height {
+            set box [[lindex $entry 1] getBBox]
+            if {$start >= [$box xMin] && $start + $block_width + $shift_step <= [$box xMax]} {
+                lappend holding $entry
+            }
+        }
+        for {set first 0} {$first + $spare_group_rows <= [llength $holding]} {incr first} {
+            set block_rows [lrange $holding $first [expr {$first + $spare_group_rows - 1}]]
+            set row_height [[[lindex $block_rows 0 1] getSite] getHeight]
+            set bottom [lindex $block_rows 0 0]
+            set top [expr {[lindex $block_rows end 0] + $row_height}]
+            if {$top - $bottom != $spare_group_rows * $row_height} {
+                continue
+            }
+            set cost [expr {abs($shift) + abs(($bottom + $top) / 2 - $y)}]
+            if {$cost < $nearest_cost} {
+                set nearest [list $block_rows $start]
+                set nearest_cost $cost
+            }
+            if {$cost <= $search && $cost < $clear_cost &&
+                [block_clear $start $bottom [expr {$start + $block_width + $shift_step}] $top]} {
+                set clear [list $block_rows $start]
+                set clear_cost $cost
+            }
         }
     }
-    set holding [lsort -integer -index 0 $holding]
-    set chosen ""
-    set best_distance Inf
-    for {set first 0} {$first + $spare_group_rows <= [llength $holding]} {incr first} {
-        set block_rows [lrange $holding $first [expr {$first + $spare_group_rows - 1}]]
-        set row_height [[[lindex $block_rows 0 1] getSite] getHeight]
-        set bottom [lindex $block_rows 0 0]
-        set top [lindex $block_rows end 0]
-        if {$top - $bottom != ($spare_group_rows - 1) * $row_height} {
-            continue
-        }
-        set distance [expr {abs(($bottom + $top + $row_height) / 2 - $y)}]
-        if {$distance < $best_distance} {
-            set chosen $block_rows
-            set best_distance $distance
-        }
-    }
-    if {$chosen eq ""} {
+    if {$clear ne ""} {
+        lassign $clear chosen chosen_start
+    } elseif {$nearest ne ""} {
+        lassign $nearest chosen chosen_start
+        incr moved_groups
+    } else {
         error "no rows hold spare group $group at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
     }
 
-    set line 0
-    set row [lindex $chosen 0 1]
-    set site_width [[$row getSite] getWidth]
-    set row_x [[$row getBBox] xMin]
-    set place_x [expr {$row_x + (($start - $row_x) / $site_width) * $site_width}]
-    set line_start $place_x
-    foreach inst $cells {
-        if {$place_x - $line_start >= $line_width && $line < $spare_group_rows - 1} {
-            incr line
-            set row [lindex $chosen $line 1]
-            set place_x $line_start
+    set site_width [[[lindex $chosen 0 1] getSite] getWidth]
+    foreach line $lines entry $chosen {
+        set row [lindex $entry 1]
+        set row_x [[$row getBBox] xMin]
+        set place_x [expr {$row_x + (($chosen_start - $row_x) / $site_width) * $site_width}]
+        foreach inst $line {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $place_x [[$row getBBox] yMin]
+            $inst setPlacementStatus PLACED
+            incr place_x [[$inst getMaster] getWidth]
         }
-        $inst setOrient [$row getOrient]
-        $inst setLocation $place_x [[$row getBBox] yMin]
-        $inst setPlacementStatus PLACED
-        incr place_x [[$inst getMaster] getWidth]
     }
+}
+if {$moved_groups} {
+    puts "spare cells: $moved_groups groups find no clear block within [expr {$search / $dbu}] um and are left to legal placement"
 }
 
 puts "spare cells: [llength $spare_cells] cells in $group_count groups"
