@@ -435,8 +435,9 @@ it then needs, to keep the block fully scanned.
 
 Each group is a block of three rows, about 38 um wide. The groups are
 spread by the path that a fix wire takes round the macros and their halos,
-and every placed cell has a spare of each kind within 350 um along such a
-path (the plan, *Spare cells*). The groups' centres, measured from the die's
+and every placed cell has a spare of each kind within 348 um along such a
+path (the plan, *Spare cells*). No group stands in the soft blockages at
+the channel mouths. The groups' centres, measured from the die's
 south-west corner in the placed DEF of release 3.0 (``make
 report-spares``), in um:
 
@@ -452,101 +453,101 @@ report-spares``), in um:
      - Group
      - x, y
    * - 0
-     - 177.5, 265.5
+     - 175.0, 265.9
      - 12
-     - 1,317.7, 440.7
+     - 1,355.2, 362.8
      - 24
-     - 137.2, 981.6
+     - 150.3, 982.2
      - 36
-     - 1,316.9, 1,321.6
+     - 1,315.1, 1,303.3
    * - 1
-     - 497.1, 264.6
+     - 515.1, 266.3
      - 13
-     - 1,636.8, 580.3
+     - 1,635.3, 583.0
      - 25
-     - 397.7, 860.2
+     - 415.0, 882.3
      - 37
-     - 1,618.1, 1,340.1
+     - 1,614.3, 1,339.9
    * - 2
-     - 797.5, 160.3
+     - 814.9, 142.5
      - 14
-     - 1,857.3, 296.5
+     - 1,615.5, 343.7
      - 26
-     - 737.4, 860.3
+     - 899.3, 841.8
      - 38
-     - 1,857.4, 1,249.2
+     - 1,814.8, 1,322.5
    * - 3
-     - 1,018.4, 180.2
+     - 1,015.1, 161.1
      - 15
-     - 2,197.3, 298.0
+     - 2,174.3, 297.0
      - 27
-     - 997.4, 892.6
+     - 988.0, 1,085.3
      - 39
-     - 2,177.0, 1,322.4
+     - 2,154.7, 1,382.4
    * - 4
-     - 1,316.2, 161.3
+     - 1,274.6, 124.5
      - 16
-     - 177.7, 641.1
+     - 155.1, 642.2
      - 28
-     - 1,276.9, 1,106.1
+     - 1,315.2, 1,164.0
      - 40
-     - 156.9, 1,541.0
+     - 155.3, 1,541.6
    * - 5
-     - 1,537.3, 160.3
+     - 1,534.9, 142.7
      - 17
-     - 417.6, 780.9
+     - 474.6, 780.8
      - 29
-     - 1,616.6, 884.2
+     - 1,450.3, 842.6
      - 41
-     - 437.0, 1,541.5
+     - 435.0, 1,540.7
    * - 6
-     - 1,857.4, 265.5
+     - 1,913.7, 266.8
      - 18
-     - 736.8, 781.2
+     - 734.7, 822.5
      - 30
-     - 1,918.0, 883.5
+     - 1,895.3, 883.9
      - 42
-     - 737.9, 1,540.7
+     - 734.0, 1,541.6
    * - 7
-     - 2,196.7, 266.1
+     - 2,194.5, 266.5
      - 19
-     - 999.4, 790.2
+     - 1,014.4, 520.5
      - 31
-     - 2,257.6, 920.9
+     - 2,255.3, 920.5
      - 43
-     - 1,037.3, 1,542.1
+     - 1,033.4, 1,542.7
    * - 8
-     - 157.4, 298.5
+     - 156.0, 298.8
      - 20
-     - 1,375.0, 808.2
+     - 1,274.2, 519.4
      - 32
-     - 197.1, 1,261.3
+     - 174.7, 1,261.6
      - 44
-     - 1,317.5, 1,541.4
+     - 1,314.7, 1,541.0
    * - 9
-     - 496.6, 298.7
+     - 496.1, 298.4
      - 21
-     - 1,617.8, 780.4
+     - 1,635.5, 800.8
      - 33
-     - 497.5, 1,200.3
+     - 454.7, 1,163.1
      - 45
-     - 1,617.5, 1,540.9
+     - 1,614.6, 1,563.5
    * - 10
-     - 717.7, 580.6
+     - 674.9, 582.8
      - 22
-     - 1,917.9, 800.4
+     - 1,874.6, 780.3
      - 34
-     - 737.4, 1,181.7
+     - 674.4, 1,182.2
      - 46
-     - 1,897.3, 1,540.3
+     - 1,915.2, 1,563.2
    * - 11
-     - 1,036.9, 440.5
+     - 1,034.9, 360.8
      - 23
-     - 2,158.3, 589.0
+     - 2,162.2, 642.1
      - 35
-     - 937.1, 1,261.8
+     - 1,034.8, 1,322.4
      - 47
-     - 2,177.1, 1,540.7
+     - 2,214.5, 1,563.9
 
 Hand-off views
 --------------

@@ -731,23 +731,29 @@ distance in x and y. After global placement the core is sampled on a 20 um
 lattice. A lattice point inside a macro or its 20 um halo is blocked, and
 the path between two points is the shortest walk of x and y steps over free
 points. Every lattice point that holds a placed cell or a pin must be
-served (5,409 of the 9,711 points in release 3.0). A group may stand on any
-free point outside the hard blockages and the bridge stages' fences.
+served (5,395 of the 9,711 points in release 3.0). A group may stand on any
+free point outside the blockages and the bridge stages' fences. The soft
+blockages at the channel mouths count too, since they keep those mouths
+clear for routes.
 
 The 48 groups start on an even grid of 8 columns and 6 rows. In each of
 eight rounds every served point is given to its nearest group along the
 lattice, and each group moves to the point of its own area whose largest
 distance in x and y to its served points is smallest. Keeping a group in
 its own area keeps it on the side of a macro that its points are on. Then
-the group that serves the farthest point tries a step of one or two lattice
-points in each direction and takes the best one, as long as the farthest
-path shrinks (at most 60 steps). In release 3.0 the farthest path to a
-group's point is 401.1 um after the first round and 396.2 um after the
-last, and twelve steps bring it to 317.7 um.
+the group that serves the farthest point tries a step of one, two or four
+lattice points in each direction and takes the best one, as long as the
+farthest path shrinks (at most 60 steps). In release 3.0 the farthest path
+to a group's point is 467.9 um after the first round and 387.9 um after the
+last, and nine steps bring it to 323.9 um.
 
-Each group is then set as a block of three rows, about 38 um wide, at its
-point, each cell beside its tie, so that every kind of cell lies within
-about 20 um of the point. Detailed placement legalizes the groups with the
+Each group is then set as a block of three rows of about 38 um each, each
+cell beside its tie, so that every kind of cell lies within about 20 um of
+the block's centre. The block goes to the spot nearest the group's point,
+within 40 um, where it clears the macros with their halos, the blockages
+and the fences. A narrow strip between two halos (the 24 um between the
+port buffers and the cache, for example) can therefore hold a group whose
+point lies on its edge. Detailed placement legalizes the groups with the
 rest, and the spare cells are then fixed.
 
 Reach
@@ -768,65 +774,67 @@ gives:
      - Cells
      - Reach round the macros (um)
      - Same cell, in x and y (um)
-   * - ``sg13g2_a21oi_1``
-     - 48
-     - 349.0
-     - 311.0
    * - ``sg13g2_xor2_1``
      - 48
-     - 347.3
-     - 306.7
+     - 347.7
+     - 309.7
    * - ``sg13g2_buf_4``
      - 48
-     - 346.3
-     - 310.8
-   * - ``sg13g2_dlygate4sd3_1``
-     - 48
-     - 346.0
-     - 316.3
-   * - ``sg13g2_nor2_1``
-     - 96
-     - 345.8
-     - 291.8
-   * - ``sg13g2_antennanp``
-     - 48
-     - 345.0
-     - 327.4
-   * - ``sg13g2_o21ai_1``
-     - 48
-     - 342.2
-     - 297.8
-   * - ``sg13g2_and2_1``
-     - 48
-     - 341.8
-     - 321.1
-   * - ``sg13g2_inv_2``
-     - 96
-     - 340.5
-     - 308.0
+     - 331.3
+     - 266.2
    * - ``sg13g2_or2_1``
      - 48
-     - 340.1
-     - 302.1
-   * - ``sg13g2_sdfrbp_1``
+     - 329.0
+     - 271.7
+   * - ``sg13g2_nor2_1``
      - 96
-     - 330.3
-     - 296.0
-   * - ``sg13g2_mux2_1``
-     - 96
-     - 329.7
-     - 308.8
+     - 326.8
+     - 286.7
+   * - ``sg13g2_a21oi_1``
+     - 48
+     - 326.7
+     - 271.9
+   * - ``sg13g2_dlygate4sd3_1``
+     - 48
+     - 325.4
+     - 299.3
+   * - ``sg13g2_and2_1``
+     - 48
+     - 324.9
+     - 277.3
+   * - ``sg13g2_antennanp``
+     - 48
+     - 323.3
+     - 272.9
+   * - ``sg13g2_o21ai_1``
+     - 48
+     - 323.0
+     - 315.3
    * - ``sg13g2_nand2_1``
      - 96
-     - 325.1
-     - 314.4
+     - 323.0
+     - 281.6
+   * - ``sg13g2_inv_2``
+     - 96
+     - 318.0
+     - 300.9
+   * - ``sg13g2_mux2_1``
+     - 96
+     - 309.1
+     - 250.9
+   * - ``sg13g2_sdfrbp_1``
+     - 96
+     - 305.1
+     - 276.1
 
-The farthest cells are output buffers at the east edge (2,350 um, 694 um)
-and cache logic in the cache's centre channel at bank 0's latitude
-(1,189 um, 614 um). The k-means placement of releases 2.0 and 2.1 (in x and
-y over the free area, with the reach measured to group centres) gives 496.6
-to 527.9 um on release 3.0's netlist by the same measure, and its
-``a21oi`` cells fail the limit.
+The farthest cells are registers of ``reg_file`` north of the cache's west
+half (530 um, 1,370 um), data mover registers at the west edge (25 um,
+811 um) and cells in the strip south of the cache (370 to 410 um, 588 um). The
+k-means placement of releases 2.0 and 2.1 (in x and y over the free area,
+with the reach measured to group centres) gives 496.5 to 509.3 um on
+release 3.0's netlist and floorplan by the same measure. Its worst cells
+are in the strip south of the cache, which its groups reach only round the
+port buffers.
 
 The report lists each group with its cells and centre, and fails on a
 group of another size, a spare of another kit cell than planned for its
@@ -966,8 +974,8 @@ what a metal-only fix could not change.
      - groups spread by straight-line k-means, reach measured to group
        centres, 541.7 um for the free ``oai`` cells after the fix
      - groups placed by the path round the macros, reach of every kind
-       measured to the free cells themselves, at most 510 um, and an
-       antenna diode in every group (*Spare cells*)
+       measured to the free cells themselves, at most 510 um (347.7 um
+       measured), and an antenna diode in every group (*Spare cells*)
 
 Liberty
 ~~~~~~~
