@@ -326,18 +326,40 @@ set pin_groups [list \
     {test_mode scan_en scan_in*} [edge_span left $test_span $die_height] \
     {scan_out*} [edge_span right $test_span $die_height]]
 
-set placed_ports {}
+set grouped_ports {}
 foreach {patterns region} $pin_groups {
-    set ports [ports_of $patterns]
-    set_io_pin_constraint -pin_names $ports -region $region
-    lappend placed_ports {*}$ports
+    lappend grouped_ports {*}[ports_of $patterns]
 }
 foreach port [get_ports *] {
-    if {[get_full_name $port] ni $placed_ports} {
+    if {[get_full_name $port] ni $grouped_ports} {
         error "port [get_full_name $port] has no edge in the floorplan"
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# The chip places the block where release 2.1 stood, so every pin takes
+# release 2.1's shape and spot from the pin list, rather than the pin
+# placer's choice, which moves with the netlist. The list must name every
+# port; the floorplan check holds each pin to its group's edge.
+set pin_file [open $pin_list]
+set listed {}
+foreach line [split [read $pin_file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    if {[llength [get_ports -quiet $name]] != 1} {
+        error "pin list names $name, which is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend listed $name
+}
+close $pin_file
+foreach port $grouped_ports {
+    if {$port ni $listed} {
+        error "port $port is missing from the pin list $pin_list"
+    }
+}
 
 # power grid
 source flow/pdn.tcl

@@ -45,7 +45,7 @@ place: $(PLACE_ODB)
 pictures: $(PICTURES)
 
 $(BUILD)/floorplan/inputs.hash: FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.txt,)
 
 $(FLOORPLAN_ODB): $(BUILD)/synth/xhc_engine.v $(LAYOUT_KIT) $(BUILD)/floorplan/inputs.hash
 	$(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -n 40 $(@D)/floorplan.log; exit 1; }

@@ -148,6 +148,10 @@ set top_signal_layer Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
+# Pin list of release 2.1's abstract (scripts/pins_from_lef.py), which the
+# floorplan places as it stands
+set pin_list flow/pins.txt
+
 # pins, as shares of the edge from its west or south end
 set axi_span {0.02 0.64}
 set lite_span {0.68 0.92}
