@@ -12,9 +12,42 @@ foreach row [$block getRows] {
 set row_bottoms [lsort -integer [dict keys $rows]]
 set row_base [lindex $row_bottoms 0]
 
-# Everything that takes room in a row: cells, macros with their halos, and
-# placement blockages, soft ones included, since those keep the channel
-# mouths open.
+# targets: clock drivers by kind
+set targets {}
+set seen [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![$iterm isOutputSignal] || [dict exists $seen $name]} {
+            continue
+        }
+        set cell [[$inst getMaster] getName]
+        if {$cell eq $clock_gate_cell} {
+            set kind "clock gate"
+        } elseif {[regexp $clock_buffer_pattern $cell]} {
+            set kind "clock buffer"
+        } elseif {[regexp $clock_inverter_pattern $cell]} {
+            set kind "clock inverter"
+        } else {
+            continue
+        }
+        dict set seen $name 1
+        set box [$inst getBBox]
+        lappend targets [list $name $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# SRAM strap ends
+foreach end [sram_strap_ends $block] {
+    lassign $end name side x y
+    lappend targets [list $name "SRAM strap" $x $y]
+}
+
+# cells and macros with their halos, by row
 set taken [dict create]
 proc take {x1 y1 x2 y2} {
     global taken rows row_base row_height
@@ -40,6 +73,57 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
     }
 }
+
+# Each strap end first gets the decap that fills the room the floorplan left
+# for it, if no cell has taken any of it. The rooms' blockages then go,
+# because the placement check refuses a cell under a hard blockage.
+set rooms [dict create]
+foreach blockage [$block getBlockages] {
+    set property [odb::dbStringProperty_find $blockage $strap_room_property]
+    if {$property ne "NULL"} {
+        dict set rooms [$property getValue] [$blockage getBBox]
+    }
+}
+set strap_master [[ord::get_db] findMaster $strap_decap_cell]
+set counts [dict create]
+set filled [dict create]
+set room_faults [dict create]
+set index 0
+foreach target $targets {
+    lassign $target name kind
+    if {![dict exists $rooms $name]} {
+        continue
+    }
+    set box [dict get $rooms $name]
+    set bottom [$box yMin]
+    set clear [dict exists $rows $bottom]
+    foreach span [expr {[dict exists $taken $bottom] ? [dict get $taken $bottom] : {}}] {
+        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+            set clear 0
+            break
+        }
+    }
+    if {!$clear} {
+        dict set room_faults $name [format "its room at (%.2f, %.2f) um is taken" \
+            [expr {[$box xMin] / double($dbu)}] [expr {$bottom / double($dbu)}]]
+        continue
+    }
+    set inst [odb::dbInst_create $block $strap_master "decap_[incr index]"]
+    $inst setOrient [lindex [dict get $rows $bottom] 0 2]
+    $inst setLocation [$box xMin] $bottom
+    $inst setPlacementStatus FIRM
+    take [$box xMin] $bottom [$box xMax] [$box yMax]
+    dict set filled $name 1
+    dict incr counts $strap_decap_cell
+    dict incr counts "$kind $strap_decap_cell"
+}
+foreach blockage [$block getBlockages] {
+    if {[odb::dbStringProperty_find $blockage $strap_room_property] ne "NULL"} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# placement blockages, soft ones included, since those keep the channel mouths open
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -87,97 +171,16 @@ foreach bottom $row_bottoms {
     dict set row_orients $bottom $orient
 }
 
-# targets: clock drivers by kind
-set targets {}
-set seen [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        if {![$iterm isOutputSignal] || [dict exists $seen $name]} {
-            continue
-        }
-        set cell [[$inst getMaster] getName]
-        if {$cell eq $clock_gate_cell} {
-            set kind "clock gate"
-        } elseif {[regexp $clock_buffer_pattern $cell]} {
-            set kind "clock buffer"
-        } elseif {[regexp $clock_inverter_pattern $cell]} {
-            set kind "clock inverter"
-        } else {
-            continue
-        }
-        dict set seen $name 1
-        set box [$inst getBBox]
-        lappend targets [list $name $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-}
-
-# Targets: both ends of each Metal5 strap of an SRAM's own grid, just outside
-# its halo. A side with signal pins is a pin channel and is left to the hold
-# cells. Straps of the core grid pass over the macro and end far beyond it.
-set supply_wires {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $top_signal_layer} {
-                lappend supply_wires $wire
-            }
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set halo [$inst getHalo]
-    set margins [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
-    lassign $margins west_halo south_halo east_halo north_halo
-    set pin_sides {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pin [$iterm getBBox]
-        set sides [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
-            south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
-        dict set pin_sides [lindex [lsort -integer -stride 2 -index 1 $sides] 0] 1
-    }
-    set strap 0
-    foreach wire $supply_wires {
-        if {[$wire xMin] < [$box xMin] - $west_halo || [$wire xMax] > [$box xMax] + $east_halo ||
-            [$wire yMin] < [$box yMin] - $south_halo || [$wire yMax] > [$box yMax] + $north_halo} {
-            continue
-        }
-        incr strap
-        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-        if {[$wire getDX] >= [$wire getDY]} {
-            set ends [list west [expr {[$box xMin] - $west_halo}] $y east [expr {[$box xMax] + $east_halo}] $y]
-        } else {
-            set ends [list south $x [expr {[$box yMin] - $south_halo}] north $x [expr {[$box yMax] + $north_halo}]]
-        }
-        foreach {side end_x end_y} $ends {
-            if {![dict exists $pin_sides $side]} {
-                lappend targets [list "[$inst getName] strap $strap $side" "SRAM strap" $end_x $end_y]
-            }
-        }
-    }
-}
-
 # Each target gets the largest decap that fits in the nearest free gap within
 # reach. The gap left on either side stays free for the next target.
-set counts [dict create]
 set missed {}
 set missed_by_kind [dict create]
-set index 0
 foreach target $targets {
     lassign $target name kind target_x target_y
     dict incr counts "$kind targets"
+    if {[dict exists $filled $name]} {
+        continue
+    }
     set best {}
     foreach cell $decap_cells {
         set width [[dict get $decap_masters $cell] getWidth]
@@ -287,9 +290,34 @@ foreach kind {"clock buffer" "clock inverter" "clock gate" "SRAM strap"} {
 puts $handle ""
 puts $handle "[llength $missed] targets without room within $decap_distance um"
 dict for {kind names} $missed_by_kind {
+    if {$kind eq "SRAM strap"} {
+        continue
+    }
     foreach name [lrange $names 0 2] {
         puts $handle "  $kind: $name"
     }
+}
+
+# Every strap end without its decap is named, with the reason.
+set core [$block getCoreArea]
+set strap_targets [expr {[dict exists $counts "SRAM strap targets"] ? [dict get $counts "SRAM strap targets"] : 0}]
+set strap_missed [expr {[dict exists $missed_by_kind "SRAM strap"] ? [dict get $missed_by_kind "SRAM strap"] : {}}]
+puts $handle ""
+puts $handle [format "SRAM strap ends with decap: %d of %d, %d of them in the rooms that the floorplan left" \
+    [expr {$strap_targets - [llength $strap_missed]}] $strap_targets [llength [dict keys $filled]]]
+foreach target $targets {
+    lassign $target name kind x y
+    if {$name ni $strap_missed} {
+        continue
+    }
+    if {[dict exists $room_faults $name]} {
+        set reason [dict get $room_faults $name]
+    } elseif {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        set reason "beyond the core edge"
+    } else {
+        set reason "no room left by the floorplan"
+    }
+    puts $handle "  unfilled: [string map {\\ ""} $name], $reason"
 }
 close $handle
 puts [read [open $reports/decap.txt]]

@@ -342,6 +342,113 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # power grid
 source flow/pdn.tcl
 
+# Decap room at the SRAM strap ends. Each end gets one cell's width of row
+# under a hard blockage, in the free row nearest the strap and against the
+# halo, so that placement, the trees and their repairs leave it to the decap
+# step. Ends that face a channel without cells get their room in the channel,
+# since a decap cell has no signal pin and only Metal1 of its own.
+set room_width [[[ord::get_db] findMaster $strap_decap_cell] getWidth]
+set reach [expr {round($decap_distance * $dbu)}]
+set row_segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    set row_dy [$box dy]
+}
+set rooms_by_row [dict create]
+set room_boxes {}
+set room_count 0
+set roomless {}
+foreach end [sram_strap_ends $block] {
+    lassign $end name side end_x end_y
+    set best {}
+    set best_distance [expr {$reach + 1}]
+    dict for {bottom segments} $row_segments {
+        set dy [expr {abs($bottom + $row_dy / 2 - $end_y)}]
+        if {$dy > $reach || ($side eq "south" && $bottom + $row_dy > $end_y) || ($side eq "north" && $bottom < $end_y)} {
+            continue
+        }
+        set taken [expr {[dict exists $rooms_by_row $bottom] ? [dict get $rooms_by_row $bottom] : {}}]
+        foreach segment $segments {
+            lassign $segment start stop site
+            set first [expr {max($start, $start + (($end_x - $reach - $room_width - $start) / $site) * $site)}]
+            for {set x $first} {$x + $room_width <= min($stop, $end_x + $reach + $room_width)} {incr x $site} {
+                if {($side eq "west" && $x + $room_width > $end_x) || ($side eq "east" && $x < $end_x)} {
+                    continue
+                }
+                set distance [expr {abs($x + $room_width / 2 - $end_x) + $dy}]
+                if {$distance >= $best_distance} {
+                    continue
+                }
+                set free 1
+                foreach span $taken {
+                    if {$x < [lindex $span 1] && $x + $room_width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best_distance $distance
+                    set best [list $x $bottom]
+                }
+            }
+        }
+    }
+    if {![llength $best]} {
+        lappend roomless $name
+        continue
+    }
+    lassign $best x bottom
+    dict lappend rooms_by_row $bottom [list $x [expr {$x + $room_width}]]
+    set blockage [odb::dbBlockage_create $block $x $bottom [expr {$x + $room_width}] [expr {$bottom + $row_dy}] NULL]
+    odb::dbStringProperty_create $blockage $strap_room_property $name
+    lappend room_boxes [list $x $bottom [expr {$x + $room_width}] [expr {$bottom + $row_dy}]]
+    incr room_count
+}
+
+# A hard blockage that holds rooms is cut into pieces round them, so that the
+# decap cells that take the rooms over stand under no blockage.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [odb::dbStringProperty_find $blockage $strap_room_property] ne "NULL"} {
+        continue
+    }
+    set box [$blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] west south east north
+    set holes {}
+    foreach room $room_boxes {
+        lassign $room x1 y1 x2 y2
+        if {$x1 < $east && $x2 > $west && $y1 < $north && $y2 > $south} {
+            lappend holes $room
+        }
+    }
+    if {![llength $holes]} {
+        continue
+    }
+    set cuts [list $west $east]
+    foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        lappend cuts [expr {max($x1, $west)}] [expr {min($x2, $east)}]
+    }
+    set cuts [lsort -integer -unique $cuts]
+    odb::dbBlockage_destroy $blockage
+    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+        set bottom $south
+        foreach hole [lsort -integer -index 1 $holes] {
+            lassign $hole x1 y1 x2 y2
+            if {$x1 > $left || $x2 < $right} {
+                continue
+            }
+            if {$y1 > $bottom} {
+                odb::dbBlockage_create $block $left $bottom $right [expr {min($y1, $north)}] NULL
+            }
+            set bottom [expr {max($bottom, $y2)}]
+        }
+        if {$bottom < $north} {
+            odb::dbBlockage_create $block $left $bottom $right $north NULL
+        }
+    }
+}
+
 # record
 set report [open $floorplan_dir/reports/floorplan.txt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
@@ -351,6 +458,16 @@ puts $report [format "cache at x %.2f and %.2f (centre channel %.2f um), banks a
     $low_x $high_x [expr {$high_x - $low_x - $cache_width}] $bank1_y $bank0_y [expr {$bank0_y - $bank1_y - $cache_height}]]
 puts $report [format "context store at y %.2f, port buffers up to y %.2f (pin channels %.2f um)" \
     $context_y $ports_top [expr {$out_y - $buffer_height}]]
+puts $report [format "decap room at %d of %d SRAM strap ends, %.0f um2" $room_count \
+    [expr {$room_count + [llength $roomless]}] [expr {$room_count * [microns $room_width] * [microns $row_dy]}]]
+set roomless_sides [dict create]
+foreach name $roomless {
+    regexp {^(.*) strap \d+ (\w+)$} $name -> macro side
+    dict incr roomless_sides "[string map {\\ ""} $macro] $side"
+}
+dict for {macro_side count} $roomless_sides {
+    puts $report [format "%d strap ends without a row within %.1f um: %s" $count $decap_distance $macro_side]
+}
 close $report
 puts [read [open $floorplan_dir/reports/floorplan.txt]]
 

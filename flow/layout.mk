@@ -73,7 +73,7 @@ $(CTS_ODB): $(PLACE_ODB) $(BUILD)/cts/inputs.hash
 route: $(ROUTE_ODB)
 
 $(BUILD)/route/inputs.hash: FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) flow/route.tcl,)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/route.tcl flow/decap.tcl,)
 
 $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.hash
 	$(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { grep -E "^FAIL|rror" $(@D)/route.log; tail -n 20 $(@D)/route.log; exit 1; }

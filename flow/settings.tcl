@@ -292,6 +292,68 @@ set decap_distance 20.0
 set decap_capacitance {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}
 # Leakage from the kit's Liberty at the typical and slow corners, in nW.
 set decap_leakage {sg13g2_decap_8 {0.791 0.197} sg13g2_decap_4 {0.396 0.099}}
+# The floorplan keeps room for one cell of this kind at each strap end, under
+# a placement blockage that carries the end's name in this property.
+set strap_decap_cell sg13g2_decap_8
+set strap_room_property decap_strap_end
+
+# Both ends of each Metal5 strap of an SRAM's own grid, just outside its halo,
+# as {name side x y} in database units. A side with signal pins is a pin
+# channel and is left to the hold cells. Straps of the core grid pass over
+# the macro and end far beyond it, so they are not counted.
+proc sram_strap_ends {block} {
+    set supply_wires {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::top_signal_layer} {
+                    lappend supply_wires $wire
+                }
+            }
+        }
+    }
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        set margins [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+        lassign $margins west_halo south_halo east_halo north_halo
+        set pin_sides {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set sides [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+                south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+            dict set pin_sides [lindex [lsort -integer -stride 2 -index 1 $sides] 0] 1
+        }
+        set strap 0
+        foreach wire $supply_wires {
+            if {[$wire xMin] < [$box xMin] - $west_halo || [$wire xMax] > [$box xMax] + $east_halo ||
+                [$wire yMin] < [$box yMin] - $south_halo || [$wire yMax] > [$box yMax] + $north_halo} {
+                continue
+            }
+            incr strap
+            set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            if {[$wire getDX] >= [$wire getDY]} {
+                set sides [list west [expr {[$box xMin] - $west_halo}] $y east [expr {[$box xMax] + $east_halo}] $y]
+            } else {
+                set sides [list south $x [expr {[$box yMin] - $south_halo}] north $x [expr {[$box yMax] + $north_halo}]]
+            }
+            foreach {side end_x end_y} $sides {
+                if {![dict exists $pin_sides $side]} {
+                    lappend ends [list "[$inst getName] strap $strap $side" $side $end_x $end_y]
+                }
+            }
+        }
+    }
+    return $ends
+}
 
 # Sign-off scales the kit's nominal extraction rules by these factors at its
 # slow and fast corners, and so does the flow.
