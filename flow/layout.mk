@@ -34,7 +34,7 @@ LAYOUT_SETTINGS := flow/settings.tcl $(SDC_FILES)
 NETLIST := $(BUILD)/place/3_place.v
 
 .PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
-	report-spares report-spares-bad
+	report-spares report-spares-bad check-decap check-decap-bad
 
 ci: place check-floorplan check-floorplan-case report-spares report-spares-bad
 
@@ -186,6 +186,14 @@ RELEASE_OUT ?= build/signoff-release/xhc_engine
 release:
 	signoff run signoff/xhc_engine.toml --release --out $(RELEASE_OUT)
 	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
+
+# Every SRAM strap end holds a decap cell once the route stage has placed them.
+check-decap: $(ROUTE_ODB)
+	tclsh scripts/check_decap.tcl $(BUILD)/route/reports/decap.txt
+
+# The bad case is a report in which a cell took one strap end's room.
+check-decap-bad:
+	$(call refuse,tclsh scripts/check_decap.tcl tests/cases/decap/room_taken.txt,$(BUILD)/checks/decap/room_taken.log,^DECAP MISS: 1 of 232 SRAM strap ends without decap)
 
 $(PICTURES) &: $(BUILD)/place/3_place.def flow/picture.tcl
 	mkdir -p $(@D)
