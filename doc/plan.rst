@@ -597,7 +597,9 @@ streams.
 
 Every macro has a 20 um halo. Rows narrower than a cell row beside a macro
 are blocked. The pin channels keep room for about 600 hold delay cells on
-SRAM inputs.
+SRAM inputs. Each end of an SRAM's own Metal5 straps, on the sides without
+pins, has a room for one decap cell under a blockage of its own
+(*Decoupling capacitance*).
 
 Power grid. Metal1 follow-pins, Metal5 horizontal straps, TopMetal1 vertical
 straps, and the block's supply pins on TopMetal1 along its straps. TopMetal2
@@ -741,7 +743,8 @@ inverter and clock gate, within 20 um (x and y added) of its centre. One
 more goes at each end of every Metal5 strap of an SRAM's own grid, just
 outside the halo on the sides that carry no signal pins, so that the pin
 channels keep their room for hold cells. Each target gets an
-``sg13g2_decap_8``, or an ``sg13g2_decap_4`` where only that fits.
+``sg13g2_decap_8``, or an ``sg13g2_decap_4`` where only that fits. A strap
+end gets its cell in a room that the floorplan keeps for it (below).
 ``scripts/decap_capacitance.py`` measures the cells with the kit's typical
 ngspice models at 1.20 V and reads their leakage from the kit's Liberty.
 
@@ -778,13 +781,56 @@ For the SRAMs the figures show that decap cells do little. A macro averages
 about 3.7 mW, 26 pC a cycle, drawn through its own straps from TopMetal1,
 while the cells at the ends of a 512x32's straps hold at most 0.8 pF, 0.1 pC
 at 10% droop. They serve the standard cells in the rows beside the macro.
-Where a macro stands on the core's edge or under a hard blockage, its strap
-ends have no rows, so about half of those targets find no room.
 
-In run 23 that placed 3,660 cells (3,599 ``sg13g2_decap_8`` and 61
-``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with 2.9 uW of leakage at the
-typical corner. Of the 3,591 clock targets 45 found no room within 20 um,
-and 118 of the 232 strap ends. The route report (``route/reports/decap.txt``) lists them.
+Strap-end rooms. The decap step takes only the sites that placement, the
+clock trees and their repairs left free. In release 2.0, 118 strap ends
+found none: 88 beyond the core edge (below), 28 that face a channel without
+cells and two in rows that placement had filled. So the floorplan keeps a
+room at every strap end with rows in reach. Once the power grid is built, it reads the Metal5
+straps of every SRAM's own grid and blocks, for each end on a side without
+signal pins, the footprint of one ``sg13g2_decap_8`` (3.36 x 3.78 um, seven
+sites of one row) in the free row nearest the strap's centre line, against
+the halo's edge. The room's hard blockage carries the end's name as a
+property, so placement, the clock trees and every repair leave it empty. The
+decap step puts an ``sg13g2_decap_8`` into each room and then removes the
+room's blockage, because the placement check refuses a cell under a hard
+blockage. The room holds the one cell that the rule places at an end, and a
+larger room would add nothing for the macro, whose charge comes through its
+straps (above). It takes the ``sg13g2_decap_8`` rather than the
+``sg13g2_decap_4``, which gives half the capacitance in 57% of the width.
+Straps of one grid lie 10 um apart on the port buffers and the context store
+and 4.2 to 4.8 um apart on the cache, more than a row, so every end finds
+its room within 3.7 um of the end (2.8 um on average), well inside the 20 um
+reach.
+
+The 16 cache ends that face the centre channel and the 12 context store ends
+that face the channel east of it get their rooms inside those channels,
+20 um from the macro, and the channels' hard blockages are cut round the
+rooms. A decap cell has no signal pin and draws only on Metal1, so the
+channels keep every routing track. The 144 rooms take 1,829 um2, 0.05% of
+the core. They hold no cell of the netlist, so the starting utilization
+stays at 52.1%.
+
+The outer ends of the four port buffers, 88 of the 232, get no room. The
+buffers stand on the core's west and east edges, so the halo's edge and
+every point within 20 um of it lie beyond the core, where there are no rows.
+A room there would need the buffers moved in by the halo and the shortest
+row that the floorplan keeps (20 um), about 40 um on each side. That would
+narrow the south between the buffers and move their grids, and the decap
+cells would stand in a strip that holds no other cell. These ends therefore
+stay without decap.
+
+In run 23, before the rooms, the route stage placed 3,660 cells (3,599
+``sg13g2_decap_8`` and 61 ``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with
+2.9 uW of leakage at the typical corner, and 45 of the 3,591 clock targets
+found no room within 20 um. With the rooms, every strap end inside the core
+holds its cell (144 of 232), and the clock drivers get theirs as before (63
+of 3,698 without room on the release 3.0 netlist).
+The route report (``route/reports/decap.txt``) counts the targets by kind and
+names every strap end without decap with its reason: beyond the core edge,
+its room taken by another cell, or no room left by the floorplan. ``make
+check-decap`` reads that report and fails on any such end, and ``make
+check-decap-bad`` must see it refuse a report in which a cell took one room.
 
 Metal-only fixes
 ----------------
