@@ -814,11 +814,14 @@ stays at 52.1%.
 The outer ends of the four port buffers, 88 of the 232, get no room. The
 buffers stand on the core's west and east edges, so the halo's edge and
 every point within 20 um of it lie beyond the core, where there are no rows.
-A room there would need the buffers moved in by the halo and the shortest
-row that the floorplan keeps (20 um), about 40 um on each side. That would
-narrow the south between the buffers and move their grids, and the decap
-cells would stand in a strip that holds no other cell. These ends therefore
-stay without decap.
+A room there needs a strip of rows between the core edge and the halo, and
+the grid keeps a row only where a TopMetal1 strap of each net reaches its
+rails. The nearest strap of the second net ends 59.8 um from the core edge
+on the west side (VDD) and 55.0 um on the east side (VSS), so the buffers
+would have to move in by 70 to 80 um on each side. That would narrow the
+south between the buffers by a sixth and move their grids,
+and the decap cells would stand in a strip that holds no other cell. These
+ends therefore stay without decap.
 
 In run 23, before the rooms, the route stage placed 3,660 cells (3,599
 ``sg13g2_decap_8`` and 61 ``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with
