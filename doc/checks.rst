@@ -435,6 +435,15 @@ from the kit's Liberty. Its figures (17.92 fF for ``sg13g2_decap_4`` and
 35.47 fF for ``sg13g2_decap_8``) are held in ``flow/settings.tcl``, from
 which the route stage's decap report counts the capacitance placed.
 
+``make check-decap`` reads that report (``route/reports/decap.txt``) and
+fails when an SRAM strap end is left without decap, when the report has no
+strap ends or no row for a kind of target, or when a row's cells and misses
+do not add up to its targets. It names every unfilled end with the reason
+that the report gives. The clock drivers' counts are printed and not judged.
+``make check-decap-bad`` runs it on ``tests/cases/decap/room_taken.txt``, a
+report in which a cell took the room of one cache strap end, and passes only
+if the check fails on that end.
+
 Proofs of the surviving mutants
 -------------------------------
 

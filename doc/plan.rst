@@ -832,8 +832,8 @@ of 3,698 without room on the release 3.0 netlist).
 The route report (``route/reports/decap.txt``) counts the targets by kind and
 names every strap end without decap with its reason: beyond the core edge,
 its room taken by another cell, or no room left by the floorplan. ``make
-check-decap`` reads that report and fails on any such end, and ``make
-check-decap-bad`` must see it refuse a report in which a cell took one room.
+check-decap`` reads that report and fails on any such end, so it fails on
+the 88 outer ends for as long as the port buffers stand on the core edges.
 
 Metal-only fixes
 ----------------
