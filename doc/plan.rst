@@ -827,8 +827,8 @@ In run 23, before the rooms, the route stage placed 3,660 cells (3,599
 ``sg13g2_decap_8`` and 61 ``sg13g2_decap_4``), 128.8 pF in 46,153 um2, with
 2.9 uW of leakage at the typical corner, and 45 of the 3,591 clock targets
 found no room within 20 um. With the rooms, every strap end inside the core
-holds its cell (144 of 232), and the clock drivers get theirs as before (63
-of 3,698 without room on the release 3.0 netlist).
+holds its cell (144 of 232), and the clock drivers get theirs as before (88
+of 4,140 without room on the release 3.0 netlist).
 The route report (``route/reports/decap.txt``) counts the targets by kind and
 names every strap end without decap with its reason: beyond the core edge,
 its room taken by another cell, or no room left by the floorplan. ``make
