@@ -135,7 +135,7 @@ $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
-signoff: gds views check-floorplan check-abstract check-abstract-bad report-spares report-spares-bad equivalence
+signoff: gds views check-floorplan check-abstract check-abstract-bad report-spares report-spares-bad check-decap check-decap-bad equivalence
 	$(MAKE) check-withdrawn
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \

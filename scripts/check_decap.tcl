@@ -2,6 +2,20 @@
 set report [lindex $argv 0]
 set failures 0
 
+# rows of signoff/pending by key
+set listed_key decap_strap_ends
+set missed 0
+set pending [dict create]
+if {[file readable signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $handle
+}
+
 proc miss {text} {
     incr ::failures
     puts "DECAP MISS: $text"
@@ -42,19 +56,32 @@ if {![dict exists $kinds "SRAM strap"]} {
     if {$targets == 0} {
         miss "no SRAM strap ends among the targets"
     } elseif {$missed} {
-        miss "$missed of $targets SRAM strap ends without decap"
         set reasons [dict create]
         foreach line $named {
             if {[regexp {unfilled: \S+ strap \d+ \w+, (.*)$} $line -> reason]} {
                 dict incr reasons $reason
             }
         }
-        dict for {reason count} $reasons {
-            puts "DECAP MISS: $count unfilled, $reason"
+
+        # Ends beyond the core edge may stand listed in signoff/pending; any
+        # other unfilled end fails.
+        set listed 0
+        if {[dict exists $reasons "beyond the core edge"] && [dict exists $pending $listed_key]} {
+            set listed [dict get $reasons "beyond the core edge"]
+            puts "LISTED: $listed of $targets SRAM strap ends beyond the core edge without decap (signoff/pending, $listed_key)"
+            dict unset reasons "beyond the core edge"
         }
-        foreach line [lrange $named 0 4] {
-            puts "DECAP MISS: [string trim $line]"
+        if {$missed > $listed} {
+            miss "[expr {$missed - $listed}] of $targets SRAM strap ends without decap"
+            dict for {reason count} $reasons {
+                puts "DECAP MISS: $count unfilled, $reason"
+            }
+            foreach line [lsearch -all -inline -not $named "*beyond the core edge"] {
+                puts "DECAP MISS: [string trim $line]"
+            }
         }
+    } elseif {[dict exists $pending $listed_key]} {
+        puts "LISTED MET: every strap end holds decap, so $listed_key can leave signoff/pending"
     }
     if {[llength $named] != $missed} {
         miss "[llength $named] strap ends named as unfilled, $missed counted"
@@ -65,4 +92,8 @@ if {$failures} {
     puts "DECAP FAIL: $failures of the checks missed ($report)"
     exit 1
 }
-puts "DECAP PASS: $targets of $targets SRAM strap ends with decap ($report)"
+if {$missed} {
+    puts "DECAP PASS: [expr {$targets - $missed}] of $targets SRAM strap ends with decap, the rest listed ($report)"
+} else {
+    puts "DECAP PASS: $targets of $targets SRAM strap ends with decap ($report)"
+}
