@@ -66,7 +66,7 @@ $(KIT_DIR)/macros.txt: $(KIT_DIR)/inputs.hash
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-KIT_LISTS := $(addprefix $(KIT_DIR)/,macros.txt lef.txt lib_slow.txt dont_use.txt)
+KIT_LISTS := $(addprefix $(KIT_DIR)/,macros.txt lef.txt timing_slow.txt dont_use.txt)
 SYNTH_INPUTS = $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl $(KIT_LISTS)
 SYNTH_SETTINGS = top=$(TOP) files='$(DESIGN_FILES)' kit=$(KIT_DIR) sdc=$(FUNC_SDC) walkers=$(WALKERS)
 

@@ -3,13 +3,14 @@ source flow/settings.tcl
 
 # Setup is repaired at the slow corner, hold at both.
 define_corners slow fast
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty -corner slow $lib
 }
-foreach lib [kit_files lib_fast.txt] {
+foreach lib [kit_files timing_fast.txt] {
     read_liberty -corner fast $lib
 }
 read_db $place_dir/3_place.odb
+check_liberty {slow fast}
 file mkdir $cts_dir/reports
 set reports $cts_dir/reports
 

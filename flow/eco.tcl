@@ -2,13 +2,14 @@
 source flow/settings.tcl
 
 define_corners slow fast
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty -corner slow $lib
 }
-foreach lib [kit_files lib_fast.txt] {
+foreach lib [kit_files timing_fast.txt] {
     read_liberty -corner fast $lib
 }
 read_db $route_dir/5_route.odb
+check_liberty {slow fast}
 file mkdir $eco_dir/reports
 set reports $eco_dir/reports
 

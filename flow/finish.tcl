@@ -1,10 +1,11 @@
 # Final database, DEF and netlist of xhc_engine
 source flow/settings.tcl
 
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty $lib
 }
 read_db $eco_dir/6_eco.odb
+check_liberty slow
 file mkdir $final_dir/reports
 set reports $final_dir/reports
 set block [ord::get_db_block]

@@ -5,11 +5,12 @@ source flow/settings.tcl
 foreach lef [kit_files lef.txt] {
     read_lef $lef
 }
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty $lib
 }
 read_verilog $netlist
 link_design $design
+check_liberty slow
 read_sdc $sdc_file
 
 set block [ord::get_db_block]

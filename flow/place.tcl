@@ -1,10 +1,11 @@
 # Placement of xhc_engine
 source flow/settings.tcl
 
-foreach lib [kit_files lib_slow.txt] {
+foreach lib [kit_files timing_slow.txt] {
     read_liberty $lib
 }
 read_db $floorplan_dir/2_floorplan.odb
+check_liberty slow
 file mkdir $place_dir/reports
 
 # The constraints' messages are kept, so that one that matches nothing stops

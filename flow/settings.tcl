@@ -29,6 +29,99 @@ proc kit_files {list_name} {
     return $files
 }
 
+# Every stage times the cells with the Liberty that sign-off reads, the kit's
+# timing lists (timing_CORNER.txt), and stops on any other. The timer must hold
+# exactly the files of the corners' lists, and at each corner take every master
+# of the design from that corner's list. The corners are given in the order in
+# which the session defines them.
+proc check_liberty {corners} {
+    set misses {}
+    set listed {}
+    set names_of {}
+    foreach corner $corners {
+        foreach file [kit_files timing_$corner.txt] {
+            dict lappend listed [file normalize $file] $corner
+        }
+    }
+
+    # files held against the lists
+    set held {}
+    foreach library [get_libs *] {
+        set file [file normalize [get_property $library filename]]
+        lappend held $file
+        if {![dict exists $listed $file]} {
+            lappend misses "the timer holds $file, which timing_[join $corners {.txt, timing_}].txt do not list"
+        } else {
+            foreach corner [dict get $listed $file] {
+                dict lappend names_of $corner [get_name $library]
+            }
+        }
+    }
+    dict for {file owners} $listed {
+        if {$file ni $held} {
+            lappend misses "$file of timing_[lindex $owners 0].txt is not read"
+        }
+    }
+
+    # One instance of each master with a timing arc stands for it. The first
+    # corner's library is that of the instance's cell, the others' are those
+    # that the delay calculation names.
+    set samples {}
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {[dict exists $samples $master]} {
+            continue
+        }
+        set edge [lindex [get_timing_edges -of_objects $inst] 0]
+        if {$edge ne ""} {
+            dict set samples $master [list $inst [get_property $edge from_pin] [get_property $edge to_pin]]
+        }
+    }
+    set scenes [sta::scenes]
+    if {[llength $scenes] != [llength $corners]} {
+        lappend misses "the session has [llength $scenes] corners, where [llength $corners] ($corners) are checked"
+        set scenes {}
+    }
+    foreach corner $corners scene $scenes {
+        if {$scene eq ""} {
+            break
+        }
+        set name [$scene name]
+        if {[llength $scenes] > 1 && $name ne $corner} {
+            lappend misses "the session's corner $name stands where $corner is checked"
+            continue
+        }
+        set wanted [expr {[dict exists $names_of $corner] ? [dict get $names_of $corner] : {}}]
+        set strays {}
+        dict for {master sample} $samples {
+            lassign $sample inst from to
+            set library ""
+            if {$scene eq [lindex $scenes 0]} {
+                set library [get_name [get_property [get_lib_cells -of_objects $inst] library]]
+            } else {
+                sta::redirect_string_begin
+                report_dcalc -from $from -to $to -corner $name
+                regexp -line {^Library: (\S+)} [sta::redirect_string_end] -> library
+            }
+            if {$library ni $wanted} {
+                dict lappend strays $library $master
+            }
+        }
+        dict for {library masters} $strays {
+            lappend misses [format "%s times %d master(s) (%s) with %s, which is not from timing_%s.txt" \
+                $corner [llength $masters] [join [lrange $masters 0 2] {, }] $library $corner]
+        }
+    }
+
+    foreach miss $misses {
+        puts "LIBERTY MISS: $miss"
+    }
+    if {[llength $misses]} {
+        error "LIBERTY FAIL: [llength $misses] differences from sign-off's Liberty"
+    }
+    puts "liberty: [llength $held] files of timing_[join $corners {.txt, timing_}].txt, as sign-off reads them"
+}
+
 # Worst setup slack by path group, total negative slack, and the worst hold
 # slack at each corner of the session.
 proc timing_summary {handle corners} {

@@ -9,9 +9,10 @@ read_db $final_dir/$design.odb
 
 # abstract, netlist and constraints
 if {$corner eq ""} {
-    foreach lib [kit_files lib_typ.txt] {
+    foreach lib [kit_files timing_typ.txt] {
         read_liberty $lib
     }
+    check_liberty typ
     set ::clock_tree_built 1
     read_sdc $sdc_file
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
@@ -38,6 +39,7 @@ define_corners $corner
 foreach lib [kit_files timing_$corner.txt] {
     read_liberty -corner $corner $lib
 }
+check_liberty $corner
 set spef $views_dir/${design}_$corner.spef
 read_spef -corner $corner $spef
 set ::clock_tree_built 1

@@ -5,8 +5,11 @@ set stdcell_dir libs.ref/sg13g2_stdcell
 set sram_dir libs.ref/sg13g2_sram
 
 # Sign-off times the standard cells with the flow platform's Liberty, revision 0.1.3, where the kit's own is
-# 0.1.4, and the SRAMs with the kit's. The timing lists (timing_CORNER.txt) follow it, so that the hand-off
-# models and the clock report read what sign-off reads.
+# 0.1.4, and the SRAMs with the kit's. The timing lists (timing_CORNER.txt) follow it, and every stage
+# that times or repairs cells reads them, from synthesis to the hand-off models. The two revisions
+# differ in tables, pin capacitances and arcs. The kit's own lists (lib_CORNER.txt) stay for the readers
+# that only take cell functions, names and areas: equivalence, the hand-off SDC and SPEF checks and the
+# unit report.
 set signoff_stdcell_dir platforms/ihp-sg13g2/lib
 
 # corner, then the names that the standard-cell and the SRAM Liberty files end in
