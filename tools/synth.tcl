@@ -23,11 +23,60 @@ proc read_list {path} {
 
 set_thread_count $setting(threads)
 
-# kit views at the slow corner; the standard cells come first and set the units
-foreach lib [read_list $setting(kit)/lib_slow.txt] {
+# Views at the slow corner: the standard cells as sign-off times them (the flow platform's Liberty) and
+# the kit's SRAMs. The standard cells come first and set the units. liberty= names another list, which
+# the check below must refuse.
+set timing_list $setting(kit)/timing_slow.txt
+set liberty_list [expr {[info exists setting(liberty)] ? $setting(liberty) : $timing_list}]
+set liberty_files [read_list $liberty_list]
+foreach lib $liberty_files {
   read_liberty $lib
 }
 read_lef [read_list $setting(kit)/lef.txt]
+
+# The Liberty check. gatesyn names its libraries but not their files, so the files read are held to
+# timing_slow.txt and the libraries held to the names that its files declare.
+proc library_name {path} {
+  set channel [open $path]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+      break
+    }
+  }
+  close $channel
+  return $name
+}
+
+set wanted_files [lmap path [read_list $timing_list] {file normalize $path}]
+set wanted_names [lmap path $wanted_files {library_name $path}]
+set misses {}
+foreach path $liberty_files {
+  if {[file normalize $path] ni $wanted_files} {
+    lappend misses "synthesis read $path, which timing_slow.txt does not list"
+  }
+}
+foreach path $wanted_files {
+  if {$path ni [lmap read $liberty_files {file normalize $read}]} {
+    lappend misses "$path of timing_slow.txt is not read"
+  }
+}
+set held_names [lmap library [get_libs *] {get_name $library}]
+foreach name $held_names {
+  if {$name ni $wanted_names} {
+    lappend misses "synthesis holds library $name, which no file of timing_slow.txt declares"
+  }
+}
+if {[llength $held_names] != [llength $wanted_files]} {
+  lappend misses "synthesis holds [llength $held_names] libraries, where timing_slow.txt lists [llength $wanted_files]"
+}
+foreach miss $misses {
+  puts "LIBERTY MISS: $miss"
+}
+if {[llength $misses]} {
+  error "LIBERTY FAIL: [llength $misses] differences from sign-off's Liberty"
+}
+puts "liberty: [llength $liberty_files] files of timing_slow.txt, as sign-off reads them"
 
 # Beyond the kit's list, scan flops are left to scan insertion and delay cells to hold repair, and the
 # block has no three-state bus.
