@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 THREADS ?= 4
 export BUILD KIT SDC
 
-# The kit's lists (lef.txt, lib_slow.txt and the others) are written together with macros.txt.
+# The kit's lists (lef.txt, timing_slow.txt and the others) are written together with macros.txt.
 LAYOUT_KIT := $(KIT)/macros.txt
 FLOORPLAN_ODB := $(BUILD)/floorplan/2_floorplan.odb
 PLACE_ODB := $(BUILD)/place/3_place.odb
@@ -36,7 +36,7 @@ NETLIST := $(BUILD)/place/3_place.v
 .PHONY: floorplan place cts route eco final gds views signoff pictures check-floorplan check-floorplan-case supply-sources \
 	report-spares report-spares-bad
 
-ci: place check-floorplan check-floorplan-case report-spares report-spares-bad
+ci: place check-floorplan check-floorplan-case report-spares report-spares-bad check-liberty-bad
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -135,13 +135,14 @@ $(VIEWS_DIR)/xhc_engine_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/xhc_engine_%.spef $(KIT
 OWN_CHECKS ?= own-checks
 FINAL_NETLIST := $(BUILD)/final/xhc_engine.v
 
-signoff: gds views check-floorplan check-abstract check-abstract-bad report-spares report-spares-bad equivalence
+signoff: gds views check-floorplan check-abstract check-abstract-bad report-spares report-spares-bad check-liberty-bad equivalence
 	$(MAKE) check-withdrawn
 	status=0; \
 	signoff run signoff/xhc_engine.toml --record || status=1; \
 	$(MAKE) $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) CHAINS=$(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) -k check-views check-views-bad || status=1; \
 	$(MAKE) -k report-clocks report-clocks-bad || status=1; \
+	$(MAKE) -k compare-timing compare-timing-bad || status=1; \
 	exit $$status
 
 # The chip places this block where release 2.1 stood, so its pins and size
@@ -218,3 +219,38 @@ report-spares-bad: $(LAYOUT_KIT)
 	  grep -q "MISS: .*$$fault" $(SPARES_BAD_LOG) || { echo "report-spares-bad: no miss '$$fault'"; exit 1; }; \
 	done
 	grep "^MISS" $(SPARES_BAD_LOG)
+
+# Every stage that times cells stops when its timer holds another Liberty than
+# sign-off's (check_liberty in flow/settings.tcl, and synthesis's own check).
+# Both must refuse the kit's own standard cells, revision 0.1.4, at the slow
+# corner.
+LIBERTY_BAD_DIR := $(BUILD)/checks/liberty
+
+.PHONY: check-liberty-bad compare-timing compare-timing-bad
+
+check-liberty-bad: $(PLACE_ODB)
+	$(call refuse,$(PNR) tests/cases/liberty/kit_liberty.tcl,$(LIBERTY_BAD_DIR)/layout.log,^LIBERTY MISS: the timer holds .*/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C\.lib)
+	$(call refuse,$(SYNTHESIS) $(SYNTH_SETTINGS) out=$(LIBERTY_BAD_DIR)/synth threads=1 liberty=$(KIT)/lib_slow.txt,$(LIBERTY_BAD_DIR)/synth.log,^LIBERTY MISS: synthesis read .*/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C\.lib)
+
+# The flow's worst setup and hold of the final layout, by clock, at register
+# pins and at output ports, on sign-off's parasitics and beside the slack that
+# sign-off's report.json gives for each, at the slow and fast corners of the
+# functional mode. Each corner has a session of its own, because a session
+# with both mixes their clock latencies. A figure more than 5 ps from
+# sign-off's fails.
+COMPARE_CORNERS := slow fast
+COMPARE_DIR := $(BUILD)/reports/compare_timing
+
+compare-timing: $(FINAL_ODB)
+	@mkdir -p $(COMPARE_DIR)
+	@status=0; for corner in $(COMPARE_CORNERS); do \
+	  CORNER=$$corner $(PNR) scripts/compare_timing.tcl > $(COMPARE_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(corner|slow|fast|timing:|TIMING)|rror' $(COMPARE_DIR)/$$corner.log; \
+	done; exit $$status
+
+# sign-off's report with its worst slow setup moved by 10 ps
+compare-timing-bad: $(FINAL_ODB)
+	@mkdir -p $(COMPARE_DIR)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[3]] += 0.010; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  $(SIGNOFF_OUT)/report.json $(COMPARE_DIR)/moved_report.json setup_slack_func_slow_1p08V_125C_ns
+	$(call refuse,CORNER=slow SIGNOFF_REPORT=$(COMPARE_DIR)/moved_report.json $(PNR) scripts/compare_timing.tcl,$(COMPARE_DIR)/moved_report.log,^TIMING MISS: slow setup figure: .* differ by -?[0-9.]+ ps)
