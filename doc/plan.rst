@@ -490,6 +490,51 @@ Timing budgets at the slow corner
    * - AXI4 pin to a clock gate's enable
      - 8.333 - 0.25 - 3.3 - 1.34 - 0.3 = 3.1 ns at the earliest gate
 
+Cell libraries
+--------------
+
+Every stage that times or repairs cells reads the Liberty that sign-off
+reads, corner by corner, so that the slack the flow repairs towards is the
+slack that sign-off judges. For the standard cells that is the flow
+platform's Liberty, revision 0.1.3, and not the kit's own, revision 0.1.4,
+whose tables, pin capacitances and some arcs differ. On release 1.1's
+layout and sign-off's parasitics, the worst fast ``core_clk`` hold was
+0.016 ns with the kit's and 0.029 ns with the platform's (run 19). The
+SRAMs take the kit's Liberty in both. The kit set-up writes these files to
+the timing lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corners read
+   * - Synthesis
+     - slow
+   * - Floorplan, placement and its repair, finish
+     - slow
+   * - Clock tree and its repair, routing and its repair, timing ECO
+     - slow and fast
+   * - Hand-off views
+     - typical for the netlist and constraints, then each corner alone for its timing model
+
+Each stage checks, once it has read its libraries and the design, that the
+timer holds exactly the files of its corners' lists and takes every master
+from its own corner's list, and stops otherwise. The kit's own Liberty is
+still listed (``lib_CORNER.txt``) for readers that need only cell
+functions, names and areas: equivalence, the checks of the hand-off
+constraints and parasitics, and the unit report.
+
+``make compare-timing`` times the final layout as the flow does, with the
+flow's Liberty and constraints and sign-off's own parasitics, one corner a
+session, and sets the worst slack of each kind of check beside sign-off's.
+Any pair more than 5 ps apart fails. At register and macro pins the two
+timers agree to about a picosecond. At output ports they do not, because
+the router's timer measures a port's budget from the early clock arrival of
+the reference register for setup and from its late arrival for hold, where
+sign-off's takes the late arrival for setup and the early one for hold. The
+flow is therefore pessimistic at the ports by the spread of that register's
+clock latency.
+
 Floorplan
 ---------
 
