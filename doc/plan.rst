@@ -519,7 +519,11 @@ the timing lists.
 
 Each stage checks, once it has read its libraries and the design, that the
 timer holds exactly the files of its corners' lists and takes every master
-from its own corner's list, and stops otherwise. The kit's own Liberty is
+from its own corner's list, and stops otherwise. The lists themselves are
+held to what sign-off read: after a sign-off run, ``make
+liberty-against-signoff`` takes the files named in sign-off's timing
+scripts for each corner and requires the content of each on the flow's list,
+because the kit's newer cell Liberty has the same file names. The kit's own Liberty is
 still listed (``lib_CORNER.txt``) for readers that need only cell
 functions, names and areas: equivalence, the checks of the hand-off
 constraints and parasitics, and the unit report.

@@ -142,7 +142,7 @@ signoff: gds views check-floorplan check-abstract check-abstract-bad report-spar
 	$(MAKE) $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) CHAINS=$(BUILD)/place/chains.txt || status=1; \
 	$(MAKE) -k check-views check-views-bad || status=1; \
 	$(MAKE) -k report-clocks report-clocks-bad || status=1; \
-	$(MAKE) -k compare-timing compare-timing-bad || status=1; \
+	$(MAKE) -k compare-timing compare-timing-bad liberty-against-signoff liberty-against-signoff-bad || status=1; \
 	exit $$status
 
 # The chip places this block where release 2.1 stood, so its pins and size
@@ -238,7 +238,16 @@ report-spares-bad: $(LAYOUT_KIT)
 # corner.
 LIBERTY_BAD_DIR := $(BUILD)/checks/liberty
 
-.PHONY: check-liberty-bad compare-timing compare-timing-bad
+.PHONY: check-liberty-bad compare-timing compare-timing-bad liberty-against-signoff liberty-against-signoff-bad
+
+# The timing lists against the files that sign-off itself read, by content,
+# since the kit's newer cell Liberty has the same file names. A slow list that
+# names the kit's cell Liberty must be refused.
+liberty-against-signoff:
+	python3 scripts/liberty_against_signoff.py $(SIGNOFF_OUT) $(KIT)
+
+liberty-against-signoff-bad:
+	$(call refuse,python3 scripts/liberty_against_signoff.py $(SIGNOFF_OUT) $(KIT) slow=$(KIT)/lib_slow.txt,$(LIBERTY_BAD_DIR)/against_signoff.log,^LIBERTY MISS: slow: sign-off read \S+/sg13g2_stdcell_slow_1p08V_125C\.lib)
 
 check-liberty-bad: $(PLACE_ODB)
 	$(call refuse,$(PNR) tests/cases/liberty/kit_liberty.tcl,$(LIBERTY_BAD_DIR)/layout.log,^LIBERTY MISS: the timer holds .*/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C\.lib)
