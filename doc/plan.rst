@@ -485,6 +485,12 @@ Timing budgets at the slow corner
      - 8.333 - 0.25 - 3.3 = 4.78 ns
    * - Other logic between registers
      - about 20 gate levels, 4.5 ns, leaving 2 ns for wires and placement
+   * - Port budgets with the tree built
+     - sign-off and the flow time the ports with the propagated clock, so the
+       launch or capture register's latency (about 2.1 to 2.5 ns on
+       ``core_clk`` at the slow corner) comes off the pin budgets above;
+       the constraints set the port delays from the mean arrival of the
+       port registers, so that the budget stays the interface's
    * - Register to a clock gate's enable
      - 8.333 - 0.25 - 0.6 mean gate lead - 0.3 enable setup = 7.2 ns, against 7.7 ns for a register's data; 6.4 ns at the earliest gate (lead 1.34 ns, two gates in series or a wide group)
    * - AXI4 pin to a clock gate's enable
@@ -759,7 +765,11 @@ the constraints' fanout limit of 8. Every input is tied low and every output
 is left open. A spare flop therefore has its clock, data, reset, scan data
 and scan enable low, so it is held in reset with Q low and is off every
 clock tree and off the scan chains. It is a scan flop so that a fix can
-stitch it into a chain in metal and keep the block fully scanned.
+stitch it into a chain in metal and keep the block fully scanned. Note that
+the ``scan_en`` tree's leaf nets already drive eight loads, the
+constraints' fanout limit, so such a fix takes the group's ``buf_4`` as well
+and splits the nearest leaf, and its clock likewise needs a tree net with
+room, or a buffer of its own.
 
 The kit's antenna cell (``sg13g2_antennanp``) holds two diodes, one from
 VSS to its pin and one from its pin to VDD. With the pin on its own tie
