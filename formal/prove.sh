@@ -1,8 +1,10 @@
 #!/bin/bash
 # Runs one proof of formal/survivors in its own work folder.
-#   prove.sh WORK PROOF [--patch PATCH MODULE [--parent PARENT]] [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]... [--task TASK]...
+#   prove.sh WORK PROOF [--patch PATCH MODULE [--parent PARENT]] [--cut UNITS LOOSE]
+#            [--state UNIT ORIGINAL MUTATED PARAMETERS SKIP GROUPS]... [--task TASK]...
 # PARAMETERS (NAME=VALUE,...), SKIP (registers, comma separated) and GROUPS
-# (NAME=PREFIX,... separated by spaces) may be empty.
+# (NAME=PREFIX,... separated by spaces) may be empty. UNITS (modules) and
+# LOOSE (INSTANCE.PORT) are separated by spaces.
 set -euo pipefail
 
 work=$1
@@ -23,6 +25,9 @@ for file in $design_files; do
 done
 sources+=("$root/tests/models/sg13g2_slgcp_1.v")
 selected_tasks=()
+cut_units=()
+loose_ports=()
+blackboxes=()
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -69,9 +74,19 @@ while [ $# -gt 0 ]; do
       for group in "${group_list[@]}"; do
         selection+=(--group "$group")
       done
-      yosys -q -l "$work/$unit.log" -p "read_slang --top $unit ${options[*]} $root/${design_files// / $root/} $root/tests/models/sg13g2_slgcp_1.v; proc; flatten; opt_clean; write_json $work/$unit.json"
+      yosys -q -l "$work/$unit.log" -p "read_slang ${blackboxes[*]} --top $unit ${options[*]} $root/${design_files// / $root/} $root/tests/models/sg13g2_slgcp_1.v; proc; flatten; opt_clean; write_json $work/$unit.json"
       python3 "$root/formal/state_match.py" "$work/$unit.json" "$unit" "$original" "$mutated" "${selection[@]}" \
         > "$work/${unit}_state.svh"
+      ;;
+    --cut)
+      # units replaced by free outputs that both copies share, so the state
+      # compared is that of the rest
+      read -r -a cut_units <<< "$2"
+      read -r -a loose_ports <<< "$3"
+      shift 3
+      for unit in "${cut_units[@]}"; do
+        blackboxes+=(--blackboxed-module "$unit")
+      done
       ;;
     --task)
       # only these tasks of the proof, for a bad input
@@ -96,6 +111,20 @@ done
 sources+=("$survivors/$proof.sv")
 printf '%s\n' "${sources[@]}" > "$work/sources.f"
 cp "$survivors/$proof.sby" "$survivors/step_clock.v" "$work/"
+
+# The miter is elaborated with the units to cut as black boxes, then the units
+# are cut and the sby file reads the result.
+if [ ${#cut_units[@]} -gt 0 ]; then
+  cut_options=()
+  for unit in "${cut_units[@]}"; do
+    cut_options+=(--unit "$unit")
+  done
+  for port in "${loose_ports[@]}"; do
+    cut_options+=(--loose "$port")
+  done
+  yosys -q -l "$work/cut.log" -p "read_verilog -formal $survivors/step_clock.v; read_slang ${blackboxes[*]} -F $work/sources.f --top $proof; hierarchy -top $proof; proc; flatten; opt_clean; write_json $work/miter.json"
+  python3 "$root/formal/cut_units.py" "$work/miter.json" "$proof" gold gate "$work/cut.json" "${cut_options[@]}"
+fi
 
 # sby gives 0 only when every task passes. A failure, an undecided proof and
 # a timeout all give other codes.
