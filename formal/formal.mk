@@ -65,18 +65,53 @@ prove-channel-is-in:
 	$(call prove,channel_is_in,channel_is_in,--patch $(MUTANTS)/channel_is_in_reset.patch mover_channel \
 	  --state mover_channel gold gate "" is_in "")
 
+# Mutants 4 and 30 on the clock-gated RTL. The mover's channels and port
+# engines are cut out of both copies: they share free outputs, and every input
+# that the copies give them must agree. What is left is the mover's own logic
+# and, for mutant 30, the OUT engines. The channels are then proved to ignore
+# packet_issued while abort is high, which is the one input left loose.
+# One task at a time, since a k-induction task runs two solvers.
+CUT_THREADS ?= 1
+ISSUED_LOOSE := g_channel[0].u_channel.packet_issued g_channel[1].u_channel.packet_issued \
+	g_channel[2].u_channel.packet_issued g_channel[3].u_channel.packet_issued
+
+prove_cut = THREADS=$(CUT_THREADS) formal/prove.sh $(FORMAL_DIR)/$(1) $(2) $(3)
+
+.PHONY: prove-mover-w-port-cut prove-out-packet-issued-cut prove-cut-bad
+
+prove-mover-w-port-cut:
+	$(call prove_cut,mover_w_port_cut,mover_w_port_cut,--patch $(MUTANTS)/mover_w_port_reset.patch data_mover \
+	  --cut "mover_channel out_engine in_engine" "" --state data_mover gold gate WALKERS=4 w_port "")
+
+prove-out-packet-issued-cut:
+	$(call prove_cut,channel_issued_abort,channel_issued_abort,--state mover_channel gold gate "" "" "" \
+	  --task prove --task cover)
+	$(call prove_cut,out_packet_issued_cut,out_packet_issued_cut,--patch $(MUTANTS)/out_packet_issued_reset.patch out_engine \
+	  --parent data_mover --cut "mover_channel in_engine" "$(ISSUED_LOOSE)" --state data_mover gold gate WALKERS=4 packet_issued "")
+
+# Bad inputs of the cut proofs: the W busy flag without its reset, the
+# channels' packet_issued checked like every other unit input, and channels
+# whose packet_issued may differ at any time.
+prove-cut-bad:
+	$(call refuse,$(call prove_cut,mover_w_busy_cut_bad,mover_w_port_cut,--patch $(MUTANTS)/mover_w_busy_reset.patch data_mover \
+	  --cut "mover_channel out_engine in_engine" "" --state data_mover gold gate WALKERS=4 w_busy "" --task prove),$(FORMAL_DIR)/mover_w_busy_cut_bad.log,\[mover_w_port_cut_prove\] summary: +failed assertion mover_w_port_cut.outputs_same)
+	$(call refuse,$(call prove_cut,out_packet_issued_tight_bad,out_packet_issued_cut,--patch $(MUTANTS)/out_packet_issued_reset.patch out_engine \
+	  --parent data_mover --cut "mover_channel in_engine" "" --state data_mover gold gate WALKERS=4 packet_issued "" --task prove),$(FORMAL_DIR)/out_packet_issued_tight_bad.log,\[out_packet_issued_cut_prove\] summary: +failed assertion .*unit input g_channel\[[0-3]\]\.u_channel\.packet_issued)
+	$(call refuse,$(call prove_cut,channel_issued_any_bad,channel_issued_abort,--state mover_channel gold gate "" "" "" \
+	  --task any_issued),$(FORMAL_DIR)/channel_issued_any_bad.log,\[channel_issued_abort_any_issued\] summary: +failed assertion)
+
 # Every proof, and all of them even where one fails. The first makefile read
 # is the one that includes this file.
 prove-survivors:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
-	  prove-walker-channel prove-axi-w-data prove-walker-park prove-channel-ready prove-mover-w-port \
-	  prove-out-packet-issued prove-round-robin-index prove-reader-output-valid prove-channel-is-in
+	  prove-walker-channel prove-axi-w-data prove-walker-park prove-channel-ready prove-mover-w-port-cut \
+	  prove-out-packet-issued-cut prove-round-robin-index prove-reader-output-valid prove-channel-is-in
 
 # Bad inputs. The walker's line stuck at 0 stops a stalled IN TRB from
 # parking, and the mover's W busy flag without its reset can raise wvalid out
 # of reset. Both show at the outputs. The mover runs its bounded check alone,
 # since its induction tasks would outlast the timeout on a bad input as well.
-prove-survivors-bad:
+prove-survivors-bad: prove-cut-bad
 	$(call refuse,$(call prove,walker_park_bad,walker_park,--patch $(MUTANTS)/walker_park_start_zero.patch ring_walker \
 	  --state ring_walker gold gate INDEX=3$(comma)WALKERS=4 "" ""),$(FORMAL_DIR)/walker_park_bad.log,\[walker_park_bmc\] summary: +failed assertion walker_park.outputs_same)
 	$(call refuse,$(call prove,mover_w_busy_bad,mover_w_port,--patch $(MUTANTS)/mover_w_busy_reset.patch data_mover \

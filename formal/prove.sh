@@ -147,6 +147,6 @@ timeout -k 30 "$run_limit" sby -j "$threads" -f "$proof.sby" "${selected_tasks[@
 if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
   echo "$proof: stopped after $run_limit s"
 fi
-grep -E 'summary: (engine|success|counterexample|  failed)|DONE' sby.log || true
+grep -E 'summary: (engine|success|counterexample|  failed)|Reached cover|DONE' sby.log || true
 echo "$proof: $SECONDS s in $work"
 exit $status

@@ -181,6 +181,12 @@ module mover_w_port_cut
     w_port_while_busy: assert (!gold.w_busy || (gold.w_port == gate.w_port));
   end
 
+  // Both cases are reached: a port 1 burst, and the copies apart out of reset.
+  always_comb begin
+    port1_burst: cover (gold.w_busy && gold.w_port && dw_wready);
+    w_port_apart: cover (rst_n && (gold.w_port != gate.w_port));
+  end
+
   // outputs
   // W data and strobes are compared only with wvalid, because the AXI manager
   // takes them only then (axi_w_data proves it).

@@ -181,6 +181,13 @@ module out_packet_issued_cut
     issued_while_link_up: assert (gold.abort || (gold.packet_issued == gate.packet_issued));
   end
 
+  // Both cases are reached: a packet taken with the link up, and the copies
+  // apart out of reset.
+  always_comb begin
+    issued_link_up: cover (!gold.abort && (gold.packet_issued != '0));
+    issued_apart: cover (rst_n && (gold.packet_issued != gate.packet_issued));
+  end
+
   // outputs
   always_comb begin
     outputs_same: assert (original == mutated);
