@@ -56,6 +56,9 @@ def main():
         partner = args.mutated + "." + name[len(prefix):]
         if partner not in cells or not is_unit(cells[partner]):
             sys.exit(f"{name} has no partner {partner}")
+        # The argument needs the same unit in both copies.
+        if cells[partner].get("parameters", {}) != cell.get("parameters", {}):
+            sys.exit(f"{name} and {partner} differ in their parameters")
         pairs.append((name, partner))
     kept = [n for n, c in cells.items() if is_unit(c) and n not in {x for pair in pairs for x in pair}]
     if kept:
