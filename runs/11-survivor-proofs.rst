@@ -263,3 +263,137 @@ Each new proof has a bad input that its bounded check refuses.
 4 s and ``channel_is_in`` 5 s passed, and ``mover_w_port`` and
 ``out_packet_issued`` reached their limit of 1,200 s. ``make
 prove-survivors-bad`` refused all five of its bad inputs.
+
+Release 3.0
+-----------
+
+The miters of release 1.1 hold two whole data movers, and neither the
+induction nor the bounded check over them settled in 20 minutes. Most of
+that state sits in the four channels and the four port engines, which are
+the same RTL in both copies. For mutant 4 none of them is mutated, and for
+mutant 30 only the OUT engines are. We therefore cut the other units out of
+both copies. A unit of the original and its partner in the mutated copy are
+replaced by one set of free outputs, which both copies share and which may
+change at every solver step, and every input that the two copies give the
+unit is asserted to agree. Two copies of a unit that start alike at reset
+and always get the same inputs stay alike. So if the cut miter holds for any
+outputs of the units, the whole mover holds, by induction over the cycles.
+``prove.sh --cut`` elaborates the named modules as black boxes, and
+``formal/cut_units.py`` replaces them in the flattened miter. The W data
+and strobes are compared only with ``dw_wvalid``, as before.
+
+An input can be left loose, and the miter then checks it itself. Mutant 30
+needs this. During reset the mutated OUT engine's ``packet_issued`` keeps
+its old value, so the channels do get a different input.
+``out_packet_issued_cut`` asserts that the two copies' ``packet_issued``
+agree whenever ``abort`` is low. ``channel_issued_abort`` then proves, on
+two original channels whose ``packet_issued`` may differ while ``abort`` is
+high, that their state and outputs stay alike. This is the rule that the
+argument of run 11 rested on, now proved on the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Copies compared
+     - Cut out
+     - Asserted
+   * - ``mover_w_port_cut`` (mutant 4)
+     - ``data_mover`` (4 walkers), ``w_port`` without its reset
+     - 4 channels, 2 OUT and 2 IN engines (82 inputs checked)
+     - the other 22 registers of the mover's own logic, ``w_port`` while
+       ``w_busy``, every output
+   * - ``out_packet_issued_cut`` (mutant 30)
+     - ``data_mover`` (4 walkers), both OUT engines without the reset of
+       ``packet_issued``
+     - 4 channels and 2 IN engines (66 inputs checked, the channels'
+       ``packet_issued`` loose)
+     - the other 183 registers of the mover's logic and OUT engines,
+       ``packet_issued`` while ``abort`` is low, every output
+   * - ``channel_issued_abort`` (mutant 30)
+     - two original ``mover_channel``
+     - nothing
+     - all 33 registers, every output
+
+Registers are counted by name, so a vector or a FIFO's entries count once.
+Every proof assumes reset in the first step, ``scan_en`` low and both copies
+alike at power-up but for the mutated register. ``channel_issued_abort``
+also assumes that its two ``packet_issued`` inputs agree while ``abort`` is
+low. Each is a k-induction of depth 4 (two clock cycles in ``multiclock``
+mode, with the clock gate cell's model) with Yices. A cover task shows that
+the cases the assertions guard are reached: in ``mover_w_port_cut`` a port 1
+burst in step 4 and the two ``w_port`` apart out of reset in step 1, in
+``out_packet_issued_cut`` a packet taken with the link up in step 4 and the
+two ``packet_issued`` apart in step 1, and in ``channel_issued_abort`` a busy
+channel given two different events in step 2.
+
+The run
+~~~~~~~
+
+On commit 9755b03, one task at a time (``CUT_THREADS`` is 1, so at most the
+two solvers of one induction run together)::
+
+   make prove-mover-w-port-cut
+   make prove-out-packet-issued-cut
+   make prove-cut-bad
+
+Both proofs closed::
+
+   [mover_w_port_cut_prove] summary: successful proof by k-induction.
+   [mover_w_port_cut_cover] DONE (PASS, rc=0)
+   mover_w_port_cut: 4 s in .../formal/mover_w_port_cut
+   [channel_issued_abort_prove] summary: successful proof by k-induction.
+   [channel_issued_abort_cover] DONE (PASS, rc=0)
+   channel_issued_abort: 3 s in .../formal/channel_issued_abort
+   [out_packet_issued_cut_prove] summary: successful proof by k-induction.
+   [out_packet_issued_cut_cover] DONE (PASS, rc=0)
+   out_packet_issued_cut: 219 s in .../formal/out_packet_issued_cut
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.1
+     - Release 3.0
+   * - 4, ``w_port`` reset in ``data_mover``
+     - ``mover_w_port``, every task at the 1,200 s timeout
+     - ``mover_w_port_cut`` proved in 4 s
+   * - 30, ``packet_issued`` reset in ``out_engine``
+     - ``out_packet_issued``, bounded check at step 2 of 12 after 15 min
+     - ``out_packet_issued_cut`` and ``channel_issued_abort`` proved in
+       223 s
+
+``prove-cut-bad`` refuses three bad inputs in 9 s. With the reset taken
+off ``w_busy`` instead, ``dw_wvalid`` differs out of reset. With the
+channels' ``packet_issued`` checked like every other unit input, the check
+fails in reset, which shows that the loose input is needed and that the
+unit checks act. With ``packet_issued`` free at any time, the two channels
+part in step 1::
+
+   [mover_w_port_cut_prove] summary:   failed assertion mover_w_port_cut.outputs_same at formal/survivors/mover_w_port_cut.sv:194.5-194.48
+   [out_packet_issued_cut_prove] summary:   failed assertion out_packet_issued_cut.\cut_check:g_channel[3].u_channel.packet_issued at unit input g_channel[3].u_channel.packet_issued
+   [channel_issued_abort_any_issued] summary:   failed assertion channel_issued_abort._witness_.check_1097 at ../../mover_channel_state.svh:103.3-103.99 step 1
+
+A proof that does not settle fails. With the timeout of
+``out_packet_issued_cut`` cut to 20 s both of its tasks ended with
+``DONE (TIMEOUT, rc=8)``, SymbiYosys hung as in run 11, and ``prove.sh``
+stopped it after 340 s, so the target failed with error 124.
+
+``prove-survivors`` now runs the two cut proofs in place of
+``prove-mover-w-port`` and ``prove-out-packet-issued``, and
+``prove-survivors-bad`` runs ``prove-cut-bad`` first. The old targets
+remain and were not run again.
+
+Not checked
+~~~~~~~~~~~
+
+The step from the cut miters to the whole mover is the argument above and
+is not itself proved. It needs the cut units to be the same RTL with the
+same parameters in both copies, which ``cut_units.py`` checks, and no
+combinational loop through them. The proof of mutant 30 mutates both OUT
+engines at once, as before. ``packet_issued`` drives nothing inside its own
+engine, so we expect port 1 alone to behave as one half of it, but that
+case was not run. ``scan_en`` is held low, and the W data rests on
+``axi_w_data``. ``prove-survivors`` and ``prove-survivors-bad`` as a whole
+were not run again, and the sign-off command's mutation check still lists
+the survivors where its own proof gives up.
