@@ -6,7 +6,7 @@ import json
 import sys
 
 
-def check_cell(name, source, kind, bit):
+def check_cell(source, kind, bit):
     return {
         "hide_name": 0,
         "type": "$check",
@@ -73,7 +73,9 @@ def main():
 
     # Outputs: the original's become free, the mutated copy's are joined to them.
     rename = {}
-    next_bit = 1 + max(b for net in top["netnames"].values() for b in net["bits"] if isinstance(b, int))
+    used = [b for net in top["netnames"].values() for b in net["bits"]]
+    used += [b for cell in cells.values() for bits in cell["connections"].values() for b in bits]
+    next_bit = 1 + max(b for b in used if isinstance(b, int))
     new_cells = {}
     for original, mutated in pairs:
         for port, bits in cells[original]["connections"].items():
@@ -126,8 +128,7 @@ def main():
                 "port_directions": {"A": "input", "B": "input", "Y": "output"},
                 "connections": {"A": bits, "B": partner_bits, "Y": [same]},
             }
-            new_cells[f"cut_check:{instance}.{port}"] = check_cell(
-                f"cut_check:{instance}.{port}", f"unit input {instance}.{port}", "assert", same)
+            new_cells[f"cut_check:{instance}.{port}"] = check_cell(f"unit input {instance}.{port}", "assert", same)
             top["netnames"][f"cut_same:{instance}.{port}"] = {"hide_name": 0, "bits": [same], "attributes": {}}
     unused = set(args.loose) - used_loose
     if unused:

@@ -175,8 +175,8 @@ module out_packet_issued_cut
   `include "data_mover_state.svh"
 
   // The mutated packet_issued may differ from the original only while the
-  // link is down. The channels take it with abort, so channel_issued_abort
-  // proves that they ignore it then.
+  // link is down. It reaches only the channels, which are cut out with this
+  // input loose, and channel_issued_abort proves that they ignore it then.
   always_comb begin
     issued_while_link_up: assert (gold.abort || (gold.packet_issued == gate.packet_issued));
   end
