@@ -374,7 +374,9 @@ part in step 1::
    [out_packet_issued_cut_prove] summary:   failed assertion out_packet_issued_cut.\cut_check:g_channel[3].u_channel.packet_issued at unit input g_channel[3].u_channel.packet_issued
    [channel_issued_abort_any_issued] summary:   failed assertion channel_issued_abort._witness_.check_1097 at ../../mover_channel_state.svh:103.3-103.99 step 1
 
-A proof that does not settle fails. With the timeout of
+A task is stopped at 420 s in ``out_packet_issued_cut`` and at 120 s in
+the other two, so ``prove.sh`` stops a whole run after 19 minutes at most. A
+proof that does not settle fails. With the timeout of
 ``out_packet_issued_cut`` cut to 20 s both of its tasks ended with
 ``DONE (TIMEOUT, rc=8)``, SymbiYosys hung as in run 11, and ``prove.sh``
 stopped it after 340 s, so the target failed with error 124.
