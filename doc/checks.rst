@@ -505,6 +505,20 @@ of its tasks could have used the timeout, plus 5 minutes, and fails it.
      - 95 of the same draw, bit 0 of an idle ``grant_index`` inverted
      - ``round_robin`` with 4 and 6 requesters
      - nothing else
+   * - ``mover_w_port_cut``
+     - 4, as ``mover_w_port``
+     - ``data_mover`` (4 walkers) with its channels and port engines cut out
+     - ``axi_w_data``
+   * - ``out_packet_issued_cut``
+     - 30, as ``out_packet_issued``
+     - ``data_mover`` (4 walkers) with its channels and IN engines cut out,
+       both OUT engines mutated
+     - ``channel_issued_abort``
+   * - ``channel_issued_abort``
+     - none, original RTL
+     - two ``mover_channel`` whose ``packet_issued`` may differ while
+       ``abort`` is high
+     - nothing else
    * - ``walker_channel``
      - none, original RTL
      - one walker 3 with its channel
@@ -513,6 +527,17 @@ of its tasks could have used the timeout, plus 5 minutes, and fails it.
      - none, original RTL
      - ``axi_manager`` against itself
      - nothing else
+
+On the clock-gated RTL the whole-mover proofs ``mover_w_port`` and
+``out_packet_issued`` do not settle in their time limit. Their cut versions
+replace the units that are the same RTL in both copies (the channels and the
+port engines that the mutant leaves alone) by one set of free outputs that
+both copies share, and assert that both copies give each cut unit the same
+inputs, so that the whole mover follows by induction over the cycles
+(``prove.sh --cut``, ``formal/cut_units.py``; run 11, *Release 3.0*).
+``make prove-survivors`` runs the cut proofs in place of the two whole-mover
+ones, and ``make prove-cut-bad`` must refuse three bad inputs. That step from
+the cut miters to the whole mover is argued, not proved by the tool.
 
 How a proof is built
 ~~~~~~~~~~~~~~~~~~~~
