@@ -172,8 +172,8 @@ proc loads {net} {
     expr {[$net getITermCount] + [llength [$net getBTerms]] - 1}
 }
 
-# The mean latency of the registers that one port of a macro talks to: those
-# that capture its read data and those that drive its inputs.
+# The mean latency of the registers at one port of a macro: those whose
+# outputs reach its inputs and those that capture its read data.
 set registers [dict create]
 foreach cell [all_registers -cells -edge_triggered] {
     dict set registers [get_full_name $cell] 1
@@ -196,19 +196,21 @@ proc neighbour_latency {macro port clock} {
     set cells {}
     if {[llength $outputs]} {
         foreach pin [get_fanout -from $outputs -endpoints_only] {
-            lappend cells [get_cells -of_objects $pin]
+            lappend cells [get_full_name [get_cells -quiet -of_objects $pin]]
         }
     }
     if {[llength $inputs]} {
-        lappend cells {*}[get_fanin -to $inputs -only_cells -levels 6]
+        foreach pin [get_fanin -to $inputs -startpoints_only] {
+            lappend cells [get_full_name [get_cells -quiet -of_objects $pin]]
+        }
     }
     set sum 0.0
     set count 0
     foreach cell [lsort -unique $cells] {
-        if {![dict exists $::registers [get_full_name $cell]]} {
+        if {![dict exists $::registers $cell]} {
             continue
         }
-        foreach pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
+        foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock==1"] {
             if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] < 0} {
                 continue
             }
@@ -222,23 +224,64 @@ proc neighbour_latency {macro port clock} {
     expr {$count ? $sum / $count : [mean_latency $clock]}
 }
 
-# SRAM taps: the branches whose clock, one buffer on, comes nearest the lead
-# over the neighbouring registers, with the way to the macro priced at 0.2 ns
-# per mm. Each is tried on the placed estimate, and the next one taken while
-# the macro misses its target by more than the tolerance.
+# SRAM branches. Each SRAM clock pin gets a branch of its own: a tap buffer
+# beside the driver of a tree net, the wire to the macro, delay buffers where
+# the tap is early, and a buffer in front of the pin. The tap buffer keeps the
+# long wire off the tree net. Hung there directly, it slowed the net's driver
+# and every register below it.
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [[$iterm getInst] getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [center [$bterm getBBox]]
+    }
+}
+
+proc buffer_input {cell} {
+    get_pins [get_full_name $cell]/$::sram_clock_buffer_input
+}
+
 proc hang_sram_clock {iterm net location name} {
     $iterm connect $net
     set pin [get_pins [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $pin -location $location \
-        -buffer_name $name -net_name $name
+    set buffer [insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $pin -location $location \
+        -buffer_name ${name}_pin -net_name ${name}_pin]
+    lassign [driver_location $net] x y
+    insert_buffer -buffer_cell $::sram_clock_tap_buffer -load_pins [buffer_input $buffer] \
+        -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap
     estimate_parasitics -placement
-    return [get_property $pin arrival_max_rise]
+    return [list $buffer [get_property $pin arrival_max_rise]]
+}
+
+proc branch_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set inst ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set inst [$other getInst]
+            }
+        }
+        if {$inst eq "" || ![string match sram_clock_* [$inst getName]]} {
+            break
+        }
+        lappend cells $inst
+        set net [[$inst findITerm $::sram_clock_buffer_input] getNet]
+    }
+    return $cells
 }
 
 proc unhang_sram_clock {iterm} {
-    set driver [[[$iterm getNet] getFirstDriverTerm] getInst]
-    if {$driver ne "NULL" && [string match sram_clock_* [$driver getName]]} {
-        remove_buffers [list [get_cells [plain [$driver getName]]]]
+    foreach inst [branch_cells $iterm] {
+        remove_buffers [list [get_cells [plain [$inst getName]]]]
     }
     $iterm disconnect
 }
@@ -250,25 +293,30 @@ foreach entry $sram_clocks {
     lassign $entry iterm root clock
     set macro [$iterm getInst]
     set pin_name [plain [$macro getName]]/[[$iterm getMTerm] getName]
+    set pin [get_pins $pin_name]
+    if {![dict exists $sram_clock_leads $pin_name]} {
+        error "no planned lead for $pin_name"
+    }
+    set lead [dict get $sram_clock_leads $pin_name]
     if {[lindex $root 0] eq "port"} {
         set root_net [[$block findBTerm [lindex $root 1]] getNet]
     } else {
         set root_net [[[lindex $root 1] findITerm [lindex $root 2]] getNet]
     }
     set port [string index [[$iterm getMTerm] getName] 0]
-    set target [expr {[neighbour_latency $macro $port $clock] - $sram_clock_lead}]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set target [expr {[neighbour_latency $macro $port $clock] - $lead + $sram_route_shift}]
+    lassign [center [$iterm getBBox]] pin_x pin_y
 
-    # the buffer stands in front of the pin, outside the halo
+    # the pin's buffer stands in front of the pin, outside the halo
     set macro_box [$macro getBBox]
     if {abs($pin_y - [$macro_box yMin] / double($dbu)) < abs($pin_y - [$macro_box yMax] / double($dbu))} {
         set buffer_y [expr {[$macro_box yMin] / double($dbu) - $macro_halo - $sram_clock_offset}]
     } else {
         set buffer_y [expr {[$macro_box yMax] / double($dbu) + $macro_halo + $sram_clock_offset}]
     }
+    set location [list $pin_x $buffer_y]
 
+    # candidate taps, with their driver's arrival and the wire to the macro
     set candidates {}
     foreach candidate [tree_nets $root_net 0] {
         lassign $candidate net inversions
@@ -279,48 +327,102 @@ foreach entry $sram_clocks {
         if {$arrival eq "" || $arrival eq "INF"} {
             continue
         }
-        set wire [$net getTermBBox]
-        set distance 0.0
-        if {$wire ne "NULL"} {
-            set distance [expr {(abs(([$wire xMin] + [$wire xMax]) / 2.0 / $dbu - $pin_x) + \
-                abs(([$wire yMin] + [$wire yMax]) / 2.0 / $dbu - $buffer_y))}]
-        }
-        lappend candidates [list [expr {abs($arrival + 0.15 - $target) + 0.0002 * $distance}] $net]
+        lassign [driver_location $net] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $buffer_y)) / 1000.0}]
+        lappend candidates [list [expr {$arrival + $sram_wire_delay * $distance}] $net]
     }
-    if {![llength $candidates]} {
-        error "no branch of $clock for $pin_name"
-    }
-    set tries [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]]
 
-    # The root is always tried, because the estimate can rank every branch
-    # above it while all of them reach the macro too late.
-    if {[lsearch -exact -index 1 $tries $root_net] < 0 && [loads $root_net] < $max_fanout} {
-        lappend tries [list 0.0 $root_net]
-    }
+    # Each try takes the tap whose priced branch comes nearest the target
+    # without passing it, and corrects the price by its miss. An early branch
+    # can be delayed and a late one cannot, so the latest early one is kept,
+    # or else the least late. The root is the earliest tap of all and is
+    # tried where no branch came early.
+    set price $sram_branch_delay
+    set tried {}
     set best ""
-    set best_miss Inf
-    foreach try $tries {
-        set net [lindex $try 1]
-        set miss [expr {abs([hang_sram_clock $iterm $net [list $pin_x $buffer_y] sram_clock_$index] - $target)}]
-        incr index
-        if {$miss < $best_miss} {
-            set best $net
-            set best_miss $miss
+    set best_score Inf
+    for {set try 0} {$try <= $sram_clock_tries} {incr try} {
+        set net ""
+        if {$try < $sram_clock_tries} {
+            set closest Inf
+            foreach candidate $candidates {
+                lassign $candidate reach other
+                set miss [expr {$reach + $price - $target}]
+                if {$miss <= $sram_clock_tolerance && abs($miss) < $closest && $other ni $tried} {
+                    set closest [expr {abs($miss)}]
+                    set net $other
+                }
+            }
         }
-        if {$miss <= $sram_clock_tolerance} {
+        if {$net eq "" && $best_score >= 1000.0 && $root_net ni $tried} {
+            set net $root_net
+        }
+        if {$net eq ""} {
             break
         }
+        lappend tried $net
+        lassign [hang_sram_clock $iterm $net $location sram_clock_$index] buffer arrival
+        incr index
+        set miss [expr {$arrival - $target}]
+        set score [expr {$miss <= $sram_clock_tolerance ? -$miss : 1000.0 + $miss}]
+        if {$score < $best_score} {
+            set best $net
+            set best_score $score
+        }
+        if {abs($miss) <= $sram_clock_tolerance} {
+            break
+        }
+        set price [expr {$price + $miss}]
         unhang_sram_clock $iterm
     }
     if {[$iterm getNet] eq "NULL"} {
-        hang_sram_clock $iterm $best [list $pin_x $buffer_y] sram_clock_$index
+        lassign [hang_sram_clock $iterm $best $location sram_clock_$index] buffer arrival
         incr index
     }
-    lappend sram_report [list $pin_name $clock $best $macro $port]
+
+    # Delay buffers before the pin's buffer make up an early tap.
+    set delays 0
+    while {$arrival < $target - $sram_clock_tolerance && $delays < $sram_clock_delays} {
+        set delay [insert_buffer -buffer_cell $sram_clock_delay_cell -load_pins [buffer_input $buffer] \
+            -location $location -buffer_name sram_clock_${index}_delay -net_name sram_clock_${index}_delay]
+        incr index
+        estimate_parasitics -placement
+        set later [get_property $pin arrival_max_rise]
+        if {$later - $target > $target - $arrival} {
+            remove_buffers [list $delay]
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $later
+        incr delays
+    }
+
+    # The pin's buffer is sized last, in steps finer than a delay buffer.
+    set pin_buffer [sta::sta_to_db_inst $buffer]
+    set best_master [[$pin_buffer getMaster] getName]
+    set best_miss [expr {abs($arrival - $target)}]
+    foreach master $sram_clock_buffer_sizes {
+        $pin_buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set sized [get_property $pin arrival_max_rise]
+        if {abs($sized - $target) < $best_miss} {
+            set best_master $master
+            set best_miss [expr {abs($sized - $target)}]
+        }
+    }
+    $pin_buffer swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+
+    set cells [lmap inst [branch_cells $iterm] {get_cells [plain [$inst getName]]}]
+    set_dont_touch $cells
+    puts [format "%s: tap %s, %d delays, %s at the pin, arrival %.3f ns against %.3f ns" \
+        $pin_name [plain [$best getName]] $delays $best_master $arrival $target]
+    lappend sram_report [list $pin_name $clock $best $macro $port $lead]
 }
 
-# A clock whose SRAMs all hang from its port and still lead its registers by
-# too little has a register tree that is faster than the way to the macros.
+# A clock whose SRAMs all hang from its port and still lead their registers by
+# less than planned has a register tree that is faster than the way to the macros.
 # Delay cells then go in front of the tree's root, as for the follower clock
 # above, and leave the SRAM branches where they are.
 foreach port_clock [lsort -unique [lmap entry $sram_report {lindex $entry 1}]] {
@@ -335,17 +437,17 @@ foreach port_clock [lsort -unique [lmap entry $sram_report {lindex $entry 1}]] {
     }
     set delays 0
     while 1 {
-        set least_lead Inf
+        set shortfall -Inf
         foreach entry $entries {
-            lassign $entry pin_name clock net macro macro_port
-            set lead [expr {[neighbour_latency $macro $macro_port $clock] - [get_property [get_pins $pin_name] arrival_max_rise]}]
-            set least_lead [expr {min($least_lead, $lead)}]
+            lassign $entry pin_name clock net macro macro_port lead
+            set achieved [expr {[neighbour_latency $macro $macro_port $clock] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+            set shortfall [expr {max($shortfall, $lead - $sram_route_shift - $achieved)}]
         }
-        if {$least_lead >= $sram_clock_lead - $sram_clock_tolerance} {
+        if {$shortfall <= $sram_clock_tolerance} {
             break
         }
         if {$delays >= 20} {
-            error "$port_clock: SRAMs lead their registers by [format %.3f $least_lead] ns after $delays root delays"
+            error "$port_clock: SRAMs lead their registers by [format %.3f $shortfall] ns less than planned after $delays root delays"
         }
         set box [$port getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -362,7 +464,7 @@ foreach port_clock [lsort -unique [lmap entry $sram_report {lindex $entry 1}]] {
         estimate_parasitics -placement
         incr delays
     }
-    puts [format "%s: %d delays in front of the register tree, least SRAM lead %.3f ns" $port_clock $delays $least_lead]
+    puts [format "%s: %d delays in front of the register tree, SRAM leads at most %.3f ns short of plan" $port_clock $delays $shortfall]
 
     # The SRAM branches make the pin's net long, and a timing model holds a
     # pin's load as one capacitance, which put the model's link ports 50 ps
@@ -473,11 +575,11 @@ while {[llength $nets]} {
 # SRAM clocks against their registers
 set handle [open $reports/sram_clocks.txt w]
 foreach entry $sram_report {
-    lassign $entry pin_name clock net macro port
+    lassign $entry pin_name clock net macro port lead
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
     set slew [get_property [get_pins $pin_name] slew_max_rise]
-    puts $handle [format "%-62s %-9s latency %.3f ns, %.3f ns ahead of its registers, slew %.3f ns, from %s" \
-        $pin_name $clock $arrival [expr {[neighbour_latency $macro $port $clock] - $arrival}] $slew [plain [$net getName]]]
+    puts $handle [format "%-62s %-9s latency %.3f ns, %.3f ns ahead of its registers (plan %.2f), slew %.3f ns, from %s" \
+        $pin_name $clock $arrival [expr {[neighbour_latency $macro $port $clock] - $arrival}] $lead $slew [plain [$net getName]]]
 }
 close $handle
 

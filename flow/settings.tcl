@@ -246,14 +246,52 @@ set balanced_clocks {lite_clk core_clk}
 set root_delay_cell sg13g2_buf_2
 set clock_port_buffer sg13g2_buf_16
 
-# Each SRAM is clocked this much ahead of the registers' mean, from its own
-# buffer beside the clock pin, which also keeps the pin's slew low.
+# SRAM branches: tap buffer, delay buffers and pin buffer, priced at first at
+# the two buffers and the wire's delay per mm, and built to their lead within
+# the tolerance on the placed estimate
 set sram_clock_pins {A_CLK B_CLK}
-set sram_clock_lead 0.3
 set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_tap_buffer sg13g2_buf_4
+set sram_clock_delay_cell sg13g2_buf_1
+set sram_clock_buffer_input A
 set sram_clock_offset 12.0
 set sram_clock_tries 4
-set sram_clock_tolerance 0.08
+set sram_clock_tolerance 0.03
+set sram_clock_delays 16
+set sram_branch_delay 0.3
+set sram_wire_delay 0.2
+# The routed tree reaches the registers about 30 ps later against the SRAM
+# branches than the placed estimate does, so each branch is built to its
+# planned lead less this shift.
+set sram_route_shift 0.03
+
+# Planned lead of each SRAM clock pin over the mean clock arrival of the
+# registers at its port, at the slow corner in ns. It balances the read and
+# write setup slack, within 0.30 to 1.0 ns and what the earliest tap can reach.
+set sram_clock_leads {
+    u_trb_cache.g_bank[0].u_low.u_macro/A_CLK 0.35
+    u_trb_cache.g_bank[0].u_high.u_macro/A_CLK 0.45
+    u_trb_cache.g_bank[1].u_low.u_macro/A_CLK 0.55
+    u_trb_cache.g_bank[1].u_high.u_macro/A_CLK 0.45
+    u_context_store.u_sram.u_macro/A_CLK 1.00
+    g_port[0].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.30
+    g_port[0].u_in_buffer.g_link_writes.u_sram.u_macro/B_CLK 0.35
+    g_port[1].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.45
+    g_port[1].u_in_buffer.g_link_writes.u_sram.u_macro/B_CLK 0.35
+    g_port[0].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.40
+    g_port[0].u_out_buffer.g_core_writes.u_sram.u_macro/B_CLK 0.30
+    g_port[1].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.50
+    g_port[1].u_out_buffer.g_core_writes.u_sram.u_macro/B_CLK 0.30
+}
+
+# The clock report holds each SRAM clock pin's lead to its plan within this
+# tolerance, and the registers of each clock to this skew, at the slow corner
+# on the hand-off parasitics. The link_clk and lite_clk limits are release
+# 2.1's figures.
+set sram_lead_tolerance 0.10
+set register_skew_limits {core_clk 0.40 link_clk 0.133 lite_clk 0.030}
+set clock_limit_corner slow
 
 # repair after the tree
 set setup_margin 0.1
