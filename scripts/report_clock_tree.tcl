@@ -515,10 +515,16 @@ line "Insertion delay to registers"
 line ""
 line "%-10s %9s %8s %8s %8s %8s %11s %11s" clock registers min mean max skew "path setup" "path hold"
 set register_summary [dict create]
+set skew_misses {}
 foreach clock $clocks {
     set times [dict get $register_arrivals $clock]
     lassign [spread $times] low mean high
     dict set register_summary $clock [list $low $mean $high [expr {$high - $low}]]
+    if {$corner eq $clock_limit_corner && [dict exists $register_skew_limits $clock] &&
+        $high - $low > [dict get $register_skew_limits $clock]} {
+        lappend skew_misses [format "%s registers have a skew of %.3f ns, above the limit of %.3f ns" \
+            $clock [expr {$high - $low}] [dict get $register_skew_limits $clock]]
+    }
     set setup [expr {[dict exists $path_skew $clock setup] ? [dict get $path_skew $clock setup] : "-"}]
     set hold [expr {[dict exists $path_skew $clock hold] ? [dict get $path_skew $clock hold] : "-"}]
     line "%-10s %9d %8.3f %8.3f %8.3f %8.3f %11s %11s" $clock [llength $times] $low $mean $high [expr {$high - $low}] $setup $hold
@@ -529,6 +535,7 @@ line "Worst slack of the paths each clock captures (ns): %s" [join [lmap clock $
 line ""
 line "Skew is the latest register arrival less the earliest. Path skew is the worst that report_clock_skew"
 line "finds over connected pairs (at the end of this report)."
+line "At the %s corner the skew limits are %s ns." $clock_limit_corner [join [lmap {clock limit} $register_skew_limits {format "%s %.3f" $clock $limit}] ", "]
 line ""
 
 line "Registers behind clock gates and without"
@@ -584,15 +591,36 @@ foreach clock $clocks {
 }
 line ""
 
-line "SRAM clock lead: mean arrival of the registers at the port's pins less the SRAM's own"
+line "SRAM clock lead: mean arrival of the registers at the port's pins less the SRAM's own, against the plan"
 line ""
-line "%-62s %-9s %8s %8s %9s %8s %8s" pin clock arrival slew registers mean lead
+line "%-62s %-9s %8s %8s %9s %8s %8s %8s %8s" pin clock arrival slew registers mean lead plan miss
 set leads [dict create]
+set lead_misses [dict create]
+set misses {}
 foreach entry [lsort -index 0 $sram_leads] {
     lassign $entry pin_name clock time slew count mean lead
-    line "%-62s %-9s %8.3f %8.3f %9d %8.3f %8.3f" $pin_name $clock $time $slew $count $mean $lead
+    if {![dict exists $sram_clock_leads $pin_name]} {
+        line "%-62s %-9s %8.3f %8.3f %9d %8.3f %8.3f %8s %8s" $pin_name $clock $time $slew $count $mean $lead - -
+        lappend misses "SRAM clock pin $pin_name has no planned lead"
+        continue
+    }
+    set plan [dict get $sram_clock_leads $pin_name]
+    set miss [expr {$lead - $plan}]
+    line "%-62s %-9s %8.3f %8.3f %9d %8.3f %8.3f %8.2f %+8.3f" $pin_name $clock $time $slew $count $mean $lead $plan $miss
     dict lappend leads $clock $lead
+    dict lappend lead_misses $clock [expr {abs($miss)}]
+    if {$corner eq $clock_limit_corner && abs($miss) > $sram_lead_tolerance} {
+        lappend misses [format "SRAM clock pin %s leads by %.3f ns, planned %.2f ns (tolerance %.2f ns)" \
+            $pin_name $lead $plan $sram_lead_tolerance]
+    }
 }
+foreach {pin_name plan} $sram_clock_leads {
+    if {[lsearch -exact -index 0 $sram_leads $pin_name] < 0} {
+        lappend misses "planned SRAM clock pin $pin_name has no lead"
+    }
+}
+line ""
+line "At the %s corner a lead more than %.2f ns from its plan fails." $clock_limit_corner $sram_lead_tolerance
 line ""
 line "Worst slack at each SRAM port: setup and hold at its inputs, setup of its read path"
 line ""
@@ -678,6 +706,9 @@ foreach clock $clocks {
     if {[dict exists $sram_summary $clock] && [dict exists $lead_summary $clock]} {
         append text [format ", SRAMs %.3f/%.3f/%.3f ns, lead %.3f/%.3f/%.3f ns" \
             {*}[dict get $sram_summary $clock] {*}[dict get $lead_summary $clock]]
+        if {$corner eq $clock_limit_corner && [dict exists $lead_misses $clock]} {
+            append text [format " (at most %.3f ns from plan)" [tcl::mathfunc::max {*}[dict get $lead_misses $clock]]]
+        }
     }
     append text [format ", tree %d cells, worst setup %.3f hold %.3f ns" [dict get $tree_summary $clock] \
         [dict get $capture_slack $clock setup] [dict get $capture_slack $clock hold]]
@@ -707,5 +738,8 @@ close $handle
 
 foreach text $summary {
     puts $text
+}
+if {[llength $skew_misses] || [llength $misses]} {
+    fail [concat $skew_misses $misses]
 }
 puts "CLOCK REPORT PASS: $corner corner written to $report_file"

@@ -99,6 +99,8 @@ CLOCK_REPORT_DIR ?= $(BUILD)/clocks
 CLOCK_BAD_DIR = $(CLOCK_REPORT_DIR)/bad
 OPENROAD ?= openroad
 FINAL_DEF = $(BUILD)/final/$(TOP).def
+# the last stage of the core reset synchronizer, a core_clk register
+CLOCK_BAD_REGISTER := 'u_core_reset.stage2$$_DFF_PN0_'
 
 .PHONY: report-clocks report-clocks-bad $(addprefix report-clocks-,$(CLOCK_CORNERS))
 
@@ -118,15 +120,20 @@ $(addprefix report-clocks-,$(CLOCK_CORNERS)): report-clocks-%:
 	  || { grep -E '^(FAIL|CLOCK REPORT)|rror' $(CLOCK_REPORT_DIR)/$*.log; exit 1; }
 	@tail -n 1 $(CLOCK_REPORT_DIR)/$*.log
 
-# One SRAM clock pin taken off its net, and one scan enable buffer cut off
-# from scan_en.
+# One SRAM clock pin taken off its net, one scan enable buffer cut off from
+# scan_en, and at the slow corner, where the limits hold, one SRAM clock pin
+# and one register clock pin moved onto the clock's own port net.
 report-clocks-bad:
 	@mkdir -p $(CLOCK_BAD_DIR)
 	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_clock.def u_context_store.u_sram.u_macro A_CLK
 	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/sram_clock.txt,$(CLOCK_BAD_DIR)/sram_clock.def),$(CLOCK_BAD_DIR)/sram_clock.log,^FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK is not reached by its clock)
 	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/scan_enable.def scan_enable_buffer_1_191 A
 	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/scan_enable.txt,$(CLOCK_BAD_DIR)/scan_enable.def),$(CLOCK_BAD_DIR)/scan_enable.log,^FAIL: scan enable pin .*/SCE is not reached from scan_en)
-	@rm -f $(CLOCK_BAD_DIR)/sram_clock.def $(CLOCK_BAD_DIR)/scan_enable.def
+	python3 tests/cases/clock_tree/move_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_lead.def u_context_store.u_sram.u_macro A_CLK core_clk
+	$(call refuse,$(call clock_report,slow,$(CLOCK_BAD_DIR)/sram_lead.txt,$(CLOCK_BAD_DIR)/sram_lead.def),$(CLOCK_BAD_DIR)/sram_lead.log,^FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK leads by [0-9.]+ ns, planned)
+	python3 tests/cases/clock_tree/move_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/register_skew.def $(CLOCK_BAD_REGISTER) CLK core_clk
+	$(call refuse,$(call clock_report,slow,$(CLOCK_BAD_DIR)/register_skew.txt,$(CLOCK_BAD_DIR)/register_skew.def),$(CLOCK_BAD_DIR)/register_skew.log,^FAIL: core_clk registers have a skew of [0-9.]+ ns, above the limit)
+	@rm -f $(addprefix $(CLOCK_BAD_DIR)/,sram_clock.def scan_enable.def sram_lead.def register_skew.def)
 
 # Every check, then every bad input, and all of them even where one fails.
 # The first makefile read is the one that includes this file.
