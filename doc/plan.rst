@@ -171,7 +171,8 @@ gates' clock pins at 0.97 to 2.11 ns (mean 1.69 ns). That lead is what the
 enables lose (see the budgets below). Walker and event ring writer groups
 sit behind two gates in series. The tree's spacing rule stays on the port
 trees, because behind a gate the root is a short local net.
-SRAM clock pins still hang on plain branches. An asynchronous reset clears
+SRAM clock pins hang on branches of their own (*Floorplan*, clock trees).
+An asynchronous reset clears
 a gated register whatever its gate does. In shift mode ``scan_en`` opens
 every gate, and in capture every gate follows its functional enable, so the
 enables themselves are part of the captured logic. The gates' SCE pins are
@@ -608,30 +609,175 @@ rail is shared with the chip's grid above TopMetal1, whose drop adds to the
 block's. The block takes 1% and leaves 2% to the chip.
 
 Clock trees. The ``core_clk`` tree is rooted at the north-centre pin and the
-``link_clk`` tree at the south-centre pin. Each SRAM's clock pin is driven
-from an earlier branch than the registers around it, so that the macro is
-clocked about 0.3 ns early. This eases the two-port read path and the SRAM
-input hold at once, and SRAM input setup has over 0.5 ns to give. The slew at
-SRAM clock pins is capped because their hold grows with it, and the
-remaining hold (about 0.6 ns at the slow corner) is met with delay cells.
-The SRAM clock pins are taken off the nets before the tree is built, and
-each is then hung, through its own buffer in front of the pin, on the branch
-that comes nearest the lead. The clock's root is always among the branches
-tried. Where a clock's SRAMs all hang from its pin and still lead by too
-little, delay cells go in front of its register tree, as they do for
-``lite_clk``, whose registers are delayed at the root to ``core_clk``'s mean
-latency. The tree builder's skew bound is 0.3 ns, which it meets on its own
-estimate (0.13 ns for ``core_clk``).
+``link_clk`` tree at the south-centre pin. The tree builder's skew bound is
+0.3 ns, which it meets on its own estimate (0.19 ns for ``core_clk``).
+``lite_clk``'s registers are delayed at the root to ``core_clk``'s mean
+latency. The SRAM clock pins are taken off the nets before the tree is
+built, so that the builder balances the registers alone, and each pin then
+gets a branch of its own. A tap buffer (``sg13g2_buf_4``) stands beside the
+driver of a tree net and drives the wire to the macro, delay buffers
+(``sg13g2_buf_1``) make up an early tap, and a buffer in front of the pin,
+outside the halo, caps the slew at the pin, since the SRAM's hold grows with
+it. The tap buffer adds one small input to the tree net and keeps the long
+wire off it. The flow tries the taps whose branch, priced at its two buffers
+and 0.2 ns per mm of wire, comes nearest the macro's target without passing
+it, corrects the price by each try's miss, adds delay buffers, and at last
+sizes the pin's buffer (``sg13g2_buf_2`` to ``sg13g2_buf_8``) for the last
+few tens of ps. The target is the mean arrival of the registers at the
+macro's port less its planned lead, plus 0.03 ns, because the routed tree
+reaches the registers about that much later, against the branches, than the
+placed estimate does. Where a clock's SRAMs all hang from its pin and still
+lead by less than planned, delay cells go in front of its register tree.
 
-The packet buffers' core-side SRAMs are clocked behind the buffer's core
-gate, so their taps can only be branches of that gate's tree, and the gate
-is the earliest point. In run 23 at the slow corner the IN buffers' core
-sides lead their registers by 0.25 and 0.39 ns, and the OUT buffers' by
-0.73 and 0.29 ns. The core side of an OUT buffer only writes, so there the
-lead serves the input hold alone, and the delay cells meet it. The worst
-hold paths of the block are SRAM inputs: port 1's IN buffer on its link side
-at 0.056 ns at the fast corner, and the context store at 0.066 ns on
-``core_clk``.
+SRAM clock leads. A larger lead gives the read path (clock to DOUT into the
+capture registers) what it takes from the write side (registers into the
+address, data and control pins), and it adds to the SRAM input hold, which
+is 1.05 to 1.4 ns at the slow corner and is otherwise met with delay cells.
+We plan each lead from the routed layout of release 3.0's first build (the
+RTL and flow of release 2.1, clock report at the slow corner). The lead that
+balances the two setup slacks is the lead of that build plus half of the
+write-side slack less the read-side slack. It is then bounded:
+
+- It is at least 0.30 ns, for the input hold. A port that only writes has no
+  read side and takes the most lead its branch can reach.
+- It is at most 1.0 ns. Beyond that the branch leaves the tree near its root,
+  and the clock path that the macro does not share with its registers,
+  derated by 5% either way, takes back a growing share of what the lead
+  gives.
+- It is at most the lead that the earliest tap allowed reaches on the routed
+  layout, less 0.05 ns. The packet buffers' core sides must stay behind their
+  buffer's core gate and their link sides hang on the ``link_clk`` pin, so
+  for them that tap is the gate's output or the pin.
+
+A balanced lead is rounded to the nearest 0.05 ns and a reach less 0.05 ns
+down to it. Slacks and leads below are in ns at the slow corner. The reach
+was measured on a routed layout whose packet-buffer SRAMs all hung on their
+earliest tap without delay buffers. The other macros can tap the tree far
+earlier than they need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - Read setup
+     - Write setup
+     - Lead then
+     - Balanced
+     - Reach
+     - Planned
+   * - TRB cache bank 0 low, ``A_CLK``
+     - 1.374
+     - 1.388
+     - 0.322
+     - 0.33
+     -
+     - 0.35
+   * - TRB cache bank 0 high, ``A_CLK``
+     - 1.643
+     - 2.000
+     - 0.264
+     - 0.44
+     -
+     - 0.45
+   * - TRB cache bank 1 low, ``A_CLK``
+     - 1.360
+     - 1.854
+     - 0.323
+     - 0.57
+     -
+     - 0.55
+   * - TRB cache bank 1 high, ``A_CLK``
+     - 1.559
+     - 1.879
+     - 0.311
+     - 0.47
+     -
+     - 0.45
+   * - context store, ``A_CLK``
+     - 1.790
+     - 5.602
+     - 0.453
+     - 2.36
+     -
+     - 1.00
+   * - port 0 IN buffer, ``A_CLK`` (reads)
+     - 1.086
+     - 6.616
+     - 0.320
+     - 3.09
+     - 0.390
+     - 0.30
+   * - port 1 IN buffer, ``A_CLK`` (reads)
+     - 1.209
+     - 5.479
+     - 0.428
+     - 2.56
+     - 0.517
+     - 0.45
+   * - port 0 OUT buffer, ``B_CLK`` (reads)
+     - 0.687
+     - 5.506
+     - 0.251
+     - 2.66
+     - 0.376
+     - 0.30
+   * - port 1 OUT buffer, ``B_CLK`` (reads)
+     - 0.695
+     - 5.948
+     - 0.275
+     - 2.90
+     - 0.397
+     - 0.30
+   * - port 0 IN buffer, ``B_CLK`` (writes)
+     - none
+     - 6.303
+     - 0.263
+     - none
+     - 0.422
+     - 0.35
+   * - port 1 IN buffer, ``B_CLK`` (writes)
+     - none
+     - 6.071
+     - 0.256
+     - none
+     - 0.436
+     - 0.35
+   * - port 0 OUT buffer, ``A_CLK`` (writes)
+     - none
+     - 5.930
+     - 0.750
+     - none
+     - 0.451
+     - 0.40
+   * - port 1 OUT buffer, ``A_CLK`` (writes)
+     - none
+     - 6.109
+     - 0.377
+     - none
+     - 0.556
+     - 0.50
+
+The clock report lists the planned and achieved lead of every pin and fails
+at the slow corner where the two differ by more than 0.10 ns. At the fast
+corner the leads are about a third of these, since the branches hold more
+wire and fewer cells than the register tree, and the SRAM inputs keep their
+hold with delay cells.
+
+Clock skew. The clock report also fails at the slow corner where the
+registers of ``core_clk`` spread by more than 0.40 ns, those of ``link_clk``
+by more than 0.133 ns or those of ``lite_clk`` by more than 0.030 ns (release
+2.1's figures for the last two). Release 2.1's ``core_clk`` registers spread
+by 0.635 ns, and those of release 3.0's first build by 0.806 ns. The late
+tail was one subtree, the 171 registers behind port 0's OUT buffer core gate,
+which arrived 0.45 ns after the rest (3.0 to 3.1 ns against 2.4 to 2.7 ns).
+The old SRAM tap had hung that macro's pin buffer directly on the gate's
+output, 640 um from the gate, and the gate (``sg13g2_slgcp_1``) drove the
+wire with a slew of 0.56 ns. The tap buffer beside each driver removed that
+tail. An ``sg13g2_buf_8`` as tap buffer, with twice the input load, held the
+registers behind port 0's IN buffer core gate about 20 ps later than an
+``sg13g2_buf_4`` does. The early end (about 2.4 ns) lies in the north-east,
+behind the event ring writer's gate, and on the plain tree at the TRB
+cache's gather registers, and is the tree builder's own spread.
 
 Scan enable. ``scan_en`` reaches 13,724 loads, the SCE pins of the 13,377
 scan flops and the 347 clock gates, from a pin near the north-west corner. Its tree is
