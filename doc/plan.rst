@@ -633,10 +633,10 @@ SRAM clock leads. A larger lead gives the read path (clock to DOUT into the
 capture registers) what it takes from the write side (registers into the
 address, data and control pins), and it adds to the SRAM input hold, which
 is 1.05 to 1.4 ns at the slow corner and is otherwise met with delay cells.
-We plan each lead from the routed layout of release 3.0's first build (the
-RTL and flow of release 2.1, clock report at the slow corner). The lead that
-balances the two setup slacks is the lead of that build plus half of the
-write-side slack less the read-side slack. It is then bounded:
+We plan each lead from the routed layout of release 3.0's first build
+(release 2.1's RTL with release 2.0's flow, clock report at the slow corner).
+The lead that balances the two setup slacks is the lead of that build plus
+half of the write-side slack less the read-side slack. It is then bounded:
 
 - It is at least 0.30 ns, for the input hold. A port that only writes has no
   read side and takes the most lead its branch can reach.
@@ -759,9 +759,9 @@ earlier than they need.
 
 The clock report lists the planned and achieved lead of every pin and fails
 at the slow corner where the two differ by more than 0.10 ns. At the fast
-corner the leads are about a third of these, since the branches hold more
-wire and fewer cells than the register tree, and the SRAM inputs keep their
-hold with delay cells.
+corner the leads shrink to 0.12 to 0.24 ns (0.48 ns at the context store),
+since the branches hold more wire and fewer cells than the register tree,
+and the SRAM inputs keep their hold with delay cells.
 
 Clock skew. The clock report also fails at the slow corner where the
 registers of ``core_clk`` spread by more than 0.40 ns, those of ``link_clk``
@@ -769,15 +769,18 @@ by more than 0.133 ns or those of ``lite_clk`` by more than 0.030 ns (release
 2.1's figures for the last two). Release 2.1's ``core_clk`` registers spread
 by 0.635 ns, and those of release 3.0's first build by 0.806 ns. The late
 tail was one subtree, the 171 registers behind port 0's OUT buffer core gate,
-which arrived 0.45 ns after the rest (3.0 to 3.1 ns against 2.4 to 2.7 ns).
-The old SRAM tap had hung that macro's pin buffer directly on the gate's
-output, 640 um from the gate, and the gate (``sg13g2_slgcp_1``) drove the
-wire with a slew of 0.56 ns. The tap buffer beside each driver removed that
-tail. An ``sg13g2_buf_8`` as tap buffer, with twice the input load, held the
-registers behind port 0's IN buffer core gate about 20 ps later than an
-``sg13g2_buf_4`` does. The early end (about 2.4 ns) lies in the north-east,
-behind the event ring writer's gate, and on the plain tree at the TRB
-cache's gather registers, and is the tree builder's own spread.
+which arrived 0.45 ns after the rest on the placed estimate (3.0 to 3.1 ns
+against 2.4 to 2.7 ns). The old SRAM tap had hung that macro's pin buffer
+directly on the gate's output, 640 um from the gate, and the gate
+(``sg13g2_slgcp_1``) drove the wire with a slew of 0.56 ns. The tap buffer
+beside each driver removed that tail. An ``sg13g2_buf_8`` as tap buffer, with
+twice the input load of an ``sg13g2_buf_4``, held the registers behind port
+0's IN buffer core gate about 20 ps later. What is left is the tree
+builder's own spread between gated subtrees, 0.30 ns on the routed layout:
+the earliest registers are the event ring writer's moderation logic in the
+north-east corner and a staging entry of port 0's OUT engine in the east,
+and the latest are walker 1's context registers north of the centre, behind
+two gates in series.
 
 Scan enable. ``scan_en`` reaches 13,724 loads, the SCE pins of the 13,377
 scan flops and the 347 clock gates, from a pin near the north-west corner. Its tree is
