@@ -405,14 +405,16 @@ set hold_cell_pattern {^sg13g2_(dlygate|buf)}
 # routing
 set congestion_rounds 100
 
-# Global routing is to end without overflow. The floorplan of release 2.0
-# still leaves some, mostly at the east end of the pin channel's crossing
-# with the centre channel, and the figure moves by hundreds of tracks with
-# any change to the netlist or the placement (26 to 869 over the trials of
-# run 22). Detailed routing cleared every one of those trials, up to 1,197
-# tracks, with no violation, and the route stage still fails on any router
-# violation, so this much is let through until the floorplan removes it.
-set route_overflow_limit 1000
+# Global routing is to end without overflow, and the route stage stops above
+# this bound. On release 3.0's floorplan the overflow after the tree was 7 to
+# 65 tracks over eleven trials of this release's netlists and placements, 49
+# on the final one, always in a few gcells by one or two tracks, and 330 in
+# one trial with release 2.1's pins placed before the flow read sign-off's
+# Liberty. The bound is about twice the final figure, so that a change that
+# brings back overflow of the kind release 2.0's trials had (hundreds of
+# tracks) stops here for a look at the congestion map, while detailed
+# routing, which must end without a violation, clears the usual spread.
+set route_overflow_limit 100
 set route_setup_margin 0.05
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
