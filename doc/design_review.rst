@@ -7,8 +7,9 @@ could show. Each finding below has been fixed in the plan and the
 specification, and the last column names the test or run that covers it. A
 second reading after the first whole sign-off gave the S cases, the review of
 release 1.1's clock gating the G cases, the review of release 2.0's
-outline, floorplan, spare cells and decap the F cases, and the review of
-release 2.1's interrupt change and its metal-only fix the M cases at the end.
+outline, floorplan, spare cells and decap the F cases, the review of
+release 2.1's interrupt change and its metal-only fix the M cases, and the
+review of release 3.0's respin plan the N cases at the end.
 
 .. list-table::
    :header-rows: 1
@@ -502,3 +503,126 @@ Figures are from run 17.
      - The plan says that synthesis of the unchanged units gave 367 cells
        fewer.
      - Plan, *Sizing*
+   * - N1
+     - The lead rule balanced read against write setup, but four of the
+       thirteen SRAM clock pins only write and have no read side, among them
+       port 1's IN buffer link side, the block's worst hold path.
+     - medium
+     - A port that only writes takes the most lead its branch can reach,
+       within the bounds, which serves its input hold.
+     - Plan, *Clock trees*; clock report (run 25)
+   * - N2
+     - Balancing the two setup slacks of a 256x64 macro with about 2 ns of
+       read slack drives its lead towards the floor, the worst value for
+       its input hold (1.05 to 1.4 ns at the slow corner).
+     - medium
+     - The lead is at least 0.30 ns, and the balance is taken from the
+       routed layout's own read and write slack, where the cache banks came
+       out at 0.33 to 0.57 ns.
+     - Plan, *Clock trees*; hold in sign-off (run 25)
+   * - N3
+     - The nearest-branch method of release 2.1 missed its 0.3 ns target by
+       -0.17 to +0.43 ns, so the same method could not hold 0.10 ns, and
+       leads set with an ideal clock ignore the registers' real latency.
+     - medium
+     - Each SRAM pin gets a branch of its own (tap buffer beside a tree
+       net's driver, delay buffers, a sized pin buffer), built against the
+       propagated arrival of the registers at the macro's port, and the
+       clock report measures the lead on the hand-off parasitics.
+     - ``make report-clocks`` and its bad cases (run 25)
+   * - N4
+     - The plan both hung the packet buffers' core-side clock pins on plain
+       branches and behind their buffer's core gate, and a lead beyond what
+       the gate reaches cannot be built.
+     - medium
+     - They hang behind the gate, and the planned lead of those pins is at
+       most what the earliest tap reaches less 0.05 ns, measured on a routed
+       trial.
+     - Plan, *Clock trees*, lead table
+   * - N5
+     - The 118 unfilled strap ends of release 2.0 lie in the centre channel,
+       the channel east of the context store and beyond the core's west and
+       east edges, and filling them all puts cells in routing channels for
+       about 4 pF.
+     - medium
+     - The floorplan leaves a decap's room at every strap end with a row in
+       reach, the 28 in the two channels included (decap has only Metal1
+       and no signal pin); the 88 ends beyond the core edge stay without and
+       are listed with the attempts.
+     - ``make check-decap``; ``decap_strap_ends`` in signoff/pending
+   * - N6
+     - Cutting ``core_clk`` skew moves its mean, so a ``lite_clk`` root
+       delay set from the old mean would leave ``lite_clk`` early against
+       ``core_clk`` at the fast corner.
+     - medium
+     - The ``lite_clk`` root delay is set after the core tree is built and
+       before repair, from its final mean, and sign-off times the paths
+       between the two clocks at every corner; the clock report holds
+       ``lite_clk`` skew to release 2.1's figure.
+     - Sign-off ``slack`` and ``clocks``; clock report (run 25)
+   * - N7
+     - The stages' check compared their libraries with lists that the kit
+       set-up writes, and the kit's newer cell Liberty has the same file
+       names, so nothing held the lists to what sign-off reads.
+     - medium
+     - ``make liberty-against-signoff`` requires the content of every file
+       named in sign-off's timing scripts on the flow's list for its corner,
+       and refuses a list with the kit's cell Liberty.
+     - ``liberty-against-signoff`` and its bad case (run 25)
+   * - N8
+     - "One list per corner" did not say which corners a stage loads, and a
+       hold repair needs the slow and fast corners together.
+     - medium
+     - The plan lists the corners of each stage, and each loaded corner is
+       checked against its own list.
+     - Plan, *Cell libraries*
+   * - N9
+     - A bound taken from the measured overflow either trips on the next
+       netlist or lets a real regression through.
+     - medium
+     - The bound is about twice the final figure (100 tracks against 49),
+       above the spread of eleven trials on the floorplan (7 to 65) and far
+       below release 2.0's trials, and detailed routing must still end
+       without a violation. Zero was not reached (``route_overflow``).
+     - Route stage (run 25)
+   * - N10
+     - A spare scan flop needs a ``scan_en`` load, but the enable tree's
+       leaves already drive eight loads, the fanout limit.
+     - medium
+     - The plan says that such a fix takes the group's ``buf_4`` and splits
+       the nearest leaf. The flops are not wired to the enable tree in
+       advance.
+     - Plan, *Spare cells*
+   * - N11
+     - Reach to the nearest cell of a kind does not cover a fix that takes
+       several of that kind.
+     - medium
+     - None in the set: the reach is measured again after every fix (as
+       release 2.1 did for the kinds it took), and a wider fix draws on the
+       next groups, whose reach the report gives then.
+     - ``make report-spares``
+   * - N12
+     - The 510 um limit was set from reach to group centres, while a cell of
+       a group's row can lie 56 um from its centre.
+     - low
+     - Reach is now measured to the spare cells themselves, kind by kind,
+       and groups are blocks of three rows; the worst kind reaches every
+       placed cell within 347.7 um.
+     - ``make report-spares`` (run 25)
+   * - N13
+     - The antenna diode has an input that needs a tie, and a diode far from
+       the gate it protects joins the net only through the fix's own wire.
+     - low
+     - The diode has a tie of its own, which the spare report checks. A
+       diode on a net protects its gates from the layer that joins it, so a
+       fix joins it on the layer of its long wire; jumpers stay the other
+       cure.
+     - ``make report-spares``; sign-off ``antenna``
+   * - N14
+     - The port budgets subtracted no clock latency, though the ports are
+       timed with the propagated tree.
+     - low
+     - The budget table says that the launch or capture latency comes off,
+       and that the constraints set port delays from the port registers'
+       mean arrival.
+     - Plan, *Timing budgets*; sign-off ``slack`` (run 25)
