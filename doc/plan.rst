@@ -709,9 +709,14 @@ half of the write-side slack less the read-side slack. It is then bounded:
   for them that tap is the gate's output or the pin.
 
 A balanced lead is rounded to the nearest 0.05 ns and a reach less 0.05 ns
-down to it. Slacks and leads below are in ns at the slow corner. The reach
-was measured on a routed layout whose packet-buffer SRAMs all hung on their
-earliest tap without delay buffers. The other macros can tap the tree far
+down to it. Where the reach is below the 0.30 ns floor, the reach wins and
+the SRAM's input hold is met with delay cells. Slacks and leads below are in
+ns at the slow corner. The reach was measured on a routed layout whose
+packet-buffer SRAMs all hung on their earliest tap without delay buffers,
+and for the four core-side pins behind a buffer's core gate again on release
+3.0's integrated layout, where the gates' subtrees reached 0.12 to 0.18 ns
+less (the trees behind the gates came out otherwise with the new spare groups, pins and netlist), so
+those four plans follow that layout. The other macros can tap the tree far
 earlier than they need.
 
 .. list-table::
@@ -764,15 +769,15 @@ earlier than they need.
      - 6.616
      - 0.320
      - 3.09
-     - 0.390
-     - 0.30
+     - 0.234
+     - 0.15
    * - port 1 IN buffer, ``A_CLK`` (reads)
      - 1.209
      - 5.479
      - 0.428
      - 2.56
-     - 0.517
-     - 0.45
+     - 0.349
+     - 0.25
    * - port 0 OUT buffer, ``B_CLK`` (reads)
      - 0.687
      - 5.506
@@ -806,15 +811,15 @@ earlier than they need.
      - 5.930
      - 0.750
      - none
-     - 0.451
-     - 0.40
+     - 0.272
+     - 0.20
    * - port 1 OUT buffer, ``A_CLK`` (writes)
      - none
      - 6.109
      - 0.377
      - none
-     - 0.556
-     - 0.50
+     - 0.339
+     - 0.25
 
 The clock report lists the planned and achieved lead of every pin and fails
 at the slow corner where the two differ by more than 0.10 ns. At the fast

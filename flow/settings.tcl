@@ -372,20 +372,21 @@ set sram_route_shift 0.03
 
 # Planned lead of each SRAM clock pin over the mean clock arrival of the
 # registers at its port, at the slow corner in ns. It balances the read and
-# write setup slack, within 0.30 to 1.0 ns and what the earliest tap can reach.
+# write setup slack, within 0.30 to 1.0 ns and what the earliest tap can reach,
+# which for the packet buffers' core sides is less than 0.30 ns.
 set sram_clock_leads {
     u_trb_cache.g_bank[0].u_low.u_macro/A_CLK 0.35
     u_trb_cache.g_bank[0].u_high.u_macro/A_CLK 0.45
     u_trb_cache.g_bank[1].u_low.u_macro/A_CLK 0.55
     u_trb_cache.g_bank[1].u_high.u_macro/A_CLK 0.45
     u_context_store.u_sram.u_macro/A_CLK 1.00
-    g_port[0].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.30
+    g_port[0].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.15
     g_port[0].u_in_buffer.g_link_writes.u_sram.u_macro/B_CLK 0.35
-    g_port[1].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.45
+    g_port[1].u_in_buffer.g_link_writes.u_sram.u_macro/A_CLK 0.25
     g_port[1].u_in_buffer.g_link_writes.u_sram.u_macro/B_CLK 0.35
-    g_port[0].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.40
+    g_port[0].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.20
     g_port[0].u_out_buffer.g_core_writes.u_sram.u_macro/B_CLK 0.30
-    g_port[1].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.50
+    g_port[1].u_out_buffer.g_core_writes.u_sram.u_macro/A_CLK 0.25
     g_port[1].u_out_buffer.g_core_writes.u_sram.u_macro/B_CLK 0.30
 }
 
