@@ -5,41 +5,43 @@ These notes are for the chip integrator who places ``xhc_engine`` in the
 host controller. The ports and their behaviour are in the interface
 specification; this page says how to connect, clock and time the block.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 is a metal-only fix on release 2.0. ``irq[i]`` is now IE and (IP
-or ERR) of interrupter i, from a register, so an error response on the
-interrupter's segment table read or event write raises its interrupt line
-while IE is 1, even when the ring holds its events and IP never sets. The
-line stays high until software clears ERR (write 1 to IMAN bit 2) or IE.
-Interrupt software must therefore read IMAN on every interrupt, and when ERR
-is set, clear it and restart the ring (write ERSTBA high), or clear IE.
-Before, it had to poll STATUS.RING_ERROR to learn of the error. The cycles
-are in the interface specification (*Event rings and interrupters*).
+Release 3.0 is a full-layer respin of release 2.1 for the chip's next
+tape-out, with release 2.1's function: ``irq[i]`` is IE and (IP or ERR) of
+interrupter i, now an ordinary term of the register file. Interrupt software
+is as for release 2.1 (interface specification, *Event rings and
+interrupters*).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.1 against release 2.0
-   * - Ports, pins, outline, abstract (LEF)
-     - unchanged; the LEF equals release 2.0's pin by pin
-   * - Cells, places, fill cells, clock trees, scan chains
-     - unchanged; eight spare cells of groups 34, 42 and 43 now carry the new
-       term, and the four old ``and2`` gates drive nothing
+     - Release 3.0 against release 2.1
+   * - Outline, pins, pin order, abstract (LEF)
+     - unchanged; the floorplan places every pin at release 2.1's shape and
+       spot, and the LEF's pins and size equal release 2.1's (``make
+       check-abstract``); only the pins' antenna figures follow the new
+       wiring
    * - Masks
-     - Via1, Metal2, Via2 and Metal3 change; every other layer is release
-       2.0's (base layers, Metal1, Via3 to TopMetal1)
+     - every mask is new: cells, places, clock trees, scan chains and wiring
+       are rebuilt from the RTL
    * - Timing views, netlist, SPEF, SDC
-     - renewed from the fixed layout
+     - renewed; they come from sign-off's Liberty, as the whole flow now does
+   * - Clocks
+     - the insertion delays and the SRAM leads change (see *Clock insertion
+       delay*); ``core_clk``'s register skew is within 0.40 ns
+   * - Spare cells
+     - a fresh set, every cell free, placed by the path round the macros,
+       with an antenna diode in every group (see *Spare cells*)
    * - Production test
-     - scan patterns that capture ``irq``'s registers must be made again
+     - the chains are stitched again, so scan patterns must be made again
+       for the new netlist; the old ``and2`` gates and taken spares of
+       release 2.1 are gone
 
-The block has no metal fill of its own. A chip fill drawn over release 2.0
-must be drawn again on Metal2 and Metal3 over the block, where the fix's
-wires run (north of the cache, between the register file and groups 34, 42
-and 43).
+The block still has no metal fill of its own. A chip fill over the block
+is drawn for release 3.0's layout as for any new block.
 
 Clocks and resets
 -----------------
@@ -361,11 +363,8 @@ cells).
 The scan shift is simulated through all eight chains on the final netlist
 (own checks). Capture is timed only at the shift clock of 25 MHz, with the
 functional paths of shift mode. No ATPG was run, so there is no fault
-coverage figure. In release 2.1 the four old ``and2`` gates of the interrupt
-term drive nothing and the ties of the eight taken spare cells load nothing,
-so their faults cannot be detected, and a pattern set made for release 2.0
-expects release 2.0's ``irq`` term in the capture of the four ``irq``
-registers.
+coverage figure. Release 3.0's chains are stitched anew, so a pattern set
+must be made for its netlist; none carries over from release 2.1.
 
 Memory test. The SRAM macros' BIST ports are tied inactive inside the block,
 and the block has no memory BIST, so the chip cannot test the arrays through
@@ -552,10 +551,8 @@ report-spares``), in um:
 Hand-off views
 --------------
 
-``make signoff`` builds the views from the final layout of release 2.1, and
-``make handoff`` copies them with the GDS into
-``build/xhc_engine_eco/handoff/`` (release 2.0's views: ``make signoff-base``
-and ``make handoff-base`` into ``build/xhc_engine/handoff/``). The
+``make signoff`` builds the views from the final layout, and ``make
+handoff`` copies them with the GDS into ``build/xhc_engine/handoff/``. The
 folder's ``manifest.txt`` is generated. It gives each file's size and
 SHA-256, the commit, and the verdict and time of the last sign-off run, and
 it says whether the GDS is the one that run judged (the sign-off report
