@@ -846,6 +846,18 @@ north-east corner and a staging entry of port 0's OUT engine in the east,
 and the latest are walker 1's context registers north of the centre, behind
 two gates in series.
 
+``lite_clk`` has only 93 registers on sixteen leaves behind three gates. On
+the placed estimate they spread by 11 ps, but on the routed wires two
+leaves behind the AXI4-Lite read data gate came 47 ps after the earliest,
+more than release 2.1's 30 ps, because their shared parent drives a longer
+wire than the estimate gave it. The timing ECO, which times the routed
+layout, therefore trims the follower clock: while its register skew stands
+within 5 ps of its limit or above, it sizes up a tree cell on the way to the
+latest register, or sizes down one on the way to the earliest, one step at
+a time, and keeps a step only if the skew falls. The resized cells' nets are
+routed again. On release 3.0 one cell was resized (33 to 19 ps on the ECO's
+own extraction).
+
 Scan enable. ``scan_en`` reaches 13,724 loads, the SCE pins of the 13,377
 scan flops and the 347 clock gates, from a pin near the north-west corner. Its tree is
 built by location after global placement: the loads are split along the

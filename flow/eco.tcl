@@ -44,6 +44,103 @@ if {$parasitics eq "own extraction"} {
     }
 }
 
+
+# The follower's registers hang on some sixteen leaves behind three gates, and
+# on the routed wires the tree spread them wider than release 2.1's 30 ps,
+# while the placed estimate showed 11 ps. Tree cells on the way to its latest
+# register are sized up and those on the way to its earliest sized down, one
+# step at a time, and a step stays only if the clock's register skew falls.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+lassign $balanced_clocks follower leader
+set follower_limit [dict get $register_skew_limits $follower]
+proc register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            lappend arrivals [list $arrival [get_full_name $pin]]
+        }
+    }
+    lsort -real -index 0 $arrivals
+}
+
+proc register_skew {clock} {
+    set arrivals [register_arrivals $clock]
+    expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}
+}
+
+proc clock_path {pin_name} {
+    set cells {}
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    while 1 {
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_name [get_lib_cells -of_objects $cell]]
+        if {![regexp $::clock_buffer_pattern $master] && ![regexp $::clock_inverter_pattern $master]} {
+            break
+        }
+        lappend cells [get_full_name $cell]
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    return $cells
+}
+
+proc resized {master step} {
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+        return ""
+    }
+    set sizes {1 2 4 8 16}
+    set index [expr {[lsearch -exact $sizes $size] + $step}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+        return ""
+    }
+    set candidate $family[lindex $sizes $index]
+    expr {[llength [get_lib_cells -quiet */$candidate]] ? $candidate : ""}
+}
+
+set skew_before [register_skew $follower]
+set resizes 0
+for {set round 0} {$round < $skew_trim_rounds && [register_skew $follower] > $follower_limit - $skew_trim_margin} {incr round} {
+    set arrivals [register_arrivals $follower]
+    set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+    set improved 0
+    foreach {end step} [list [lindex $arrivals end 1] 1 [lindex $arrivals 0 1] -1] {
+        foreach cell [clock_path $end] {
+            set master [get_name [get_lib_cells -of_objects [get_cells $cell]]]
+            set other [resized $master $step]
+            if {$other eq ""} {
+                continue
+            }
+            replace_cell [get_cells $cell] [lindex [get_lib_cells */$other] 0]
+            if {[register_skew $follower] < $skew - 0.002} {
+                incr resizes
+                set improved 1
+                break
+            }
+            replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+        }
+        if {$improved} {
+            break
+        }
+    }
+    if {!$improved} {
+        break
+    }
+}
+set trim [format "%s: register skew %.3f ns, %.3f ns after %d tree cells resized" \
+    $follower $skew_before [register_skew $follower] $resizes]
+puts $trim
+
 # violations left on the routed layout
 proc worst {delay} {
     set worst Inf
@@ -61,9 +158,10 @@ set hold_before [worst min]
 
 set summary [open $reports/summary.txt w]
 puts $summary "timing from $parasitics"
+puts $summary $trim
 puts $summary [format "before: worst setup %.3f ns, worst hold %.3f ns, %d limit misses" $setup_before $hold_before $limit_misses]
 
-set changed [expr {$setup_before < 0 || $hold_before < 0 || $limit_misses}]
+set changed [expr {$setup_before < 0 || $hold_before < 0 || $limit_misses || $resizes}]
 if {!$changed} {
     puts $summary "nothing to repair"
 } else {
@@ -76,10 +174,6 @@ if {!$changed} {
     }
 
     # Unchanged cells are locked, so that only new and resized ones move.
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
     global_route -start_incremental
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     if {$setup_before < 0} {

@@ -258,11 +258,13 @@ check-liberty-bad: $(PLACE_ODB)
 # sign-off's report.json gives for each, at the slow and fast corners of the
 # functional mode. Each corner has a session of its own, because a session
 # with both mixes their clock latencies. A figure more than 5 ps from
-# sign-off's fails.
+# sign-off's, but for an output that is the more pessimistic. Both targets
+# read what make signoff built and build nothing, since the ECO stage would
+# otherwise run again on sign-off's newer parasitics.
 COMPARE_CORNERS := slow fast
 COMPARE_DIR := $(BUILD)/reports/compare_timing
 
-compare-timing: $(FINAL_ODB)
+compare-timing:
 	@mkdir -p $(COMPARE_DIR)
 	@status=0; for corner in $(COMPARE_CORNERS); do \
 	  CORNER=$$corner $(PNR) scripts/compare_timing.tcl > $(COMPARE_DIR)/$$corner.log 2>&1 || status=1; \
@@ -270,7 +272,7 @@ compare-timing: $(FINAL_ODB)
 	done; exit $$status
 
 # sign-off's report with its worst slow setup moved by 10 ps
-compare-timing-bad: $(FINAL_ODB)
+compare-timing-bad:
 	@mkdir -p $(COMPARE_DIR)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[3]] += 0.010; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
 	  $(SIGNOFF_OUT)/report.json $(COMPARE_DIR)/moved_report.json setup_slack_func_slow_1p08V_125C_ns

@@ -171,9 +171,13 @@ proc adopt_new_cells {} {
             lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
         }
     }
+    # Decap and fill cells join no fence: a decap that the route stage put in
+    # a fence failed the region check once an ECO's call made it a member.
+    set physical [concat $::decap_cells $::fill_cells]
     set adopted 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] ||
+            [[$inst getMaster] getName] in $physical} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -505,6 +509,9 @@ set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/$design"}]
 set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set eco_hold_margin 0.03
+# rounds of the follower clock's skew trim, and how far under its limit it aims
+set skew_trim_rounds 12
+set skew_trim_margin 0.005
 
 # pictures
 set ideal_net_pins 200
