@@ -399,3 +399,62 @@ case was not run. ``scan_en`` is held low, and the W data rests on
 ``axi_w_data``. ``prove-survivors`` and ``prove-survivors-bad`` as a whole
 were not run again, and the sign-off command's mutation check still lists
 the survivors where its own proof gives up.
+
+One mover pair for four miters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two whole-mover miters of release 1.1 and the two cut miters had the
+same inputs, the same two copies of ``data_mover`` and the same struct of
+compared outputs, about 170 lines in each file. That part is now
+``formal/survivors/mover_pair.svh``. The walkers share theirs through a pair
+module, but the mover's copies must stay instances ``gold`` and ``gate`` of
+the miter itself, because the state checks and ``cut_units.py`` find them by
+those names. The include therefore opens the module named by
+``MOVER_MITER``, and each miter follows it with its own assertions,
+assumptions and covers and closes the module. The four miters went from 839
+lines to 165, with 180 in the include.
+
+The W data and strobes are kept apart from the struct, as the ``mover_w_port``
+miters had them. The ``out_packet_issued`` miters had them inside, so their
+``outputs_same`` now names the two comparisons itself and asserts the same
+as before. We checked this by elaborating each miter before and after the
+change, the whole-mover ones with the defines of their bounded task, of
+``rest`` and of ``outputs``. The two ``mover_w_port`` miters give the same
+cells and wires. The two ``out_packet_issued`` miters differ by two ``$eq``
+and two ``$logic_and`` cells, from the split comparison, and keep the same
+number of checks (372 in the cut miter).
+
+Each target was run again on its own, and the ``mover_w_busy_bad`` line of
+``prove-survivors-bad`` by the same make call in a target of its own::
+
+   [mover_w_port_cut_prove] summary: successful proof by k-induction.
+   [out_packet_issued_cut_prove] summary: successful proof by k-induction.
+   [mover_w_port_cut_prove] summary:   failed assertion mover_w_port_cut.outputs_same at formal/survivors/mover_w_port_cut.sv:24.5-24.48
+   [mover_w_port_bmc] summary:   failed assertion mover_w_port.outputs_same at .../formal/survivors/mover_w_port.sv:48.5-48.48
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``prove-mover-w-port-cut``
+     - proved, both covers reached
+     - 5 s
+   * - ``prove-out-packet-issued-cut``
+     - both proved, every cover reached
+     - 3 s and 190 s
+   * - ``prove-cut-bad``
+     - three bad inputs refused
+     - 13 s
+   * - ``mover_w_busy_bad`` of ``prove-survivors-bad``
+     - refused, bounded check only
+     - 21 s
+
+The rest of ``prove-survivors-bad`` and the whole-mover proofs
+``prove-mover-w-port`` and ``prove-out-packet-issued``, which reach their
+timeout, were not run. The 17 lines of grouped induction, which assume the
+state alike one cycle earlier, still have the same shape in
+``mover_w_port.sv`` and ``out_packet_issued.sv``, with each mutant's own
+condition in them. They are assumptions of those two proofs, so they stay in
+their miters.
