@@ -465,7 +465,7 @@ Figures are from run 17.
      - medium
      - The plan's list for the next full-layer release folds the patches
        into the sources and removes the dead gates and stubs.
-     - Plan, *Next release with new base layers*
+     - Plan, *Release 3.0*
    * - M13
      - A cut-back that left a lone via on a tie output would break the
        minimum area of Metal2.
@@ -483,7 +483,7 @@ Figures are from run 17.
      - low
      - Listed for the next full-layer release. The chosen groups lie north
        of the cache beside the register file, where no macro stands between.
-     - Plan, *Next release with new base layers*
+     - Plan, *Release 3.0*
    * - M15
      - The fix's own timing did not name its Liberty.
      - low
@@ -510,7 +510,7 @@ Figures are from run 17.
      - medium
      - A port that only writes takes the most lead its branch can reach,
        within the bounds, which serves its input hold.
-     - Plan, *Clock trees*; clock report (run 25)
+     - Plan, *Floorplan*, clock trees; clock report (run 25)
    * - N2
      - Balancing the two setup slacks of a 256x64 macro with about 2 ns of
        read slack drives its lead towards the floor, the worst value for
@@ -519,7 +519,7 @@ Figures are from run 17.
      - The lead is at least 0.30 ns, and the balance is taken from the
        routed layout's own read and write slack, where the cache banks came
        out at 0.33 to 0.57 ns.
-     - Plan, *Clock trees*; hold in sign-off (run 25)
+     - Plan, *Floorplan*, clock trees; hold in sign-off (run 25)
    * - N3
      - The nearest-branch method of release 2.1 missed its 0.3 ns target by
        -0.17 to +0.43 ns, so the same method could not hold 0.10 ns, and
@@ -538,7 +538,7 @@ Figures are from run 17.
      - They hang behind the gate, and the planned lead of those pins is at
        most what the earliest tap reaches less 0.05 ns, measured on a routed
        trial.
-     - Plan, *Clock trees*, lead table
+     - Plan, *Floorplan*, clock trees, lead table
    * - N5
      - The 118 unfilled strap ends of release 2.0 lie in the centre channel,
        the channel east of the context store and beyond the core's west and

@@ -1207,89 +1207,76 @@ Release 3.0
 Release 3.0 is a full-layer respin of release 2.1 for the chip's next
 tape-out. The function is release 2.1's and the chip places the block in the
 same spot, so the outline (2,361.12 x 1,693.44 um), the pins and their order
-stay those of release 2.1, and its abstract must equal release 2.1's pin by
-pin (``make check-abstract``). Every mask is new, so the release takes up
-what a metal-only fix could not change.
+stay those of release 2.1. The floorplan places every pin from a list
+written from release 2.1's abstract (``flow/pins.txt``, by
+``scripts/pins_from_lef.py``), and ``make check-abstract`` holds the new
+abstract's pins and size to release 2.1's. Every mask is new, so the release
+takes up what a metal-only fix could not change. The table closes the list
+that release 2.1 left for this release, item by item.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 2.1
-     - Release 3.0
+     - Release 3.0 (run 25)
    * - Interrupt term
      - a patch and eight spare cells, four dead ``and2`` gates and two
        Metal4 and Metal5 stubs (run 24)
-     - ``irq[i]`` is IE and (IP or ERR) in ``reg_file``, the model and the
-       bench as release 2.1's; every ``USED`` bit is 0
+     - ``irq[i]`` is IE and (IP or ERR) in ``reg_file``, with release 2.1's
+       model and bench; every ``USED`` bit is 0, so the dead gates and stubs
+       are gone
    * - Liberty of the flow
      - placement and the tree's repairs read the kit's cell Liberty
        (revision 0.1.4), sign-off and the views the platform's (0.1.3);
-       fast ``core_clk`` hold 0.016 ns against 0.029 ns on the same
-       parasitics (run 19)
-     - every stage that times or repairs cells reads the timing lists that
-       sign-off reads, one per corner; each stage compares the libraries it
-       has loaded with its corner's list and stops on any other
-       (*Liberty*)
+       fast ``core_clk`` hold 0.016 ns against 0.029 ns (run 19)
+     - every stage reads and checks sign-off's Liberty, and the lists are
+       held to what sign-off read (*Cell libraries*); the flow's timing is
+       within 5 ps of sign-off's at register pins and pessimistic at the
+       outputs
    * - SRAM clock leads
      - the nearest branch to a fixed 0.3 ns lead, 0.13 to 0.73 ns achieved
        (run 23)
-     - a lead per macro clock pin, set from its read and write paths
-       (*SRAM clocks*), built within 0.10 ns
+     - a planned lead per clock pin from its read and write paths, built on
+       a branch of its own, at most 0.075 ns from plan (*Floorplan*, clock
+       trees)
    * - ``core_clk`` skew among registers, slow corner
      - 0.635 ns (0.403 ns in release 1.1)
-     - at most 0.40 ns, by finding the late and early branches in the tree
+     - 0.288 ns, after the late subtree behind port 0's OUT buffer gate was
+       found and the SRAM taps moved off the gates' outputs
    * - Decap at SRAM strap ends
      - 114 of 232 targets filled (run 23)
-     - room reserved at every strap end in the floorplan, 232 of 232
-       (*Decoupling capacitance*)
+     - a room at every strap end with a row in reach, 144 of 232; the 88
+       outer ends of the port buffers lie beyond the core edge
+       (*Decoupling capacitance*, listed as ``decap_strap_ends``)
    * - Global-route overflow after the tree
      - 26 tracks, with up to 1,000 let through by the route stage
-     - a bound derived from the respin's measured figure (*Routing*)
+     - 51 tracks, the route stage stops above 100 (*Routing* below, listed
+       as ``route_overflow``)
    * - Spare placement and reach
      - groups spread by straight-line k-means, reach measured to group
        centres, 541.7 um for the free ``oai`` cells after the fix
-     - groups placed by the path round the macros, reach of every kind
-       measured to the free cells themselves, at most 510 um (347.7 um
-       measured), and an antenna diode in every group (*Spare cells*)
-
-Liberty
-~~~~~~~
-
-Sign-off times the standard cells with the flow platform's Liberty
-(revision 0.1.3) and the SRAMs with the kit's, and the hand-off views are
-written from the same files. The kit's own cell Liberty (revision 0.1.4)
-differs by up to 13 ps in hold at the fast corner, which is enough to let a
-repair stop short of what sign-off asks. From release 3.0 synthesis, every
-layout stage and the views read only the per-corner timing lists
-(``timing_slow.txt``, ``timing_typ.txt``, ``timing_fast.txt``) that the kit
-set-up writes, and each stage checks the libraries that its timer holds
-against the list and stops on any difference. The run record compares the
-flow's own worst setup and hold per clock and corner with sign-off's on
-sign-off's parasitics, within 5 ps.
-
-SRAM clocks
-~~~~~~~~~~~
-
-Each macro clock pin (nine on ``core_clk``, four on ``link_clk``) gets its
-own lead against the registers it talks to. A larger lead gives the read
-path (clock to DOUT into the capture register) more time and the input path
-(register to address, data and control setup) less, and it eases the
-macro's input hold. The lead is set where the two sides' setup slack at the
-slow corner are equal, from the paths of the placed design with an ideal
-clock, and kept between 0.1 ns and 0.6 ns so that input hold is not left to
-delay cells alone. The tree hangs each clock pin on a branch that reaches
-that lead, and the clock report lists planned against achieved lead for
-every pin and fails beyond 0.10 ns.
+     - groups placed by the path round the macros, the reach of every kind
+       measured to the cells themselves, 347.7 um at worst against 510 um,
+       and an antenna diode in every group (*Spare cells*)
 
 Routing
 ~~~~~~~
 
-Global routing after the tree is to end without overflow. The overflow moves
-by tens of tracks with any change of the netlist or placement, so the route
-stage stops above a bound set from the figures measured on the respin's
-floorplan, well under the hundreds that release 2.0's trials reached, and
-detailed routing must then end with no violation.
+Global routing after the tree is to end without overflow. On the respin's
+floorplan it did not: over eleven trials of this release's netlists and
+placements the overflow was 7 to 65 tracks, always a few gcells over by one
+or two tracks, mostly at the north-west corner of the context store and at
+the ends of the pin channel's crossing with the centre channel, and 51 on
+the final layout. Channel mouths of 90 um, in place of 45 um, took the
+figure from 98 to 7 on one netlist, and deeper mouths at the crossing (160
+um, 48), a lower placement density (13 to 45), routability-driven placement
+(18) and a soft blockage over the pocket between the cache's high half and
+the context store (42 and 65) did not do better. The route stage therefore
+stops above 100 tracks, about twice the final figure, so that a change which
+brings back overflow of hundreds of tracks stops for a look at the
+congestion map, and detailed routing, which must end without a violation,
+clears the spread.
 
 Sizing
 ------
