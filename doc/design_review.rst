@@ -607,7 +607,7 @@ Figures are from run 17.
      - low
      - Reach is now measured to the spare cells themselves, kind by kind,
        and groups are blocks of three rows; the worst kind reaches every
-       placed cell within 347.7 um.
+       placed cell within 389.6 um (run 25).
      - ``make report-spares`` (run 25)
    * - N13
      - The antenna diode has an input that needs a tie, and a diode far from

@@ -434,11 +434,11 @@ it then needs, to keep the block fully scanned.
 
 Each group is a block of three rows, about 38 um wide. The groups are
 spread by the path that a fix wire takes round the macros and their halos,
-and every placed cell has a spare of each kind within 348 um along such a
+and every placed cell has a spare of each kind within 390 um along such a
 path (the plan, *Spare cells*). No group stands in the soft blockages at
 the channel mouths. The groups' centres, measured from the die's
 south-west corner in the placed DEF of release 3.0 (``make
-report-spares``), in um:
+report-spares``, run 25), in um:
 
 .. list-table::
    :header-rows: 1
@@ -452,101 +452,102 @@ report-spares``), in um:
      - Group
      - x, y
    * - 0
-     - 175.0, 265.9
+     - 174.2, 265.6
      - 12
-     - 1,355.2, 362.8
+     - 1,295.3, 381.7
      - 24
-     - 150.3, 982.2
+     - 150.7, 1,023.1
      - 36
-     - 1,315.1, 1,303.3
+     - 1,315.4, 1,303.5
    * - 1
-     - 515.1, 266.3
+     - 514.6, 264.9
      - 13
-     - 1,635.3, 583.0
+     - 1,611.7, 542.7
      - 25
-     - 415.0, 882.3
+     - 455.1, 883.0
      - 37
-     - 1,614.3, 1,339.9
+     - 1,613.8, 1,341.4
    * - 2
-     - 814.9, 142.5
+     - 815.0, 141.5
      - 14
-     - 1,615.5, 343.7
+     - 1,834.5, 298.3
      - 26
-     - 899.3, 841.8
+     - 900.2, 882.6
      - 38
-     - 1,814.8, 1,322.5
+     - 1,915.0, 1,340.7
    * - 3
-     - 1,015.1, 161.1
+     - 1,015.6, 161.6
      - 15
-     - 2,174.3, 297.0
+     - 2,175.0, 299.5
      - 27
-     - 988.0, 1,085.3
+     - 988.2, 1,083.6
      - 39
-     - 2,154.7, 1,382.4
+     - 2,195.3, 1,322.3
    * - 4
-     - 1,274.6, 124.5
+     - 1,295.2, 142.3
      - 16
-     - 155.1, 642.2
+     - 174.2, 603.4
      - 28
-     - 1,315.2, 1,164.0
+     - 1,359.7, 1,102.4
      - 40
-     - 155.3, 1,541.6
+     - 155.0, 1,540.8
    * - 5
-     - 1,534.9, 142.7
+     - 1,535.5, 143.5
      - 17
-     - 474.6, 780.8
+     - 495.0, 780.4
      - 29
-     - 1,450.3, 842.6
+     - 1,451.0, 861.1
      - 41
-     - 435.0, 1,540.7
+     - 434.6, 1,542.2
    * - 6
-     - 1,913.7, 266.8
+     - 1,834.6, 264.5
      - 18
-     - 734.7, 822.5
+     - 875.1, 782.2
      - 30
-     - 1,895.3, 883.9
+     - 1,875.3, 883.6
      - 42
-     - 734.0, 1,541.6
+     - 734.6, 1,541.9
    * - 7
-     - 2,194.5, 266.5
+     - 2,194.1, 266.5
      - 19
-     - 1,014.4, 520.5
+     - 987.9, 582.8
      - 31
-     - 2,255.3, 920.5
+     - 2,275.5, 901.6
      - 43
-     - 1,033.4, 1,542.7
+     - 1,035.8, 1,540.6
    * - 8
-     - 156.0, 298.8
+     - 154.7, 299.7
      - 20
-     - 1,274.2, 519.4
+     - 1,358.5, 582.2
      - 32
-     - 174.7, 1,261.6
+     - 174.8, 1,260.9
      - 44
-     - 1,314.7, 1,541.0
+     - 1,314.9, 1,541.3
    * - 9
-     - 496.1, 298.4
+     - 495.0, 298.4
      - 21
-     - 1,635.5, 800.8
+     - 1,554.8, 781.5
      - 33
-     - 454.7, 1,163.1
+     - 454.6, 1,241.9
      - 45
-     - 1,614.6, 1,563.5
+     - 1,614.5, 1,564.5
    * - 10
-     - 674.9, 582.8
+     - 737.6, 542.2
      - 22
-     - 1,874.6, 780.3
+     - 1,914.9, 799.9
      - 34
-     - 674.4, 1,182.2
+     - 674.8, 1,261.4
      - 46
-     - 1,915.2, 1,563.2
+     - 1,915.3, 1,562.6
    * - 11
-     - 1,034.9, 360.8
+     - 1,055.1, 380.7
      - 23
-     - 2,162.2, 642.1
+     - 2,162.3, 622.2
      - 35
-     - 1,034.8, 1,322.4
+     - 1,034.2, 1,321.3
      - 47
-     - 2,214.5, 1,563.9
+     - 2,195.2, 1,541.8
+
 
 Hand-off views
 --------------

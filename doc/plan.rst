@@ -994,7 +994,7 @@ themselves. For every placed cell that is not a spare, ``make
 report-spares`` takes the path on the same lattice to the nearest spare of
 that kind, from the cell's centre to the spare's centre. Every kind must
 reach every placed cell within 510 um. The placed design of release 3.0
-gives:
+gives (run 25):
 
 .. list-table::
    :header-rows: 1
@@ -1005,60 +1005,61 @@ gives:
      - Same cell, in x and y (um)
    * - ``sg13g2_xor2_1``
      - 48
-     - 347.7
-     - 309.7
-   * - ``sg13g2_buf_4``
-     - 48
-     - 331.3
-     - 266.2
+     - 389.6
+     - 360.8
    * - ``sg13g2_or2_1``
      - 48
-     - 329.0
-     - 271.7
-   * - ``sg13g2_nor2_1``
-     - 96
-     - 326.8
-     - 286.7
-   * - ``sg13g2_a21oi_1``
-     - 48
-     - 326.7
-     - 271.9
-   * - ``sg13g2_dlygate4sd3_1``
-     - 48
-     - 325.4
-     - 299.3
-   * - ``sg13g2_and2_1``
-     - 48
-     - 324.9
-     - 277.3
-   * - ``sg13g2_antennanp``
-     - 48
-     - 323.3
-     - 272.9
+     - 383.1
+     - 354.3
    * - ``sg13g2_o21ai_1``
      - 48
-     - 323.0
-     - 315.3
-   * - ``sg13g2_nand2_1``
-     - 96
-     - 323.0
-     - 281.6
+     - 381.0
+     - 347.6
    * - ``sg13g2_inv_2``
      - 96
-     - 318.0
-     - 300.9
-   * - ``sg13g2_mux2_1``
+     - 376.9
+     - 338.9
+   * - ``sg13g2_dlygate4sd3_1``
+     - 48
+     - 372.9
+     - 326.8
+   * - ``sg13g2_nor2_1``
      - 96
-     - 309.1
-     - 250.9
+     - 368.6
+     - 340.5
+   * - ``sg13g2_buf_4``
+     - 48
+     - 367.7
+     - 316.7
    * - ``sg13g2_sdfrbp_1``
      - 96
-     - 305.1
-     - 276.1
+     - 367.1
+     - 312.9
+   * - ``sg13g2_mux2_1``
+     - 96
+     - 365.7
+     - 325.7
+   * - ``sg13g2_antennanp``
+     - 48
+     - 363.8
+     - 313.7
+   * - ``sg13g2_nand2_1``
+     - 96
+     - 363.5
+     - 331.0
+   * - ``sg13g2_and2_1``
+     - 48
+     - 363.4
+     - 316.6
+   * - ``sg13g2_a21oi_1``
+     - 48
+     - 357.4
+     - 323.3
 
-The farthest cells are registers of ``reg_file`` north of the cache's west
-half (530 um, 1,370 um), data mover registers at the west edge (25 um,
-811 um) and cells in the strip south of the cache (370 to 410 um, 588 um). The
+The farthest cell of almost every kind is a ``scan_en`` buffer at the west
+edge beside port 0's word streams (28.8 um, 807.0 um), between the cache's
+west end and the core edge. On the trial layout of the spare placement the
+worst kind reached 347.7 um. The
 k-means placement of releases 2.0 and 2.1 (in x and y over the free area,
 with the reach measured to group centres) gives 496.5 to 509.3 um on
 release 3.0's netlist and floorplan by the same measure. Its worst cells
@@ -1257,7 +1258,7 @@ that release 2.1 left for this release, item by item.
      - groups spread by straight-line k-means, reach measured to group
        centres, 541.7 um for the free ``oai`` cells after the fix
      - groups placed by the path round the macros, the reach of every kind
-       measured to the cells themselves, 347.7 um at worst against 510 um,
+       measured to the cells themselves, 389.6 um at worst against 510 um,
        and an antenna diode in every group (*Spare cells*)
 
 Routing
