@@ -261,8 +261,8 @@ registers of that clock at its pins, no path runs between ``core_clk`` and
 ``lite_clk`` in either direction, or a scan enable pin of a scan flop or
 clock gate is not reached from ``scan_en`` or is reached inverted.
 
-``tests/cases/clock_tree/disconnect_pin.py`` writes a copy of the final DEF
-with one pin taken off its net, and ``DEF=`` in the environment points a
+``tests/cases/clock_tree/rewire_pin.py`` writes a copy of the final DEF
+with one pin taken off its net, or moved onto another net, and ``DEF=`` in the environment points a
 session at it. ``make report-clocks-bad`` takes the context store's
 ``A_CLK`` off its net and then cuts the input of the scan enable buffer
 ``scan_enable_buffer_1_191``. At the typical corner the first copy was

@@ -125,13 +125,13 @@ $(addprefix report-clocks-,$(CLOCK_CORNERS)): report-clocks-%:
 # and one register clock pin moved onto the clock's own port net.
 report-clocks-bad:
 	@mkdir -p $(CLOCK_BAD_DIR)
-	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_clock.def u_context_store.u_sram.u_macro A_CLK
+	python3 tests/cases/clock_tree/rewire_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_clock.def u_context_store.u_sram.u_macro A_CLK
 	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/sram_clock.txt,$(CLOCK_BAD_DIR)/sram_clock.def),$(CLOCK_BAD_DIR)/sram_clock.log,^FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK is not reached by its clock)
-	python3 tests/cases/clock_tree/disconnect_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/scan_enable.def scan_enable_buffer_1_191 A
+	python3 tests/cases/clock_tree/rewire_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/scan_enable.def scan_enable_buffer_1_191 A
 	$(call refuse,$(call clock_report,typ,$(CLOCK_BAD_DIR)/scan_enable.txt,$(CLOCK_BAD_DIR)/scan_enable.def),$(CLOCK_BAD_DIR)/scan_enable.log,^FAIL: scan enable pin .*/SCE is not reached from scan_en)
-	python3 tests/cases/clock_tree/move_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_lead.def u_context_store.u_sram.u_macro A_CLK core_clk
+	python3 tests/cases/clock_tree/rewire_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/sram_lead.def u_context_store.u_sram.u_macro A_CLK core_clk
 	$(call refuse,$(call clock_report,slow,$(CLOCK_BAD_DIR)/sram_lead.txt,$(CLOCK_BAD_DIR)/sram_lead.def),$(CLOCK_BAD_DIR)/sram_lead.log,^FAIL: SRAM clock pin u_context_store.u_sram.u_macro/A_CLK leads by [0-9.]+ ns, planned)
-	python3 tests/cases/clock_tree/move_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/register_skew.def $(CLOCK_BAD_REGISTER) CLK core_clk
+	python3 tests/cases/clock_tree/rewire_pin.py $(FINAL_DEF) $(CLOCK_BAD_DIR)/register_skew.def $(CLOCK_BAD_REGISTER) CLK core_clk
 	$(call refuse,$(call clock_report,slow,$(CLOCK_BAD_DIR)/register_skew.txt,$(CLOCK_BAD_DIR)/register_skew.def),$(CLOCK_BAD_DIR)/register_skew.log,^FAIL: core_clk registers have a skew of [0-9.]+ ns, above the limit)
 	@rm -f $(addprefix $(CLOCK_BAD_DIR)/,sram_clock.def scan_enable.def sram_lead.def register_skew.def)
 
