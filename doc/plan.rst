@@ -1303,7 +1303,7 @@ which is 1,632 spare cells more than release 1.1 less 367 cells that
 synthesis of the unchanged units gave fewer (synthesis output moves with any
 change of the RTL). Release 2.1's RTL synthesizes to 45,567 cells, with 16
 spare cells and ties fewer. Release 3.0 adds a diode and its tie to each
-spare group and synthesizes to 45,692 cells (1,728 of them spare cells and
+spare group and synthesizes to 45,554 cells (1,728 of them spare cells and
 ties) and 0.97 mm2.
 
 Verification
