@@ -458,3 +458,47 @@ state alike one cycle earlier, still have the same shape in
 ``mover_w_port.sv`` and ``out_packet_issued.sv``, with each mutant's own
 condition in them. They are assumptions of those two proofs, so they stay in
 their miters.
+
+One channel pair for two miters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``channel_is_in`` and ``channel_issued_abort`` had the same inputs, the same
+two ``mover_channel`` copies and the same compared outputs, about 125 lines
+in each file. That part is now ``formal/survivors/channel_pair.svh``, which
+opens the miter named by ``CHANNEL_MITER`` as the mover pair does. The gate
+copy is an instance of ``CHANNEL_GATE``, the mutant in ``channel_is_in`` and
+the original in ``channel_issued_abort``. With ``CHANNEL_OTHER_ISSUED`` the
+include adds the input ``other_issued`` and gives it to the gate copy as its
+``packet_issued``. The two miters went from 292 lines to 41, with 140 in the
+include.
+
+We elaborated each miter before and after the change, and
+``channel_issued_abort`` also with ``ISSUED_ANY``. The flattened miters have
+the same cells with the same connections (528, 535 and 532 cells). Only the
+order of the blocks differs, since each miter's own assumptions and covers
+now follow the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``prove-channel-is-in``
+     - proved, bounded check passed
+     - 5 s
+   * - ``prove-out-packet-issued-cut``
+     - both proved, every cover reached
+     - 3 s and 199 s
+   * - ``prove-cut-bad``
+     - three bad inputs refused
+     - 14 s
+   * - ``channel_port_bad`` of ``prove-survivors-bad``
+     - refused, ``outputs_same`` fails at step 2
+     - 3 s
+
+The clock and the reset assumption of the first step stay in each of the
+other miters. The walker miters leave ``scan_en`` free, so these ten lines
+are all that every miter shares, and an include for them would also change
+``mover_pair.svh`` and with it the whole-mover proofs, which reach their
+timeout and so give no verdict to compare.
