@@ -68,12 +68,15 @@ Clock insertion delay
 
 The block's clock trees start at its clock pins. The table gives the late
 arrival at the registers' clock pins, counted from the edge at the block's
-pin, with the block's 5% derate (``make report-clocks``, run 23). Triples
+pin, with the block's 5% derate (``make report-clocks``, run 25). Triples
 are minimum, mean and maximum in ns. Release 1.1 put clock gates in front
 of most register groups, and the trees grew by a gate level and its
 buffers: 0.41 ns on ``core_clk`` at the slow corner against release 1.0.
 Release 2.0's smaller die shortened them again, by 0.23 ns on the mean
-``core_clk`` register at the slow corner.
+``core_clk`` register at the slow corner. Release 3.0's ``core_clk`` tree
+balances its registers within 0.288 ns and gives each SRAM a branch of its
+own, and its mean register arrives 0.46 ns later than release 2.1's at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -83,17 +86,17 @@ Release 2.0's smaller die shortened them again, by 0.23 ns on the mean
      - ``lite_clk``, 93 registers
      - ``link_clk``, 1,350 registers
    * - slow
-     - 1.926 / 2.076 / 2.561
-     - 2.110 / 2.122 / 2.140
-     - 1.068 / 1.107 / 1.201
+     - 2.408 / 2.537 / 2.696
+     - 2.507 / 2.520 / 2.528
+     - 0.977 / 1.013 / 1.083
    * - typ
-     - 1.241 / 1.332 / 1.602
-     - 1.305 / 1.320 / 1.333
-     - 0.671 / 0.703 / 0.752
+     - 1.548 / 1.627 / 1.764
+     - 1.563 / 1.569 / 1.577
+     - 0.625 / 0.654 / 0.701
    * - fast
-     - 0.835 / 0.906 / 1.050
-     - 0.868 / 0.879 / 0.891
-     - 0.446 / 0.474 / 0.501
+     - 1.044 / 1.109 / 1.252
+     - 1.045 / 1.053 / 1.062
+     - 0.424 / 0.447 / 0.486
 
 The ``lite_clk`` tree is delayed at its root so that its registers are
 clocked with ``core_clk``'s, and the paths between the two are timed as one
@@ -101,16 +104,16 @@ clock system. The chip must therefore deliver ``core_clk`` and ``lite_clk``
 to the block's pins from the same PLL edge, balanced at the pins and not at
 the registers. The block's own slack on the paths between the two clocks
 leaves a window. At the fast corner, where it is narrowest, the
-``lite_clk`` pin may arrive up to 0.804 ns after the ``core_clk`` pin or
-0.267 ns before it, and at the slow corner 1.328 ns after or 0.851 ns
+``lite_clk`` pin may arrive up to 1.003 ns after the ``core_clk`` pin or
+0.236 ns before it, and at the slow corner 1.501 ns after or 0.729 ns
 before. A chip that balances its own trees to the block's registers must
 add the insertion delays above to its targets for these pins.
 
 ``link_clk`` is asynchronous to both, so its insertion delay matters only
 to the link port budgets (see Hand-off views). The SRAMs are clocked ahead
-of their registers by 0.13 to 0.73 ns on ``core_clk`` and 0.21 to 0.40 ns
+of their registers by 0.144 to 1.077 ns on ``core_clk`` and 0.251 to 0.388 ns
 on ``link_clk`` at the slow corner. The skew among each clock's registers is
-0.635 ns (``core_clk``), 0.133 ns (``link_clk``) and 0.030 ns (``lite_clk``)
+0.288 ns (``core_clk``), 0.106 ns (``link_clk``) and 0.022 ns (``lite_clk``)
 at the slow corner. The 347 clock gates sit inside the trees and need
 nothing from the chip, but for ``scan_en`` (see Scan and test).
 
@@ -165,7 +168,7 @@ The bridge bus crosses the block from west to east in exactly two
 ``core_clk`` cycles, so the chip's bridge stages on either side must allow
 for them. Signal pins are on Metal3 on the east and west edges and on Metal4
 on the north and south edges. The spans below are measured from the die's
-south-west corner in the final DEF of run 23.
+south-west corner in the final DEF of run 25, and equal those of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +296,13 @@ every TopMetal1 strap at least every 150 um for each net, with a via stack
 at each crossing. Sign-off feeds the grid at exactly those crossings (341
 points on each net, ``signoff/xhc_engine.sources.toml``, written by ``make
 supply-sources`` from the final DEF), and the block's own drop is then
-0.096% on VDD and 0.079% on VSS (run 23). The drops of the block and of the
+0.096% on VDD and 0.089% on VSS (run 25). The drops of the block and of the
 chip's grid above TopMetal1 add, so the specification's 3% is shared out:
 the block takes 1%, a goal of its sign-off, and leaves 2% to the chip.
 
 Power at the bench's workload, all four streams at 400 MB/s or more with
-``core_clk`` at 120 MHz, is 91.1 mW at the typical corner (run 23), against
-92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
+``core_clk`` at 120 MHz, is 92.3 mW at the typical corner (run 25), against
+91.1 mW in release 2.0 (run 23), 92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
 clock gates (run 15).
 
 .. list-table::
@@ -308,13 +311,13 @@ clock gates (run 15).
    * - Part
      - mW
    * - Registers (sequential)
-     - 34.1
+     - 34.3
    * - SRAM macros
      - 33.4
    * - Clock trees
-     - 15.1
+     - 16.0
    * - Other logic (combinational)
-     - 8.4
+     - 8.5
    * - Leakage, included above
      - 0.02
 
@@ -352,8 +355,8 @@ register's reset straight from its pin past the synchronizers, and holds the
 four resets inactive while it shifts. It sets ``scan_en`` to 1 to shift,
 which also opens every clock gate, and to 0 for each capture cycle. All
 three clock pins get the same 25 MHz clock. Every scan flop and clock gate
-sees a change of ``scan_en`` 1.8 to 3.4 ns after the pin at the slow
-corner, through seven buffers (13,724 loads: 13,377 scan flops and 347
+sees a change of ``scan_en`` 1.65 to 3.28 ns after the pin at the slow
+corner, through seven levels of buffers (13,724 loads: 13,377 scan flops and 347
 clock gates, whose test enable is ``scan_en``), and shift mode times ``scan_en`` with the
 same 10 ns budget as the other pins. In functional use ``test_mode`` and
 ``scan_en`` must be 0. The 96 spare flops are scan flops too, but they stay
@@ -607,13 +610,16 @@ pins on the north and west edges without a violation.
 Agreement with sign-off. From release 2.0 on, the views are made from the
 same inputs as sign-off's timing: the standard-cell Liberty of the flow's
 platform, with the kit's SRAM views, and parasitics extracted from the final
-DEF with the kit's via resistances. Release 1.1's views were extracted from
+DEF with the kit's via resistances. From release 3.0 on, every stage of the
+flow that times or repairs cells reads the same Liberty, and the flow's
+worst setup and hold agree with sign-off's within 1 ps at register pins
+(run 25). Release 1.1's views were extracted from
 the layout database, whose vias carried 2 ohm a cut against the kit's 20,
 by the router's own extractor, and timed with the kit's newer cell Liberty.
 Together that read ``core_clk`` hold at the fast corner 22 ps lower than
 sign-off (0.007 against 0.029 ns). The clock report, which reads the views,
 now gives every clock's worst setup and hold at each corner as sign-off does
-(run 19, and run 23 for this release). An integrator who times the block
+(run 19, and run 25 for this release). An integrator who times the block
 with the kit's newer Liberty or with parasitics of another extractor will
 see hold figures that differ by some tens of ps.
 
@@ -624,10 +630,10 @@ count from the clock at the block's registers, which is the insertion delay
 after the clock pin. In the chip's constraints an input delay is therefore
 increased by that delay and an output delay reduced by it, with the late
 value for setup and the early value for hold. At the slow corner, for
-example, an AXI4 input gets 3.3 + 2.076 = 5.376 ns for setup and 1.878 ns
-for hold, and an AXI4 output 3.3 - 2.076 = 1.224 ns for setup and
--1.878 ns for hold. The values are the mean register's late and early
-arrival, from the view checks of run 23.
+example, an AXI4 input gets 3.3 + 2.537 = 5.837 ns for setup and 2.295 ns
+for hold, and an AXI4 output 3.3 - 2.537 = 0.763 ns for setup and
+-2.295 ns for hold. The values are the mean register's late and early
+arrival, from the view checks of run 25.
 
 .. list-table::
    :header-rows: 1
@@ -637,17 +643,17 @@ arrival, from the view checks of run 23.
      - ``link_clk`` late, early (ns)
      - ``lite_clk`` late, early (ns)
    * - slow
-     - 2.076, 1.878
-     - 1.106, 1.001
-     - 2.122, 1.920
+     - 2.537, 2.295
+     - 1.012, 0.916
+     - 2.520, 2.280
    * - typ
-     - 1.332, 1.205
-     - 0.703, 0.636
-     - 1.321, 1.195
+     - 1.626, 1.471
+     - 0.653, 0.591
+     - 1.569, 1.419
    * - fast
-     - 0.906, 0.819
-     - 0.474, 0.429
-     - 0.879, 0.796
+     - 1.109, 1.004
+     - 0.446, 0.404
+     - 1.052, 0.952
 
 The models' setup and hold arcs include the block's 5% on-chip variation,
 but their clock-to-output arcs do not. The chip's own derating must apply
@@ -666,8 +672,8 @@ buffer now stands at that pin, and the largest difference is a few ps.
 The three asynchronous resets are the exception. In the block they are
 bounded by ``set_max_delay 8.0 -ignore_clock_latency``, which a model with
 the clock tree inside its recovery arcs cannot follow, and the model gives
-the worst of them 0.98 ns more slack than the flat block at the slow corner
-(4.234 against 5.210 ns). The
+the worst of them 0.82 ns more slack than the flat block at the slow corner
+(4.893 against 4.078 ns, ``core_rst_n``, run 25). The
 chip should bound its reset paths into the block with the flat netlist and
 parasitics, not with the models.
 

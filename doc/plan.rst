@@ -544,7 +544,7 @@ the router's timer measures a port's budget from the early clock arrival of
 the reference register for setup and from its late arrival for hold, where
 sign-off's takes the late arrival for setup and the early one for hold. The
 flow is therefore pessimistic at the ports by the spread of that register's
-clock latency (up to 169 ps for output hold at the slow corner), and there
+clock latency (up to 197 ps at the slow corner in run 25), and there
 the check fails only a flow figure that is higher than sign-off's by more
 than 5 ps.
 
@@ -823,7 +823,7 @@ earlier than they need.
 
 The clock report lists the planned and achieved lead of every pin and fails
 at the slow corner where the two differ by more than 0.10 ns. At the fast
-corner the leads shrink to 0.12 to 0.24 ns (0.48 ns at the context store),
+corner the leads shrink to 0.06 to 0.24 ns (0.45 ns at the context store, run 25),
 since the branches hold more wire and fewer cells than the register tree,
 and the SRAM inputs keep their hold with delay cells.
 
@@ -840,7 +840,7 @@ directly on the gate's output, 640 um from the gate, and the gate
 beside each driver removed that tail. An ``sg13g2_buf_8`` as tap buffer, with
 twice the input load of an ``sg13g2_buf_4``, held the registers behind port
 0's IN buffer core gate about 20 ps later. What is left is the tree
-builder's own spread between gated subtrees, 0.30 ns on the routed layout:
+builder's own spread between gated subtrees, 0.288 ns on the routed layout (run 25):
 the earliest registers are the event ring writer's moderation logic in the
 north-east corner and a staging entry of port 0's OUT engine in the east,
 and the latest are walker 1's context registers north of the centre, behind
@@ -1239,7 +1239,7 @@ that release 2.1 left for this release, item by item.
      - the nearest branch to a fixed 0.3 ns lead, 0.13 to 0.73 ns achieved
        (run 23)
      - a planned lead per clock pin from its read and write paths, built on
-       a branch of its own, at most 0.075 ns from plan (*Floorplan*, clock
+       a branch of its own, at most 0.077 ns from plan (*Floorplan*, clock
        trees)
    * - ``core_clk`` skew among registers, slow corner
      - 0.635 ns (0.403 ns in release 1.1)
@@ -1303,7 +1303,7 @@ which is 1,632 spare cells more than release 1.1 less 367 cells that
 synthesis of the unchanged units gave fewer (synthesis output moves with any
 change of the RTL). Release 2.1's RTL synthesizes to 45,567 cells, with 16
 spare cells and ties fewer. Release 3.0 adds a diode and its tie to each
-spare group and synthesizes to 45,554 cells (1,728 of them spare cells and
+spare group and synthesizes to 45,506 cells (1,728 of them spare cells and
 ties) and 0.97 mm2.
 
 Verification
