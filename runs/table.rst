@@ -234,3 +234,13 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 26 (release 2.0's routing)
      - 0
      - 1,361,740
+   * - 25-release-3-0
+     - 0264d16, make signoff in a fresh clone from an empty build, then
+       make release
+     - full-layer respin signed off, SIGNOFF PASS
+     - 0.702
+     - 0.00
+     - 0.032 (fast)
+     - 51 (let through up to 100)
+     - 0
+     - 1,364,209
