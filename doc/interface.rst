@@ -129,14 +129,16 @@ has started on ``usbN_out_`` is always finished, up to its last beat, unless
 ``link_rst_n`` is asserted.
 
 On ``usbN_in_`` the engine samples ``desc`` on the last beat only. The link
-may hold ``valid`` low between beats. The engine never holds ``ready`` low
-for longer than it takes to drain its buffer, so a link that answers only
-requests never deadlocks.
+may hold ``valid`` low between beats. ``usbN_in_ready`` is low only while the
+port's IN buffer is full (512 words or four packets), in a reset and during
+a self-test. The buffer drains as its answers are written to memory, except
+that an answer for a parked endpoint waits at its head (see Operation).
 
 An answer shorter than its request is a short packet. An answer longer than
 its request has its extra bytes dropped and counts as the requested length.
-A packet for an endpoint that no walker holds and that is not parked (see
-Operation), or that has no request outstanding, is dropped.
+A packet for an endpoint that no walker holds and that is not parked, or
+that has no request outstanding, is dropped, whatever RUN. Only an answer for
+a parked endpoint waits (see Operation).
 
 AXI4 manager
 ------------
@@ -180,8 +182,8 @@ room for all its words, counting the room that reads already in flight have
 reserved, so the data in flight for a port is bounded by the 2 KB buffer and
 not by the staging. The testbench memory answers reads at 120 cycles, and
 writes with a B response 8 cycles after the last W beat. The parking run
-holds one write response back on purpose, so that a walker parks with a
-write of its data still unanswered.
+holds one write response back, so that a walker reaches the parking wait
+with a write of its data unanswered and parks only once it returns.
 
 Registers
 ---------
@@ -205,8 +207,11 @@ the first rising edge of ``core_clk`` after the edge of its W handshake.
    * - 0x0004
      - STATUS
      - [0] HALTED: RUN is 0 and no walker holds an endpoint. [1] LINK_RESET:
-       the link domain is in reset. [7:4] RING_FULL, one bit for each
-       interrupter. [11:8] RING_ERROR, a copy of each interrupter's IMAN.ERR. Read only
+       ``link_rst_n`` is low, as seen on ``core_clk`` through a two-stage
+       synchronizer, whether or not ``link_clk`` runs. [7:4] RING_FULL, one
+       bit for each interrupter: ring i holds its number of slots less one
+       events, whether or not an event waits. [11:8] RING_ERROR, a copy of
+       each interrupter's IMAN.ERR. Read only
    * - 0x0008
      - CONFIG
      - [3:0] number of walkers, [7:4] interrupters (4), [15:8] endpoints (64). Read only
@@ -258,7 +263,8 @@ the first rising edge of ``core_clk`` after the edge of its W handshake.
 
 A context command started while BUSY is set is ignored, as are writes to
 CTX_INDEX and CTX_DATA and CTX_CMD values other than 1 and 2. Software polls
-BUSY before reading CTX_DATA. Address bits 1:0 are ignored.
+BUSY before reading CTX_DATA. Address bits 1:0 are ignored. Bits outside a
+register's listed fields read 0 and ignore writes.
 
 A write handed to the core before a ``lite_rst_n`` still takes effect,
 without a response.
@@ -310,25 +316,30 @@ Operation
 
 A doorbell marks its endpoint pending. While RUN is 1, the doorbell arbiter
 hands pending endpoints that no walker holds to free walkers, taking
-endpoints in round-robin order from the one after the last assigned. A
-walker that takes an endpoint clears its pending bit and reads context words
-0 and 1. If the state is not running, it releases the endpoint at once and
+endpoints in round-robin order from the one after the last assigned
+(endpoint 0 first after a core reset). A walker that takes an endpoint
+clears its pending bit and reads context words 0 and 1. If the state is not running, it releases the endpoint at once and
 the doorbell has no other effect.
 
 The walker then processes TRBs from the dequeue pointer. A TRB whose cycle
 bit differs from DCS ends the walk: the ring is empty. A link TRB moves the
 dequeue pointer to its pointer and, if its toggle bit is set, inverts DCS; it
 produces no event. A Normal TRB is moved (below) and the dequeue pointer
-passes it when its data are done. Any other type is a TRB error.
+passes it when its data are done. An OUT TRB's data are done once its last
+packet is in the port's OUT buffer. Its event can therefore come before the
+link has taken the packet, packets already in the buffer are still sent
+after a halt, and a link reset can lose packets of a TRB already reported.
+Any other type is a TRB error.
 
 Transfers use the direction and port of context word 1. An OUT TRB of length
 L sends ceil(L/1024) data packets of 1024 bytes, the last one shorter, or
 one zero-length packet when L is 0. An IN TRB of length L sends IN requests
 of min(1024, remaining) bytes, at most four outstanding for each walker, and
 writes each answer's bytes to memory in order from the TRB's buffer pointer.
-An IN TRB of length 0 completes at once. A TD is a run of TRBs whose last has
-CH clear. Packets never span two TRBs, so software should end every TRB but
-the last of a TD on a multiple of 1024 bytes.
+An IN TRB of length 0 completes at once. A TD is a run of Normal TRBs whose
+last has CH clear. A link TRB's CH bit is ignored. Packets never span two
+TRBs, so software should end every TRB but the last of a TD on a multiple of
+1024 bytes.
 
 Completion of a Normal TRB:
 
@@ -345,12 +356,16 @@ Completion of a Normal TRB:
      - Short packet with the residual (length less bytes moved), if ISP or IOC is set
      - The rest of the TD is skipped: the dequeue pointer passes every TRB up to and including the first with CH clear
    * - Error response on the data, or a link reset during the TRB
-     - Transaction error with the residual, always
+     - Transaction error with the residual, always. Bytes moved include
+       those of a data write whose response was not OKAY
      - Endpoint state becomes halted, the dequeue pointer stays on this TRB, the walker releases it
 
 A TRB error (a TRB of another type, or an error response on its fetch) always
 writes an event with code 5 and residual 0 for that TRB, sets the endpoint
 state to error and releases the endpoint with the dequeue pointer on it.
+A walker may fetch up to four 64-byte lines past the line that holds a
+segment's last TRB, and it ignores an error response on a line that it does
+not use.
 
 An event for a TRB is written only after every write response of that TRB's
 data has returned. Events of one endpoint appear in TRB order.
@@ -375,10 +390,11 @@ another endpoint is pending, no walker is free, and for 512 ``core_clk``
 cycles the walker has taken no answer while its port's link has taken no
 word from the OUT buffer and given none to the IN buffer. A walker whose
 answers only queue behind other traffic on its port therefore keeps its
-endpoint. It sends no further requests, writes context word 0
-(still on the current TRB) and its progress in that TRB to word 3, and
-releases the endpoint, which is then parked. The answers to its outstanding
-requests still come, in request order. When one reaches the head of its
+endpoint. It sends no further requests, waits until the answers it has
+taken are written and their write responses have returned, then writes
+context word 0 (still on the current TRB) and its progress in that TRB to
+word 3, and releases the endpoint, which is then parked. The answers to its
+outstanding requests still come, in request order. When one reaches the head of its
 port's IN buffer, the endpoint is marked pending and the answer waits there
 until a walker takes the endpoint. That walker resumes the TRB from word 3
 and takes the answer as if the endpoint had never been released. Word 3 is
@@ -418,7 +434,8 @@ events until ERSTBA high is written. The writer has one event write in
 flight at a time, so a failed event write loses the event and the next event
 takes its slot. An event already accepted when the ring is
 restarted goes to the old ring, then the restart takes place. ERSTBA and
-ERSTSZ are read at each segment table read.
+ERSTSZ are read at each segment table read. A restart writes ERSTBA high
+before ERDP, so that events stalled on a full ring go to the new ring.
 
 After an event is written, the interrupter has an event pending. Its
 moderation counter counts down by one every 32 ``core_clk`` cycles while not
@@ -427,9 +444,9 @@ pending mark is cleared and the counter is loaded with IMOD. With the
 counter at zero, IP is set at the fourth rising edge of ``core_clk`` after
 the edge at which the event write's response is taken (``bvalid`` and
 ``bready`` high), and ``irq`` rises at the fifth if IE is 1. The counter is
-loaded one cycle before IP is set, so a pending event sets IP again no
-sooner than 32 x IMOD + 1 cycles after the last time. IMOD is read at each
-load, and a restart of the ring changes neither IP nor the counter.
+loaded one cycle before IP is set, and the 32-cycle count restarts at each
+load, so a pending event sets IP again exactly 32 x IMOD + 1 cycles after
+the last time. IMOD is read at each load, and a restart of the ring changes neither IP nor the counter.
 
 ``irq[i]`` is IE and (IP or ERR) of interrupter i, from a register, so an
 error on a ring raises its interrupt even when no event can be written. ERR
@@ -539,8 +556,7 @@ no TRB that a walker will use, since a walker fetches its TRBs from memory
 when it is assigned an endpoint. The packet buffers hold no packet, except
 an IN packet that the link finished after BUSY rose. That packet's words
 were overwritten by the test. No walker holds or has parked its endpoint,
-so it is dropped like any such packet once RUN is set. Until then it waits
-at the head of its buffer, and NOT_EMPTY reads 1.
+so it is dropped like any such packet once the streams return.
 
 Resets in mid-test:
 
@@ -550,9 +566,10 @@ Resets in mid-test:
   cycles after the assertion). The macros' contents are undefined, so the
   contexts must be written again. The OUT buffers' core sides leave reset
   only after their link sides have cleared (see *Resets*), so NOT_EMPTY
-  reads 1 for a few cycles after the core is out of reset, and a start in
-  the first cycle after is not taken (REFUSED). A start once NOT_EMPTY
-  reads 0 is taken and runs to its end.
+  reads 1 for a few cycles after the core is out of reset. A start while
+  NOT_EMPTY reads 1 is refused (REFUSED), and the earliest start that the
+  AXI4-Lite port can take after the reset may meet either outcome. A start
+  once NOT_EMPTY reads 0 is taken and runs to its end.
 - ``link_rst_n`` stops the test. BUSY falls at most eight ``core_clk``
   cycles after the assertion, with ABORTED at 1, DONE at 0 and every PASS
   bit 0. MBIST_FAIL keeps a core-side failure already found. The macros'
@@ -627,9 +644,10 @@ Resets
        so the fabric drops its transactions too. Context memory keeps its
        contents. The packet buffers are cleared. ``usbN_in_ready`` is low until
        the core is out of reset, and the rest of a packet that the reset cut is
-       then taken and dropped up to its last beat. A packet already started on
-       ``usbN_out_`` is finished with its own data, and no new one starts until
-       the core is out of reset. The AXI4-Lite port takes no new access; an
+       then taken and dropped up to its last beat. A packet already queued can still
+       start on ``usbN_out_`` at the first three ``link_clk`` edges after the
+       assertion, and a packet once started is finished with its own data. No
+       packet starts later until the core is out of reset. The AXI4-Lite port takes no new access; an
        access that it had taken and that the core did not complete is answered
        SLVERR, and a response already raised stays until its handshake. IP,
        IE and ERR are cleared and ``irq`` goes low as the reset asserts.
@@ -649,7 +667,8 @@ Resets
        neither IP, IE, ERR nor ``irq``
    * - ``bridge_rst_n``
      - At each ``core_clk`` edge with ``bridge_rst_n`` low the pass-through
-       clears its valid and credit bits. Data bits keep their values. The
+       clears its valid and credit bits. Data bits are not reset and go on
+       passing their inputs. The
        interrupters are not affected
 
 No port accepts a transfer while logic behind it is in reset, including the
