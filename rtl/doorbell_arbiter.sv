@@ -4,9 +4,8 @@
 // The walker drops walker_free by the time the next search result is used.
 // A parked endpoint is not held; it becomes pending again when an answer for
 // it reaches the head of its IN buffer, or when the link resets, which loses
-// its answers. While RUN is 0 no walker can take a pending endpoint, so it
-// counts as waiting then too: a walker stuck behind a parked endpoint's answer
-// then parks as well, and HALTED is reached.
+// its answers. While RUN is 0 others_waiting stays high, so that every walker
+// whose device holds its answers parks after its wait and HALTED is reached.
 module doorbell_arbiter
   import xhc_pkg::*;
 #(
@@ -130,7 +129,7 @@ module doorbell_arbiter
       parked_q <= still_parked | parking;
       lost_q <= (lost_q | {NUM_ENDPOINTS{link_down}}) & still_parked;
       choice_valid_q <= (|waiting) & ~assign_now;
-      others_waiting_q <= (|waiting) & (~(|walker_free) | ~run);
+      others_waiting_q <= (|waiting) & ~(|walker_free);
       walkers_busy_q <= |held_q;
     end
   end
@@ -162,7 +161,7 @@ module doorbell_arbiter
   assign assign_parked = parked_q[choice_q];
   assign assign_lost = lost_q[choice_q];
   assign parked = parked_q;
-  assign others_waiting = others_waiting_q;
+  assign others_waiting = others_waiting_q | ~run;
   assign walkers_busy = walkers_busy_q;
 
 endmodule

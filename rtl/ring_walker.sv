@@ -3,9 +3,10 @@
 // of four of our own cache lines, at most two fetches in flight, and decode
 // one TRB at a time from the dequeue pointer. Normal TRBs go to our mover
 // channel, and the next TRB is read while the current one moves.
-// An IN TRB whose answers stop coming while other endpoints wait is parked: the
-// channel's progress goes to context word 3 and the endpoint is released. The
-// walker that takes the endpoint again resumes the TRB from that progress.
+// An IN TRB whose answers stop coming while other endpoints wait, or while RUN
+// is 0, is parked: the channel's progress goes to context word 3 and the
+// endpoint is released. The walker that takes the endpoint again resumes the
+// TRB from that progress.
 module ring_walker
   import xhc_pkg::*;
 #(
@@ -361,7 +362,7 @@ module ring_walker
   assign context_word = (context_sent_q == 2'd0) ? 2'd0 : {resume_q & (context_sent_q == 2'd1), 1'b1};
 
   // Park when the channel has waited 512 cycles for an answer and another
-  // endpoint waits for a walker.
+  // endpoint waits for a walker, or RUN is 0.
   assign park_start = (state_q == MOVING) & ~move_done & ~parking_q & move_stalled & others_waiting;
 
   // walk
