@@ -5,7 +5,8 @@
 // A parked endpoint is not held; it becomes pending again when an answer for
 // it reaches the head of its IN buffer, or when the link resets, which loses
 // its answers. While RUN is 0 others_waiting stays high, so that every walker
-// whose device holds its answers parks after its wait and HALTED is reached.
+// whose device holds its answers parks after its wait and HALTED is reached,
+// and only lost parked endpoints are handed out, for their TRBs to end.
 module doorbell_arbiter
   import xhc_pkg::*;
 #(
@@ -61,11 +62,16 @@ module doorbell_arbiter
 
   // search
   logic [NUM_ENDPOINTS-1:0] waiting;
+  logic [NUM_ENDPOINTS-1:0] eligible;
   logic [NUM_ENDPOINTS-1:0] after_last;
-  logic [NUM_ENDPOINTS-1:0] waiting_after_last;
+  logic [NUM_ENDPOINTS-1:0] eligible_after_last;
   logic [5:0]               search_result;
 
   assign waiting = pending_q & ~held_q;
+
+  // A link reset with RUN at 0 must still end every parked TRB with its
+  // transaction error, so a lost parked endpoint is handed out at RUN 0 too.
+  assign eligible = waiting & ({NUM_ENDPOINTS{run}} | lost_q);
 
   assign after_last[0] = 1'b0;
 
@@ -73,15 +79,16 @@ module doorbell_arbiter
     assign after_last[e] = 6'(e) > last_q;
   end
 
-  assign waiting_after_last = waiting & after_last;
-  assign search_result = (|waiting_after_last) ? first_set(waiting_after_last) : first_set(waiting);
+  assign eligible_after_last = eligible & after_last;
+  assign search_result = (|eligible_after_last) ? first_set(eligible_after_last) : first_set(eligible);
 
   // assignment
   logic [WALKERS-1:0] target;
   logic               assign_now;
 
   assign target = walker_free & (~walker_free + 1'b1);
-  assign assign_now = choice_valid_q & run & (|walker_free);
+  // RUN may fall between the search and its use
+  assign assign_now = choice_valid_q & (run | lost_q[choice_q]) & (|walker_free);
 
   // bitmap updates
   logic [NUM_ENDPOINTS-1:0] assigned;
@@ -128,9 +135,11 @@ module doorbell_arbiter
       held_q <= (held_q & ~released) | assigned;
       parked_q <= still_parked | parking;
       lost_q <= (lost_q | {NUM_ENDPOINTS{link_down}}) & still_parked;
-      choice_valid_q <= (|waiting) & ~assign_now;
+      choice_valid_q <= (|eligible) & ~assign_now;
       others_waiting_q <= (|waiting) & ~(|walker_free);
-      walkers_busy_q <= |held_q;
+      // An assignment counts at once, because at RUN 0 it can clear PARKED,
+      // and a self-test start must not find HALTED still set beside it.
+      walkers_busy_q <= (|held_q) | assign_now;
     end
   end
 
