@@ -89,10 +89,12 @@ module reg_file
   // The front end belongs to the AXI4-Lite reset, so a response once raised
   // stays until its handshake whatever the core does. Only the ready signals
   // also drop at once with the core reset. The write toggle and its copy are
-  // cleared together by the core reset alone: a lite reset never touches them,
-  // so it cannot make them differ and fake a write, and a core reset clears
-  // both at the same time. The front end instead learns of the core reset from
-  // core_down, and answers the access that it cut off with SLVERR.
+  // cleared together by the core reset alone, and the front end learns of that
+  // reset from core_down and answers the access that it cut off with SLVERR.
+  // A lite reset may clear write_accept in the setup window of the handshake
+  // edge. The toggle alone then decides whether the write reaches the core:
+  // address, data and strobe test were loaded at the edge before, and their
+  // gates stay shut at the handshake edge, so a lite reset cannot fake a write.
   logic accept_rst_n;
   logic core_down;
 
@@ -108,6 +110,7 @@ module reg_file
 
   // front end, lite_clk
   logic        write_accept;
+  logic        access_started;
   logic        read_pending;
   logic        write_waiting;
   logic        prefer_read;
@@ -115,6 +118,7 @@ module reg_file
   logic        request_seen;
   logic [15:2] request_addr;
   logic [31:0] request_wdata;
+  logic        request_full_strobe;
   logic        front_idle;
   logic        start_write;
   logic        start_read;
@@ -122,7 +126,7 @@ module reg_file
   logic        write_acked;
   logic [31:0] read_data;
 
-  assign front_idle = !write_accept && !s_axil_arready && !read_pending && !write_waiting && !s_axil_bvalid && !s_axil_rvalid;
+  assign front_idle = !access_started && !read_pending && !write_waiting && !s_axil_bvalid && !s_axil_rvalid;
   assign start_write = front_idle && s_axil_awvalid && s_axil_wvalid && !(s_axil_arvalid && prefer_read);
   assign start_read = front_idle && s_axil_arvalid && !start_write;
   assign full_strobe = s_axil_wstrb == 4'hF;
@@ -137,6 +141,17 @@ module reg_file
     end else begin
       write_accept <= start_write;
       s_axil_arready <= start_read;
+    end
+  end
+
+  // The cycle after a start is never idle, even when a lite reset clears the
+  // ready signals in it, so that no gate of the request opens at the handshake
+  // edge. Like the toggle, this is cleared by the core reset alone.
+  always_ff @(posedge lite_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_started <= 1'b0;
+    end else begin
+      access_started <= start_write || start_read;
     end
   end
 
@@ -159,7 +174,7 @@ module reg_file
         prefer_read <= 1'b0;
       end
 
-      if (write_accept && full_strobe) begin
+      if (write_accept && request_full_strobe) begin
         write_waiting <= 1'b1;
       end else if (write_acked) begin
         write_waiting <= 1'b0;
@@ -167,7 +182,7 @@ module reg_file
 
       // A write is done when the core has copied its toggle. A core reset in
       // the meantime clears toggle and copy, so it is caught by core_down.
-      if (write_accept && !full_strobe) begin
+      if (write_accept && !request_full_strobe) begin
         s_axil_bvalid <= 1'b1;
         s_axil_bresp <= AXI_OKAY;
       end else if (write_acked) begin
@@ -189,37 +204,38 @@ module reg_file
   always_ff @(posedge lite_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_toggle <= 1'b0;
-    end else if (write_accept && full_strobe) begin
+    end else if (write_accept && request_full_strobe) begin
       request_toggle <= !request_toggle;
     end
   end
 
-  // request address
+  // request address, loaded at the start, since valid holds the payload
   logic address_clk;
 
   clock_gate u_address_gate (
     .clk          (lite_clk),
-    .enable       (write_accept | s_axil_arready),
+    .enable       (start_write | start_read),
     .test_enable  (scan_en),
     .gated_clk    (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    request_addr <= write_accept ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
+    request_addr <= start_write ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
   end
 
-  // write data
+  // write data and strobe test, loaded at the start
   logic wdata_clk;
 
   clock_gate u_wdata_gate (
     .clk          (lite_clk),
-    .enable       (write_accept),
+    .enable       (start_write),
     .test_enable  (scan_en),
     .gated_clk    (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
     request_wdata <= s_axil_wdata;
+    request_full_strobe <= full_strobe;
   end
 
   // read data
