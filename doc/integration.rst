@@ -427,8 +427,8 @@ idle, so the sequence after power-up or after scan test is:
 
 1. Release ``core_rst_n``, ``link_rst_n`` and ``lite_rst_n`` with all three
    clocks running and ``test_mode`` at 0, and leave RUN at 0.
-2. Read MBIST_STATUS until NOT_EMPTY and PARKED are 0 and STATUS.LINK_RESET
-   is 0 (a few cycles after the resets).
+2. Read MBIST_STATUS until NOT_EMPTY and PARKED are 0, STATUS.LINK_RESET
+   is 0 and STATUS.HALTED is 1 (a few cycles after the resets).
 3. Write MBIST_CTRL with 1 (START). A check run writes 0x3 with GROUP and
    READ as wanted.
 4. Wait about 170 us (the test takes 20,095 ``core_clk`` cycles with

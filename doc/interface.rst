@@ -206,7 +206,8 @@ the first rising edge of ``core_clk`` after the edge of its W handshake.
      - [0] RUN, read/write, reset 0
    * - 0x0004
      - STATUS
-     - [0] HALTED: RUN is 0 and no walker holds an endpoint. [1] LINK_RESET:
+     - [0] HALTED: RUN is 0 and no walker holds an endpoint. With RUN at 0 it
+       reads 0 while a walker ends a parked TRB after a link reset. [1] LINK_RESET:
        ``link_rst_n`` is low, as seen on ``core_clk`` through a two-stage
        synchronizer, whether or not ``link_clk`` runs. [7:4] RING_FULL, one
        bit for each interrupter: ring i holds its number of slots less one
@@ -266,8 +267,10 @@ CTX_INDEX and CTX_DATA and CTX_CMD values other than 1 and 2. Software polls
 BUSY before reading CTX_DATA. Address bits 1:0 are ignored. Bits outside a
 register's listed fields read 0 and ignore writes.
 
-A write handed to the core before a ``lite_rst_n`` still takes effect,
-without a response.
+A write is handed to the core at the ``lite_clk`` edge of its W handshake.
+A ``lite_rst_n`` that asserts after that edge leaves the write to take
+effect, without a response. One that asserts before it drops the write, and
+one that meets the edge either drops it or lets it take effect whole.
 
 Data structures in memory
 -------------------------
@@ -317,8 +320,10 @@ Operation
 A doorbell marks its endpoint pending. While RUN is 1, the doorbell arbiter
 hands pending endpoints that no walker holds to free walkers, taking
 endpoints in round-robin order from the one after the last assigned
-(endpoint 0 first after a core reset). A walker that takes an endpoint
-clears its pending bit and reads context words 0 and 1. If the state is not running, it releases the endpoint at once and
+(endpoint 0 first after a core reset). While RUN is 0 it hands out only
+parked endpoints whose answers a link reset has lost, so that their TRBs end
+(see Resets). A walker that takes an endpoint clears its pending bit and
+reads context words 0 and 1. If the state is not running, it releases the endpoint at once and
 the doorbell has no other effect.
 
 The walker then processes TRBs from the dequeue pointer. A TRB whose cycle
@@ -376,8 +381,8 @@ follows a handed-over link TRB that comes next, so the dequeue pointer
 written back rests on a link TRB only when that link was not yet handed
 over. It releases at an empty ring, after a halt or error, and at the end
 of a TD when some endpoint is pending and no walker is free. In the last
-case the endpoint is marked pending again. RUN cleared stops assignment
-once the CTRL write is answered. From then on no walker starts a new TD.
+case the endpoint is marked pending again. RUN cleared stops assignment,
+apart from that of lost parked endpoints, once the CTRL write is answered. From then on no walker starts a new TD.
 Each finishes the TD it is in and releases with the endpoint marked pending
 again, so its ring resumes when RUN is set, without a doorbell. An event of
 an earlier TD may still be written after the answer, because it waits for
@@ -394,15 +399,16 @@ endpoint. It sends no further requests, waits until the answers it has
 taken are written and their write responses have returned, then writes
 context word 0 (still on the current TRB) and its progress in that TRB to
 word 3, and releases the endpoint, which is then parked. The answers to its
-outstanding requests still come, in request order. When one reaches the head of its
-port's IN buffer, the endpoint is marked pending and the answer waits there
+outstanding requests still come, in request order. When one reaches the head
+of its port's IN buffer, the endpoint is marked pending and the answer waits there
 until a walker takes the endpoint. That walker resumes the TRB from word 3
 and takes the answer as if the endpoint had never been released. Word 3 is
 trusted only for a parked endpoint, because context memory keeps its
 contents over a core reset. While RUN is 0 such an answer waits at the head,
 and the port's other IN answers wait behind it. While RUN is 0 a walker
-parks after the same wait even if another walker is free, so that every
-walker can release and HALTED is reached.
+parks after the same wait whether or not another endpoint is pending or
+another walker is free, so that every walker can release and HALTED is
+reached.
 
 Software hands over a TD whole: every TRB of a TD is written before the
 doorbell that follows it. Software hands a link TRB over again, for the next
@@ -507,7 +513,8 @@ START at 0 does nothing.
 An endpoint stays parked until its device answers, so an IN device that
 has nothing to send keeps a start from being taken. A link reset ends every
 parked TRB with a transaction error (see *Resets*), so software that needs
-the test then resets the link first.
+the test then resets the link first, with RUN at 0, and waits until PARKED
+reads 0 and HALTED reads 1 before it writes START.
 
 BUSY lasts 10,240 ``core_clk`` cycles for the core-side ports (0 to 8,
 tested together), then 10,240 ``link_clk`` cycles for the link-side ports
@@ -617,7 +624,7 @@ Where requests meet
    * - Context window write against a walker's write-back
      - Served in the order in which they reach the context store; the later
        one is kept. Software writes words 0 and 1 only while the endpoint is
-       not running, or while HALTED is set
+       not running, or while HALTED is set and PARKED is 0
    * - An error response and a write of 1 to ERR that would set and clear ERR at the same ``core_clk`` edge
      - The error wins and ERR stays 1. The same holds for IP and a new interrupt
    * - ERSTBA high written while that interrupter's segment table read is in flight
@@ -655,7 +662,10 @@ Resets
    * - ``link_rst_n``
      - All four packet buffers are cleared and packets in them are lost. Every
        TRB in progress, held or parked, ends with a transaction error, and its
-       endpoint is halted. Bursts already issued on ``m_axi_`` complete: the W
+       endpoint is halted. This holds with RUN at 0 too: a walker takes each
+       parked endpoint in turn to write its event, so PARKED falls once the
+       last is taken, and HALTED reads 0 until that walker has released it.
+       The events need their event rings running. Bursts already issued on ``m_axi_`` complete: the W
        beats of a write are sent, and the R beats of a read are taken and
        dropped. Core registers keep their values, so the reset itself clears
        none of IP, IE and ERR, and ``irq`` stays as they make it. The events of

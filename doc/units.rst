@@ -15,18 +15,19 @@ Walkers and the doorbell arbiter
 ``doorbell_valid``/``doorbell_endpoint`` (pulse from the register file) sets
 the endpoint's pending bit. ``walker_free[w]`` is high while walker w holds
 nothing and can take an assignment. The arbiter raises ``assign_valid[w]``
-(pulse, one walker a cycle) with ``assign_endpoint``, only while ``run`` is
-high, for a pending endpoint that no walker holds, in round-robin order over
-endpoints; it clears the pending bit and marks the endpoint held. The walker
+(pulse, one walker a cycle) with ``assign_endpoint`` for a pending endpoint
+that no walker holds, in round-robin order over endpoints, while ``run`` is
+high, and while ``run`` is low only for one that a link reset has lost while
+parked; it clears the pending bit and marks the endpoint held. The walker
 drops ``walker_free`` in the next cycle. ``release_valid[w]`` (pulse) with
 ``release_endpoint[w]`` and ``release_again[w]`` clears the held mark and, if
 ``release_again``, sets the pending bit again. ``others_waiting`` is high
-while some pending endpoint is not held and either no walker is free or
-``run`` is low. With ``release_park`` the release also marks the endpoint
+while ``run`` is low, and while some pending endpoint is not held and no
+walker is free. With ``release_park`` the release also marks the endpoint
 parked; the 64-bit ``parked`` register goes to the mover, and an assignment
 carries ``assign_parked`` and ``assign_lost`` (a link reset came while the
-endpoint was parked). ``walkers_busy`` is high while any walker holds an
-endpoint.
+endpoint was parked). ``walkers_busy`` is high from the edge of an
+assignment while any walker holds an endpoint.
 
 Context store
 -------------
