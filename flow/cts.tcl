@@ -14,6 +14,7 @@ check_liberty {slow fast}
 file mkdir $cts_dir/reports
 set reports $cts_dir/reports
 
+set_mode func
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use
@@ -522,6 +523,21 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode's hold, with functional setup and hold kept
+add_shift_mode {slow fast}
+estimate_parasitics -placement
+set before_shift [dict create]
+foreach inst [$block getInsts] {
+    dict set before_shift [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set shift_hold_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $before_shift [$inst getName]]} {
+        dict incr shift_hold_cells [[$inst getMaster] getName]
+    }
+}
 adopt_new_cells
 detailed_placement
 global_connect
@@ -682,7 +698,9 @@ report_cell_usage > $reports/cells.txt
 
 set summary [open $reports/summary.txt w]
 puts $summary $balance
-timing_summary $summary {slow fast}
+timing_summary $summary {slow fast shift_slow shift_fast}
+set shift_hold_count [tcl::mathop::+ 0 {*}[dict values $shift_hold_cells]]
+puts $summary "hold cells for shift mode: $shift_hold_count ([join [lsort -stride 2 -index 1 -integer -decreasing $shift_hold_cells] { }])"
 puts $summary "hold cells in front of SRAM inputs: $hold_cells on $sram_inputs pins"
 puts $summary [format "hold cells in front of SRAM BIST inputs: %d cells on %d source nets, before %d of %d driven pins, worst hold %s ns" \
     [dict size $bist_cells] [dict size $bist_sources] $bist_held $bist_inputs [join $bist_hold {, }]]

@@ -14,7 +14,9 @@ file mkdir $eco_dir/reports
 set reports $eco_dir/reports
 
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
+add_shift_mode {slow fast}
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
@@ -40,7 +42,7 @@ if {$parasitics eq "own extraction"} {
     read_extracted $eco_dir/eco.spef {slow fast}
 } else {
     foreach corner {slow fast} {
-        read_spef -corner $corner $signoff_dir/parasitics/[dict get $signoff_corners $corner].spef
+        read_corner_spef $corner $signoff_dir/parasitics/[dict get $signoff_corners $corner].spef
     }
 }
 
@@ -484,7 +486,7 @@ if {[llength $lead_moves]} {
     puts $summary [format "after the leads: worst setup %.3f ns, worst hold %.3f ns" [worst max] [worst min]]
 }
 
-timing_summary $summary {slow fast}
+timing_summary $summary {slow fast shift_slow shift_fast}
 close $summary
 puts [read [open $reports/summary.txt]]
 

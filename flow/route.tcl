@@ -14,7 +14,9 @@ file mkdir $route_dir/reports
 set reports $route_dir/reports
 
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
+add_shift_mode {slow fast}
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
@@ -106,7 +108,7 @@ if {[file exists $reports/drc.rpt]} {
     close $handle
 }
 set summary [open $reports/summary.txt a]
-timing_summary $summary {slow fast}
+timing_summary $summary {slow fast shift_slow shift_fast}
 puts $summary "router violations: $drc_count"
 puts $summary "antenna violations: $violations"
 puts $summary "[llength [$block getInsts]] instances"

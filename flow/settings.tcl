@@ -6,6 +6,7 @@ set build_dir $::env(BUILD)
 set kit_dir $::env(KIT)
 set netlist $build_dir/synth/$design.v
 set sdc_file $::env(SDC)
+set shift_sdc_file [file join [file dirname $sdc_file] $design.shift.sdc]
 set floorplan_dir $build_dir/floorplan
 set place_dir $build_dir/place
 set cts_dir $build_dir/cts
@@ -144,6 +145,27 @@ proc timing_summary {handle corners} {
     }
 }
 
+# Scan capture clocks link_clk and core_clk from one tester clock, so the
+# paths between them have a hold check in shift mode that the functional
+# mode, where they cross asynchronously, does not have. Stages that repair
+# hold add shift mode at each of their corners and keep the functional mode
+# as the mode of commands, whose constraints must be read after set_mode func.
+proc add_shift_mode {corners} {
+    read_sdc -mode shift $::shift_sdc_file
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [kit_files timing_$corner.txt]
+    }
+    set_mode func
+}
+
+# parasitics of one corner, for shift mode's scene of that corner too
+proc read_corner_spef {corner spef} {
+    read_spef -corner $corner $spef
+    if {"shift_$corner" in [lmap scene [sta::scenes] {$scene name}]} {
+        read_spef -corner shift_$corner $spef
+    }
+}
+
 # Extracts the routed wires into a SPEF file and times each corner with a
 # copy whose capacitance is scaled as sign-off scales it.
 proc read_extracted {spef corners} {
@@ -157,7 +179,7 @@ proc read_extracted {spef corners} {
         set handle [open $scaled w]
         puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::rc_spread $corner] PF"]
         close $handle
-        read_spef -corner $corner $scaled
+        read_corner_spef $corner $scaled
     }
 }
 

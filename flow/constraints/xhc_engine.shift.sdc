@@ -62,10 +62,6 @@ set_input_delay {*}$lite -min 0.0 -add_delay [get_ports scan_en]
 
 # crossings between core_clk and link_clk
 
-# The tester drives all clocks from one source, so the functional paths between core_clk and link_clk
-# are timed as one clock system at the shift period. Their first synchronizer stages may still catch
-# either value, and with scan enable high no captured value crosses, so they have no hold check.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-
-# Paths from link_clk to core_clk end in synchronizers the same way, so they have no hold check either.
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# The tester drives all three clocks from one source, so the paths between core_clk and link_clk are
+# timed as one clock system at the shift period. A capture pulse clocks both sides at once, so these
+# paths keep their hold check, which the layout meets in shift mode.
