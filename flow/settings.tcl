@@ -166,10 +166,50 @@ proc read_corner_spef {corner spef} {
     }
 }
 
+# The resistance of each cut layer in the kit's LEFs, in ohms
+proc kit_via_resistances {} {
+    set resistances {}
+    foreach lef [kit_files lef.txt] {
+        set handle [open $lef]
+        set layer ""
+        set cut 0
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+                set layer $name
+                set cut 0
+            } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+                set cut 1
+            } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+                dict set resistances $layer $ohms
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set layer ""
+            }
+        }
+        close $handle
+    }
+    return $resistances
+}
+
 # Extracts the routed wires into a SPEF file and times each corner with a
-# copy whose capacitance is scaled as sign-off scales it.
+# copy whose capacitance is scaled as sign-off scales it. The database holds
+# the platform's via resistances for the stages' wire estimates, a tenth of
+# the kit's. Extracted with those, a gated core_clk branch arrived about 80 ps
+# earlier than in sign-off's extraction, so the kit's are set for the
+# extraction alone, as sign-off sets them.
 proc read_extracted {spef corners} {
+    set tech [ord::get_db_tech]
+    set estimates {}
+    dict for {name ohms} [kit_via_resistances] {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            lappend estimates $layer [$layer getResistance]
+            $layer setResistance $ohms
+        }
+    }
     extract_parasitics -ext_model_file $::rcx_rules
+    foreach {layer ohms} $estimates {
+        $layer setResistance $ohms
+    }
     write_spef $spef
     set handle [open $spef]
     set text [read $handle]
