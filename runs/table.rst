@@ -274,3 +274,14 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 59 (let through up to 100)
      - 0
      - 1,378,120
+   * - 28-shift-hold
+     - f943ac3 and f8d8635 on release 4.0, make final, then sign-off's
+       slack, electrical, sdc, constrained, exceptions and crossings checks
+     - final layout with shift-mode hold repaired across core_clk and
+       link_clk, not signed off
+     - 0.024
+     - 0.00
+     - 0.036 (fast, both modes)
+     - 58 (let through up to 100)
+     - 0 (router)
+     - 1,384,498
