@@ -162,12 +162,16 @@ bound went from 1.848 to 1.736 ns of slack (``head_parked``).
 (10 exceptions covering 596 endpoints, where release 4.0 had 12 covering
 14,749), as did the floorplan check, the spare report, their bad cases, the
 Liberty check's bad case, equivalence of the placed netlist, the
-withdrawn-macro check and the early sign-off of the placed DEF. The tree,
-route and ECO stages took 126 s against 79 s on 6 threads, most of it in
-timing two modes.
+withdrawn-macro check and the early sign-off of the placed DEF. The clock
+report passed at all three corners: SRAM leads at most 0.048 ns from plan,
+``BIST_EN`` 0.277 to 1.674 ns after the falling edge, register skew 0.363,
+0.099 and 0.028 ns on ``core_clk``, ``link_clk`` and ``lite_clk`` at the
+slow corner. There ``core_clk`` reaches its registers in 2.062 to 2.425 ns
+and ``link_clk`` in 0.981 to 1.080 ns, at the fast corner in 0.861 to
+1.029 ns and 0.427 to 0.509 ns. The tree, route and ECO stages took 126 s
+against 79 s on 6 threads, most of it in timing two modes.
 
 Not run: the whole sign-off (gate simulation, power, IR drop, DRC, LVS,
-clocks, record), the clock report, the view checks and the timing
-comparison, so the SRAM leads and ``BIST_EN`` windows of this layout are
-unchecked outside the ECO's own lead step. Capture at speed is still not
-timed.
+clocks, record), the view checks, the timing comparison, the own checks on
+the final netlist and the CI's sign-off of the sources. Capture at speed is
+still not timed.
