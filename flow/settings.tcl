@@ -6,6 +6,7 @@ set build_dir $::env(BUILD)
 set kit_dir $::env(KIT)
 set netlist $build_dir/synth/$design.v
 set sdc_file $::env(SDC)
+set shift_sdc_file [file join [file dirname $sdc_file] $design.shift.sdc]
 set floorplan_dir $build_dir/floorplan
 set place_dir $build_dir/place
 set cts_dir $build_dir/cts
@@ -144,10 +145,71 @@ proc timing_summary {handle corners} {
     }
 }
 
+# Scan capture clocks link_clk and core_clk from one tester clock, so the
+# paths between them have a hold check in shift mode that the functional
+# mode, where they cross asynchronously, does not have. Stages that repair
+# hold add shift mode at each of their corners and keep the functional mode
+# as the mode of commands, whose constraints must be read after set_mode func.
+proc add_shift_mode {corners} {
+    read_sdc -mode shift $::shift_sdc_file
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [kit_files timing_$corner.txt]
+    }
+    set_mode func
+}
+
+# parasitics of one corner, for shift mode's scene of that corner too
+proc read_corner_spef {corner spef} {
+    read_spef -corner $corner $spef
+    if {"shift_$corner" in [lmap scene [sta::scenes] {$scene name}]} {
+        read_spef -corner shift_$corner $spef
+    }
+}
+
+# The resistance of each cut layer in the kit's LEFs, in ohms
+proc kit_via_resistances {} {
+    set resistances {}
+    foreach lef [kit_files lef.txt] {
+        set handle [open $lef]
+        set layer ""
+        set cut 0
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+                set layer $name
+                set cut 0
+            } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+                set cut 1
+            } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+                dict set resistances $layer $ohms
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set layer ""
+            }
+        }
+        close $handle
+    }
+    return $resistances
+}
+
 # Extracts the routed wires into a SPEF file and times each corner with a
-# copy whose capacitance is scaled as sign-off scales it.
+# copy whose capacitance is scaled as sign-off scales it. The database holds
+# the platform's via resistances for the stages' wire estimates, a tenth of
+# the kit's. Extracted with those, a gated core_clk branch arrived about 80 ps
+# earlier than in sign-off's extraction, so the kit's are set for the
+# extraction alone, as sign-off sets them.
 proc read_extracted {spef corners} {
+    set tech [ord::get_db_tech]
+    set estimates {}
+    dict for {name ohms} [kit_via_resistances] {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            lappend estimates $layer [$layer getResistance]
+            $layer setResistance $ohms
+        }
+    }
     extract_parasitics -ext_model_file $::rcx_rules
+    foreach {layer ohms} $estimates {
+        $layer setResistance $ohms
+    }
     write_spef $spef
     set handle [open $spef]
     set text [read $handle]
@@ -157,7 +219,7 @@ proc read_extracted {spef corners} {
         set handle [open $scaled w]
         puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::rc_spread $corner] PF"]
         close $handle
-        read_spef -corner $corner $scaled
+        read_corner_spef $corner $scaled
     }
 }
 
