@@ -401,7 +401,17 @@ tester holds ``test_mode`` at 1 for the whole test, which takes every
 register's reset straight from its pin past the synchronizers, and holds the
 four resets inactive while it shifts. It sets ``scan_en`` to 1 to shift,
 which also opens every clock gate, and to 0 for each capture cycle. All
-three clock pins get the same 25 MHz clock. Every scan flop and clock gate
+three clock pins get the same 25 MHz clock, driven in phase from one tester
+clock in shift and in capture. Shift mode times the paths between
+``core_clk`` and ``link_clk`` for setup and hold as one clock system, with
+no exception, so a capture pulse may clock both domains at once. The layout
+delays the ``link_clk`` to ``core_clk`` paths for the later ``core_clk``
+tree, which reaches its registers about 1.0 to 1.4 ns after ``link_clk``
+reaches its own at the slow corner and 0.35 to 0.6 ns after at the fast
+corner. No flop needs masking in capture, and ``link_clk`` needs no capture
+pulse of its own. The hold margin of these paths at the fast corner bounds
+the skew that the chip's test clock may have between the two pins (the
+release table gives it). Every scan flop and clock gate
 sees a change of ``scan_en`` 1.85 to 3.47 ns after the pin at the slow
 corner, through seven levels of buffers (13,976 loads, the scan flops and
 the clock gates, whose test enable is ``scan_en``), and shift mode times ``scan_en`` with the

@@ -47,6 +47,13 @@ the link reset status bit. Data
 words cross inside the two-port SRAMs, and descriptors cross in flop FIFOs
 whose read is qualified by a synchronized pointer. Each crossing is bounded
 by ``set_max_delay`` of one link period (8.0 ns) without clock latency.
+In scan test the tester drives all three clocks in phase from one 25 MHz
+source, so shift mode times these paths as one clock system, for setup and
+hold, with no exception. A capture pulse then launches a ``link_clk``
+register into ``core_clk`` registers whose tree is 1.0 to 1.4 ns later at
+the slow corner, and the hold repair, which times shift mode beside the
+functional mode from the clock tree on, gives those paths their delay. In
+functional mode that delay counts only against the 8.0 ns bound.
 
 ``core_rst_n``, ``link_rst_n`` and ``lite_rst_n`` assert asynchronously and
 release through a two-stage ``reset_sync`` in their own domain. The packet
