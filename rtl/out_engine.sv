@@ -3,8 +3,9 @@
 // line into the read staging, then unpacks the staged beats into 32-bit words,
 // shifts them to the packet's byte alignment and writes them to the port's OUT
 // buffer with the descriptor. IN requests enter the same buffer between packets.
-// A burst is issued only against room reserved in the OUT buffer, so the reads
-// in flight are bounded by the buffer and the staging only converts widths.
+// A burst is issued only against room reserved in the OUT buffer, words and the
+// descriptor of the packet's last word, and so is every request, so the reads
+// in flight are bounded by the buffer and the staging always drains.
 module out_engine
   import xhc_pkg::*;
 #(
@@ -26,6 +27,8 @@ module out_engine
   output logic [WALKERS-1:0]       request_issued,
   input  logic [9:0]               buffer_count,
   input  logic [9:0]               buffer_read_gray,
+  input  logic [2:0]               buffer_desc_count,
+  input  logic [2:0]               buffer_desc_read_gray,
   output logic                     r_room_one,
   output logic                     r_room_two,
   output logic                     ar_valid,
@@ -37,6 +40,7 @@ module out_engine
   input  logic                     r_error,
   output logic                     out_wr_valid,
   input  logic                     out_wr_ready,
+  input  logic                     out_desc_ready,
   output logic [31:0]              out_wr_data,
   output logic                     out_wr_last,
   output logic [31:0]              out_wr_desc
@@ -80,6 +84,14 @@ module out_engine
     GEN_ISSUE
   } gen_state_t;
 
+  function automatic logic [2:0] gray_to_binary_3(logic [2:0] gray);
+    logic [2:0] binary;
+    for (int i = 0; i < 3; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
   // burst generator
   gen_state_t gen_state;
   logic [CHANNEL_BITS-1:0] gen_channel;
@@ -104,7 +116,10 @@ module out_engine
   logic [4:0] left_words;
   logic burst_issue;
   logic [2:0] burst_beats;
+  logic burst_final;
   logic packet_start;
+  logic packet_push;
+  logic empty_push;
   logic packet_clk;
   logic position_clk;
   logic burst_clk;
@@ -119,8 +134,29 @@ module out_engine
   logic [9:0] reserved_kept;
   logic [9:0] reserved_added;
   logic [10:0] room_words;
+  logic room_one;
+  logic burst_fits;
+  logic [5:0] pace;
+  logic [5:0] pace_kept;
+  logic [5:0] pace_added;
+  logic pace_ahead;
   logic word_written;
   logic [2:0] word_released;
+  logic reserve_one;
+  logic reserve_words;
+  logic [4:0] reserve_amount;
+  logic request_reserving;
+  logic [2:0] desc_count_seen;
+  logic [2:0] desc_read_gray_seen;
+  logic [2:0] desc_read_seen;
+  logic [2:0] descs_used;
+  logic [2:0] desc_reserved;
+  logic [2:0] desc_reserved_kept;
+  logic desc_reserve;
+  logic desc_written;
+  logic [1:0] desc_released;
+  logic desc_room;
+  logic reserved_last;
 
   // packet queue
   packet_t new_packet;
@@ -144,6 +180,7 @@ module out_engine
   logic [31:0] head_word;
   logic head_error;
   logic real_word;
+  logic error_now;
   logic slot_ready;
   logic slot_advance;
   logic slot_last;
@@ -166,8 +203,12 @@ module out_engine
   logic [31:0] aligned_word;
   logic slot_leave;
   logic slot_free;
+  logic output_ready;
   logic output_take;
   logic insert_request;
+  logic request_waiting;
+  logic request_hold;
+  logic word_go;
   logic slot_output;
   logic in_packet;
   logic slot_clk;
@@ -242,15 +283,46 @@ module out_engine
   assign left_words = 5'((8'(gen_left[6:0]) + 8'd3 - 8'(gen_phase)) >> 2);
 
   // The request is shown straight from the generator once the OUT buffer has
-  // room for its words.
-  assign ar_valid = (gen_state == GEN_ISSUE) & ~room_words[10] & (room_words[9:0] >= 10'(burst_words));
+  // room for its words, and for the descriptor if it reads the packet's last
+  // word. The room registers lag a reservation by a cycle, so nothing is shown
+  // in the cycle after one, and nothing else reserves while a request is shown.
+  // While an IN request waits, a word is left for it, so that it finds one at
+  // the next packet boundary.
+  assign burst_fits = ~room_words[10] & (request_valid ? (room_words[9:0] > 10'(burst_words)) :
+                                                         (room_words[9:0] >= 10'(burst_words)));
+  assign ar_valid = (gen_state == GEN_ISSUE) & ~pace_ahead & ~reserved_last & ~request_waiting & burst_fits &
+                    (desc_room | ~burst_final);
   assign ar_addr = gen_addr[63:4];
   assign ar_len = burst_len;
   assign burst_issue = ar_valid & ar_ready;
 
+  // Pacing. The unpacker takes at most one word a cycle, and the generator runs
+  // no more than a line ahead of that. The fabric may return R beats in AR
+  // order, and a port's beats then stand in front of the other port's only as
+  // long as its own staging takes to drain them.
+  assign pace_kept = pace - 6'(pace != '0);
+  assign pace_added = pace_kept + 6'(burst_words);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace <= '0;
+      pace_ahead <= 1'b0;
+    end else begin
+      pace <= burst_issue ? pace_added : pace_kept;
+      pace_ahead <= burst_issue ? (pace_added > 6'd16) : (pace_kept > 6'd16);
+    end
+  end
+
   // An abort holds the generator only while no request is shown, so a packet
   // is not taken during an abort but a burst shown before it still issues.
   assign packet_start = packet_select & ~abort;
+
+  // A zero-length packet reads nothing, so it reserves its word and descriptor
+  // as it enters the queue.
+  assign room_one = ~room_words[10] & (room_words[9:0] != '0);
+  assign empty_push = (gen_state == GEN_PUSH) & (gen_left == '0) & room_one & desc_room & ~reserved_last &
+                      ~request_waiting;
+  assign packet_push = (gen_state == GEN_PUSH) & ((gen_left != '0) | empty_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,7 +338,11 @@ module out_engine
             end
           end
           GEN_PUSH: begin
-            gen_state <= (gen_left == '0) ? GEN_IDLE : GEN_CALC;
+            if (gen_left != '0) begin
+              gen_state <= GEN_CALC;
+            end else if (empty_push) begin
+              gen_state <= GEN_IDLE;
+            end
           end
           GEN_CALC: begin
             gen_state <= GEN_ISSUE;
@@ -337,10 +413,12 @@ module out_engine
       burst_take <= '0;
       burst_len <= '0;
       burst_words <= '0;
+      burst_final <= 1'b0;
     end else begin
       burst_take <= take;
       burst_len <= last_beat - gen_addr[5:4];
       burst_words <= ends_in_line ? left_words : line_words;
+      burst_final <= (gen_left <= 11'(line_room));
     end
   end
 
@@ -364,7 +442,7 @@ module out_engine
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .flush      (abort),
-    .push       (gen_state == GEN_PUSH),
+    .push       (packet_push),
     .push_data  (new_packet),
     .pop        (queue_pop),
     .head       (queue_head),
@@ -377,11 +455,22 @@ module out_engine
   // block, then the read pointer's Gray code is decoded and the free words are
   // counted in a stage each. A word written to the buffer therefore shows in
   // free_seen 3 cycles after its handshake, and its reservation is released
-  // as late, so the room never counts a word twice. Words of IN requests and
-  // empty packets are not reserved, so the room can go negative for a while.
-  assign word_written = out_wr_valid & out_wr_ready & ~out_request & (out_wr_desc[10:0] != '0);
+  // as late, so the room never counts a word twice. Descriptors are counted in
+  // the same way, in a stage less. Every word that reaches the buffer was
+  // reserved: a burst's words, the word of a zero-length packet, and the word
+  // of an IN request, which is reserved in the cycle after it enters the output
+  // register. The reservations of one cycle exclude each other, and none is made
+  // in the two cycles after a request enters, so that the room never misses one.
+  assign word_written = out_wr_valid & output_ready;
+  assign desc_written = word_written & out_wr_last;
+  assign reserve_one = empty_push | request_reserving;
+  assign reserve_words = burst_issue | reserve_one;
+  assign reserve_amount = reserve_one ? 5'd1 : burst_words;
   assign reserved_kept = reserved - 10'(word_released[2]);
-  assign reserved_added = reserved_kept + 10'(burst_words);
+  assign reserved_added = reserved_kept + 10'(reserve_amount);
+  assign desc_reserve = (burst_issue & burst_final) | reserve_one;
+  assign desc_reserved_kept = desc_reserved - 3'(desc_released[1]);
+  assign desc_read_seen = gray_to_binary_3(desc_read_gray_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -393,6 +482,14 @@ module out_engine
       reserved <= '0;
       word_released <= '0;
       room_words <= '0;
+      desc_count_seen <= '0;
+      desc_read_gray_seen <= '0;
+      descs_used <= '0;
+      request_reserving <= 1'b0;
+      desc_reserved <= '0;
+      desc_released <= '0;
+      desc_room <= 1'b0;
+      reserved_last <= 1'b0;
     end else begin
       count_seen <= buffer_count;
       read_gray_seen <= buffer_read_gray;
@@ -402,12 +499,24 @@ module out_engine
       end
       free_seen <= (read_seen - count_held) ^ 10'h200;
       room_words <= {1'b0, free_seen} - {1'b0, reserved};
+      desc_count_seen <= buffer_desc_count;
+      desc_read_gray_seen <= buffer_desc_read_gray;
+      descs_used <= desc_count_seen - desc_read_seen;
+      desc_room <= ({1'b0, descs_used} + {1'b0, desc_reserved}) < 4'd4;
       if (abort) begin
         reserved <= '0;
         word_released <= '0;
+        request_reserving <= 1'b0;
+        desc_reserved <= '0;
+        desc_released <= '0;
+        reserved_last <= 1'b0;
       end else begin
-        reserved <= burst_issue ? reserved_added : reserved_kept;
+        reserved <= reserve_words ? reserved_added : reserved_kept;
         word_released <= {word_released[1:0], word_written};
+        request_reserving <= insert_request;
+        desc_reserved <= desc_reserve ? desc_reserved_kept + 3'd1 : desc_reserved_kept;
+        desc_released <= {desc_released[0], desc_written};
+        reserved_last <= reserve_words | insert_request;
       end
     end
   end
@@ -435,10 +544,17 @@ module out_engine
   );
 
   // Output stage. An IN request goes in only between packets, and then the
-  // word stream waits one cycle.
-  assign output_take = ~out_wr_valid | out_wr_ready;
-  assign insert_request = output_take & request_valid & ~in_packet;
-  assign slot_leave = slot_valid & (~slot_emit | (output_take & ~insert_request));
+  // word stream waits one cycle. Only a packet's last word needs a free
+  // descriptor, which the reservation guarantees. A request waiting between
+  // packets goes ahead of the generator, which reserves nothing meanwhile; the
+  // word stream waits a cycle more if the generator reserved in the last one.
+  assign output_ready = out_wr_ready & (out_desc_ready | ~out_wr_last);
+  assign output_take = ~out_wr_valid | output_ready;
+  assign request_waiting = request_valid & ~in_packet & room_one & desc_room;
+  assign request_hold = request_waiting & reserved_last;
+  assign insert_request = output_take & request_waiting & ~reserved_last;
+  assign word_go = output_take & ~insert_request & ~request_hold;
+  assign slot_leave = slot_valid & (~slot_emit | word_go);
   assign slot_free = ~slot_valid | slot_leave;
 
   // Unpacker. Each cycle spends one slot: a word from the staging, or the
@@ -449,6 +565,7 @@ module out_engine
   assign slot_last = (current_slots == 9'd1);
   assign staging_pop = slot_advance & real_word & ((current_word == 2'd3) | (current_words == 9'd1));
   assign queue_pop = queue_not_empty & (~current_valid | (slot_advance & slot_last)) & ~abort;
+  assign error_now = slot_advance & real_word & head_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,7 +689,7 @@ module out_engine
   assign word_pair = {slot_word, previous_word};
   assign aligned_word = (slot_shift == 2'd0) ? slot_word : word_pair[{1'b0, slot_shift, 3'b000} +: 32];
 
-  assign slot_output = output_take & ~insert_request & slot_valid & slot_emit;
+  assign slot_output = word_go & slot_valid & slot_emit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -585,8 +702,8 @@ module out_engine
     end else if (insert_request) begin
       out_wr_valid <= 1'b1;
     end else if (output_take) begin
-      out_wr_valid <= slot_valid & slot_emit;
-      if (slot_valid && slot_emit) begin
+      out_wr_valid <= slot_output;
+      if (slot_output) begin
         out_channel <= slot_channel;
         in_packet <= ~slot_end;
       end
@@ -628,7 +745,8 @@ module out_engine
     out_wr_data <= aligned_word;
   end
 
-  // IN requests, one waiting
+  // IN requests, one waiting. It goes in between packets once the buffer has
+  // room for its word and descriptor.
   assign request_select = ~request_valid & (|request_wanted);
 
   round_robin #(
@@ -671,7 +789,7 @@ module out_engine
   end
 
   // channel events
-  assign packet_done = out_wr_valid & out_wr_ready & out_wr_last & ~out_request & ~abort;
+  assign packet_done = word_written & out_wr_last & ~out_request & ~abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -687,7 +805,7 @@ module out_engine
       if (packet_done) begin
         packet_sent[out_channel] <= 1'b1;
       end
-      if (slot_advance && real_word && head_error) begin
+      if (error_now) begin
         packet_error[current_channel] <= 1'b1;
       end
     end

@@ -23,11 +23,14 @@ module packet_buffer
   input  logic        scan_en,
   input  logic        wr_valid,
   output logic        wr_ready,
+  output logic        wr_desc_ready,
   input  logic [31:0] wr_data,
   input  logic        wr_last,
   input  logic [31:0] wr_desc,
   output logic [9:0]  wr_count,
   output logic [9:0]  wr_read_gray,
+  output logic [2:0]  wr_desc_count,
+  output logic [2:0]  wr_desc_read_gray,
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [31:0] rd_data,
@@ -282,16 +285,20 @@ module packet_buffer
   end
 
   // write side
-  packet_writer u_writer (
+  packet_writer #(
+    .RESERVED  (CORE_WRITES)
+  ) u_writer (
     .clk              (write_clk),
     .rst_n            (write_rst_n),
     .scan_en          (scan_en),
     .wr_valid         (wr_valid),
     .wr_ready         (wr_ready),
+    .wr_desc_ready    (wr_desc_ready),
     .wr_data          (wr_data),
     .wr_last          (wr_last),
     .wr_desc          (wr_desc[17:0]),
     .write_count      (wr_count),
+    .desc_count       (wr_desc_count),
     .sram_enable      (write_enable),
     .sram_addr        (write_addr),
     .sram_data        (write_data),
@@ -329,5 +336,6 @@ module packet_buffer
 
   assign rd_desc = {14'd0, read_desc};
   assign wr_read_gray = read_pointers_seen[9:0];
+  assign wr_desc_read_gray = read_pointers_seen[12:10];
 
 endmodule

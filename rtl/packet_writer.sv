@@ -2,16 +2,23 @@
 // stage, and the last word of a packet also writes a descriptor with the
 // packet's end address. The descriptor pointer is published one cycle later,
 // when the last word is in the SRAM, so the reader never sees a packet early.
-module packet_writer (
+// The OUT buffer's writer (RESERVED) serves an engine that reserves words and
+// descriptors before it reads the data, so there only a packet's last word
+// waits for a free descriptor.
+module packet_writer #(
+  parameter int RESERVED = 0
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                wr_valid,
   output logic                wr_ready,
+  output logic                wr_desc_ready,
   input  logic [31:0]         wr_data,
   input  logic                wr_last,
   input  logic [17:0]         wr_desc,
   output logic [9:0]          write_count,
+  output logic [2:0]          desc_count,
   output logic                sram_enable,
   output logic [8:0]          sram_addr,
   output logic [31:0]         sram_data,
@@ -24,6 +31,7 @@ module packet_writer (
   logic [9:0] write_pointer;
   logic [2:0] desc_pointer;
   logic accept;
+  logic keep;
   logic [9:0] write_next;
   logic [2:0] desc_next;
   logic [9:0] data_read;
@@ -47,30 +55,57 @@ module packet_writer (
     return binary;
   endfunction
 
-  assign accept = wr_valid & wr_ready;
-  assign write_next = write_pointer + 10'(accept);
-  assign desc_next = desc_pointer + 3'(accept & wr_last);
   assign data_read = gray_to_binary_10(data_read_gray);
   assign desc_read = gray_to_binary_3(desc_read_gray);
   assign words_used = write_next - data_read;
   assign descs_used = desc_next - desc_read;
+  assign desc_next = desc_pointer + 3'(keep & wr_last);
 
   assign write_count = write_pointer;
+  assign desc_count = desc_pointer;
 
-  // pointers and ready
+  // accept
+  if (RESERVED != 0) begin : g_reserved
+    assign accept = wr_valid & wr_ready & (wr_desc_ready | ~wr_last);
+    assign keep = accept;
+    assign write_next = write_pointer + 10'(accept);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wr_ready <= 1'b0;
+        wr_desc_ready <= 1'b0;
+      end else begin
+        wr_ready <= (words_used != 10'd512);
+        wr_desc_ready <= (descs_used != 3'd4);
+      end
+    end
+  end else begin : g_plain
+    assign accept = wr_valid & wr_ready;
+    assign keep = accept;
+    assign write_next = write_pointer + 10'(accept);
+    assign wr_desc_ready = wr_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wr_ready <= 1'b0;
+      end else begin
+        wr_ready <= (words_used != 10'd512) & (descs_used != 3'd4);
+      end
+    end
+  end
+
+  // pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       desc_pointer <= '0;
       desc_write_gray <= '0;
-      wr_ready <= 1'b0;
       sram_enable <= 1'b0;
     end else begin
       write_pointer <= write_next;
       desc_pointer <= desc_next;
       desc_write_gray <= desc_pointer ^ (desc_pointer >> 1);
-      wr_ready <= (words_used != 10'd512) & (descs_used != 3'd4);
-      sram_enable <= accept;
+      sram_enable <= keep;
     end
   end
 
@@ -79,7 +114,7 @@ module packet_writer (
 
   clock_gate u_word_gate (
     .clk          (clk),
-    .enable       (accept),
+    .enable       (keep),
     .test_enable  (scan_en),
     .gated_clk    (word_clk)
   );
@@ -95,7 +130,7 @@ module packet_writer (
   for (genvar entry = 0; entry < 4; entry++) begin : g_desc
     clock_gate u_desc_gate (
       .clk          (clk),
-      .enable       (accept & wr_last & (desc_pointer[1:0] == 2'(entry))),
+      .enable       (keep & wr_last & (desc_pointer[1:0] == 2'(entry))),
       .test_enable  (scan_en),
       .gated_clk    (desc_clk[entry])
     );

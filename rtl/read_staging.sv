@@ -54,9 +54,10 @@ module read_staging #(
   assign outstanding_added = outstanding_kept + 8'(request_beats);
   assign outstanding_next = request ? outstanding_added : outstanding_kept;
 
-  // Room beyond the stored beats and the one arriving. With no beat still due
-  // the staging never holds R back, so TRB fills pass a full staging.
-  assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid);
+  // Room beyond the stored beats and the one arriving, less the one leaving in
+  // this cycle. With no beat still due the staging never holds R back, so TRB
+  // fills pass a full staging.
+  assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid) - (COUNT_BITS + 1)'(pop);
   assign nothing_due = (outstanding_kept == '0);
   assign room_one = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 1));
   assign room_two = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 2));

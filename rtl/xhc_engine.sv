@@ -659,11 +659,14 @@ module xhc_engine
   // data mover
   logic [NUM_PORTS-1:0] out_wr_valid;
   logic [NUM_PORTS-1:0] out_wr_ready;
+  logic [NUM_PORTS-1:0] out_desc_ready;
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
   logic [NUM_PORTS-1:0][9:0] out_count;
   logic [NUM_PORTS-1:0][9:0] out_read_gray;
+  logic [NUM_PORTS-1:0][2:0] out_desc_count;
+  logic [NUM_PORTS-1:0][2:0] out_desc_read_gray;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -727,11 +730,14 @@ module xhc_engine
     .dw_bresp          (dw_bresp),
     .out_wr_valid      (out_wr_valid),
     .out_wr_ready      (out_wr_ready),
+    .out_desc_ready    (out_desc_ready),
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
     .out_wr_desc       (out_wr_desc),
     .out_count         (out_count),
     .out_read_gray     (out_read_gray),
+    .out_desc_count    (out_desc_count),
+    .out_desc_read_gray (out_desc_read_gray),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
@@ -796,11 +802,14 @@ module xhc_engine
       .scan_en      (scan_en),
       .wr_valid     (out_wr_valid[p]),
       .wr_ready     (out_wr_ready[p]),
+      .wr_desc_ready (out_desc_ready[p]),
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
       .wr_desc      (out_wr_desc[p]),
       .wr_count     (out_count[p]),
       .wr_read_gray (out_read_gray[p]),
+      .wr_desc_count (out_desc_count[p]),
+      .wr_desc_read_gray (out_desc_read_gray[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
@@ -829,11 +838,14 @@ module xhc_engine
       .scan_en      (scan_en),
       .wr_valid     (link_in_valid[p]),
       .wr_ready     (link_in_ready[p]),
+      .wr_desc_ready (),
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
       .wr_desc      (link_in_desc[p]),
       .wr_count     (),
       .wr_read_gray (),
+      .wr_desc_count (),
+      .wr_desc_read_gray (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
