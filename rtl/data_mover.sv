@@ -67,6 +67,7 @@ module data_mover
   input  logic [NUM_PORTS-1:0]       out_desc_ready,
   output logic [NUM_PORTS-1:0][31:0] out_wr_data,
   output logic [NUM_PORTS-1:0]       out_wr_last,
+  output logic [NUM_PORTS-1:0]       out_wr_drop,
   output logic [NUM_PORTS-1:0][31:0] out_wr_desc,
   input  logic [NUM_PORTS-1:0][9:0]  out_count,
   input  logic [NUM_PORTS-1:0][9:0]  out_read_gray,
@@ -100,6 +101,7 @@ module data_mover
   logic [WALKERS-1:0][10:0] answer_length;
   logic [WALKERS-1:0] answer_ignored;
   logic [WALKERS-1:0] catching_up;
+  logic [WALKERS-1:0] channel_error;
   logic [NUM_PORTS-1:0][WALKERS-1:0] answer_queued;
 
   // events from the port engines
@@ -229,6 +231,7 @@ module data_mover
       .move_done_short         (move_done_short[c]),
       .move_done_error         (move_done_error[c]),
       .move_done_parked        (move_done_parked[c]),
+      .error_seen              (channel_error[c]),
       .progress                (move_done_progress[c]),
       .port                    (channel_port[c]),
       .endpoint                (channel_endpoint[c]),
@@ -273,6 +276,7 @@ module data_mover
       .next_addr           (channel_addr),
       .packet_length       (packet_length),
       .endpoint            (channel_endpoint),
+      .channel_error       (channel_error),
       .packet_issued       (packet_issued[p]),
       .packet_sent         (packet_sent[p]),
       .packet_sent_length  (packet_sent_length[p]),
@@ -296,6 +300,7 @@ module data_mover
       .out_desc_ready      (out_desc_ready[p]),
       .out_wr_data         (out_wr_data[p]),
       .out_wr_last         (out_wr_last[p]),
+      .out_wr_drop         (out_wr_drop[p]),
       .out_wr_desc         (out_wr_desc[p])
     );
 

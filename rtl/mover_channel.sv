@@ -33,6 +33,7 @@ module mover_channel
   output logic        move_done_short,
   output logic        move_done_error,
   output logic        move_done_parked,
+  output logic        error_seen,
   output move_progress_t progress,
   output logic        port,
   output logic [5:0]  endpoint,
@@ -70,7 +71,6 @@ module mover_channel
   logic [1:0] answers;
   logic [3:0] bursts;
   logic short_seen;
-  logic error_seen;
   logic aborted;
   logic ended;
   logic accept;

@@ -5,7 +5,9 @@
 // buffer with the descriptor. IN requests enter the same buffer between packets.
 // A burst is issued only against room reserved in the OUT buffer, words and the
 // descriptor of the packet's last word, and so is every request, so the reads
-// in flight are bounded by the buffer and the staging always drains.
+// in flight are bounded by the buffer and the staging always drains. A packet
+// that carries a failed beat is written and then dropped, and so is every later
+// packet of its transfer.
 module out_engine
   import xhc_pkg::*;
 #(
@@ -20,6 +22,7 @@ module out_engine
   input  logic [WALKERS-1:0][63:0] next_addr,
   input  logic [WALKERS-1:0][10:0] packet_length,
   input  logic [WALKERS-1:0][5:0]  endpoint,
+  input  logic [WALKERS-1:0]       channel_error,
   output logic [WALKERS-1:0]       packet_issued,
   output logic [WALKERS-1:0]       packet_sent,
   output logic [10:0]              packet_sent_length,
@@ -43,6 +46,7 @@ module out_engine
   input  logic                     out_desc_ready,
   output logic [31:0]              out_wr_data,
   output logic                     out_wr_last,
+  output logic                     out_wr_drop,
   output logic [31:0]              out_wr_desc
 );
 
@@ -120,6 +124,8 @@ module out_engine
   logic packet_start;
   logic packet_push;
   logic empty_push;
+  logic abandon;
+  logic gen_cut;
   logic packet_clk;
   logic position_clk;
   logic burst_clk;
@@ -179,8 +185,14 @@ module out_engine
   logic head_valid;
   logic [31:0] head_word;
   logic head_error;
+  logic staging_idle;
   logic real_word;
+  logic word_taken;
+  logic cut_now;
+  logic slot_final;
   logic error_now;
+  logic current_failed;
+  logic [WALKERS-1:0] channel_failed;
   logic slot_ready;
   logic slot_advance;
   logic slot_last;
@@ -193,6 +205,7 @@ module out_engine
   logic slot_valid;
   logic [31:0] slot_word;
   logic slot_end;
+  logic slot_drop;
   logic slot_emit;
   logic [1:0] slot_shift;
   logic [CHANNEL_BITS-1:0] slot_channel;
@@ -232,8 +245,13 @@ module out_engine
   logic packet_done;
   logic sent_clk;
 
+  // A transfer has failed from the cycle after its first failed word on. The
+  // channel's own flag follows a cycle later and lasts until its next command.
+  assign channel_failed = channel_error | packet_error;
+
   // packet choice
-  assign packet_select = (gen_state == GEN_IDLE) & (|packet_wanted) & (queue_count != $bits(queue_count)'(QUEUE_DEPTH));
+  assign packet_select = (gen_state == GEN_IDLE) & ~gen_cut & (|packet_wanted) &
+                         (queue_count != $bits(queue_count)'(QUEUE_DEPTH));
 
   round_robin #(
     .N  (WALKERS)
@@ -290,8 +308,8 @@ module out_engine
   // the next packet boundary.
   assign burst_fits = ~room_words[10] & (request_valid ? (room_words[9:0] > 10'(burst_words)) :
                                                          (room_words[9:0] >= 10'(burst_words)));
-  assign ar_valid = (gen_state == GEN_ISSUE) & ~pace_ahead & ~reserved_last & ~request_waiting & burst_fits &
-                    (desc_room | ~burst_final);
+  assign ar_valid = (gen_state == GEN_ISSUE) & ~channel_failed[gen_channel] & ~pace_ahead & ~reserved_last &
+                    ~request_waiting & burst_fits & (desc_room | ~burst_final);
   assign ar_addr = gen_addr[63:4];
   assign ar_len = burst_len;
   assign burst_issue = ar_valid & ar_ready;
@@ -318,11 +336,16 @@ module out_engine
   assign packet_start = packet_select & ~abort;
 
   // A zero-length packet reads nothing, so it reserves its word and descriptor
-  // as it enters the queue.
+  // as it enters the queue. A packet whose transfer has failed is abandoned
+  // before its next burst, which is then no longer shown. It reserves one word
+  // and a descriptor for the drop that ends it, and no packet is taken until
+  // the unpacker has ended it.
   assign room_one = ~room_words[10] & (room_words[9:0] != '0);
   assign empty_push = (gen_state == GEN_PUSH) & (gen_left == '0) & room_one & desc_room & ~reserved_last &
                       ~request_waiting;
   assign packet_push = (gen_state == GEN_PUSH) & ((gen_left != '0) | empty_push);
+  assign abandon = ((gen_state == GEN_CALC) | (gen_state == GEN_ISSUE)) & channel_failed[gen_channel] &
+                   ~request_waiting & ~reserved_last & ~abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,10 +368,16 @@ module out_engine
             end
           end
           GEN_CALC: begin
-            gen_state <= GEN_ISSUE;
+            if (abandon) begin
+              gen_state <= GEN_IDLE;
+            end else if (!channel_failed[gen_channel]) begin
+              gen_state <= GEN_ISSUE;
+            end
           end
           default: begin
-            if (burst_issue) begin
+            if (abandon) begin
+              gen_state <= GEN_IDLE;
+            end else if (burst_issue) begin
               gen_state <= (gen_left == 11'(burst_take) || abort) ? GEN_IDLE : GEN_CALC;
             end
           end
@@ -422,6 +451,19 @@ module out_engine
     end
   end
 
+  // abandoned packet, until the unpacker has ended it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_cut <= 1'b0;
+    end else if (abort) begin
+      gen_cut <= 1'b0;
+    end else if (abandon) begin
+      gen_cut <= 1'b1;
+    end else if (cut_now && slot_advance) begin
+      gen_cut <= 1'b0;
+    end
+  end
+
   // Packet queue entry. It counts the words to read and the slots to spend,
   // one more than the output words when the first word only fills the shift
   // register.
@@ -457,13 +499,14 @@ module out_engine
   // free_seen 3 cycles after its handshake, and its reservation is released
   // as late, so the room never counts a word twice. Descriptors are counted in
   // the same way, in a stage less. Every word that reaches the buffer was
-  // reserved: a burst's words, the word of a zero-length packet, and the word
-  // of an IN request, which is reserved in the cycle after it enters the output
-  // register. The reservations of one cycle exclude each other, and none is made
-  // in the two cycles after a request enters, so that the room never misses one.
+  // reserved: a burst's words, the word of a zero-length packet or of the drop
+  // that ends an abandoned packet, and the word of an IN request, which is
+  // reserved in the cycle after it enters the output register. The reservations
+  // of one cycle exclude each other, and none is made in the two cycles after a
+  // request enters, so that the room never misses one.
   assign word_written = out_wr_valid & output_ready;
   assign desc_written = word_written & out_wr_last;
-  assign reserve_one = empty_push | request_reserving;
+  assign reserve_one = empty_push | abandon | request_reserving;
   assign reserve_words = burst_issue | reserve_one;
   assign reserve_amount = reserve_one ? 5'd1 : burst_words;
   assign reserved_kept = reserved - 10'(word_released[2]);
@@ -540,7 +583,8 @@ module out_engine
     .pop            (staging_pop),
     .head_valid     (head_valid),
     .head_word      (head_word),
-    .head_error     (head_error)
+    .head_error     (head_error),
+    .idle           (staging_idle)
   );
 
   // Output stage. An IN request goes in only between packets, and then the
@@ -558,14 +602,19 @@ module out_engine
   assign slot_free = ~slot_valid | slot_leave;
 
   // Unpacker. Each cycle spends one slot: a word from the staging, or the
-  // dummy slot that empties the shift register at the end of a packet.
+  // dummy slot that empties the shift register at the end of a packet. The
+  // abandoned packet is the last one queued, and once the staging holds and
+  // awaits nothing more, a dummy slot ends it with a drop.
   assign real_word = (current_words != '0);
-  assign slot_ready = current_valid & (~real_word | head_valid);
+  assign cut_now = gen_cut & current_valid & ~queue_not_empty & ~head_valid & staging_idle;
+  assign word_taken = real_word & ~cut_now;
+  assign slot_ready = (current_valid & (~real_word | head_valid)) | cut_now;
   assign slot_advance = slot_free & slot_ready & ~abort;
   assign slot_last = (current_slots == 9'd1);
-  assign staging_pop = slot_advance & real_word & ((current_word == 2'd3) | (current_words == 9'd1));
-  assign queue_pop = queue_not_empty & (~current_valid | (slot_advance & slot_last)) & ~abort;
-  assign error_now = slot_advance & real_word & head_error;
+  assign slot_final = slot_last | cut_now;
+  assign staging_pop = slot_advance & word_taken & ((current_word == 2'd3) | (current_words == 9'd1));
+  assign queue_pop = queue_not_empty & (~current_valid | (slot_advance & slot_final)) & ~abort;
+  assign error_now = slot_advance & word_taken & head_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -575,7 +624,7 @@ module out_engine
     end else if (queue_pop) begin
       current_valid <= 1'b1;
     end else if (slot_advance) begin
-      current_valid <= ~slot_last;
+      current_valid <= ~slot_final;
     end
   end
 
@@ -597,7 +646,7 @@ module out_engine
 
   clock_gate u_word_count_gate (
     .clk          (clk),
-    .enable       (queue_pop | (slot_advance & real_word)),
+    .enable       (queue_pop | (slot_advance & word_taken)),
     .test_enable  (scan_en),
     .gated_clk    (word_count_clk)
   );
@@ -617,17 +666,21 @@ module out_engine
     end
   end
 
-  // slots left
+  // Slots left. A packet fails with its first failed word, or at once if its
+  // transfer has failed, which the packet ending in the same cycle can show.
   always_ff @(posedge slot_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_slots <= '0;
       current_first <= 1'b0;
+      current_failed <= 1'b0;
     end else if (queue_pop) begin
       current_slots <= queue_head.slots;
       current_first <= 1'b1;
+      current_failed <= channel_failed[queue_head.channel] | (error_now & (queue_head.channel == current_channel));
     end else begin
       current_slots <= current_slots - 9'd1;
       current_first <= 1'b0;
+      current_failed <= current_failed | error_now;
     end
   end
 
@@ -672,8 +725,9 @@ module out_engine
 
   always_ff @(posedge slot_clk) begin
     slot_word <= head_word;
-    slot_end <= slot_last;
-    slot_emit <= ~current_first | (current_shift == 2'd0);
+    slot_end <= slot_final;
+    slot_drop <= current_failed | error_now | cut_now;
+    slot_emit <= ~current_first | (current_shift == 2'd0) | cut_now;
     slot_shift <= current_shift;
     slot_channel <= current_channel;
     slot_endpoint <= current_endpoint;
@@ -725,17 +779,22 @@ module out_engine
     .gated_clk    (data_clk)
   );
 
+  // A failed packet's last word is marked drop, and the buffer then takes the
+  // packet back.
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_wr_last <= 1'b0;
+      out_wr_drop <= 1'b0;
       out_wr_desc <= '0;
       out_request <= 1'b0;
     end else if (insert_request) begin
       out_wr_last <= 1'b1;
+      out_wr_drop <= 1'b0;
       out_wr_desc <= {14'd0, request_endpoint, 1'b1, request_length};
       out_request <= 1'b1;
     end else begin
       out_wr_last <= slot_end;
+      out_wr_drop <= slot_end & slot_drop;
       out_wr_desc <= {14'd0, slot_endpoint, 1'b0, slot_length};
       out_request <= 1'b0;
     end
@@ -788,7 +847,8 @@ module out_engine
     end
   end
 
-  // channel events
+  // Channel events. A dropped packet is reported sent with no bytes, so that
+  // its channel closes it without counting it as moved.
   assign packet_done = word_written & out_wr_last & ~out_request & ~abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -822,7 +882,7 @@ module out_engine
     if (!rst_n) begin
       packet_sent_length <= '0;
     end else begin
-      packet_sent_length <= out_wr_desc[10:0];
+      packet_sent_length <= out_wr_drop ? 11'd0 : out_wr_desc[10:0];
     end
   end
 

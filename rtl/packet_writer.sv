@@ -3,8 +3,9 @@
 // packet's end address. The descriptor pointer is published one cycle later,
 // when the last word is in the SRAM, so the reader never sees a packet early.
 // The OUT buffer's writer (RESERVED) serves an engine that reserves words and
-// descriptors before it reads the data, so there only a packet's last word
-// waits for a free descriptor.
+// descriptors before it reads the data. There only a packet's last word waits
+// for a free descriptor, and a last word marked drop takes the packet back:
+// the write pointer returns to the packet's start and no descriptor is written.
 module packet_writer #(
   parameter int RESERVED = 0
 ) (
@@ -16,6 +17,7 @@ module packet_writer #(
   output logic                wr_desc_ready,
   input  logic [31:0]         wr_data,
   input  logic                wr_last,
+  input  logic                wr_drop,
   input  logic [17:0]         wr_desc,
   output logic [9:0]          write_count,
   output logic [2:0]          desc_count,
@@ -64,17 +66,23 @@ module packet_writer #(
   assign write_count = write_pointer;
   assign desc_count = desc_pointer;
 
-  // accept
+  // accept and drop
   if (RESERVED != 0) begin : g_reserved
+    logic [9:0] packet_start;
+
     assign accept = wr_valid & wr_ready & (wr_desc_ready | ~wr_last);
-    assign keep = accept;
-    assign write_next = write_pointer + 10'(accept);
+    assign keep = accept & ~wr_drop;
+    assign write_next = (accept & wr_drop) ? packet_start : write_pointer + 10'(keep);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        packet_start <= '0;
         wr_ready <= 1'b0;
         wr_desc_ready <= 1'b0;
       end else begin
+        if (keep && wr_last) begin
+          packet_start <= write_next;
+        end
         wr_ready <= (words_used != 10'd512);
         wr_desc_ready <= (descs_used != 3'd4);
       end

@@ -21,7 +21,8 @@ module read_staging #(
   input  logic         pop,
   output logic         head_valid,
   output logic [31:0]  head_word,
-  output logic         head_error
+  output logic         head_error,
+  output logic         idle
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -132,5 +133,8 @@ module read_staging #(
   end
 
   assign head_word = head_beat[32 * word_index +: 32];
+
+  // no beat due, this cycle's included
+  assign idle = (outstanding == '0);
 
 endmodule

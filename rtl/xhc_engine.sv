@@ -662,6 +662,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0] out_desc_ready;
   logic [NUM_PORTS-1:0][31:0] out_wr_data;
   logic [NUM_PORTS-1:0] out_wr_last;
+  logic [NUM_PORTS-1:0] out_wr_drop;
   logic [NUM_PORTS-1:0][31:0] out_wr_desc;
   logic [NUM_PORTS-1:0][9:0] out_count;
   logic [NUM_PORTS-1:0][9:0] out_read_gray;
@@ -733,6 +734,7 @@ module xhc_engine
     .out_desc_ready    (out_desc_ready),
     .out_wr_data       (out_wr_data),
     .out_wr_last       (out_wr_last),
+    .out_wr_drop       (out_wr_drop),
     .out_wr_desc       (out_wr_desc),
     .out_count         (out_count),
     .out_read_gray     (out_read_gray),
@@ -805,6 +807,7 @@ module xhc_engine
       .wr_desc_ready (out_desc_ready[p]),
       .wr_data      (out_wr_data[p]),
       .wr_last      (out_wr_last[p]),
+      .wr_drop      (out_wr_drop[p]),
       .wr_desc      (out_wr_desc[p]),
       .wr_count     (out_count[p]),
       .wr_read_gray (out_read_gray[p]),
@@ -841,6 +844,7 @@ module xhc_engine
       .wr_desc_ready (),
       .wr_data      (link_in_data[p]),
       .wr_last      (link_in_last[p]),
+      .wr_drop      (1'b0),
       .wr_desc      (link_in_desc[p]),
       .wr_count     (),
       .wr_read_gray (),
