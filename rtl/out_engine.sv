@@ -32,6 +32,7 @@ module out_engine
   input  logic [9:0]               buffer_read_gray,
   input  logic [2:0]               buffer_desc_count,
   input  logic [2:0]               buffer_desc_read_gray,
+  input  logic                     buffer_open,
   output logic                     r_room_one,
   output logic                     r_room_two,
   output logic                     ar_valid,
@@ -132,6 +133,7 @@ module out_engine
 
   // OUT buffer reservation
   logic [9:0] count_seen;
+  logic       writer_up;
   logic [9:0] count_held;
   logic [9:0] read_gray_seen;
   logic [9:0] read_seen;
@@ -504,6 +506,10 @@ module out_engine
   // reserved in the cycle after it enters the output register. The reservations
   // of one cycle exclude each other, and none is made in the two cycles after a
   // request enters, so that the room never misses one.
+  // The buffer's core side can stay in reset long after the engine, until the
+  // link has finished a packet that a core reset cut, and it is reset again by
+  // a link reset alone. A buffer in reset shows no room, so no read is issued
+  // whose data could not drain.
   assign word_written = out_wr_valid & output_ready;
   assign desc_written = word_written & out_wr_last;
   assign reserve_one = empty_push | abandon | request_reserving;
@@ -518,6 +524,7 @@ module out_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_seen <= '0;
+      writer_up <= 1'b0;
       count_held <= '0;
       read_gray_seen <= '0;
       read_seen <= '0;
@@ -535,17 +542,18 @@ module out_engine
       reserved_last <= 1'b0;
     end else begin
       count_seen <= buffer_count;
+      writer_up <= buffer_open;
       read_gray_seen <= buffer_read_gray;
       count_held <= count_seen;
       for (int i = 0; i < 10; i++) begin
         read_seen[i] <= ^(read_gray_seen >> i);
       end
       free_seen <= (read_seen - count_held) ^ 10'h200;
-      room_words <= {1'b0, free_seen} - {1'b0, reserved};
+      room_words <= writer_up ? {1'b0, free_seen} - {1'b0, reserved} : '0;
       desc_count_seen <= buffer_desc_count;
       desc_read_gray_seen <= buffer_desc_read_gray;
       descs_used <= desc_count_seen - desc_read_seen;
-      desc_room <= ({1'b0, descs_used} + {1'b0, desc_reserved}) < 4'd4;
+      desc_room <= writer_up & (({1'b0, descs_used} + {1'b0, desc_reserved}) < 4'd4);
       if (abort) begin
         reserved <= '0;
         word_released <= '0;

@@ -32,6 +32,7 @@ module packet_buffer
   output logic [9:0]  wr_read_gray,
   output logic [2:0]  wr_desc_count,
   output logic [2:0]  wr_desc_read_gray,
+  output logic        wr_open,
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [31:0] rd_data,
@@ -139,6 +140,7 @@ module packet_buffer
 
     // Test mode takes the flag out, so that scan controls the reset from its port.
     assign write_rst_n = core_rst_n & (link_cleared_seen | test_mode);
+    assign wr_open = link_cleared_seen | test_mode;
 
     sync_bits #(
       .WIDTH  (3)
@@ -210,6 +212,7 @@ module packet_buffer
   end else begin : g_link_writes
     assign write_clk = link_clk;
     assign write_rst_n = link_rst_n;
+    assign wr_open = link_rst_n;
     assign read_clk = core_gated_clk;
     assign read_rst_n = core_rst_n;
     assign core_enable = reader_busy | test_active;

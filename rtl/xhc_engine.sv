@@ -668,6 +668,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][9:0] out_read_gray;
   logic [NUM_PORTS-1:0][2:0] out_desc_count;
   logic [NUM_PORTS-1:0][2:0] out_desc_read_gray;
+  logic [NUM_PORTS-1:0]      out_open;
   logic [NUM_PORTS-1:0] in_rd_valid;
   logic [NUM_PORTS-1:0] in_rd_ready;
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
@@ -740,6 +741,7 @@ module xhc_engine
     .out_read_gray     (out_read_gray),
     .out_desc_count    (out_desc_count),
     .out_desc_read_gray (out_desc_read_gray),
+    .out_open          (out_open),
     .in_rd_valid       (in_rd_valid),
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
@@ -813,6 +815,7 @@ module xhc_engine
       .wr_read_gray (out_read_gray[p]),
       .wr_desc_count (out_desc_count[p]),
       .wr_desc_read_gray (out_desc_read_gray[p]),
+      .wr_open      (out_open[p]),
       .rd_valid     (link_out_valid[p]),
       .rd_ready     (link_out_ready[p]),
       .rd_data      (link_out_data[p]),
@@ -850,6 +853,7 @@ module xhc_engine
       .wr_read_gray (),
       .wr_desc_count (),
       .wr_desc_read_gray (),
+      .wr_open      (),
       .rd_valid     (in_rd_valid[p]),
       .rd_ready     (in_rd_ready[p]),
       .rd_data      (in_rd_data[p]),
