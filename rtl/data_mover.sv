@@ -64,11 +64,16 @@ module data_mover
   input  logic [1:0]                 dw_bresp,
   output logic [NUM_PORTS-1:0]       out_wr_valid,
   input  logic [NUM_PORTS-1:0]       out_wr_ready,
+  input  logic [NUM_PORTS-1:0]       out_desc_ready,
   output logic [NUM_PORTS-1:0][31:0] out_wr_data,
   output logic [NUM_PORTS-1:0]       out_wr_last,
+  output logic [NUM_PORTS-1:0]       out_wr_drop,
   output logic [NUM_PORTS-1:0][31:0] out_wr_desc,
   input  logic [NUM_PORTS-1:0][9:0]  out_count,
   input  logic [NUM_PORTS-1:0][9:0]  out_read_gray,
+  input  logic [NUM_PORTS-1:0][2:0]  out_desc_count,
+  input  logic [NUM_PORTS-1:0][2:0]  out_desc_read_gray,
+  input  logic [NUM_PORTS-1:0]       out_open,
   input  logic [NUM_PORTS-1:0]       in_rd_valid,
   output logic [NUM_PORTS-1:0]       in_rd_ready,
   input  logic [NUM_PORTS-1:0][31:0] in_rd_data,
@@ -97,6 +102,7 @@ module data_mover
   logic [WALKERS-1:0][10:0] answer_length;
   logic [WALKERS-1:0] answer_ignored;
   logic [WALKERS-1:0] catching_up;
+  logic [WALKERS-1:0] channel_error;
   logic [NUM_PORTS-1:0][WALKERS-1:0] answer_queued;
 
   // events from the port engines
@@ -226,6 +232,7 @@ module data_mover
       .move_done_short         (move_done_short[c]),
       .move_done_error         (move_done_error[c]),
       .move_done_parked        (move_done_parked[c]),
+      .error_seen              (channel_error[c]),
       .progress                (move_done_progress[c]),
       .port                    (channel_port[c]),
       .endpoint                (channel_endpoint[c]),
@@ -270,6 +277,7 @@ module data_mover
       .next_addr           (channel_addr),
       .packet_length       (packet_length),
       .endpoint            (channel_endpoint),
+      .channel_error       (channel_error),
       .packet_issued       (packet_issued[p]),
       .packet_sent         (packet_sent[p]),
       .packet_sent_length  (packet_sent_length[p]),
@@ -277,6 +285,9 @@ module data_mover
       .request_issued      (request_issued[p]),
       .buffer_count        (out_count[p]),
       .buffer_read_gray    (out_read_gray[p]),
+      .buffer_desc_count   (out_desc_count[p]),
+      .buffer_desc_read_gray (out_desc_read_gray[p]),
+      .buffer_open         (out_open[p]),
       .r_room_one          (dr_rroom_one[p]),
       .r_room_two          (dr_rroom_two[p]),
       .ar_valid            (ar_valid[p]),
@@ -288,8 +299,10 @@ module data_mover
       .r_error             (dr_rresp != 2'b00),
       .out_wr_valid        (out_wr_valid[p]),
       .out_wr_ready        (out_wr_ready[p]),
+      .out_desc_ready      (out_desc_ready[p]),
       .out_wr_data         (out_wr_data[p]),
       .out_wr_last         (out_wr_last[p]),
+      .out_wr_drop         (out_wr_drop[p]),
       .out_wr_desc         (out_wr_desc[p])
     );
 

@@ -3,8 +3,11 @@
 // line into the read staging, then unpacks the staged beats into 32-bit words,
 // shifts them to the packet's byte alignment and writes them to the port's OUT
 // buffer with the descriptor. IN requests enter the same buffer between packets.
-// A burst is issued only against room reserved in the OUT buffer, so the reads
-// in flight are bounded by the buffer and the staging only converts widths.
+// A burst is issued only against room reserved in the OUT buffer, words and the
+// descriptor of the packet's last word, and so is every request, so the reads
+// in flight are bounded by the buffer and the staging always drains. A packet
+// that carries a failed beat is written and then dropped, and so is every later
+// packet of its transfer.
 module out_engine
   import xhc_pkg::*;
 #(
@@ -19,6 +22,7 @@ module out_engine
   input  logic [WALKERS-1:0][63:0] next_addr,
   input  logic [WALKERS-1:0][10:0] packet_length,
   input  logic [WALKERS-1:0][5:0]  endpoint,
+  input  logic [WALKERS-1:0]       channel_error,
   output logic [WALKERS-1:0]       packet_issued,
   output logic [WALKERS-1:0]       packet_sent,
   output logic [10:0]              packet_sent_length,
@@ -26,6 +30,9 @@ module out_engine
   output logic [WALKERS-1:0]       request_issued,
   input  logic [9:0]               buffer_count,
   input  logic [9:0]               buffer_read_gray,
+  input  logic [2:0]               buffer_desc_count,
+  input  logic [2:0]               buffer_desc_read_gray,
+  input  logic                     buffer_open,
   output logic                     r_room_one,
   output logic                     r_room_two,
   output logic                     ar_valid,
@@ -37,8 +44,10 @@ module out_engine
   input  logic                     r_error,
   output logic                     out_wr_valid,
   input  logic                     out_wr_ready,
+  input  logic                     out_desc_ready,
   output logic [31:0]              out_wr_data,
   output logic                     out_wr_last,
+  output logic                     out_wr_drop,
   output logic [31:0]              out_wr_desc
 );
 
@@ -80,6 +89,14 @@ module out_engine
     GEN_ISSUE
   } gen_state_t;
 
+  function automatic logic [2:0] gray_to_binary_3(logic [2:0] gray);
+    logic [2:0] binary;
+    for (int i = 0; i < 3; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
   // burst generator
   gen_state_t gen_state;
   logic [CHANNEL_BITS-1:0] gen_channel;
@@ -104,13 +121,19 @@ module out_engine
   logic [4:0] left_words;
   logic burst_issue;
   logic [2:0] burst_beats;
+  logic burst_final;
   logic packet_start;
+  logic packet_push;
+  logic empty_push;
+  logic abandon;
+  logic gen_cut;
   logic packet_clk;
   logic position_clk;
   logic burst_clk;
 
   // OUT buffer reservation
   logic [9:0] count_seen;
+  logic       writer_up;
   logic [9:0] count_held;
   logic [9:0] read_gray_seen;
   logic [9:0] read_seen;
@@ -119,8 +142,29 @@ module out_engine
   logic [9:0] reserved_kept;
   logic [9:0] reserved_added;
   logic [10:0] room_words;
+  logic room_one;
+  logic burst_fits;
+  logic [5:0] pace;
+  logic [5:0] pace_kept;
+  logic [5:0] pace_added;
+  logic pace_ahead;
   logic word_written;
   logic [2:0] word_released;
+  logic reserve_one;
+  logic reserve_words;
+  logic [4:0] reserve_amount;
+  logic request_reserving;
+  logic [2:0] desc_count_seen;
+  logic [2:0] desc_read_gray_seen;
+  logic [2:0] desc_read_seen;
+  logic [2:0] descs_used;
+  logic [2:0] desc_reserved;
+  logic [2:0] desc_reserved_kept;
+  logic desc_reserve;
+  logic desc_written;
+  logic [1:0] desc_released;
+  logic desc_room;
+  logic reserved_last;
 
   // packet queue
   packet_t new_packet;
@@ -143,7 +187,14 @@ module out_engine
   logic head_valid;
   logic [31:0] head_word;
   logic head_error;
+  logic staging_idle;
   logic real_word;
+  logic word_taken;
+  logic cut_now;
+  logic slot_final;
+  logic error_now;
+  logic current_failed;
+  logic [WALKERS-1:0] channel_failed;
   logic slot_ready;
   logic slot_advance;
   logic slot_last;
@@ -156,6 +207,7 @@ module out_engine
   logic slot_valid;
   logic [31:0] slot_word;
   logic slot_end;
+  logic slot_drop;
   logic slot_emit;
   logic [1:0] slot_shift;
   logic [CHANNEL_BITS-1:0] slot_channel;
@@ -166,8 +218,12 @@ module out_engine
   logic [31:0] aligned_word;
   logic slot_leave;
   logic slot_free;
+  logic output_ready;
   logic output_take;
   logic insert_request;
+  logic request_waiting;
+  logic request_hold;
+  logic word_go;
   logic slot_output;
   logic in_packet;
   logic slot_clk;
@@ -191,8 +247,13 @@ module out_engine
   logic packet_done;
   logic sent_clk;
 
+  // A transfer has failed from the cycle after its first failed word on. The
+  // channel's own flag follows a cycle later and lasts until its next command.
+  assign channel_failed = channel_error | packet_error;
+
   // packet choice
-  assign packet_select = (gen_state == GEN_IDLE) & (|packet_wanted) & (queue_count != $bits(queue_count)'(QUEUE_DEPTH));
+  assign packet_select = (gen_state == GEN_IDLE) & ~gen_cut & (|packet_wanted) &
+                         (queue_count != $bits(queue_count)'(QUEUE_DEPTH));
 
   round_robin #(
     .N  (WALKERS)
@@ -242,15 +303,51 @@ module out_engine
   assign left_words = 5'((8'(gen_left[6:0]) + 8'd3 - 8'(gen_phase)) >> 2);
 
   // The request is shown straight from the generator once the OUT buffer has
-  // room for its words.
-  assign ar_valid = (gen_state == GEN_ISSUE) & ~room_words[10] & (room_words[9:0] >= 10'(burst_words));
+  // room for its words, and for the descriptor if it reads the packet's last
+  // word. The room registers lag a reservation by a cycle, so nothing is shown
+  // in the cycle after one, and nothing else reserves while a request is shown.
+  // While an IN request waits, a word is left for it, so that it finds one at
+  // the next packet boundary.
+  assign burst_fits = ~room_words[10] & (request_valid ? (room_words[9:0] > 10'(burst_words)) :
+                                                         (room_words[9:0] >= 10'(burst_words)));
+  assign ar_valid = (gen_state == GEN_ISSUE) & ~channel_failed[gen_channel] & ~pace_ahead & ~reserved_last &
+                    ~request_waiting & burst_fits & (desc_room | ~burst_final);
   assign ar_addr = gen_addr[63:4];
   assign ar_len = burst_len;
   assign burst_issue = ar_valid & ar_ready;
 
+  // Pacing. The unpacker takes at most one word a cycle, and the generator runs
+  // no more than a line ahead of that. The fabric may return R beats in AR
+  // order, and a port's beats then stand in front of the other port's only as
+  // long as its own staging takes to drain them.
+  assign pace_kept = pace - 6'(pace != '0);
+  assign pace_added = pace_kept + 6'(burst_words);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace <= '0;
+      pace_ahead <= 1'b0;
+    end else begin
+      pace <= burst_issue ? pace_added : pace_kept;
+      pace_ahead <= burst_issue ? (pace_added > 6'd16) : (pace_kept > 6'd16);
+    end
+  end
+
   // An abort holds the generator only while no request is shown, so a packet
   // is not taken during an abort but a burst shown before it still issues.
   assign packet_start = packet_select & ~abort;
+
+  // A zero-length packet reads nothing, so it reserves its word and descriptor
+  // as it enters the queue. A packet whose transfer has failed is abandoned
+  // before its next burst, which is then no longer shown. It reserves one word
+  // and a descriptor for the drop that ends it, and no packet is taken until
+  // the unpacker has ended it.
+  assign room_one = ~room_words[10] & (room_words[9:0] != '0);
+  assign empty_push = (gen_state == GEN_PUSH) & (gen_left == '0) & room_one & desc_room & ~reserved_last &
+                      ~request_waiting;
+  assign packet_push = (gen_state == GEN_PUSH) & ((gen_left != '0) | empty_push);
+  assign abandon = ((gen_state == GEN_CALC) | (gen_state == GEN_ISSUE)) & channel_failed[gen_channel] &
+                   ~request_waiting & ~reserved_last & ~abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,13 +363,23 @@ module out_engine
             end
           end
           GEN_PUSH: begin
-            gen_state <= (gen_left == '0) ? GEN_IDLE : GEN_CALC;
+            if (gen_left != '0) begin
+              gen_state <= GEN_CALC;
+            end else if (empty_push) begin
+              gen_state <= GEN_IDLE;
+            end
           end
           GEN_CALC: begin
-            gen_state <= GEN_ISSUE;
+            if (abandon) begin
+              gen_state <= GEN_IDLE;
+            end else if (!channel_failed[gen_channel]) begin
+              gen_state <= GEN_ISSUE;
+            end
           end
           default: begin
-            if (burst_issue) begin
+            if (abandon) begin
+              gen_state <= GEN_IDLE;
+            end else if (burst_issue) begin
               gen_state <= (gen_left == 11'(burst_take) || abort) ? GEN_IDLE : GEN_CALC;
             end
           end
@@ -337,10 +444,25 @@ module out_engine
       burst_take <= '0;
       burst_len <= '0;
       burst_words <= '0;
+      burst_final <= 1'b0;
     end else begin
       burst_take <= take;
       burst_len <= last_beat - gen_addr[5:4];
       burst_words <= ends_in_line ? left_words : line_words;
+      burst_final <= (gen_left <= 11'(line_room));
+    end
+  end
+
+  // abandoned packet, until the unpacker has ended it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_cut <= 1'b0;
+    end else if (abort) begin
+      gen_cut <= 1'b0;
+    end else if (abandon) begin
+      gen_cut <= 1'b1;
+    end else if (cut_now && slot_advance) begin
+      gen_cut <= 1'b0;
     end
   end
 
@@ -364,7 +486,7 @@ module out_engine
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .flush      (abort),
-    .push       (gen_state == GEN_PUSH),
+    .push       (packet_push),
     .push_data  (new_packet),
     .pop        (queue_pop),
     .head       (queue_head),
@@ -377,15 +499,32 @@ module out_engine
   // block, then the read pointer's Gray code is decoded and the free words are
   // counted in a stage each. A word written to the buffer therefore shows in
   // free_seen 3 cycles after its handshake, and its reservation is released
-  // as late, so the room never counts a word twice. Words of IN requests and
-  // empty packets are not reserved, so the room can go negative for a while.
-  assign word_written = out_wr_valid & out_wr_ready & ~out_request & (out_wr_desc[10:0] != '0);
+  // as late, so the room never counts a word twice. Descriptors are counted in
+  // the same way, in a stage less. Every word that reaches the buffer was
+  // reserved: a burst's words, the word of a zero-length packet or of the drop
+  // that ends an abandoned packet, and the word of an IN request, which is
+  // reserved in the cycle after it enters the output register. The reservations
+  // of one cycle exclude each other, and none is made in the two cycles after a
+  // request enters, so that the room never misses one.
+  // The buffer's core side can stay in reset long after the engine, until the
+  // link has finished a packet that a core reset cut, and it is reset again by
+  // a link reset alone. A buffer in reset shows no room, so no read is issued
+  // whose data could not drain.
+  assign word_written = out_wr_valid & output_ready;
+  assign desc_written = word_written & out_wr_last;
+  assign reserve_one = empty_push | abandon | request_reserving;
+  assign reserve_words = burst_issue | reserve_one;
+  assign reserve_amount = reserve_one ? 5'd1 : burst_words;
   assign reserved_kept = reserved - 10'(word_released[2]);
-  assign reserved_added = reserved_kept + 10'(burst_words);
+  assign reserved_added = reserved_kept + 10'(reserve_amount);
+  assign desc_reserve = (burst_issue & burst_final) | reserve_one;
+  assign desc_reserved_kept = desc_reserved - 3'(desc_released[1]);
+  assign desc_read_seen = gray_to_binary_3(desc_read_gray_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_seen <= '0;
+      writer_up <= 1'b0;
       count_held <= '0;
       read_gray_seen <= '0;
       read_seen <= '0;
@@ -393,21 +532,42 @@ module out_engine
       reserved <= '0;
       word_released <= '0;
       room_words <= '0;
+      desc_count_seen <= '0;
+      desc_read_gray_seen <= '0;
+      descs_used <= '0;
+      request_reserving <= 1'b0;
+      desc_reserved <= '0;
+      desc_released <= '0;
+      desc_room <= 1'b0;
+      reserved_last <= 1'b0;
     end else begin
       count_seen <= buffer_count;
+      writer_up <= buffer_open;
       read_gray_seen <= buffer_read_gray;
       count_held <= count_seen;
       for (int i = 0; i < 10; i++) begin
         read_seen[i] <= ^(read_gray_seen >> i);
       end
       free_seen <= (read_seen - count_held) ^ 10'h200;
-      room_words <= {1'b0, free_seen} - {1'b0, reserved};
+      room_words <= writer_up ? {1'b0, free_seen} - {1'b0, reserved} : '0;
+      desc_count_seen <= buffer_desc_count;
+      desc_read_gray_seen <= buffer_desc_read_gray;
+      descs_used <= desc_count_seen - desc_read_seen;
+      desc_room <= writer_up & (({1'b0, descs_used} + {1'b0, desc_reserved}) < 4'd4);
       if (abort) begin
         reserved <= '0;
         word_released <= '0;
+        request_reserving <= 1'b0;
+        desc_reserved <= '0;
+        desc_released <= '0;
+        reserved_last <= 1'b0;
       end else begin
-        reserved <= burst_issue ? reserved_added : reserved_kept;
+        reserved <= reserve_words ? reserved_added : reserved_kept;
         word_released <= {word_released[1:0], word_written};
+        request_reserving <= insert_request;
+        desc_reserved <= desc_reserve ? desc_reserved_kept + 3'd1 : desc_reserved_kept;
+        desc_released <= {desc_released[0], desc_written};
+        reserved_last <= reserve_words | insert_request;
       end
     end
   end
@@ -431,24 +591,38 @@ module out_engine
     .pop            (staging_pop),
     .head_valid     (head_valid),
     .head_word      (head_word),
-    .head_error     (head_error)
+    .head_error     (head_error),
+    .idle           (staging_idle)
   );
 
   // Output stage. An IN request goes in only between packets, and then the
-  // word stream waits one cycle.
-  assign output_take = ~out_wr_valid | out_wr_ready;
-  assign insert_request = output_take & request_valid & ~in_packet;
-  assign slot_leave = slot_valid & (~slot_emit | (output_take & ~insert_request));
+  // word stream waits one cycle. Only a packet's last word needs a free
+  // descriptor, which the reservation guarantees. A request waiting between
+  // packets goes ahead of the generator, which reserves nothing meanwhile; the
+  // word stream waits a cycle more if the generator reserved in the last one.
+  assign output_ready = out_wr_ready & (out_desc_ready | ~out_wr_last);
+  assign output_take = ~out_wr_valid | output_ready;
+  assign request_waiting = request_valid & ~in_packet & room_one & desc_room;
+  assign request_hold = request_waiting & reserved_last;
+  assign insert_request = output_take & request_waiting & ~reserved_last;
+  assign word_go = output_take & ~insert_request & ~request_hold;
+  assign slot_leave = slot_valid & (~slot_emit | word_go);
   assign slot_free = ~slot_valid | slot_leave;
 
   // Unpacker. Each cycle spends one slot: a word from the staging, or the
-  // dummy slot that empties the shift register at the end of a packet.
+  // dummy slot that empties the shift register at the end of a packet. The
+  // abandoned packet is the last one queued, and once the staging holds and
+  // awaits nothing more, a dummy slot ends it with a drop.
   assign real_word = (current_words != '0);
-  assign slot_ready = current_valid & (~real_word | head_valid);
+  assign cut_now = gen_cut & current_valid & ~queue_not_empty & ~head_valid & staging_idle;
+  assign word_taken = real_word & ~cut_now;
+  assign slot_ready = (current_valid & (~real_word | head_valid)) | cut_now;
   assign slot_advance = slot_free & slot_ready & ~abort;
   assign slot_last = (current_slots == 9'd1);
-  assign staging_pop = slot_advance & real_word & ((current_word == 2'd3) | (current_words == 9'd1));
-  assign queue_pop = queue_not_empty & (~current_valid | (slot_advance & slot_last)) & ~abort;
+  assign slot_final = slot_last | cut_now;
+  assign staging_pop = slot_advance & word_taken & ((current_word == 2'd3) | (current_words == 9'd1));
+  assign queue_pop = queue_not_empty & (~current_valid | (slot_advance & slot_final)) & ~abort;
+  assign error_now = slot_advance & word_taken & head_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,7 +632,7 @@ module out_engine
     end else if (queue_pop) begin
       current_valid <= 1'b1;
     end else if (slot_advance) begin
-      current_valid <= ~slot_last;
+      current_valid <= ~slot_final;
     end
   end
 
@@ -480,7 +654,7 @@ module out_engine
 
   clock_gate u_word_count_gate (
     .clk          (clk),
-    .enable       (queue_pop | (slot_advance & real_word)),
+    .enable       (queue_pop | (slot_advance & word_taken)),
     .test_enable  (scan_en),
     .gated_clk    (word_count_clk)
   );
@@ -500,17 +674,21 @@ module out_engine
     end
   end
 
-  // slots left
+  // Slots left. A packet fails with its first failed word, or at once if its
+  // transfer has failed, which the packet ending in the same cycle can show.
   always_ff @(posedge slot_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_slots <= '0;
       current_first <= 1'b0;
+      current_failed <= 1'b0;
     end else if (queue_pop) begin
       current_slots <= queue_head.slots;
       current_first <= 1'b1;
+      current_failed <= channel_failed[queue_head.channel] | (error_now & (queue_head.channel == current_channel));
     end else begin
       current_slots <= current_slots - 9'd1;
       current_first <= 1'b0;
+      current_failed <= current_failed | error_now;
     end
   end
 
@@ -555,8 +733,9 @@ module out_engine
 
   always_ff @(posedge slot_clk) begin
     slot_word <= head_word;
-    slot_end <= slot_last;
-    slot_emit <= ~current_first | (current_shift == 2'd0);
+    slot_end <= slot_final;
+    slot_drop <= current_failed | error_now | cut_now;
+    slot_emit <= ~current_first | (current_shift == 2'd0) | cut_now;
     slot_shift <= current_shift;
     slot_channel <= current_channel;
     slot_endpoint <= current_endpoint;
@@ -572,7 +751,7 @@ module out_engine
   assign word_pair = {slot_word, previous_word};
   assign aligned_word = (slot_shift == 2'd0) ? slot_word : word_pair[{1'b0, slot_shift, 3'b000} +: 32];
 
-  assign slot_output = output_take & ~insert_request & slot_valid & slot_emit;
+  assign slot_output = word_go & slot_valid & slot_emit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -585,8 +764,8 @@ module out_engine
     end else if (insert_request) begin
       out_wr_valid <= 1'b1;
     end else if (output_take) begin
-      out_wr_valid <= slot_valid & slot_emit;
-      if (slot_valid && slot_emit) begin
+      out_wr_valid <= slot_output;
+      if (slot_output) begin
         out_channel <= slot_channel;
         in_packet <= ~slot_end;
       end
@@ -608,17 +787,22 @@ module out_engine
     .gated_clk    (data_clk)
   );
 
+  // A failed packet's last word is marked drop, and the buffer then takes the
+  // packet back.
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_wr_last <= 1'b0;
+      out_wr_drop <= 1'b0;
       out_wr_desc <= '0;
       out_request <= 1'b0;
     end else if (insert_request) begin
       out_wr_last <= 1'b1;
+      out_wr_drop <= 1'b0;
       out_wr_desc <= {14'd0, request_endpoint, 1'b1, request_length};
       out_request <= 1'b1;
     end else begin
       out_wr_last <= slot_end;
+      out_wr_drop <= slot_end & slot_drop;
       out_wr_desc <= {14'd0, slot_endpoint, 1'b0, slot_length};
       out_request <= 1'b0;
     end
@@ -628,7 +812,8 @@ module out_engine
     out_wr_data <= aligned_word;
   end
 
-  // IN requests, one waiting
+  // IN requests, one waiting. It goes in between packets once the buffer has
+  // room for its word and descriptor.
   assign request_select = ~request_valid & (|request_wanted);
 
   round_robin #(
@@ -670,8 +855,9 @@ module out_engine
     end
   end
 
-  // channel events
-  assign packet_done = out_wr_valid & out_wr_ready & out_wr_last & ~out_request & ~abort;
+  // Channel events. A dropped packet is reported sent with no bytes, so that
+  // its channel closes it without counting it as moved.
+  assign packet_done = word_written & out_wr_last & ~out_request & ~abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -687,7 +873,7 @@ module out_engine
       if (packet_done) begin
         packet_sent[out_channel] <= 1'b1;
       end
-      if (slot_advance && real_word && head_error) begin
+      if (error_now) begin
         packet_error[current_channel] <= 1'b1;
       end
     end
@@ -704,7 +890,7 @@ module out_engine
     if (!rst_n) begin
       packet_sent_length <= '0;
     end else begin
-      packet_sent_length <= out_wr_desc[10:0];
+      packet_sent_length <= out_wr_drop ? 11'd0 : out_wr_desc[10:0];
     end
   end
 

@@ -21,7 +21,8 @@ module read_staging #(
   input  logic         pop,
   output logic         head_valid,
   output logic [31:0]  head_word,
-  output logic         head_error
+  output logic         head_error,
+  output logic         idle
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -54,9 +55,10 @@ module read_staging #(
   assign outstanding_added = outstanding_kept + 8'(request_beats);
   assign outstanding_next = request ? outstanding_added : outstanding_kept;
 
-  // Room beyond the stored beats and the one arriving. With no beat still due
-  // the staging never holds R back, so TRB fills pass a full staging.
-  assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid);
+  // Room beyond the stored beats and the one arriving, less the one leaving in
+  // this cycle. With no beat still due the staging never holds R back, so TRB
+  // fills pass a full staging.
+  assign level = {1'b0, stored} + (COUNT_BITS + 1)'(beat_valid) - (COUNT_BITS + 1)'(pop);
   assign nothing_due = (outstanding_kept == '0);
   assign room_one = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 1));
   assign room_two = nothing_due | (level <= (COUNT_BITS + 1)'(DEPTH - 2));
@@ -131,5 +133,8 @@ module read_staging #(
   end
 
   assign head_word = head_beat[32 * word_index +: 32];
+
+  // no beat due, this cycle's included
+  assign idle = (outstanding == '0);
 
 endmodule
