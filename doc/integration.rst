@@ -161,9 +161,9 @@ non-modifiable or bufferable as the system's coherence needs. The block uses
 IDs 0 to 5 (interface specification, AXI4 manager) and needs no ordering
 between IDs. The engine is sized for a read latency of 1 us to the first
 beat, the longest that host memory behind the PCIe upstream is expected to
-take. It may hold ``rready`` low for a few cycles while a data read's
-staging is full, so the fabric must not assume that R beats are always
-taken.
+take. It holds ``rready`` low only while a data read's staging is full,
+at most eight cycles in a row whatever the links do, so the fabric must not
+assume that R beats are always taken.
 
 Port timing
 -----------

@@ -118,7 +118,9 @@ beat k/4, bits 8(k mod 4)+7 to 8(k mod 4). Bytes beyond L in the last beat
 are don't-care; a zero-length packet is one beat whose data is don't-care.
 
 On ``usbN_out_`` the engine holds ``desc`` constant over every beat of a
-packet. An OUT data packet carries data for an OUT endpoint. An IN request
+packet. An OUT data packet carries data for an OUT endpoint. A packet that
+would carry data of a read that the fabric answered with an error is never
+sent, nor is any later packet of its TRB (see Operation). An IN request
 (request flag set) is one beat that asks the link for one packet of at most
 ``length`` bytes from that IN endpoint. The link answers requests of one port
 in the order in which they were sent, with one packet each on ``usbN_in_``.
@@ -149,8 +151,9 @@ partial lines. The engine issues a write burst only when all its beats are
 staged, and sends W beats in the order of the AW handshakes, without gaps.
 Read data of different IDs may interleave. ``bready`` is always high.
 ``rready`` is low in a cycle only when a data read's staging has no room for
-the next beat, so a TRB fetch or segment table beat may wait behind a data
-beat for a few cycles. Once raised, ``awvalid``, ``wvalid`` and ``arvalid``
+the next beat. A staging passes on one beat every four cycles whatever the
+links do, so ``rready`` is never low for more than eight cycles in a row, and
+a TRB fetch or segment table beat waits behind data beats only that long. Once raised, ``awvalid``, ``wvalid`` and ``arvalid``
 stay high with their payload until the handshake, whatever the link and
 AXI4-Lite resets do.
 
@@ -177,10 +180,14 @@ table read it sets ERR and the ring holds its events until it is restarted
 Host memory is reached through the PCIe upstream, where a read takes 0.5 to
 1 us. The engine is sized for a fabric read latency of 1 us, 120 ``core_clk``
 cycles from the AR handshake to the first R beat, then one beat a cycle while
-``rready`` is high. A data read is issued only when the port's OUT buffer has
-room for all its words, counting the room that reads already in flight have
+``rready`` is high. A data read is issued only when the port's OUT buffer is
+out of reset and has room for all its words and, for the read that holds a
+packet's last byte, for one of the buffer's four descriptors. The room
+counts what reads in flight, IN requests and zero-length packets have
 reserved, so the data in flight for a port is bounded by the 2 KB buffer and
-not by the staging. The testbench memory answers reads at 120 cycles, and
+not by the staging, and the staging drains whatever the port's link does. A
+port's data reads are issued no faster than its staging passes words on,
+one word a cycle, with at most one 64-byte line in hand. The testbench memory answers reads at 120 cycles, and
 writes with a B response 8 cycles after the last W beat. The parking run
 holds one write response back, so that a walker reaches the parking wait
 with a write of its data unanswered and parks only once it returns.
@@ -338,7 +345,11 @@ Any other type is a TRB error.
 
 Transfers use the direction and port of context word 1. An OUT TRB of length
 L sends ceil(L/1024) data packets of 1024 bytes, the last one shorter, or
-one zero-length packet when L is 0. An IN TRB of length L sends IN requests
+one zero-length packet when L is 0. If the fabric answers a data read of an
+OUT TRB with an error, the packet that holds any byte of the failed beat and
+every later packet of the TRB are not sent, and the TRB ends with a
+transaction error. Data reads already issued for it complete and their data
+are dropped. An IN TRB of length L sends IN requests
 of min(1024, remaining) bytes, at most four outstanding for each walker, and
 writes each answer's bytes to memory in order from the TRB's buffer pointer.
 An IN TRB of length 0 completes at once. A TD is a run of Normal TRBs whose
@@ -362,7 +373,9 @@ Completion of a Normal TRB:
      - The rest of the TD is skipped: the dequeue pointer passes every TRB up to and including the first with CH clear
    * - Error response on the data, or a link reset during the TRB
      - Transaction error with the residual, always. Bytes moved include
-       those of a data write whose response was not OKAY
+       those of a data write whose response was not OKAY. For an OUT TRB
+       whose data read failed, they are the bytes of the packets sent before
+       the first packet that holds failed data
      - Endpoint state becomes halted, the dequeue pointer stays on this TRB, the walker releases it
 
 A TRB error (a TRB of another type, or an error response on its fetch) always

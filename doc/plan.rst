@@ -549,7 +549,19 @@ written 4 cycles after the first beat, so room comes back to use after about
 130 cycles. At one word a cycle a stream must therefore keep about 130 words
 (520 bytes) reserved. A data read is issued against room in the port's OUT
 buffer, counting what reads in flight have reserved, and not against its
-staging. Of the buffer's 512 words the 1024-byte packet being written and
+staging. The room is counted in descriptors as well as words, because the
+buffer holds at most four packets: the read that holds a packet's last byte
+reserves a descriptor, and so does each IN request and zero-length packet,
+which take a word and a descriptor of the same buffer. A buffer in reset has
+no room. The staging then always drains, so a stalled link stops only its own
+port's reads and never holds ``rready`` low. A descriptor reserved at a
+packet's first read would be held through the read latency as well as the
+packet's transmission, and cut the slowest stream to about 305 MB/s. The
+reads are also paced to the staging's draining, one word a cycle with at
+most one line in hand. Without that, room that came back after a wait was
+issued as a run of lines, whose beats then held the other port's beats on
+R while their own staging drained them, and both ports settled at about
+313 MB/s. Of the buffer's 512 words the 1024-byte packet being written and
 the rest of the one being sent hold about 256, which leaves twice the room
 needed. Flop staging for the same 1 us would need over 8,000 flops for the
 two OUT streams.

@@ -115,8 +115,14 @@ apart from an OUT buffer's link side, which is reset by ``link_rst_n`` alone.
 A core reset reaches it as a synchronized stop request: it starts no new
 packet, finishes the one it is sending and clears, and the core side stays
 in reset until the synchronized ``link_cleared`` flag is seen. An OUT
-buffer's write side also gives its word count and the synchronized read
-pointer, from which the OUT engine counts free words for its reads.
+buffer's write side also gives its word and descriptor counts, the
+synchronized read pointers and ``wr_open`` (its write side is out of reset),
+from which the OUT engine counts free words and descriptors for its reads.
+There only a packet's last word waits for a free descriptor (``wr_desc_ready``),
+and a last word with ``wr_drop`` takes the packet back: the write pointer
+returns to the packet's start and no descriptor is written. The OUT engine
+ends so a packet that holds data of a failed read, and every later packet of
+its transfer, and reports it to the channel as sent with no bytes.
 
 ``link_port`` registers both streams of one port between the ports and the
 buffers' link sides.
