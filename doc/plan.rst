@@ -556,12 +556,13 @@ which take a word and a descriptor of the same buffer. A buffer in reset has
 no room. The staging then always drains, so a stalled link stops only its own
 port's reads and never holds ``rready`` low. A descriptor reserved at a
 packet's first read would be held through the read latency as well as the
-packet's transmission, and cut the slowest stream to about 305 MB/s. The
+packet's transmission, and cut the slowest stream to about 305 MB/s in a
+trial (run 29). The
 reads are also paced to the staging's draining, one word a cycle with at
 most one line in hand. Without that, room that came back after a wait was
 issued as a run of lines, whose beats then held the other port's beats on
 R while their own staging drained them, and both ports settled at about
-313 MB/s. Of the buffer's 512 words the 1024-byte packet being written and
+313 MB/s (run 29). Of the buffer's 512 words the 1024-byte packet being written and
 the rest of the one being sent hold about 256, which leaves twice the room
 needed. Flop staging for the same 1 us would need over 8,000 flops for the
 two OUT streams.
@@ -592,7 +593,7 @@ Throughput against read latency
 Only the OUT streams wait for the fabric's reads. ``make bench-latency``
 runs the bench's workload with the memory model's read latency set from
 0.25 to 2 us, then bisects to the cycle at which the slowest stream drops
-below 400 MB/s. The rates below are in MB/s (run 12).
+below 400 MB/s. The rates below are in MB/s (run 29).
 
 .. list-table::
    :header-rows: 1
@@ -604,66 +605,51 @@ below 400 MB/s. The rates below are in MB/s (run 12).
      - Port 1 IN
      - Slowest
    * - 0.25 us (30 cycles)
-     - 459
-     - 462
-     - 459
-     - 462
-     - 459
-   * - 0.5 us (60 cycles)
-     - 447
+     - 476
      - 458
-     - 447
-     - 464
-     - 447
+     - 476
+     - 458
+     - 458
+   * - 0.5 us (60 cycles)
+     - 475
+     - 457
+     - 475
+     - 457
+     - 457
    * - 0.75 us (90 cycles)
-     - 462
-     - 461
-     - 462
-     - 461
-     - 461
+     - 475
+     - 456
+     - 475
+     - 456
+     - 456
    * - 1.0 us (120 cycles)
-     - 460
-     - 461
-     - 460
-     - 461
-     - 460
+     - 474
+     - 455
+     - 474
+     - 455
+     - 455
    * - 1.25 us (150 cycles)
-     - 460
-     - 460
-     - 460
-     - 460
-     - 460
+     - 473
+     - 461
+     - 473
+     - 461
+     - 461
    * - 1.5 us (180 cycles)
-     - 461
-     - 461
-     - 461
-     - 461
-     - 461
-   * - 1.98 us (238 cycles)
-     - 444
+     - 472
      - 460
-     - 444
-     - 460
-     - 444
-   * - 1.99 us (239 cycles)
-     - 393
-     - 464
-     - 393
-     - 462
-     - 393
+     - 472
+     - 459
+     - 459
    * - 2.0 us (240 cycles)
-     - 381
-     - 462
-     - 381
-     - 462
-     - 381
+     - 446
+     - 446
+     - 446
+     - 445
+     - 445
 
-Every stream keeps 400 MB/s up to 238 cycles of read latency, and the OUT
-streams fall below it at 239 cycles (1.99 us), so the engine has about twice
-the specified latency in hand. At 300 cycles the OUT
-streams run at 345 MB/s and at 480 cycles at 313 MB/s, while the IN streams
-stay at about 460 MB/s. The dip at 60 cycles is probably a phase effect of
-the two ports' lines on R, and it stays well above 400 MB/s.
+Every stream keeps 400 MB/s up to 2 us of read latency, twice the specified
+1 us. The IN streams run at about 455 to 460 MB/s, a little below the OUT
+streams, because each IN TRB ends with a request round trip.
 
 The limit is the OUT buffer's depth. It holds exactly two 1024-byte packets
 (512 words, 32 lines), and the burst generator reserves room as soon as it
@@ -672,24 +658,12 @@ of the next is reserved or written. A packet reaches the link side only once
 its last word is written. The last line of the next packet can therefore be
 reserved only when the packet before the current one has left, that is when
 the link starts the current one, and it must be read and written before the
-link finishes the current packet (256 words at 8 ns, 246 core cycles). The
-239 cycles of fabric latency at the knee leave about 7 cycles for the
-engine's own part of that path (room count, AR and the beats into words).
-From there on the link waits for the next packet every time, so the fall is
-steep.
-
-We probed port 0 over core cycles 20,000 to 50,000 of the workload. Its
-burst generator waits for room in 85 to 87% of cycles at every latency. At
-1 us about 250 words are reserved and 250 written on average, and at 2 us
-312 are reserved and only 190 written, while the link side of the OUT buffer
-stands idle in 8,900 of 31,200 link cycles against 2,100 at 1 us. A scratch
-copy of the OUT engine that counts one word less of room, and so reserves
-one line less, gave 372 to 396 MB/s at every latency, so the buffer has no
-line to spare at full rate. The other candidates do not limit the rate. R is
-paced by ``rready``, so the 6-beat read staging only converts widths. Reads
-in flight have no bound besides the buffer room (the staging counted at most
-128 beats due). TRB fetches keep up, since the generator stood idle for want
-of a packet in under 1.5% of cycles.
+link finishes the current packet (256 words at 8 ns, 246 core cycles). A
+read latency near that, less the engine's own few cycles of room count, AR
+and unpacking, leaves the link waiting for the next packet every time, so
+the OUT rates fall steeply just beyond 2 us. The pacing of the reads to the
+staging costs nothing there, since it lets a line out at the rate at which
+its words reach the buffer anyway.
 
 TRB read latency under contention
 ---------------------------------
