@@ -7,6 +7,15 @@ package xhc_model_pkg;
     $fatal(1, "%s", reason);
   endfunction
 
+  // A check that misses is listed and the run goes on, so that one wrong result does not hide the
+  // checks behind it. The bench fails the run at its end on any miss.
+  string misses[$];
+
+  function automatic void miss(string reason);
+    $display("[%0t] BENCH MISS %s", $time, reason);
+    misses.push_back(reason);
+  endfunction
+
   // one of two texts; a conditional on two literals would pad the shorter one
   function automatic string choose(bit condition, string yes, string no);
     if (condition) return yes;
@@ -104,6 +113,12 @@ package xhc_model_pkg;
     bit verified;
     bit landed;
     bit dead;
+
+    // OUT TRB whose data read fails: its first packet with failed data, its packets seen on the link,
+    // and the number sent by the residual of its event
+    int fail_packet = -1;
+    int out_seen;
+    int out_limit = -1;
   endclass
 
   class endpoint_state;
@@ -712,10 +727,11 @@ package xhc_model_pkg;
         end else begin
           r.short_at = -1;
         end
+        if (r.data_error && !r.in_dir) r.fail_packet = first_failed_packet(r);
         if (r.data_error) begin
           r.has_event = 1;
           r.code = 4;
-          r.loose_residual = 1;
+          r.loose_residual = r.in_dir;
           e.walk_ptr -= 16;
           e.stopped = 1;
           e.state = 2;
@@ -730,6 +746,55 @@ package xhc_model_pkg;
         end
         if (r.data_error) break;
       end
+    endfunction
+
+    // packet of an OUT TRB that holds the first byte of a failed read beat
+    function int first_failed_packet(trb_record r);
+      for (int k = 0; k < r.length; k++) begin
+        if (is_error(r.buffer + k)) return k / 1024;
+      end
+      return r.packets;
+    endfunction
+
+    // bytes in the first count packets of an OUT TRB
+    function int packet_bytes(trb_record r, int count);
+      return (1024 * count < r.length) ? 1024 * count : r.length;
+    endfunction
+
+    // An OUT TRB has no more packets to send once its packets are all seen, or, for one whose data
+    // read failed, once the packets that its event reports as sent are seen.
+    function bit out_finished(endpoint_state e, int rec);
+      trb_record r = e.recs[rec];
+      int seen = (rec == e.packet_rec) ? e.packet_num : 0;
+      if (r.bad_type || r.skipped) return 1;
+      return r.data_error && !r.in_dir && r.out_limit >= 0 && seen >= r.out_limit;
+    endfunction
+
+    function void skip_finished(endpoint_state e);
+      while (e.packet_rec < e.recs.size() && out_finished(e, e.packet_rec)) begin
+        e.packet_rec++;
+        e.packet_num = 0;
+      end
+    endfunction
+
+    // Transaction error of an OUT TRB whose data read failed. The residual counts the packets that
+    // were sent, which must all come before the first packet with failed data. How many of those
+    // went before the error depends on timing, so any count from those already seen on the link up
+    // to that packet is taken, and the link must then show exactly that many.
+    function void out_error_residual(endpoint_state e, trb_record r, int residual);
+      int sent = -1;
+      for (int count = r.out_seen; count <= r.packets; count++) begin
+        if (r.length - packet_bytes(r, count) == residual) sent = count;
+      end
+      if (sent < 0)
+        fail($sformatf("endpoint %0d: transaction error for TRB %h with residual %0d, which is no count of whole packets from the %0d sent (length %0d)",
+                       e.number, r.addr, residual, r.out_seen, r.length));
+      if (sent > r.fail_packet)
+        miss($sformatf("endpoint %0d: transaction error for TRB %h with residual %0d, so %0d packets sent, but packet %0d holds data of the failed read; residual %0d to %0d expected",
+                       e.number, r.addr, residual, sent, r.fail_packet, r.length - packet_bytes(r, r.fail_packet),
+                       r.length - packet_bytes(r, r.out_seen)));
+      r.out_limit = sent;
+      skip_finished(e);
     endfunction
 
     // software moves the dequeue pointer after a halt or error and sets the endpoint running
@@ -920,7 +985,9 @@ package xhc_model_pkg;
       if (pointer != r.addr || code != r.code)
         fail($sformatf("endpoint %0d: event for TRB %h code %0d, expected TRB %h code %0d",
                        ep, pointer, code, r.addr, r.code));
-      if (r.loose_residual ? (residual > r.length) : (residual != r.residual))
+      if (r.data_error && !r.in_dir)
+        out_error_residual(e, r, residual);
+      else if (r.loose_residual ? (residual > r.length) : (residual != r.residual))
         fail($sformatf("endpoint %0d: event for TRB %h residual %0d, expected %0d", ep, pointer, residual, r.residual));
       r.event_seen = 1;
       for (int j = 0; j <= k; j++) begin
@@ -1002,14 +1069,21 @@ package xhc_model_pkg;
         trb_record r;
         int expect_length;
         int bad_byte = -1;
-        while (e.packet_rec < e.recs.size() && (e.recs[e.packet_rec].bad_type || e.recs[e.packet_rec].skipped))
-          e.packet_rec++;
+        bit failed;
+        skip_finished(e);
         if (e.packet_rec >= e.recs.size())
           fail($sformatf("port %0d endpoint %0d: unexpected OUT packet of %0d bytes", port, ep, length));
         r = e.recs[e.packet_rec];
         expect_length = r.length - 1024 * e.packet_num;
         if (expect_length > 1024) expect_length = 1024;
-        if (length == expect_length) begin
+
+        // No packet of a failed read may reach the link, nor any after it in its TRB. The fabric
+        // answers a failed beat with its data inverted, so such a packet also differs from memory.
+        failed = r.data_error && !r.in_dir && e.packet_num >= r.fail_packet;
+        if (length == expect_length && failed)
+          miss($sformatf("port %0d endpoint %0d: OUT packet %0d of TRB %h sent, but its data read failed in packet %0d",
+                         port, ep, e.packet_num, r.addr, r.fail_packet));
+        else if (length == expect_length) begin
           for (int k = 0; k < length; k++) begin
             if (data[k] != read_byte(r.buffer + 1024 * e.packet_num + k)) begin
               bad_byte = k;
@@ -1017,13 +1091,14 @@ package xhc_model_pkg;
             end
           end
         end
-        // the packet of a TRB whose data read failed carries whatever the failed beats held
-        if (length == expect_length && (bad_byte < 0 || r.data_error)) begin
+        if (length == expect_length && bad_byte < 0) begin
+          r.out_seen++;
           e.packet_num++;
           if (e.packet_num >= r.packets) begin
             e.packet_rec++;
             e.packet_num = 0;
           end
+          skip_finished(e);
           return;
         end
         if (e.packet_rec < e.lossy_upto) begin
@@ -1058,7 +1133,7 @@ package xhc_model_pkg;
       trb_record r;
       xhc_packet p;
       if (!e.used || e.in_dir || e.port != port) return null;
-      while (rec < e.recs.size() && (e.recs[rec].bad_type || e.recs[rec].skipped)) rec++;
+      while (rec < e.recs.size() && out_finished(e, rec)) rec++;
       if (rec >= e.recs.size()) return null;
       r = e.recs[rec];
       p = new;
@@ -1197,7 +1272,7 @@ package xhc_model_pkg;
       end
       if (!e.in_dir) begin
         int rec = e.packet_rec;
-        while (rec < e.recs.size() && (e.recs[rec].bad_type || e.recs[rec].skipped)) rec++;
+        while (rec < e.recs.size() && out_finished(e, rec)) rec++;
         if (rec < e.recs.size() && rec >= e.lossy_upto) return 0;
       end else begin
         if (next_request_length(e) >= 0 && !e.stopped) return 0;

@@ -311,8 +311,10 @@ module xhc_axi_memory
       end
       if (r_queue.size() > 0) begin
         out_beat = r_queue[0];
+        // a failed data read returns its beat inverted, so that none of its bytes is good data
         if (!out_beat.loaded) begin
           out_beat.data = model.get_beat(out_beat.beat);
+          if (out_beat.error && (out_beat.id == 2 || out_beat.id == 3)) out_beat.data = ~out_beat.data;
           out_beat.loaded = 1;
         end
         rvalid <= 1'b1;

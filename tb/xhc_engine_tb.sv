@@ -1091,13 +1091,9 @@ module xhc_engine_tb;
     irq_previous <= irq;
   end
 
-  // An edge check that misses is listed and the run goes on, so that one wrong edge does not hide the
-  // checks behind it. finish_run fails the run on any miss.
-  string edge_misses[$];
-
+  // An edge check that misses is listed with the model's misses, and the run goes on
   function automatic void edge_miss(string reason);
-    $display("[%0t] BENCH MISS %s", $time, reason);
-    edge_misses.push_back(reason);
+    miss(reason);
   endfunction
 
   // progress, end of run and checks common to every test
@@ -1212,7 +1208,7 @@ module xhc_engine_tb;
              u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
              model.lite_errors);
     $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
-    if (edge_misses.size() > 0) fail($sformatf("%0d edge checks missed, the first: %s", edge_misses.size(), edge_misses[0]));
+    if (misses.size() > 0) fail($sformatf("%0d checks missed, the first: %s", misses.size(), misses[0]));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1983,7 +1979,39 @@ module xhc_engine_tb;
     wait_done(20000, "assignment order");
   endtask
 
+  // OUT TRBs whose data read fails on one R beat, each followed by a good TRB that runs once software
+  // has restarted the ring. Endpoint 9 (port 1) has 3000 bytes from a line-aligned buffer and fails
+  // on bytes 1520 to 1535, in its second packet. Endpoint 15 (port 0) has 2500 bytes from an odd
+  // address and fails in its last packet, endpoint 16 (port 1) 1500 bytes that fail in the first, so
+  // that none of its packets may be sent. The model holds every packet to memory and the residual
+  // to the packets that reached the link.
+  task automatic check_out_read_errors();
+    int endpoints[3] = '{9, 15, 16};
+    int ports[3] = '{1, 0, 1};
+    int lengths[3] = '{3000, 2500, 1500};
+    int offsets[3] = '{0, 13, 7};
+    int failing[3] = '{1520, 2100, 5};
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    foreach (endpoints[k]) begin
+      longint unsigned buffer = model.alloc(lengths[k] + offsets[k] + 64) + offsets[k];
+      endpoint_start(endpoints[k], 0, ports[k], k, '{6}, '{k});
+      for (int b = 0; b < lengths[k]; b++) model.write_byte(buffer + b, byte'(model.rng.next64()));
+      model.fail_beat(buffer + failing[k]);
+      void'(model.enqueue(endpoints[k], buffer, lengths[k], 1, 0, 0, 1, make_plan(-1, 0, 0, 1)));
+      add_trb(endpoints[k], 600 + 100 * k, 1, 0, 0, 3);
+    end
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    wait_done(20000, "OUT TRBs with a failed data read");
+    foreach (endpoints[k]) begin
+      trb_record r = model.eps[endpoints[k]].recs[0];
+      $display("[%0t] endpoint %0d: OUT TRB of %0d bytes, read failed in packet %0d, %0d packets sent, residual %0d",
+               $time, endpoints[k], r.length, r.fail_packet, r.out_seen, r.length - model.packet_bytes(r, r.out_limit));
+    end
+  endtask
+
   task automatic test_short_packet();
+    check_out_read_errors();
     cfg_link_gap = 10;
     for (int i = 0; i < 4; i++) interrupter_start(i, '{24}, 0, 1);
     endpoint_start(10, 1, 0, 0, '{20}, '{1});
@@ -2022,7 +2050,6 @@ module xhc_engine_tb;
       trb_plan plan = make_plan(-1, 0, 0, 1);
       model.mark_error(buffer, 128);
       void'(model.enqueue(12, buffer, 128, 1, 0, 0, 1, plan));
-      model.eps[12].lossy_upto = model.eps[12].recs.size();
     end
     add_trb(12, 0, 1);
     add_trb(12, 1, 1, 0, 0, 3);
