@@ -103,6 +103,10 @@ module xhc_axi_memory
   int r_taken_id = 0;
   longint unsigned r_taken_addr = 0;
 
+  // R beats taken while a burst of another ID is part way through
+  longint r_interleaved = 0;
+  bit [15:0] r_open = '0;
+
   xhc_random rng = null;
 
   // outstanding work, for the end-of-run check
@@ -228,6 +232,7 @@ module xhc_axi_memory
       read_slots.delete();
       r_queue.delete();
       data_reads_open = 0;
+      r_open = '0;
       foreach (last_slot[k]) last_slot[k] = 0;
       w_open = 1'b0;
       last_b_due = 0;
@@ -290,6 +295,8 @@ module xhc_axi_memory
         if (out_beat.id == 1) model.table_response(out_beat.beat, out_beat.error, now);
         if (out_beat.last) outstanding--;
         if (out_beat.last && (out_beat.id == 2 || out_beat.id == 3)) data_reads_open--;
+        if ((r_open & ~(16'h1 << out_beat.id)) != 0) r_interleaved++;
+        r_open[out_beat.id] = !out_beat.last;
         r_taken++;
         r_taken_id = out_beat.id;
         r_taken_addr = out_beat.beat << 4;

@@ -393,6 +393,29 @@ module xhc_engine_tb;
     end
   end
 
+  // RREADY is low only while a data read's staging has no room for the next beat, and only for a few
+  // cycles. The specification gives no number, so the bench allows this many in a row.
+  localparam int RREADY_LOW_LIMIT = 16;
+  int rready_low_run = 0;
+  int rready_low_longest = 0;
+  int rready_low_window = 0;
+  bit rready_low_missed = 0;
+
+  always @(posedge core_clk) begin
+    if (model != null && core_rst_n && core_since > 8 && !m_axi_rready) begin
+      rready_low_run++;
+      if (rready_low_run > rready_low_longest) rready_low_longest = rready_low_run;
+      if (rready_low_run > rready_low_window) rready_low_window = rready_low_run;
+      if (rready_low_run > RREADY_LOW_LIMIT && !rready_low_missed) begin
+        miss($sformatf("RREADY low for more than %0d cycles in a row, from cycle %0d", RREADY_LOW_LIMIT,
+                       core_cycle - rready_low_run));
+        rready_low_missed = 1;
+      end
+    end else begin
+      rready_low_run = 0;
+    end
+  end
+
   // No port accepts a transfer while the logic behind it is in reset. Responses on s_axil_ that were
   // raised may complete during a core reset, and a packet begun on usbN_out_ is finished across it
   // (checked by the link models); only a port's own reset withdraws its valid signals.
@@ -1208,6 +1231,8 @@ module xhc_engine_tb;
              u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
              model.lite_errors);
     $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
+    $display("longest RREADY low %0d cycles, %0d R beats interleaved with another burst", rready_low_longest,
+             u_memory.r_interleaved);
     if (misses.size() > 0) fail($sformatf("%0d checks missed, the first: %s", misses.size(), misses[0]));
     $display("BENCH PASS");
     $finish;
@@ -2010,8 +2035,70 @@ module xhc_engine_tb;
     end
   endtask
 
+  // Port 0's link stops taking OUT words while 24 OUT TDs of 100 to 600 bytes of endpoint 12 queue
+  // for it. The first four are of 400 bytes at most, so that they fill the OUT buffer's four packets
+  // with words to spare. 3000 cycles later port 1 gets a 16 KB OUT TD (endpoint 13) and an 8 KB IN TD
+  // (endpoint 14), and its link takes every beat and answers every request at once. Port 1 must not
+  // wait for port 0, and port 0's TDs must all go once its link runs again.
+  task automatic check_stalled_port();
+    lite_request requests[2];
+    int endpoints[2] = '{13, 14};
+    int lengths[2] = '{16384, 8192};
+    longint bounds[2];
+    longint took[2] = '{-1, -1};
+    endpoint_start(12, 0, 0, 0, '{32}, '{0});
+    endpoint_start(13, 0, 1, 1, '{4}, '{1});
+    endpoint_start(14, 1, 1, 2, '{4}, '{2});
+    u_link0.hold_out = 1;
+    set_run(1);
+    for (int k = 0; k < 24; k++) begin
+      int length = model.rng.range(100, (k < 4) ? 400 : 600);
+      int offset = model.rng.range(0, 63);
+      add_trb(12, length, 1, 0, 0, offset);
+      doorbell(12);
+    end
+    lite_sync();
+    wait_core(3000);
+    rready_low_window = 0;
+    foreach (endpoints[k]) begin
+      add_trb(endpoints[k], lengths[k], 1);
+      requests[k] = lite_post(1, REG_DOORBELL + 16'(4 * endpoints[k]), 32'h0101_0101 * 32'(endpoints[k]));
+    end
+
+    // A TD of L bytes at 400 MB/s takes L / 0.4 ns. The TRB fetch and, for OUT, the first data read
+    // each add one read latency, and 200 cycles cover the doorbell, the event write and its response.
+    foreach (endpoints[k]) begin
+      lite_wait(requests[k]);
+      bounds[k] = longint'(real'(lengths[k]) / 0.4 / core_period) + (2 - k) * u_memory.read_latency + 200;
+    end
+    while ((took[0] < 0 || took[1] < 0) && core_cycle < requests[0].w_cycle + bounds[0] + 400) begin
+      wait_core(8);
+      foreach (endpoints[k]) begin
+        if (took[k] < 0 && model.endpoint_done(endpoints[k])) took[k] = core_cycle - requests[k].w_cycle;
+      end
+    end
+    foreach (endpoints[k]) begin
+      if (took[k] < 0)
+        miss($sformatf("port 1 %s TD of endpoint %0d not done %0d cycles after its doorbell, %0d allowed, while port 0's link stalls",
+                       choose(k == 0, "OUT", "IN"), endpoints[k], core_cycle - requests[k].w_cycle, bounds[k]));
+      else if (took[k] > bounds[k])
+        miss($sformatf("port 1 %s TD of endpoint %0d done %0d cycles after its doorbell, %0d allowed, while port 0's link stalls",
+                       choose(k == 0, "OUT", "IN"), endpoints[k], took[k], bounds[k]));
+    end
+    if (rready_low_window > RREADY_LOW_LIMIT)
+      miss($sformatf("RREADY low for %0d cycles in a row while port 0's link stalls, %0d allowed", rready_low_window,
+                     RREADY_LOW_LIMIT));
+    $display("[%0t] port 0 stalled: port 1 OUT 16 KB in %0d cycles (bound %0d), IN 8 KB in %0d cycles (bound %0d), RREADY low up to %0d cycles",
+             $time, took[0], bounds[0], took[1], bounds[1], rready_low_window);
+    u_link0.hold_out = 0;
+    wait_done(40000, "endpoint 12 once port 0's link runs again");
+    set_run(0);
+    wait_halted();
+  endtask
+
   task automatic test_short_packet();
     check_out_read_errors();
+    check_stalled_port();
     cfg_link_gap = 10;
     for (int i = 0; i < 4; i++) interrupter_start(i, '{24}, 0, 1);
     endpoint_start(10, 1, 0, 0, '{20}, '{1});
