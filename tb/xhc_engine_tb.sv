@@ -2364,6 +2364,80 @@ module xhc_engine_tb;
     wait_done(60000, $sformatf("parking on port %0d", port));
   endtask
 
+  // core_clk cycle of the last beat on each port's link streams
+  longint link_progress[2] = '{0, 0};
+
+  always @(posedge link_clk) begin
+    if ((usb0_out_valid && usb0_out_ready) || (usb0_in_valid && usb0_in_ready)) link_progress[0] = core_cycle;
+    if ((usb1_out_valid && usb1_out_ready) || (usb1_in_valid && usb1_in_ready)) link_progress[1] = core_cycle;
+  end
+
+  // RUN is cleared while the walkers of IN endpoints 20 and 21 of port 0 wait for answers that the
+  // device holds, with no other endpoint pending. Both must park once port 0 has moved no word for 512
+  // cycles, so that HALTED is reached. The bench allows 64 cycles more for the synchronizer of the
+  // link's progress, the context writes of words 0 and 3, the release and the status read.
+  localparam int PARK_WAIT = 512;
+  localparam int PARK_ALLOWANCE = 64;
+
+  task automatic check_park_run_cleared();
+    int endpoints[2] = '{20, 21};
+    longint requests = u_link0.in_requests;
+    longint start;
+    longint last;
+    lite_request request;
+    logic [31:0] value;
+    logic [63:0] word;
+    bit halted = 0;
+    u_link0.answers_allowed = 0;
+    foreach (endpoints[k]) begin
+      endpoint_start(endpoints[k], 1, 0, k, '{4}, '{k});
+      add_trb(endpoints[k], 4096, 1);
+    end
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    start = core_cycle;
+    while (u_link0.in_requests < requests + 8) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("endpoints 20 and 21 did not send their eight IN requests");
+    end
+    request = lite_post(1, REG_CTRL, 32'd0);
+    lite_wait(request);
+    last = link_progress[0];
+    if (request.w_cycle > last + PARK_WAIT - 100)
+      fail($sformatf("bench: RUN cleared at edge %0d, too late after port 0's last beat at cycle %0d", request.w_cycle, last));
+
+    // STATUS polled until the walkers may no longer wait
+    while (!halted) begin
+      request = lite_post(0, REG_STATUS, '0);
+      lite_wait(request);
+      if (request.data[0]) halted = 1;
+      else if (request.r_cycle > last + PARK_WAIT + PARK_ALLOWANCE) break;
+    end
+    if (!halted)
+      miss($sformatf("RUN 0 and IN endpoints 20 and 21 waiting on port 0, whose last beat was at cycle %0d: STATUS %h at cycle %0d, so the walkers did not park within %0d cycles",
+                     last, request.data, request.r_cycle, PARK_WAIT + PARK_ALLOWANCE));
+    else if (request.r_cycle < last + PARK_WAIT)
+      miss($sformatf("HALTED read at cycle %0d, %0d cycles after port 0's last beat, so a walker parked before %0d cycles without progress",
+                     request.r_cycle, request.r_cycle - last, PARK_WAIT));
+    if (halted) begin
+      $display("[%0t] RUN cleared with IN endpoints 20 and 21 waiting: HALTED read at cycle %0d, %0d cycles after port 0's last beat",
+               $time, request.r_cycle, request.r_cycle - last);
+      reg_read(REG_MBIST_STATUS, value);
+      if (!value[5]) miss($sformatf("MBIST_STATUS %h with endpoints 20 and 21 parked, PARKED expected", value));
+
+      // every request out, none answered
+      foreach (endpoints[k]) begin
+        context_read(endpoints[k], 3, word);
+        if (word != 64'h9) miss($sformatf("endpoint %0d parked with context word 3 %h, 0000000000000009 expected", endpoints[k], word));
+      end
+    end
+
+    // the device answers, and the endpoints complete once RUN is set
+    u_link0.answers_allowed = -1;
+    set_run(1);
+    wait_done(20000, "IN endpoints 20 and 21 after the park with RUN at 0");
+  endtask
+
   task automatic test_parking();
     int port0_eps[$];
     int port1_eps[$];
@@ -2375,6 +2449,8 @@ module xhc_engine_tb;
     parking_round(0, port0_eps, 50, 1);
     parking_round(1, port1_eps, 36, 0);
     run_job("refusals_halted");
+    wait_done(20000, "refused starts");
+    check_park_run_cleared();
     finish_run();
   endtask
 
