@@ -168,6 +168,7 @@ package xhc_model_pkg;
     longint unsigned resume_ptr;
     bit resume_dcs;
     int link_errors;
+    int link_residual;
 
     // stream rate
     longint unsigned bytes;
@@ -1043,6 +1044,7 @@ package xhc_model_pkg;
       e.state = 2;
       e.link_error_allowed = 0;
       e.link_errors++;
+      e.link_residual = residual;
       e.awaiting_recovery = 1;
       e.halt_ptr = r.addr;
       e.halt_dcs = r.dcs;

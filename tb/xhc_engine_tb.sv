@@ -1577,6 +1577,138 @@ module xhc_engine_tb;
     $display("[%0t] OUT packet of port 1 cut by core reset %0d finished", $time, number);
   endtask
 
+  // link_rst_n low for a number of link_clk cycles, released between edges
+  task automatic link_reset_pulse(int cycles);
+    @(posedge link_clk);
+    #(0.77);
+    link_rst_n = 1'b0;
+    repeat (cycles) @(posedge link_clk);
+    #(2.3);
+    link_rst_n = 1'b1;
+  endtask
+
+  // polls STATUS and MBIST_STATUS until HALTED reads 1 and LINK_RESET and NOT_EMPTY read 0
+  task automatic wait_link_settled(string when);
+    logic [31:0] value;
+    for (int k = 0; k <= 40; k++) begin
+      if (k == 40) fail($sformatf("STATUS %h, HALTED not set or LINK_RESET or NOT_EMPTY still set %s", value, when));
+      reg_read(REG_STATUS, value);
+      if (value[1:0] == 2'b01) begin
+        reg_read(REG_MBIST_STATUS, value);
+        if (!value[6]) break;
+      end
+    end
+  endtask
+
+  // Every walker parks an IN endpoint of port 0 (8 and up), whose device holds its answers, for OUT
+  // endpoint 50 of port 1. RUN is then cleared, HALTED and PARKED read 1, and a link reset must end
+  // every parked TRB with a transaction error of its full length while RUN stays 0. PARKED then
+  // clears and a self-test start is taken, which a second link reset ends. The self-test leaves the
+  // contexts undefined, so software does not use these endpoints again.
+  task automatic check_link_reset_parked();
+    int endpoints[$];
+    longint requests = u_link0.in_requests;
+    longint start;
+    longint released;
+    logic [31:0] value;
+    bit ended = 0;
+    bit taken;
+    recovery_on = 0;
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    for (int k = 0; k < walkers; k++) endpoints.push_back(8 + k);
+    u_link0.answers_allowed = 0;
+    foreach (endpoints[k]) begin
+      endpoint_start(endpoints[k], 1, 0, k % 4, '{4}, '{k % 4});
+      add_trb(endpoints[k], 4096, 1);
+    end
+    endpoint_start(50, 0, 1, 0, '{4}, '{0});
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    start = core_cycle;
+    while (u_link0.in_requests < requests + 4 * walkers) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("IN endpoints of port 0 did not send four requests each before the link reset");
+    end
+    add_trb(50, 200, 1);
+    doorbell(50);
+    start = core_cycle;
+    while (!model.endpoint_done(50)) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("OUT endpoint 50 not served, so no walker parked before the link reset");
+    end
+    set_run(0);
+    for (int k = 0; k <= 100; k++) begin
+      if (k == 100) begin
+        miss($sformatf("STATUS %h with RUN 0 before the link reset, HALTED expected once every walker parked", value));
+        break;
+      end
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+      wait_core(16);
+    end
+    reg_read(REG_MBIST_STATUS, value);
+    if (!value[5]) fail($sformatf("MBIST_STATUS %h before the link reset, PARKED expected", value));
+
+    // the reset ends the parked TRBs with RUN at 0
+    model.link_reset();
+    link_reset_pulse(model.rng.range(4, 20));
+    released = core_cycle;
+    start = core_cycle;
+    while (!ended && core_cycle - start < 2000) begin
+      reg_read(REG_MBIST_STATUS, value);
+      ended = !value[5];
+      foreach (endpoints[k]) if (model.eps[endpoints[k]].link_errors == 0) ended = 0;
+    end
+    if (!ended)
+      miss($sformatf("MBIST_STATUS %h 2000 cycles after a link reset with RUN at 0 and %0d endpoints parked, PARKED 0 and %0d transaction errors expected",
+                     value, walkers, walkers));
+    reg_read(REG_CTRL, value);
+    if (value != 32'd0) fail($sformatf("CTRL reads %h after the link reset", value));
+
+    // a self-test start is taken now, and a second link reset ends the test
+    wait_link_settled("after the link reset of the parked endpoints");
+    lite_wait(lite_post(1, REG_MBIST_CTRL, 32'h0000_0001));
+    reg_read(REG_MBIST_STATUS, value);
+    taken = value[0];
+    model.mbist.start(0, taken);
+    model.mbist.live_unknown();
+    if (!taken) miss($sformatf("self-test start refused after a link reset with RUN at 0 and endpoints parked: MBIST_STATUS %h", value));
+    $display("[%0t] link reset %0d cycles before with %0d endpoints parked and RUN 0: parked TRBs %s, self-test start %s",
+             $time, core_cycle - released, walkers, choose(ended, "ended", "still parked"), choose(taken, "taken", "refused"));
+    if (taken) begin
+      wait_core(200);
+      model.link_reset();
+      link_reset_pulse(model.rng.range(4, 20));
+      wait_link_settled("after the link reset that ended the self-test");
+    end
+
+    // the TRBs end once RUN is set, where the reset did not end them
+    if (!ended) begin
+      set_run(1);
+      start = core_cycle;
+      foreach (endpoints[k]) begin
+        while (model.eps[endpoints[k]].link_errors == 0) begin
+          wait_core(8);
+          if (core_cycle - start > 4000) fail($sformatf("no transaction error for parked endpoint %0d", endpoints[k]));
+        end
+      end
+      set_run(0);
+      wait_halted();
+    end
+    model.mbist.live(0, 0);
+    mbist_expect("after the link resets of the parked endpoints");
+    foreach (endpoints[k]) begin
+      endpoint_state e = model.eps[endpoints[k]];
+      if (e.link_errors != 1 || e.link_residual != 4096)
+        miss($sformatf("endpoint %0d: %0d transaction errors for the link reset, the last with residual %0d, one with 4096 expected",
+                       endpoints[k], e.link_errors, e.link_residual));
+      e.used = 0;
+    end
+    model.eps[50].used = 0;
+    u_link0.answers_allowed = -1;
+    recovery_on = 1;
+  endtask
+
   // The link reset comes while the mover is part way through an OUT packet of port 0 and an IN write
   // burst is held open with WREADY low, so a withdrawn W burst would be seen.
   task automatic test_reset_link();
@@ -1586,6 +1718,7 @@ module xhc_engine_tb;
     longint taken = 0;
     int offset = -1;
     check_reset_with_error("link");
+    check_link_reset_parked();
     run_job("link_resets");
     streams_start(12, 4096, 2);
     wait_stream_bytes(8192, 100000);
