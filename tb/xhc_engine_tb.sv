@@ -1806,6 +1806,143 @@ module xhc_engine_tb;
     end
   endtask
 
+  // A full-strobe write driven straight onto the port, with lite_rst_n asserted at a moment fixed
+  // against it: after VALID is raised (anchor 0), after the edge that raises AWREADY and WREADY
+  // (anchor 1, the cycle of the handshake), after the edge of the W handshake (anchor 2) or after the
+  // B handshake (anchor 3), by the given delay. Returns whether the W handshake and the response came.
+  task automatic lite_write_cut(input logic [15:0] addr, input logic [31:0] data, input int anchor, input real delay,
+                                output bit handshake, output bit answered);
+    longint count_before = lite_b_count;
+    bit aw_done = 0;
+    handshake = 0;
+    lite_step(DRIVER_STEP);
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    lite_wait_b = 1;
+    fork
+      begin
+        while (lite_rst_n && !(aw_done && handshake)) begin
+          bit aw_taken;
+          bit w_taken;
+          @(posedge lite_clk or negedge lite_rst_n);
+          aw_taken = s_axil_awvalid && s_axil_awready && lite_rst_n;
+          w_taken = s_axil_wvalid && s_axil_wready && lite_rst_n;
+          if (w_taken) handshake = 1;
+          #(DRIVER_STEP);
+          if (aw_taken) begin
+            aw_done = 1;
+            s_axil_awvalid = 1'b0;
+          end
+          if (w_taken) s_axil_wvalid = 1'b0;
+        end
+      end
+      begin
+        case (anchor)
+          0: #(delay);
+          1: begin
+            for (int k = 0; !(s_axil_awready && s_axil_wready); k++) begin
+              if (k == 8) fail("bench: AWREADY and WREADY not raised for the write cut by a lite reset");
+              @(posedge lite_clk);
+              #(0.01);
+            end
+            #(delay - 0.01);
+          end
+          2: begin
+            do @(posedge lite_clk); while (!(s_axil_wvalid && s_axil_wready));
+            #(delay);
+          end
+          default: begin
+            do @(posedge lite_clk); while (!(s_axil_bvalid && s_axil_bready));
+            #(delay);
+          end
+        endcase
+        lite_rst_n = 1'b0;
+      end
+    join
+    answered = lite_b_count != count_before;
+    lite_drop();
+    repeat (5) @(posedge lite_clk);
+    core_edge_at_phase(anchor % 2);
+    lite_rst_n = 1'b1;
+  endtask
+
+  // A write of CTX_DATA_HI that a lite reset meets takes effect whole or not at all. The access
+  // before it has another address and data: a write of CTX_DATA_LO, a read of CTX_INDEX after such
+  // a write, or a doorbell of an endpoint that is rung nowhere else, whose ring is empty, so that each
+  // ring shows as one TRB fetch. A write done with the earlier access's address, or with one's address
+  // and the other's data, would show in one of those registers or as a second fetch.
+  task automatic check_lite_reset_writes();
+    int anchors[11] = '{0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3};
+    real delays[11] = '{0.5, 0.3, 4.2, 8.6, 12.5, 16.6, 0.05, 4.2, 8.6, 16.9, 0.3};
+    int rung[$];
+    int trials = 0;
+    int taken = 0;
+    logic [31:0] value;
+    logic [31:0] high_before;
+    logic [31:0] high_value;
+    logic [31:0] low_value;
+    logic [7:0] index_value = 8'hA6;
+    bit handshake;
+    bit answered;
+    quiet_software();
+    lite_sync();
+    foreach (anchors[p]) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        string when;
+        trials++;
+        high_before = 32'h4800_0011 | 32'(trials << 8);
+        high_value = 32'hC300_005D | 32'(trials << 8);
+        low_value = 32'h2900_003B | 32'(trials << 8);
+        // A walker prefetches up to four lines of its ring, so the rings of these endpoints are kept
+        // 1 KB apart, on both of the model's heaps, to make every fetch of a ring's line its own.
+        if (variant == 2) begin
+          void'(model.alloc(1024));
+          void'(model.alloc(1024));
+          endpoint_start(40 + rung.size(), 0, rung.size() % 2, rung.size() % 4, '{4}, '{rung.size() % 4});
+          void'(model.alloc(1024));
+          quiet_software();
+        end
+        reg_write(REG_CTX_INDEX, {24'd0, index_value});
+        reg_write(REG_CTX_DATA_HI, high_before);
+        reg_write(REG_CTX_DATA_LO, low_value);
+        if (variant == 1) reg_read(REG_CTX_INDEX, value);
+        if (variant == 2) begin
+          doorbell(40 + rung.size());
+          rung.push_back(40 + rung.size());
+        end
+        lite_sync();
+        lite_write_cut(REG_CTX_DATA_HI, high_value, anchors[p], delays[p], handshake, answered);
+        if (handshake) taken++;
+        if (answered && !handshake) fail("bench: a response to a write without its W handshake");
+        when = $sformatf("a lite reset %0.2f ns past anchor %0d of a write of CTX_DATA_HI after a %s", delays[p], anchors[p],
+                         choose(variant == 0, "write of CTX_DATA_LO", choose(variant == 1, "read of CTX_INDEX", "doorbell")));
+        reg_read(REG_CTX_DATA_HI, value);
+        if (value != (handshake ? high_value : high_before))
+          miss($sformatf("CTX_DATA_HI reads %h after %s, %h expected (W handshake %0d, response %0d)", value, when,
+                         handshake ? high_value : high_before, handshake, answered));
+        reg_read(REG_CTX_DATA_LO, value);
+        if (value != low_value) miss($sformatf("CTX_DATA_LO reads %h after %s, %h expected", value, when, low_value));
+        reg_read(REG_CTX_INDEX, value);
+        if (value[7:0] != index_value) miss($sformatf("CTX_INDEX reads %h after %s, %h expected", value, when, index_value));
+      end
+    end
+
+    // every doorbell rang its endpoint exactly once
+    wait_core(400);
+    foreach (rung[k]) begin
+      longint unsigned line = model.eps[rung[k]].seg_base[0] >> 6;
+      int fetches = trb_line_reads.exists(line) ? trb_line_reads[line] : 0;
+      if (fetches != 1)
+        miss($sformatf("endpoint %0d rung once before a write cut by a lite reset, %0d TRB fetches", rung[k], fetches));
+    end
+    $display("[%0t] %0d writes cut by a lite reset at 11 moments: %0d taken whole, the others not at all", $time, trials,
+             taken);
+    service_on = 1;
+  endtask
+
   task automatic test_reset_lite();
     logic [31:0] value;
     lite_request request;
@@ -1842,6 +1979,8 @@ module xhc_engine_tb;
     reg_read(intr_reg(REG_IMAN, 0), value);
     if (value[1] != 1'b1) fail($sformatf("IMAN 0 reads %h after the AXI4-Lite reset", value));
     service_on = 1;
+    wait_done(90000, test_name);
+    check_lite_reset_writes();
     finish_run();
   endtask
 
