@@ -93,6 +93,13 @@ check-trb-latency-netlist:
 check-trb-latency-netlist-bad:
 	$(call refuse,scripts/check_trb_latency.sh 4 $(CHECK_NETLIST_DIR)/trb_latency_bad netlist $(NETLIST),$(CHECK_NETLIST_DIR)/trb_latency_bad.log,^TRB LATENCY FAIL: 5 cycles)
 
+# The register file's write hand-over, held by an assertion bound into reg_file, over the
+# bench's reset_lite run. It names registers inside the RTL, which sign-off's bench may not.
+.PHONY: check-lite-handover
+
+check-lite-handover:
+	scripts/check_lite_handover.sh $(CHECKS_DIR)/rtl/lite_handover $(DESIGN_FILES)
+
 # Release 3.0's testbench, model and runs, taken from the repository's own
 # history, on the current RTL. The simulator builds the bench once for all runs.
 RELEASE_BENCH_COMMIT ?= 0264d16
@@ -165,7 +172,7 @@ report-clocks-bad:
 own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
 	  check-scan check-xprop-rtl check-xprop-synth check-xprop-netlist check-trb-latency-rtl check-trb-latency-netlist \
-	  check-trb-contention-rtl check-trb-contention-netlist check-release-bench \
+	  check-trb-contention-rtl check-trb-contention-netlist check-release-bench check-lite-handover \
 	  check-scan-bad check-xprop-rtl-bad check-xprop-netlist-bad \
 	  check-trb-latency-rtl-bad check-trb-latency-netlist-bad check-trb-contention-rtl-bad check-release-bench-bad
 
