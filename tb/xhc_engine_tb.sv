@@ -393,6 +393,29 @@ module xhc_engine_tb;
     end
   end
 
+  // RREADY is low only while a data read's staging has no room for the next beat, and only for a few
+  // cycles. The specification gives no number, so the bench allows this many in a row.
+  localparam int RREADY_LOW_LIMIT = 16;
+  int rready_low_run = 0;
+  int rready_low_longest = 0;
+  int rready_low_window = 0;
+  bit rready_low_missed = 0;
+
+  always @(posedge core_clk) begin
+    if (model != null && core_rst_n && core_since > 8 && !m_axi_rready) begin
+      rready_low_run++;
+      if (rready_low_run > rready_low_longest) rready_low_longest = rready_low_run;
+      if (rready_low_run > rready_low_window) rready_low_window = rready_low_run;
+      if (rready_low_run > RREADY_LOW_LIMIT && !rready_low_missed) begin
+        miss($sformatf("RREADY low for more than %0d cycles in a row, from cycle %0d", RREADY_LOW_LIMIT,
+                       core_cycle - rready_low_run));
+        rready_low_missed = 1;
+      end
+    end else begin
+      rready_low_run = 0;
+    end
+  end
+
   // No port accepts a transfer while the logic behind it is in reset. Responses on s_axil_ that were
   // raised may complete during a core reset, and a packet begun on usbN_out_ is finished across it
   // (checked by the link models); only a port's own reset withdraws its valid signals.
@@ -1091,13 +1114,9 @@ module xhc_engine_tb;
     irq_previous <= irq;
   end
 
-  // An edge check that misses is listed and the run goes on, so that one wrong edge does not hide the
-  // checks behind it. finish_run fails the run on any miss.
-  string edge_misses[$];
-
+  // An edge check that misses is listed with the model's misses, and the run goes on
   function automatic void edge_miss(string reason);
-    $display("[%0t] BENCH MISS %s", $time, reason);
-    edge_misses.push_back(reason);
+    miss(reason);
   endfunction
 
   // progress, end of run and checks common to every test
@@ -1212,7 +1231,9 @@ module xhc_engine_tb;
              u_link0.in_requests + u_link1.in_requests, u_memory.reads, u_memory.writes, u_bridge.checked,
              model.lite_errors);
     $display("irq rises %0d %0d %0d %0d", irq_rises[0], irq_rises[1], irq_rises[2], irq_rises[3]);
-    if (edge_misses.size() > 0) fail($sformatf("%0d edge checks missed, the first: %s", edge_misses.size(), edge_misses[0]));
+    $display("longest RREADY low %0d cycles, %0d R beats interleaved with another burst", rready_low_longest,
+             u_memory.r_interleaved);
+    if (misses.size() > 0) fail($sformatf("%0d checks missed, the first: %s", misses.size(), misses[0]));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1556,6 +1577,138 @@ module xhc_engine_tb;
     $display("[%0t] OUT packet of port 1 cut by core reset %0d finished", $time, number);
   endtask
 
+  // link_rst_n low for a number of link_clk cycles, released between edges
+  task automatic link_reset_pulse(int cycles);
+    @(posedge link_clk);
+    #(0.77);
+    link_rst_n = 1'b0;
+    repeat (cycles) @(posedge link_clk);
+    #(2.3);
+    link_rst_n = 1'b1;
+  endtask
+
+  // polls STATUS and MBIST_STATUS until HALTED reads 1 and LINK_RESET and NOT_EMPTY read 0
+  task automatic wait_link_settled(string when);
+    logic [31:0] value;
+    for (int k = 0; k <= 40; k++) begin
+      if (k == 40) fail($sformatf("STATUS %h, HALTED not set or LINK_RESET or NOT_EMPTY still set %s", value, when));
+      reg_read(REG_STATUS, value);
+      if (value[1:0] == 2'b01) begin
+        reg_read(REG_MBIST_STATUS, value);
+        if (!value[6]) break;
+      end
+    end
+  endtask
+
+  // Every walker parks an IN endpoint of port 0 (8 and up), whose device holds its answers, for OUT
+  // endpoint 50 of port 1. RUN is then cleared, HALTED and PARKED read 1, and a link reset must end
+  // every parked TRB with a transaction error of its full length while RUN stays 0. PARKED then
+  // clears and a self-test start is taken, which a second link reset ends. The self-test leaves the
+  // contexts undefined, so software does not use these endpoints again.
+  task automatic check_link_reset_parked();
+    int endpoints[$];
+    longint requests = u_link0.in_requests;
+    longint start;
+    longint released;
+    logic [31:0] value;
+    bit ended = 0;
+    bit taken;
+    recovery_on = 0;
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    for (int k = 0; k < walkers; k++) endpoints.push_back(8 + k);
+    u_link0.answers_allowed = 0;
+    foreach (endpoints[k]) begin
+      endpoint_start(endpoints[k], 1, 0, k % 4, '{4}, '{k % 4});
+      add_trb(endpoints[k], 4096, 1);
+    end
+    endpoint_start(50, 0, 1, 0, '{4}, '{0});
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    start = core_cycle;
+    while (u_link0.in_requests < requests + 4 * walkers) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("IN endpoints of port 0 did not send four requests each before the link reset");
+    end
+    add_trb(50, 200, 1);
+    doorbell(50);
+    start = core_cycle;
+    while (!model.endpoint_done(50)) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("OUT endpoint 50 not served, so no walker parked before the link reset");
+    end
+    set_run(0);
+    for (int k = 0; k <= 100; k++) begin
+      if (k == 100) begin
+        miss($sformatf("STATUS %h with RUN 0 before the link reset, HALTED expected once every walker parked", value));
+        break;
+      end
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+      wait_core(16);
+    end
+    reg_read(REG_MBIST_STATUS, value);
+    if (!value[5]) fail($sformatf("MBIST_STATUS %h before the link reset, PARKED expected", value));
+
+    // the reset ends the parked TRBs with RUN at 0
+    model.link_reset();
+    link_reset_pulse(model.rng.range(4, 20));
+    released = core_cycle;
+    start = core_cycle;
+    while (!ended && core_cycle - start < 2000) begin
+      reg_read(REG_MBIST_STATUS, value);
+      ended = !value[5];
+      foreach (endpoints[k]) if (model.eps[endpoints[k]].link_errors == 0) ended = 0;
+    end
+    if (!ended)
+      miss($sformatf("MBIST_STATUS %h 2000 cycles after a link reset with RUN at 0 and %0d endpoints parked, PARKED 0 and %0d transaction errors expected",
+                     value, walkers, walkers));
+    reg_read(REG_CTRL, value);
+    if (value != 32'd0) fail($sformatf("CTRL reads %h after the link reset", value));
+
+    // a self-test start is taken now, and a second link reset ends the test
+    wait_link_settled("after the link reset of the parked endpoints");
+    lite_wait(lite_post(1, REG_MBIST_CTRL, 32'h0000_0001));
+    reg_read(REG_MBIST_STATUS, value);
+    taken = value[0];
+    model.mbist.start(0, taken);
+    model.mbist.live_unknown();
+    if (!taken) miss($sformatf("self-test start refused after a link reset with RUN at 0 and endpoints parked: MBIST_STATUS %h", value));
+    $display("[%0t] link reset %0d cycles before with %0d endpoints parked and RUN 0: parked TRBs %s, self-test start %s",
+             $time, core_cycle - released, walkers, choose(ended, "ended", "still parked"), choose(taken, "taken", "refused"));
+    if (taken) begin
+      wait_core(200);
+      model.link_reset();
+      link_reset_pulse(model.rng.range(4, 20));
+      wait_link_settled("after the link reset that ended the self-test");
+    end
+
+    // the TRBs end once RUN is set, where the reset did not end them
+    if (!ended) begin
+      set_run(1);
+      start = core_cycle;
+      foreach (endpoints[k]) begin
+        while (model.eps[endpoints[k]].link_errors == 0) begin
+          wait_core(8);
+          if (core_cycle - start > 4000) fail($sformatf("no transaction error for parked endpoint %0d", endpoints[k]));
+        end
+      end
+      set_run(0);
+      wait_halted();
+    end
+    model.mbist.live(0, 0);
+    mbist_expect("after the link resets of the parked endpoints");
+    foreach (endpoints[k]) begin
+      endpoint_state e = model.eps[endpoints[k]];
+      if (e.link_errors != 1 || e.link_residual != 4096)
+        miss($sformatf("endpoint %0d: %0d transaction errors for the link reset, the last with residual %0d, one with 4096 expected",
+                       endpoints[k], e.link_errors, e.link_residual));
+      e.used = 0;
+    end
+    model.eps[50].used = 0;
+    u_link0.answers_allowed = -1;
+    recovery_on = 1;
+  endtask
+
   // The link reset comes while the mover is part way through an OUT packet of port 0 and an IN write
   // burst is held open with WREADY low, so a withdrawn W burst would be seen.
   task automatic test_reset_link();
@@ -1565,6 +1718,7 @@ module xhc_engine_tb;
     longint taken = 0;
     int offset = -1;
     check_reset_with_error("link");
+    check_link_reset_parked();
     run_job("link_resets");
     streams_start(12, 4096, 2);
     wait_stream_bytes(8192, 100000);
@@ -1652,6 +1806,143 @@ module xhc_engine_tb;
     end
   endtask
 
+  // A full-strobe write driven straight onto the port, with lite_rst_n asserted at a moment fixed
+  // against it: after VALID is raised (anchor 0), after the edge that raises AWREADY and WREADY
+  // (anchor 1, the cycle of the handshake), after the edge of the W handshake (anchor 2) or after the
+  // B handshake (anchor 3), by the given delay. Returns whether the W handshake and the response came.
+  task automatic lite_write_cut(input logic [15:0] addr, input logic [31:0] data, input int anchor, input real delay,
+                                output bit handshake, output bit answered);
+    longint count_before = lite_b_count;
+    bit aw_done = 0;
+    handshake = 0;
+    lite_step(DRIVER_STEP);
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    lite_wait_b = 1;
+    fork
+      begin
+        while (lite_rst_n && !(aw_done && handshake)) begin
+          bit aw_taken;
+          bit w_taken;
+          @(posedge lite_clk or negedge lite_rst_n);
+          aw_taken = s_axil_awvalid && s_axil_awready && lite_rst_n;
+          w_taken = s_axil_wvalid && s_axil_wready && lite_rst_n;
+          if (w_taken) handshake = 1;
+          #(DRIVER_STEP);
+          if (aw_taken) begin
+            aw_done = 1;
+            s_axil_awvalid = 1'b0;
+          end
+          if (w_taken) s_axil_wvalid = 1'b0;
+        end
+      end
+      begin
+        case (anchor)
+          0: #(delay);
+          1: begin
+            for (int k = 0; !(s_axil_awready && s_axil_wready); k++) begin
+              if (k == 8) fail("bench: AWREADY and WREADY not raised for the write cut by a lite reset");
+              @(posedge lite_clk);
+              #(0.01);
+            end
+            #(delay - 0.01);
+          end
+          2: begin
+            do @(posedge lite_clk); while (!(s_axil_wvalid && s_axil_wready));
+            #(delay);
+          end
+          default: begin
+            do @(posedge lite_clk); while (!(s_axil_bvalid && s_axil_bready));
+            #(delay);
+          end
+        endcase
+        lite_rst_n = 1'b0;
+      end
+    join
+    answered = lite_b_count != count_before;
+    lite_drop();
+    repeat (5) @(posedge lite_clk);
+    core_edge_at_phase(anchor % 2);
+    lite_rst_n = 1'b1;
+  endtask
+
+  // A write of CTX_DATA_HI that a lite reset meets takes effect whole or not at all. The access
+  // before it has another address and data: a write of CTX_DATA_LO, a read of CTX_INDEX after such
+  // a write, or a doorbell of an endpoint that is rung nowhere else, whose ring is empty, so that each
+  // ring shows as one TRB fetch. A write done with the earlier access's address, or with one's address
+  // and the other's data, would show in one of those registers or as a second fetch.
+  task automatic check_lite_reset_writes();
+    int anchors[11] = '{0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3};
+    real delays[11] = '{0.5, 0.3, 4.2, 8.6, 12.5, 16.6, 0.05, 4.2, 8.6, 16.9, 0.3};
+    int rung[$];
+    int trials = 0;
+    int taken = 0;
+    logic [31:0] value;
+    logic [31:0] high_before;
+    logic [31:0] high_value;
+    logic [31:0] low_value;
+    logic [7:0] index_value = 8'hA6;
+    bit handshake;
+    bit answered;
+    quiet_software();
+    lite_sync();
+    foreach (anchors[p]) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        string when;
+        trials++;
+        high_before = 32'h4800_0011 | 32'(trials << 8);
+        high_value = 32'hC300_005D | 32'(trials << 8);
+        low_value = 32'h2900_003B | 32'(trials << 8);
+        // A walker prefetches up to four lines of its ring, so the rings of these endpoints are kept
+        // 1 KB apart, on both of the model's heaps, to make every fetch of a ring's line its own.
+        if (variant == 2) begin
+          void'(model.alloc(1024));
+          void'(model.alloc(1024));
+          endpoint_start(40 + rung.size(), 0, rung.size() % 2, rung.size() % 4, '{4}, '{rung.size() % 4});
+          void'(model.alloc(1024));
+          quiet_software();
+        end
+        reg_write(REG_CTX_INDEX, {24'd0, index_value});
+        reg_write(REG_CTX_DATA_HI, high_before);
+        reg_write(REG_CTX_DATA_LO, low_value);
+        if (variant == 1) reg_read(REG_CTX_INDEX, value);
+        if (variant == 2) begin
+          doorbell(40 + rung.size());
+          rung.push_back(40 + rung.size());
+        end
+        lite_sync();
+        lite_write_cut(REG_CTX_DATA_HI, high_value, anchors[p], delays[p], handshake, answered);
+        if (handshake) taken++;
+        if (answered && !handshake) fail("bench: a response to a write without its W handshake");
+        when = $sformatf("a lite reset %0.2f ns past anchor %0d of a write of CTX_DATA_HI after a %s", delays[p], anchors[p],
+                         choose(variant == 0, "write of CTX_DATA_LO", choose(variant == 1, "read of CTX_INDEX", "doorbell")));
+        reg_read(REG_CTX_DATA_HI, value);
+        if (value != (handshake ? high_value : high_before))
+          miss($sformatf("CTX_DATA_HI reads %h after %s, %h expected (W handshake %0d, response %0d)", value, when,
+                         handshake ? high_value : high_before, handshake, answered));
+        reg_read(REG_CTX_DATA_LO, value);
+        if (value != low_value) miss($sformatf("CTX_DATA_LO reads %h after %s, %h expected", value, when, low_value));
+        reg_read(REG_CTX_INDEX, value);
+        if (value[7:0] != index_value) miss($sformatf("CTX_INDEX reads %h after %s, %h expected", value, when, index_value));
+      end
+    end
+
+    // every doorbell rang its endpoint exactly once
+    wait_core(400);
+    foreach (rung[k]) begin
+      longint unsigned line = model.eps[rung[k]].seg_base[0] >> 6;
+      int fetches = trb_line_reads.exists(line) ? trb_line_reads[line] : 0;
+      if (fetches != 1)
+        miss($sformatf("endpoint %0d rung once before a write cut by a lite reset, %0d TRB fetches", rung[k], fetches));
+    end
+    $display("[%0t] %0d writes cut by a lite reset at 11 moments: %0d taken whole, the others not at all", $time, trials,
+             taken);
+    service_on = 1;
+  endtask
+
   task automatic test_reset_lite();
     logic [31:0] value;
     lite_request request;
@@ -1688,6 +1979,8 @@ module xhc_engine_tb;
     reg_read(intr_reg(REG_IMAN, 0), value);
     if (value[1] != 1'b1) fail($sformatf("IMAN 0 reads %h after the AXI4-Lite reset", value));
     service_on = 1;
+    wait_done(90000, test_name);
+    check_lite_reset_writes();
     finish_run();
   endtask
 
@@ -1983,7 +2276,101 @@ module xhc_engine_tb;
     wait_done(20000, "assignment order");
   endtask
 
+  // OUT TRBs whose data read fails on one R beat, each followed by a good TRB that runs once software
+  // has restarted the ring. Endpoint 9 (port 1) has 3000 bytes from a line-aligned buffer and fails
+  // on bytes 1520 to 1535, in its second packet. Endpoint 15 (port 0) has 2500 bytes from an odd
+  // address and fails in its last packet, endpoint 16 (port 1) 1500 bytes that fail in the first, so
+  // that none of its packets may be sent. The model holds every packet to memory and the residual
+  // to the packets that reached the link.
+  task automatic check_out_read_errors();
+    int endpoints[3] = '{9, 15, 16};
+    int ports[3] = '{1, 0, 1};
+    int lengths[3] = '{3000, 2500, 1500};
+    int offsets[3] = '{0, 13, 7};
+    int failing[3] = '{1520, 2100, 5};
+    for (int i = 0; i < 4; i++) interrupter_start(i, '{16}, 0, 1);
+    foreach (endpoints[k]) begin
+      longint unsigned buffer = model.alloc(lengths[k] + offsets[k] + 64) + offsets[k];
+      endpoint_start(endpoints[k], 0, ports[k], k, '{6}, '{k});
+      for (int b = 0; b < lengths[k]; b++) model.write_byte(buffer + b, byte'(model.rng.next64()));
+      model.fail_beat(buffer + failing[k]);
+      void'(model.enqueue(endpoints[k], buffer, lengths[k], 1, 0, 0, 1, make_plan(-1, 0, 0, 1)));
+      add_trb(endpoints[k], 600 + 100 * k, 1, 0, 0, 3);
+    end
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    wait_done(20000, "OUT TRBs with a failed data read");
+    foreach (endpoints[k]) begin
+      trb_record r = model.eps[endpoints[k]].recs[0];
+      $display("[%0t] endpoint %0d: OUT TRB of %0d bytes, read failed in packet %0d, %0d packets sent, residual %0d",
+               $time, endpoints[k], r.length, r.fail_packet, r.out_seen, r.length - model.packet_bytes(r, r.out_limit));
+    end
+  endtask
+
+  // Port 0's link stops taking OUT words while 24 OUT TDs of 100 to 600 bytes of endpoint 12 queue
+  // for it. The first four are of 400 bytes at most, so that they fill the OUT buffer's four packets
+  // with words to spare. 3000 cycles later port 1 gets a 16 KB OUT TD (endpoint 13) and an 8 KB IN TD
+  // (endpoint 14), and its link takes every beat and answers every request at once. Port 1 must not
+  // wait for port 0, and port 0's TDs must all go once its link runs again.
+  task automatic check_stalled_port();
+    lite_request requests[2];
+    int endpoints[2] = '{13, 14};
+    int lengths[2] = '{16384, 8192};
+    longint bounds[2];
+    longint took[2] = '{-1, -1};
+    endpoint_start(12, 0, 0, 0, '{32}, '{0});
+    endpoint_start(13, 0, 1, 1, '{4}, '{1});
+    endpoint_start(14, 1, 1, 2, '{4}, '{2});
+    u_link0.hold_out = 1;
+    set_run(1);
+    for (int k = 0; k < 24; k++) begin
+      int length = model.rng.range(100, (k < 4) ? 400 : 600);
+      int offset = model.rng.range(0, 63);
+      add_trb(12, length, 1, 0, 0, offset);
+      doorbell(12);
+    end
+    lite_sync();
+    wait_core(3000);
+    rready_low_window = 0;
+    foreach (endpoints[k]) begin
+      add_trb(endpoints[k], lengths[k], 1);
+      requests[k] = lite_post(1, REG_DOORBELL + 16'(4 * endpoints[k]), 32'h0101_0101 * 32'(endpoints[k]));
+    end
+
+    // A TD of L bytes at 400 MB/s takes L / 0.4 ns. The TRB fetch and, for OUT, the first data read
+    // each add one read latency, and 200 cycles cover the doorbell, the event write and its response.
+    foreach (endpoints[k]) begin
+      lite_wait(requests[k]);
+      bounds[k] = longint'(real'(lengths[k]) / 0.4 / core_period) + (2 - k) * u_memory.read_latency + 200;
+    end
+    while ((took[0] < 0 || took[1] < 0) && core_cycle < requests[0].w_cycle + bounds[0] + 400) begin
+      wait_core(8);
+      foreach (endpoints[k]) begin
+        if (took[k] < 0 && model.endpoint_done(endpoints[k])) took[k] = core_cycle - requests[k].w_cycle;
+      end
+    end
+    foreach (endpoints[k]) begin
+      if (took[k] < 0)
+        miss($sformatf("port 1 %s TD of endpoint %0d not done %0d cycles after its doorbell, %0d allowed, while port 0's link stalls",
+                       choose(k == 0, "OUT", "IN"), endpoints[k], core_cycle - requests[k].w_cycle, bounds[k]));
+      else if (took[k] > bounds[k])
+        miss($sformatf("port 1 %s TD of endpoint %0d done %0d cycles after its doorbell, %0d allowed, while port 0's link stalls",
+                       choose(k == 0, "OUT", "IN"), endpoints[k], took[k], bounds[k]));
+    end
+    if (rready_low_window > RREADY_LOW_LIMIT)
+      miss($sformatf("RREADY low for %0d cycles in a row while port 0's link stalls, %0d allowed", rready_low_window,
+                     RREADY_LOW_LIMIT));
+    $display("[%0t] port 0 stalled: port 1 OUT 16 KB in %0d cycles (bound %0d), IN 8 KB in %0d cycles (bound %0d), RREADY low up to %0d cycles",
+             $time, took[0], bounds[0], took[1], bounds[1], rready_low_window);
+    u_link0.hold_out = 0;
+    wait_done(40000, "endpoint 12 once port 0's link runs again");
+    set_run(0);
+    wait_halted();
+  endtask
+
   task automatic test_short_packet();
+    check_out_read_errors();
+    check_stalled_port();
     cfg_link_gap = 10;
     for (int i = 0; i < 4; i++) interrupter_start(i, '{24}, 0, 1);
     endpoint_start(10, 1, 0, 0, '{20}, '{1});
@@ -2022,7 +2409,6 @@ module xhc_engine_tb;
       trb_plan plan = make_plan(-1, 0, 0, 1);
       model.mark_error(buffer, 128);
       void'(model.enqueue(12, buffer, 128, 1, 0, 0, 1, plan));
-      model.eps[12].lossy_upto = model.eps[12].recs.size();
     end
     add_trb(12, 0, 1);
     add_trb(12, 1, 1, 0, 0, 3);
@@ -2250,6 +2636,80 @@ module xhc_engine_tb;
     wait_done(60000, $sformatf("parking on port %0d", port));
   endtask
 
+  // core_clk cycle of the last beat on each port's link streams
+  longint link_progress[2] = '{0, 0};
+
+  always @(posedge link_clk) begin
+    if ((usb0_out_valid && usb0_out_ready) || (usb0_in_valid && usb0_in_ready)) link_progress[0] = core_cycle;
+    if ((usb1_out_valid && usb1_out_ready) || (usb1_in_valid && usb1_in_ready)) link_progress[1] = core_cycle;
+  end
+
+  // RUN is cleared while the walkers of IN endpoints 20 and 21 of port 0 wait for answers that the
+  // device holds, with no other endpoint pending. Both must park once port 0 has moved no word for 512
+  // cycles, so that HALTED is reached. The bench allows 64 cycles more for the synchronizer of the
+  // link's progress, the context writes of words 0 and 3, the release and the status read.
+  localparam int PARK_WAIT = 512;
+  localparam int PARK_ALLOWANCE = 64;
+
+  task automatic check_park_run_cleared();
+    int endpoints[2] = '{20, 21};
+    longint requests = u_link0.in_requests;
+    longint start;
+    longint last;
+    lite_request request;
+    logic [31:0] value;
+    logic [63:0] word;
+    bit halted = 0;
+    u_link0.answers_allowed = 0;
+    foreach (endpoints[k]) begin
+      endpoint_start(endpoints[k], 1, 0, k, '{4}, '{k});
+      add_trb(endpoints[k], 4096, 1);
+    end
+    set_run(1);
+    foreach (endpoints[k]) doorbell(endpoints[k]);
+    start = core_cycle;
+    while (u_link0.in_requests < requests + 8) begin
+      wait_core(8);
+      if (core_cycle - start > 4000) fail("endpoints 20 and 21 did not send their eight IN requests");
+    end
+    request = lite_post(1, REG_CTRL, 32'd0);
+    lite_wait(request);
+    last = link_progress[0];
+    if (request.w_cycle > last + PARK_WAIT - 100)
+      fail($sformatf("bench: RUN cleared at edge %0d, too late after port 0's last beat at cycle %0d", request.w_cycle, last));
+
+    // STATUS polled until the walkers may no longer wait
+    while (!halted) begin
+      request = lite_post(0, REG_STATUS, '0);
+      lite_wait(request);
+      if (request.data[0]) halted = 1;
+      else if (request.r_cycle > last + PARK_WAIT + PARK_ALLOWANCE) break;
+    end
+    if (!halted)
+      miss($sformatf("RUN 0 and IN endpoints 20 and 21 waiting on port 0, whose last beat was at cycle %0d: STATUS %h at cycle %0d, so the walkers did not park within %0d cycles",
+                     last, request.data, request.r_cycle, PARK_WAIT + PARK_ALLOWANCE));
+    else if (request.r_cycle < last + PARK_WAIT)
+      miss($sformatf("HALTED read at cycle %0d, %0d cycles after port 0's last beat, so a walker parked before %0d cycles without progress",
+                     request.r_cycle, request.r_cycle - last, PARK_WAIT));
+    if (halted) begin
+      $display("[%0t] RUN cleared with IN endpoints 20 and 21 waiting: HALTED read at cycle %0d, %0d cycles after port 0's last beat",
+               $time, request.r_cycle, request.r_cycle - last);
+      reg_read(REG_MBIST_STATUS, value);
+      if (!value[5]) miss($sformatf("MBIST_STATUS %h with endpoints 20 and 21 parked, PARKED expected", value));
+
+      // every request out, none answered
+      foreach (endpoints[k]) begin
+        context_read(endpoints[k], 3, word);
+        if (word != 64'h9) miss($sformatf("endpoint %0d parked with context word 3 %h, 0000000000000009 expected", endpoints[k], word));
+      end
+    end
+
+    // the device answers, and the endpoints complete once RUN is set
+    u_link0.answers_allowed = -1;
+    set_run(1);
+    wait_done(20000, "IN endpoints 20 and 21 after the park with RUN at 0");
+  endtask
+
   task automatic test_parking();
     int port0_eps[$];
     int port1_eps[$];
@@ -2261,6 +2721,8 @@ module xhc_engine_tb;
     parking_round(0, port0_eps, 50, 1);
     parking_round(1, port1_eps, 36, 0);
     run_job("refusals_halted");
+    wait_done(20000, "refused starts");
+    check_park_run_cleared();
     finish_run();
   endtask
 
