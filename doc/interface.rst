@@ -421,7 +421,7 @@ contents over a core reset. While RUN is 0 such an answer waits at the head,
 and the port's other IN answers wait behind it. While RUN is 0 a walker
 parks after the same wait whether or not another endpoint is pending or
 another walker is free, so that every walker can release and HALTED is
-reached.
+reached, at most 64 cycles after the wait ends.
 
 Software hands over a TD whole: every TRB of a TD is written before the
 doorbell that follows it. Software hands a link TRB over again, for the next
@@ -678,7 +678,9 @@ Resets
        endpoint is halted. This holds with RUN at 0 too: a walker takes each
        parked endpoint in turn to write its event, so PARKED falls once the
        last is taken, and HALTED reads 0 until that walker has released it.
-       The events need their event rings running. Bursts already issued on ``m_axi_`` complete: the W
+       The events need their event rings running. With four endpoints
+       parked, PARKED reads 0 within 2,000 ``core_clk`` cycles after
+       ``link_rst_n`` rises. Bursts already issued on ``m_axi_`` complete: the W
        beats of a write are sent, and the R beats of a read are taken and
        dropped. Core registers keep their values, so the reset itself clears
        none of IP, IE and ERR, and ``irq`` stays as they make it. The events of
@@ -723,7 +725,9 @@ A packet buffer passes one word a cycle on each side, and the mover one
 128-bit beat a cycle in each direction, so both ports can carry bulk IN and
 OUT at 400 MB/s each at once. The rate is claimed for bulk rings of 64 KB
 TRBs, at the fabric read latency of 1 us, with the link answering each IN
-request at once and never stalling.
+request at once and never stalling. A link that stalls on one port does
+not slow the other: there a TD of L bytes completes within L / 400 MB/s plus
+one read latency (two for OUT) and 200 ``core_clk`` cycles.
 Every IN TRB ends with a gap of about one request round trip, because its
 last answer and write responses must return before the next TRB starts, so
 rings of small TRBs move less. A TRB read reaches its walker at most five

@@ -393,9 +393,8 @@ module xhc_engine_tb;
     end
   end
 
-  // RREADY is low only while a data read's staging has no room for the next beat, and only for a few
-  // cycles. The specification gives no number, so the bench allows this many in a row.
-  localparam int RREADY_LOW_LIMIT = 16;
+  // RREADY is low only while a data read's staging has no room for the next beat
+  localparam int RREADY_LOW_LIMIT = 8;
   int rready_low_run = 0;
   int rready_low_longest = 0;
   int rready_low_window = 0;
