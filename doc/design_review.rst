@@ -9,8 +9,10 @@ second reading after the first whole sign-off gave the S cases, the review of
 release 1.1's clock gating the G cases, the review of release 2.0's
 outline, floorplan, spare cells and decap the F cases, the review of
 release 2.1's interrupt change and its metal-only fix the M cases, and the
-review of release 3.0's respin plan the N cases, and the review of release
-4.0's memory self-test the P cases at the end.
+review of release 3.0's respin plan the N cases, the review of release
+4.0's memory self-test the P cases, and the review of release 4.1's OUT
+reservation the Q cases at the end. Each finding has been fixed in the plan
+and the specification unless its fix column says otherwise (Q4).
 
 .. list-table::
    :header-rows: 1
@@ -754,3 +756,77 @@ the self-test and where it meets the functional design.
        six ``link_clk`` cycles, and ``test_mode`` changing only under the
        core and link resets.
      - ``test=reset_core`` (AXI4-Lite reset in mid-test); bench, stream checks
+
+Review of the OUT reservation
+-----------------------------
+
+Release 4.1 changes how the mover reserves room in the OUT buffers and ends
+a packet whose data read failed. The plan's data mover sections and the
+specification were read by a reviewer given only the requirements, the plan
+and the specification, after the RTL change and before the layout run. Q1,
+Q3 and Q5 describe behaviour that the RTL already had but the plan did not
+state, and the fix is the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Port 0's link is idle and a 4 KB OUT packet has 15 of its 16 lines
+       issued when an IN walker on the same port reserves its four
+       requests, each a word and a descriptor. The packet's last line then
+       finds no descriptor, and the buffer holds no complete packet that
+       could free one.
+     - high
+     - Reservations follow the port's write order: a request or zero-length
+       packet enters only between two data packets and reserves as it
+       enters. Stated in the plan, *Reads in flight*.
+     - Bench ``test=workload`` and ``test=short_packet`` (IN and OUT on one
+       port, a stalled port); no case holds four requests behind a packet
+       on a stalled link
+   * - Q2
+     - Three IN requests enter between two packets while the next packet's
+       first two lines reach the staging back to back. The staging passes
+       nothing for three cycles, and ``rready`` stays low for about 10
+       cycles, past the eight first specified.
+     - medium
+     - The specification gives twelve cycles, and the bench checks that
+       bound in every run.
+     - Every bench run (longest seen 6 cycles, run 29)
+   * - Q3
+     - A data read fails while all four descriptors are in use. The word
+       that takes the packet back waits for a descriptor, and a later
+       packet's beats could queue behind it with ``rready`` low.
+     - medium
+     - No read of the port is issued until the packet is taken back, so no
+       beat queues behind it and only that port waits. Stated in the plan.
+     - ``test=short_packet`` (failed reads); no case with every descriptor
+       in use at the failure
+   * - Q4
+     - Four OUT endpoints of port 0 hold all four walkers when port 0's link
+       stalls. OUT walkers never park, so a doorbell for port 1 waits for
+       the whole stall.
+     - medium
+     - None in this release: releasing an OUT endpoint on a stalled port
+       would be a new function. A stall with free walkers left, as in the
+       case that led to this release, does not slow the other port.
+     - ``test=short_packet`` (one stalled endpoint); listed in the README
+   * - Q5
+     - After a short link reset, beats of reads issued before it still
+       arrive on the port's ID and could be taken as the next read's data.
+     - low
+     - The staging counts the beats due and drops those due at the reset,
+       also after ``link_up`` returns. Stated in the units page.
+     - ``test=reset_link``
+   * - Q6
+     - The plan said the OUT buffer leaves twice the room needed; at full
+       rate it leaves almost none.
+     - low
+     - The plan gives the time budget instead: 142 cycles to bring the next
+       packet's last line against 246 to send the current one.
+     - ``make bench-latency`` (run 29)

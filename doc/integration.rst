@@ -162,7 +162,7 @@ IDs 0 to 5 (interface specification, AXI4 manager) and needs no ordering
 between IDs. The engine is sized for a read latency of 1 us to the first
 beat, the longest that host memory behind the PCIe upstream is expected to
 take. It holds ``rready`` low only while a data read's staging is full,
-at most eight cycles in a row whatever the links do, so the fabric must not
+at most twelve cycles in a row whatever the links do, so the fabric must not
 assume that R beats are always taken.
 
 Port timing

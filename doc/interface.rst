@@ -152,8 +152,10 @@ staged, and sends W beats in the order of the AW handshakes, without gaps.
 Read data of different IDs may interleave. ``bready`` is always high.
 ``rready`` is low in a cycle only when a data read's staging has no room for
 the next beat. A staging passes on one beat every four cycles whatever the
-links do, so ``rready`` is never low for more than eight cycles in a row, and
-a TRB fetch or segment table beat waits behind data beats only that long. Once raised, ``awvalid``, ``wvalid`` and ``arvalid``
+links do, apart from a few cycles in which IN requests enter the buffer
+between two packets, so ``rready`` is never low for more than twelve cycles
+in a row, and a TRB fetch or segment table beat waits behind data beats only
+that long. Once raised, ``awvalid``, ``wvalid`` and ``arvalid``
 stay high with their payload until the handshake, whatever the link and
 AXI4-Lite resets do.
 

@@ -562,9 +562,21 @@ reads are also paced to the staging's draining, one word a cycle with at
 most one line in hand. Without that, room that came back after a wait was
 issued as a run of lines, whose beats then held the other port's beats on
 R while their own staging drained them, and both ports settled at about
-313 MB/s (run 29). Of the buffer's 512 words the 1024-byte packet being written and
-the rest of the one being sent hold about 256, which leaves twice the room
-needed. Flop staging for the same 1 us would need over 8,000 flops for the
+313 MB/s (run 29).
+
+Reservations follow each port's write order. An IN request or a zero-length
+packet enters the buffer only between two data packets, and reserves its
+word and descriptor as it enters, so a packet whose lines are already
+issued never waits for a descriptor that a later request holds. A packet
+whose data read failed is ended by a last word marked drop, which takes the
+packet back. That word waits for a free descriptor like any last word, but
+no read of the port is issued before it, so R never waits on it.
+
+At full rate the room is reserved as soon as it frees, so the margin is in
+time, not in words. The next packet's last line is reserved when the link
+starts the current packet, and it takes about 2 + 120 + 4 + 16 = 142 cycles
+to reach the buffer, against the 246 cycles that the link takes to send the
+current packet, which holds up to about 2 us of read latency. Flop staging for the same 1 us would need over 8,000 flops for the
 two OUT streams.
 
 Burst staging. An OUT staging now only converts the 128-bit beats into

@@ -84,8 +84,10 @@ ends with ``move_done_parked`` and its ``move_done_progress``, which the
 walker saves in context word 3. A command handed over with ``move_progress``
 resumes from it. An IN engine holds a packet for a parked endpoint at the
 head of its buffer and marks the endpoint pending. While ``link_up`` is low it completes every open command with an
-error, accepts and drops R beats still due, and keeps counting B responses
-still due; new commands complete at once with an error.
+error and new commands complete at once with an error. The OUT staging
+counts the R beats due for its reads and drops those due at the reset as
+they arrive, also after ``link_up`` returns, and the B responses still due
+are counted in the same way.
 
 AXI manager
 -----------

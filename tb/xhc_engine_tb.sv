@@ -394,7 +394,7 @@ module xhc_engine_tb;
   end
 
   // RREADY is low only while a data read's staging has no room for the next beat
-  localparam int RREADY_LOW_LIMIT = 8;
+  localparam int RREADY_LOW_LIMIT = 12;
   int rready_low_run = 0;
   int rready_low_longest = 0;
   int rready_low_window = 0;
