@@ -70,6 +70,7 @@ module `CHANNEL_MITER
     logic           move_done_short;
     logic           move_done_error;
     logic           move_done_parked;
+    logic           error_seen;
     move_progress_t progress;
     logic           port;
     logic [5:0]     endpoint;
@@ -94,6 +95,7 @@ module `CHANNEL_MITER
     .move_done_short   (original.move_done_short),
     .move_done_error   (original.move_done_error),
     .move_done_parked  (original.move_done_parked),
+    .error_seen        (original.error_seen),
     .progress          (original.progress),
     .port              (original.port),
     .endpoint          (original.endpoint),
@@ -118,6 +120,7 @@ module `CHANNEL_MITER
     .move_done_short   (mutated.move_done_short),
     .move_done_error   (mutated.move_done_error),
     .move_done_parked  (mutated.move_done_parked),
+    .error_seen        (mutated.error_seen),
     .progress          (mutated.progress),
     .port              (mutated.port),
     .endpoint          (mutated.endpoint),
