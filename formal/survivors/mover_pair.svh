@@ -33,8 +33,12 @@ module `MOVER_MITER
   input  logic [3:0]                dw_bid,
   input  logic [1:0]                dw_bresp,
   input  logic [1:0]                out_wr_ready,
+  input  logic [1:0]                out_desc_ready,
   input  logic [1:0][9:0]           out_count,
   input  logic [1:0][9:0]           out_read_gray,
+  input  logic [1:0][2:0]           out_desc_count,
+  input  logic [1:0][2:0]           out_desc_read_gray,
+  input  logic [1:0]                out_open,
   input  logic [1:0]                in_rd_valid,
   input  logic [1:0][31:0]          in_rd_data,
   input  logic [1:0]                in_rd_last,
@@ -93,6 +97,7 @@ module `MOVER_MITER
     logic [1:0]                out_wr_valid;
     logic [1:0][31:0]          out_wr_data;
     logic [1:0]                out_wr_last;
+    logic [1:0]                out_wr_drop;
     logic [1:0][31:0]          out_wr_desc;
     logic [1:0]                in_rd_ready;
   } mover_outputs_t;
@@ -138,6 +143,7 @@ module `MOVER_MITER
     .out_wr_valid       (original.out_wr_valid),
     .out_wr_data        (original.out_wr_data),
     .out_wr_last        (original.out_wr_last),
+    .out_wr_drop        (original.out_wr_drop),
     .out_wr_desc        (original.out_wr_desc),
     .in_rd_ready        (original.in_rd_ready),
     .*
@@ -174,6 +180,7 @@ module `MOVER_MITER
     .out_wr_valid       (mutated.out_wr_valid),
     .out_wr_data        (mutated.out_wr_data),
     .out_wr_last        (mutated.out_wr_last),
+    .out_wr_drop        (mutated.out_wr_drop),
     .out_wr_desc        (mutated.out_wr_desc),
     .in_rd_ready        (mutated.in_rd_ready),
     .*
