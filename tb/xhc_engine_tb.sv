@@ -2215,7 +2215,9 @@ module xhc_engine_tb;
     for (int k = 0; k < walkers - 1; k++) busy.push_back(45 + k);
     u_link0.hold_out = 1;
     u_link1.answers_allowed = 0;
-    // each busy endpoint ends with a zero-length TRB, which still sends one packet
+    // Every OUT endpoint here ends with a zero-length TRB, which still sends one packet. The busy ones
+    // and the queued ones together reach every walker's channel, whichever walker the round-robin
+    // pointer has come to.
     foreach (busy[k]) begin
       endpoint_start(busy[k], 0, 0, k % 4, '{6}, '{k % 4});
       add_trb(busy[k], 8192, 1);
@@ -2226,6 +2228,7 @@ module xhc_engine_tb;
     foreach (queued[k]) begin
       endpoint_start(queued[k], 0, 1, k, '{6}, '{k + 1});
       add_trb(queued[k], 300 + 200 * k, 1, 0, 0, 5 * k);
+      add_trb(queued[k], 0, 1);
     end
     set_run(1);
 
@@ -2252,7 +2255,10 @@ module xhc_engine_tb;
 
     // nothing is served before endpoint 40 may park, and parking it frees one walker
     start = core_cycle;
-    while (!(model.endpoint_done(39) && model.endpoint_done(41) && model.endpoint_done(44))) begin
+    // Wait for the first event of each only, so that an unfinished TRB fails at the end of the check
+    // and not as a missed park.
+    while (model.eps[39].first_event_cycle < 0 || model.eps[41].first_event_cycle < 0 ||
+           model.eps[44].first_event_cycle < 0) begin
       foreach (queued[k]) begin
         endpoint_state e = model.eps[queued[k]];
         if (e.bytes != 0 && core_cycle < parking_allowed)
