@@ -35,6 +35,7 @@ typedef struct packed {
   logic                   answer_open;
   logic [10:0]            answer_length;
   logic                   answer_ignored;
+  logic                   error_seen;
 } pair_outputs_t;
 
 `endif
@@ -197,6 +198,7 @@ module `PAIR_MODULE
     .answer_open        (outputs.answer_open),
     .answer_length      (outputs.answer_length),
     .answer_ignored     (outputs.answer_ignored),
+    .error_seen         (outputs.error_seen),
     .packet_issued      (packet_issued),
     .packet_sent        (packet_sent),
     .packet_error       (packet_error),
