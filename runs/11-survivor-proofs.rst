@@ -665,3 +665,120 @@ now caught by ``short_packet``, and the other seven survivors are as above.
    * - Planted faults caught
      - 4 of 4
      - 4 of 4
+
+Release 4.1
+-----------
+
+Release 4.1's draw catches 26 of 30 mutants over all modules and 16 of 20
+in control logic, and leaves eight survivors. Three are the proved mutants
+under new numbers: 2 (``park_start`` of walker 3), 6 (``w_port``) and 93
+(``is_in`` of channel 3). Mutants 29, 31 and 103 keep their numbers, and
+the 106 of release 4.0 is now 107. Mutant 91 is back.
+
+The proofs first failed to elaborate. The channel's error flag is now an
+output, and the mover has new ports to the OUT buffers (descriptor room,
+open flag and drop), so the implicit connections of the channel pair and
+the mover pair found no signal for them. The pairs now drive the new inputs
+alike in both copies and compare the new outputs, and the walker pair
+compares the channel's error flag as well. The patches of ``w_port`` and
+``w_busy`` applied 13 lines further down and were moved to their new
+lines.
+
+On 4 threads, one target after another, every proof passed::
+
+   [channel_is_in_prove] summary: successful proof by k-induction.
+   [walker_channel_prove] summary: successful proof by k-induction.
+   [walker_park_prove] summary: successful proof by k-induction.
+   [walker_park_bmc] DONE (PASS, rc=0)
+   [mover_w_port_cut_prove] summary: successful proof by k-induction.
+   [axi_w_data_prove] summary: successful proof by k-induction.
+   [channel_ready_prove] summary: successful proof by k-induction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``prove-channel-is-in``
+     - proved, bounded check passed
+     - 3 s
+   * - ``prove-walker-channel``
+     - proved, bounded check passed
+     - 2 s
+   * - ``prove-walker-park``
+     - proved, bounded check passed
+     - 31 s
+   * - ``prove-mover-w-port-cut``
+     - proved, both covers reached
+     - 4 s
+   * - ``prove-axi-w-data``
+     - proved, bounded check passed
+     - 103 s
+   * - ``prove-channel-ready``
+     - proved, bounded check passed
+     - 65 s
+   * - ``prove-survivors-bad``
+     - all eight bad inputs refused
+     - 61 s
+
+With RUN at 0 the doorbell arbiter now holds ``others_waiting`` high, so
+every stalled IN TRB may park. ``walker_park`` leaves ``others_waiting``
+free, so that case was already inside the proof. What hides the mutant is
+the rule that ``walker_channel`` proves, that the channel raises
+``move_stalled`` only while the walker is in ``MOVING`` without
+``move_done`` or is parking, and the arbiter does not enter it.
+
+Mutant 91
+~~~~~~~~~
+
+The failed-read and stalled-port checks now run ahead of the assignment
+check in ``short_packet``, and they move the doorbell arbiter's pointer.
+Walker 0 then took IN endpoint 40 and, once it parked, the queued OUT
+endpoints 41, 44 and 39. The zero-length OUT TRBs of endpoints 45 to 47, 12
+and 13 all went to channels 1 to 3, so channel 0 never met one. The OUT
+engine's new reservation and take-back are not the cause: with the term
+held at 0 in every channel, the old bench still failed with endpoints 45 to
+47 one packet short::
+
+   BENCH FAIL assignment order did not finish: ... ep45:OUT recs 2 events 2/2 packets 1.0 ...
+
+The queued endpoints now end with a zero-length TRB as well. Three walkers
+hold endpoints 45 to 47 and the fourth holds endpoint 40 and then the
+queued ones, so every channel sends a zero-length packet whichever walker
+the pointer has reached. The wait for the queued endpoints ends at their
+first events, so that an unfinished TRB fails at the end of the check and
+not as a missed park. On a scratch copy with the change made by hand in
+channel 0 alone, ``short_packet`` failed with all three queued endpoints
+one packet short, and it passed on the real RTL::
+
+   BENCH FAIL assignment order did not finish: ... ep39:OUT recs 2 events 2/2 packets 1.0 ... ep41:OUT recs 2 events 2/2 packets 1.0 ... ep44:OUT recs 2 events 2/2 packets 1.0 ...
+
+The twelve runs, built as sign-off builds them and run one after another on
+one core each, all passed before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``short_packet``, simulated
+     - 316 us
+     - 315 us
+   * - ``short_packet``, CPU
+     - 2.00 s
+     - 1.93 s
+   * - Twelve runs, CPU
+     - 28.2 s
+     - 26.1 s
+
+The two sets ran side by side, so the difference in CPU time is noise of
+the machine's load, and the three added TRBs cost no simulated time.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off's mutation check was not run again on the new bench, so its
+count for mutant 91 is expected, not seen. The scratch copies of mutants
+29 and 31 behind the pending list were not repeated on release 4.1.
