@@ -722,6 +722,12 @@ On 4 threads, one target after another, every proof passed::
      - all eight bad inputs refused
      - 61 s
 
+The other targets of ``prove-survivors``, whose mutants this draw does not
+hold, passed as well: ``round_robin_index`` in 2 s, ``reader_output_valid``
+in 3 s and ``out_packet_issued_cut`` with ``channel_issued_abort`` in 171 s,
+every cover reached. So every target of ``prove-survivors`` passes on the
+release 4.1 RTL, each run by its own make call.
+
 With RUN at 0 the doorbell arbiter now holds ``others_waiting`` high, so
 every stalled IN TRB may park. ``walker_park`` leaves ``others_waiting``
 free, so that case was already inside the proof. What hides the mutant is
