@@ -782,9 +782,35 @@ one core each, all passed before and after.
 The two sets ran side by side, so the difference in CPU time is noise of
 the machine's load, and the three added TRBs cost no simulated time.
 
+``signoff run --only design,bench,mutants`` on the committed bench, held
+to four cores, passed all three checks in 657 s. The draw is the same, and
+mutant 91 is now caught by ``short_packet``::
+
+   91,control,caught,test=short_packet,"rtl/mover_channel.sv:202: 'move_length == '0' stuck at 0, ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, all (bar 26)
+     - 26 of 30
+     - 26 of 30
+   * - Mutants caught, control (bar 14)
+     - 16 of 20
+     - 17 of 20
+   * - Bench runs, CPU time (sign-off)
+     - about 26 s
+     - 29.6 s
+
+The sign-off's figure after the change was taken with the mutation check
+sharing the same four cores, and the side-by-side runs above show no cost
+of the change.
+
 Not checked
 ~~~~~~~~~~~
 
-The sign-off's mutation check was not run again on the new bench, so its
-count for mutant 91 is expected, not seen. The scratch copies of mutants
-29 and 31 behind the pending list were not repeated on release 4.1.
+The scratch copies of mutants 29 and 31 behind the pending list were not
+repeated on release 4.1. Coverage and the planted faults were not run
+again on the new bench.
