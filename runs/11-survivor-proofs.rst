@@ -801,12 +801,8 @@ mutant 91 is now caught by ``short_packet``::
      - 16 of 20
      - 17 of 20
    * - Bench runs, CPU time (sign-off)
-     - about 26 s
+     - 29.9 s
      - 29.6 s
-
-The sign-off's figure after the change was taken with the mutation check
-sharing the same four cores, and the side-by-side runs above show no cost
-of the change.
 
 Not checked
 ~~~~~~~~~~~
