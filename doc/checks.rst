@@ -671,7 +671,11 @@ manager without its reset) is not proved, because it can be seen at the
 manager's outputs (run 11, and the pending list).
 Release 4.0's draw has the mutants of ``walker_park``, ``mover_w_port``
 and ``channel_is_in`` as its 1, 5 and 93, and those proofs pass on its RTL
-(run 11).
+(run 11). Release 4.1's draw has them as its 2, 6 and 93. The channel,
+walker and mover pairs also drive and compare the ports that release 4.1
+added (the channel's ``error_seen``, and the OUT buffer's descriptor room,
+open flag and drop), and every proof and bad input passes on its RTL (run
+11).
 
 Bad input
 ~~~~~~~~~
