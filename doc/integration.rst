@@ -5,6 +5,38 @@ These notes are for the chip integrator who places ``xhc_engine`` in the
 host controller. The ports and their behaviour are in the interface
 specification; this page says how to connect, clock and time the block.
 
+Release 4.1
+-----------
+
+Release 4.1 is a full-layer respin of release 4.0 that repairs five faults
+of its RTL and times shift mode's capture paths between ``core_clk`` and
+``link_clk`` for hold. Software that keeps to the interface specification
+needs no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.1 against release 4.0
+   * - Outline, pins, abstract (LEF)
+     - unchanged: 2,361.12 x 1,719.90 um, the same 1,207 pins on the same
+       edges, layers, shapes and order (``make check-abstract``)
+   * - Behaviour
+     - an OUT packet with data of a failed read is never sent; ``rready``
+       is low at most twelve cycles in a row and a stalled link on one port
+       no longer stops the other's reads; with RUN at 0 walkers park and a
+       link reset ends parked TRBs, so HALTED and a self-test start are
+       reached; a write that meets a lite reset at its handshake takes
+       effect whole or not at all
+   * - Masks
+     - every mask is new
+   * - Timing views, netlist, SPEF, SDC
+     - renewed; the shift-mode SDC has no exception between ``core_clk``
+       and ``link_clk``
+   * - Production test
+     - the chains are stitched again, so scan patterns must be made again,
+       with the three clock pins driven in phase in capture (see *Test*)
+
 Release 4.0
 -----------
 
@@ -334,21 +366,21 @@ every TopMetal1 strap at least every 150 um for each net, with a via stack
 at each crossing. Sign-off feeds the grid at exactly those crossings (372
 points on VDD and 341 on VSS on release 4.0's taller die,
 ``signoff/xhc_engine.sources.toml``, written by ``make supply-sources``
-from the final DEF), and the block's own drop is then 0.092% on VDD and
-0.103% on VSS at the workload (run 27). The drops of the block and of the
+from the final DEF), and the block's own drop is then 0.080% on VDD and
+0.095% on VSS at the workload (run 29). The drops of the block and of the
 chip's grid above TopMetal1 add, so the specification's 3% is shared out:
 the block takes 1%, a goal of its sign-off, and leaves 2% to the chip.
 
 Power at the bench's workload, all four streams at 400 MB/s or more with
-``core_clk`` at 120 MHz, is 93.1 mW at the typical corner (run 27), against
-92.3 mW in release 3.0 (run 25), 91.1 mW in release 2.0 (run 23), 92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
+``core_clk`` at 120 MHz, is 93.7 mW at the typical corner (run 29), against
+93.1 mW in release 4.0 (run 27), 92.3 mW in release 3.0 (run 25), 91.1 mW in release 2.0 (run 23), 92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
 clock gates (run 15).
 
 While the self-test runs, the rest of the engine is halted. In the core-side phase (85.4 us) the
-block draws 84.2 mW at the typical corner, with a static drop of 0.077% on
-VDD and 0.074% on VSS, and in the link-side phase (81.9 us) 60.1 mW, 0.060%
-and 0.056% (``make selftest-power``, run 27). Both lie below the workload's
-93.1 mW, so the self-test needs no supply budget of its own, and the macros
+block draws 84.8 mW at the typical corner, with a static drop of 0.077% on
+VDD and 0.074% on VSS, and in the link-side phase (81.9 us) 60.5 mW, 0.046%
+and 0.050% (``make selftest-power``, run 29). Both lie below the workload's
+93.7 mW, so the self-test needs no supply budget of its own, and the macros
 are not staggered.
 
 .. list-table::
@@ -357,13 +389,13 @@ are not staggered.
    * - Part
      - mW
    * - Registers (sequential)
-     - 34.3
+     - 35.1
    * - SRAM macros
-     - 33.4
+     - 34.0
    * - Clock trees
-     - 16.0
+     - 16.2
    * - Other logic (combinational)
-     - 8.5
+     - 8.3
    * - Leakage, included above
      - 0.02
 
@@ -384,18 +416,18 @@ one clock domain.
      - Registers each
    * - 0 to 4
      - ``core_clk``
-     - 2,008
+     - 2,021
    * - 5
      - ``core_clk``
-     - 2,043
+     - 2,060
    * - 6
      - ``link_clk``
      - 1,443
    * - 7
      - ``lite_clk``
-     - 93
+     - 95
 
-A full load therefore takes 2,043 shift cycles, 81.7 us at 25 MHz (run 27).
+A full load therefore takes 2,060 shift cycles, 82.4 us at 25 MHz (run 29).
 The self-test's 206 flops are in the chains of their own clocks. The
 tester holds ``test_mode`` at 1 for the whole test, which takes every
 register's reset straight from its pin past the synchronizers, and holds the
@@ -410,10 +442,11 @@ tree, which reaches its registers about 1.0 to 1.4 ns after ``link_clk``
 reaches its own at the slow corner and 0.35 to 0.6 ns after at the fast
 corner. No flop needs masking in capture, and ``link_clk`` needs no capture
 pulse of its own. The hold margin of these paths at the fast corner bounds
-the skew that the chip's test clock may have between the two pins (the
-release table gives it). Every scan flop and clock gate
-sees a change of ``scan_en`` 1.85 to 3.47 ns after the pin at the slow
-corner, through seven levels of buffers (13,976 loads, the scan flops and
+the skew that the chip's test clock may have between the two pins. It is
+at least 0.048 ns, the worst hold of shift mode in release 4.1 (run 29).
+Every scan flop and clock gate sees a change of ``scan_en`` 1.82 to 3.13 ns
+after the pin at the slow corner, through seven levels of buffers (14,060
+loads, the scan flops and
 the clock gates, whose test enable is ``scan_en``), and shift mode times ``scan_en`` with the
 same 10 ns budget as the other pins. In functional use ``test_mode`` and
 ``scan_en`` must be 0. The 96 spare flops are scan flops too, but they stay
@@ -423,8 +456,8 @@ cells).
 The scan shift is simulated through all eight chains on the final netlist
 (own checks). Capture is timed only at the shift clock of 25 MHz, with the
 functional paths of shift mode. No ATPG was run, so there is no fault
-coverage figure. Release 4.0's chains are stitched anew, so a pattern set
-must be made for its netlist; none carries over from release 3.0.
+coverage figure. Release 4.1's chains are stitched anew, so a pattern set
+must be made for its netlist; none carries over from release 4.0.
 
 Memory test. From release 4.0 the block tests its nine SRAM macros itself,
 through the macros' BIST ports, at speed on ``core_clk`` and ``link_clk``

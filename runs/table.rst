@@ -285,3 +285,14 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 58 (let through up to 100)
      - 0 (router)
      - 1,384,498
+   * - 29-release-4-1
+     - 90d27eb, make signoff in a fresh clone from an empty build (and
+       307b8b3 before the test for mutant 91, the same layout)
+     - five RTL repairs and shift-mode hold across the clocks, SIGNOFF PASS;
+       the clock report fails on lite_clk's skew (listed)
+     - 0.017
+     - 0.00
+     - 0.048 (fast, both modes)
+     - 28 (let through up to 100)
+     - 0
+     - 1,396,832
