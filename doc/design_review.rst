@@ -813,8 +813,8 @@ state, and the fix is the plan's text.
        the whole stall.
      - medium
      - None in this release: releasing an OUT endpoint on a stalled port
-       would be a new function. A stall with free walkers left, as in the
-       case that led to this release, does not slow the other port.
+       would be a new function. A stall that leaves a walker free for each
+       TD of the other port does not slow that port.
      - ``test=short_packet`` (one stalled endpoint); listed in the README
    * - Q5
      - After a short link reset, beats of reads issued before it still

@@ -187,7 +187,8 @@ out of reset and has room for all its words and, for the read that holds a
 packet's last byte, for one of the buffer's four descriptors. The room
 counts what reads in flight, IN requests and zero-length packets have
 reserved, so the data in flight for a port is bounded by the 2 KB buffer and
-not by the staging, and the staging drains whatever the port's link does. A
+the seven words that its link side reads ahead (2,076 bytes), and not by the
+staging, and the staging drains whatever the port's link does. A
 port's data reads are issued no faster than its staging passes words on,
 one word a cycle, with at most one 64-byte line in hand. The testbench memory answers reads at 120 cycles, and
 writes with a B response 8 cycles after the last W beat. The parking run
@@ -348,9 +349,10 @@ Any other type is a TRB error.
 Transfers use the direction and port of context word 1. An OUT TRB of length
 L sends ceil(L/1024) data packets of 1024 bytes, the last one shorter, or
 one zero-length packet when L is 0. If the fabric answers a data read of an
-OUT TRB with an error, the packet that holds any byte of the failed beat and
+OUT TRB with an error, the packet whose read the failed beat answered and
 every later packet of the TRB are not sent, and the TRB ends with a
-transaction error. Data reads already issued for it complete and their data
+transaction error. A beat that holds a packet boundary is read once for each
+of the two packets. Data reads already issued for it complete and their data
 are dropped. An IN TRB of length L sends IN requests
 of min(1024, remaining) bytes, at most four outstanding for each walker, and
 writes each answer's bytes to memory in order from the TRB's buffer pointer.
@@ -377,7 +379,7 @@ Completion of a Normal TRB:
      - Transaction error with the residual, always. Bytes moved include
        those of a data write whose response was not OKAY. For an OUT TRB
        whose data read failed, they are the bytes of the packets sent before
-       the first packet that holds failed data
+       the first packet whose read failed
      - Endpoint state becomes halted, the dequeue pointer stays on this TRB, the walker releases it
 
 A TRB error (a TRB of another type, or an error response on its fetch) always
@@ -728,8 +730,11 @@ A packet buffer passes one word a cycle on each side, and the mover one
 OUT at 400 MB/s each at once. The rate is claimed for bulk rings of 64 KB
 TRBs, at the fabric read latency of 1 us, with the link answering each IN
 request at once and never stalling. A link that stalls on one port does
-not slow the other: there a TD of L bytes completes within L / 400 MB/s plus
-one read latency (two for OUT) and 200 ``core_clk`` cycles.
+not slow the other while a walker is free for each TD of the other port.
+Such a TD of L bytes completes within L / 400 MB/s plus one read latency
+(two for OUT) and 200 ``core_clk`` cycles. A walker that holds an OUT
+endpoint of the stalled port keeps it until that link takes its data,
+because only IN TRBs park.
 Every IN TRB ends with a gap of about one request round trip, because its
 last answer and write responses must return before the next TRB starts, so
 rings of small TRBs move less. A TRB read reaches its walker at most five
