@@ -78,7 +78,8 @@ module data_mover
   output logic [NUM_PORTS-1:0]       in_rd_ready,
   input  logic [NUM_PORTS-1:0][31:0] in_rd_data,
   input  logic [NUM_PORTS-1:0]       in_rd_last,
-  input  logic [NUM_PORTS-1:0][31:0] in_rd_desc
+  input  logic [NUM_PORTS-1:0][31:0] in_rd_desc,
+  input  logic [NUM_PORTS-1:0][2:0]  in_word_gray
 );
 
   localparam int CHANNEL_BITS = $clog2(WALKERS);
@@ -89,6 +90,7 @@ module data_mover
   logic abort;
 
   logic [NUM_PORTS-1:0][9:0] read_gray_before;
+  logic [NUM_PORTS-1:0][2:0] word_gray_before;
   logic [NUM_PORTS-1:0] port_active;
 
   // channel state
@@ -170,16 +172,20 @@ module data_mover
   assign link_down = abort;
 
   // Link activity of each port, for the parking timers. A port is active in a
-  // cycle after the link took OUT words or the core side took an IN word, so
-  // a walker whose answers queue behind other traffic does not park.
+  // cycle after the link took OUT words or gave IN words, or the core side took
+  // an IN word, so a walker whose answers queue behind other traffic or arrive
+  // slowly does not park.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_gray_before <= '0;
+      word_gray_before <= '0;
       port_active <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         read_gray_before[p] <= out_read_gray[p];
-        port_active[p] <= (out_read_gray[p] != read_gray_before[p]) | (in_rd_valid[p] & in_rd_ready[p]);
+        word_gray_before[p] <= in_word_gray[p];
+        port_active[p] <= (out_read_gray[p] != read_gray_before[p]) | (in_word_gray[p] != word_gray_before[p])
+                        | (in_rd_valid[p] & in_rd_ready[p]);
       end
     end
   end

@@ -1,7 +1,8 @@
 // Dual-clock packet FIFO around one two-port 512x32 SRAM, port A on the core
 // clock. Packets become visible to the reader through a four-entry descriptor
 // FIFO whose Gray pointer crosses after the last word is written; the data read
-// pointer crosses back for the full check. The core side runs on its own gated
+// pointer crosses back for the full check. An IN buffer also passes a Gray count
+// of the words written, so the core side sees the link's activity mid-packet. The core side runs on its own gated
 // clock, enabled while it has a word to take, a write to finish or a packet to read.
 // Either domain's reset clears both sides. In an OUT buffer the link side runs on
 // the link's own reset, and a core reset only asks it to stop: the packet it is
@@ -40,6 +41,7 @@ module packet_buffer
   output logic [31:0] rd_desc,
   output logic        rd_first,
   output logic        core_empty,
+  output logic [2:0]  rd_word_gray,
   input  logic        test_active,
   input  mbist_port_t core_test,
   input  mbist_expect_t core_expect,
@@ -141,6 +143,7 @@ module packet_buffer
     // Test mode takes the flag out, so that scan controls the reset from its port.
     assign write_rst_n = core_rst_n & (link_cleared_seen | test_mode);
     assign wr_open = link_cleared_seen | test_mode;
+    assign rd_word_gray = '0;
 
     sync_bits #(
       .WIDTH  (3)
@@ -226,6 +229,27 @@ module packet_buffer
       .rst_n     (core_rst_n),
       .async_in  (desc_write_gray),
       .sync_out  (desc_write_seen)
+    );
+
+    // Three bits are enough to show a change, because the link writes at most
+    // two words in one core_clk cycle.
+    logic [2:0] word_gray;
+
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        word_gray <= '0;
+      end else begin
+        word_gray <= wr_count[2:0] ^ (wr_count[2:0] >> 1);
+      end
+    end
+
+    sync_bits #(
+      .WIDTH  (3)
+    ) u_word_sync (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .async_in  (word_gray),
+      .sync_out  (rd_word_gray)
     );
 
     sync_bits #(

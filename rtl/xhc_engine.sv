@@ -674,6 +674,7 @@ module xhc_engine
   logic [NUM_PORTS-1:0][31:0] in_rd_data;
   logic [NUM_PORTS-1:0] in_rd_last;
   logic [NUM_PORTS-1:0][31:0] in_rd_desc;
+  logic [NUM_PORTS-1:0][2:0] in_word_gray;
 
   data_mover #(
     .WALKERS (WALKERS)
@@ -746,7 +747,8 @@ module xhc_engine
     .in_rd_ready       (in_rd_ready),
     .in_rd_data        (in_rd_data),
     .in_rd_last        (in_rd_last),
-    .in_rd_desc        (in_rd_desc)
+    .in_rd_desc        (in_rd_desc),
+    .in_word_gray      (in_word_gray)
   );
 
   // packet buffers and link ports
@@ -823,6 +825,7 @@ module xhc_engine
       .rd_desc      (link_out_desc[p]),
       .rd_first     (link_out_first[p]),
       .core_empty   (buffers_empty[2*p+1]),
+      .rd_word_gray (),
       .test_active  (test_active),
       .core_test    (core_test),
       .core_expect  (core_expect),
@@ -861,6 +864,7 @@ module xhc_engine
       .rd_desc      (in_rd_desc[p]),
       .rd_first     (),
       .core_empty   (buffers_empty[2*p]),
+      .rd_word_gray (in_word_gray[p]),
       .test_active  (test_active),
       .core_test    (core_test),
       .core_expect  (core_expect),

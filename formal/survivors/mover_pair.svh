@@ -42,7 +42,8 @@ module `MOVER_MITER
   input  logic [1:0]                in_rd_valid,
   input  logic [1:0][31:0]          in_rd_data,
   input  logic [1:0]                in_rd_last,
-  input  logic [1:0][31:0]          in_rd_desc
+  input  logic [1:0][31:0]          in_rd_desc,
+  input  logic [1:0][2:0]           in_word_gray
 );
 
   // clock and initial state
