@@ -41,8 +41,8 @@ Clocks and resets
 ``core_clk`` and ``lite_clk`` are timed together, with no exception between
 them, so the register file passes values between them through ordinary
 registers. Only ``link_clk`` is asynchronous. Its crossings are the packet
-buffers' Gray-coded pointers and descriptor FIFO pointers (two-stage
-synchronizers), the OUT buffers' cleared flag, the reset synchronizers, and
+buffers' Gray-coded pointers, descriptor FIFO pointers and the IN buffers'
+word counts (two-stage synchronizers), the OUT buffers' cleared flag, the reset synchronizers, and
 the link reset status bit. Data
 words cross inside the two-port SRAMs, and descriptors cross in flop FIFOs
 whose read is qualified by a synchronized pointer. Each crossing is bounded

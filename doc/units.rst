@@ -76,8 +76,8 @@ The mover splits OUT data into packets of at most 1024 bytes, and sends IN
 requests of min(1024, remaining) bytes, at most four outstanding for each
 channel. A channel counts the cycles in which it has a request open, takes
 no answer and its port is idle: the port is active in the cycle after the
-OUT buffer's synchronized read pointer moved or the IN buffer's core side
-gave a word. After 512, with ``others_waiting`` high, the walker raises
+OUT buffer's synchronized read pointer moved, the IN buffer's synchronized
+word count moved or the IN buffer's core side gave a word. After 512, with ``others_waiting`` high, the walker raises
 ``move_park``. The channel then sends no more requests, waits until the
 answers already taken are written and their write responses are back, and
 ends with ``move_done_parked`` and its ``move_done_progress``, which the
@@ -120,6 +120,9 @@ in reset until the synchronized ``link_cleared`` flag is seen. An OUT
 buffer's write side also gives its word and descriptor counts, the
 synchronized read pointers and ``wr_open`` (its write side is out of reset),
 from which the OUT engine counts free words and descriptors for its reads.
+An IN buffer gives ``rd_word_gray``, a three-bit Gray count of the words its
+link side has written, synchronized to ``core_clk``, so that the mover sees
+the link's words before a packet is whole.
 There only a packet's last word waits for a free descriptor (``wr_desc_ready``),
 and a last word with ``wr_drop`` takes the packet back: the write pointer
 returns to the packet's start and no descriptor is written. The OUT engine
