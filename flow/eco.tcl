@@ -227,14 +227,14 @@ puts $summary "timing from $parasitics"
 puts $summary $trim
 puts $summary [format "before: worst setup %.3f ns, worst hold %.3f ns, %d limit misses" $setup_before $hold_before $limit_misses]
 
-set changed [expr {$setup_before < 0 || $hold_before < 0 || $limit_misses || $resizes}]
+set changed [expr {$setup_before < $eco_setup_margin || $hold_before < 0 || $limit_misses || $resizes}]
 if {!$changed} {
     puts $summary "nothing to repair"
 } else {
     open_eco
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-    if {$setup_before < 0} {
-        repair_timing -setup -setup_margin 0
+    if {$setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {$hold_before < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin

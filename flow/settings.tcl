@@ -590,6 +590,9 @@ set selftest_annotated_pct 95.0
 set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/$design"}]
 set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set eco_hold_margin 0.03
+# The ECO's own repairs and routing move the paths that it leaves alone by
+# some picoseconds on the next extraction, so setup is repaired to a margin.
+set eco_setup_margin 0.02
 # rounds of the SRAM lead step, each on a new extraction
 set eco_lead_rounds 3
 # rounds of the follower clock's skew trim, and how far under its limit it aims
