@@ -296,3 +296,13 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 28 (let through up to 100)
      - 0
      - 1,396,832
+   * - 30-parking-activity-trial
+     - fda4046 and d6fce22, make gds from an empty build, then sign-off's
+       equivalence and crossings checks
+     - final layout with the parking mend, not signed off
+     - 0.025 (ECO's extraction)
+     - 0.00
+     - 0.081 (fast)
+     - 33 (let through up to 100)
+     - 0 (router)
+     - 1,403,159 (flow's summary)

@@ -162,6 +162,11 @@ reason = "Gray-coded pointers of the packet buffers' data and descriptor FIFOs, 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_port[*].u_in_buffer.g_link_writes.word_gray"]
+reason = "Gray-coded count of the words the link writes to an IN buffer, through a two-stage synchronizer, for the parking count's link activity"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["g_port[*].u_out_buffer.g_core_writes.link_cleared"]
 reason = "level from an OUT buffer's link side that it has cleared after a reset, through a two-stage synchronizer into the core side's reset"
 
