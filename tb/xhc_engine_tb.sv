@@ -2641,12 +2641,18 @@ module xhc_engine_tb;
     wait_done(60000, $sformatf("parking on port %0d", port));
   endtask
 
-  // core_clk cycle of the last beat on each port's link streams
+  // core_clk cycle of the last beat on each port's link streams and of its last IN request, and IN words given
   longint link_progress[2] = '{0, 0};
+  longint link_request[2] = '{0, 0};
+  longint in_words[2] = '{0, 0};
 
   always @(posedge link_clk) begin
     if ((usb0_out_valid && usb0_out_ready) || (usb0_in_valid && usb0_in_ready)) link_progress[0] = core_cycle;
     if ((usb1_out_valid && usb1_out_ready) || (usb1_in_valid && usb1_in_ready)) link_progress[1] = core_cycle;
+    if (usb0_out_valid && usb0_out_ready && usb0_out_desc[11]) link_request[0] = core_cycle;
+    if (usb1_out_valid && usb1_out_ready && usb1_out_desc[11]) link_request[1] = core_cycle;
+    if (usb0_in_valid && usb0_in_ready) in_words[0]++;
+    if (usb1_in_valid && usb1_in_ready) in_words[1]++;
   end
 
   // RUN is cleared while the walkers of IN endpoints 20 and 21 of port 0 wait for answers that the
@@ -2715,6 +2721,203 @@ module xhc_engine_tb;
     wait_done(20000, "IN endpoints 20 and 21 after the park with RUN at 0");
   endtask
 
+  // An IN answer that the link gives slowly keeps its walker. Its 256 words come in about 40% of the
+  // link's cycles, a few cycles apart at most, so the packet takes longer than the parking wait
+  // although the port never waits that long for a word.
+  localparam int SLOW_PERCENT = 40;
+  localparam int SLOW_WORDS = 256;
+  bit slow_parked_missed = 0;
+  bit slow_halted_missed = 0;
+
+  // MBIST_STATUS, and STATUS where HALTED must still read 0, while a slow answer comes on port 0. Unless
+  // strict, a park is allowed once port 0 has moved no word for the parking wait.
+  task automatic slow_answer_poll(string what, int ep, longint request_cycle, longint words_before, bit strict,
+                                  bit halted_checked);
+    lite_request parked_read = lite_post(0, REG_MBIST_STATUS, '0);
+    lite_request halted_read = null;
+    if (halted_checked) halted_read = lite_post(0, REG_STATUS, '0);
+    lite_wait(parked_read);
+    if (parked_read.data[5] && (strict || parked_read.r_cycle < link_progress[0] + PARK_WAIT) &&
+        !slow_parked_missed) begin
+      slow_parked_missed = 1;
+      miss($sformatf("%s: MBIST_STATUS.PARKED read 1 at cycle %0d after the IN request of endpoint %0d, with %0d of its answer's %0d words given and port 0's last word at cycle %0d, so a walker parked while its port's link gave words",
+                     what, parked_read.r_cycle - request_cycle, ep, in_words[0] - words_before, SLOW_WORDS,
+                     link_progress[0] - request_cycle));
+    end
+    if (halted_read == null) return;
+    lite_wait(halted_read);
+    if (halted_read.data[0] && in_words[0] - words_before < SLOW_WORDS && !slow_halted_missed) begin
+      slow_halted_missed = 1;
+      miss($sformatf("%s: STATUS.HALTED read 1 at cycle %0d after the IN request of endpoint %0d, with %0d of its answer's %0d words given, so its walker released the endpoint without the answer",
+                     what, halted_read.r_cycle - request_cycle, ep, in_words[0] - words_before, SLOW_WORDS));
+    end
+  endtask
+
+  // the whole answer given, later than a walker that saw no word would park
+  task automatic slow_answer_given(string what, longint request_cycle, longint release_cycle, longint words_before);
+    if (in_words[0] - words_before != SLOW_WORDS || link_progress[0] < request_cycle + PARK_WAIT + PARK_ALLOWANCE)
+      fail($sformatf("bench: %s: %0d words given, the last at cycle %0d after the request, so the answer does not outlast the parking wait",
+                     what, in_words[0] - words_before, link_progress[0] - request_cycle));
+    $display("[%0t] %s: %0d words given from cycle %0d to %0d after the request", $time, what, SLOW_WORDS,
+             release_cycle - request_cycle, link_progress[0] - request_cycle);
+  endtask
+
+  // word 3 is written only when the engine parks the endpoint
+  task automatic expect_word3_kept(int ep, string what);
+    logic [63:0] word;
+    context_read(ep, 3, word);
+    if (word != model.eps[ep].word3)
+      miss($sformatf("%s: context word 3 of endpoint %0d reads %h, software wrote %h, so the endpoint was parked", what, ep,
+                     word, model.eps[ep].word3));
+  endtask
+
+  // one TRB of 1,024 bytes completed with success
+  function automatic void expect_slow_trb_done(int ep, string what);
+    endpoint_state e = model.eps[ep];
+    if (e.recs.size() != 1 || !e.recs[0].event_seen || e.recs[0].code != 1 || e.bytes != 4 * SLOW_WORDS ||
+        !model.endpoint_done(ep))
+      miss($sformatf("%s: endpoint %0d's TRB of %0d bytes has not completed with success (%0d bytes given, %0d events)",
+                     what, ep, 4 * SLOW_WORDS, e.bytes, e.events_seen));
+  endfunction
+
+  // RUN is cleared just after endpoint 8 sends its request on port 0, with nothing else moving, and the
+  // answer starts 35 cycles after the request. The walker must take it, complete the TRB and release
+  // at the end of the TD, so HALTED follows the event.
+  task automatic check_slow_answer_run_cleared();
+    string what = "slow answer with RUN 0";
+    int ep = 8;
+    endpoint_state e;
+    longint requests = u_link0.in_requests;
+    longint answers = u_link0.in_packets;
+    longint words_before = in_words[0];
+    longint start;
+    longint request_cycle;
+    longint release_cycle;
+    lite_request request;
+    logic [63:0] word;
+    logic [63:0] expect_word;
+    slow_parked_missed = 0;
+    slow_halted_missed = 0;
+    u_link0.answers_allowed = 0;
+    endpoint_start(ep, 1, 0, 0, '{4}, '{1});
+    e = model.eps[ep];
+    add_trb(ep, 4 * SLOW_WORDS, 1);
+    doorbell(ep);
+    start = core_cycle;
+    while (u_link0.in_requests == requests) begin
+      wait_core(1);
+      if (core_cycle - start > 4000) fail($sformatf("%s: no IN request for endpoint %0d", what, ep));
+    end
+    request_cycle = link_request[0];
+    request = lite_post(1, REG_CTRL, 32'd0);
+    lite_wait(request);
+    if (request.b_cycle > request_cycle + 30)
+      fail($sformatf("bench: %s: the CTRL write answered at cycle %0d after the request", what, request.b_cycle - request_cycle));
+    while (core_cycle < request_cycle + 35) wait_core(1);
+    release_cycle = core_cycle;
+    u_link0.slow_percent = SLOW_PERCENT;
+    u_link0.slow_gap = 8;
+    u_link0.answers_allowed = 1;
+    while (u_link0.in_packets == answers) begin
+      slow_answer_poll(what, ep, request_cycle, words_before, 1, 1);
+      if (core_cycle - request_cycle > 4000) fail($sformatf("%s: the link did not give endpoint %0d's answer", what, ep));
+    end
+    u_link0.slow_percent = 0;
+    slow_answer_given(what, request_cycle, release_cycle, words_before);
+
+    // the event, then HALTED once the walker has released
+    start = core_cycle;
+    while (e.events_seen == 0 && core_cycle - start < 3000) slow_answer_poll(what, ep, request_cycle, words_before, 1, 0);
+    if (e.events_seen == 0)
+      miss($sformatf("%s: no event for endpoint %0d's TRB %0d cycles after its answer was given, so its walker did not take the answer",
+                     what, ep, core_cycle - link_progress[0]));
+    else begin
+      expect_slow_trb_done(ep, what);
+      wait_halted();
+      slow_answer_poll(what, ep, request_cycle, words_before, 1, 0);
+      context_read(ep, 0, word);
+      expect_word = model.context_word0(ep);
+      if (word[63:4] != expect_word[63:4] || word[0] != expect_word[0])
+        miss($sformatf("%s: context word 0 of endpoint %0d reads %h at HALTED, %h expected past its TRB", what, ep, word,
+                       expect_word));
+    end
+    u_link0.answers_allowed = -1;
+    set_run(1);
+    wait_done(20000, what);
+    expect_word3_kept(ep, what);
+  endtask
+
+  // Every walker holds an IN endpoint of port 0 whose answer the device holds. An OUT endpoint of port 1
+  // rings 180 cycles after the last request, and endpoint 8's answer starts at cycle 260, slowly. No
+  // walker may park while the words come, so the OUT endpoint waits for endpoint 8's walker to finish.
+  // That walker marks endpoint 8 pending again as it releases, so the other walkers may park later,
+  // once port 0 has been still for the parking wait.
+  task automatic check_slow_answer_walkers_busy();
+    string what = "slow answer with every walker busy";
+    int in_eps[$];
+    int out_ep = 14;
+    longint requests;
+    longint answers;
+    longint words_before;
+    longint start;
+    longint request_cycle;
+    longint release_cycle;
+    longint out_line;
+    int out_reads;
+    bit out_taken_missed = 0;
+    slow_parked_missed = 0;
+    u_link0.answers_allowed = 0;
+
+    // the OUT ring goes below the IN rings, so that no walker's read-ahead past a segment reaches its line
+    endpoint_start(out_ep, 0, 1, 1, '{4}, '{0});
+    out_line = model.eps[out_ep].seg_base[0] >> 6;
+    for (int k = 0; k < walkers; k++) begin
+      in_eps.push_back(8 + k);
+      endpoint_start(8 + k, 1, 0, k % 4, '{4}, '{k % 4});
+      add_trb(8 + k, 4 * SLOW_WORDS, 1);
+    end
+    out_reads = trb_line_reads.exists(out_line) ? trb_line_reads[out_line] : 0;
+    requests = u_link0.in_requests;
+    answers = u_link0.in_packets;
+    words_before = in_words[0];
+    foreach (in_eps[k]) doorbell(in_eps[k]);
+    start = core_cycle;
+    while (u_link0.in_requests < requests + walkers) begin
+      wait_core(1);
+      if (core_cycle - start > 4000) fail($sformatf("%s: the walkers did not send their IN requests", what));
+    end
+    request_cycle = link_request[0];
+    while (core_cycle < request_cycle + 170) wait_core(1);
+    add_trb(out_ep, 2000, 1);
+    doorbell(out_ep);
+    while (core_cycle < request_cycle + 260) slow_answer_poll(what, in_eps[0], request_cycle, words_before, 0, 0);
+    release_cycle = core_cycle;
+    u_link0.slow_percent = SLOW_PERCENT;
+    u_link0.slow_gap = 12;
+    u_link0.answers_allowed = 1;
+    while (u_link0.in_packets == answers || model.eps[in_eps[0]].events_seen == 0 || !model.endpoint_done(out_ep)) begin
+      slow_answer_poll(what, in_eps[0], request_cycle, words_before, 0, 0);
+      if (u_link0.in_packets == answers && !out_taken_missed &&
+          (trb_line_reads.exists(out_line) ? trb_line_reads[out_line] : 0) != out_reads) begin
+        out_taken_missed = 1;
+        miss($sformatf("%s: OUT endpoint %0d of port 1 taken by a walker at cycle %0d after the last IN request, with %0d of endpoint %0d's %0d words given, so a walker of port 0 released its endpoint while the link gave words",
+                       what, out_ep, core_cycle - request_cycle, in_words[0] - words_before, in_eps[0], SLOW_WORDS));
+      end
+      if (u_link0.in_packets != answers && u_link0.slow_percent != 0) begin
+        u_link0.slow_percent = 0;
+        slow_answer_given(what, request_cycle, release_cycle, words_before);
+      end
+      if (core_cycle - request_cycle > 6000)
+        fail($sformatf("%s: endpoint %0d's TRB or OUT endpoint %0d not done:%s", what, in_eps[0], out_ep, model.progress()));
+    end
+    expect_slow_trb_done(in_eps[0], what);
+    $display("[%0t] %s: OUT endpoint %0d served by cycle %0d after the last IN request", $time, what, out_ep,
+             core_cycle - request_cycle);
+    u_link0.answers_allowed = -1;
+    wait_done(20000, what);
+    expect_word3_kept(in_eps[0], what);
+  endtask
+
   task automatic test_parking();
     int port0_eps[$];
     int port1_eps[$];
@@ -2728,6 +2931,8 @@ module xhc_engine_tb;
     run_job("refusals_halted");
     wait_done(20000, "refused starts");
     check_park_run_cleared();
+    check_slow_answer_run_cleared();
+    check_slow_answer_walkers_busy();
     finish_run();
   endtask
 

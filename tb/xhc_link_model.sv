@@ -60,6 +60,13 @@ module xhc_link_model
 
   xhc_random rng = null;
 
+  // Slow answers: a beat in about slow_percent of the cycles, and never more than slow_gap cycles
+  // after the last. They draw from a generator of their own, so the other runs keep their stimulus.
+  int slow_percent = 0;
+  int slow_gap = 0;
+  int slow_wait = 0;
+  xhc_random slow_rng = null;
+
   // counters
   longint out_packets = 0;
   longint in_requests = 0;
@@ -75,6 +82,15 @@ module xhc_link_model
 
   function automatic int beats_of(int length);
     return (length == 0) ? 1 : (length + 3) / 4;
+  endfunction
+
+  function automatic bit beat_offered();
+    if (slow_percent == 0) return !(cfg_link_gap > 0 && rng.chance(cfg_link_gap));
+    if (slow_rng == null) slow_rng = new(base_seed * 16 + 6 + PORT);
+    slow_wait++;
+    if (slow_wait < slow_gap && !slow_rng.chance(slow_percent)) return 0;
+    slow_wait = 0;
+    return 1;
   endfunction
 
   function automatic void count_bytes(int ep, int bytes);
@@ -248,7 +264,7 @@ module xhc_link_model
           word = 0;
           if (answers_allowed > 0) answers_allowed--;
         end
-        if (current != null && !answer_paused && !(cfg_link_gap > 0 && rng.chance(cfg_link_gap))) begin
+        if (current != null && !answer_paused && beat_offered()) begin
           value = 32'(rng.next64() >> 32);
           for (int k = 0; k < 4; k++) begin
             if (4 * word + k < current.length) value[8 * k +: 8] = current.data[4 * word + k];
