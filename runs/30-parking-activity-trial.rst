@@ -22,9 +22,19 @@ always show a change. Sign-off's crossing check lists the new crossing with
 the other Gray pointers.
 
 The bench's twelve runs pass on the mended RTL (``signoff run --only
-lock,design,bench``, 68 s, lowest stream 455 MB/s, as in run 29). A bench
-test of the two cases was not ready when this record was written, so no
-test yet fails on the old RTL and passes on the new one.
+lock,design,bench``, 68 s, lowest stream 455 MB/s, as in run 29).
+``test=parking`` now also gives one 1,024-byte answer on port 0 in about 40%
+of the link's cycles, once with RUN 0 and once with every walker busy and an
+OUT endpoint of port 1 pending (9d5a927). On release 4.1's RTL it misses
+seven checks, the first::
+
+   BENCH MISS slow answer with RUN 0: MBIST_STATUS.PARKED read 1 at cycle 523
+   after the IN request of endpoint 8, with 198 of its answer's 256 words given
+
+and with every walker busy PARKED read 1 at cycle 527 with 116 words given,
+and the OUT endpoint was taken at cycle 538. On the mended RTL all twelve
+runs pass, the answers coming from cycle 35 to 651 and from 268 to 867 after
+the request.
 
 Trial layout
 ------------
