@@ -515,6 +515,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # repair at the slow corner, hold at both
+set_dont_touch [port_nets]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set before [dict create]
@@ -532,6 +533,7 @@ foreach inst [$block getInsts] {
     dict set before_shift [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [port_nets]
 set shift_hold_cells [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $before_shift [$inst getName]]} {

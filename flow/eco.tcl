@@ -232,6 +232,7 @@ if {!$changed} {
     puts $summary "nothing to repair"
 } else {
     open_eco
+    set_dont_touch [port_nets]
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     if {$setup_before < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
@@ -239,6 +240,7 @@ if {!$changed} {
     if {$hold_before < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
+    unset_dont_touch [port_nets]
     set touched [close_eco $before $reports]
     puts $summary "$touched nets routed anew"
 
@@ -471,6 +473,22 @@ for {set round 0} {$round < $eco_lead_rounds} {incr round} {
 }
 if {[llength $lead_moves]} {
     set changed 1
+}
+
+# A moved lead shifts the macro's clock against its input registers, so hold
+# and setup are repaired once more when that leaves a violation.
+if {[llength $lead_moves] && ([worst min] < 0 || [worst max] < 0)} {
+    set repair_before [cell_places]
+    open_eco
+    set_dont_touch [port_nets]
+    if {[worst max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    unset_dont_touch [port_nets]
+    set touched [close_eco $repair_before $reports]
+    read_extracted $eco_dir/eco.spef {slow fast}
+    lappend lead_moves "repair after the leads: $touched nets routed anew"
 }
 
 puts $summary [format "SRAM clock leads at the slow corner, moved where more than %.3f ns from plan:" $lead_margin]

@@ -54,9 +54,11 @@ if {$congested || $overflow > $route_overflow_limit} {
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_dont_touch [port_nets]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [port_nets]
 adopt_new_cells
 detailed_placement
 global_route -end_incremental

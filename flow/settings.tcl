@@ -17,6 +17,16 @@ set eco_dir $build_dir/eco
 set fix_dir $build_dir/fix
 set picture_dir $build_dir/pictures
 
+# The repairs leave the nets at the ports alone. Otherwise a repair can move
+# a load, such as a clock gate's enable, from a port's buffer onto the port.
+proc port_nets {} {
+    set nets {}
+    foreach port [get_ports *] {
+        lappend nets {*}[get_nets -quiet [get_full_name $port]]
+    }
+    return $nets
+}
+
 proc kit_files {list_name} {
     set handle [open $::kit_dir/$list_name]
     set files {}
