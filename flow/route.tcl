@@ -57,6 +57,8 @@ global_route -start_incremental
 set_dont_touch [port_nets]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [port_nets]
 adopt_new_cells

@@ -506,6 +506,11 @@ set congestion_rounds 100
 # routing, which must end without a violation, clears the usual spread.
 set route_overflow_limit 100
 set route_setup_margin 0.05
+
+# Setup slack beyond this margin on global routes is given back for cell area,
+# which runs close to its goal. Extraction reads some of the smaller cells'
+# paths slower than the estimate, and the ECO repairs those.
+set recover_margin 0.2
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
