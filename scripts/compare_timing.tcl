@@ -44,12 +44,12 @@ foreach clock [all_clocks] {
 read_spef -corner $corner $spef
 
 # Worst slack by capture clock of one kind of check, as sign-off sorts them:
-# setup and hold at register and macro pins, output setup and output hold at
-# the block's ports.
+# setup and hold at register, latch and macro pins, output setup and output
+# hold at the block's ports.
 proc worst_by_clock {delay role} {
     set worst {}
     foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
-        if {[$end check_role] ne $role} {
+        if {[string map {"latch " ""} [$end check_role]] ne $role} {
             continue
         }
         set clock [get_property $end endpoint_clock]
