@@ -13,10 +13,18 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The clocks are still ideal nets of thousands of pins, which the tree will
-# replace, so they stay out of the trial route.
+# The clocks are still ideal nets, which the tree will replace, so they stay
+# out of the trial route: the nets of thousands of pins and every clock gate's
+# output. The router stops on edge usage (GRT-0229) when the gated clocks
+# of 130 registers are left in.
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getITermCount] > $ideal_net_pins} {
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            set gated 1
+        }
+    }
+    if {$gated || [$net getITermCount] > $ideal_net_pins} {
         $net setSpecial
     }
 }
