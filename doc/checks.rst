@@ -675,7 +675,9 @@ and ``channel_is_in`` as its 1, 5 and 93, and those proofs pass on its RTL
 walker and mover pairs also drive and compare the ports that release 4.1
 added (the channel's ``error_seen``, and the OUT buffer's descriptor room,
 open flag and drop), and every proof and bad input passes on its RTL (run
-11).
+11). Release 4.2's draw numbers them the same. The mover pair takes the IN
+buffers' word counts that release 4.2 added, and every proof and bad input
+passes on its RTL too (run 31).
 
 Bad input
 ~~~~~~~~~

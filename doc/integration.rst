@@ -5,6 +5,35 @@ These notes are for the chip integrator who places ``xhc_engine`` in the
 host controller. The ports and their behaviour are in the interface
 specification; this page says how to connect, clock and time the block.
 
+Release 4.2
+-----------
+
+Release 4.2 is a full-layer respin of release 4.1 in which every word that
+the link writes into an IN buffer counts as its port's activity, so a walker
+no longer parks while its answer is still arriving. Software that keeps to
+the interface specification needs no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.2 against release 4.1
+   * - Outline, pins, abstract (LEF)
+     - unchanged: 2,361.12 x 1,719.90 um, the same 1,207 pins on the same
+       edges, layers, shapes and order (``make check-abstract``)
+   * - Behaviour
+     - a walker parks an IN endpoint only after 512 ``core_clk`` cycles in
+       which it took no answer and its port's link neither gave a word to
+       the IN buffer nor took one from the OUT buffer, as the interface
+       specification says; release 4.1 counted the link's IN words only
+       once a whole packet was in
+   * - Masks
+     - every mask is new
+   * - Timing views, netlist, SPEF, SDC
+     - renewed; the SDC is unchanged
+   * - Production test
+     - the chains are stitched again, so scan patterns must be made again
+
 Release 4.1
 -----------
 
@@ -366,21 +395,21 @@ every TopMetal1 strap at least every 150 um for each net, with a via stack
 at each crossing. Sign-off feeds the grid at exactly those crossings (372
 points on VDD and 341 on VSS on release 4.0's taller die,
 ``signoff/xhc_engine.sources.toml``, written by ``make supply-sources``
-from the final DEF), and the block's own drop is then 0.080% on VDD and
-0.095% on VSS at the workload (run 29). The drops of the block and of the
+from the final DEF), and the block's own drop is then 0.128% on VDD and
+0.110% on VSS at the workload (run 31). The drops of the block and of the
 chip's grid above TopMetal1 add, so the specification's 3% is shared out:
 the block takes 1%, a goal of its sign-off, and leaves 2% to the chip.
 
 Power at the bench's workload, all four streams at 400 MB/s or more with
-``core_clk`` at 120 MHz, is 93.7 mW at the typical corner (run 29), against
-93.1 mW in release 4.0 (run 27), 92.3 mW in release 3.0 (run 25), 91.1 mW in release 2.0 (run 23), 92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
+``core_clk`` at 120 MHz, is 93.9 mW at the typical corner (run 31), against
+93.7 mW in release 4.1 (run 29), 93.1 mW in release 4.0 (run 27), 92.3 mW in release 3.0 (run 25), 91.1 mW in release 2.0 (run 23), 92.1 mW in release 1.1 (run 18) and 134.0 mW in release 1.0, before the
 clock gates (run 15).
 
 While the self-test runs, the rest of the engine is halted. In the core-side phase (85.4 us) the
-block draws 84.8 mW at the typical corner, with a static drop of 0.077% on
-VDD and 0.074% on VSS, and in the link-side phase (81.9 us) 60.5 mW, 0.046%
-and 0.050% (``make selftest-power``, run 29). Both lie below the workload's
-93.7 mW, so the self-test needs no supply budget of its own, and the macros
+block draws 85.1 mW at the typical corner, with a static drop of 0.077% on
+VDD and 0.074% on VSS, and in the link-side phase (81.9 us) 61.0 mW, 0.068%
+and 0.041% (``make selftest-power``, run 31). Both lie below the workload's
+93.9 mW, so the self-test needs no supply budget of its own, and the macros
 are not staggered.
 
 .. list-table::
@@ -389,13 +418,13 @@ are not staggered.
    * - Part
      - mW
    * - Registers (sequential)
-     - 35.1
+     - 35.2
    * - SRAM macros
      - 34.0
    * - Clock trees
-     - 16.2
+     - 16.3
    * - Other logic (combinational)
-     - 8.3
+     - 8.4
    * - Leakage, included above
      - 0.02
 
@@ -416,18 +445,18 @@ one clock domain.
      - Registers each
    * - 0 to 4
      - ``core_clk``
-     - 2,021
+     - 2,023
    * - 5
      - ``core_clk``
-     - 2,060
+     - 2,068
    * - 6
      - ``link_clk``
-     - 1,443
+     - 1,449
    * - 7
      - ``lite_clk``
      - 95
 
-A full load therefore takes 2,060 shift cycles, 82.4 us at 25 MHz (run 29).
+A full load therefore takes 2,068 shift cycles, 82.7 us at 25 MHz (run 31).
 The self-test's 206 flops are in the chains of their own clocks. The
 tester holds ``test_mode`` at 1 for the whole test, which takes every
 register's reset straight from its pin past the synchronizers, and holds the
@@ -438,14 +467,14 @@ clock in shift and in capture. Shift mode times the paths between
 ``core_clk`` and ``link_clk`` for setup and hold as one clock system, with
 no exception, so a capture pulse may clock both domains at once. The layout
 delays the ``link_clk`` to ``core_clk`` paths for the later ``core_clk``
-tree, which reaches its registers about 1.0 to 1.4 ns after ``link_clk``
-reaches its own at the slow corner and 0.35 to 0.6 ns after at the fast
+tree, which reaches its registers about 1.1 to 1.6 ns after ``link_clk``
+reaches its own at the slow corner and 0.45 to 0.65 ns after at the fast
 corner. No flop needs masking in capture, and ``link_clk`` needs no capture
 pulse of its own. The hold margin of these paths at the fast corner bounds
 the skew that the chip's test clock may have between the two pins. It is
-at least 0.048 ns, the worst hold of shift mode in release 4.1 (run 29).
-Every scan flop and clock gate sees a change of ``scan_en`` 1.82 to 3.13 ns
-after the pin at the slow corner, through seven levels of buffers (14,060
+at least 0.082 ns, the worst hold of shift mode in release 4.2 (run 31).
+Every scan flop and clock gate sees a change of ``scan_en`` 1.63 to 3.55 ns
+after the pin at the slow corner, through seven levels of buffers (14,084
 loads, the scan flops and
 the clock gates, whose test enable is ``scan_en``), and shift mode times ``scan_en`` with the
 same 10 ns budget as the other pins. In functional use ``test_mode`` and
@@ -456,8 +485,8 @@ cells).
 The scan shift is simulated through all eight chains on the final netlist
 (own checks). Capture is timed only at the shift clock of 25 MHz, with the
 functional paths of shift mode. No ATPG was run, so there is no fault
-coverage figure. Release 4.1's chains are stitched anew, so a pattern set
-must be made for its netlist; none carries over from release 4.0.
+coverage figure. Release 4.2's chains are stitched anew, so a pattern set
+must be made for its netlist; none carries over from release 4.1.
 
 Memory test. From release 4.0 the block tests its nine SRAM macros itself,
 through the macros' BIST ports, at speed on ``core_clk`` and ``link_clk``

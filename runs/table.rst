@@ -306,3 +306,15 @@ the slow and fast corners. Before the clock tree, clocks are ideal.
      - 33 (let through up to 100)
      - 0 (router)
      - 1,403,159 (flow's summary)
+   * - 31-release-4-2
+     - 2d1599b, make signoff in a fresh clone from an empty build (and
+       716d8f9 before the timing comparison's latch checks, the same
+       layout)
+     - the parking mend with port nets kept from repair and area recovery
+       on global routes, SIGNOFF PASS
+     - 0.085
+     - 0.00
+     - 0.082 (fast, both modes)
+     - 32 (let through up to 100)
+     - 0
+     - 1,397,306
